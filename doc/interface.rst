@@ -1,0 +1,426 @@
+Interface
+=========
+
+The spike router ``spike_router`` connects sixteen neuron cores. Each core sends
+spikes, receives synaptic events, and takes part in the tick barrier. A register
+port loads the connectivity tables and reads status. The chip's weight-load DMA
+bus passes through the block. This chapter gives everything that is visible at
+the ports and registers. The tick, slot and table behaviour follows the
+specification chapter (see :doc:`plan`).
+
+All times are in cycles of ``clk`` unless another clock is named. A transfer on
+a valid/ready port happens at a rising edge of ``clk`` at which both valid and
+ready are high.
+
+Ports of ``spike_router``
+-------------------------
+
+Core buses are packed 16 bits per core. Core *n* uses bits 16n+15 to 16n of a
+data bus and bit *n* of a valid, ready, done or tick bus. Cores 4q to 4q+3 belong
+to quadrant *q*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 10 56
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     -
+     - Core clock, 115 MHz
+   * - ``rst_n``
+     - in
+     - async
+     - Core reset, active low
+   * - ``core_spike_valid[15:0]``
+     - in
+     - ``clk``
+     - Spike offered by core *n*
+   * - ``core_spike_data[255:0]``
+     - in
+     - ``clk``
+     - Spike of core *n*; bits 5 to 0 are the neuron number
+   * - ``core_spike_ready[15:0]``
+     - out
+     - ``clk``
+     - Router accepts a spike from core *n*
+   * - ``core_event_valid[15:0]``
+     - out
+     - ``clk``
+     - Event offered to core *n*
+   * - ``core_event_data[255:0]``
+     - out
+     - ``clk``
+     - 16-bit synaptic event for core *n*, as stored in the fan-out table
+   * - ``core_event_ready[15:0]``
+     - in
+     - ``clk``
+     - Core *n* accepts an event
+   * - ``core_done[15:0]``
+     - in
+     - ``clk``
+     - Core *n* has finished the current tick (pulse)
+   * - ``core_tick[15:0]``
+     - out
+     - ``clk``
+     - The tick has advanced (one-cycle pulse to every core)
+   * - ``reg_clk``
+     - in
+     -
+     - Register port clock, 25 MHz
+   * - ``reg_rst_n``
+     - in
+     - async
+     - Register port reset, active low
+   * - ``reg_req``
+     - in
+     - ``reg_clk``
+     - Access request, four-phase
+   * - ``reg_write``
+     - in
+     - ``reg_clk``
+     - 1 for a write, 0 for a read
+   * - ``reg_addr[15:0]``
+     - in
+     - ``reg_clk``
+     - Word address
+   * - ``reg_wdata[31:0]``
+     - in
+     - ``reg_clk``
+     - Write data
+   * - ``reg_ack``
+     - out
+     - ``reg_clk``
+     - Access complete, four-phase
+   * - ``reg_rdata[31:0]``
+     - out
+     - ``reg_clk``
+     - Read data, valid while ``reg_ack`` is high after a read
+   * - ``dma_clk``
+     - in
+     -
+     - DMA clock, 100 MHz
+   * - ``dma_rst_n``
+     - in
+     - async
+     - DMA reset, active low
+   * - ``dma_eastbound_in[135:0]``
+     - in
+     - ``dma_clk``
+     - Eastbound bus, west edge
+   * - ``dma_eastbound_out[135:0]``
+     - out
+     - ``dma_clk``
+     - Eastbound bus, east edge, two cycles later
+   * - ``dma_westbound_in[39:0]``
+     - in
+     - ``dma_clk``
+     - Westbound bus, east edge
+   * - ``dma_westbound_out[39:0]``
+     - out
+     - ``dma_clk``
+     - Westbound bus, west edge, two cycles later
+   * - ``scan_en``
+     - in
+     -
+     - Scan shift enable; also opens every clock gate
+   * - ``test_mode``
+     - in
+     -
+     - Test mode: reset synchronizers bypassed
+   * - ``scan_in[63:0]``
+     - in
+     -
+     - Scan chain inputs
+   * - ``scan_out[63:0]``
+     - out
+     -
+     - Scan chain outputs
+
+Scan chains 0 to 15 belong to the top's own logic (``clk`` chains 0 to 11,
+``dma_clk`` chains 12 and 13, ``reg_clk`` chains 14 and 15). Chains 16+12q to
+27+12q are the twelve chains of quadrant *q*. In the RTL the scan outputs are
+driven low. The chains are stitched after placement.
+
+Core spike port
+---------------
+
+A core offers a spike by holding ``core_spike_valid`` high with the spike on its
+data lanes until ``core_spike_ready`` is high at a rising edge. The spike is then
+accepted and belongs to the tick that is current at that edge. Bits 5 to 0 of the
+spike select one of the core's 64 source neurons. A spike whose bits 15 to 6 are
+not all zero is accepted and then dropped, and the drop is counted in
+``SPIKE_DROPS``.
+
+``core_spike_ready`` may be high while ``core_spike_valid`` is low, and may fall
+at any edge. A core must not withdraw or change a spike before it is accepted.
+Spikes of one core are looked up in the order in which they were accepted. The
+order between cores is free.
+
+Core event port
+---------------
+
+Each event is the 16-bit event field of a fan-out entry. The router holds
+``core_event_valid`` and the data stable until ``core_event_ready`` is high at a
+rising edge. A core may hold ``core_event_ready`` low for any time. The router
+delivers every event of tick *T* (the entries whose spike time plus delay is *T*)
+after ``core_tick`` has announced tick *T* and before the tick advances again.
+The order of the events of one tick at one core is free. An event is delivered
+exactly once, unless its entry was dropped (see Errors and drops).
+
+Tick barrier
+------------
+
+After reset every core is in tick 0. A core pulses ``core_done`` for one or more
+cycles once it has finished tick *T*. It must do so only after its last spike of
+tick *T* has been accepted. A spike accepted in the same cycle as its core's
+``core_done`` belongs to tick *T*. Further pulses in the same tick have no
+effect.
+
+The tick advances when every core has pulsed ``core_done`` in the current tick
+and every event of the current tick has been accepted by its core. All sixteen
+``core_tick`` outputs are then high in the same single cycle. That cycle starts at
+most six cycles after the cycle in which the last of these conditions was met
+(the last ``core_done`` pulse or the acceptance of the last event). Exactly one
+``core_tick`` pulse is given to each core for each advance. The tick counter
+(``TICK_COUNT``) counts the advances since reset.
+
+Spikes accepted after a core's ``core_done`` but before ``core_tick`` belong to
+tick *T*. The router does not wait for spikes still in its pipeline before it
+advances, since each spike carries its tick.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``reg_clk``:
+
+1. The host drives ``reg_write``, ``reg_addr`` and, for a write, ``reg_wdata``,
+   then raises ``reg_req``. It holds them until ``reg_ack`` is high.
+2. The router performs the access in the ``clk`` domain and raises ``reg_ack``.
+   For a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
+3. The host lowers ``reg_req``.
+4. The router lowers ``reg_ack``. The next request may then be raised.
+
+An access takes between 4 and 8 ``reg_clk`` cycles from ``reg_req`` to
+``reg_ack`` when ``clk`` runs at its nominal frequency. A read of an unmapped
+address returns 0, and a write to it has no effect. Both are acknowledged.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are word addresses. Reserved bits read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 8 58
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x0000 to 0x03FF
+     - ``SOURCE[i]``
+     - R/W
+     - Source word of source neuron *i*. Write: bits 25 to 0 are the data
+       word; the router computes the check bits. Read: the stored codeword,
+       bits 31 to 26 the check bits, bits 25 to 0 the data.
+   * - 0x0800 to 0x0FFF
+     - ``FANOUT[r]``
+     - R/W
+     - Fan-out row *r* = (address - 0x0800) / 2. The even address is bits 31
+       to 0 of the codeword and the odd address bits 63 to 32. A write to the
+       even address is held in a staging register. A write to the odd
+       address (bits 24 to 0 of the data, codeword bits 56 to 32) writes the
+       whole row with the staged low word. A read returns that half of the
+       stored codeword, check bits in bits 63 to 57.
+   * - 0x1000
+     - ``ID``
+     - R
+     - 0x5352_0001
+   * - 0x1001
+     - ``CONFIG``
+     - R
+     - Bits 5 to 0: the slot count (``SLOT_COUNT``)
+   * - 0x1002
+     - ``INJECT``
+     - R/W
+     - Error injection into the next table write. Bits 5 to 0 select codeword
+       bit A, bit 6 enables it. Bits 13 to 8 select codeword bit B, bit 14
+       enables it. Each enabled bit of the next source or fan-out codeword is
+       inverted as it is written, and the register then clears. A bit index
+       beyond the codeword width (32 for a source word) does nothing.
+   * - 0x1003
+     - ``TICK_COUNT``
+     - R
+     - Tick advances since the core reset, 32 bits, wraps
+   * - 0x1004
+     - ``SPIKE_DROPS``
+     - R/W
+     - Spikes dropped for bits 15 to 6 not zero
+   * - 0x1005
+     - ``SOURCE_CORRECTED``
+     - R/W
+     - Source words read with a single-bit error, corrected
+   * - 0x1006
+     - ``SOURCE_UNCORRECTABLE``
+     - R/W
+     - Source words read with a double-bit error; the spike is dropped
+   * - 0x1007
+     - ``RANGE_DROPS``
+     - R/W
+     - Spikes whose row pointer plus row count exceeds 1,024; the spike is
+       dropped
+   * - 0x1008
+     - ``FANOUT_CORRECTED``
+     - R/W
+     - Fan-out rows read with a single-bit error, corrected
+   * - 0x1009
+     - ``FANOUT_UNCORRECTABLE``
+     - R/W
+     - Fan-out rows read with a double-bit error; the row is dropped
+   * - 0x100A
+     - ``DELAY_DROPS``
+     - R/W
+     - Valid entries dropped for a delay of 0 or of ``SLOT_COUNT`` or more
+   * - 0x100C to 0x100F
+     - ``POOL_OVERFLOW[q]``
+     - R/W
+     - Entries dropped by quadrant *q* for want of a free pool word
+   * - 0x1010
+     - ``PERF_SNAPSHOT``
+     - W
+     - Any write copies ``ENTRY_COUNT`` and ``CYCLE_COUNT`` into the two
+       snapshot registers in the same cycle
+   * - 0x1011
+     - ``PERF_ENTRIES``
+     - R
+     - Entries sent to the quadrants since the core reset, at the last snapshot
+   * - 0x1012
+     - ``PERF_CYCLES``
+     - R
+     - ``clk`` cycles since the core reset, at the last snapshot
+
+The counters from 0x1004 to 0x100F are 16 bits wide and stop at 0xFFFF. A write
+of any value clears one. Every counter and snapshot register is cleared by the
+core reset.
+
+Source word (26 data bits): row pointer in bits 9 to 0, row count in bits 19 to
+10, spare in bits 25 to 20. The source index of a spike is
+``{quadrant[1:0], core[1:0], spike[5:0]}``. The spike reads rows pointer to
+pointer + count - 1. A count of 0 gives no rows.
+
+Fan-out row (57 data bits): entry 0 in bits 20 to 0, entry 1 in bits 41 to 21,
+delay in bits 46 to 42, spare in bits 56 to 47. An entry is: event in bits 15 to
+0, target core in bits 17 and 16, target quadrant in bits 19 and 18, valid in bit
+20. Both entries of a row have the row's delay.
+
+Check bits are an extended Hamming code (SEC-DED). Number the codeword positions
+1 to 31 for a source word and 1 to 63 for a fan-out row. The data bits, from bit
+0 upwards, fill the positions that are not powers of two, in increasing order
+(3, 5, 6, 7, 9 and so on). Check bit *i* is the exclusive OR of the data bits
+whose position has bit *i* set. The overall parity bit is the exclusive OR of
+all data and check bits. The stored codeword is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Data
+     - Check bits *i* = 0 upwards
+     - Overall parity
+   * - Source (32 bits)
+     - 25 to 0
+     - 30 to 26 (5 bits)
+     - 31
+   * - Fan-out (64 bits)
+     - 56 to 0
+     - 62 to 57 (6 bits)
+     - 63
+
+On a read the syndrome is the recomputed check bits XOR the stored ones, and the
+parity is the XOR of all stored bits. A zero syndrome with even parity is a
+clean word. Odd parity is a single-bit error: a syndrome that names a data
+position is corrected by inverting that bit, and any other syndrome is an error
+in a check or parity bit, which leaves the data correct. A nonzero syndrome with
+even parity is a double-bit error.
+
+Concurrent requests
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - Two valid entries of one row for the same quadrant
+     - Both are delivered; they leave the top in consecutive cycles.
+   * - Two entries for the same core and tick
+     - Both are delivered in a free order.
+   * - A table write while a lookup reads the same word
+     - The write takes one lookup cycle. A lookup that reaches the table
+       before it reads the old word, and one after it the new word. Which one
+       a spike in flight gets is free.
+   * - An entry write and the walk on one pool bank
+     - The walk has the bank; the entry waits one cycle or takes the other
+       bank. The event is not lost.
+   * - A spike accepted in the cycle of its core's ``core_done``
+     - The spike belongs to the tick that ``core_done`` ends.
+   * - ``PERF_SNAPSHOT`` in the cycle that an entry is sent
+     - The entry is counted if it was sent at or before the snapshot edge.
+   * - Counter increment in the cycle of a clearing write
+     - The clear wins; that increment is lost.
+
+Errors and drops
+----------------
+
+A dropped item is never delivered, and each drop is counted once in the
+register named. A spike with a nonzero bit in 15 to 6 (``SPIKE_DROPS``), a source
+word with a double-bit error (``SOURCE_UNCORRECTABLE``) or a row range beyond
+row 1,023 (``RANGE_DROPS``) drops the whole spike. A fan-out row with a double-bit
+error drops both entries (``FANOUT_UNCORRECTABLE``). An entry with a delay of 0 or
+of ``SLOT_COUNT`` or more is dropped (``DELAY_DROPS``). An entry that finds no free
+word in either pool bank of its quadrant is dropped at once (``POOL_OVERFLOW``).
+An invalid entry (valid bit 0) is skipped and not counted. Single-bit errors are
+corrected and counted.
+
+Resets
+------
+
+Each reset is asserted low at its port and may change at any time. The router
+synchronizes both its assertion and its release to the reset's own clock: a
+reset takes effect at the second rising edge of its clock after the port falls,
+and ends at the second rising edge after the port rises. In ``test_mode`` the
+port drives the reset directly.
+
+``rst_n`` alone
+  Every ``clk`` flop of the top and the quadrants is reset at the same edge. From
+  that edge, ``core_spike_ready``, ``core_event_valid`` and ``core_tick`` are low;
+  spikes and entries in flight and stored events are discarded; the tick is 0.
+  The tables keep their contents, because no table write is in progress once the
+  reset takes effect. A register access in progress is carried out, or
+  carried out again, once the reset ends, and is then acknowledged. From the first edge after the
+  reset ends, spikes are accepted again.
+``reg_rst_n`` alone
+  The register port's request and acknowledge logic is reset; the address and
+  data registers are not, so an access that has already crossed into the
+  ``clk`` domain completes with the values that the host gave. After the reset
+  ends, ``reg_ack`` stays low and no new request is taken until the ``clk``
+  side has finished the earlier access. Lookups are not disturbed.
+``dma_rst_n`` alone
+  Both DMA register stages are cleared, so ``dma_eastbound_out`` and
+  ``dma_westbound_out`` are 0 from that edge until data arrives two cycles
+  after the reset ends. The core and register domains are not disturbed.
+
+Throughput
+----------
+
+The top issues up to two entries per cycle. The sustained rate is two entries per
+cycle when every fan-out row holds two valid entries for two different
+quadrants, the delays are in range, no pool fills and the cores take every
+event when offered. It is measured with ``PERF_SNAPSHOT``: the number of entries
+over the number of cycles between two snapshots. With ``POOL_OVERFLOW`` zero
+every entry sent is written into a delay-slot store.
