@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and again, by reading, once the specification was
+drafted. Each finding below was shown with a failing case. The specification
+carries every fix. The last column names the test, model or run that covers the
+finding.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-1
+     - Rows always for q0 and q1, counters used up: write, free-list pop and
+       walk need three accesses on two single-port banks, so the block sustains
+       1.33 events per cycle instead of 2.
+     - serious
+     - A write takes its word from a recycle FIFO of just-walked words, then the
+       never-used counter, then a free-list head prefetched in an idle bank
+       cycle.
+     - store model (no word lost or listed twice, one access per bank and
+       cycle); ``workload`` run
+   * - DR-2
+     - The barrier waited for spikes to cross about 13 stages and the credit
+       return, so ``core_tick`` came 15 to 20 cycles after the last flag, against
+       6.
+     - serious
+     - Spikes carry their tick parity, entries join slot *T* + *d*, and the tick
+       advances on the done and drained flags alone; end-of-tick markers keep
+       the walk of the new slot behind the old tick's entries.
+     - barrier model; testbench assertion of at most 6 cycles, with a spike
+       accepted in the cycle before ``core_done``
+   * - DR-3
+     - ``quad_phase`` flipped while the ready register still loaded 1, so the top
+       counted a stale ready under the new phase and advanced twice.
+     - serious
+     - ``quad_ready`` and ``quad_phase`` leave in one register from the same tick
+       state, ready is forced low in the advance cycle, and the top flips its
+       phase on the edge that sets ``tick_advance``.
+     - barrier model; testbench assertion of one ``core_tick`` per barrier and no
+       advance before every ``core_done``
+   * - DR-4
+     - An entry waiting for a free pool word holds its credits, which stalls the
+       lookup, the uplinks and a stalled core's spike port, so no word is ever
+       freed.
+     - serious
+     - An entry that finds no free word in either bank is dropped at once and
+       counted.
+     - ``overflow`` run with a stalled event port
+   * - DR-5
+     - In shift mode a reset synchronizer's second stage loads chain data and
+       resets every chain.
+     - serious
+     - In ``test_mode`` each reset synchronizer is bypassed, at both levels.
+     - scan-shift simulation through every chain; crossings entries for the
+       bypass in shift mode
+   * - DR-6
+     - A quadrant that registers ``rst_n`` at its pin keeps ``core_spike_ready``
+       for up to two edges after the top has cleared.
+     - moderate
+     - Quadrant flops take the top's synchronized reset directly as their
+       asynchronous reset, timed by recovery and removal.
+     - ``reset_core`` run: no ready or valid from the reset's edge, access in the
+       first cycle after release
+   * - DR-7
+     - The throughput window filled the pools and counted entries issued, not
+       written.
+     - moderate
+     - The figure counts entries over at least 2,000 cycles spanning four ticks,
+       with ``POOL_OVERFLOW`` and every error counter zero and every event
+       delivered.
+     - ``workload`` run; goal ``bench_events_per_cycle``
+   * - DR-8
+     - A quadrant's 4.0 ns output budget ignored the top's 1.3 ns of clock
+       latency, so the die-edge output came at 6.2 ns against 4.9 ns.
+     - moderate
+     - Every quadrant port is registered at its pin, the top's tree brings
+       quadrant registers to the top's mean arrival, and flat timing checks the
+       sum.
+     - flat timing across the hierarchy in both modes
+   * - DR-9
+     - A minimum input delay of 0 counted from the clock port would need about
+       56,000 um2 of hold buffers.
+     - none
+     - No change: budgets count from the mean clock arrival at the port
+       registers.
+     - hold-buffer share per level against the 8% limit
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R2-1
+     - A walked list longer than the recycle FIFO, with the unread rest of the
+       chain returned in one write, left a word both in the FIFO and on the free
+       list, so it was handed out twice.
+     - serious
+     - The chain return is removed. A walked word that finds the FIFO full is
+       pushed onto the free list by its own write in the bank's next free cycle.
+     - store model; ``long_list`` case of the ``random`` runs
+   * - R2-2
+     - A register-port reset in the middle of a fan-out row write cleared the
+       address and data registers while the synchronized request stayed high,
+       so a wrong but valid row was written.
+     - serious
+     - The register-port reset clears only the request and acknowledge flops,
+       and no new request is taken until the core side has finished.
+     - ``reset_reg`` run: the row reads back wholly old or wholly new
+   * - R2-3
+     - An asynchronously asserted core reset reached the table's address flops
+       before its write enable, so a valid codeword could land in the wrong
+       row.
+     - serious
+     - Assertion is synchronized too, so the reset is a timed event. The tables
+       keep their contents through the core reset.
+     - ``reset_core`` run: the tables read back unchanged after reset
+   * - R2-4
+     - Choosing the write bank by the walk's phase put most entries of a slot
+       into one bank, so the walk ran at half rate and ticks grew longer.
+     - serious
+     - The bank alternates per slot with a toggle bit. An entry whose bank the
+       walk is using waits one cycle.
+     - ``balance`` run: rows alternating between two quadrant pairs, delay 1,
+       tick lengths do not grow
+   * - R2-5
+     - End-of-tick markers as separate items took row and downlink cycles, so
+       the required 2.0 entries per cycle could not be reached over four ticks.
+     - serious
+     - Markers are flags that ride the next item on every link and travel alone
+       only on an idle link.
+     - ``workload`` run over at least four ticks

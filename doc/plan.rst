@@ -1,0 +1,291 @@
+Specification
+=============
+
+The spike router receives 16-bit spikes from sixteen neuron cores, looks up the
+fan-out of each source neuron, and keeps every synaptic event in a delay-slot
+store until its tick comes. At each tick the events of the current slot are
+delivered to their cores. It is built in IHP SG13G2 for 115 MHz as four hardened
+quadrant partitions (``quadrant``) around a top-level spine (``spike_router``)
+that holds the lookup tables, the distribution logic, the register port and the
+DMA pass-through. The ports and registers are specified in :doc:`interface`, and
+the internal links and pipelines in :doc:`microarchitecture`.
+
+Function
+--------
+
+A spike from core *c* of quadrant *q* with neuron number *n* has the source index
+``{q, c mod 4, n}``, one of 1,024. Its source word gives a row pointer and a row
+count. Each fan-out row holds a delay of 1 to ``SLOT_COUNT`` - 1 ticks and up to
+two target entries. Every valid entry becomes one synaptic event for its target
+core, delivered in tick *T* + *d*, where *T* is the tick in which the spike was
+accepted and *d* the row's delay.
+
+.. list-table:: Data flow
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Work per cycle
+   * - ``spike_ingress``
+     - quadrant
+     - four spike ports into small FIFOs, merged round robin into one credit
+       uplink; each spike is stamped with its tick parity
+   * - ``ingress_arbiter``
+     - top
+     - one spike per cycle from the four uplinks, round robin
+   * - ``source_lookup``
+     - top
+     - one source-table read per spike, SEC-DED decode, range check
+   * - ``row_sequencer``
+     - top
+     - one fan-out row address per cycle
+   * - ``fanout_lookup``
+     - top
+     - one fan-out row per cycle, SEC-DED decode, delay check
+   * - ``entry_distributor``
+     - top
+     - up to two entries per cycle into four downlinks, one per downlink
+   * - ``slot_store``
+     - quadrant
+     - one entry written and one event drained per cycle, absent same-bank
+       collisions
+   * - ``event_egress``
+     - quadrant
+     - per-core FIFOs to the four event ports
+   * - ``tick_barrier``, ``quadrant_barrier``
+     - top, quadrant
+     - done and drained flags, tick advance, ``core_tick``
+   * - ``register_port``
+     - top
+     - table loads, status and counters over a four-phase handshake on
+       ``reg_clk``
+   * - ``dma_passthrough``
+     - top
+     - 136 bits eastbound and 40 westbound, two register stages each on
+       ``dma_clk``
+
+The sustained rate is two entries per cycle (230 M/s) when every row holds two
+entries for two different quadrants. The fan-out read, one row per cycle, is the
+limiting stage, so no other stage may take a cycle from it: the end-of-tick
+markers travel as flags on the links and never take an entry's cycle.
+
+Every unit from the uplinks to the store writes keeps arrival order. An
+end-of-tick marker sent behind the last spike of a tick therefore stays behind
+every entry of that tick. The order of the events of one slot at one core is
+free, because the store interleaves its two banks.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Word
+   * - Source table
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 2 (top)
+     - row pointer 10, row count 10, spare 6, check 6
+   * - Fan-out table
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 2 (top)
+     - two entries of 21, delay 5, spare 10, check 7
+   * - Pool bank
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 2 per quadrant (8)
+     - next pointer 9, core 2, event 16, spare 5
+
+The macro's clock-to-output is 6.4 to 6.6 ns at the slow corner, which leaves
+about 1.5 ns of the 8.696 ns cycle after uncertainty and derating. Every read
+port is therefore captured in flops at the macro's pin edge with no logic in
+front of them, and decoding happens in the next stage. The pool word puts the
+next-pointer field on the data bits nearest the address pins, at the middle of
+the pin edge, because the walk's loop from read data to the next address must
+close in one cycle.
+
+The tables are not initialized by any reset and keep their contents through
+every reset in functional mode. Their contents are undefined after scan
+testing. The pool banks need no initialization, because each bank hands out its
+never-used words from a counter after a reset.
+
+Error protection
+~~~~~~~~~~~~~~~~
+
+Both tables are protected by an extended Hamming code, defined in
+:doc:`interface`. A single-bit error is corrected and counted. A double-bit
+error drops the spike or the row and is counted. Check bits are computed by the
+register port on every table write. ``INJECT`` inverts one or two chosen bits of
+the next codeword written, so that the testbench can place single and double
+errors.
+
+Delay-slot store
+----------------
+
+Each quadrant holds ``SLOT_COUNT`` slots, and each slot keeps one linked list in
+each of the two pool banks. An entry of delay *d* joins slot (*T* + *d*) mod
+``SLOT_COUNT``. At most two ticks are in flight, so the tick parity that each
+spike carries identifies *T*. Entries are inserted at the head of a list in one
+write. The bank alternates per slot, so the two lists of a slot stay within one
+word of each other in length and the walk keeps its rate of one event per cycle.
+The free words of each bank are threaded through the bank itself. The details,
+with the access priorities of a bank, are in :doc:`microarchitecture`.
+
+An entry that finds no free word in either bank is dropped at once and counted.
+Waiting would let one stalled core hold back the whole router: the waiting entry
+would hold its downlink's credits, the distributor and the in-order lookup would
+stall, and the stalled core's spike port could then block the drain of the very
+words the entry is waiting for.
+
+``SLOT_COUNT`` sets the maximum delay (``SLOT_COUNT`` - 1) and most of the
+quadrant's flops, but not the throughput. 8 to 32 are accepted.
+
+Tick barrier
+------------
+
+A quadrant reports ``quad_ready`` when each of its cores has pulsed ``core_done``
+since the last tick and its current slot has drained, with every event accepted.
+The top advances the tick when all four quadrants report ready for the current
+tick. It does not wait for spikes still in the pipeline, because their entries
+carry their own tick parity. The path from the last flag to ``core_tick`` takes
+six register stages, which is the limit, and is listed in
+:doc:`microarchitecture`.
+
+On each advance every quadrant sends an end-of-tick marker up its uplink behind
+its last spike of the old tick. Once the markers of all four quadrants have left
+the lookup pipeline, the distributor sends a marker down every downlink. A
+quadrant starts walking the new slot only after that marker, so a delay-1 entry
+of the old tick is never missed, and its slot-drained flag cannot rise before.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 8.696 ns (115 MHz)
+     - the lookup, the distributor, the barrier, the register port's core side
+       and every quadrant
+   * - ``dma_clk``
+     - 10.0 ns
+     - the DMA register stages only
+   * - ``reg_clk``
+     - 40.0 ns
+     - the register port's host side
+
+The three clocks are asynchronous to each other. Only the register port crosses
+between ``reg_clk`` and ``clk``, through a four-phase handshake whose request and
+done levels pass two-flop synchronizers, while the address and data stay
+stable. The DMA bus does not meet the other domains.
+
+Each reset has a synchronizer in the top that synchronizes both assertion and
+release to its clock. A reset that is asserted asynchronously would reach the
+table's address flops before its write-enable flop, and could write a valid
+codeword into the wrong row. With both edges synchronized, every flop of a
+domain, in the top and in all four quadrants, enters and leaves reset on one
+edge, and the distribution is timed by recovery and removal checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Settings
+   * - ``func``
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - ``scan_en`` = 1, ``test_mode`` = 1, every clock at 50 ns (20 MHz)
+
+In ``test_mode`` every reset synchronizer is bypassed and the reset comes from
+its port, so that shifting zeros through a synchronizer never resets a chain.
+Clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``) open on ``scan_en``.
+
+Scan is full and per level. No chain mixes clock domains, no chain is longer
+than 256 flops, and no chain ends on a synchronizer's first stage. Chains are
+stitched by placement after the first global placement.
+
+Timing budgets
+--------------
+
+The top's port budgets are the requirements' (core ports 3.9 ns in and 3.5 ns
+out, DMA bus 5.0 ns, register port 16 ns, minimum 0), counted from the mean
+clock arrival at the port registers. The top's clock tree brings each quadrant's
+registers to the mean arrival of the top's own registers.
+
+.. list-table:: Quadrant port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Input
+     - Output
+     - Derivation
+   * - Core ports (outer edge)
+     - 4.4 ns
+     - 4.0 ns
+     - the top's budget plus 0.5 ns for the top's port buffer and the 20 um strip
+   * - Inner-edge ports
+     - 4.35 ns
+     - 4.35 ns
+     - half of the cycle each way; the top keeps about 4 ns for the spine wires
+
+Every quadrant port, ``rst_n`` aside, is registered at its pin, so these budgets
+are met by the pin registers alone, and flat timing checks the sum. Crossings
+between ``reg_clk`` and ``clk`` are bounded by a maximum delay of one ``clk``
+period that ignores clock latency, with hold cut. Pre-ECO timing should leave
+0.3 ns of setup slack on ``clk`` paths that cross the spine, because the kit
+update raises wire capacitance by 15%.
+
+Floorplan
+---------
+
+The die is a rectangle of about 1.6:1, long east-west. From south to north it
+holds a 20 um strip for the south core ports' buffers, the south quadrants
+(R0), the spine, the north quadrants (MX) and a 20 um strip for the north ports.
+The west and east quadrants are 20 um apart. In R0 a quadrant's outer edge is
+south, and its cores' ports lie along it in core order from west to east.
+
+The four top SRAMs form one row along the spine's mid-height, all R0 with their
+pins facing the south band, ordered source 0, fan-out 0, a central gap of at
+least 100 um, fan-out 1, source 1. The south band holds the lookup pipeline at
+the SRAM pin edges, the distributor and the south quadrants' link ends. The north
+band holds the north quadrants' link ends and the register port at its west end.
+North links reach the lookup through the central gap. The DMA bus runs over the
+SRAM row on Metal5, with its first register stage at its entry edge and its
+second at its exit edge.
+
+In each quadrant the two pool banks sit in the two inner corners against the
+inner edge, R0, pins facing the outer edge, with the link pins and the store's
+shared control between them. Macros are never rotated by 90 degrees, and every
+macro keeps a 10 um halo.
+
+The quadrants route signals on Metal1 to Metal5 and draw their grid on Metal5 and
+TopMetal1, whose straps are their supply pins. The top routes signals to Metal5
+and draws Metal5 over its SRAMs and logic, TopMetal1 and TopMetal2, whose straps
+are the block's supply pins, fed by the chip at their west and east ends. The
+static IR-drop limit of 3% per rail is split 1.5% to each level, because the
+drops add.
+
+The top's ``clk`` tree starts at the west port and feeds the four quadrant
+``clk`` pins at the middle of their inner edges, the top's flops and the SRAM
+clock pins. ``dma_clk`` feeds only the DMA stages at the two ends of the spine,
+and ``reg_clk`` only the register port.
+
+The floorplan's sizes follow from synthesis and are recorded with each run in
+the run records.
+
+Verification
+------------
+
+The reference model reads the tables and a spike trace and gives each core's
+events per tick and every counter. The top-level testbench checks the design
+against this specification at its ports. Its sustained workload prints
+``FIGURE events_per_cycle``, measured between two ``PERF_SNAPSHOT`` writes over at
+least 2,000 cycles that span at least four ticks, with ``POOL_OVERFLOW`` and every
+error counter at zero and every event delivered by the end. Other runs reset
+each domain alone in mid-traffic, with an access in the first cycle after the
+release. The tick barrier's messages and the store's pipeline are model-checked
+in Murphi (``make model``).
