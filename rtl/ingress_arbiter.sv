@@ -3,6 +3,7 @@ module ingress_arbiter
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic [3:0]            up_valid,
   input  logic [4*UP_WIDTH-1:0] up_data,
@@ -54,10 +55,19 @@ module ingress_arbiter
   end
 
   // input fifos, kept from overflow by the uplink credits
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < 4; q++) begin
-      if (link_valid[q]) begin
-        storage[q][write_pointer[q]] <= link_data[q];
+  for (genvar q = 0; q < 4; q++) begin : g_link
+    for (genvar entry = 0; entry < UP_CREDITS; entry++) begin : g_entry
+      logic entry_clock;
+
+      clock_gate u_gate (
+        .clk(clk),
+        .enable(link_valid[q] && write_pointer[q] == POINTER_BITS'(entry)),
+        .scan_en(scan_en),
+        .gated_clk(entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        storage[q][entry] <= link_data[q];
       end
     end
   end

@@ -89,6 +89,7 @@ module spike_router
   ingress_arbiter u_ingress_arbiter (
     .clk(clk),
     .rst_n(core_sync_rst_n),
+    .scan_en(scan_en),
     .up_valid(up_valid),
     .up_data(up_data),
     .up_credit(up_credit),

@@ -82,6 +82,7 @@ module lookup_pipeline_tb;
   ingress_arbiter u_ingress_arbiter (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .up_valid(up_valid),
     .up_data(up_data),
     .up_credit(up_credit),
