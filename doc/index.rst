@@ -9,3 +9,4 @@ megrim-sr spike router
    microarchitecture
    integration
    design_review
+   checks
