@@ -1,0 +1,115 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_ROOT := $(abspath $(FLOW_DIR)/..)
+FLOW_BUILD ?= $(FLOW_ROOT)/build
+include $(FLOW_ROOT)/tools/flow_tools.mk
+
+export NUM_CORES ?= 4
+export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+QUADRANT_NETLIST ?= $(FLOW_BUILD)/quadrant/synth.v
+QUADRANT_SDC ?= $(FLOW_BUILD)/quadrant/synth.sdc
+TOP_NETLIST ?= $(FLOW_BUILD)/spike_router/synth.v
+TOP_SDC ?= $(FLOW_BUILD)/spike_router/synth.sdc
+
+# outline: utilizations, aspect, channel, port strips, halos and central gap,
+# with a column at each end of the SRAM row where the dma bus meets its registers
+OUTLINE_ARGS = \
+	--quadrant-utilization 0.53 \
+	--top-utilization 0.52 \
+	--aspect 1.6 \
+	--channel 20 \
+	--strip 20 \
+	--halo 10 \
+	--spine-gap 100 \
+	--row-end 60 \
+	--quadrant-margin 4.8 3.78 \
+	--top-margin 4.8 3.78
+
+$(FLOW_BUILD)/quadrant/outline.mk $(FLOW_BUILD)/spike_router/outline.mk &: \
+		$(QUADRANT_NETLIST) $(TOP_NETLIST) $(FLOW_DIR)/outline.py $(FLOW_DIR)/flow.mk
+	python3 $(FLOW_DIR)/outline.py $(OUTLINE_ARGS) \
+		--quadrant-netlist $(QUADRANT_NETLIST) \
+		--top-netlist $(TOP_NETLIST) \
+		--liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+		--lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+		--quadrant-out $(FLOW_BUILD)/quadrant/outline.mk \
+		--top-out $(FLOW_BUILD)/spike_router/outline.mk
+
+PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+# one level through the stock flow's stages: $(1) level, $(2) netlist,
+# $(3) constraints, $(4) views of the blocks that it holds
+define FLOW_LEVEL
+$(1)_ORFS = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$$(FLOW_DIR)/$(1)/config.mk \
+	WORK_HOME=$$(FLOW_BUILD)/$(1)/orfs \
+	FLOW_BUILD=$$(FLOW_BUILD) \
+	SYNTH_NETLIST_FILES=$(2) \
+	SDC_FILE=$(3)
+$(1)_RESULTS = $$(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
+$(1)_SCRIPTS = $$(FLOW_DIR)/$(1)/config.mk $$(wildcard $$(FLOW_DIR)/$(1)/*.tcl) $$(wildcard $$(FLOW_DIR)/common/*.tcl)
+
+$$($(1)_RESULTS)/1_synth.odb: $(2) $(3) $(4) | $$(FLOW_BUILD)/$(1)/outline.mk
+	mkdir -p $$($(1)_RESULTS)
+	cp $(2) $$($(1)_RESULTS)/1_2_yosys.v
+	cp $(3) $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$($(1)_ORFS) do-1_synth
+
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$(FLOW_BUILD)/$(1)/outline.mk $$($(1)_SCRIPTS)
+	$$($(1)_ORFS) do-floorplan
+
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb
+	$$($(1)_ORFS) do-place
+
+$$(FLOW_BUILD)/$(1)/placed.def: $$($(1)_RESULTS)/3_place.odb
+	LAYOUT_ODB=$$< LAYOUT_DEF=$$@ $$(PNR_EXE) $$(PNR_ARGS) $$(FLOW_DIR)/common/write_def.tcl
+
+$$(FLOW_BUILD)/$(1)/placed.rpt: $$($(1)_RESULTS)/3_place.odb
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(FLOW_DIR)/common/placed_report.tcl RUN_LOG_NAME_STEM=3_placed_report > $$@.log
+	grep -v -e "^read" -e "^\[INFO" -e "generated-by" -e "^(" -e "^source" $$@.log > $$@
+	grep -h -A9 -e "GRT-0096" $$@.log >> $$@
+	grep -h -e "GRT-9011" -e "GRT-0018" $$@.log >> $$@
+
+$$(FLOW_BUILD)/$(1)/placed.png: $$(FLOW_BUILD)/$(1)/placed.def
+	LAYOUT_DEF=$$< PICTURE_PNG=$$@ PICTURE_LEFS="$$(PICTURE_LEFS) $(filter %.lef,$(4))" QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -gui -exit $$(FLOW_DIR)/common/picture.tcl > $$@.log 2>&1
+	test -s $$@
+
+.PHONY: $(1)-floorplan $(1)-place $(1)-report $(1)-picture
+$(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
+$(1)-place: $$($(1)_RESULTS)/3_place.odb $$(FLOW_BUILD)/$(1)/placed.def
+$(1)-report: $$(FLOW_BUILD)/$(1)/placed.rpt
+$(1)-picture: $$(FLOW_BUILD)/$(1)/placed.png
+endef
+
+# the quadrant's views for the top, from its placed database; each corner is
+# written in a session of its own, and without the port drivers
+QUADRANT_VIEWS = $(FLOW_BUILD)/quadrant
+VIEW_WORK = $(FLOW_BUILD)/flow/views
+VIEW_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+VIEW_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+VIEW_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+
+$(QUADRANT_VIEWS)/quadrant_%.lib: $(FLOW_BUILD)/quadrant/orfs/results/ihp-sg13g2/quadrant/base/3_place.odb
+	mkdir -p $(VIEW_WORK)
+	VIEW_ODB=$< VIEW_SDC=$(<:.odb=.sdc) VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_LIB=$@ VIEW_CORNER=$* \
+		VIEW_WORK=$(VIEW_WORK) PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(PNR_EXE) $(PNR_ARGS) $(FLOW_DIR)/common/views.tcl > $(VIEW_WORK)/quadrant_$*.log
+
+$(QUADRANT_VIEWS)/quadrant.lef: $(FLOW_BUILD)/quadrant/orfs/results/ihp-sg13g2/quadrant/base/3_place.odb
+	mkdir -p $(VIEW_WORK)
+	VIEW_ODB=$< VIEW_LEF=$@ $(PNR_EXE) $(PNR_ARGS) $(FLOW_DIR)/common/views.tcl > $(VIEW_WORK)/quadrant_lef.log
+
+QUADRANT_VIEW_FILES = $(QUADRANT_VIEWS)/quadrant.lef $(foreach corner,slow typ fast,$(QUADRANT_VIEWS)/quadrant_$(corner).lib)
+
+.PHONY: quadrant-views
+quadrant-views: $(QUADRANT_VIEW_FILES)
+
+$(eval $(call FLOW_LEVEL,quadrant,$(QUADRANT_NETLIST),$(QUADRANT_SDC),))
+$(eval $(call FLOW_LEVEL,spike_router,$(TOP_NETLIST),$(TOP_SDC),$(QUADRANT_VIEW_FILES)))

@@ -1,0 +1,45 @@
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD ?= $(abspath $(FLOW_DIR)/../build)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export DESIGN_NAME = quadrant
+export PLATFORM = ihp-sg13g2
+
+export SYNTH_NETLIST_FILES ?= $(FLOW_BUILD)/quadrant/synth.v
+export SDC_FILE ?= $(FLOW_BUILD)/quadrant/synth.sdc
+
+# pool banks
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+export CORNERS = slow fast
+
+# floorplan
+include $(FLOW_BUILD)/quadrant/outline.mk
+export MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/common/layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/quadrant/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/quadrant/pins.tcl
+export PDN_TCL = $(FLOW_DIR)/quadrant/pdn.tcl
+export MACRO_PLACE_HALO = $(FLOOR_MACRO_HALO) $(FLOOR_MACRO_HALO)
+export FLOOR_PIN_LAYERS = Metal4
+export FLOOR_CAPTURE_ROWS = 3
+export FLOOR_CORE_PIN_PITCH = 4.8
+export FLOOR_LINK_PIN_PITCH = 2.4
+
+# scan: twelve chains on clk, stitched after the first placement
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+export SCAN_CHAINS = clk 0 11
+export SCAN_MAX_LENGTH = 256
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_RESIZE_TCL = $(FLOW_DIR)/common/place_repair.tcl

@@ -1,0 +1,55 @@
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD ?= $(abspath $(FLOW_DIR)/../build)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+VIEWS = $(FLOW_BUILD)/quadrant
+
+export DESIGN_NAME = spike_router
+export PLATFORM = ihp-sg13g2
+
+export SYNTH_NETLIST_FILES ?= $(FLOW_BUILD)/spike_router/synth.v
+export SDC_FILE ?= $(FLOW_BUILD)/spike_router/synth.sdc
+
+# source and fan-out tables, and the quadrants as hardened blocks
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+	$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	$(VIEWS)/quadrant.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds \
+	$(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(VIEWS)/quadrant_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
+	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+	$(VIEWS)/quadrant_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+	$(VIEWS)/quadrant_typ.lib
+export CORNERS = slow fast
+
+# floorplan
+include $(FLOW_BUILD)/spike_router/outline.mk
+export MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/common/layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/spike_router/macros.tcl
+export MACRO_PLACE_HALO = $(FLOOR_MACRO_HALO) $(FLOOR_MACRO_HALO)
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/spike_router/pins.tcl
+export PDN_TCL = $(FLOW_DIR)/spike_router/pdn.tcl
+export FLOOR_PIN_LAYERS = Metal4
+export FLOOR_CAPTURE_ROWS = 3
+export FLOOR_SIDE_PIN_LAYERS = Metal3 Metal5
+export FLOOR_DMA_END = 120
+
+# scan: chains 0 to 11 on clk, 12 and 13 on dma_clk, 14 and 15 on reg_clk
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+export SCAN_CHAINS = clk 0 11 dma_clk 12 13 reg_clk 14 15
+export SCAN_MAX_LENGTH = 256
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_RESIZE_TCL = $(FLOW_DIR)/common/place_repair.tcl
