@@ -1,0 +1,4 @@
+# place and route runs on laypnr, which takes OpenROAD's commands and the stock flow's scripts
+PNR_EXE ?= $(shell command -v laypnr)
+export OPENROAD_EXE = $(PNR_EXE)
+PNR_ARGS = -exit -no_init -no_splash -threads $(NUM_CORES)
