@@ -178,15 +178,23 @@ After reset every core is in tick 0. A core pulses ``core_done`` for one or more
 cycles once it has finished tick *T*. It must do so only after its last spike of
 tick *T* has been accepted. A spike accepted in the same cycle as its core's
 ``core_done`` belongs to tick *T*. Further pulses in the same tick have no
-effect.
+effect. ``core_done`` must be low in the cycle in which ``core_tick`` is high: a
+pulse in that cycle is ignored, and one in an earlier cycle counts for the tick
+that is ending.
 
 The tick advances when every core has pulsed ``core_done`` in the current tick
-and every event of the current tick has been accepted by its core. All sixteen
-``core_tick`` outputs are then high in the same single cycle. That cycle starts at
-most six cycles after the cycle in which the last of these conditions was met
-(the last ``core_done`` pulse or the acceptance of the last event). Exactly one
+and the current slot of every quadrant has drained. A slot has drained when
+every event of it has been accepted by its core, and no earlier than the
+arrival of the previous tick's end-of-tick marker at the quadrant, which takes
+about 20 cycles after ``core_tick``. All sixteen ``core_tick`` outputs are then
+high in the same single cycle. That cycle starts exactly six cycles after the
+cycle in which the last of these conditions was met (the last ``core_done``
+pulse, or the acceptance of the last event), and never later. Exactly one
 ``core_tick`` pulse is given to each core for each advance. The tick counter
 (``TICK_COUNT``) counts the advances since reset.
+
+A spike accepted at the edge that ends the ``core_tick`` cycle, or later, belongs
+to the new tick.
 
 Spikes accepted after a core's ``core_done`` but before ``core_tick`` belong to
 tick *T*. The router does not wait for spikes still in its pipeline before it
