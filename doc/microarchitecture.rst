@@ -204,8 +204,11 @@ second cycle. The list of a bank ends at its tail. The events go to
 Each bank is accessed at most once a cycle. In a cycle that the walk does not
 use, a bank serves, in this order: an entry write, the return of a walked word
 to the free list, and a read of the free-list head into the prefetch register.
-An entry whose chosen bank is busy waits one cycle in the downlink FIFO, unless
-the other bank can take it at once.
+An entry whose chosen bank is busy waits one cycle in the entry register. It
+takes the other bank only when its own bank has no free word at all, and the
+toggle then points at the bank not written. Taking the other bank whenever the
+chosen one is busy lets the walk's phase decide the bank, which puts a whole
+slot into one bank and halves the walk's rate.
 
 A write takes its word from: the bank's recycle FIFO of words that the walk has
 just read, then the bank's never-used counter, then the prefetched free-list
@@ -217,8 +220,23 @@ entry that finds no word in either bank, with both free lists empty, is
 dropped at once and pulses ``pool_overflow``. When a free list holds words but
 none is prefetched yet, the entry waits for the prefetch.
 
+Each bank has a hold register and a park register behind its capture
+register, so read data never waits in the capture register and a stalled core
+cannot block a free-list prefetch. A prefetch whose data arrives reads the next
+free head in the same cycle. Prefetch starts only when the never-used counter is
+exhausted and the recycle FIFO is not full, so a return to the free list needs
+no interlock. The recycle FIFO is four words deep, which keeps small phase slips
+between the walk and the entries from spilling words to the free list.
+
+No core is given events in two successive cycles, because ``core_room`` does not
+yet count the previous cycle's push. A walk of events for a single core
+therefore runs at half rate. The store holds up to nine items (eight in the
+downlink FIFO and one in the entry register), and ``down_credit`` pulses when an
+item leaves the FIFO.
+
 The slot has drained when the walk has read both lists, the egress FIFOs are
-empty and every event has been accepted.
+empty and every event has been accepted. ``slot_drained`` rises two cycles after
+the last event leaves the store.
 
 Resets and clocks
 -----------------
