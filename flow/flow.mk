@@ -78,7 +78,17 @@ $$(FLOW_BUILD)/$(1)/placed.png: $$(FLOW_BUILD)/$(1)/placed.def
 		openroad -no_init -no_splash -gui -exit $$(FLOW_DIR)/common/picture.tcl > $$@.log 2>&1
 	test -s $$@
 
-.PHONY: $(1)-floorplan $(1)-place $(1)-report $(1)-picture
+# constraints, endpoints, macros and supplies of the placed level; fails on any miss
+$(1)_LOGS = $$(FLOW_BUILD)/$(1)/orfs/logs/ihp-sg13g2/$(1)/base
+$$(FLOW_BUILD)/$(1)/place_checks.txt: $$($(1)_RESULTS)/3_place.odb $$(FLOW_DIR)/place_checks.tcl $$(FLOW_DIR)/place_checks.py
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(FLOW_DIR)/place_checks.tcl RUN_LOG_NAME_STEM=3_place_checks > $$@.log 2>&1 || true
+	python3 $$(FLOW_DIR)/place_checks.py $$@.log $$(wildcard $$($(1)_LOGS)/2_*.log $$($(1)_LOGS)/3_[0-9]*.log) > $$@.tmp \
+		|| { cat $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
+	cat $$@
+
+.PHONY: $(1)-floorplan $(1)-place $(1)-report $(1)-picture $(1)-checks
+$(1)-checks: $$(FLOW_BUILD)/$(1)/place_checks.txt
 $(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
 $(1)-place: $$($(1)_RESULTS)/3_place.odb $$(FLOW_BUILD)/$(1)/placed.def
 $(1)-report: $$(FLOW_BUILD)/$(1)/placed.rpt
@@ -113,3 +123,19 @@ quadrant-views: $(QUADRANT_VIEW_FILES)
 
 $(eval $(call FLOW_LEVEL,quadrant,$(QUADRANT_NETLIST),$(QUADRANT_SDC),))
 $(eval $(call FLOW_LEVEL,spike_router,$(TOP_NETLIST),$(TOP_SDC),$(QUADRANT_VIEW_FILES)))
+
+# the same checks on a broken copy of the placed quadrant; passes when they fail
+# on exactly the expected items
+BAD_CASES = $(FLOW_ROOT)/tests/cases/place_checks
+BAD_WORK = $(FLOW_BUILD)/flow/place_checks_bad
+.PHONY: quadrant-checks-bad
+quadrant-checks-bad: $(quadrant_RESULTS)/3_place.odb
+	mkdir -p $(BAD_WORK)
+	PLACE_CHECKS_GOOD=$< PLACE_CHECKS_ODB=$(BAD_WORK)/bad.odb $(PNR_EXE) $(PNR_ARGS) $(BAD_CASES)/break.tcl > $(BAD_WORK)/break.log 2>&1
+	grep -v set_output_delay $(FLOW_ROOT)/constraints/quadrant.sdc > $(BAD_WORK)/bad.sdc
+	echo 'set_false_path -from [get_ports no_such_port]' >> $(BAD_WORK)/bad.sdc
+	PLACE_CHECKS_ODB=$(BAD_WORK)/bad.odb PLACE_CHECKS_SDC=$(BAD_WORK)/bad.sdc \
+		$(quadrant_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/place_checks.tcl RUN_LOG_NAME_STEM=3_place_checks_bad > $(BAD_WORK)/checks.log 2>&1 || true
+	! python3 $(FLOW_DIR)/place_checks.py $(BAD_WORK)/checks.log > $(BAD_WORK)/checks.txt
+	grep "^FAIL" $(BAD_WORK)/checks.txt | cut -d' ' -f2 | tr -d : | diff - $(BAD_CASES)/expected_failures.txt
+	@echo "placement checks fail on the broken quadrant as expected"

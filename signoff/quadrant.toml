@@ -44,11 +44,6 @@ what = "unread_input"
 names = ["down_data[26]", "down_data[27]", "down_data[28]", "down_data[29]", "down_data[30]", "down_data[31]"]
 reason = "bits 31 to 26 of a downlink item are always zero"
 
-[[allow]]
-what = "unread_input"
-names = ["down_data[22]"]
-reason = "the top drops delays of SLOT_COUNT or more, so with 16 slots the top delay bit is always zero"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
