@@ -25,3 +25,29 @@ synth-slots-%: $(BUILD)/synth/slots-%/router_pkg.sv
 	$(call synthesize,spike_router,$(BUILD)/synth/slots-$*/spike_router.v,$(BUILD)/synth/slots-$*/spike_router,$<)
 
 -include flow/flow.mk
+include scripts/checks.mk
+
+# protocol models, run outside CI
+MODEL_BUILD = $(BUILD)/model
+MODEL_C_FLAGS = -O2 -mcx16
+
+.PHONY: model model-tick_barrier model-slot_store
+model: model-tick_barrier model-slot_store
+
+model-tick_barrier: models/tick_barrier.m
+	mkdir -p $(MODEL_BUILD)
+	rumur --threads 4 $< -o $(MODEL_BUILD)/tick_barrier.c
+	cc $(MODEL_C_FLAGS) -o $(MODEL_BUILD)/tick_barrier $(MODEL_BUILD)/tick_barrier.c -lpthread
+	$(MODEL_BUILD)/tick_barrier
+
+# deadlock is checked inside the model as two bounded waits
+model-slot_store: models/slot_store.m
+	mkdir -p $(MODEL_BUILD)
+	rumur --threads 4 --deadlock-detection off --pack-state off $< -o $(MODEL_BUILD)/slot_store.c
+	cc $(MODEL_C_FLAGS) -o $(MODEL_BUILD)/slot_store $(MODEL_BUILD)/slot_store.c -lpthread
+	$(MODEL_BUILD)/slot_store
+
+# the checks of every landing
+.PHONY: ci
+ci:
+	scripts/ci.sh

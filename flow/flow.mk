@@ -139,3 +139,16 @@ quadrant-checks-bad: $(quadrant_RESULTS)/3_place.odb
 	! python3 $(FLOW_DIR)/place_checks.py $(BAD_WORK)/checks.log > $(BAD_WORK)/checks.txt
 	grep "^FAIL" $(BAD_WORK)/checks.txt | cut -d' ' -f2 | tr -d : | diff - $(BAD_CASES)/expected_failures.txt
 	@echo "placement checks fail on the broken quadrant as expected"
+
+# the netlist of a placed level, for the equivalence check
+define PLACED_NETLIST
+$$(FLOW_BUILD)/$(1)/placed.v: $$($(1)_RESULTS)/3_place.odb $$(FLOW_DIR)/write_netlist.tcl
+	LAYOUT_ODB=$$< LAYOUT_NETLIST=$$@ $$(PNR_EXE) $$(PNR_ARGS) $$(FLOW_DIR)/write_netlist.tcl > $$@.log 2>&1 \
+		|| { tail -n 20 $$@.log; exit 1; }
+
+.PHONY: eqcheck-placed-$(1)
+eqcheck-placed-$(1): $$(FLOW_BUILD)/$(1)/placed.v
+	$$(MAKE) --no-print-directory eqcheck-$(1) NETLIST=$$<
+endef
+
+$(foreach level,quadrant spike_router,$(eval $(call PLACED_NETLIST,$(level))))

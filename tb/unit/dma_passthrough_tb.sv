@@ -60,9 +60,16 @@ module dma_passthrough_tb;
     reset_first = dma_rst_pin_n;
   end
 
+  // nothing is judged before the first reset has reached both stages
+  logic judged = 1'b0;
+  initial begin
+    repeat (4) @(posedge dma_clk);
+    judged = 1'b1;
+  end
+
   // drive and compare away from the edge
   always @(negedge dma_clk) begin
-    if (eastbound_out !== east_expected[1] || westbound_out !== west_expected[1]) begin
+    if (judged && (eastbound_out !== east_expected[1] || westbound_out !== west_expected[1])) begin
       errors++;
       $display("ERROR at %0t ns: out %h %h, expected %h %h", $time, eastbound_out, westbound_out, east_expected[1], west_expected[1]);
     end
@@ -76,7 +83,8 @@ module dma_passthrough_tb;
 
   // resets at random phases, one with a pulse shorter than a cycle
   initial begin
-    #23;
+    repeat (4) @(posedge dma_clk);
+    #3;
     dma_rst_pin_n = 1'b1;
     repeat (50) @(posedge dma_clk);
     for (int n = 0; n < 30; n++) begin

@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# every step runs, and the summary line counts them; any failed step fails CI
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/    /'
+  fi
+}
+
+# sign-off runs pass on SIGNOFF PASS, OPEN or PARTIAL, and exit 1 on FAIL
+step function-quadrant signoff run signoff/quadrant.toml --only lock,design,bench,mutants --out build/ci/function-quadrant -j 8
+step function-spike_router signoff run signoff/spike_router.toml --only lock,design,bench,mutants --out build/ci/function-spike_router -j 8
+step unit-benches make unit
+step place-quadrant make quadrant-place
+step place-checks-quadrant make quadrant-checks
+step place-checks-bad make quadrant-checks-bad
+step floorplan-quadrant make floorplan-check-quadrant
+step floorplan-bad make floorplan-check-bad
+step equivalence-quadrant make eqcheck-placed-quadrant
+step early-quadrant signoff run signoff/quadrant.toml --early build/quadrant/placed.def --out build/ci/early-quadrant
+step synth-spike_router make synth-spike_router
+step early-spike_router signoff run signoff/spike_router.toml --early build/spike_router/synth.v --out build/ci/early-spike_router
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
