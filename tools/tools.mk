@@ -44,3 +44,14 @@ eqcheck-%: $(if $(NETLIST),,$(BUILD)/%/synth.v)
 	RTL="$(RTL)" EQUIVALENCE_LIBERTY="$(CELL_SLOW_LIBERTY) $(MACRO_LIBERTY_$*)" \
 	EQUIVALENCE_BLACKBOX="$(BLACKBOX_$*)" EQUIVALENCE_CLOCKS="$(CLOCKS_$*)" \
 	tools/equivalence.sh $* $(or $(NETLIST),$(BUILD)/$*/synth.v) $(BUILD)/synth/$*/stages $(BUILD)/eqcheck/$*
+
+# unit testbenches, four-state, in the simulator; each must end on BENCH PASS
+UNIT_BENCHES = $(basename $(notdir $(wildcard tb/unit/*.f)))
+
+.PHONY: unit
+unit: $(addprefix unit-,$(UNIT_BENCHES))
+
+unit-%: tb/unit/%.f
+	mkdir -p $(BUILD)/unit
+	$(SIMULATOR) sim -f $< --top $* +seed=1 > $(BUILD)/unit/$*.log 2>&1 || true
+	tail -n 1 $(BUILD)/unit/$*.log | grep -qx "BENCH PASS" || { tail -n 20 $(BUILD)/unit/$*.log; exit 1; }
