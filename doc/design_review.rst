@@ -114,7 +114,7 @@ Second review
      - serious
      - The chain return is removed. A walked word that finds the FIFO full is
        pushed onto the free list by its own write in the bank's next free cycle.
-     - store model; ``long_list`` case of the ``random`` runs
+     - store model; ``recycle`` run
    * - R2-2
      - A register-port reset in the middle of a fan-out row write cleared the
        address and data registers while the synchronized request stayed high,
@@ -137,7 +137,7 @@ Second review
      - serious
      - The bank alternates per slot with a toggle bit. An entry whose bank the
        walk is using waits one cycle.
-     - ``balance`` run: rows alternating between two quadrant pairs, delay 1,
+     - ``workload`` run: rows alternating between two quadrant pairs, delay 1,
        tick lengths do not grow
    * - R2-5
      - End-of-tick markers as separate items took row and downlink cycles, so

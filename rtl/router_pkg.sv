@@ -1,6 +1,6 @@
 package router_pkg;
 
-  localparam int SLOT_COUNT = 16;
+  localparam int SLOT_COUNT = 32;
   localparam int SLOT_BITS = $clog2(SLOT_COUNT);
   localparam int DELAY_BITS = 5;
 

@@ -34,6 +34,10 @@ load_ff = 20.0
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# the bench is the top's, so the top's tables are simulated too
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
