@@ -410,8 +410,10 @@ port drives the reset directly.
   spikes and entries in flight and stored events are discarded; the tick is 0.
   The tables keep their contents, because no table write is in progress once the
   reset takes effect. A register access in progress is carried out, or
-  carried out again, once the reset ends, and is then acknowledged. From the first edge after the
-  reset ends, spikes are accepted again.
+  carried out again, once the reset ends, and is then acknowledged. The staged
+  low word of a fan-out row write and ``reg_rdata`` keep their values, and
+  ``INJECT`` is cleared. ``core_spike_ready`` rises at the first edge after the
+  reset ends, so the first spike can be accepted at the second edge.
 ``reg_rst_n`` alone
   The register port's request and acknowledge logic is reset; the address and
   data registers are not, so an access that has already crossed into the

@@ -37,6 +37,8 @@ $(FLOW_BUILD)/quadrant/outline.mk $(FLOW_BUILD)/spike_router/outline.mk &: \
 		--quadrant-out $(FLOW_BUILD)/quadrant/outline.mk \
 		--top-out $(FLOW_BUILD)/spike_router/outline.mk
 
+# the committed pictures under runs/ are kept small
+PICTURE_WIDTH ?= 1000
 PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
@@ -50,7 +52,9 @@ $(1)_ORFS = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(2) \
 	SDC_FILE=$(3)
 $(1)_RESULTS = $$(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
-$(1)_SCRIPTS = $$(FLOW_DIR)/$(1)/config.mk $$(wildcard $$(FLOW_DIR)/$(1)/*.tcl) $$(wildcard $$(FLOW_DIR)/common/*.tcl)
+# the scripts that shape the layout; reports and pictures are left out
+$(1)_SCRIPTS = $$(FLOW_DIR)/$(1)/config.mk $$(wildcard $$(FLOW_DIR)/$(1)/*.tcl) \
+	$$(filter-out %/picture.tcl %/views.tcl %/placed_report.tcl %/write_def.tcl,$$(wildcard $$(FLOW_DIR)/common/*.tcl))
 
 $$($(1)_RESULTS)/1_synth.odb: $(2) $(3) $(4) | $$(FLOW_BUILD)/$(1)/outline.mk
 	mkdir -p $$($(1)_RESULTS)
@@ -74,7 +78,7 @@ $$(FLOW_BUILD)/$(1)/placed.rpt: $$($(1)_RESULTS)/3_place.odb
 	grep -h -e "GRT-9011" -e "GRT-0018" $$@.log >> $$@
 
 $$(FLOW_BUILD)/$(1)/placed.png: $$(FLOW_BUILD)/$(1)/placed.def
-	LAYOUT_DEF=$$< PICTURE_PNG=$$@ PICTURE_LEFS="$$(PICTURE_LEFS) $(filter %.lef,$(4))" QT_QPA_PLATFORM=offscreen \
+	LAYOUT_DEF=$$< PICTURE_PNG=$$@ PICTURE_WIDTH=$$(PICTURE_WIDTH) PICTURE_LEFS="$$(PICTURE_LEFS) $(filter %.lef,$(4))" QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -gui -exit $$(FLOW_DIR)/common/picture.tcl > $$@.log 2>&1
 	test -s $$@
 

@@ -12,4 +12,4 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
-save_image -area $area -width 2400 $::env(PICTURE_PNG)
+save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
