@@ -93,8 +93,22 @@ def level_area(netlist, top, areas, sizes, stop=()):
             cells += count * areas[twin or master]
         else:
             raise SystemExit(f"outline: {netlist} instantiates {master}, which no Liberty or LEF names")
+    cells += split_ties(netlist, areas)
     return {"cells": cells, "macros": macros, "flops": flops, "blocks": blocks,
             "instances": sum(counts.values())}
+
+
+# the floorplan gives every constant pin a tie cell of its own, where synthesis
+# shares one (about 12,700 um2 in a quadrant, mostly the reset pins of the
+# flops that have no reset)
+def split_ties(netlist, areas):
+    with open(netlist) as handle:
+        text = handle.read()
+    added = 0.0
+    for master, net in re.findall(r"(sg13g2_tie(?:hi|lo))\s+\S+\s*\(\s*\.L_(?:HI|LO)\(([^)]+)\)", text):
+        loads = text.count(f"({net})") - 1
+        added += max(loads - 1, 0) * areas[master]
+    return added
 
 
 def snap(value, step, how=round):
