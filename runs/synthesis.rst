@@ -13,7 +13,7 @@ they are. The tool's own lines are kept in ``tools/logs/synthesis.txt``.
 Cells against the plan
 ----------------------
 
-``SLOT_COUNT`` is 16, as in the package.
+Run ``synth-1`` was made with ``SLOT_COUNT`` at 16.
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +98,7 @@ the ``CONFIG`` value.
      - 0.01
 
 No accepted value reaches 12,000 cells. A count of 32 comes nearest, at 7,262
-cells, and is the recommended value. It raises the longest delay to 31 ticks
+cells, and was adopted. It raises the longest delay to 31 ticks
 and costs 44,000 um2 per quadrant. The slack figures are synthesis estimates
 with estimated wires, and move by a few tenths of a nanosecond from one build
 to the next.
@@ -124,3 +124,15 @@ hold unknown constants in the arms that no select reaches in the if-else chains
 of some registers, and the netlist may take any value there. A netlist with one NAND gate turned into a NOR
 gate was reported as different at both levels. The crossing, structure and
 slack checks need the routed layout and were not run.
+
+Second synthesis
+----------------
+
+Run ``synth-2`` is ``make synth`` with ``SLOT_COUNT`` at 32, at commit
+``e7a2b3d``. The quadrant has 7,264 cells (338,629 um2 with its two banks,
+179,189 um2 without) and 2,690 flops, with +0.62 ns by the estimate. The top's
+own logic has 10,053 cells and 2,986 flops. Its estimate shows -0.65 ns on the
+32-bit entry counter of the distributor (``entry_count[1]`` to
+``entry_count[31]``), a ripple carry that placement's repair closes (+1.129 ns
+in ``place-2``). The quadrant stays 40% under its estimate of 12,000 cells, and
+is left so: no logic is added to reach a size.
