@@ -274,8 +274,43 @@ The top's ``clk`` tree starts at the west port and feeds the four quadrant
 clock pins. ``dma_clk`` feeds only the DMA stages at the two ends of the spine,
 and ``reg_clk`` only the register port.
 
-The floorplan's sizes follow from synthesis and are recorded with each run in
-the run records.
+Sizes
+~~~~~
+
+The outline is derived from the synthesized netlists by the floorplan script.
+Each flop is counted as its scan twin, and each constant pin as a tie cell of
+its own, because that is what the floorplan holds. The quadrant's core takes
+its cells and its two banks at 53%. The die's width is the larger of twice the
+quadrant's width plus the channel, and the row of table SRAMs (four macros, the
+100 um central gap, their halos and a 60 um column at each end for the DMA
+registers). Its height then follows from the 1.6:1 outline.
+
+.. list-table:: Sizes at 32 slots (runs ``synth-2`` and ``place-3``)
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Quadrant standard cells at the floorplan
+     - 230,600 um2 (2,690 scan flops)
+   * - Quadrant pool banks
+     - 2 x 416.64 x 191.34 um = 159,440 um2
+   * - Quadrant die
+     - 1,332.00 x 567.00 um, 52.9% utilization
+   * - Top standard cells at the floorplan
+     - 269,900 um2 (2,986 scan flops)
+   * - Top SRAMs
+     - 2 x 79,720 + 2 x 150,100 = 459,640 um2
+   * - Die
+     - 2,693.76 x 1,685.88 um (1.598:1)
+   * - Spine height
+     - 511.9 um
+   * - Top utilization outside the quadrants
+     - 49.5%
+
+The row of table SRAMs sets the die's width, and with quadrants of the
+synthesized size the 1.6:1 outline leaves the top at 49.5% rather than 52%.
+The outline is kept and the difference is recorded as an open item, because
+no logic is added to reach a size.
 
 Verification
 ------------
