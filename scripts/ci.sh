@@ -27,6 +27,8 @@ step() {
 step function-quadrant signoff run signoff/quadrant.toml --only lock,design,bench,mutants --out build/ci/function-quadrant -j 8
 step function-spike_router signoff run signoff/spike_router.toml --only lock,design,bench,mutants --out build/ci/function-spike_router -j 8
 step unit-benches make unit
+step xcheck-rtl make xcheck-rtl
+step xcheck-bad make xcheck-bad
 step place-quadrant make quadrant-place
 step place-checks-quadrant make quadrant-checks
 step place-checks-bad make quadrant-checks-bad
@@ -35,6 +37,7 @@ step floorplan-bad make floorplan-check-bad
 step equivalence-quadrant make eqcheck-placed-quadrant
 step early-quadrant signoff run signoff/quadrant.toml --early build/quadrant/placed.def --out build/ci/early-quadrant
 step synth-spike_router make synth-spike_router
+step xcheck-netlist make xcheck-netlist
 step early-spike_router signoff run signoff/spike_router.toml --early build/spike_router/synth.v --out build/ci/early-spike_router
 
 echo
