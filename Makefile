@@ -8,12 +8,25 @@ synth: synth-quadrant synth-spike_router
 synth-quadrant: $(BUILD)/quadrant/synth.v $(BUILD)/quadrant/synth.sdc
 synth-spike_router: $(BUILD)/spike_router/synth.v $(BUILD)/spike_router/synth.sdc
 
-$(BUILD)/%/synth.v: $(RTL) constraints/%.sdc tools/synth.tcl tools/tools.mk
+# a stamp whose date moves only when the content of its inputs changes, so
+# that a fresh checkout over a kept build folder redoes nothing
+.PHONY: always
+$(BUILD)/stamps/%.sha: always
+	mkdir -p $(@D)
+	sha256sum $(STAMP_INPUTS_$*) > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+STAMP_INPUTS_synth-quadrant = $(RTL) constraints/quadrant.sdc tools/synth.tcl tools/tools.mk
+STAMP_INPUTS_synth-spike_router = $(RTL) constraints/spike_router.sdc tools/synth.tcl tools/tools.mk
+STAMP_INPUTS_sdc-quadrant = constraints/quadrant.sdc
+STAMP_INPUTS_sdc-spike_router = constraints/spike_router.sdc
+
+$(BUILD)/%/synth.v: $(BUILD)/stamps/synth-%.sha
 	$(call synthesize,$*,$@,$(BUILD)/synth/$*,rtl/router_pkg.sv)
 
-$(BUILD)/%/synth.sdc: constraints/%.sdc
+$(BUILD)/%/synth.sdc: $(BUILD)/stamps/sdc-%.sha
 	mkdir -p $(@D)
-	cp $< $@
+	cp constraints/$*.sdc $@
 
 # both levels with another slot count, on a copy of the package
 $(BUILD)/synth/slots-%/router_pkg.sv: rtl/router_pkg.sv
