@@ -62,7 +62,8 @@
       "+test=reset_core +seed=3",
       "+test=reset_reg +seed=4",
       "+test=reset_dma +seed=5",
-      "+test=barrier +seed=6"
+      "+test=barrier +seed=6",
+      "+test=drain +seed=7"
     ],
     "instance": "dut.u_quadrant_sw"
   },

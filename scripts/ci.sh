@@ -24,8 +24,8 @@ step() {
 }
 
 # sign-off runs pass on SIGNOFF PASS, OPEN or PARTIAL, and exit 1 on FAIL
-step function-quadrant signoff run signoff/quadrant.toml --only lock,design,bench,mutants --out build/ci/function-quadrant -j 8
-step function-spike_router signoff run signoff/spike_router.toml --only lock,design,bench,mutants --out build/ci/function-spike_router -j 8
+step function-quadrant signoff run signoff/quadrant.toml --only lock,design,bench,coverage,mutants --out build/ci/function-quadrant -j 8
+step function-spike_router signoff run signoff/spike_router.toml --only lock,design,bench,coverage,mutants --out build/ci/function-spike_router -j 8
 step unit-benches make unit
 step xcheck-rtl make xcheck-rtl
 step xcheck-bad make xcheck-bad

@@ -307,6 +307,9 @@ module spike_router_tb;
   int tick_delivered [MAX_TICKS][4];
   longint tick_last_event [MAX_TICKS];
   longint tick_length [MAX_TICKS];
+  longint quadrant_first_event [MAX_TICKS][4];
+  longint quadrant_last_event [MAX_TICKS][4];
+  bit quadrant_stalled [MAX_TICKS][4];
   int quadrant_pending [4];
   int pending_total = 0;
   int last_due_tick = 0;
@@ -336,6 +339,9 @@ module spike_router_tb;
       for (int q = 0; q < 4; q++) begin
         tick_pending[t][q] = 0;
         tick_delivered[t][q] = 0;
+        quadrant_first_event[t][q] = 0;
+        quadrant_last_event[t][q] = 0;
+        quadrant_stalled[t][q] = 1'b0;
       end
       tick_last_event[t] = 0;
       tick_length[t] = 0;
@@ -461,10 +467,12 @@ module spike_router_tb;
       expected_events[key]--;
       if (expected_events[key] == 0) expected_events.delete(key);
       tick_pending[tick_now][core / 4]--;
+      if (tick_delivered[tick_now][core / 4] == 0) quadrant_first_event[tick_now][core / 4] = now;
       tick_delivered[tick_now][core / 4]++;
       quadrant_pending[core / 4]--;
       pending_total--;
       tick_last_event[tick_now] = now;
+      quadrant_last_event[tick_now][core / 4] = now;
       return;
     end
     for (int t = 0; t < MAX_TICKS; t++) begin
@@ -505,6 +513,7 @@ module spike_router_tb;
   localparam int MODE_RANDOM = 2;
   localparam int MODE_WORKLOAD = 3;
   localparam int MODE_BARRIER = 4;
+  localparam int MODE_DRAIN = 5;
 
   int traffic_mode = MODE_NONE;
   bit traffic_on = 1'b0;
@@ -517,6 +526,8 @@ module spike_router_tb;
   int same_cycle_done_percent = 0;
   int late_core_percent = 0;
   int burst_stall_percent = 0;
+  int drain_stall_tick = MAX_TICKS;
+  int drain_stall_cycles = 0;
 
   logic [5:0] active_neurons [CORES][4];
   int active_count = 0;
@@ -576,6 +587,24 @@ module spike_router_tb;
     end
   endfunction
 
+  // four delay-1 spikes, one of delay 2 and one of delay 7 give each quadrant 24 events a tick
+  function automatic void plan_drain();
+    for (int s = 0; s < 6; s++) begin
+      int sender = int'(draw(STREAM_CORE, 16));
+      plan[sender].push_back({10'b0, active_neurons[sender][s < 4 ? 0 : s - 3]});
+    end
+    if (tick_now < 3) plan[2 * tick_now + 1].push_back({10'b0, active_neurons[2 * tick_now + 1][3]});
+  endfunction
+
+  // all cores, all cores, odd cores, quadrants 0 and 2
+  function automatic bit stall_pattern(int round, int core);
+    case (round)
+      0, 1: return 1'b1;
+      2: return core[0];
+      default: return core[2] == 1'b0;
+    endcase
+  endfunction
+
   function automatic void begin_tick();
     int planned [4] = '{0, 0, 0, 0};
     bit generate_spikes = traffic_on && tick_now < traffic_ticks;
@@ -608,6 +637,7 @@ module spike_router_tb;
             for (int s = 0; s < spikes; s++) plan[n].push_back({10'b0, active_neurons[n][draw(STREAM_CORE, active_count)]});
           end
         end
+        MODE_DRAIN: plan_drain();
         default: ;
       endcase
     end
@@ -618,6 +648,11 @@ module spike_router_tb;
       if (n == late_core) core_wait[n] = 60 + int'(draw(STREAM_CORE, 100));
       if (n == burst_core) stall_until[n] = cycle + 20 + longint'(draw(STREAM_CORE, 80));
       wants_same_cycle_done[n] = int'(draw(STREAM_CORE, 100)) < same_cycle_done_percent;
+    end
+    if (traffic_mode == MODE_DRAIN && tick_now >= drain_stall_tick && tick_now < drain_stall_tick + 4) begin
+      for (int n = 0; n < core_count; n++) begin
+        if (stall_pattern(tick_now - drain_stall_tick, n)) stall_until[n] = cycle + longint'(drain_stall_cycles);
+      end
     end
     if (traffic_mode == MODE_CASE && generate_spikes) begin
       for (int i = 0; i < case_starts; i++) if (case_start_tick[i] == tick_now) core_wait[case_start_core[i]] = case_start_cycles[i];
@@ -675,7 +710,7 @@ module spike_router_tb;
     was_in_reset = core_in_reset;
     core_sync2 = core_sync1;
     core_sync1 = rst_n;
-    core_in_reset = !core_sync2;
+    core_in_reset = test_mode ? !rst_n : !core_sync2;
     effect_edge = !was_in_reset && core_in_reset;
     release_edge = was_in_reset && !core_in_reset;
 
@@ -708,7 +743,8 @@ module spike_router_tb;
         step_cores();
       end
     end
-    core_zero_check = core_in_reset || release_edge;
+    // in test_mode the flops leave reset at the release edge itself
+    core_zero_check = core_in_reset || (release_edge && !test_mode);
 
     if (core_started && !core_in_reset && !release_edge) begin
       if (traffic_start_request) begin
@@ -771,6 +807,7 @@ module spike_router_tb;
       end
 
       step_cores();
+      for (int n = 0; n < core_count; n++) if (!ready_level[n]) quadrant_stalled[tick_now][n / 4] = 1'b1;
 
       if (traffic_on && cycle - last_advance_cycle > 20000) begin
         fail($sformatf("no tick advance for 20000 cycles in tick %0d", tick_now));
@@ -790,6 +827,28 @@ module spike_router_tb;
     core_spike_data <= spike_data_next;
     core_event_ready <= event_ready_next;
   end
+
+  // Every event of a slot is in the store when its walk starts, and the walk
+  // reads one word a cycle from the two banks in turn. Events that reach the
+  // four cores in turn therefore leave at one a cycle once the first is taken.
+  localparam int DRAIN_SLACK = 4;
+  int drain_checks = 0;
+  int drain_worst = -1000;
+  logic [31:0] drain_slots [4] = '{0, 0, 0, 0};
+
+  function automatic void check_drain(int tick);
+    for (int q = 0; q < 4; q++) begin
+      int events = tick_delivered[tick][q];
+      int span = int'(quadrant_last_event[tick][q] - quadrant_first_event[tick][q]) + 1;
+      if (events < 8 || quadrant_stalled[tick][q]) continue;
+      drain_checks++;
+      drain_slots[q][tick % slot_count] = 1'b1;
+      if (span - events > drain_worst) drain_worst = span - events;
+      if (span > events + DRAIN_SLACK) begin
+        fail($sformatf("quadrant %0d took %0d cycles for the %0d events of slot %0d in tick %0d", q, span, events, tick % slot_count, tick));
+      end
+    end
+  endfunction
 
   function automatic void advance_tick();
     int tick = tick_now;
@@ -817,6 +876,7 @@ module spike_router_tb;
       unchecked_ticks++;
     end
 
+    if (traffic_mode == MODE_DRAIN) check_drain(tick);
     close_tick(tick);
     tick_length[tick] = cycle - tick_start_cycle;
     tick_now++;
@@ -1565,6 +1625,46 @@ module spike_router_tb;
     if (checked_ticks < 20) fail($sformatf("barrier latency checked in only %0d ticks", checked_ticks));
   endtask
 
+  task automatic run_drain();
+    int blocks [4] = '{200, 460, 720, 980};
+    int delays [4] = '{1, 2, 7, 0};
+    logic [31:0] every_slot = slot_count == 32 ? 32'hFFFF_FFFF : (32'd1 << slot_count) - 32'd1;
+    delays[3] = slot_count - 1;
+
+    // each quadrant gets four entries of a block, for its cores in turn
+    for (int b = 0; b < 4; b++) begin
+      int taken [4] = '{0, 0, 0, 0};
+      for (int i = 0; i < 8; i++) begin
+        int first = i % 4;
+        int second = (i + 2) % 4;
+        logic [20:0] entry0 = make_entry(first, taken[first], 16'(draw_word(STREAM_PROGRAM)), 1'b1);
+        logic [20:0] entry1 = make_entry(second, taken[second], 16'(draw_word(STREAM_PROGRAM)), 1'b1);
+        taken[first]++;
+        taken[second]++;
+        write_row(blocks[b] + i, make_row(entry0, entry1, delays[b]));
+      end
+    end
+    active_count = 4;
+    for (int n = 0; n < core_count; n++) begin
+      for (int k = 0; k < 4; k++) begin
+        active_neurons[n][k] = 6'(20 + k);
+        if (k < 3 || (n < 6 && n[0])) write_source(n * 64 + 20 + k, {6'd0, 10'd8, 10'(blocks[k])});
+      end
+    end
+
+    event_stall_percent = 0;
+    gap_percent = 0;
+    done_delay_max = 4;
+    drain_stall_tick = slot_count + 4;
+    drain_stall_cycles = 80;
+    start_traffic(MODE_DRAIN, slot_count + 8);
+    drain_traffic();
+    $display("drain: %0d slot walks timed, at most %0d cycles over one event a cycle", drain_checks, drain_worst);
+    for (int q = 0; q < 4; q++) begin
+      if (drain_slots[q] != every_slot) fail($sformatf("the walk rate of quadrant %0d was timed only in slots %h", q, drain_slots[q]));
+    end
+  endtask
+
   // spare words are never read by a lookup, so writes to them may overlap traffic
   task automatic spare_access(input bit rows);
     int pick = int'(draw(STREAM_PROGRAM, 3));
@@ -1603,6 +1703,21 @@ module spike_router_tb;
       reg_read_word(FANOUT_BASE + 16'(2 * row), value);
       reg_read_word(FANOUT_BASE + 16'(2 * row + 1), value);
     end
+
+    // in test_mode the port resets the core side at once and releases it at the next edge
+    test_mode = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    #1.0;
+    if (core_spike_ready !== 16'h0) fail($sformatf("core_spike_ready %04h just after rst_n fell in test_mode", core_spike_ready));
+    wait_edges(0, 3);
+    #(clk_period / 4.0);
+    rst_n = 1'b1;
+    wait_edges(0, 1);
+    #1.0;
+    if (core_spike_ready !== 16'hFFFF) fail($sformatf("core_spike_ready %04h at the first edge after rst_n rose in test_mode", core_spike_ready));
+    wait_edges(0, 2);
+    test_mode = 1'b0;
   endtask
 
   task automatic check_row_whole(input int row, input logic [63:0] old_word, input logic [63:0] new_word);
@@ -1617,6 +1732,56 @@ module spike_router_tb;
       fanout_known[row] = 1'b1;
     end else if ({high, low} !== old_word) begin
       fail($sformatf("row %0d reads %08h_%08h after a register port reset, neither old %h nor new %h", row, high, low, old_word, new_word));
+    end
+  endtask
+
+  // The core reset keeps the clk side from starting an access that the
+  // register port has taken. The port is then reset and the host drives
+  // another address and data, yet the access must be carried out, when at
+  // all, at the address and with the data of the request.
+  int held_accesses = 0;
+
+  task automatic abandon_held_access(input real lead_ns);
+    int taken = int'(draw(STREAM_PROGRAM, 16)) * 64 + 62;
+    int other = int'(draw(STREAM_PROGRAM, 16)) * 64 + 61;
+    logic [31:0] value = draw_word(STREAM_PROGRAM);
+    logic [31:0] old_word;
+    logic [31:0] read_back;
+    bit completed;
+    write_source(taken, 26'(draw_word(STREAM_PROGRAM)));
+    write_source(other, 26'(draw_word(STREAM_PROGRAM)));
+    old_word = source_mirror[taken];
+
+    assert_reset(0);
+    wait (core_in_reset);
+    op_write = 1'b1;
+    op_addr = 16'(taken);
+    op_wdata = value;
+    op_finished = 1'b0;
+    op_valid = 1'b1;
+
+    // the request is taken at the reg_clk edge after it is raised
+    wait (host_state == HOST_WAIT_ACK);
+    #(40.0 - lead_ns);
+    rst_n = 1'b1;
+    #(lead_ns + 1.0);
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    reg_addr = 16'(other);
+    reg_wdata = ~value;
+    wait (op_finished);
+    op_valid = 1'b0;
+    wait_edges(1, 2);
+    release_reset(1);
+    wait (!reg_in_reset && !core_in_reset);
+
+    reg_read_word(16'(other), read_back);
+    reg_access(1'b0, 16'(taken), 32'h0, read_back, completed);
+    if (read_back === (encode_word(57'(value[25:0]), 26) & 64'hFFFF_FFFF)) begin
+      source_mirror[taken] = read_back;
+      held_accesses++;
+    end else if (read_back !== old_word) begin
+      fail($sformatf("source word %0d reads %08h after an abandoned write of %08h, neither old %08h nor new", taken, read_back, value, old_word));
     end
   endtask
 
@@ -1659,6 +1824,8 @@ module spike_router_tb;
       wait_cycles(int'(draw(STREAM_PROGRAM, 100)));
     end
     drain_traffic();
+    for (int round = 0; round < 3; round++) abandon_held_access(15 + 5 * round);
+    $display("reset_reg: %0d of 3 abandoned writes were carried out", held_accesses);
 
     // an access cut by the reset must not have written any other word
     for (int n = 0; n < core_count; n++) reg_read_word(16'(n * 64 + active_neurons[n][0]), value);
@@ -1721,6 +1888,7 @@ module spike_router_tb;
         drain_traffic();
       end
       "barrier": run_barrier();
+      "drain": run_drain();
       "reset_core": run_reset_core();
       "reset_reg": run_reset_reg();
       "reset_dma": run_reset_dma();

@@ -141,6 +141,21 @@ def basics(slot_count):
     case.write(model.PERF_SNAPSHOT, 0)
     case.read(model.PERF_ENTRIES)
 
+    # address lines of the four table macros
+    # Every word is written before any is read back, so that two addresses
+    # that reach one word show. The tables below overwrite some of them.
+    offsets = [0] + [1 << bit for bit in range(9)]
+    for half in (0, 512):
+        for number, offset in enumerate(offsets):
+            tag = 0x9000 | (half >> 5) | number
+            case.row(half + offset, fanout_row(entry(number % 4, 1, tag), entry(0, 2, tag ^ 0xFF, valid=0), 1), check=False)
+            index = half + offset
+            case.source(index // 64, index % 64, source_word(index, 0, spare=number), check=False)
+    for half in (0, 512):
+        for offset in offsets:
+            case.read(model.FANOUT_BASE + 2 * (half + offset))
+            case.read(half + offset)
+
     # one spike, one event
     case.row(0, fanout_row(entry(1, 1, 0xA001), entry(2, 2, 0xA0FF, valid=0), 1))
     case.source(0, 0, source_word(0, 1), junk=0x2A)

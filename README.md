@@ -26,6 +26,8 @@ same tree. Each run has a record in `runs/`.
 | --- | --- | --- | --- | --- |
 | Sustained rate, `bench_events_per_cycle` | at least 2.0 | 2.0000 | bench `workload` | met in RTL simulation |
 | Tick barrier, last flag to `core_tick` | at most 6 cycles | 6 | bench assertion, all runs | met in RTL simulation |
+| Bench coverage, lines and branches | 90% | top 99.8% and 99.8%, quadrant 100% and 100% | `signoff --only coverage` | met |
+| Mutants caught (all, control) | 85%, 70% | top 96.7%, 100%; quadrant 96.7%, 95% (default draw) | `signoff --only mutants` | met; a second draw (`--seed 2`) caught 83.3% at the top, listed as open |
 | `clk` setup at the slow corner, quadrant | within 5% of 8.696 ns at placement | +1.082 ns | `place-3` | met at placement |
 | `clk` setup at the slow corner, top | within 5% at placement | +1.121 ns | `place-3` | met at placement |
 | `dma_clk`, `reg_clk` setup, top | met | +2.293 ns, +5.263 ns | `place-3` | met at placement |
