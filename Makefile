@@ -11,6 +11,7 @@ synth-spike_router: $(BUILD)/spike_router/synth.v $(BUILD)/spike_router/synth.sd
 # a stamp whose date moves only when the content of its inputs changes, so
 # that a fresh checkout over a kept build folder redoes nothing
 .PHONY: always
+.PRECIOUS: $(BUILD)/stamps/%.sha
 $(BUILD)/stamps/%.sha: always
 	mkdir -p $(@D)
 	sha256sum $(STAMP_INPUTS_$*) > $@.new
