@@ -248,12 +248,31 @@ def ecc(slot_count):
         case.read(model.INJECT)
     case.source(13, 0, source_word(1, 5))
 
+    # a single error in each bit of a source word and of a fan-out row
+    # Every source word reads rows 100 and 101, so that a wrong pointer or
+    # count bit loses their events or adds those of row 102.
+    for index in range(100, 103):
+        write_pair(case, index, fanout_row(entry(index % 4, 1, 0xC100 + index), entry(3 - index % 4, 2, 0xC200 + index), 1))
+    for bit in range(32):
+        case.write(model.INJECT, inject_a(bit))
+        case.source(5, bit, source_word(100, 2), check=False)
+    for bit in range(64):
+        row = fanout_row(entry(bit % 4, bit // 16, 0xD000 + bit), entry((bit + 1) % 4, bit % 4, 0xD100 + bit), 1)
+        case.write(model.FANOUT_BASE + 2 * (200 + bit), row & 0xFFFFFFFF)
+        case.write(model.INJECT, inject_a(bit))
+        case.write(model.FANOUT_BASE + 2 * (200 + bit) + 1, row >> 32)
+    case.source(6, 0, source_word(200, 64), check=False)
+    case.read(model.FANOUT_BASE + 2 * 263 + 1)
+
     for neuron in range(9):
         case.spike(0, 1, neuron)
     case.spike(1, 1, 1)
     case.spike(1, 1, 2)
     case.spike(1, 13, 0)
     case.spike(2, 13, 0)
+    for bit in range(32):
+        case.spike(3, 5, bit)
+    case.spike(3, 6, 0)
     case.run(6)
     case.drain()
     case.check_counters()
