@@ -13,8 +13,8 @@ QUADRANT_SDC ?= $(FLOW_BUILD)/quadrant/synth.sdc
 TOP_NETLIST ?= $(FLOW_BUILD)/spike_router/synth.v
 TOP_SDC ?= $(FLOW_BUILD)/spike_router/synth.sdc
 
-# outline: utilizations, aspect, channel, port strips, halos and central gap,
-# with a column at each end of the SRAM row where the dma bus meets its registers
+# outline: utilizations, aspect, channel, port strips, halos, the SRAM row's
+# central gap and the routing channel between the row and the north quadrants
 OUTLINE_ARGS = \
 	--quadrant-utilization 0.53 \
 	--top-utilization 0.52 \
@@ -23,7 +23,7 @@ OUTLINE_ARGS = \
 	--strip 20 \
 	--halo 10 \
 	--spine-gap 100 \
-	--row-end 60 \
+	--row-channel 20 \
 	--quadrant-margin 4.8 3.78 \
 	--top-margin 4.8 3.78
 
@@ -42,6 +42,10 @@ PICTURE_WIDTH ?= 1000
 PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
+# hooks of the stages after placement, and scripts that only report or draw
+LATE_HOOKS = cts_repair.tcl route_layers.tcl global_route.tcl
+REPORT_SCRIPTS = picture.tcl views.tcl placed_report.tcl routed_report.tcl write_def.tcl
+
 # one level through the stock flow's stages: $(1) level, $(2) netlist,
 # $(3) constraints, $(4) views of the blocks that it holds
 define FLOW_LEVEL
@@ -52,9 +56,11 @@ $(1)_ORFS = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(2) \
 	SDC_FILE=$(3)
 $(1)_RESULTS = $$(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
-# the scripts that shape the layout; reports and pictures are left out
-$(1)_SCRIPTS = $$(FLOW_DIR)/$(1)/config.mk $$(wildcard $$(FLOW_DIR)/$(1)/*.tcl) \
-	$$(filter-out %/picture.tcl %/views.tcl %/placed_report.tcl %/write_def.tcl,$$(wildcard $$(FLOW_DIR)/common/*.tcl))
+# the scripts that shape the floorplan and placement; reports, pictures and
+# the hooks of later stages are left out
+$(1)_SCRIPTS = $$(FLOW_DIR)/$(1)/config.mk \
+	$$(filter-out $$(addprefix %/,$$(LATE_HOOKS)),$$(wildcard $$(FLOW_DIR)/$(1)/*.tcl)) \
+	$$(filter-out $$(addprefix %/,$$(LATE_HOOKS) $$(REPORT_SCRIPTS)),$$(wildcard $$(FLOW_DIR)/common/*.tcl))
 
 $$($(1)_RESULTS)/1_synth.odb: $(2) $(3) $(4) | $$(FLOW_BUILD)/$(1)/outline.mk
 	mkdir -p $$($(1)_RESULTS)
@@ -91,17 +97,60 @@ $$(FLOW_BUILD)/$(1)/place_checks.txt: $$($(1)_RESULTS)/3_place.odb $$(FLOW_DIR)/
 	mv $$@.tmp $$@
 	cat $$@
 
+# clock tree, global route, detailed route with fill, and finishing; each
+# stage starts from the database that the one before it saved
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$(FLOW_DIR)/common/cts_repair.tcl
+	$$($(1)_ORFS) do-cts
+
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$(FLOW_DIR)/common/route_layers.tcl \
+		$$(wildcard $$(FLOW_DIR)/$(1)/global_route.tcl)
+	$$($(1)_ORFS) do-5_1_grt
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
+	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
+	$$($(1)_ORFS) do-finish
+
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb
+	$$($(1)_ORFS) do-gds
+
+# the files that sign-off reads; the DEF is the one that the GDS was streamed from
+$$(FLOW_BUILD)/$(1)/final.def: $$($(1)_RESULTS)/6_final.odb
+	cp $$($(1)_RESULTS)/6_final.def $$@
+
+$$(FLOW_BUILD)/$(1)/final.gds: $$($(1)_RESULTS)/6_final.gds
+	cp $$< $$@
+
+$$(FLOW_BUILD)/$(1)/routed.rpt: $$($(1)_RESULTS)/6_final.odb $$(FLOW_DIR)/common/routed_report.tcl
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(FLOW_DIR)/common/routed_report.tcl RUN_LOG_NAME_STEM=6_routed_report > $$@.log
+	sed -n '/^slack on extracted wires/,$$$$p' $$@.log | grep -v -e "^\[INFO" -e "^Elapsed" > $$@
+
+$$(FLOW_BUILD)/$(1)/routed.png: $$(FLOW_BUILD)/$(1)/final.def
+	LAYOUT_DEF=$$< PICTURE_PNG=$$@ PICTURE_WIDTH=$$(PICTURE_WIDTH) PICTURE_LEFS="$$(PICTURE_LEFS) $(filter %.lef,$(4))" QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -gui -exit $$(FLOW_DIR)/common/picture.tcl > $$@.log 2>&1
+	test -s $$@
+
 .PHONY: $(1)-floorplan $(1)-place $(1)-report $(1)-picture $(1)-checks
 $(1)-checks: $$(FLOW_BUILD)/$(1)/place_checks.txt
 $(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
 $(1)-place: $$($(1)_RESULTS)/3_place.odb $$(FLOW_BUILD)/$(1)/placed.def
 $(1)-report: $$(FLOW_BUILD)/$(1)/placed.rpt
 $(1)-picture: $$(FLOW_BUILD)/$(1)/placed.png
+
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-routed-report $(1)-routed-picture
+$(1)-cts: $$($(1)_RESULTS)/4_cts.odb
+$(1)-grt: $$($(1)_RESULTS)/5_1_grt.odb
+$(1)-route: $$($(1)_RESULTS)/5_route.odb
+$(1)-final: $$(FLOW_BUILD)/$(1)/final.def $$(FLOW_BUILD)/$(1)/final.gds
+$(1)-routed-report: $$(FLOW_BUILD)/$(1)/routed.rpt
+$(1)-routed-picture: $$(FLOW_BUILD)/$(1)/routed.png
 endef
 
-# the quadrant's views for the top, from its placed database; each corner is
+# the quadrant's views for the top, from its routed database; each corner is
 # written in a session of its own, and without the port drivers
 QUADRANT_VIEWS = $(FLOW_BUILD)/quadrant
+QUADRANT_FINAL = $(FLOW_BUILD)/quadrant/orfs/results/ihp-sg13g2/quadrant/base/6_final.odb
 VIEW_WORK = $(FLOW_BUILD)/flow/views
 VIEW_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -110,17 +159,17 @@ VIEW_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 VIEW_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
 
-$(QUADRANT_VIEWS)/quadrant_%.lib: $(FLOW_BUILD)/quadrant/orfs/results/ihp-sg13g2/quadrant/base/3_place.odb
+$(QUADRANT_VIEWS)/quadrant_%.lib: $(QUADRANT_FINAL) $(QUADRANT_SDC) $(FLOW_DIR)/common/views.tcl
 	mkdir -p $(VIEW_WORK)
-	VIEW_ODB=$< VIEW_SDC=$(<:.odb=.sdc) VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_LIB=$@ VIEW_CORNER=$* \
-		VIEW_WORK=$(VIEW_WORK) PLATFORM_DIR=$(PLATFORM_DIR) \
+	VIEW_ODB=$< VIEW_SPEF=$(<:.odb=.spef) VIEW_SDC=$(QUADRANT_SDC) SDC_SKIP_DRIVERS=1 \
+		VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_LIB=$@ VIEW_CORNER=$* \
 		$(PNR_EXE) $(PNR_ARGS) $(FLOW_DIR)/common/views.tcl > $(VIEW_WORK)/quadrant_$*.log
 
-$(QUADRANT_VIEWS)/quadrant.lef: $(FLOW_BUILD)/quadrant/orfs/results/ihp-sg13g2/quadrant/base/3_place.odb
+$(QUADRANT_VIEWS)/quadrant.lef: $(QUADRANT_FINAL)
 	mkdir -p $(VIEW_WORK)
 	VIEW_ODB=$< VIEW_LEF=$@ $(PNR_EXE) $(PNR_ARGS) $(FLOW_DIR)/common/views.tcl > $(VIEW_WORK)/quadrant_lef.log
 
-QUADRANT_VIEW_FILES = $(QUADRANT_VIEWS)/quadrant.lef $(foreach corner,slow typ fast,$(QUADRANT_VIEWS)/quadrant_$(corner).lib)
+QUADRANT_VIEW_FILES = $(QUADRANT_VIEWS)/quadrant.lef $(QUADRANT_VIEWS)/final.gds $(foreach corner,slow typ fast,$(QUADRANT_VIEWS)/quadrant_$(corner).lib)
 
 .PHONY: quadrant-views
 quadrant-views: $(QUADRANT_VIEW_FILES)

@@ -8,18 +8,12 @@ foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(VIEW_ODB)
+read_spef $::env(VIEW_SPEF)
 
-# a port driver in the view would be counted into every arc of the block
-set file [open $::env(VIEW_SDC)]
-set lines [lsearch -all -inline -not -regexp [split [read $file] \n] {^\s*set_driving_cell}]
-close $file
-set sdc $::env(VIEW_WORK)/[file rootname [file tail $::env(VIEW_LIB)]].sdc
-set file [open $sdc w]
-puts $file [join $lines \n]
-close $file
-read_sdc $sdc
+# the constraints as after the tree; SDC_SKIP_DRIVERS keeps the port driver out,
+# which would otherwise be counted into every arc of the view
+set ::clock_tree_built 1
+source $::env(VIEW_SDC)
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name quadrant_$::env(VIEW_CORNER) -cell_name quadrant $::env(VIEW_LIB)

@@ -43,3 +43,23 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 # placement
 export PLACE_DENSITY = 0.60
 export POST_RESIZE_TCL = $(FLOW_DIR)/common/place_repair.tcl
+
+# clock tree: Liberty allows a fanout of 8, clock nets included
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/common/cts_repair.tcl
+export LAYOUT_SDC := $(SDC_FILE)
+
+# repair after the tree
+# Hold is padded to 0.1 ns because the pool banks' input checks read tighter
+# at sign-off than in the flow. Delay cells are kept out, so hold is repaired
+# with buffers.
+export HOLD_SLACK_MARGIN = 0.1
+export DONT_USE_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+
+# global and detailed route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/quadrant/global_route.tcl
+
+# finishing: decap cells break M1.b, so the rows are filled with plain fill cells
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
