@@ -128,7 +128,7 @@ def main():
     parser.add_argument("--strip", type=float, required=True)
     parser.add_argument("--halo", type=float, required=True)
     parser.add_argument("--spine-gap", type=float, required=True)
-    parser.add_argument("--row-end", type=float, required=True)
+    parser.add_argument("--row-channel", type=float, required=True)
     parser.add_argument("--quadrant-margin", type=float, nargs=2, required=True)
     parser.add_argument("--top-margin", type=float, nargs=2, required=True)
     parser.add_argument("--quadrant-out", required=True)
@@ -148,10 +148,10 @@ def main():
     edge, edge_y = args.top_margin
     channel = snap(args.channel, SITE_WIDTH)
 
-    # sram row: end column, source, fan-out, gap, fan-out, source, end column
+    # sram row: source, fan-out, gap, fan-out, source, each with its halo
     source = sizes["RM_IHPSG13_1P_512x32_c2_bm_bist"]
     fanout = sizes["RM_IHPSG13_1P_512x64_c2_bm_bist"]
-    row_width = (2 * source[0] + 2 * fanout[0] + args.spine_gap + 2 * (args.row_end + args.halo)
+    row_width = (2 * source[0] + 2 * fanout[0] + args.spine_gap + 2 * args.halo
                  + 2 * 2 * args.halo + 4 * SITE_WIDTH)
 
     def quadrant_shape(die_width):
@@ -194,8 +194,8 @@ def main():
         raise SystemExit(f"outline: a quadrant core of {core_height:.2f} um is too low for its pool banks")
     if die_width - 2 * edge < row_width - 1e-6:
         raise SystemExit(f"outline: a core of {die_width - 2 * edge:.2f} um is too narrow for the SRAM row")
-    if spine_height < fanout[1] + 2 * args.halo + 2 * 40:
-        raise SystemExit(f"outline: a spine of {spine_height:.2f} um leaves no bands beside the SRAM row")
+    if spine_height < fanout[1] + 2 * args.halo + args.row_channel + 100:
+        raise SystemExit(f"outline: a spine of {spine_height:.2f} um leaves no band under the SRAM row")
 
     figures = {
         "quadrant_cells_um2": quadrant["cells"], "quadrant_macros_um2": quadrant["macros"],
@@ -218,7 +218,7 @@ def main():
         f"export FLOOR_CHANNEL = {channel:.3f}",
         f"export FLOOR_STRIP = {args.strip}",
         f"export FLOOR_SPINE_GAP = {args.spine_gap}",
-        f"export FLOOR_ROW_END = {args.row_end}",
+        f"export FLOOR_ROW_CHANNEL = {args.row_channel}",
         f"export FLOOR_QUADRANT_SIZE = {quadrant_width:.3f} {quadrant_height:.3f}",
     ]
     for out, lines in ((args.quadrant_out, quadrant_lines), (args.top_out, top_lines)):

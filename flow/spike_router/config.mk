@@ -14,7 +14,8 @@ export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
 	$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
 	$(VIEWS)/quadrant.lef
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds \
-	$(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+	$(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+	$(VIEWS)/final.gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
 	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
 	$(VIEWS)/quadrant_slow.lib
@@ -53,3 +54,22 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 # placement
 export PLACE_DENSITY = 0.60
 export POST_RESIZE_TCL = $(FLOW_DIR)/common/place_repair.tcl
+
+# clock tree: Liberty allows a fanout of 8, clock nets included
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/common/cts_repair.tcl
+export LAYOUT_SDC := $(SDC_FILE)
+
+# repair after the tree
+# Hold is padded to 0.1 ns, as in the quadrant, for the SRAMs' input checks.
+# Delay cells are kept out, so hold is repaired with buffers.
+export HOLD_SLACK_MARGIN = 0.1
+export DONT_USE_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+
+# global and detailed route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/spike_router/global_route.tcl
+
+# finishing: decap cells break M1.b, so the rows are filled with plain fill cells
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

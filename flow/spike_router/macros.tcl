@@ -42,9 +42,12 @@ foreach quadrant $quadrants {
   }
 }
 
-# the spine's SRAM row at mid-height, pins facing the south band: source 0,
-# fan-out 0, the central gap, fan-out 1, source 1, with an end column at each
-# end for the dma registers; the gap takes whatever width is left
+# the spine's SRAM row along its north edge, pins facing the band south of it,
+# which then holds all of the spine's logic: source 0 and fan-out 0 from the
+# west end, fan-out 1 and source 1 from the east end, and the central gap
+# between the pairs, through which the north quadrants' links and chains reach
+# the band. Above the row, a channel as wide as FLOOR_ROW_CHANNEL, kept clear
+# by the row's halo, lets those wires climb onto Metal5 and cross the row.
 set sources [flow_macros RM_IHPSG13_1P_512x32*]
 set fanouts [flow_macros RM_IHPSG13_1P_512x64*]
 if {[llength $sources] != 2 || [llength $fanouts] != 2} {
@@ -53,12 +56,13 @@ if {[llength $sources] != 2 || [llength $fanouts] != 2} {
 set spine_bottom [expr {$south_y + $quadrant_height}]
 set spine_top $north_y
 set sram_height [flow_microns [[[lindex $fanouts 0] getMaster] getHeight]]
-set row_y [flow_snap [expr {($spine_bottom + $spine_top - $sram_height) / 2}] $row_height $core_y]
+set row_y [flow_snap [expr {$spine_top - $::env(FLOOR_ROW_CHANNEL) - $sram_height}] $row_height $core_y floor]
+set channel_halo [flow_dbu [expr {$spine_top - $row_y - $sram_height}]]
 set apart [expr {2 * $::env(FLOOR_MACRO_HALO)}]
 set width(source) [flow_microns [[[lindex $sources 0] getMaster] getWidth]]
 set width(fanout) [flow_microns [[[lindex $fanouts 0] getMaster] getWidth]]
-set west_end [expr {$core_x + $::env(FLOOR_ROW_END) + $::env(FLOOR_MACRO_HALO)}]
-set east_end [expr {[flow_microns [$core xMax]] - $::env(FLOOR_ROW_END) - $::env(FLOOR_MACRO_HALO)}]
+set west_end [expr {$core_x + $::env(FLOOR_MACRO_HALO)}]
+set east_end [expr {[flow_microns [$core xMax]] - $::env(FLOOR_MACRO_HALO)}]
 
 set column(source0) [flow_snap $west_end 0.48 0 ceil]
 set column(fanout0) [flow_snap [expr {$column(source0) + $width(source) + $apart}] 0.48 0 ceil]
@@ -72,19 +76,20 @@ puts "central gap of the SRAM row: $gap um"
 set depth [expr {$::env(FLOOR_CAPTURE_ROWS) * $row_height}]
 foreach name {source0 fanout0 fanout1 source1} inst [list [lindex $sources 0] [lindex $fanouts 0] [lindex $fanouts 1] [lindex $sources 1]] {
   flow_place_macro $inst $column($name) $row_y R0
-  odb::dbBox_create $inst $halo $halo $halo $halo
+  odb::dbBox_create $inst $halo $halo $halo $channel_halo
   set members [flow_capture_region $inst capture_$name $::env(FLOOR_MACRO_HALO) $depth]
   puts "capture rows of $name hold $members flops"
 }
+set band_top [expr {$row_y - $::env(FLOOR_MACRO_HALO)}]
 
 # the dma bus registers its first stage at its entry edge and its second at
-# its exit edge, each end in a region at that end of the spine
+# its exit edge, each end in a region at that end of the band
 set ends {}
 foreach {side edge_x} [list west $core_x east [expr {[flow_microns [$core xMax]] - $::env(FLOOR_DMA_END)}]] {
   set region [odb::dbRegion_create $block dma_$side]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [flow_dbu $edge_x] [flow_dbu $spine_bottom] \
-    [flow_dbu [expr {$edge_x + $::env(FLOOR_DMA_END)}]] [flow_dbu $spine_top]
+    [flow_dbu [expr {$edge_x + $::env(FLOOR_DMA_END)}]] [flow_dbu $band_top]
   set group [odb::dbGroup_create $region dma_$side]
   dict set ends $side $group
 }

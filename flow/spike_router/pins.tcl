@@ -21,7 +21,7 @@ foreach quadrant [flow_macros quadrant] {
   }
 }
 
-# bands of the spine, from the quadrants and the SRAM row
+# the spine, from the quadrants, and the SRAM row
 set spine_bottom [flow_microns [$die yMin]]
 set spine_top [flow_microns [$die yMax]]
 foreach quadrant [flow_macros quadrant] {
@@ -63,23 +63,42 @@ proc flow_place_band {names edge low high layers} {
 
 set side_layers $::env(FLOOR_SIDE_PIN_LAYERS)
 
-# west edge, south band: scan ports in pairs, test controls and the core clock and reset
+# stretches of one edge, one for each group of ports in order from low to high,
+# each as long as its share of the ports
+proc flow_place_groups {groups edge low high layers} {
+  set total 0
+  foreach names $groups {
+    incr total [llength $names]
+  }
+  set from $low
+  foreach names $groups {
+    set to [expr {$from + ($high - $low) * [llength $names] / double($total)}]
+    flow_place_band $names $edge $from $to $layers
+    set from $to
+  }
+}
+
+# the band under the SRAM row holds all of the spine's logic, so every side
+# port lies beside it. West edge, from south to north: the dma bus at its
+# entry, with its clock and reset; the scan ports in pairs, the test controls
+# and the core clock and reset; and the register port with its clock and reset.
 set scan {}
 foreach name [flow_ports $::env(SCAN_IN_PORT)*] {
   regexp {\[([0-9]+)\]} $name -> k
   lappend scan $name "$::env(SCAN_OUT_PORT)\[$k\]"
 }
-set south_band [concat $scan [flow_ports [list $::env(SCAN_ENABLE_PORT) test_mode rst_n clk]]]
-flow_place_band $south_band west $spine_bottom [expr {$row_bottom - $halo}] $side_layers
-
-# dma bus across the SRAM row's height, on metal5 over the row
 set dma_west [concat [flow_ports {dma_clk dma_rst_n}] [flow_ports {dma_eastbound_in* dma_westbound_out*}]]
-flow_place_band $dma_west west [expr {$row_bottom - $halo}] [expr {$row_top + $halo}] Metal5
-flow_place_band [flow_ports {dma_westbound_in* dma_eastbound_out*}] east \
-  [expr {$row_bottom - $halo}] [expr {$row_top + $halo}] Metal5
+set test [concat $scan [flow_ports [list $::env(SCAN_ENABLE_PORT) test_mode rst_n clk]]]
+set register [flow_ports reg_*]
+set band_bottom [expr {$spine_bottom + $halo}]
+set band_top [expr {$row_bottom - $halo}]
+flow_place_groups [list $dma_west $test $register] west $band_bottom $band_top $side_layers
 
-# west edge, north band: the register port with its clock and reset
-flow_place_band [flow_ports reg_*] west [expr {$row_top + $halo}] $spine_top $side_layers
+# east edge: the dma bus at its exit, at the height of its entry
+set dma_east [flow_ports {dma_westbound_in* dma_eastbound_out*}]
+set dma_top [expr {$band_bottom + ($band_top - $band_bottom) * [llength $dma_west] / \
+  double([llength $dma_west] + [llength $test] + [llength $register])}]
+flow_place_band $dma_east east $band_bottom $dma_top $side_layers
 
 set left {}
 foreach bterm [$block getBTerms] {
