@@ -1,13 +1,16 @@
 Project checks
 ==============
 
-Two checks of the project's own cover targets that the sign-off command does
+Three checks of the project's own cover targets that the sign-off command does
 not measure. The floorplan check holds each placed level and its flow settings
 to the floorplan and scan targets of the specification. The x-check simulates
 ``spike_router`` in four states and fails when a control output is unknown after
-reset. Both exit non-zero on any failure, and an item that cannot be read is a
-failure. Their make targets are defined in ``scripts/checks.mk``, and the
-simulator and router commands that they use in ``tools/checks_tools.mk``.
+reset. The scan-shift check shifts patterns through every chain of each routed
+level. All three exit non-zero on any failure, and an item that cannot be read
+is a failure. The make targets of the first two are defined in
+``scripts/checks.mk`` and those of the scan-shift check in
+``scripts/scan_shift.mk``. The simulator and router commands that they use are
+in ``tools/checks_tools.mk`` and ``tools/scan_shift_tools.mk``.
 
 Floorplan and scan targets
 --------------------------
@@ -128,11 +131,69 @@ on ``build/spike_router/synth.v`` and ``build/quadrant/synth.v`` as synthesis
 last wrote them. Both use the kit's cell and SRAM models without their timing
 blocks, and write their logs to ``build/checks/xcheck/``.
 
+Scan shift
+----------
+
+``scripts/scan_shift.py`` writes a testbench for one routed level from its
+``6_final.v`` and ``scan_chains.txt``, the simulator runs it in four states, and
+the same script reads the chains back from the log. The bench holds ``scan_en``
+and ``test_mode`` high and every reset deasserted, with every other input low,
+and starts from an unknown state. The chains of one clock domain shift at a time
+at 50 ns (20 MHz) while the other clocks stay low. A flop that is clocked from
+another domain than its chain then holds its bit, and the chain fails.
+
+Every chain gets a stream of three blocks, each 16 bits longer than the longest
+chain listed: the toggling pattern 0011, whose phase differs between
+neighboring chains, a random pattern (seed 1), and the toggling pattern again,
+which pushes the random one out. ``scan_out`` is sampled after each falling
+edge, before the next bit is driven, so that a chain of *N* flops returns bit
+*t* at cycle *t* + *N*. The measured length is the lag at which both patterns
+return whole, known and unchanged. It is sought from 1 to the block length and
+must be unique. The first *N* bits at each output come from the unknown start
+state and are not compared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Item
+     - Target
+   * - chain *k*
+     - The length measured at ``scan_out[k]`` equals the length of chain *k* in
+       ``scan_chains.txt``. At the top, chains 16+12q to 27+12q are chains 0 to
+       11 of quadrant *q* and take the quadrant's lengths. *q* is read from the
+       slice of ``scan_in`` and ``scan_out`` that each quadrant instance takes
+       in ``rtl/spike_router.sv`` (0 to 3 for ``u_quadrant_sw``, ``_se``,
+       ``_nw`` and ``_ne``).
+   * - total
+     - Top only: the lengths measured on all 64 chains add up to the sum listed,
+       the top's own chains and four times the quadrant's.
+
+A chain that returns no pattern is reported with the closest lag and its count
+of wrong and unknown bits. A chain list that cannot be parsed, a chain
+count that differs from ``TOP_SCAN_CHAINS`` or ``QUAD_SCAN_CHAINS``, a netlist
+without the expected ports, a simulator error or time-out, and a log that ends
+before the last chain has been read all fail the run.
+
+``make scan-shift-quadrant`` and ``make scan-shift-spike_router`` (or ``make
+scan-shift`` for both) read the routed netlists and chain lists in
+``build/LEVEL/orfs/results/ihp-sg13g2/LEVEL/base/`` as the flow last wrote
+them, the top together with the quadrant's netlist for its four instances.
+They use the kit's cell and SRAM models without their timing blocks. The bench,
+log and report are written to ``build/scan_shift/LEVEL/``. Each run takes about
+a second.
+
+The run has no delays, so it proves the connection and length of every chain,
+not its timing at 20 MHz, which belongs to the sign-off of the ``shift`` mode.
+The order of the flops inside a chain is not compared with the list, and
+capture is not exercised.
+
 Bad inputs
 ----------
 
-Each check is seen to fail on a bad input kept in ``tests/cases/floorplan/``.
-Each target passes only when the check fails as expected.
+Each check is seen to fail on a bad input kept in ``tests/cases/floorplan/`` or
+``tests/cases/scan_shift/``. Each target passes only when the check fails as
+expected.
 
 .. list-table::
    :header-rows: 1
@@ -150,5 +211,11 @@ Each target passes only when the check fails as expected.
      - ``xcheck_reg_ack_reset.patch`` takes the register-port reset off the
        ``reg_ack`` flop in a copy of the RTL. The bench must report
        ``reg_ack`` unknown there and not on the RTL as it stands.
+   * - ``scan-shift-bad``
+     - ``break_netlist.py`` swaps the scan inputs of the flops at positions 40
+       and 50 of chain 7 in a copy of the routed quadrant's netlist, which
+       leaves ten flops in a closed loop and 214 on the chain. The failing
+       items must be exactly those in ``quadrant_failures.txt`` (chain 7).
 
-``make checks-bad`` runs both.
+``make checks-bad`` runs the first two, and ``make scan-shift-bad`` runs the
+third.
