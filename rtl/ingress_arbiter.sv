@@ -66,9 +66,13 @@ module ingress_arbiter
         .gated_clk(entry_clock)
       );
 
+      logic [UP_WIDTH-1:0] value;
+
       always_ff @(posedge entry_clock) begin
-        storage[q][entry] <= link_data[q];
+        value <= link_data[q];
       end
+
+      assign storage[q][entry] = value;
     end
   end
 
