@@ -21,6 +21,15 @@ module event_egress (
   logic [3:0] pop;
   logic [3:0] fifo_empty;
 
+  // checks, from the first reset on, because the state before it is random
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar c = 0; c < 4; c++) begin : g_core
     logic [DEPTH-1:0][15:0] entry;
     logic [DEPTH-1:0]       entry_clk;
@@ -84,7 +93,7 @@ module event_egress (
 
     assign core_room[c] = room;
 
-    no_push_when_full: assert property (@(posedge clk) disable iff (!rst_n)
+    no_push_when_full: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       push[c] |-> count != 3'(DEPTH));
 
     // output registers

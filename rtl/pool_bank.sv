@@ -368,10 +368,18 @@ module pool_bank (
   assign sram_address = use_capture ? capture_next : other_address;
   assign sram_write_data = {5'b00000, write_event, write_core, write_enable ? write_next : free_head};
 
-  // checks
-  assert property (@(posedge clk) disable iff (!rst_n) walk_read_2 && hold_valid |-> !park_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) freed_to_return |-> !return_valid || push || return_move);
-  assert property (@(posedge clk) disable iff (!rst_n) return_valid |-> recycle_full);
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> !pop_read_1 && !pop_read_2);
+  // checks, from the first reset on, because the state before it is random
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) walk_read_2 && hold_valid |-> !park_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) freed_to_return |-> !return_valid || push || return_move);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) return_valid |-> recycle_full);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) push |-> !pop_read_1 && !pop_read_2);
 
 endmodule

@@ -343,8 +343,16 @@ module slot_store
     end
   end
 
-  // checks
-  assert property (@(posedge clk) disable iff (!rst_n) fifo_push && !fifo_pop |-> fifo_count != (FIFO_BITS + 1)'(DOWN_CREDITS));
-  assert property (@(posedge clk) disable iff (!rst_n) walk_open && entry_valid |-> !(|(entry_slot & current_slot)));
+  // checks, from the first reset on, because the state before it is random
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) fifo_push && !fifo_pop |-> fifo_count != (FIFO_BITS + 1)'(DOWN_CREDITS));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) walk_open && entry_valid |-> !(|(entry_slot & current_slot)));
 
 endmodule

@@ -177,8 +177,17 @@ module spike_ingress
       marker_owed <= 1'b0;
   end
 
+  // checks, from the first reset on, because the state before it is random
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the next advance needs this marker at the store, so it cannot come first
-  marker_before_advance: assert property (@(posedge clk) disable iff (!rst_n)
+  marker_before_advance: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     tick_advance_now |-> !marker_owed);
 
   // uplink output registers
