@@ -62,13 +62,23 @@ $(1)_SCRIPTS = $$(FLOW_DIR)/$(1)/config.mk \
 	$$(filter-out $$(addprefix %/,$$(LATE_HOOKS)),$$(wildcard $$(FLOW_DIR)/$(1)/*.tcl)) \
 	$$(filter-out $$(addprefix %/,$$(LATE_HOOKS) $$(REPORT_SCRIPTS)),$$(wildcard $$(FLOW_DIR)/common/*.tcl))
 
-$$($(1)_RESULTS)/1_synth.odb: $(2) $(3) $(4) | $$(FLOW_BUILD)/$(1)/outline.mk
+# Each stage waits on a stamp of its inputs' content, which the Makefile's
+# stamp rule dates anew only when that content changes, so that a fresh
+# checkout or an unchanged netlist redoes nothing.
+STAMP_INPUTS_flow-$(1)-synth = $(2) $(3) $(4)
+STAMP_INPUTS_flow-$(1)-floorplan = $$(FLOW_BUILD)/$(1)/outline.mk $$($(1)_SCRIPTS)
+STAMP_INPUTS_flow-$(1)-cts = $$(FLOW_DIR)/common/cts_repair.tcl
+STAMP_INPUTS_flow-$(1)-grt = $$(FLOW_DIR)/common/route_layers.tcl $$(wildcard $$(FLOW_DIR)/$(1)/global_route.tcl)
+$$(FLOW_BUILD)/stamps/flow-$(1)-synth.sha: $(2) $(3) $(4)
+$$(FLOW_BUILD)/stamps/flow-$(1)-floorplan.sha: $$(FLOW_BUILD)/$(1)/outline.mk
+
+$$($(1)_RESULTS)/1_synth.odb: $$(FLOW_BUILD)/stamps/flow-$(1)-synth.sha | $$(FLOW_BUILD)/$(1)/outline.mk
 	mkdir -p $$($(1)_RESULTS)
 	cp $(2) $$($(1)_RESULTS)/1_2_yosys.v
 	cp $(3) $$($(1)_RESULTS)/1_2_yosys.sdc
 	$$($(1)_ORFS) do-1_synth
 
-$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$(FLOW_BUILD)/$(1)/outline.mk $$($(1)_SCRIPTS)
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$(FLOW_BUILD)/stamps/flow-$(1)-floorplan.sha
 	$$($(1)_ORFS) do-floorplan
 
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb
@@ -99,11 +109,10 @@ $$(FLOW_BUILD)/$(1)/place_checks.txt: $$($(1)_RESULTS)/3_place.odb $$(FLOW_DIR)/
 
 # clock tree, global route, detailed route with fill, and finishing; each
 # stage starts from the database that the one before it saved
-$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$(FLOW_DIR)/common/cts_repair.tcl
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$(FLOW_BUILD)/stamps/flow-$(1)-cts.sha
 	$$($(1)_ORFS) do-cts
 
-$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$(FLOW_DIR)/common/route_layers.tcl \
-		$$(wildcard $$(FLOW_DIR)/$(1)/global_route.tcl)
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$(FLOW_BUILD)/stamps/flow-$(1)-grt.sha
 	$$($(1)_ORFS) do-5_1_grt
 
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb

@@ -62,6 +62,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/cts_repair.tcl
 export LAYOUT_SDC := $(SDC_FILE)
 
+# repair, with room for the extracted wires: a downlink word register drove
+# 324 fF at sign-off against its 300 fF limit after a repair to the full limit
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
+
 # repair after the tree
 # Hold is padded to 0.1 ns, as in the quadrant, for the SRAMs' input checks.
 # Delay cells are kept out, so hold is repaired with buffers.
