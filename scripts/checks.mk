@@ -81,3 +81,30 @@ xcheck-bad: $(addprefix $(CHECKS_ROOT)/,$(XCHECK_RTL)) $(XCHECK_BENCH) $(CHECK_C
 
 .PHONY: checks-bad
 checks-bad: floorplan-check-bad xcheck-bad
+
+# Placement legality of a routed level's DEF, read by the router. This stands
+# in for the sign-off placement check at the top, whose reader stops on rows
+# that the quadrants interrupt.
+LEGAL_LEFS = $(CHECK_LEFS) \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+	$(CHECK_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	$(CHECKS_ROOT)/build/quadrant/quadrant.lef
+
+# $(call legal_check,def,log)
+define legal_check
+LEGAL_LEFS="$(LEGAL_LEFS)" LEGAL_DEF=$(1) $(CHECK_LAYOUT) $(CHECK_LAYOUT_ARGS) $(CHECKS_ROOT)/flow/common/legal.tcl \
+	> $(2) 2>&1; status=$$?; grep "^LEGAL" $(2) || echo "LEGAL FAIL no verdict in $(2)"; \
+	grep -q "^LEGAL PASS" $(2) && exit $$status || exit 1
+endef
+
+.PHONY: legal-spike_router legal-bad
+legal-spike_router:
+	mkdir -p $(CHECKS_BUILD)/legal
+	$(call legal_check,$(CHECKS_ROOT)/build/spike_router/final.def,$(CHECKS_BUILD)/legal/spike_router.log)
+
+# the top's DEF with one cell moved half a row up; passes when the check fails
+legal-bad:
+	mkdir -p $(CHECKS_BUILD)/legal
+	python3 $(CHECKS_ROOT)/tests/cases/legal/shift_cell.py $(CHECKS_ROOT)/build/spike_router/final.def $(CHECKS_BUILD)/legal/bad.def
+	! ( $(call legal_check,$(CHECKS_BUILD)/legal/bad.def,$(CHECKS_BUILD)/legal/bad.log) )
+	@echo "legality check fails on the moved cell as expected"
