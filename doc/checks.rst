@@ -1,16 +1,19 @@
 Project checks
 ==============
 
-Three checks of the project's own cover targets that the sign-off command does
+Four checks of the project's own cover targets that the sign-off command does
 not measure. The floorplan check holds each placed level and its flow settings
 to the floorplan and scan targets of the specification. The x-check simulates
 ``spike_router`` in four states and fails when a control output is unknown after
 reset. The scan-shift check shifts patterns through every chain of each routed
-level. All three exit non-zero on any failure, and an item that cannot be read
-is a failure. The make targets of the first two are defined in
-``scripts/checks.mk`` and those of the scan-shift check in
-``scripts/scan_shift.mk``. The simulator and router commands that they use are
-in ``tools/checks_tools.mk`` and ``tools/scan_shift_tools.mk``.
+level. The layout measurements read utilization, hold buffers, scan chains and
+clock arrival from each routed level's databases. All four exit non-zero on any
+failure, and an item that cannot be read is a failure. The make targets of the
+first two are defined in ``scripts/checks.mk``, those of the scan-shift check in
+``scripts/scan_shift.mk`` and those of the measurements in
+``scripts/measure.mk``. The simulator and router commands that they use are in
+``tools/checks_tools.mk``, ``tools/scan_shift_tools.mk`` and
+``tools/measure_tools.mk``.
 
 Floorplan and scan targets
 --------------------------
@@ -188,12 +191,84 @@ not its timing at 20 MHz, which belongs to the sign-off of the ``shift`` mode.
 The order of the flops inside a chain is not compared with the list, and
 capture is not exercised.
 
+Layout measurements
+-------------------
+
+``flow/common/measure.tcl`` runs in the router on the databases of one routed
+level in ``build/LEVEL/orfs/results/ihp-sg13g2/LEVEL/base/``, in four sessions:
+``2_floorplan.odb``, then ``6_final.odb`` with ``scan_chains.txt``, then
+``6_final.odb`` with ``6_final.spef`` and the constraints of the ``func`` mode as
+after the clock tree, once with the slow libraries and once with the fast ones.
+A corner has a session of its own because the timer mixes the delays of corners
+loaded together. The sections are joined into ``build/measure/LEVEL/measure.rpt``,
+which begins with the commit of the checkout and the date of every input, and
+``scripts/measure.py`` judges the report. It prints one row per item, ``PASS`` or
+``FAIL`` with the figure and the limit, then a count of both. A line or section
+that it cannot read is a failure of the item ``report``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Figure and limit
+   * - utilization_floorplan
+     - Standard cells and SRAMs of ``2_floorplan.odb`` over the core, less the
+       area of the quadrant instances at the top: 53% in the quadrant and 52% at
+       the top, within one point as in the floorplan check.
+   * - utilization_final
+     - The same in ``6_final.odb``, with fill and tap cells left out. Logic,
+       flops, clock gates, tie cells, every buffer and the antenna diodes are
+       counted. No limit.
+   * - hold_share
+     - Area of the cells named ``hold*`` and of any delay cell
+       (``sg13g2_dlygate*``) over the standard-cell area, fill, tap and antenna
+       cells left out: at most 8% (Design review, DR-9).
+   * - hold_naming
+     - Every cell named ``hold*`` is a buffer, an inverter or a delay cell, so
+       that the name finds the repair's cells.
+   * - chain_length
+     - No chain longer than 256 flops, in ``scan_chains.txt`` or in the
+       database.
+   * - chain_database
+     - Each chain of ``scan_chains.txt``, traced in the database from
+       ``scan_in[k]`` through buffers, inverters and scan-data pins to
+       ``scan_out[k]``, holds the same flops in the same order.
+   * - chain_ends
+     - No chain ends on a synchronizer's first stage.
+   * - synchronizers
+     - Every module named ``u_*sync*`` holds a flop named ``capture``, the first
+       stage of both ``sync_2ff`` and ``reset_sync``. The top must hold at
+       least one such module.
+   * - scan_flops
+     - Every scan flop of the database is on a traced chain.
+   * - clock_CORNER_CLOCK_GROUP
+     - Minimum, maximum, mean and spread (skew) of the late arrival of the
+       rising edge, derates included, at the clock pins of the port registers
+       (``port``), of all registers (``all``), of the SRAMs (``macro``) and of
+       the quadrant instances at the top (``partition``). The port registers
+       are the flops whose data or scan-data pin an input port reaches through
+       logic, and the flops that reach an output port. No limit, because the
+       sign-off command judges port-register skew.
+
+The figures of ``clk`` are given at ``clk`` in the quadrant, and at ``clk``,
+``dma_clk`` and ``reg_clk`` at the top. Reset and clock-gate checks do not make
+a port register, and neither does an SRAM or a quadrant pin. The arrival at a
+quadrant's clock pin does not include the quadrant's own tree, whose figures
+come from the quadrant's report. Both corners read the same extracted
+parasitics. IR drop is measured by the sign-off command and is not repeated
+here.
+
+``make measure-quadrant`` and ``make measure-spike_router`` (or ``make
+measure`` for both) read the databases as the flow last left them and never
+start the flow. Each takes about two seconds.
+
 Bad inputs
 ----------
 
-Each check is seen to fail on a bad input kept in ``tests/cases/floorplan/`` or
-``tests/cases/scan_shift/``. Each target passes only when the check fails as
-expected.
+Each check is seen to fail on a bad input kept in ``tests/cases/floorplan/``,
+``tests/cases/scan_shift/`` or ``tests/cases/measure/``. Each target passes
+only when the check fails as expected.
 
 .. list-table::
    :header-rows: 1
@@ -216,6 +291,16 @@ expected.
        and 50 of chain 7 in a copy of the routed quadrant's netlist, which
        leaves ten flops in a closed loop and 214 on the chain. The failing
        items must be exactly those in ``quadrant_failures.txt`` (chain 7).
+   * - ``measure-bad-report``
+     - ``break_report.py`` writes a copy of the quadrant's measurement report
+       with 55% utilization at the floorplan, a hold share of 9%, chain 3 at
+       257 flops and a stray line. The failing items must be exactly those in
+       ``report_failures.txt``.
+   * - ``measure-bad-chain``
+     - ``break_chain.tcl`` writes a copy of the top's ``6_final.odb`` in which
+       the first chain that passes a synchronizer's first stage ends on it, and
+       the flops after it are left off. The failing items must be exactly
+       those in ``chain_failures.txt``.
 
-``make checks-bad`` runs the first two, and ``make scan-shift-bad`` runs the
-third.
+``make checks-bad`` runs the first two, ``make scan-shift-bad`` the third and
+``make measure-bad`` both measurement cases.

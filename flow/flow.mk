@@ -42,25 +42,27 @@ PICTURE_WIDTH ?= 1000
 PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
-# hooks of the stages after placement, and scripts that only report or draw
-LATE_HOOKS = cts_repair.tcl route_layers.tcl global_route.tcl
-REPORT_SCRIPTS = picture.tcl views.tcl placed_report.tcl routed_report.tcl write_def.tcl
+# the shared scripts that shape the floorplan and placement
+PLACE_SCRIPTS = layers.tcl place_repair.tcl query.tcl scan_stitch.tcl scan_swap.tcl tracks.tcl
+
+# The placer and router give the same result only at the same thread count, so
+# each level's count is fixed here.
+THREADS_quadrant = 8
+THREADS_spike_router = 4
 
 # one level through the stock flow's stages: $(1) level, $(2) netlist,
 # $(3) constraints, $(4) views of the blocks that it holds
 define FLOW_LEVEL
 $(1)_ORFS = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+	NUM_CORES=$$(THREADS_$(1)) \
 	DESIGN_CONFIG=$$(FLOW_DIR)/$(1)/config.mk \
 	WORK_HOME=$$(FLOW_BUILD)/$(1)/orfs \
 	FLOW_BUILD=$$(FLOW_BUILD) \
 	SYNTH_NETLIST_FILES=$(2) \
 	SDC_FILE=$(3)
 $(1)_RESULTS = $$(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
-# the scripts that shape the floorplan and placement; reports, pictures and
-# the hooks of later stages are left out
-$(1)_SCRIPTS = $$(FLOW_DIR)/$(1)/config.mk \
-	$$(filter-out $$(addprefix %/,$$(LATE_HOOKS)),$$(wildcard $$(FLOW_DIR)/$(1)/*.tcl)) \
-	$$(filter-out $$(addprefix %/,$$(LATE_HOOKS) $$(REPORT_SCRIPTS)),$$(wildcard $$(FLOW_DIR)/common/*.tcl))
+$(1)_SCRIPTS = $$(FLOW_DIR)/$(1)/config.mk $$(addprefix $$(FLOW_DIR)/$(1)/,macros.tcl pins.tcl pdn.tcl) \
+	$$(addprefix $$(FLOW_DIR)/common/,$$(PLACE_SCRIPTS))
 
 # Each stage waits on a stamp of its inputs' content, which the Makefile's
 # stamp rule dates anew only when that content changes, so that a fresh
