@@ -66,3 +66,21 @@ model-slot_store: models/slot_store.m
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# every level from its netlist to GDS, its views, the whole sign-off of each
+# level in both modes, quadrant first, and the project's own layout checks;
+# each sign-off run keeps its reports in a folder of its own
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff layouts own-checks
+layouts: quadrant-final quadrant-routed-report quadrant-views spike_router-final spike_router-routed-report spike_router-routed-picture
+
+own-checks: layouts
+	$(MAKE) --no-print-directory -k legal-spike_router scan-shift measure-quadrant measure-spike_router flat-timing
+
+signoff: layouts
+	status=0; \
+	for level in quadrant spike_router; do \
+		signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

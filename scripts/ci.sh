@@ -40,6 +40,14 @@ step synth-spike_router make synth-spike_router
 step xcheck-netlist make xcheck-netlist
 step early-spike_router signoff run signoff/spike_router.toml --early build/spike_router/synth.v --out build/ci/early-spike_router
 
+# both levels to GDS, and the own checks of the routed layouts
+step route-quadrant make quadrant-final quadrant-routed-report quadrant-views
+step route-spike_router make spike_router-final spike_router-routed-report
+step legal-spike_router make legal-spike_router
+step legal-bad make legal-bad
+step scan-shift make scan-shift
+step scan-shift-bad make scan-shift-bad
+
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
