@@ -5,7 +5,8 @@ measure-1: layout measurements of both routed levels
 ``373facb`` (quadrant ``6_final.odb`` of 15:25 and top ``6_final.odb`` of 15:26,
 2026-12-22). The content stamps of synthesis and of every flow stage match that
 commit's files. Every item passes at both levels: 16 in the quadrant and 26 at
-the top.
+the top. A second run on the databases rewritten at 15:30 and 15:31 gave the
+same figures.
 
 .. list-table::
    :header-rows: 1
