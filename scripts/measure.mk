@@ -2,9 +2,6 @@ MEASURE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 MEASURE_BUILD ?= $(MEASURE_ROOT)/build/measure
 include $(MEASURE_ROOT)/tools/measure_tools.mk
 
-# the report script shapes no layout, so the floorplan stage's stamp leaves it out
-REPORT_SCRIPTS += measure.tcl
-
 MEASURE_PLATFORM = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
 MEASURE_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MEASURE_CASES = $(MEASURE_ROOT)/tests/cases/measure
