@@ -250,8 +250,6 @@ proc measure_scan {chains_file} {
 # each clock and at the port registers: those that an input port reaches
 # through logic, or that drive an output
 proc measure_clocks {corner} {
-  set block [ord::get_db_block]
-
   set port_registers {}
   foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
       -group_path_count 1000000 -endpoint_path_count 1] {
