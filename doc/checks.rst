@@ -304,3 +304,88 @@ only when the check fails as expected.
 
 ``make checks-bad`` runs the first two, ``make scan-shift-bad`` the third and
 ``make measure-bad`` both measurement cases.
+
+Flat timing across the hierarchy
+--------------------------------
+
+The top and its four quadrant copies are timed as one design in the router.
+Each session reads the top's routed netlist, the quadrant's routed netlist
+under ``u_quadrant_sw``, ``u_quadrant_se``, ``u_quadrant_nw`` and
+``u_quadrant_ne``, the quadrant's parasitics once for each copy
+(``read_spef -path``) and the top's own parasitics. The netlists are written
+from the routed databases with their antenna diodes, because the flow's
+``6_final.v`` leaves the diodes out while the parasitics name their pins. The
+constraints are the top's, with the clock tree built, in the modes ``func``
+and ``shift``. Each mode and corner runs in a session of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Corner
+     - Liberty
+     - Parasitics
+   * - slow
+     - ``sg13g2_stdcell_slow_1p08V_125C``, SRAMs ``slow_1p08V_125C``
+     - ``6_final.spef`` of each level
+   * - fast
+     - ``sg13g2_stdcell_fast_1p32V_m40C``, SRAMs ``fast_1p32V_m55C``
+     - the same files
+
+The flow extracts one set of parasitics, from the platform's single RC model,
+so both corners read the same nominal RC where the sign-off limits name max RC
+at the slow corner and min RC at the fast one.
+
+The same script also times each level alone: the top with the quadrant's
+Liberty views (``quadrant_slow.lib``, ``quadrant_fast.lib``) and the quadrant
+with its own constraints. These figures are printed beside the flat ones for
+comparison and are not judged.
+
+``scripts/flat_timing.py`` reads the sessions' reports and prints one line per
+item, ``PASS`` or ``FAIL`` with the figure, and a count of the items that pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Target
+   * - ``run/VIEW/MODE/CORNER``
+     - The session ended with exit status 0, and its report is complete and
+       parses.
+   * - ``parasitics/VIEW/MODE/CORNER``
+     - Every name in the parasitics matches the netlist, and every driver
+       that has a load has parasitics.
+   * - ``endpoints/CHECK/MODE/CORNER``
+     - The endpoints listed by path group add up to those that the timer
+       times.
+   * - ``setup/MODE/CORNER/GROUP``, ``hold/MODE/CORNER/GROUP``
+     - Worst slack of the flat design at least 0 in each path group: each
+       clock, ``asynchronous`` (recovery and removal) and ``path_delay``
+       (``set_max_delay``). A clock with no endpoint fails.
+   * - ``crossing/CHECK/MODE/CORNER``
+     - Paths across a quadrant's edge are found.
+   * - ``arrival/MODE/CORNER``
+     - The ``clk`` arrival is measured at the registers of the top and of
+       every quadrant.
+
+For each mode and corner the report also holds WNS, TNS and failing
+endpoints by group, the same figures for the top's own registers and for each
+quadrant copy against the level timed alone, and the ten worst setup and hold
+paths across a quadrant's edge. Each of these paths is shown with the slack at
+the same pin of the top with views and at the same port of the quadrant alone.
+For the design review's finding DR-8 it lists the ``clk`` arrival at the
+registers of each region, taken midway between early and late, against the
+mean at the top's own registers. SRAMs and clock gates are left out of that
+mean.
+
+``make flat-timing`` first copies both levels' final databases, parasitics and
+the quadrant's views into ``build/flat_timing/inputs/``, so that a layout
+rebuilt during the run cannot mix into it. The report is written to
+``build/flat_timing/flat_timing.txt``, and each session's report and log to
+``build/flat_timing/runs/``. The target does not start the flow.
+
+``make flat-timing-bad`` runs the ``func`` sessions at both corners on a copy
+of the top's constraints with ``clk`` at 6 ns. The failing items must be
+exactly those in ``tests/cases/flat_timing/expected_failures.txt``: setup on
+``clk`` and on ``asynchronous`` at the slow corner.
