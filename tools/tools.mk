@@ -40,10 +40,10 @@ export EQUIVALENCE_IGNORED = sg13g2_fill_1, sg13g2_fill_2, sg13g2_fill_4, sg13g2
 CLOCKS_quadrant = clk
 CLOCKS_spike_router = clk dma_clk reg_clk
 
-eqcheck-%: $(if $(NETLIST),,$(BUILD)/%/synth.v)
+equivalence-%: $(if $(NETLIST),,$(BUILD)/%/synth.v)
 	RTL="$(RTL)" EQUIVALENCE_LIBERTY="$(CELL_SLOW_LIBERTY) $(MACRO_LIBERTY_$*)" \
 	EQUIVALENCE_BLACKBOX="$(BLACKBOX_$*)" EQUIVALENCE_CLOCKS="$(CLOCKS_$*)" \
-	tools/equivalence.sh $* $(or $(NETLIST),$(BUILD)/$*/synth.v) $(BUILD)/synth/$*/stages $(BUILD)/eqcheck/$*
+	tools/equivalence.sh $* $(or $(NETLIST),$(BUILD)/$*/synth.v) $(BUILD)/synth/$*/stages $(BUILD)/equivalence/$*
 
 # unit testbenches, four-state, in the simulator; each must end on BENCH PASS
 UNIT_BENCHES = $(basename $(notdir $(wildcard tb/unit/*.f)))
