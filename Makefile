@@ -38,9 +38,9 @@ synth-slots-%: $(BUILD)/synth/slots-%/router_pkg.sv
 	$(call synthesize,quadrant,$(BUILD)/synth/slots-$*/quadrant.v,$(BUILD)/synth/slots-$*/quadrant,$<)
 	$(call synthesize,spike_router,$(BUILD)/synth/slots-$*/spike_router.v,$(BUILD)/synth/slots-$*/spike_router,$<)
 
--include flow/flow.mk
+include flow/flow.mk
 include scripts/checks.mk
--include scripts/scan_shift.mk scripts/measure.mk scripts/flat_timing.mk
+include scripts/scan_shift.mk scripts/measure.mk scripts/flat_timing.mk
 
 # protocol models, run outside CI
 MODEL_BUILD = $(BUILD)/model
@@ -75,7 +75,7 @@ SIGNOFF_JOBS ?= 8
 layouts: quadrant-final quadrant-routed-report quadrant-views spike_router-final spike_router-routed-report spike_router-routed-picture
 
 own-checks: layouts
-	$(MAKE) --no-print-directory -k legal-spike_router scan-shift measure-quadrant measure-spike_router flat-timing
+	$(MAKE) --no-print-directory -k legal-spike_router scan-shift measure flat-timing
 
 signoff: layouts
 	status=0; \

@@ -210,9 +210,9 @@ $$(FLOW_BUILD)/$(1)/placed.v: $$($(1)_RESULTS)/3_place.odb $$(FLOW_DIR)/write_ne
 	LAYOUT_ODB=$$< LAYOUT_NETLIST=$$@ $$(PNR_EXE) $$(PNR_ARGS) $$(FLOW_DIR)/write_netlist.tcl > $$@.log 2>&1 \
 		|| { tail -n 20 $$@.log; exit 1; }
 
-.PHONY: eqcheck-placed-$(1)
-eqcheck-placed-$(1): $$(FLOW_BUILD)/$(1)/placed.v
-	$$(MAKE) --no-print-directory eqcheck-$(1) NETLIST=$$<
+.PHONY: equivalence-placed-$(1)
+equivalence-placed-$(1): $$(FLOW_BUILD)/$(1)/placed.v
+	$$(MAKE) --no-print-directory equivalence-$(1) NETLIST=$$<
 endef
 
 $(foreach level,quadrant spike_router,$(eval $(call PLACED_NETLIST,$(level))))

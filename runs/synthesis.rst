@@ -112,7 +112,7 @@ Checks on the netlists
    * - Check
      - ``quadrant``
      - ``spike_router``
-   * - Equivalence with the RTL (``make eqcheck-LEVEL``)
+   * - Equivalence with the RTL (``make equivalence-LEVEL``)
      - equal
      - equal
    * - ``signoff run --early`` on ``synth.v``: sdc, constrained, exceptions

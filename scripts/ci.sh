@@ -34,7 +34,7 @@ step place-checks-quadrant make quadrant-checks
 step place-checks-bad make quadrant-checks-bad
 step floorplan-quadrant make floorplan-check-quadrant
 step floorplan-bad make floorplan-check-bad
-step equivalence-quadrant make eqcheck-placed-quadrant
+step equivalence-quadrant make equivalence-placed-quadrant
 step early-quadrant signoff run signoff/quadrant.toml --early build/quadrant/placed.def --out build/ci/early-quadrant
 step synth-spike_router make synth-spike_router
 step xcheck-netlist make xcheck-netlist
@@ -47,6 +47,10 @@ step legal-spike_router make legal-spike_router
 step legal-bad make legal-bad
 step scan-shift make scan-shift
 step scan-shift-bad make scan-shift-bad
+step measure make measure
+step measure-bad make measure-bad
+step flat-timing make flat-timing
+step flat-timing-bad make flat-timing-bad
 
 echo
 if [ "$failed" -gt 0 ]; then
