@@ -248,14 +248,24 @@ holds a 20 um strip for the south core ports' buffers, the south quadrants
 The west and east quadrants are 20 um apart. In R0 a quadrant's outer edge is
 south, and its cores' ports lie along it in core order from west to east.
 
-The four top SRAMs form one row along the spine's mid-height, all R0 with their
-pins facing the south band, ordered source 0, fan-out 0, a central gap of at
-least 100 um, fan-out 1, source 1. The south band holds the lookup pipeline at
-the SRAM pin edges, the distributor and the south quadrants' link ends. The north
-band holds the north quadrants' link ends and the register port at its west end.
-North links reach the lookup through the central gap. The DMA bus runs over the
-SRAM row on Metal5, with its first register stage at its entry edge and its
-second at its exit edge.
+The four top SRAMs form one row along the spine's north edge, all R0 with their
+pins facing south, ordered source 0 and fan-out 0 from the west end, a central
+gap, and fan-out 1 and source 1 from the east end. A 20 um channel, kept free
+of cells by the row's halo, separates the row from the north quadrants. The band
+south of the row holds all of the spine's logic: the lookup pipeline at the SRAM
+pin edges, the distributor, the ingress arbiter, the tick barrier, the register
+port at its west end and the DMA stages at its two ends. The north quadrants'
+links and scan chains climb to Metal5 in the channel, cross the row on Metal5
+and come down through the central gap. The DMA bus runs through the south part
+of the band, with its first register stage at its entry edge and its second at
+its exit edge, so that its repeaters stand on rows.
+
+An earlier plan put the row at mid-height with a band on each side. About 420
+nets then joined the two bands through the gaps between the SRAMs, because the
+SRAMs block Metal1 to Metal4 and the spine's units fell on both sides, and the
+trial global route overflowed by 6,548 in the central gap and the end columns.
+With one band only the north quadrants' links cross the row, and they do so over
+it on Metal5.
 
 In each quadrant the two pool banks sit in the two inner corners against the
 inner edge, R0, pins facing the outer edge, with the link pins and the store's
@@ -274,18 +284,28 @@ The top's ``clk`` tree starts at the west port and feeds the four quadrant
 clock pins. ``dma_clk`` feeds only the DMA stages at the two ends of the spine,
 and ``reg_clk`` only the register port.
 
+The SRAM clock pins are leaves of the register tree at both levels, with no
+tree of their own, and each is balanced against the registers that capture its
+read data, because the read path is the longest path through a macro while its
+address and write data have about 5 ns to spare. In run ``route-1`` at the slow
+corner the pool banks are clocked at 0.87 and 1.12 ns against 1.17 to 1.19 ns
+at their capture registers, and the table SRAMs at 1.85 to 2.54 ns against 2.19
+to 2.39 ns.
+
 Sizes
 ~~~~~
 
 The outline is derived from the synthesized netlists by the floorplan script.
 Each flop is counted as its scan twin, and each constant pin as a tie cell of
 its own, because that is what the floorplan holds. The quadrant's core takes
-its cells and its two banks at 53%. The die's width is the larger of twice the
-quadrant's width plus the channel, and the row of table SRAMs (four macros, the
-100 um central gap, their halos and a 60 um column at each end for the DMA
-registers). Its height then follows from the 1.6:1 outline.
+its cells and its two banks at 53%. The top's free area, outside the quadrants,
+takes its cells and its four SRAMs at 52%, and the die is 1.6:1. The die's
+width is then twice the quadrant's width plus the 20 um channel, which also
+leaves room for the row of table SRAMs with their halos and a central gap of
+at least 100 um. The figures below differ from the targets only by the
+rounding of the outline to the placement sites and rows.
 
-.. list-table:: Sizes at 32 slots (runs ``synth-2`` and ``place-3``)
+.. list-table:: Sizes at 32 slots (runs ``synth-2`` and ``route-1``)
    :header-rows: 1
 
    * - Item
@@ -295,22 +315,19 @@ registers). Its height then follows from the 1.6:1 outline.
    * - Quadrant pool banks
      - 2 x 416.64 x 191.34 um = 159,440 um2
    * - Quadrant die
-     - 1,332.00 x 567.00 um, 52.9% utilization
+     - 1,320.00 x 570.78 um, 52.8% utilization
    * - Top standard cells at the floorplan
      - 269,900 um2 (2,986 scan flops)
    * - Top SRAMs
      - 2 x 79,720 + 2 x 150,100 = 459,640 um2
    * - Die
-     - 2,693.76 x 1,685.88 um (1.598:1)
+     - 2,669.76 x 1,670.76 um = 4.461 mm2 (1.598:1)
    * - Spine height
-     - 511.9 um
+     - 489.2 um
+   * - Central gap of the SRAM row
+     - 197.1 um
    * - Top utilization outside the quadrants
-     - 49.5%
-
-The row of table SRAMs sets the die's width, and with quadrants of the
-synthesized size the 1.6:1 outline leaves the top at 49.5% rather than 52%.
-The outline is kept and the difference is recorded as an open item, because
-no logic is added to reach a size.
+     - 51.7%
 
 Verification
 ------------

@@ -1,13 +1,8 @@
 flat-timing-1: both levels timed as one design
 ==============================================
 
-``make flat-timing`` read the routed top and quadrant as the flow left them,
-at commit ``3c54843``. The databases were written at 15:30 (quadrant) and
-15:31 (top) on 2026-12-22 while other work was landing, so the commit whose
-scripts made them cannot be named more exactly than that. The last change to
-the flow's settings before it was ``baa2b15``. A run on the databases of 15:25
-and 15:26 (commit ``373facb``), whose files have the same sizes, gave the same
-figures. The top, the four quadrant copies and both levels' parasitics were
+``make flat-timing`` read the routed top and quadrant of run ``route-1`` as the
+flow left them, at commit ``3c54843``. The top, the four quadrant copies and both levels' parasitics were
 timed in one router session for each mode and corner. All 79 items pass.
 Setup and hold are met on every path group in ``func`` and ``shift`` at both
 corners. The whole target takes about half a minute for twelve sessions (a

@@ -1,12 +1,8 @@
 measure-1: layout measurements of both routed levels
 ====================================================
 
-``make measure`` on the routed databases that the flow wrote at commit
-``373facb`` (quadrant ``6_final.odb`` of 15:25 and top ``6_final.odb`` of 15:26,
-2026-12-22). The content stamps of synthesis and of every flow stage match that
-commit's files. Every item passes at both levels: 16 in the quadrant and 26 at
-the top. A second run on the databases rewritten at 15:30 and 15:31 gave the
-same figures.
+``make measure`` on the routed databases of run ``route-1``. Every item passes
+at both levels: 16 in the quadrant and 26 at the top.
 
 .. list-table::
    :header-rows: 1

@@ -2,9 +2,13 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. Setup figures
-are at the slow corner (1.08 V, 125 C) on ``clk``, from the flow's own timer with
-wires estimated from placement. Hold is not repaired before the clock tree, and
-no run has reached detailed routing, so the DRC column is empty.
+are at the slow corner (1.08 V, 125 C) on ``clk``, from the flow's own timer,
+with wires estimated from placement up to ``place-3`` and extracted after
+routing in ``route-1``. Hold is repaired after the clock tree, so it is given
+for routed runs only, at the fast corner. DRC is the router's count after its
+last pass. The sign-off runs have records of their own: ``scan-shift-1``,
+``measure-1`` and ``flat-timing-1`` for the project's own checks, and
+``top-floorplan-1`` for the trials that led to the floorplan of ``route-1``.
 
 .. list-table::
    :header-rows: 1
@@ -89,3 +93,23 @@ no run has reached detailed routing, so the DRC column is empty.
      -
      - 287,894 with the quadrant blocks' abstracts
      - :doc:`place-2`
+   * - ``route-1``
+     - quadrant
+     - routed, GDS
+     - +1.459
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 243,277
+     - :doc:`route-1`
+   * - ``route-1``
+     - spike_router
+     - routed, GDS; SRAM row at the spine's north edge
+     - +1.139
+     - 0
+     - +0.088
+     - 198 edges at placement
+     - 0
+     - 311,962 with the quadrant blocks' abstracts
+     - :doc:`route-1`
