@@ -129,8 +129,11 @@ Second review
        row.
      - serious
      - Assertion is synchronized too, so the reset is a timed event. The tables
-       keep their contents through the core reset.
-     - ``reset_core`` run: the tables read back unchanged after reset
+       keep their contents through the core reset. Until the first synchronized
+       reset arrives, the quadrants run from their power-up state, so the
+       design's assertions start at that reset.
+     - ``reset_core`` run: the tables read back unchanged after reset; the
+       netlist simulations from random and all-ones start states
    * - R2-4
      - Choosing the write bank by the walk's phase put most entries of a slot
        into one bank, so the walk ran at half rate and ticks grew longer.

@@ -44,7 +44,10 @@ Clocks and resets
 west edge and may be asynchronous to each other. Each reset is asserted low and
 may be driven asynchronously. The block synchronizes both edges of each reset
 to its own clock, so a reset must be held for at least two cycles of its clock
-while that clock runs. The three resets are independent. The chip must hold
+while that clock runs. Until the synchronized reset arrives, two edges after
+power-up at the earliest, the block's registers hold their power-up values and
+its outputs are undefined, so the chip must hold the cores in reset over that
+time. The three resets are independent. The chip must hold
 ``test_mode`` and ``scan_en`` low in functional operation.
 
 Start-up
