@@ -14,3 +14,19 @@ quadrant,setup_slack_ns,1.45948
 quadrant,synth_cells,7262
 quadrant,timed_endpoints,13530
 quadrant,wire_length_um,638193
+spike_router,bench_events_per_cycle,2
+spike_router,bench_window_end_ns,118368
+spike_router,bench_window_start_ns,91648
+spike_router,cell_area_um2,317705
+spike_router,core_area_um2,4.42438e+06
+spike_router,die_area_um2,4.46053e+06
+spike_router,excepted_endpoints,2630
+spike_router,exceptions,14
+spike_router,hold_slack_ns,0.085105
+spike_router,max_delays_ns,108.696
+spike_router,period_ns,8.696
+spike_router,power_mw,59.292
+spike_router,setup_slack_ns,1.11711
+spike_router,synth_cells,10045
+spike_router,timed_endpoints,16853
+spike_router,wire_length_um,2.08687e+06

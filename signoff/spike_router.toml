@@ -88,3 +88,123 @@ reason = "access held in reg_clk registers and loaded into clk only after the sy
 scheme = "qualified"
 from = ["u_register_port.read_data"]
 reason = "read data held in clk registers and loaded into reg_clk only after the synchronized done level"
+
+# the chip feeds the topmetal2 straps at their west and east ends only, so the
+# drop is taken from those points, not from the whole strap
+[power]
+sources.VDD = [
+  ["TopMetal2", 3.0, 40.38],
+  ["TopMetal2", 2666.76, 40.38],
+  ["TopMetal2", 3.0, 100.38],
+  ["TopMetal2", 2666.76, 100.38],
+  ["TopMetal2", 3.0, 160.38],
+  ["TopMetal2", 2666.76, 160.38],
+  ["TopMetal2", 3.0, 220.38],
+  ["TopMetal2", 2666.76, 220.38],
+  ["TopMetal2", 3.0, 280.38],
+  ["TopMetal2", 2666.76, 280.38],
+  ["TopMetal2", 3.0, 340.38],
+  ["TopMetal2", 2666.76, 340.38],
+  ["TopMetal2", 3.0, 400.38],
+  ["TopMetal2", 2666.76, 400.38],
+  ["TopMetal2", 3.0, 460.38],
+  ["TopMetal2", 2666.76, 460.38],
+  ["TopMetal2", 3.0, 520.38],
+  ["TopMetal2", 2666.76, 520.38],
+  ["TopMetal2", 3.0, 580.38],
+  ["TopMetal2", 2666.76, 580.38],
+  ["TopMetal2", 3.0, 640.38],
+  ["TopMetal2", 2666.76, 640.38],
+  ["TopMetal2", 3.0, 700.38],
+  ["TopMetal2", 2666.76, 700.38],
+  ["TopMetal2", 3.0, 760.38],
+  ["TopMetal2", 2666.76, 760.38],
+  ["TopMetal2", 3.0, 820.38],
+  ["TopMetal2", 2666.76, 820.38],
+  ["TopMetal2", 3.0, 880.38],
+  ["TopMetal2", 2666.76, 880.38],
+  ["TopMetal2", 3.0, 940.38],
+  ["TopMetal2", 2666.76, 940.38],
+  ["TopMetal2", 3.0, 1000.38],
+  ["TopMetal2", 2666.76, 1000.38],
+  ["TopMetal2", 3.0, 1060.38],
+  ["TopMetal2", 2666.76, 1060.38],
+  ["TopMetal2", 3.0, 1120.38],
+  ["TopMetal2", 2666.76, 1120.38],
+  ["TopMetal2", 3.0, 1180.38],
+  ["TopMetal2", 2666.76, 1180.38],
+  ["TopMetal2", 3.0, 1240.38],
+  ["TopMetal2", 2666.76, 1240.38],
+  ["TopMetal2", 3.0, 1300.38],
+  ["TopMetal2", 2666.76, 1300.38],
+  ["TopMetal2", 3.0, 1360.38],
+  ["TopMetal2", 2666.76, 1360.38],
+  ["TopMetal2", 3.0, 1420.38],
+  ["TopMetal2", 2666.76, 1420.38],
+  ["TopMetal2", 3.0, 1480.38],
+  ["TopMetal2", 2666.76, 1480.38],
+  ["TopMetal2", 3.0, 1540.38],
+  ["TopMetal2", 2666.76, 1540.38],
+  ["TopMetal2", 3.0, 1600.38],
+  ["TopMetal2", 2666.76, 1600.38],
+  ["TopMetal2", 3.0, 1660.38],
+  ["TopMetal2", 2666.76, 1660.38],
+]
+sources.VSS = [
+  ["TopMetal2", 3.0, 10.38],
+  ["TopMetal2", 2666.76, 10.38],
+  ["TopMetal2", 3.0, 70.38],
+  ["TopMetal2", 2666.76, 70.38],
+  ["TopMetal2", 3.0, 130.38],
+  ["TopMetal2", 2666.76, 130.38],
+  ["TopMetal2", 3.0, 190.38],
+  ["TopMetal2", 2666.76, 190.38],
+  ["TopMetal2", 3.0, 250.38],
+  ["TopMetal2", 2666.76, 250.38],
+  ["TopMetal2", 3.0, 310.38],
+  ["TopMetal2", 2666.76, 310.38],
+  ["TopMetal2", 3.0, 370.38],
+  ["TopMetal2", 2666.76, 370.38],
+  ["TopMetal2", 3.0, 430.38],
+  ["TopMetal2", 2666.76, 430.38],
+  ["TopMetal2", 3.0, 490.38],
+  ["TopMetal2", 2666.76, 490.38],
+  ["TopMetal2", 3.0, 550.38],
+  ["TopMetal2", 2666.76, 550.38],
+  ["TopMetal2", 3.0, 610.38],
+  ["TopMetal2", 2666.76, 610.38],
+  ["TopMetal2", 3.0, 670.38],
+  ["TopMetal2", 2666.76, 670.38],
+  ["TopMetal2", 3.0, 730.38],
+  ["TopMetal2", 2666.76, 730.38],
+  ["TopMetal2", 3.0, 790.38],
+  ["TopMetal2", 2666.76, 790.38],
+  ["TopMetal2", 3.0, 850.38],
+  ["TopMetal2", 2666.76, 850.38],
+  ["TopMetal2", 3.0, 910.38],
+  ["TopMetal2", 2666.76, 910.38],
+  ["TopMetal2", 3.0, 970.38],
+  ["TopMetal2", 2666.76, 970.38],
+  ["TopMetal2", 3.0, 1030.38],
+  ["TopMetal2", 2666.76, 1030.38],
+  ["TopMetal2", 3.0, 1090.38],
+  ["TopMetal2", 2666.76, 1090.38],
+  ["TopMetal2", 3.0, 1150.38],
+  ["TopMetal2", 2666.76, 1150.38],
+  ["TopMetal2", 3.0, 1210.38],
+  ["TopMetal2", 2666.76, 1210.38],
+  ["TopMetal2", 3.0, 1270.38],
+  ["TopMetal2", 2666.76, 1270.38],
+  ["TopMetal2", 3.0, 1330.38],
+  ["TopMetal2", 2666.76, 1330.38],
+  ["TopMetal2", 3.0, 1390.38],
+  ["TopMetal2", 2666.76, 1390.38],
+  ["TopMetal2", 3.0, 1450.38],
+  ["TopMetal2", 2666.76, 1450.38],
+  ["TopMetal2", 3.0, 1510.38],
+  ["TopMetal2", 2666.76, 1510.38],
+  ["TopMetal2", 3.0, 1570.38],
+  ["TopMetal2", 2666.76, 1570.38],
+  ["TopMetal2", 3.0, 1630.38],
+  ["TopMetal2", 2666.76, 1630.38],
+]
