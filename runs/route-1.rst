@@ -111,8 +111,24 @@ The top's first run failed on four items besides its stale pending rows:
 
 The second run of the top passed every item that it finished except ``lvs``,
 which found no sign-off of the quadrant matching its GDS, because the quadrant
-had been streamed again in between. The quadrant was signed off again and the
-top's run repeated; the README gives the outcome.
+had been streamed again in between. The quadrant was signed off again, with the
+same figures, and the top's third run passed every item but the placement item,
+which stays open as a tool issue:
+
+::
+
+   PASS  drc          3 of 3 items passed, 1306 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL spike_router (not signed off): 29 passed; failed: record; open: placement
+
+The record item failed only on its own stale pending row, since that run
+wrote the top's first figures into ``runs/signoff.csv``; the row was removed.
+Its main figures are 59.3 mW (four quadrants at 8.42 mW each included),
+setup slack +1.117 ns and hold slack +0.085 ns. The whole run took 22 minutes,
+of which DRC took 22 minutes alongside the other items. A later run of the
+power and IR items alone took the drop from the ends of the TopMetal2 straps,
+where the chip feeds them, rather than from the whole straps: 0.146% against
+1.5%, where the whole straps gave 0.074%.
 
 Not checked
 -----------

@@ -8,43 +8,57 @@ cores behind a tick barrier. It is built as four hardened quadrant partitions
 (`quadrant`) around a top spine (`spike_router`) with the lookup tables, the
 distributor, a register port and a DMA pass-through.
 
-![Top level after placement](runs/spike_router_placed.png)
+![Top level after routing](runs/spike_router_routed.png)
 
-The top after placement (run `place-3`): the four quadrants, north pair
-mirrored, and the spine with the four table SRAMs.
+The routed top (run `route-1`): the four quadrants, north pair mirrored, and
+the spine with the row of table SRAMs along its north edge and all of its
+logic in the band below.
 
 ## Status
 
-The RTL, the reference model, the testbench and both protocol models are
-complete, and both levels are synthesized and placed on their designed
-floorplans. Clock trees, routing, GDS and the full sign-off run have not been
-done, so **nothing is signed off yet**. The layout figures below come from
-runs `synth-2` and `place-3` at commit `2c368de`, and the bench figures from the
-same tree. Each run has a record in `runs/`.
+Both levels are routed to GDS from the committed scripts, and the whole
+sign-off has run on each in both modes. **The quadrant is signed off
+(SIGNOFF PASS).** The top is not: every other item of its whole run passes
+(29 items, DRC and LVS among them), but its placement item is open on a fault of
+the sign-off command's legality reader (see below). The layout figures come from run
+`route-1`, whose scripts are those of commit `c44bc6b`; the sign-off figures
+are in `runs/signoff.csv`. The RTL is frozen at commit `f10948a`. Each run has
+a record in `runs/`.
 
 | Target (the specification's) | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Sustained rate, `bench_events_per_cycle` | at least 2.0 | 2.0000 | bench `workload` | met in RTL simulation |
-| Tick barrier, last flag to `core_tick` | at most 6 cycles | 6 | bench assertion, all runs | met in RTL simulation |
-| Bench coverage, lines and branches | 90% | top 99.8% and 99.8%, quadrant 100% and 100% | `signoff --only coverage` | met |
-| Mutants caught (all, control) | 85%, 70% | top 96.7%, 100%; quadrant 96.7%, 95% (default draw) | `signoff --only mutants` | met; a second draw (`--seed 2`) caught 83.3% at the top, listed as open |
-| `clk` setup at the slow corner, quadrant | within 5% of 8.696 ns at placement | +1.082 ns | `place-3` | met at placement |
-| `clk` setup at the slow corner, top | within 5% at placement | +1.121 ns | `place-3` | met at placement |
-| `dma_clk`, `reg_clk` setup, top | met | +2.293 ns, +5.263 ns | `place-3` | met at placement |
-| Quadrant utilization | 53% | 52.9% at floorplan | `place-3` | met |
-| Top utilization | 52% | 49.5% at floorplan | `place-3` | open, see below |
-| Outline | about 1.6:1 | 2693.76 x 1685.88 um, 1.598:1 | `place-3` | met |
-| Top trial global route | no overflow | 6,548 overflow in the central gap | `place-3` | open |
-| Quadrant trial global route | no overflow | 0 | `place-3` | met |
-| Quadrant cells | about 12,000 | 7,264 synthesized, 9,111 placed | `synth-2`, `place-3` | below the estimate |
-| Top own cells | about 10,000 | 10,045 synthesized | `synth-2` | met |
-| Hold, IR drop, DRC, LVS, the kit-update ECO | | not run | | open |
+| Sustained rate, `bench_events_per_cycle` | at least 2.0 | 2.0000 | bench `workload` | met |
+| Tick barrier, last flag to `core_tick` | at most 6 cycles | 6 | bench assertion, all runs | met |
+| Bench coverage, lines and branches | 90% | top 99.8% and 99.8%, quadrant 100% and 100% | sign-off `coverage` | met |
+| Mutants caught (all, control) | 85%, 70% | top 96.7%, 100%; quadrant 96.7%, 95% (default draw) | sign-off `mutants` | met; a second draw (`--seed 2`) caught 83.3% at the top, listed as open |
+| `clk` setup, slow corner, extracted | met | quadrant +1.459 ns, top +1.139 ns, flat +1.139 ns | `route-1`, `flat-timing-1` | met |
+| Hold, fast corner, extracted | met | quadrant +0.072 ns, top +0.088 ns, flat +0.072 ns | `route-1`, `flat-timing-1` | met |
+| `dma_clk`, `reg_clk` | met | met in both modes at both corners | sign-off `slack` | met |
+| Hold buffers, share of cell area | at most 8% | quadrant 0.76%, top 4.45% | `measure-1` | met |
+| Static IR drop per level | 1.5% | quadrant 0.015% (fed over its pins), top 0.146% (fed at the ends of its TopMetal2 straps) | sign-off `ir` | met |
+| Quadrant utilization at the floorplan | 53% | 53.07% | `measure-1` | met |
+| Top utilization at the floorplan | 52% | 52.05% | `measure-1` | met |
+| Outline | about 1.6:1 | 2,669.76 x 1,670.76 um = 4.461 mm2, 1.598:1 | `route-1` | met |
+| Scan chains | at most 256 flops, every chain shifts | longest 225; all 76 chains shift | `measure-1`, `scan-shift-1` | met |
+| Quadrant cells | about 12,000 | 7,264 synthesized, 10,493 placed and routed | `synth-2`, `route-1` | below the estimate |
+| Top own cells | about 10,000 | 10,053 synthesized, 17,862 placed and routed | `synth-2`, `route-1` | met |
+| Placed cells in all | about 58,000 | 59,834 (1,449 of them antenna diodes) | `route-1` | met |
+| Kit-update ECO | | not done | | open |
 
-Open items, with their reasons, stand in `signoff/pending`. The top's
-utilization is below 52% because the die's width is set by the row of table
-SRAMs and its height by the 1.6:1 outline, with quadrants of the synthesized
-size; no logic is added to fill it. The quadrant is below its estimate at every
-accepted slot count (8 to 32); the slot count is 32, the nearest.
+Open items, with their reasons, stand in `signoff/pending`:
+
+- The sign-off command's placement check stops with an internal range error on
+  the top, whose rows the quadrants interrupt. It passes on a copy with rows
+  added across the channel. This item is listed as a tool issue, and the
+  router's own legality check on the signed-off DEF stands in
+  (`make legal-spike_router`).
+- The quadrant is below its planned size at every accepted slot count (8 to
+  32); the slot count is 32, the nearest.
+- The locked planned sizes are twice the specification's.
+- A second mutant draw at the top falls below the limit, and one survivor is
+  not visible at the ports by design.
+- The extraction has one RC model. The flow's reports and the flat timing read
+  nominal wires at both corners, and only the sign-off command scales them.
 
 ## Layout of the repository
 
@@ -56,7 +70,7 @@ accepted slot count (8 to 32); the slot count is 32, the nearest.
 | `model/` | the Python reference model |
 | `models/` | Murphi models of the tick barrier and of the store pipeline |
 | `constraints/` | SDC of both levels, for the functional and shift modes |
-| `flow/` | floorplan, pins, power grid, scan and placement scripts of both levels |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing and view scripts of both levels |
 | `scripts/` | the project's own checks and the CI sequence |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | the run table, run records, layout pictures and report excerpts |
@@ -70,9 +84,12 @@ The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: bench, mutants, unit benches, placement of the quadrant with its checks, equivalence of the placed netlist, early sign-off of both levels |
+| `make ci` | the test command: bench, coverage, mutants, unit benches, four-state reset checks, both levels placed and routed to GDS with their floorplan, legality, scan-shift, measurement and flat-timing checks and each check's bad case, equivalence of the placed quadrant, early sign-off of both levels |
 | `make synth` | synthesis of both levels |
 | `make quadrant-place`, `make spike_router-place` | floorplan and placement |
+| `make quadrant-final`, `make spike_router-final` | clock tree, routing, fill and GDS (`build/LEVEL/final.def`, `final.gds`) |
+| `make quadrant-views` | the quadrant's LEF and Liberty views for the top |
+| `make signoff` | both levels to GDS, the whole sign-off of each in both modes, quadrant first, and the own layout checks |
 | `make model` | both Murphi models (outside CI) |
 | `make unit` | the unit testbenches |
 
