@@ -125,7 +125,7 @@ The record item failed only on its own stale pending row, since that run
 wrote the top's first figures into ``runs/signoff.csv``; the row was removed.
 Its main figures are 59.3 mW (four quadrants at 8.42 mW each included),
 setup slack +1.117 ns and hold slack +0.085 ns. The whole run took 22 minutes,
-of which DRC took 22 minutes alongside the other items. A later run of the
+nearly all of it in DRC. A later run of the
 power and IR items alone took the drop from the ends of the TopMetal2 straps,
 where the chip feeds them, rather than from the whole straps: 0.146% against
 1.5%, where the whole straps gave 0.074%.
