@@ -1,19 +1,22 @@
 Project checks
 ==============
 
-Four checks of the project's own cover targets that the sign-off command does
-not measure. The floorplan check holds each placed level and its flow settings
-to the floorplan and scan targets of the specification. The x-check simulates
-``spike_router`` in four states and fails when a control output is unknown after
-reset. The scan-shift check shifts patterns through every chain of each routed
-level. The layout measurements read utilization, hold buffers, scan chains and
-clock arrival from each routed level's databases. All four exit non-zero on any
-failure, and an item that cannot be read is a failure. The make targets of the
-first two are defined in ``scripts/checks.mk``, those of the scan-shift check in
-``scripts/scan_shift.mk`` and those of the measurements in
-``scripts/measure.mk``. The simulator and router commands that they use are in
-``tools/checks_tools.mk``, ``tools/scan_shift_tools.mk`` and
-``tools/measure_tools.mk``.
+The project's own checks cover targets that the sign-off command does not
+measure, and one item that it cannot read. The floorplan check holds each
+placed level and its flow settings to the floorplan and scan targets of the
+specification. The x-check simulates ``spike_router`` in four states and fails
+when a control output is unknown after reset. The scan-shift check shifts
+patterns through every chain of each routed level. The layout measurements read
+utilization, hold buffers, scan chains and clock arrival from each routed
+level's databases. The flat timing times the top and its quadrants as one
+design. The placement legality check stands in for the sign-off command's own,
+whose reader stops on the top. Every check exits non-zero on any failure, and
+an item that cannot be read is a failure. The make targets are defined in
+``scripts/checks.mk`` (floorplan, x-check and legality), ``scripts/scan_shift.mk``,
+``scripts/measure.mk`` and ``scripts/flat_timing.mk``. The simulator and router
+commands that they use are in ``tools/checks_tools.mk``,
+``tools/scan_shift_tools.mk``, ``tools/measure_tools.mk`` and
+``tools/flat_timing_tools.mk``.
 
 Floorplan and scan targets
 --------------------------
@@ -266,9 +269,8 @@ start the flow. Each takes about two seconds.
 Bad inputs
 ----------
 
-Each check is seen to fail on a bad input kept in ``tests/cases/floorplan/``,
-``tests/cases/scan_shift/`` or ``tests/cases/measure/``. Each target passes
-only when the check fails as expected.
+Each check is seen to fail on a bad input kept in ``tests/cases/``. Each
+target passes only when the check fails as expected.
 
 .. list-table::
    :header-rows: 1
@@ -302,8 +304,14 @@ only when the check fails as expected.
        the flops after it are left off. The failing items must be exactly
        those in ``chain_failures.txt``.
 
-``make checks-bad`` runs the first two, ``make scan-shift-bad`` the third and
-``make measure-bad`` both measurement cases.
+   * - ``legal-bad``
+     - ``tests/cases/legal/shift_cell.py`` moves the first placed standard cell
+       of the top's final DEF up by half a row. The check must fail.
+   * - ``flat-timing-bad``
+     - the top's constraints with ``clk`` at 6 ns, as described under flat
+       timing below.
+
+``make checks-bad`` runs every one of them.
 
 Flat timing across the hierarchy
 --------------------------------
@@ -389,3 +397,14 @@ rebuilt during the run cannot mix into it. The report is written to
 of the top's constraints with ``clk`` at 6 ns. The failing items must be
 exactly those in ``tests/cases/flat_timing/expected_failures.txt``: setup on
 ``clk`` and on ``asynchronous`` at the slow corner.
+
+Placement legality
+------------------
+
+The sign-off command's placement item reads the top's DEF with a legality check
+that builds its grid as if the rows were contiguous, and it stops with a range
+error because the quadrants interrupt the rows. Until that is mended, ``make
+legal-spike_router`` reads the same DEF, with the technology, cell, SRAM and
+quadrant LEFs, into the router and runs its ``check_placement``. It passes when
+every instance stands on a row site and none overlaps, and prints
+``LEGAL PASS`` with the number of instances or ``LEGAL FAIL`` with the reason.
