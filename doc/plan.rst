@@ -341,3 +341,12 @@ error counter at zero and every event delivered by the end. Other runs reset
 each domain alone in mid-traffic, with an access in the first cycle after the
 release. The tick barrier's messages and the store's pipeline are model-checked
 in Murphi (``make model``).
+
+Each level is signed off on its routed layout in both modes, the quadrant
+first, since the top reads the quadrant's signed-off GDS, LEF and timing views.
+The quadrant's views are written from its routed database and extracted
+parasitics, one corner a session, from its constraints without the port
+drivers. The project's own checks (see Project checks) add a scan-shift
+simulation of every chain, flat timing of the top with its four quadrant
+copies, and measurements of utilization, hold buffers, chains and clock arrival
+that the sign-off command does not make.
