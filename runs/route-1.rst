@@ -135,4 +135,11 @@ Not checked
 
 The extraction has one RC model, so the flow's report and the flat timing read
 nominal wires at both corners; the sign-off command scales them to its max and
-min RC. The own antenna check with the stricter deck was not run.
+min RC.
+
+The sign-off antenna item reads the router's view, in which the quadrants'
+abstracts carry no antenna figures. The kit's antenna deck, made stricter so
+that a diode is no longer assumed on every net with a driver, was run once by
+hand on the top's merged GDS (KLayout, 8 minutes on one core): it reported no
+violation in any of its rules. That run is not part of CI or of ``make
+signoff``.
