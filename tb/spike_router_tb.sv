@@ -9,6 +9,7 @@ module spike_router_tb;
   localparam int POOL_CAP = 1000;
   localparam int TRAFFIC_ROWS = 64;
   localparam int SPARE_ROW = 900;
+  localparam int BETWEEN_ROW = 800;
 
   localparam logic [15:0] FANOUT_BASE = 16'h0800;
   localparam logic [15:0] ID = 16'h1000;
@@ -690,6 +691,10 @@ module spike_router_tb;
   bit traffic_start_request = 1'b0;
   longint last_advance_cycle = 0;
 
+  // a test_mode pulse that falls between two edges, taken by the next edge
+  bit core_pulsed = 1'b0;
+  logic [15:0] accepted_now = '0;
+
   always @(negedge clk) begin
     for (int n = 0; n < core_count; n++) begin
       done_now[n] = core_phase[n] == CORE_SEND && wants_same_cycle_done[n] && plan[n].size() == 1 && offer_valid[n] && core_spike_ready[n] === 1'b1;
@@ -713,6 +718,12 @@ module spike_router_tb;
     core_in_reset = test_mode ? !rst_n : !core_sync2;
     effect_edge = !was_in_reset && core_in_reset;
     release_edge = was_in_reset && !core_in_reset;
+    if (core_pulsed && !was_in_reset && !core_in_reset) begin
+      effect_edge = 1'b1;
+      release_edge = 1'b1;
+    end
+    core_pulsed = 1'b0;
+    accepted_now = '0;
 
     // outputs held low from the reset's effect until the edge after it ends
     if (core_zero_check) begin
@@ -770,6 +781,7 @@ module spike_router_tb;
       // spikes
       for (int n = 0; n < core_count; n++) begin
         if (offer_valid[n] && core_spike_ready[n] === 1'b1) begin
+          accepted_now[n] = 1'b1;
           accept_spike(n, offer_data[n], tick_now);
           void'(plan[n].pop_front());
           offer_valid[n] = 1'b0;
@@ -1717,7 +1729,44 @@ module spike_router_tb;
     #1.0;
     if (core_spike_ready !== 16'hFFFF) fail($sformatf("core_spike_ready %04h at the first edge after rst_n rose in test_mode", core_spike_ready));
     wait_edges(0, 2);
+
+    // Shorter pulses, each between two edges, come just after every core has
+    // had a spike accepted and then in the middle of a slot's walk. Neither
+    // the spikes nor the events in flight may leave a trace.
+    for (int row = 0; row < 4; row++) begin
+      int base = row[0] ? 2 : 0;
+      write_row(BETWEEN_ROW + row, make_row(make_entry(base, row, 16'(draw_word(STREAM_PROGRAM)), 1'b1),
+        make_entry(base + 1, 3 - row, 16'(draw_word(STREAM_PROGRAM)), 1'b1), 1));
+    end
+    for (int n = 0; n < core_count; n++) begin
+      write_source(n * 64, {6'd0, 10'd2, 10'(BETWEEN_ROW)});
+      write_source(n * 64 + 1, {6'd0, 10'd2, 10'(BETWEEN_ROW + 2)});
+    end
+    event_stall_percent = 0;
+    gap_percent = 0;
+    done_delay_max = 1;
+    start_traffic(MODE_WORKLOAD, 6);
+    wait (accepted_now == 16'hFFFF);
+    pulse_between_edges();
+    wait_tick(3);
+    for (int round = 0; round < 3; round++) begin
+      wait (tick_now > 0 && tick_delivered[tick_now][round] >= 5 + 3 * round);
+      pulse_between_edges();
+    end
+    drain_traffic();
     test_mode = 1'b0;
+  endtask
+
+  task automatic pulse_between_edges();
+    #(clk_period * 0.2);
+    rst_n = 1'b0;
+    #1.0;
+    if (core_spike_ready !== 16'h0) fail($sformatf("core_spike_ready %04h just after a short rst_n pulse fell in test_mode", core_spike_ready));
+    if (core_event_valid !== 16'h0) fail($sformatf("core_event_valid %04h just after a short rst_n pulse fell in test_mode", core_event_valid));
+    #(clk_period * 0.2 - 1.0);
+    rst_n = 1'b1;
+    core_pulsed = 1'b1;
+    wait_edges(0, 2);
   endtask
 
   task automatic check_row_whole(input int row, input logic [63:0] old_word, input logic [63:0] new_word);

@@ -197,6 +197,20 @@ def basics(slot_count):
         for core in range(16):
             case.spike(tick, core, 10)
     case.spike(4, 3, 1)
+
+    # a congested lookup as the last tick with spikes ends
+    # Core 8 queues spikes that read many rows of invalid entries and core 12
+    # spikes without rows, so that the end-of-tick markers of quadrants 2 and
+    # 3 enter the lookup pipeline behind the last of those rows, while it
+    # still works on them. No later spike carries the markers on.
+    for index in range(24):
+        write_pair(case, 300 + index, fanout_row(entry(index % 4, 0, 0xF000 + index, valid=0), entry(0, 1, 0xF100 + index, valid=0), 1))
+    case.source(8, 20, source_word(300, 24))
+    case.source(12, 20, source_word(300, 0))
+    for _ in range(20):
+        case.spike(5, 8, 20)
+    for _ in range(30):
+        case.spike(5, 12, 20)
     case.run(last + 5)
     case.drain()
     case.check_counters()
