@@ -186,7 +186,11 @@ The tick advances when every core has pulsed ``core_done`` in the current tick
 and the current slot of every quadrant has drained. A slot has drained when
 every event of it has been accepted by its core, and no earlier than the
 arrival of the previous tick's end-of-tick marker at the quadrant, which takes
-about 20 cycles after ``core_tick``. All sixteen ``core_tick`` outputs are then
+about 20 cycles after ``core_tick``. Tick 0 has no previous marker, and its slot
+is walked like any other once the core reset ends, so it counts as drained from
+the second cycle after the reset ends at the earliest: ``core_done`` pulses in
+the first cycle after the reset ends give ``core_tick`` seven cycles after them.
+All sixteen ``core_tick`` outputs are then
 high in the same single cycle. That cycle starts exactly six cycles after the
 cycle in which the last of these conditions was met (the last ``core_done``
 pulse, or the acceptance of the last event), and never later. Exactly one
