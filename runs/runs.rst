@@ -7,7 +7,8 @@ with wires estimated from placement up to ``place-3`` and extracted after
 routing in ``route-1``. Hold is repaired after the clock tree, so it is given
 for routed runs only, at the fast corner. DRC is the router's count after its
 last pass. The sign-off runs have records of their own: ``scan-shift-1``,
-``measure-1`` and ``flat-timing-1`` for the project's own checks, and
+``measure-1`` and ``flat-timing-1`` for the project's own checks,
+``mutants-2`` for the tests added against a second draw of mutants, and
 ``top-floorplan-1`` for the trials that led to the floorplan of ``route-1``.
 
 .. list-table::

@@ -30,7 +30,7 @@ a record in `runs/`.
 | Sustained rate, `bench_events_per_cycle` | at least 2.0 | 2.0000 | bench `workload` | met |
 | Tick barrier, last flag to `core_tick` | at most 6 cycles | 6 | bench assertion, all runs | met |
 | Bench coverage, lines and branches | 90% | top 99.8% and 99.8%, quadrant 100% and 100% | sign-off `coverage` | met |
-| Mutants caught (all, control) | 85%, 70% | top 96.7%, 100%; quadrant 96.7%, 95% (default draw) | sign-off `mutants` | met; a second draw (`--seed 2`) caught 83.3% at the top, listed as open |
+| Mutants caught (all, control) | 85%, 70% | default draw: top 100%, 100%; quadrant 96.7%, 95%. Second draw (`--seed 2`): top 96.7%, 90%; quadrant 96.7%, 95% | sign-off `mutants`, `mutants-2` | met |
 | `clk` setup, slow corner, extracted | met | quadrant +1.459 ns, top +1.139 ns, flat +1.139 ns | `route-1`, `flat-timing-1` | met |
 | Hold, fast corner, extracted | met | quadrant +0.072 ns, top +0.088 ns, flat +0.072 ns | `route-1`, `flat-timing-1` | met |
 | `dma_clk`, `reg_clk` | met | met in both modes at both corners | sign-off `slack` | met |
@@ -55,8 +55,6 @@ Open items, with their reasons, stand in `signoff/pending`:
 - The quadrant is below its planned size at every accepted slot count (8 to
   32); the slot count is 32, the nearest.
 - The locked planned sizes are twice the specification's.
-- A second mutant draw at the top falls below the limit, and one survivor is
-  not visible at the ports by design.
 - The extraction has one RC model. The flow's reports and the flat timing read
   nominal wires at both corners, and only the sign-off command scales them.
 
