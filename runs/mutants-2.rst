@@ -80,7 +80,7 @@ Survivors
        valid is high.
    * - top 101
      - ``slot_store.sv:262``, ``walk_started`` of quadrant 1 is never reset
-     - Not separable. See below.
+     - Not visible. See below.
    * - top 108
      - ``register_port.sv:74``, ``~settle[1] & ~busy_sync`` stuck at 1 in
        ``idle``
@@ -107,16 +107,39 @@ have to be a second read one cycle after another, or a resume read, which
 needs a parked word and so no read in flight. By induction no read is in flight
 or issued while a word is parked, so neither mutant changes a used value.
 
-Top 101 shows only in tick 0 after a core reset, and only when every core
-pulses ``core_done`` in the first cycle after the reset ends. Then the design
-raises ``core_tick`` seven cycles after the last ``core_done`` and the mutant
-six. The Interface chapter asks for exactly six cycles after the last condition
-but does not say when the slot of tick 0 counts as drained. The bench holds tick
-0 to exactly six, so such a stimulus would fail the design and pass the mutant.
-A trial run outside the bench confirmed both figures::
+Top 101 acts only in tick 0 after a core reset. The flag is left set through
+the reset, so the quadrant skips the walk of the empty slot of tick 0 and
+reports it drained from the first cycle after the reset ends, one cycle before
+the design does. The Interface chapter did not then say when the slot of tick 0
+counts as drained, and the bench held tick 0 to exactly six cycles after the
+last ``core_done``. A trial run outside the bench, in which every core pulsed
+``core_done`` in the first cycle after the reset ended, showed the design
+giving seven::
 
    ERROR at 1367000 ps: core_tick of tick 1 came 7 cycles after the last flag, not the sixth
    summary: barrier latency checked in 2 ticks (6 to 7 cycles), 7 ticks without an event in every quadrant
+
+The Interface chapter now counts the slot of tick 0 as drained from the second
+cycle after the core reset ends, and the bench takes that cycle as one more
+flag of tick 0. ``reset_core`` adds a core reset after which every core pulses
+``core_done`` in the first cycle, with no spike in tick 0, and expects
+``core_tick`` exactly seven cycles later. The design gives seven. With the flag
+left unreset in all four quadrants the run fails::
+
+   ERROR at 140494000 ps: core_tick of tick 1 came 5 cycles after the last flag, before the sixth
+
+The sign-off's mutant changes quadrant 1 alone, and still survives. The other
+three quadrants report their slots drained from the second cycle, and the
+barrier waits for all four, so ``core_tick`` comes at the same edge as in the
+design. The early flag of one quadrant can never be the last condition of tick
+0, so no stimulus at the ports separates this mutant. The second draw at the
+top is unchanged at 29 of 30 and 18 of 20, and the twelve runs took 16.1 s
+together in the default draw's bench item::
+
+   PASS  mutants      2 of 2 items passed, 347 s
+           note: survivor 28 (all): rtl/event_egress.sv:118: u_quadrant_se.u_event_egress.g_core[3].event_data is never reset
+           note: survivor 101 (control): rtl/slot_store.sv:262: u_quadrant_se.u_slot_store.walk_started is never reset
+           note: survivor 108 (control): rtl/register_port.sv:74: '~settle[1] & ~busy_sync' stuck at 1 in '~settle[1] & ~busy_sync & ~done_sync', in the logic of u_register_port.idle
 
 Top 108 lets the register side take a new request while its synchronized view
 still shows the ``clk`` side busy, and lowers ``reg_ack`` without waiting for
@@ -141,10 +164,16 @@ by ticks without spikes. ``reset_core`` ends with four ``rst_n`` pulses in
 ``test_mode`` that fall between two edges, the first after every core has had a
 spike accepted and three during a slot's walk. The run count stays at twelve.
 
+Later, ``reset_core`` gained a core reset followed by a tick 0 without spikes,
+in which every core pulses ``core_done`` in the first cycle after the reset
+ends, and every run now times tick 0 from the second cycle after the core
+reset ends.
+
 Unchecked
 ---------
 
 Top 108 is argued from the timing at the nominal clocks, not proved, and a core
-reset during the register handshake was not tried against it. The tick-0
-latency when every core pulses ``core_done`` at once after a core reset is left
-to the specification, and no run produces it.
+reset during the register handshake was not tried against it. In
+``test_mode`` the bench's cores pulse ``core_done`` no earlier than the second
+cycle after the core reset ends, so the tick-0 rule is never the deciding flag
+there.

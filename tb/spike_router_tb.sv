@@ -328,6 +328,8 @@ module spike_router_tb;
   int unchecked_ticks = 0;
   int worst_latency = 0;
   int best_latency = 1000;
+  int prompt_tick_zero = 0;
+  longint prompt_latency = 0;
   int advances = 0;
 
   function automatic int bump(int counter);
@@ -529,6 +531,7 @@ module spike_router_tb;
   int burst_stall_percent = 0;
   int drain_stall_tick = MAX_TICKS;
   int drain_stall_cycles = 0;
+  bit quiet_tick_zero = 1'b0;
 
   logic [5:0] active_neurons [CORES][4];
   int active_count = 0;
@@ -608,7 +611,7 @@ module spike_router_tb;
 
   function automatic void begin_tick();
     int planned [4] = '{0, 0, 0, 0};
-    bit generate_spikes = traffic_on && tick_now < traffic_ticks;
+    bit generate_spikes = traffic_on && tick_now < traffic_ticks && !(quiet_tick_zero && tick_now == 0);
     int late_core = -1;
     int burst_core = -1;
     if (traffic_mode == MODE_BARRIER && generate_spikes && int'(draw(STREAM_CORE, 100)) < late_core_percent) late_core = int'(draw(STREAM_CORE, CORES));
@@ -687,6 +690,7 @@ module spike_router_tb;
   bit core_zero_check = 1'b0;
   bit core_started = 1'b0;
   longint core_release_cycle = 0;
+  longint core_end_cycle = 0;
   int core_resets = 0;
   bit traffic_start_request = 1'b0;
   longint last_advance_cycle = 0;
@@ -746,6 +750,8 @@ module spike_router_tb;
     end
     if (release_edge) begin
       core_release_cycle = cycle;
+      // in test_mode the reset ends as the port rises, so this is already the first edge after its end
+      core_end_cycle = test_mode ? cycle - 1 : cycle;
       last_advance_cycle = cycle;
       tick_start_cycle = cycle;
       if (traffic_on) begin
@@ -866,11 +872,22 @@ module spike_router_tb;
     int tick = tick_now;
     longint flag = 0;
     bit evidence = 1'b1;
+    bit prompt = 1'b1;
     for (int n = 0; n < core_count; n++) begin
       if (!done_seen[n]) fail($sformatf("tick %0d advanced before core %0d pulsed core_done", tick, n));
       if (done_cycle[n] > flag) flag = done_cycle[n];
+      if (done_cycle[n] != core_end_cycle + 1) prompt = 1'b0;
     end
     if (tick_last_event[tick] > flag) flag = tick_last_event[tick];
+
+    // the empty slot of tick 0 is walked once the core reset ends and counts as drained from the second cycle after
+    if (tick == 0) begin
+      if (core_end_cycle + 2 > flag) flag = core_end_cycle + 2;
+      if (prompt) begin
+        prompt_tick_zero++;
+        prompt_latency = cycle - core_end_cycle - 1;
+      end
+    end
 
     // the drain also waits for the previous tick's marker, which only a delivered event shows
     if (tick > 0) begin
@@ -1715,6 +1732,19 @@ module spike_router_tb;
       reg_read_word(FANOUT_BASE + 16'(2 * row), value);
       reg_read_word(FANOUT_BASE + 16'(2 * row + 1), value);
     end
+
+    // Every core pulses core_done in the first cycle after the core reset
+    // ends, with no spike in tick 0. The slot of tick 0 is then the last flag.
+    done_delay_max = 0;
+    quiet_tick_zero = 1'b1;
+    start_traffic(MODE_RANDOM, 4);
+    request_pulse(0, 0, 2 + int'(draw(STREAM_RESET, 12)), 1'b0);
+    wait (pulse_domain < 0);
+    wait (!core_in_reset);
+    drain_traffic();
+    quiet_tick_zero = 1'b0;
+    $display("reset_core: core_tick %0d cycles after every core pulsed core_done in the first cycle after the core reset", prompt_latency);
+    if (prompt_tick_zero == 0) fail("no tick 0 in which every core pulsed core_done in the first cycle after the core reset ended");
 
     // in test_mode the port resets the core side at once and releases it at the next edge
     test_mode = 1'b1;
