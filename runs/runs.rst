@@ -8,7 +8,8 @@ routing in ``route-1``. Hold is repaired after the clock tree, so it is given
 for routed runs only, at the fast corner. DRC is the router's count after its
 last pass. The sign-off runs have records of their own: ``scan-shift-1``,
 ``measure-1`` and ``flat-timing-1`` for the project's own checks,
-``mutants-2`` for the tests added against a second draw of mutants, and
+``mutants-2`` for the tests added against a second draw of mutants,
+``signoff-1`` for the whole sign-off from a clean checkout, and
 ``top-floorplan-1`` for the trials that led to the floorplan of ``route-1``.
 
 .. list-table::

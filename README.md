@@ -16,14 +16,17 @@ logic in the band below.
 
 ## Status
 
-Both levels are routed to GDS from the committed scripts, and the whole
-sign-off has run on each in both modes. **The quadrant is signed off
+Both levels are routed to GDS from the committed scripts, and `make signoff`
+has rebuilt them from a clean checkout of commit `8b6aec6` and run the whole
+sign-off of each in both modes (run `signoff-1`). **The quadrant is signed off
 (SIGNOFF PASS).** The top is not: every other item of its whole run passes
-(29 items, DRC and LVS among them), but its placement item is open on a fault of
-the sign-off command's legality reader (see below). The layout figures come from run
-`route-1`, whose scripts are those of commit `c44bc6b`; the sign-off figures
-are in `runs/signoff.csv`. The RTL is frozen at commit `f10948a`. Each run has
-a record in `runs/`.
+(29 items, DRC and LVS among them), but its placement item is open on a fault
+of the sign-off command's legality reader (see below). The layouts are those of
+run `route-1` (scripts of commit `c44bc6b`), which the clean rebuild repeated
+exactly, and the sign-off figures are in `runs/signoff.csv`. The testbench has
+changed since (commit `585d048`), and CI runs its sign-off items on every
+landing. The RTL is frozen at commit `f10948a`. Each run has a record in
+`runs/`.
 
 | Target (the specification's) | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
