@@ -35,3 +35,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 1.5]
+
+# outline at the starting utilization of 53%: 1,320.00 x 570.78 um
+[[goal]]
+figure = "die_area_um2"
+max = 753500

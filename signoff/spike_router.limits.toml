@@ -74,3 +74,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_events_per_cycle"
 min = 2.0
+
+# outline at the starting utilizations (53% partitions, 52% top): 2,669.76 x 1,670.76 um
+[[goal]]
+figure = "die_area_um2"
+max = 4461000
