@@ -50,6 +50,10 @@ PLACE_SCRIPTS = layers.tcl place_repair.tcl query.tcl scan_stitch.tcl scan_swap.
 THREADS_quadrant = 8
 THREADS_spike_router = 4
 
+RC_slow = max
+RC_typ = nom
+RC_fast = min
+
 # one level through the stock flow's stages: $(1) level, $(2) netlist,
 # $(3) constraints, $(4) views of the blocks that it holds
 define FLOW_LEVEL
@@ -133,9 +137,24 @@ $$(FLOW_BUILD)/$(1)/final.def: $$($(1)_RESULTS)/6_final.odb
 $$(FLOW_BUILD)/$(1)/final.gds: $$($(1)_RESULTS)/6_final.gds
 	cp $$< $$@
 
-$$(FLOW_BUILD)/$(1)/routed.rpt: $$($(1)_RESULTS)/6_final.odb $$(FLOW_DIR)/common/routed_report.tcl
+# parasitics of each corner: maximum RC at the slow corner, minimum at the fast
+.PRECIOUS: $$($(1)_RESULTS)/6_final_%.spef
+$$($(1)_RESULTS)/6_final_%.spef: $$($(1)_RESULTS)/6_final.odb $$(FLOW_DIR)/spef_corner.py
+	python3 $$(FLOW_DIR)/spef_corner.py $$($(1)_RESULTS)/6_final.spef $$(RC_$$*) $$@
+
+$$(FLOW_BUILD)/$(1)/routed.rpt: $$($(1)_RESULTS)/6_final.odb $$(FLOW_DIR)/common/routed_report.tcl \
+		$$(foreach corner,slow fast,$$($(1)_RESULTS)/6_final_$$(corner).spef)
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(FLOW_DIR)/common/routed_report.tcl RUN_LOG_NAME_STEM=6_routed_report > $$@.log
 	sed -n '/^slack on extracted wires/,$$$$p' $$@.log | grep -v -e "^\[INFO" -e "^Elapsed" > $$@
+
+# every endpoint that hold buffers serve, at the fast corner with minimum RC
+$$(FLOW_BUILD)/$(1)/hold.tsv: $$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_final_fast.spef \
+		$$(FLOW_DIR)/common/hold_report.tcl $$(FLOW_DIR)/hold_summary.py $(filter %_fast.lib,$(4))
+	HOLD_ODB=$$< HOLD_SPEF=$$($(1)_RESULTS)/6_final_fast.spef HOLD_SDC=$$(FLOW_ROOT)/constraints/$(1).sdc \
+		HOLD_LIBS="$$(VIEW_LIBS_fast) $$(SRAM_FAST_64) $(filter %_fast.lib,$(4))" HOLD_REPORT=$$@.tmp \
+		$$(PNR_EXE) $$(PNR_ARGS) $$(FLOW_DIR)/common/hold_report.tcl > $$@.log 2>&1 || { tail -n 20 $$@.log; exit 1; }
+	mv $$@.tmp $$@
+	python3 $$(FLOW_DIR)/hold_summary.py $$@
 
 $$(FLOW_BUILD)/$(1)/routed.png: $$(FLOW_BUILD)/$(1)/final.def
 	LAYOUT_DEF=$$< PICTURE_PNG=$$@ PICTURE_WIDTH=$$(PICTURE_WIDTH) PICTURE_LEFS="$$(PICTURE_LEFS) $(filter %.lef,$(4))" QT_QPA_PLATFORM=offscreen \
@@ -149,7 +168,8 @@ $(1)-place: $$($(1)_RESULTS)/3_place.odb $$(FLOW_BUILD)/$(1)/placed.def
 $(1)-report: $$(FLOW_BUILD)/$(1)/placed.rpt
 $(1)-picture: $$(FLOW_BUILD)/$(1)/placed.png
 
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-routed-report $(1)-routed-picture
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-routed-report $(1)-routed-picture $(1)-hold-report
+$(1)-hold-report: $$(FLOW_BUILD)/$(1)/hold.tsv
 $(1)-cts: $$($(1)_RESULTS)/4_cts.odb
 $(1)-grt: $$($(1)_RESULTS)/5_1_grt.odb
 $(1)-route: $$($(1)_RESULTS)/5_route.odb
@@ -167,12 +187,13 @@ VIEW_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 VIEW_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+SRAM_FAST_64 = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 VIEW_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
 
-$(QUADRANT_VIEWS)/quadrant_%.lib: $(QUADRANT_FINAL) $(QUADRANT_SDC) $(FLOW_DIR)/common/views.tcl
+$(QUADRANT_VIEWS)/quadrant_%.lib: $(QUADRANT_FINAL) $(QUADRANT_SDC) $(FLOW_DIR)/common/views.tcl $(QUADRANT_FINAL:.odb=_%.spef)
 	mkdir -p $(VIEW_WORK)
-	VIEW_ODB=$< VIEW_SPEF=$(<:.odb=.spef) VIEW_SDC=$(QUADRANT_SDC) SDC_SKIP_DRIVERS=1 \
+	VIEW_ODB=$< VIEW_SPEF=$(QUADRANT_FINAL:.odb=_$*.spef) VIEW_SDC=$(QUADRANT_SDC) SDC_SKIP_DRIVERS=1 \
 		VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_LIB=$@ VIEW_CORNER=$* \
 		$(PNR_EXE) $(PNR_ARGS) $(FLOW_DIR)/common/views.tcl > $(VIEW_WORK)/quadrant_$*.log
 

@@ -1,10 +1,17 @@
 FLAT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(FLAT_ROOT)/tools/flat_timing_tools.mk
 
-FLAT_BUILD = $(FLAT_ROOT)/build/flat_timing
+FLAT_BUILD ?= $(FLAT_ROOT)/build/flat_timing
 FLAT_PLATFORM = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
 FLAT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 flat_results = $(FLAT_ROOT)/build/$(1)/orfs/results/ihp-sg13g2/$(1)/base
+
+# the routed databases, their parasitics of each corner and the quadrant's
+# views; another layout (an ECO's) is timed by giving these and FLAT_BUILD
+FLAT_SOURCE_quadrant ?= $(call flat_results,quadrant)
+FLAT_SOURCE_spike_router ?= $(call flat_results,spike_router)
+FLAT_QUADRANT_VIEWS ?= $(FLAT_ROOT)/build/quadrant
+FLAT_CELL_LIBS ?= $(FLAT_PLATFORM)/lib
 
 FLAT_QUADRANTS = u_quadrant_sw u_quadrant_se u_quadrant_nw u_quadrant_ne
 FLAT_VIEWS = flat top quadrant
@@ -13,26 +20,28 @@ FLAT_CORNERS = slow fast
 FLAT_TIMEOUT = 900
 
 # cells and SRAMs of each corner
-FLAT_LIBS_slow = $(FLAT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+FLAT_LIBS_slow = $(FLAT_CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(FLAT_SRAM)/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
 	$(FLAT_PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-FLAT_LIBS_fast = $(FLAT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+FLAT_LIBS_fast = $(FLAT_CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(FLAT_SRAM)/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
 	$(FLAT_PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 
 # a copy of the routed databases, parasitics and quadrant views, taken in one
-# step, so that a flow run in progress cannot mix two layouts in one check
+# step, so that a flow run in progress cannot mix two layouts in one check;
+# each corner has its own parasitics, maximum RC at the slow corner and
+# minimum at the fast
 FLAT_INPUTS = $(FLAT_BUILD)/inputs
-FLAT_COPIES = quadrant.odb quadrant.spef spike_router.odb spike_router.spef $(foreach corner,$(FLAT_CORNERS),quadrant_$(corner).lib)
+FLAT_COPIES = quadrant.odb spike_router.odb \
+	$(foreach corner,$(FLAT_CORNERS),quadrant_$(corner).spef spike_router_$(corner).spef quadrant_$(corner).lib)
 
 .PHONY: flat-force
 $(FLAT_INPUTS)/inputs.txt: flat-force
 	mkdir -p $(@D)
-	cp -p $(call flat_results,quadrant)/6_final.odb $(@D)/quadrant.odb
-	cp -p $(call flat_results,quadrant)/6_final.spef $(@D)/quadrant.spef
-	cp -p $(call flat_results,spike_router)/6_final.odb $(@D)/spike_router.odb
-	cp -p $(call flat_results,spike_router)/6_final.spef $(@D)/spike_router.spef
-	cp -p $(foreach corner,$(FLAT_CORNERS),$(FLAT_ROOT)/build/quadrant/quadrant_$(corner).lib) $(@D)/
+	$(foreach level,quadrant spike_router,cp -p $(FLAT_SOURCE_$(level))/6_final.odb $(@D)/$(level).odb;)
+	$(foreach level,quadrant spike_router,$(foreach corner,$(FLAT_CORNERS),\
+		cp -p $(FLAT_SOURCE_$(level))/6_final_$(corner).spef $(@D)/$(level)_$(corner).spef;))
+	cp -p $(foreach corner,$(FLAT_CORNERS),$(FLAT_QUADRANT_VIEWS)/quadrant_$(corner).lib) $(@D)/
 	cd $(@D) && ls -l --time-style=+%Y-%m-%dT%H:%M $(FLAT_COPIES) | awk '{print $$7, $$6, $$5}' > $@.tmp
 	git -C $(FLAT_ROOT) log -1 --format="checkout %h" >> $@.tmp
 	mv $@.tmp $@
@@ -58,9 +67,9 @@ FLAT_TOP_quadrant = quadrant
 FLAT_NETLISTS_flat = $(FLAT_NETLIST_spike_router) $(FLAT_NETLIST_quadrant)
 FLAT_NETLISTS_top = $(FLAT_NETLIST_spike_router)
 FLAT_NETLISTS_quadrant = $(FLAT_NETLIST_quadrant)
-FLAT_SPEF_flat = $(FLAT_INPUTS)/spike_router.spef
+FLAT_SPEF_flat = $(FLAT_INPUTS)/spike_router_$(1).spef
 FLAT_SPEF_top = $(FLAT_SPEF_flat)
-FLAT_SPEF_quadrant = $(FLAT_INPUTS)/quadrant.spef
+FLAT_SPEF_quadrant = $(FLAT_INPUTS)/quadrant_$(1).spef
 FLAT_VIEW_LIBS_top = $(FLAT_INPUTS)/quadrant_$(1).lib
 
 # constraints of each set of runs
@@ -77,7 +86,8 @@ $(FLAT_BUILD)/runs/%.txt: flat-force $(FLAT_NETLIST_quadrant) $(FLAT_NETLIST_spi
 	FLAT_VIEW=$(call flat_word,2,$*) FLAT_MODE=$(call flat_word,3,$*) FLAT_CORNER=$(call flat_word,4,$*) \
 	FLAT_LIBS="$(FLAT_LIBS_$(call flat_word,4,$*)) $(call FLAT_VIEW_LIBS_$(call flat_word,2,$*),$(call flat_word,4,$*))" \
 	FLAT_NETLISTS="$(FLAT_NETLISTS_$(call flat_word,2,$*))" FLAT_TOP=$(FLAT_TOP_$(call flat_word,2,$*)) \
-	FLAT_SPEF=$(FLAT_SPEF_$(call flat_word,2,$*)) FLAT_BLOCK_SPEF=$(FLAT_SPEF_quadrant) FLAT_BLOCKS="$(FLAT_QUADRANTS)" \
+	FLAT_SPEF=$(call FLAT_SPEF_$(call flat_word,2,$*),$(call flat_word,4,$*)) \
+	FLAT_BLOCK_SPEF=$(call FLAT_SPEF_quadrant,$(call flat_word,4,$*)) FLAT_BLOCKS="$(FLAT_QUADRANTS)" \
 	FLAT_SDC=$(call flat_sdc,$(call flat_word,1,$*),$(call flat_word,2,$*)) FLAT_REPORT=$@ \
 	timeout $(FLAT_TIMEOUT) $(FLAT_TIMER) $(FLAT_TIMER_ARGS) $(FLAT_ROOT)/flow/common/flat_timing.tcl > $(@:.txt=.log) 2>&1; \
 	echo "exit $$?" >> $(@:.txt=.log)

@@ -1,9 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
-read_spef $::env(RESULTS_DIR)/6_final.spef
+foreach scene $::env(CORNERS) {
+  read_spef -corner $scene $::env(RESULTS_DIR)/6_final_$scene.spef
+}
 
 # worst and total slack of each check at each corner, one path an endpoint
-puts "\nslack on extracted wires"
+puts "\nslack on extracted wires, maximum RC at the slow corner and minimum at the fast"
 puts [format "%-6s %-6s %9s %10s %8s" corner check wns_ns tns_ns failing]
 foreach scene $::env(CORNERS) {
   foreach {check delay} {setup max hold min} {
