@@ -5,11 +5,17 @@ import json
 import random
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 SHIFT_PERIOD_NS = 50.0
 MARGIN_CYCLES = 16
 HELD_HIGH = {"scan_en", "test_mode", "rst_n", "dma_rst_n", "reg_rst_n"}
+
+# pins by which the kit's cell models mark a scan flop
+SCAN_DATA_PIN = "SCD"
+SCAN_ENABLE_PIN = "SCE"
+OUTPUT_PIN = "Q"
 
 
 class CheckError(Exception):
@@ -88,11 +94,84 @@ def read_ports(netlist, top):
     return ports
 
 
+def scan_cells(models):
+    cells = {}
+    for path in models:
+        text = Path(path).read_text(errors="replace")
+        for name, body in re.findall(r"^\s*module\s+(\w+)\s*\(.*?\);(.*?)^\s*endmodule", text, re.M | re.S):
+            pins = {"input": set(), "output": set()}
+            for direction, names in re.findall(r"^\s*(input|output)\s+([^;]*);", body, re.M):
+                pins[direction].update(pin.strip() for pin in names.split(","))
+            if {SCAN_DATA_PIN, SCAN_ENABLE_PIN} <= pins["input"] and OUTPUT_PIN in pins["output"]:
+                cells[name] = sorted(pins["input"])
+    if not cells:
+        raise CheckError(f"no scan flop ({SCAN_DATA_PIN}, {SCAN_ENABLE_PIN}, {OUTPUT_PIN}) "
+                         f"in the cell models {', '.join(models)}")
+    return cells
+
+
+def read_instances(paths):
+    # module name -> instance name -> cell, instance names without their escape
+    modules = {}
+    for path in paths:
+        text = Path(path).read_text(errors="replace")
+        for name, body in re.findall(r"^\s*module\s+(\w+)\s*\(.*?\);(.*?)^\s*endmodule", text, re.M | re.S):
+            if name in modules:
+                raise CheckError(f"{path}: module {name} defined twice")
+            instances = {}
+            for cell, instance in re.findall(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", body, re.M):
+                if cell in ("module", "assign", "wire", "input", "output", "inout"):
+                    continue
+                instance = instance.lstrip("\\")
+                if instance in instances:
+                    raise CheckError(f"{path}: instance {instance} of {name} found twice")
+                instances[instance] = cell
+            modules[name] = instances
+    return modules
+
+
+def reference(path):
+    # a hierarchical name in the bench; escaped names end on a space
+    parts = []
+    for part in path:
+        parts.append(part if re.fullmatch(r"[A-Za-z_][\w$]*", part) else f"\\{part} ")
+    return ".".join(["dut", *parts, OUTPUT_PIN])
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def flop_census(module, instances, chains, cells, source):
+    listed = Counter(unescape(flop) for chain in chains for flop in chain["flops"])
+    repeated = sorted(flop for flop, count in listed.items() if count > 1)
+    if repeated:
+        raise CheckError(f"{source}: {len(repeated)} flops listed more than once, such as {repeated[0]}")
+    missing = [flop for flop in listed if instances.get(flop) not in cells]
+    if missing:
+        found = instances.get(missing[0])
+        raise CheckError(f"{source}: {len(missing)} of the listed flops are not scan flops of {module}, "
+                         f"the first {missing[0]} ({'a ' + found if found else 'not in the netlist'})")
+    scan = {instance: cell for instance, cell in instances.items() if cell in cells}
+    unlisted = sorted(set(scan) - set(listed))
+    return {"module": module, "scan_flops": len(scan), "listed": len(listed),
+            "cells": dict(sorted(Counter(scan.values()).items())),
+            "unlisted": len(unlisted), "unlisted_first": unlisted[:3]}
+
+
 def chain_table(args):
+    cells = scan_cells(args.models)
+    modules = read_instances(args.netlist_files)
+    if args.top not in modules:
+        raise CheckError(f"{args.netlist}: no module {args.top}")
+
     if args.level == "quadrant":
         chains = read_chains(args.chains)
-        return [{"port": chain["index"], "name": f"chain {chain['index']}", "clock": chain["clock"],
-                 "length": chain["length"]} for chain in chains]
+        census = [flop_census(args.top, modules[args.top], chains, cells, args.chains)]
+        table = [{"port": chain["index"], "name": f"chain {chain['index']}", "clock": chain["clock"],
+                  "length": chain["length"], "flops": [unescape(flop) for flop in chain["flops"]],
+                  "paths": [[unescape(flop)] for flop in chain["flops"]]} for chain in chains]
+        return table, cells, census
 
     package = read_package(args.package)
     own = read_chains(args.chains)
@@ -102,17 +181,26 @@ def chain_table(args):
     if len(quadrant) != package["QUAD_SCAN_CHAINS"]:
         raise CheckError(f"{args.quadrant_chains}: {len(quadrant)} chains, "
                          f"QUAD_SCAN_CHAINS is {package['QUAD_SCAN_CHAINS']}")
+    if "quadrant" not in modules:
+        raise CheckError(f"no module quadrant in {', '.join(args.netlist_files)}")
+    census = [flop_census(args.top, modules[args.top], own, cells, args.chains),
+              flop_census("quadrant", modules["quadrant"], quadrant, cells, args.quadrant_chains)]
     table = [{"port": chain["index"], "name": f"chain {chain['index']}", "clock": chain["clock"],
-              "length": chain["length"]} for chain in own]
+              "length": chain["length"], "flops": [unescape(flop) for flop in chain["flops"]],
+              "paths": [[unescape(flop)] for flop in chain["flops"]]} for chain in own]
     for instance, offset in quadrant_offsets(args.rtl, package).items():
+        if modules[args.top].get(instance) != "quadrant":
+            raise CheckError(f"{args.netlist}: no quadrant instance {instance}")
         # the quadrant's clk is the top's clk
         table += [{"port": offset + chain["index"], "name": f"chain {offset + chain['index']}",
                    "clock": "clk", "length": chain["length"], "quadrant": instance,
-                   "quadrant_chain": chain["index"]} for chain in quadrant]
+                   "quadrant_chain": chain["index"],
+                   "flops": [f"{instance}.{unescape(flop)}" for flop in chain["flops"]],
+                   "paths": [[instance, unescape(flop)] for flop in chain["flops"]]} for chain in quadrant]
     table.sort(key=lambda chain: chain["port"])
     if [chain["port"] for chain in table] != list(range(len(table))):
         raise CheckError("scan ports are not numbered 0 to N-1 without gaps")
-    return table
+    return table, cells, census
 
 
 def streams(table, seed):
@@ -130,7 +218,33 @@ def streams(table, seed):
     return window, result
 
 
-def write_bench(args, table, ports, stimulus, window):
+def loads(table):
+    # every listed flop gets its own code, its place among all listed flops
+    # plus one; no code is all zeros or all ones, so that a stuck or floating
+    # flop never holds a listed flop's code
+    total = 0
+    for chain in table:
+        chain["first_code"] = total + 1
+        total += chain["length"]
+    count = (total + 1).bit_length()
+    cycles = {}
+    for chain in table:
+        cycles[chain["clock"]] = max(cycles.get(chain["clock"], 0), chain["length"])
+
+    # load r shifts bit r of each code into place; after T shifts the flop
+    # at position p holds the bit driven at cycle T-1-p
+    for chain in table:
+        span = cycles[chain["clock"]]
+        chain["loads"] = []
+        for load in range(count):
+            bits = ["0"] * span
+            for position in range(chain["length"]):
+                bits[span - 1 - position] = str((chain["first_code"] + position) >> load & 1)
+            chain["loads"].append("".join(bits))
+    return count, cycles
+
+
+def write_bench(args, table, ports, stimulus, window, load_count, load_cycles):
     cycles = 3 * window
     width = len(table)
     clocks = sorted({chain["clock"] for chain in table})
@@ -170,6 +284,23 @@ def write_bench(args, table, ports, stimulus, window):
         lines.append(f"    pattern[{chain['port']}] = {cycles}'b{stream['bits'][::-1]};")
     lines += ["  end", ""]
 
+    lines.append(f"  localparam int LOADS = {load_count};")
+    lines.append(f"  logic [{max(load_cycles.values())}-1:0] load_bits [CHAINS][LOADS];")
+    lines.append("  initial begin")
+    for chain in table:
+        for load, bits in enumerate(chain["loads"]):
+            lines.append(f"    load_bits[{chain['port']}][{load}] = {len(bits)}'b{bits[::-1]};")
+    lines += ["  end", ""]
+
+    # the first flop's output is the leftmost bit printed
+    for clock in clocks:
+        lines.append(f"  task automatic hold_{clock}(int load);")
+        for chain in table:
+            if chain["clock"] == clock:
+                flops = ", ".join(reference(path) for path in chain["paths"])
+                lines.append(f"    $display(\"SHIFT_HOLD %0d {chain['port']} %b\", load, {{{flops}}});")
+        lines += ["  endtask", ""]
+
     # one domain at a time with the other clocks stopped, so that a flop
     # clocked from outside its chain's domain holds its bit and breaks the
     # pattern; each scan_out is sampled after the falling edge and the next
@@ -192,7 +323,22 @@ def write_bench(args, table, ports, stimulus, window):
                   "    end"]
     lines += ["    $display(\"SHIFT cycles %0d period %0.1f ns\", CYCLES, 2 * HALF_PERIOD);",
               "    for (int chain = 0; chain < CHAINS; chain++)",
-              "      $display(\"SHIFT_OUT %0d %b\", chain, captured[chain]);",
+              "      $display(\"SHIFT_OUT %0d %b\", chain, captured[chain]);"]
+
+    # each load drives its bit before the rising edge, and every flop of
+    # the domain is read after the last falling edge
+    for clock in clocks:
+        group = f"{clock.upper()}_CHAINS"
+        lines += [f"    $display(\"SHIFT {clock} loads from %0t\", $realtime);",
+                  "    for (int load = 0; load < LOADS; load++) begin",
+                  f"      for (int cycle = 0; cycle < {load_cycles[clock]}; cycle++) begin",
+                  f"        foreach ({group}[i]) scan_in[{group}[i]] = load_bits[{group}[i]][load][cycle];",
+                  f"        #HALF_PERIOD {clock} = 1'b1;",
+                  f"        #HALF_PERIOD {clock} = 1'b0;",
+                  "      end",
+                  f"      hold_{clock}(load);",
+                  "    end"]
+    lines += ["    $display(\"SHIFT loads %0d\", LOADS);",
               "    $display(\"SHIFT END %0t\", $realtime);",
               "    $finish;",
               "  end", "",
@@ -201,19 +347,27 @@ def write_bench(args, table, ports, stimulus, window):
 
 
 def bench(args):
-    table = chain_table(args)
+    table, cells, census = chain_table(args)
     ports = read_ports(args.netlist, args.top)
     window, stimulus = streams(table, args.seed)
+    load_count, load_cycles = loads(table)
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    (out / "scan_shift_tb.sv").write_text(write_bench(args, table, ports, stimulus, window))
+    (out / "scan_shift_tb.sv").write_text(write_bench(args, table, ports, stimulus, window,
+                                                     load_count, load_cycles))
     files = [*args.netlist_files, *args.models, str(out / "scan_shift_tb.sv")]
     (out / "files.f").write_text("\n".join(files) + "\n")
     chains_read = [args.chains] + ([args.quadrant_chains] if args.quadrant_chains else [])
-    setup = {"level": args.level, "netlist": args.netlist, "chains_read": chains_read,
-             "window": window, "chains": table, "stimulus": stimulus}
+    for chain in table:
+        del chain["loads"], chain["paths"]
+    setup = {"level": args.level, "netlist": args.netlist, "netlist_files": args.netlist_files,
+             "chains_read": chains_read, "scan_cells": sorted(cells), "census": census,
+             "window": window, "load_count": load_count, "load_cycles": load_cycles,
+             "chains": table, "stimulus": stimulus}
     (out / "chains.json").write_text(json.dumps(setup, indent=1))
-    print(f"{out / 'scan_shift_tb.sv'}: {len(table)} chains, {3 * window} shift cycles")
+    print(f"{out / 'scan_shift_tb.sv'}: {len(table)} chains, {3 * window} stream cycles and "
+          f"{load_count} loads of {', '.join(f'{cycles} ({clock})' for clock, cycles in load_cycles.items())} "
+          f"cycles per domain")
 
 
 def measure(stream, captured, window):
@@ -241,50 +395,110 @@ def measure(stream, captured, window):
                   f"{toggle} toggle and {scramble} random bits wrong and {unknown} unknown after it")
 
 
+def placement(chain, holds, load_count, owners):
+    # the code that each flop held over all loads against its own
+    if any(len(holds.get(load, "")) != chain["length"] for load in range(load_count)):
+        return None, ["flops not read in full"]
+    wrong = []
+    for position, name in enumerate(chain["flops"]):
+        bits = [holds[load][position] for load in range(load_count)]
+        expected = chain["first_code"] + position
+        if any(bit not in "01" for bit in bits):
+            wrong.append(f"{position} {name} unknown in {sum(bit not in '01' for bit in bits)} loads")
+            continue
+        code = sum(int(bit) << load for load, bit in enumerate(bits))
+        if code == expected:
+            continue
+        if code == expected ^ ((1 << load_count) - 1):
+            wrong.append(f"{position} {name} holds its code inverted")
+        elif code in owners:
+            other, place = owners[code]
+            where = "" if other["port"] == chain["port"] else f"{other['name']} "
+            wrong.append(f"{position} {name} holds the code of {where}position {place}")
+        else:
+            wrong.append(f"{position} {name} holds code {code}, no listed flop's")
+    return chain["length"] - len(wrong), wrong
+
+
 def check(args):
     setup = json.loads(Path(args.dir, "chains.json").read_text())
     table, stimulus, window = setup["chains"], setup["stimulus"], setup["window"]
+    load_count = setup["load_count"]
     cycles = 3 * window
 
     captured = {}
+    holds = {chain["port"]: {} for chain in table}
     ended = False
     for line in Path(args.log).read_text(errors="replace").splitlines():
         found = re.fullmatch(r"SHIFT_OUT (\d+) ([01xzXZ]+)", line.strip())
+        hold = re.fullmatch(r"SHIFT_HOLD (\d+) (\d+) ([01xzXZ]+)", line.strip())
         if found:
             chain = int(found.group(1))
             if chain in captured:
                 raise CheckError(f"{args.log}: chain {chain} reported twice")
             captured[chain] = found.group(2).lower()[::-1]
+        elif hold:
+            load, port = int(hold.group(1)), int(hold.group(2))
+            if port not in holds or load in holds[port]:
+                raise CheckError(f"{args.log}: load {load} of chain {port} unexpected or read twice")
+            holds[port][load] = hold.group(3).lower()
         elif line.startswith("SHIFT END"):
             ended = True
     if not ended:
         raise CheckError(f"{args.log}: the simulation did not reach the end of the shift")
 
-    print(f"level {setup['level']}: {setup['netlist']}, chains from {', '.join(setup['chains_read'])}")
+    owners = {}
+    for chain in table:
+        for position in range(chain["length"]):
+            owners[chain["first_code"] + position] = (chain, position)
+
+    print(f"level {setup['level']}: {', '.join(setup['netlist_files'])}, "
+          f"chains from {', '.join(setup['chains_read'])}")
+    print(f"scan flop cells from the models: {', '.join(setup['scan_cells'])}")
     print(f"{cycles} shift cycles at {SHIFT_PERIOD_NS:.0f} ns, a toggling and a random pattern "
-          f"of {window} bits each")
+          f"of {window} bits each, then {load_count} loads of "
+          f"{', '.join(f'{count} cycles on {clock}' for clock, count in setup['load_cycles'].items())}")
     results = []
+    for census in setup["census"]:
+        cells = ", ".join(f"{count} {cell}" for cell, count in census["cells"].items())
+        figure = f"{census['scan_flops']} scan flops in the netlist ({cells}), {census['listed']} listed"
+        if census["unlisted"]:
+            figure += f", {census['unlisted']} not listed such as {', '.join(census['unlisted_first'])}"
+        results.append((census["unlisted"] == 0, f"flops {census['module']}", figure))
+
     total = 0
     unmeasured = 0
+    in_place = 0
     for chain, stream in zip(table, stimulus):
         port = chain["port"]
         where = f"{chain['quadrant']} chain {chain['quadrant_chain']}, " if "quadrant" in chain else ""
         if port not in captured or len(captured[port]) != cycles:
             unmeasured += 1
-            results.append((False, chain["name"], f"{where}scan_out[{port}] not captured in full"))
+            results.append((False, f"{chain['name']} length", f"{where}scan_out[{port}] not captured in full"))
+        else:
+            length, reason = measure(stream, captured[port], window)
+            if length is None:
+                unmeasured += 1
+                results.append((False, f"{chain['name']} length", f"{where}{chain['clock']}, {reason}, "
+                                f"{chain['length']} listed"))
+            else:
+                total += length
+                results.append((length == chain["length"], f"{chain['name']} length",
+                                f"{where}{chain['clock']}, {length} flops, {chain['length']} listed"))
+
+        placed, wrong = placement(chain, holds[port], load_count, owners)
+        if placed is None:
+            results.append((False, f"{chain['name']} order", f"{where}{wrong[0]}"))
             continue
-        length, reason = measure(stream, captured[port], window)
-        if length is None:
-            unmeasured += 1
-            results.append((False, chain["name"], f"{where}{chain['clock']}, {reason}, "
-                            f"{chain['length']} listed"))
-            continue
-        total += length
-        passed = length == chain["length"]
-        results.append((passed, chain["name"], f"{where}{chain['clock']}, {length} flops, "
-                        f"{chain['length']} listed"))
+        in_place += placed
+        figure = f"{where}{placed} of {chain['length']} flops hold their own code"
+        if wrong:
+            shown = "; ".join(wrong[:4]) + ("; ..." if len(wrong) > 4 else "")
+            figure += f", wrong at position {shown}"
+        results.append((not wrong, f"{chain['name']} order", figure))
+
+    listed = sum(chain["length"] for chain in table)
     if setup["level"] == "spike_router":
-        listed = sum(chain["length"] for chain in table)
         results.append((not unmeasured and total == listed, "total",
                         f"{total} flops measured on {len(table) - unmeasured} of {len(table)} chains, "
                         f"{listed} listed"))
@@ -292,6 +506,9 @@ def check(args):
     for passed, name, figure in results:
         print(f"{'PASS' if passed else 'FAIL'}  {name}: {figure}")
     failed = sum(not passed for passed, _, _ in results)
+    longest = max(table, key=lambda chain: chain["length"])
+    print(f"{len(table)} chains, {in_place} of {listed} listed flops in place, "
+          f"longest chain {longest['length']} ({longest['name']})")
     print(f"{len(results) - failed} of {len(results)} items pass")
     return 1 if failed else 0
 
