@@ -688,6 +688,7 @@ module spike_router_tb;
   logic core_sync2 = 1'b1;
   bit core_in_reset = 1'b0;
   bit core_zero_check = 1'b0;
+  logic [15:0] event_data_cleared = '0;
   bit core_started = 1'b0;
   longint core_release_cycle = 0;
   longint core_end_cycle = 0;
@@ -735,6 +736,14 @@ module spike_router_tb;
       if (core_event_valid !== 16'h0) fail($sformatf("core_event_valid %04h during core reset", core_event_valid));
       if (core_tick !== 16'h0) fail($sformatf("core_tick %04h during core reset", core_tick));
     end
+    // event data zero from the reset's effect until the core's first event
+    for (int n = 0; n < core_count; n++) begin
+      if (core_event_valid[n] === 1'b1) event_data_cleared[n] = 1'b0;
+      else if (event_data_cleared[n] && core_event_data[16 * n +: 16] !== 16'h0) begin
+        fail($sformatf("core %0d event data %04h after the core reset, before its first event", n, core_event_data[16 * n +: 16]));
+        event_data_cleared[n] = 1'b0;
+      end
+    end
     if (core_started && !core_in_reset && !was_in_reset && cycle == core_release_cycle + 2) begin
       for (int n = 0; n < core_count; n++) begin
         if (offer_valid[n] && core_spike_ready[n] !== 1'b1) fail($sformatf("core %0d spike not accepted at the second edge after the core reset ended", n));
@@ -744,6 +753,7 @@ module spike_router_tb;
     if (effect_edge) begin
       core_started = 1'b1;
       core_resets++;
+      event_data_cleared = '1;
       clear_scoreboard();
       reset_cores();
       previous_tick_bits = '0;
