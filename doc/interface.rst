@@ -169,7 +169,9 @@ rising edge. A core may hold ``core_event_ready`` low for any time. The router
 delivers every event of tick *T* (the entries whose spike time plus delay is *T*)
 after ``core_tick`` has announced tick *T* and before the tick advances again.
 The order of the events of one tick at one core is free. An event is delivered
-exactly once, unless its entry was dropped (see Errors and drops).
+exactly once, unless its entry was dropped (see Errors and drops). From the
+core reset until a core's first event is offered, its ``core_event_data`` lanes
+are zero.
 
 Tick barrier
 ------------
@@ -199,6 +201,13 @@ pulse, or the acceptance of the last event), and never later. Exactly one
 
 A spike accepted at the edge that ends the ``core_tick`` cycle, or later, belongs
 to the new tick.
+
+Each quadrant takes the first two and the last two of the six cycles. Its
+``quad_ready`` output is high from the cycle that starts two cycles after the
+last condition of the quadrant itself was met (its four cores' ``core_done``,
+its own slot drained), with ``quad_phase`` equal to the parity of the current
+tick. Its ``core_tick`` outputs are high in the cycle that starts two cycles
+after the one in which its ``tick_advance`` input is high.
 
 Spikes accepted after a core's ``core_done`` but before ``core_tick`` belong to
 tick *T*. The router does not wait for spikes still in its pipeline before it
