@@ -6,7 +6,8 @@ measure, and one item that it cannot read. The floorplan check holds each
 placed level and its flow settings to the floorplan and scan targets of the
 specification. The x-check simulates ``spike_router`` in four states and fails
 when a control output is unknown after reset. The scan-shift check shifts
-patterns through every chain of each routed level. The layout measurements read
+patterns through every chain of each routed level and reads every flop back
+against its place in the chain list. The layout measurements read
 utilization, hold buffers, scan chains and clock arrival from each routed
 level's databases. The flat timing times the top and its quadrants as one
 design. The placement legality check stands in for the sign-off command's own,
@@ -140,23 +141,38 @@ blocks, and write their logs to ``build/checks/xcheck/``.
 Scan shift
 ----------
 
-``scripts/scan_shift.py`` writes a testbench for one routed level from its
-``6_final.v`` and ``scan_chains.txt``, the simulator runs it in four states, and
-the same script reads the chains back from the log. The bench holds ``scan_en``
-and ``test_mode`` high and every reset deasserted, with every other input low,
-and starts from an unknown state. The chains of one clock domain shift at a time
-at 50 ns (20 MHz) while the other clocks stay low. A flop that is clocked from
-another domain than its chain then holds its bit, and the chain fails.
+``scripts/scan_shift.py`` writes a testbench for one level from its netlist and
+chain list, the simulator runs it in four states, and the same script reads
+the chains back from the log. The bench holds ``scan_en`` and ``test_mode``
+high and every reset deasserted, with every other input low, and starts from an
+unknown state. Nothing is captured. The chains of one clock domain shift at a
+time at 50 ns (20 MHz) while the other clocks stay low, so a flop that is
+clocked from another domain than its chain holds its bit and fails.
 
-Every chain gets a stream of three blocks, each 16 bits longer than the longest
-chain listed: the toggling pattern 0011, whose phase differs between
-neighboring chains, a random pattern (seed 1), and the toggling pattern again,
-which pushes the random one out. ``scan_out`` is sampled after each falling
-edge, before the next bit is driven, so that a chain of *N* flops returns bit
-*t* at cycle *t* + *N*. The measured length is the lag at which both patterns
-return whole, known and unchanged. It is sought from 1 to the block length and
-must be unique. The first *N* bits at each output come from the unknown start
-state and are not compared.
+The scan flops are the cells of the kit's Verilog models that have the inputs
+``SCD`` and ``SCE`` and the output ``Q``, whatever their drive. Every flop of the
+chain list must be an instance of such a cell in the netlist, or the bench is
+not written and the run fails. At the top, the quadrant's flops are found in
+the quadrant's netlist under each of the four instances.
+
+The run has two phases. In the first, every chain gets a stream of three
+blocks, each 16 bits longer than the longest chain listed: the toggling pattern
+0011, whose phase differs between neighboring chains, a random pattern
+(seed 1), and the toggling pattern again, which pushes the random one out.
+``scan_out`` is sampled after each falling edge, before the next bit is
+driven, so that a chain of *N* flops returns bit *t* at cycle *t* + *N*. The
+measured length is the lag at which both patterns return whole, known and
+unchanged. It is sought from 1 to the block length and must be unique.
+
+In the second phase, every listed flop of the level is given a code, its
+number among all listed flops (chain by chain from ``scan_in[0]``, each chain
+from its scan input) plus one. The codes have *B* bits, the fewest that hold
+the number of flops plus one, so that no code is all zeros or all ones and a
+stuck or floating flop never shows a listed flop's code. *B* is 12 for the
+quadrant's 2,690 flops and 14 for the top's 13,746. Load *r* shifts bit *r* of
+each code into its flop, in as many cycles as the domain's longest chain, and
+every flop of the domain is then read through its ``Q`` pin by a hierarchical
+reference. After *B* loads each flop must hold its own code.
 
 .. list-table::
    :header-rows: 1
@@ -164,35 +180,60 @@ state and are not compared.
 
    * - Item
      - Target
-   * - chain *k*
+   * - flops *module*
+     - Every scan flop instance of the module's netlist is in the chain list,
+       and no flop is listed twice. At the top, one item for the top's own
+       netlist and one for the quadrant's.
+   * - chain *k* length
      - The length measured at ``scan_out[k]`` equals the length of chain *k* in
-       ``scan_chains.txt``. At the top, chains 16+12q to 27+12q are chains 0 to
+       the chain list. At the top, chains 16+12q to 27+12q are chains 0 to
        11 of quadrant *q* and take the quadrant's lengths. *q* is read from the
        slice of ``scan_in`` and ``scan_out`` that each quadrant instance takes
        in ``rtl/spike_router.sv`` (0 to 3 for ``u_quadrant_sw``, ``_se``,
        ``_nw`` and ``_ne``).
+   * - chain *k* order
+     - Every flop of chain *k* holds its own code after the loads. A flop that
+       does not is reported with its position and what it held: the code of
+       another position or chain, its own code inverted, a code of no listed
+       flop, or unknown bits.
    * - total
      - Top only: the lengths measured on all 64 chains add up to the sum listed,
        the top's own chains and four times the quadrant's.
 
-A chain that returns no pattern is reported with the closest lag and its count
-of wrong and unknown bits. A chain list that cannot be parsed, a chain
-count that differs from ``TOP_SCAN_CHAINS`` or ``QUAD_SCAN_CHAINS``, a netlist
-without the expected ports, a simulator error or time-out, and a log that ends
-before the last chain has been read all fail the run.
+A chain list that cannot be parsed, a chain count that differs from
+``TOP_SCAN_CHAINS`` or ``QUAD_SCAN_CHAINS``, a netlist without the expected
+ports, modules or listed flops, a simulator error or time-out, and a log that
+ends before the last chain or load has been read all fail the run.
 
 ``make scan-shift-quadrant`` and ``make scan-shift-spike_router`` (or ``make
 scan-shift`` for both) read the routed netlists and chain lists in
-``build/LEVEL/orfs/results/ihp-sg13g2/LEVEL/base/`` as the flow last wrote
-them, the top together with the quadrant's netlist for its four instances.
-They use the kit's cell and SRAM models without their timing blocks. The bench,
-log and report are written to ``build/scan_shift/LEVEL/``. Each run takes about
-a second.
+``build/LEVEL/orfs/results/ihp-sg13g2/LEVEL/base/`` as the flow last wrote them,
+the top together with the quadrant's netlist for its four instances, and never
+start the flow. They use the kit's cell and SRAM models without their timing
+blocks. The bench, log and report are written to ``build/scan_shift/LEVEL/``.
+Each run takes one to three seconds. Other netlists, such as those of an ECO,
+are given on the command line:
 
-The run has no delays, so it proves the connection and length of every chain,
-not its timing at 20 MHz, which belongs to the sign-off of the ``shift`` mode.
-The order of the flops inside a chain is not compared with the list, and
-capture is not exercised.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Variable
+     - Default
+   * - ``SCAN_SHIFT_QUADRANT_NETLIST``
+     - the quadrant's routed ``6_final.v``, also used for the top's instances
+   * - ``SCAN_SHIFT_QUADRANT_CHAINS``
+     - the quadrant's ``scan_chains.txt``
+   * - ``SCAN_SHIFT_TOP_NETLIST``
+     - the top's routed ``6_final.v``
+   * - ``SCAN_SHIFT_TOP_CHAINS``
+     - the top's ``scan_chains.txt``
+   * - ``SCAN_SHIFT_OUT``
+     - ``scan_shift``, the folder under ``build/`` for the results
+
+The run has no delays, so it proves the connection, length and order of every
+chain, not its timing at 20 MHz, which belongs to the sign-off of the ``shift``
+mode. Capture is not exercised.
 
 Layout measurements
 -------------------
@@ -289,10 +330,18 @@ target passes only when the check fails as expected.
        ``reg_ack`` flop in a copy of the RTL. The bench must report
        ``reg_ack`` unknown there and not on the RTL as it stands.
    * - ``scan-shift-bad``
-     - ``break_netlist.py`` swaps the scan inputs of the flops at positions 40
-       and 50 of chain 7 in a copy of the routed quadrant's netlist, which
-       leaves ten flops in a closed loop and 214 on the chain. The failing
-       items must be exactly those in ``quadrant_failures.txt`` (chain 7).
+     - Runs both targets below.
+   * - ``scan-shift-bad-order``
+     - ``swap_flops.py`` makes the flops at positions 40 and 50 of chain 7
+       trade places in a copy of the routed quadrant's netlist. Their scan
+       inputs are exchanged, and so are those of the flops after them, so the
+       chain keeps its 224 flops. The failing items must be exactly those in
+       ``order_failures.txt`` (the order of chain 7).
+   * - ``scan-shift-bad-loop``
+     - ``break_netlist.py`` exchanges only the scan inputs of the same two
+       flops, which leaves ten flops in a closed loop and 214 on the chain.
+       The failing items must be exactly those in ``loop_failures.txt`` (the
+       length and order of chain 7).
    * - ``measure-bad-report``
      - ``break_report.py`` writes a copy of the quadrant's measurement report
        with 55% utilization at the floorplan, a hold share of 9%, chain 3 at
