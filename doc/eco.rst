@@ -1,0 +1,173 @@
+Kit-update ECO
+==============
+
+The kit update
+--------------
+
+After sign-off the IHP SG13G2 kit received an update. It bans every drive-1
+flip-flop that has a drive-2 variant, every delay cell and the four-input
+AND-OR-invert cells. It also raises the wire capacitance per unit length by 15%
+on Metal1 to Metal5 and by 10% on TopMetal1 and TopMetal2, in the routing RC
+and in the extraction rules alike. The installed kit is not changed. The
+update is applied by ``eco/kit/kit_update.py``, which reads the installed views
+and writes updated copies to ``build/kit/``, so that the flow and the sign-off
+can be pointed at them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Output in ``build/kit/``
+     - Read from
+     - Change
+   * - ``sg13g2_stdcell_<corner>.lib``
+     - ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``
+     - ``dont_use : true ;`` in every banned cell
+   * - ``platform/sg13g2_stdcell_<corner>.lib``
+     - ``$FLOW_HOME/platforms/ihp-sg13g2/lib``
+     - ``dont_use : true ;`` in every banned cell
+   * - ``setRC.tcl``
+     - the flow platform
+     - ``-capacitance`` of every ``set_layer_rc`` and ``set_wire_rc``
+   * - ``sg13g2_tech.lef``
+     - the flow platform's ``lef/``
+     - ``CAPACITANCE CPERSQDIST`` and ``EDGECAPACITANCE`` of every routing layer
+   * - ``IHP_rcx_patterns.rules``
+     - the flow platform
+     - coupling and fringe capacitance of every wire table
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``. The kit's standard-cell Liberty files and the flow
+platform's copies are not the same files. The kit's are revision 0.1.4, which
+synthesis reads, and the platform's are revision 0.1.3, which the layout flow
+and the project's timing checks read. They differ in pin capacitance, leakage,
+some delay values, timing conditions and footprint names, but have the same 84
+cells and ``dont_use`` marks and give the same banned cells and replacements. Each therefore gets an updated copy of its own, so that
+a tool that is moved to the updated views sees no other change. The line
+``dont_use : true ;`` is added directly below the cell's header, and every
+other line is copied unchanged. The kit's own marks (fill, decap and antenna
+cells, both clock gates, ``sg13g2_sighold`` and ``sg13g2_sdfbbp_1``) are kept.
+
+The flow's routing RC is ``setRC.tcl``. Its ``set_layer_rc`` lines give Metal1
+to Metal5, and the ``set_wire_rc -signal`` and ``-clock`` lines are averages
+over the signal layers Metal2 to Metal5, so they take the Metal factor.
+Resistance and the via lines are unchanged. Metal1's capacitance in the kit is
+a placeholder of 1e-10 pF/um, which becomes 1.15e-10. The file sets no
+TopMetal1 or TopMetal2 values, so the router takes those from the technology
+LEF. OpenROAD's ``report_layer_rc`` after ``setRC.tcl`` shows 1.11e-04 and
+9.01e-05 pF/um for them with the kit's LEF, and 1.22e-04 and 9.91e-05 with the
+updated one. Its Metal1 to
+Metal5 values come from ``setRC.tcl`` wherever that file is sourced. They are
+scaled in the LEF as well, for any session that reads the LEF alone.
+
+The extraction rules hold a table for each wire layer (1 to 7 after their
+``LayerCount``, Metal1 to Metal5, TopMetal1 and TopMetal2) against each layer
+below it (``OVER``), above it (``UNDER``), on both sides (``OVERUNDER``) and
+diagonally above it (``DIAGUNDER``). A row gives the distance to the neighbour,
+the coupling capacitance, the fringe capacitance (to ground, or to the diagonal
+neighbour) and the resistance. Both capacitance columns are scaled by the
+factor of the table's own wire layer. The ``RESOVER`` tables give resistance
+against the neighbours' distances, hold no capacitance and are left as they
+are. The output keeps the name ``IHP_rcx_patterns.rules``, because the sign-off
+command recognises the kit's rules by that name and applies its max and min RC
+spread to them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Layer
+     - Factor
+     - Applied to
+   * - Metal1 to Metal5
+     - 1.15
+     - ``set_layer_rc``, LEF, extraction rules
+   * - Metal2 to Metal5 average
+     - 1.15
+     - ``set_wire_rc -signal`` and ``-clock``
+   * - TopMetal1, TopMetal2
+     - 1.10
+     - LEF, extraction rules
+
+The banned cells are derived from the Liberty by rule, not listed by hand.
+``make kit-lists`` writes them to ``eco/kit/banned_cells.txt``. Every corner of
+both sources must give the same list, or the script stops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Rule
+     - Cells
+     - Per corner
+   * - A cell with an ``ff`` group whose name ends in ``_1``, where the same
+       name with ``_2`` exists
+     - ``sg13g2_dfrbp_1``, ``sg13g2_dfrbpq_1``, ``sg13g2_sdfrbp_1``,
+       ``sg13g2_sdfrbpq_1``
+     - 4
+   * - A single-input buffer (its output function is its input, with no
+       three-state) in the kit's delay-cell family ``sg13g2_dlygate*``
+     - ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``,
+       ``sg13g2_dlygate4sd3_1``
+     - 3
+   * - Exactly four inputs, and a function that is the complement of a sum of
+       at least two products of uncomplemented inputs, each input used once
+       and at least one product with two or more inputs
+     - ``sg13g2_a22oi_1``
+     - 1
+
+Each of the three corners of both sources has these 8 cells, and no cell was
+marked in the kit before. ``sg13g2_sdfbbp_1`` has an ``ff`` group but no drive-2
+variant. The rule on AND-OR-invert cells leaves out ``sg13g2_a221oi_1`` (five
+inputs), ``sg13g2_a21oi_*`` (three), ``sg13g2_nand4_1`` (one product) and
+``sg13g2_nor4_*`` (no product of two inputs).
+
+``eco/kit/replacements.txt`` gives an allowed replacement of the same function
+for every banned cell. Its first line names its generator, and each further
+line gives a banned cell and then each replacement cell with its pins, written
+as ``pin=net``. A net in upper case is the banned cell's pin, and ``net0`` is a
+new net between two replacement cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Banned
+     - Replacement
+   * - ``sg13g2_dfrbp_1``
+     - ``sg13g2_dfrbp_2``
+   * - ``sg13g2_dfrbpq_1``
+     - ``sg13g2_dfrbpq_2``
+   * - ``sg13g2_sdfrbp_1``
+     - ``sg13g2_sdfrbp_2``
+   * - ``sg13g2_sdfrbpq_1``
+     - ``sg13g2_sdfrbpq_2``
+   * - ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``,
+       ``sg13g2_dlygate4sd3_1``
+     - ``sg13g2_buf_1``
+   * - ``sg13g2_a22oi_1``
+     - ``sg13g2_and2_1`` (``B1``, ``B2``) driving input ``B1`` of
+       ``sg13g2_a21oi_1`` (``A1``, ``A2``)
+
+A flop takes its drive-2 variant, which has the same pins, ``ff`` group and
+scan test cell. For logic the script looks for the allowed cell of least area
+with the same truth table, and failing that for the allowed pair of least area
+in which one cell drives one input of the other. No single allowed cell has the
+function of ``sg13g2_a22oi_1``. The pair above takes 18.1 um2 against its 10.8
+um2, and ``sg13g2_a221oi_1`` with a tie cell on ``C1`` would take 21.8 um2.
+``sg13g2_buf_1`` has the delay cells' function but not their delay, so hold
+must be repaired again where a delay cell is replaced. Note that
+``sg13g2_dfrbp_2``, which the kit allows, is on the flow platform's own list of
+cells not to use and on the synthesis list.
+
+``make kit-update`` writes the views, and ``make kit-check`` compares them with
+the installed kit line by line. It passes when every changed number equals the
+kit's value times the factor of its layer, every other line is unchanged,
+exactly the banned cells are newly marked in each of the six Liberty files, the
+committed lists equal what the rules give now, and every replacement has the
+banned cell's function and is not marked ``dont_use``. ``make kit-check-bad``
+runs the same check on a copy in ``build/kit_bad/`` with the first coupling
+value of Metal3 over Metal2 scaled by 1.10 and ``sg13g2_buf_1`` marked
+``dont_use`` at the typical corner. It passes only when the check fails on
+exactly those items and on the three delay cells' replacements, which the extra
+mark takes away.
