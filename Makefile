@@ -41,6 +41,7 @@ synth-slots-%: $(BUILD)/synth/slots-%/router_pkg.sv
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/scan_shift.mk scripts/measure.mk scripts/flat_timing.mk
+include eco/kit.mk eco/eco.mk
 
 # protocol models, run outside CI
 MODEL_BUILD = $(BUILD)/model
