@@ -54,9 +54,9 @@ over the signal layers Metal2 to Metal5, so they take the Metal factor.
 Resistance and the via lines are unchanged. Metal1's capacitance in the kit is
 a placeholder of 1e-10 pF/um, which becomes 1.15e-10. The file sets no
 TopMetal1 or TopMetal2 values, so the router takes those from the technology
-LEF. OpenROAD's ``report_layer_rc`` after ``setRC.tcl`` shows 1.11e-04 and
-9.01e-05 pF/um for them with the kit's LEF, and 1.22e-04 and 9.91e-05 with the
-updated one. Its Metal1 to
+LEF. OpenROAD's ``report_layer_rc``, run after ``setRC.tcl``, lists the two
+top metals with values computed from the LEF that was read, and the other
+layers with those of ``setRC.tcl``. Its Metal1 to
 Metal5 values come from ``setRC.tcl`` wherever that file is sourced. They are
 scaled in the LEF as well, for any session that reads the LEF alone.
 
@@ -116,8 +116,8 @@ both sources must give the same list, or the script stops.
      - ``sg13g2_a22oi_1``
      - 1
 
-Each of the three corners of both sources has these 8 cells, and no cell was
-marked in the kit before. ``sg13g2_sdfbbp_1`` has an ``ff`` group but no drive-2
+Each of the three corners of both sources has these 8 cells, and none of them
+was marked in the kit before (``make kit-check`` at commit ``adf870e``). ``sg13g2_sdfbbp_1`` has an ``ff`` group but no drive-2
 variant. The rule on AND-OR-invert cells leaves out ``sg13g2_a221oi_1`` (five
 inputs), ``sg13g2_a21oi_*`` (three), ``sg13g2_nand4_1`` (one product) and
 ``sg13g2_nor4_*`` (no product of two inputs).
