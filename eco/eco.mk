@@ -122,3 +122,30 @@ eco: eco-quadrant quadrant-eco-views eco-spike_router
 # the updated kit, written when its script changes
 $(ECO_KIT_FILES) &: $(ECO_DIR)/kit/kit_update.py
 	$(MAKE) --no-print-directory kit-update
+
+# own checks of the ECO's databases: no banned cell in the netlist or the
+# database, and every macro where the start had it
+ECO_MACROS_quadrant = RM_IHPSG13_1P_512x32_c2_bm_bist
+ECO_MACROS_spike_router = quadrant RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# $(call eco_check,level,netlist,def,start def,report)
+define eco_check
+python3 $(ECO_DIR)/check.py --banned $(ECO_DIR)/kit/banned_cells.txt --netlist $(2) --def $(3) \
+	--start-def $(4) --macros $(ECO_MACROS_$(1)) > $(5); status=$$?; cat $(5); exit $$status
+endef
+
+.PHONY: eco-check eco-check-quadrant eco-check-spike_router eco-check-bad
+eco-check: eco-check-quadrant eco-check-spike_router
+eco-check-quadrant eco-check-spike_router: eco-check-%:
+	mkdir -p $(ECO_BUILD)/$*
+	$(call eco_check,$*,$(ECO_BUILD)/$*/final.v,$(ECO_BUILD)/$*/final.def,$(ECO_ROOT)/build/$*/final.def,$(ECO_BUILD)/$*/check.txt)
+
+# the top before the ECO against a start with one SRAM moved; passes when the
+# check fails on exactly the items in expected_failures.txt
+ECO_CASES = $(ECO_ROOT)/tests/cases/eco
+eco-check-bad:
+	mkdir -p $(ECO_BUILD)/bad
+	python3 $(ECO_CASES)/move_macro.py $(ECO_ROOT)/build/spike_router/final.def $(ECO_BUILD)/bad/start.def
+	! ( $(call eco_check,spike_router,$(call eco_start,spike_router)/6_final.v,$(ECO_ROOT)/build/spike_router/final.def,$(ECO_BUILD)/bad/start.def,$(ECO_BUILD)/bad/check.txt) )
+	grep "^FAIL" $(ECO_BUILD)/bad/check.txt | cut -d' ' -f3 | tr -d : | diff - $(ECO_CASES)/expected_failures.txt
+	@echo "ECO check fails on the top before the ECO and on a moved SRAM as expected"

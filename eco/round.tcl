@@ -100,7 +100,7 @@ if {$::env(ECO_SWAP)} {
       set pin_net($pin) [[$inst findITerm $pin] getNet]
     }
     odb::dbInst_destroy $inst
-    set term [odb::dbNet_create $block eco_and_$count]
+    set term [odb::dbNet_create $block eco_split_$count]
     set first [odb::dbInst_create $block $and2 eco_and_$count]
     set second [odb::dbInst_create $block $a21oi $name]
     [$first findITerm A] connect $pin_net(B1)

@@ -5,18 +5,25 @@ include $(MEASURE_ROOT)/tools/measure_tools.mk
 MEASURE_PLATFORM = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
 MEASURE_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MEASURE_CASES = $(MEASURE_ROOT)/tests/cases/measure
-measure_results = $(MEASURE_ROOT)/build/$(1)/orfs/results/ihp-sg13g2/$(1)/base
+measure_base = $(MEASURE_ROOT)/build/$(1)/orfs/results/ihp-sg13g2/$(1)/base
+
+# another layout of the same floorplan and chains (the ECO's) is measured by
+# giving its flow variant, its cell libraries and the quadrant views it uses
+MEASURE_VARIANT ?= base
+MEASURE_CELL_DIR ?= $(MEASURE_PLATFORM)/lib
+MEASURE_QUADRANT_VIEWS ?= $(MEASURE_ROOT)/build/quadrant
+measure_results = $(MEASURE_ROOT)/build/$(1)/orfs/results/ihp-sg13g2/$(1)/$(MEASURE_VARIANT)
 
 # libraries of each corner, loaded one corner a session
-MEASURE_CELLS_slow = $(MEASURE_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-MEASURE_CELLS_fast = $(MEASURE_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+MEASURE_CELLS_slow = $(MEASURE_CELL_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
+MEASURE_CELLS_fast = $(MEASURE_CELL_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib
 MEASURE_BANK_slow = $(MEASURE_SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 MEASURE_BANK_fast = $(MEASURE_SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
 MEASURE_TABLE_slow = $(MEASURE_PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 MEASURE_TABLE_fast = $(MEASURE_PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 measure_libs_quadrant = $(MEASURE_CELLS_$(1)) $(MEASURE_BANK_$(1))
 measure_libs_spike_router = $(MEASURE_CELLS_$(1)) $(MEASURE_BANK_$(1)) $(MEASURE_TABLE_$(1)) \
-	$(MEASURE_ROOT)/build/quadrant/quadrant_$(1).lib
+	$(MEASURE_QUADRANT_VIEWS)/quadrant_$(1).lib
 
 MEASURE_PARTITIONS_spike_router = quadrant
 MEASURE_ARGS_quadrant = --utilization 53 --clocks clk
@@ -32,14 +39,15 @@ endef
 # $(call measure_timing,level,corner,output)
 define measure_timing
 $(call measure_part,timing,$(1),$(3),SIGNOFF_MODE=func MEASURE_CORNER=$(2) \
-	MEASURE_ODB=$(call measure_results,$(1))/6_final.odb MEASURE_SPEF=$(call measure_results,$(1))/6_final.spef \
+	MEASURE_ODB=$(call measure_results,$(1))/6_final.odb MEASURE_SPEF=$(call measure_results,$(1))/6_final_$(2).spef \
 	MEASURE_SDC=$(MEASURE_ROOT)/constraints/$(1).sdc MEASURE_LIBS="$(call measure_libs_$(1),$(2))")
 endef
 
 # The databases are read as the flow last left them, and the report is made
 # afresh on every call, so that a measurement never starts the flow.
 define MEASURE_LEVEL
-MEASURE_INPUTS_$(1) = $$(addprefix $$(call measure_results,$(1))/,2_floorplan.odb 6_final.odb 6_final.spef scan_chains.txt) \
+MEASURE_INPUTS_$(1) = $$(addprefix $$(call measure_base,$(1))/,2_floorplan.odb scan_chains.txt) \
+	$$(addprefix $$(call measure_results,$(1))/,6_final.odb 6_final_slow.spef 6_final_fast.spef) \
 	$$(sort $$(call measure_libs_$(1),slow) $$(call measure_libs_$(1),fast)) $$(MEASURE_ROOT)/constraints/$(1).sdc
 
 .PHONY: measure-report-$(1) measure-$(1)
@@ -47,9 +55,9 @@ measure-report-$(1):
 	rm -rf $$(MEASURE_BUILD)/$(1)
 	mkdir -p $$(MEASURE_BUILD)/$(1)
 	ls $$(MEASURE_INPUTS_$(1)) > /dev/null
-	$$(call measure_part,floorplan,$(1),$$(MEASURE_BUILD)/$(1)/floorplan.txt,MEASURE_ODB=$$(call measure_results,$(1))/2_floorplan.odb)
+	$$(call measure_part,floorplan,$(1),$$(MEASURE_BUILD)/$(1)/floorplan.txt,MEASURE_ODB=$$(call measure_base,$(1))/2_floorplan.odb)
 	$$(call measure_part,final,$(1),$$(MEASURE_BUILD)/$(1)/final.txt,MEASURE_ODB=$$(call measure_results,$(1))/6_final.odb \
-		MEASURE_CHAINS=$$(call measure_results,$(1))/scan_chains.txt)
+		MEASURE_CHAINS=$$(call measure_base,$(1))/scan_chains.txt)
 	$$(call measure_timing,$(1),slow,$$(MEASURE_BUILD)/$(1)/slow.txt)
 	$$(call measure_timing,$(1),fast,$$(MEASURE_BUILD)/$(1)/fast.txt)
 	{ echo "level $(1)"; \
@@ -87,11 +95,11 @@ measure-bad-report: measure-report-quadrant
 measure-bad-chain: measure-report-spike_router
 	mkdir -p $(MEASURE_BUILD)/bad
 	MEASURE_GOOD=$(call measure_results,spike_router)/6_final.odb MEASURE_BAD=$(MEASURE_BUILD)/bad/chain.odb \
-		MEASURE_CHAINS=$(call measure_results,spike_router)/scan_chains.txt \
+		MEASURE_CHAINS=$(call measure_base,spike_router)/scan_chains.txt \
 		$(MEASURE_ROUTER) $(MEASURE_ROUTER_ARGS) $(MEASURE_CASES)/break_chain.tcl > $(MEASURE_BUILD)/bad/break_chain.log 2>&1 \
 		|| { tail -n 20 $(MEASURE_BUILD)/bad/break_chain.log; exit 1; }
 	$(call measure_part,final,spike_router,$(MEASURE_BUILD)/bad/chain_final.txt,MEASURE_ODB=$(MEASURE_BUILD)/bad/chain.odb \
-		MEASURE_CHAINS=$(call measure_results,spike_router)/scan_chains.txt)
+		MEASURE_CHAINS=$(call measure_base,spike_router)/scan_chains.txt)
 	cat $(addprefix $(MEASURE_BUILD)/spike_router/,header.txt floorplan.txt) $(MEASURE_BUILD)/bad/chain_final.txt \
 		$(addprefix $(MEASURE_BUILD)/spike_router/,slow.txt fast.txt) > $(MEASURE_BUILD)/bad/chain.rpt
 	! python3 $(MEASURE_ROOT)/scripts/measure.py --level spike_router $(MEASURE_ARGS_spike_router) \

@@ -1,0 +1,3 @@
+banned_netlist
+banned_database
+macros
