@@ -68,20 +68,23 @@ model-slot_store: models/slot_store.m
 ci:
 	scripts/ci.sh
 
-# every level from its netlist to GDS, its views, the whole sign-off of each
-# level in both modes, quadrant first, and the project's own layout checks;
-# each sign-off run keeps its reports in a folder of its own
+# every level from its netlist to GDS, its views, the kit-update ECO of each,
+# the whole sign-off of each level in both modes before and after the ECO,
+# quadrant first, and the project's own layout checks; each sign-off run keeps
+# its reports in a folder of its own
 SIGNOFF_JOBS ?= 8
+SIGNOFF_CONFIGS = quadrant spike_router quadrant_eco spike_router_eco
 .PHONY: signoff layouts own-checks
-layouts: quadrant-final quadrant-routed-report quadrant-views spike_router-final spike_router-routed-report spike_router-routed-picture
+layouts: quadrant-final quadrant-routed-report quadrant-views spike_router-final spike_router-routed-report \
+	spike_router-routed-picture eco
 
 own-checks: layouts
-	$(MAKE) --no-print-directory -k legal-spike_router scan-shift measure flat-timing
+	$(MAKE) --no-print-directory -k legal-spike_router scan-shift measure flat-timing kit-check eco-own-checks
 
 signoff: layouts
 	status=0; \
-	for level in quadrant spike_router; do \
-		signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

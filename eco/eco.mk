@@ -149,3 +149,26 @@ eco-check-bad:
 	! ( $(call eco_check,spike_router,$(call eco_start,spike_router)/6_final.v,$(ECO_ROOT)/build/spike_router/final.def,$(ECO_BUILD)/bad/start.def,$(ECO_BUILD)/bad/check.txt) )
 	grep "^FAIL" $(ECO_BUILD)/bad/check.txt | cut -d' ' -f3 | tr -d : | diff - $(ECO_CASES)/expected_failures.txt
 	@echo "ECO check fails on the top before the ECO and on a moved SRAM as expected"
+
+# the project's layout checks on the ECO's databases, each with the updated
+# kit's libraries and the quadrant's ECO views
+ECO_RESULTS_Q = $(call eco_results,quadrant)
+ECO_RESULTS_T = $(call eco_results,spike_router)
+.PHONY: eco-own-checks eco-measure eco-flat-timing eco-scan-shift
+eco-measure:
+	$(MAKE) --no-print-directory measure MEASURE_VARIANT=eco MEASURE_CELL_DIR=$(ECO_KIT)/platform \
+		MEASURE_QUADRANT_VIEWS=$(ECO_BUILD)/quadrant MEASURE_BUILD=$(ECO_ROOT)/build/measure_eco
+
+eco-flat-timing:
+	$(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(ECO_ROOT)/build/flat_timing_eco \
+		FLAT_SOURCE_quadrant=$(ECO_RESULTS_Q) FLAT_SOURCE_spike_router=$(ECO_RESULTS_T) \
+		FLAT_QUADRANT_VIEWS=$(ECO_BUILD)/quadrant FLAT_CELL_LIBS=$(ECO_KIT)/platform
+
+eco-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_OUT=scan_shift_eco \
+		SCAN_SHIFT_QUADRANT_NETLIST=$(ECO_RESULTS_Q)/6_final.v SCAN_SHIFT_TOP_NETLIST=$(ECO_RESULTS_T)/6_final.v \
+		SCAN_SHIFT_QUADRANT_CHAINS=$(call eco_start,quadrant)/scan_chains.txt \
+		SCAN_SHIFT_TOP_CHAINS=$(call eco_start,spike_router)/scan_chains.txt
+
+eco-own-checks:
+	$(MAKE) --no-print-directory -k eco-check eco-measure eco-flat-timing eco-scan-shift

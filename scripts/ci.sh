@@ -52,6 +52,13 @@ step measure-bad make measure-bad
 step flat-timing make flat-timing
 step flat-timing-bad make flat-timing-bad
 
+# the kit update, the ECO of both levels and its own checks
+step kit-check make kit-check
+step kit-check-bad make kit-check-bad
+step eco make eco
+step eco-checks make eco-own-checks
+step eco-check-bad make eco-check-bad
+
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
