@@ -305,6 +305,16 @@ leaves room for the row of table SRAMs with their halos and a central gap of
 at least 100 um. The figures below differ from the targets only by the
 rounding of the outline to the placement sites and rows.
 
+The planned sizes are 7,300 synthesized cells for the quadrant and 10,000 for
+the top's own logic. The requirements estimated about 12,000 cells per
+partition, but the quadrant needs fewer: at 32 slots, the largest accepted
+count, it synthesizes to 7,264 cells, and scan, the clock tree, repair and hold
+buffers bring it to about 10,500 placed cells. No logic is added to reach the
+estimate. The top's own logic synthesizes to 10,053 cells, as estimated. The
+sign-off's cell limits (24,000 and 20,000) are ceilings set at twice the
+estimates, since synthesis settings alone move the count by half, and are not
+planned sizes.
+
 .. list-table:: Sizes at 32 slots (runs ``synth-2`` and ``route-1``)
    :header-rows: 1
 
