@@ -1,5 +1,5 @@
 placement-reader-1: the sign-off's legality reader on a small case
-=================================================================
+==================================================================
 
 The top's placement item is open because the sign-off command's legality
 reader stops on the routed top. It was run again with
