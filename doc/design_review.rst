@@ -5,7 +5,7 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and again, by reading, once the specification was
 drafted. Each finding below was shown with a failing case. The specification
 carries every fix. The last column names the test, model or run that covers the
-finding.
+finding as the project stands with the layouts of the kit-update ECO.
 
 First review
 ------------
@@ -38,7 +38,8 @@ First review
        advances on the done and drained flags alone; end-of-tick markers keep
        the walk of the new slot behind the old tick's entries.
      - barrier model; testbench assertion of at most 6 cycles, with a spike
-       accepted in the cycle before ``core_done``
+       accepted in the cycle before ``core_done``, run by the sign-off on the
+       RTL and on the routed netlists before and after the kit-update ECO
    * - DR-3
      - ``quad_phase`` flipped while the ready register still loaded 1, so the top
        counted a stale ready under the new phase and advanced twice.
@@ -61,8 +62,9 @@ First review
        resets every chain.
      - serious
      - In ``test_mode`` each reset synchronizer is bypassed, at both levels.
-     - scan-shift simulation through every chain; crossings entries for the
-       bypass in shift mode
+     - scan-shift simulation of every chain, each flop read back at its listed
+       place (``scan-shift-2``), on the routed netlists before and after the
+       ECO; crossings entries for the bypass in shift mode
    * - DR-6
      - A quadrant that registers ``rst_n`` at its pin keeps ``core_spike_ready``
        for up to two edges after the top has cleared.
@@ -86,14 +88,17 @@ First review
      - Every quadrant port is registered at its pin, the top's tree brings
        quadrant registers to the top's mean arrival, and flat timing checks the
        sum.
-     - flat timing across the hierarchy in both modes
+     - flat timing across the hierarchy in both modes, at maximum RC at the
+       slow corner and minimum RC at the fast (``rc-corners-1``), before and
+       after the ECO
    * - DR-9
      - A minimum input delay of 0 counted from the clock port would need about
        56,000 um2 of hold buffers.
      - none
      - No change: budgets count from the mean clock arrival at the port
        registers.
-     - hold-buffer share per level against the 8% limit
+     - hold-buffer share per level against the 8% limit, before and after the
+       ECO; breakdown by endpoint class and cause in ``hold-1``
 
 Second review
 -------------
