@@ -457,3 +457,60 @@ legal-spike_router`` reads the same DEF, with the technology, cell, SRAM and
 quadrant LEFs, into the router and runs its ``check_placement``. It passes when
 every instance stands on a row site and none overlaps, and prints
 ``LEGAL PASS`` with the number of instances or ``LEGAL FAIL`` with the reason.
+
+Antenna ratios across the quadrants' edges
+------------------------------------------
+
+The sign-off command's antenna item reads the router's view of the top, in
+which the quadrants' abstracts carry no antenna figures. The kit's antenna
+deck reads the GDS, but it credits a protection diode to every gate whose net
+holds source or drain diffusion anywhere, all metals joined. Every net with a
+driver qualifies, and the gate is then held to the limits with a diode (20,000
+for metal and 500 for vias), which no wire reaches. A gate that a quadrant
+drives across its edge is therefore never judged. The stricter antenna check
+runs a changed copy of the kit's deck on the GDS of both levels, the top with
+its quadrants merged in.
+
+``scripts/antenna_deck.py`` writes that copy to ``build/antenna/strict.drc``
+from the kit's ``antenna.drc`` on every run. Each metal and via step of the
+cumulative ratio also takes the diffusion that is joined to the gate through
+the layers up to that step. A step at which more than the Ant.g area (0.16 um2)
+of diffusion is joined adds nothing to the gate's sum, and any other step adds
+its full ratio. Every gate is then held to the limits without a diode, Ant.b
+(200) on the metal sum from Metal1 and Ant.d (20) on the via sum from Via1, so
+a driver or diode that only a higher metal joins protects the gate from that
+metal on and not below it. Diffusion here is the kit's own derivation, which
+takes in the drains of drivers as well as antenna diodes. The rules Ant.a,
+Ant.c and Ant.g to Ant.i are the kit's, and the rule values come from the
+kit's files. The script stops with an error when the kit's deck does not hold
+each text that it edits exactly once.
+
+KLayout runs the deck in deep mode on a copy of ``build/LEVEL/final.gds``, top
+cell ``quadrant`` or ``spike_router``, and writes
+``build/antenna/LEVEL/antenna.lyrdb``. ``scripts/antenna_report.py`` counts the
+markers of each of the 31 rules. It prints one row per rule, each marker with
+its position in um, the cumulative ratio and the largest single-layer term,
+and a last line ``ANTENNA PASS`` or ``ANTENNA FAIL``. Any violation fails the
+check. So do a missing or unreadable report, a rule missing from the report or
+unknown to the parser, a marker that cannot be read, a KLayout error and a run
+of more than three hours. KLayout can exit 0 without having written its
+report, so the folder is emptied before each run.
+
+``make antenna-strict-quadrant`` and ``make antenna-strict-spike_router`` check
+one level, and ``make antenna-strict`` starts both at once, the quadrant on one
+thread and the top on two. The quadrant takes about two minutes and the top
+about six. No target starts the flow.
+
+``make antenna-strict-bad`` passes only when the check fails on the top without
+the diodes that its global-routing script places at the quadrants' edges.
+``tests/cases/antenna/remove_diodes.py`` copies the top's GDS without the
+instances named ``block_diode_*``. ``scripts/antenna_locate.py`` then finds the
+standard cell under each marker in the GDS and its input nets in both levels'
+``final.def``. Every marker must lie on a cell with an input on a net across a
+quadrant's edge. At the top that is a net that reaches a quadrant instance, and
+inside a quadrant a net of one of its ports. The target first runs two smaller
+cases. ``alter_deck.py`` changes each edited text of the kit's deck in turn,
+and the deck must not be written from any of the copies. ``break_report.py``
+writes a truncated copy of the quadrant's clean report, one without the rule
+Ant.b_Metal3 and one with a single violation, and the parser must fail on each
+of them and on a missing report.
