@@ -108,8 +108,9 @@ jump is on Metal4. Lines of ``build/antenna/bad/located.txt``:
 
 No gate inside a quadrant, behind one of its inputs, is marked, so in this deck
 the diodes beside the quadrants' input pins are not what keeps those nets
-within 200. Why was not traced. The same copy passes the kit's own deck unchanged (564 s on two
-threads, no violation), which is the fault that the stricter deck mends.
+within 200. The reason was not traced. The same copy passes the kit's own deck
+unchanged (564 s on two threads, no violation), which is the fault that the
+stricter deck mends.
 
 Of the 978 edge diodes, 62 sit on nets that hold only a tie cell named after a
 quadrant and the diode (``u_quadrant_ne_301`` with ``block_diode_171`` on
