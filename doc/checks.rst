@@ -498,8 +498,8 @@ report, so the folder is emptied before each run.
 
 ``make antenna-strict-quadrant`` and ``make antenna-strict-spike_router`` check
 one level, and ``make antenna-strict`` starts both at once, the quadrant on one
-thread and the top on two. The quadrant takes about two minutes and the top
-about six. No target starts the flow.
+thread and the top on two. In run ``antenna-1`` the quadrant took about two
+and a half minutes and the top about seven. No target starts the flow.
 
 ``make antenna-strict-bad`` passes only when the check fails on the top without
 the diodes that its global-routing script places at the quadrants' edges.
