@@ -154,7 +154,7 @@ eco-check-bad:
 # kit's libraries and the quadrant's ECO views
 ECO_RESULTS_Q = $(call eco_results,quadrant)
 ECO_RESULTS_T = $(call eco_results,spike_router)
-.PHONY: eco-own-checks eco-measure eco-flat-timing eco-scan-shift
+.PHONY: eco-own-checks eco-measure eco-flat-timing eco-scan-shift eco-antenna
 eco-measure:
 	$(MAKE) --no-print-directory measure MEASURE_VARIANT=eco MEASURE_CELL_DIR=$(ECO_KIT)/platform \
 		MEASURE_QUADRANT_VIEWS=$(ECO_BUILD)/quadrant MEASURE_BUILD=$(ECO_ROOT)/build/measure_eco
@@ -170,5 +170,8 @@ eco-scan-shift:
 		SCAN_SHIFT_QUADRANT_CHAINS=$(call eco_start,quadrant)/scan_chains.txt \
 		SCAN_SHIFT_TOP_CHAINS=$(call eco_start,spike_router)/scan_chains.txt
 
+eco-antenna:
+	$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS_ROOT=$(ECO_BUILD) ANTENNA_BUILD=$(ECO_ROOT)/build/antenna_eco
+
 eco-own-checks:
-	$(MAKE) --no-print-directory -k eco-check eco-measure eco-flat-timing eco-scan-shift
+	$(MAKE) --no-print-directory -k eco-check eco-measure eco-flat-timing eco-scan-shift eco-antenna

@@ -1,5 +1,6 @@
 ANTENNA_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-ANTENNA_BUILD = $(ANTENNA_ROOT)/build/antenna
+ANTENNA_BUILD ?= $(ANTENNA_ROOT)/build/antenna
+ANTENNA_GDS_ROOT ?= $(ANTENNA_ROOT)/build
 ANTENNA_DECK = $(ANTENNA_BUILD)/strict.drc
 ANTENNA_KIT_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 ANTENNA_KLAYOUT ?= klayout
@@ -37,7 +38,7 @@ python3 $(ANTENNA_ROOT)/scripts/antenna_report.py --level $(2) $(1)/antenna.lyrd
 status=$$?; cat $(1)/summary.txt; exit $$status
 endef
 
-antenna_gds = $(ANTENNA_ROOT)/build/$(1)/final.gds
+antenna_gds = $(ANTENNA_GDS_ROOT)/$(1)/final.gds
 
 define ANTENNA_LEVEL
 .PHONY: antenna-strict-$(1)
