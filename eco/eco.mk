@@ -33,7 +33,7 @@ ECO_QUADRANT_VIEWS = $(ECO_BUILD)/quadrant/quadrant.lef $(ECO_BUILD)/quadrant/fi
 ECO_VIEWS_quadrant =
 ECO_VIEWS_spike_router = $(ECO_QUADRANT_VIEWS)
 
-ECO_SCRIPTS = $(ECO_DIR)/round.tcl $(ECO_DIR)/kit/banned_cells.txt $(ECO_ROOT)/flow/spef_corner.py
+ECO_SCRIPTS = $(ECO_DIR)/eco.mk $(ECO_DIR)/round.tcl $(ECO_DIR)/kit/banned_cells.txt $(ECO_ROOT)/flow/spef_corner.py
 
 # $(call eco_round,level,start,result,swap,work)
 define eco_round
@@ -42,7 +42,7 @@ ECO_LIBS_SLOW="$(call eco_libs_$(1),slow)" ECO_LIBS_FAST="$(call eco_libs_$(1),f
 ECO_START=$(2) ECO_RESULT=$(3) ECO_SWAP=$(4) ECO_WORK=$(5) ECO_THREADS=$(ECO_THREADS_$(1)) \
 ECO_SET_RC=$(ECO_KIT)/setRC.tcl ECO_RULES=$(ECO_KIT)/IHP_rcx_patterns.rules \
 ECO_BANNED=$(ECO_DIR)/kit/banned_cells.txt ECO_SPEF_CORNER=$(ECO_ROOT)/flow/spef_corner.py \
-ECO_SDC=$(ECO_ROOT)/constraints/$(1).sdc ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_HOLD_MARGIN=0.05 \
+ECO_SDC=$(ECO_ROOT)/constraints/$(1).sdc ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_HOLD_MARGIN=0.1 \
 ECO_FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
 	$(PNR_EXE) -exit -no_init -no_splash -threads $(ECO_THREADS_$(1)) $(ECO_DIR)/round.tcl > $(5)/round.log 2>&1 \
 	|| { tail -n 30 $(5)/round.log; exit 1; }
