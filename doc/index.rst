@@ -8,5 +8,6 @@ megrim-sr spike router
    interface
    microarchitecture
    integration
+   eco
    design_review
    checks
