@@ -74,6 +74,7 @@ ci:
 # quadrant first, and the project's own layout checks; each sign-off run keeps
 # its reports in a folder of its own
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 SIGNOFF_CONFIGS = quadrant spike_router quadrant_eco spike_router_eco
 .PHONY: signoff layouts own-checks
 layouts: quadrant-final quadrant-routed-report quadrant-views spike_router-final spike_router-routed-report \
@@ -85,7 +86,7 @@ own-checks: layouts
 signoff: layouts
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
-		signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config -j $(SIGNOFF_JOBS) || status=1; \
+		signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
