@@ -1,0 +1,217 @@
+HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(HANDOFF_ROOT)/tools/handoff_tools.mk
+HANDOFF = $(HANDOFF_ROOT)/build/handoff
+HANDOFF_WORK = $(HANDOFF_ROOT)/build/handoff_work
+HANDOFF_SCRIPT = $(HANDOFF_ROOT)/scripts/handoff.py
+HANDOFF_TCL = $(HANDOFF_ROOT)/flow/common/handoff.tcl
+
+# one thread a session; the sessions are short and mostly serial
+HANDOFF_THREADS = 1
+HANDOFF_SESSION = $(PNR_EXE) -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
+
+HANDOFF_STAGES = pre_eco eco
+HANDOFF_LEVELS = quadrant spike_router
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func shift
+
+# where each stage's views come from
+HANDOFF_DB_pre_eco = $(HANDOFF_ROOT)/build/$(1)/orfs/results/ihp-sg13g2/$(1)/base
+HANDOFF_DB_eco = $(HANDOFF_ROOT)/build/$(1)/orfs/results/ihp-sg13g2/$(1)/eco
+HANDOFF_GDS_pre_eco = $(HANDOFF_ROOT)/build/$(1)/final.gds
+HANDOFF_GDS_eco = $(HANDOFF_ROOT)/build/eco/$(1)/final.gds
+HANDOFF_DEF_pre_eco = $(HANDOFF_ROOT)/build/$(1)/final.def
+HANDOFF_DEF_eco = $(HANDOFF_ROOT)/build/eco/$(1)/final.def
+HANDOFF_VIEWS_pre_eco = $(HANDOFF_ROOT)/build/quadrant
+HANDOFF_VIEWS_eco = $(HANDOFF_ROOT)/build/eco/quadrant
+
+# the slow corner's cells and SRAMs, in which every SDC is written and read
+# back; the ECO takes the updated kit's cells
+HANDOFF_SRAMS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+HANDOFF_LIBS_pre_eco = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(HANDOFF_SRAMS)
+HANDOFF_LIBS_eco = $(HANDOFF_ROOT)/build/kit/platform/sg13g2_stdcell_slow_1p08V_125C.lib $(HANDOFF_SRAMS)
+HANDOFF_BLOCKS_quadrant =
+HANDOFF_BLOCKS_spike_router = $(HANDOFF)/$(1)/quadrant/quadrant_slow.lib
+
+# $(call HANDOFF_LEVEL,stage,level)
+define HANDOFF_LEVEL
+$(1)_$(2)_DB = $$(call HANDOFF_DB_$(1),$(2))
+$(1)_$(2)_OUT = $$(HANDOFF)/$(1)/$(2)
+$(1)_$(2)_WORK = $$(HANDOFF_WORK)/$(1)/$(2)
+$(1)_$(2)_LIBS = $$(HANDOFF_LIBS_$(1)) $$(call HANDOFF_BLOCKS_$(2),$(1))
+
+$$($(1)_$(2)_OUT)/$(2).gds: $$(call HANDOFF_GDS_$(1),$(2))
+	mkdir -p $$(@D)
+	cp $$< $$@.tmp
+	test -s $$@.tmp
+	mv $$@.tmp $$@
+
+$$($(1)_$(2)_OUT)/$(2).v: $$($(1)_$(2)_DB)/6_final.odb $$(HANDOFF_TCL)
+	mkdir -p $$(@D) $$($(1)_$(2)_WORK)
+	HANDOFF_TASK=netlist HANDOFF_ODB=$$< HANDOFF_NETLIST=$$@.tmp \
+		$$(HANDOFF_SESSION) $$(HANDOFF_TCL) > $$($(1)_$(2)_WORK)/netlist.log 2>&1 \
+		|| { tail -n 20 $$($(1)_$(2)_WORK)/netlist.log; exit 1; }
+	test -s $$@.tmp
+	mv $$@.tmp $$@
+
+$$($(1)_$(2)_OUT)/$(2)_%.sdc: $$($(1)_$(2)_DB)/6_final.odb $$($(1)_$(2)_DB)/6_final_slow.spef \
+		$$(HANDOFF_ROOT)/constraints/$(2).sdc $$(HANDOFF_TCL) $$(call HANDOFF_BLOCKS_$(2),$(1))
+	mkdir -p $$(@D) $$($(1)_$(2)_WORK)
+	HANDOFF_TASK=sdc HANDOFF_LIBS="$$($(1)_$(2)_LIBS)" HANDOFF_ODB=$$< HANDOFF_SPEF=$$($(1)_$(2)_DB)/6_final_slow.spef \
+		HANDOFF_CONSTRAINTS=$$(HANDOFF_ROOT)/constraints/$(2).sdc HANDOFF_MODE=$$* HANDOFF_SDC=$$@.tmp \
+		$$(HANDOFF_SESSION) $$(HANDOFF_TCL) > $$($(1)_$(2)_WORK)/sdc_$$*.log 2>&1 \
+		|| { tail -n 20 $$($(1)_$(2)_WORK)/sdc_$$*.log; exit 1; }
+	test -s $$@.tmp
+	mv $$@.tmp $$@
+
+# the written SDC with the delivered netlist and parasitics in a fresh session
+$$($(1)_$(2)_WORK)/readback_%.txt: $$($(1)_$(2)_OUT)/$(2)_%.sdc $$($(1)_$(2)_OUT)/$(2).v $$($(1)_$(2)_OUT)/$(2)_slow.spef \
+		$$(HANDOFF_SCRIPT) $$(call HANDOFF_BLOCKS_$(2),$(1))
+	HANDOFF_TASK=readback HANDOFF_LIBS="$$($(1)_$(2)_LIBS)" HANDOFF_NETLIST=$$($(1)_$(2)_OUT)/$(2).v HANDOFF_TOP=$(2) \
+		HANDOFF_SPEF=$$($(1)_$(2)_OUT)/$(2)_slow.spef HANDOFF_SDC=$$< \
+		$$(HANDOFF_SESSION) $$(HANDOFF_TCL) > $$(@:.txt=.log) 2>&1 || true
+	python3 $$(HANDOFF_SCRIPT) readback --allow $$(HANDOFF_ALLOWED_WARNINGS) -- $$(@:.txt=.log) > $$@.tmp || { cat $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
+	cat $$@
+
+HANDOFF_FILES += $$(foreach view,$(2).gds $(2).lef $(2).v $$(foreach corner,$$(HANDOFF_CORNERS),$(2)_$$(corner).spef) \
+	$$(foreach mode,$$(HANDOFF_MODES),$(2)_$$(mode).sdc),$$($(1)_$(2)_OUT)/$$(view))
+HANDOFF_READBACK += $$(foreach mode,$$(HANDOFF_MODES),$$($(1)_$(2)_WORK)/readback_$$(mode).txt)
+HANDOFF_ENTRIES += $(1)|$(2)|gds|-|$$(call HANDOFF_GDS_$(1),$(2)) $(1)|$(2)|netlist|-|$$($(1)_$(2)_DB)/6_final.odb \
+	$$(foreach mode,$$(HANDOFF_MODES),$(1)|$(2)|sdc|$$(mode)|$$($(1)_$(2)_DB)/6_final.odb)
+endef
+
+$(foreach stage,$(HANDOFF_STAGES),$(foreach level,$(HANDOFF_LEVELS),$(eval $(call HANDOFF_LEVEL,$(stage),$(level)))))
+
+# the quadrant's abstract and timing views as the top reads them
+define HANDOFF_QUADRANT
+$$(HANDOFF)/$(1)/quadrant/quadrant.lef: $$(HANDOFF_VIEWS_$(1))/quadrant.lef
+	mkdir -p $$(@D)
+	cp $$< $$@.tmp
+	test -s $$@.tmp
+	mv $$@.tmp $$@
+
+$$(HANDOFF)/$(1)/quadrant/quadrant_%.lib: $$(HANDOFF_VIEWS_$(1))/quadrant_%.lib
+	mkdir -p $$(@D)
+	cp $$< $$@.tmp
+	test -s $$@.tmp
+	mv $$@.tmp $$@
+
+HANDOFF_FILES += $$(foreach corner,$$(HANDOFF_CORNERS),$$(HANDOFF)/$(1)/quadrant/quadrant_$$(corner).lib)
+HANDOFF_ENTRIES += $(1)|quadrant|lef|-|$$(HANDOFF_VIEWS_$(1))/quadrant.lef \
+	$$(foreach corner,$$(HANDOFF_CORNERS),$(1)|quadrant|liberty|$$(corner)|$$(HANDOFF_VIEWS_$(1))/quadrant_$$(corner).lib)
+endef
+
+$(foreach stage,$(HANDOFF_STAGES),$(eval $(call HANDOFF_QUADRANT,$(stage))))
+
+# the top's abstract, written from its routed database
+define HANDOFF_TOP_LEF
+$$(HANDOFF)/$(1)/spike_router/spike_router.lef: $$(call HANDOFF_DB_$(1),spike_router)/6_final.odb $$(HANDOFF_TCL)
+	mkdir -p $$(@D) $$(HANDOFF_WORK)/$(1)/spike_router
+	HANDOFF_TASK=abstract HANDOFF_ODB=$$< HANDOFF_LEF=$$@.tmp \
+		$$(HANDOFF_SESSION) $$(HANDOFF_TCL) > $$(HANDOFF_WORK)/$(1)/spike_router/abstract.log 2>&1 \
+		|| { tail -n 20 $$(HANDOFF_WORK)/$(1)/spike_router/abstract.log; exit 1; }
+	test -s $$@.tmp
+	mv $$@.tmp $$@
+
+HANDOFF_ENTRIES += $(1)|spike_router|lef|-|$$(call HANDOFF_DB_$(1),spike_router)/6_final.odb
+endef
+
+$(foreach stage,$(HANDOFF_STAGES),$(eval $(call HANDOFF_TOP_LEF,$(stage))))
+
+# Parasitics of each corner. The flow leaves no typical file before the ECO,
+# so that one is scaled here from the nominal extraction by the flow's own
+# script, and the flow's results stay as they are.
+define HANDOFF_SPEF
+$$(HANDOFF)/$(1)/$(2)/$(2)_%.spef: $$(call HANDOFF_DB_$(1),$(2))/6_final_%.spef
+	mkdir -p $$(@D)
+	cp $$< $$@.tmp
+	test -s $$@.tmp
+	mv $$@.tmp $$@
+
+HANDOFF_ENTRIES += $$(foreach corner,$$(HANDOFF_CORNERS),$(1)|$(2)|spef|$$(corner)|$$(call HANDOFF_DB_$(1),$(2))/6_final_$$(corner).spef)
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call HANDOFF_SPEF,eco,$(level))))
+
+define HANDOFF_SPEF_PRE
+$$(HANDOFF)/pre_eco/$(1)/$(1)_typ.spef: $$(call HANDOFF_DB_pre_eco,$(1))/6_final.odb $$(HANDOFF_ROOT)/flow/spef_corner.py
+	mkdir -p $$(@D)
+	python3 $$(HANDOFF_ROOT)/flow/spef_corner.py $$(call HANDOFF_DB_pre_eco,$(1))/6_final.spef nom $$@.tmp
+	test -s $$@.tmp
+	mv $$@.tmp $$@
+
+$$(HANDOFF)/pre_eco/$(1)/$(1)_slow.spef $$(HANDOFF)/pre_eco/$(1)/$(1)_fast.spef: $$(HANDOFF)/pre_eco/$(1)/$(1)_%.spef: \
+		$$(call HANDOFF_DB_pre_eco,$(1))/6_final_%.spef
+	mkdir -p $$(@D)
+	cp $$< $$@.tmp
+	test -s $$@.tmp
+	mv $$@.tmp $$@
+
+HANDOFF_ENTRIES += pre_eco|$(1)|spef|slow|$$(call HANDOFF_DB_pre_eco,$(1))/6_final_slow.spef \
+	pre_eco|$(1)|spef|typ|$$(call HANDOFF_DB_pre_eco,$(1))/6_final.spef \
+	pre_eco|$(1)|spef|fast|$$(call HANDOFF_DB_pre_eco,$(1))/6_final_fast.spef
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call HANDOFF_SPEF_PRE,$(level))))
+
+# ports by edge and layer from both stages' DEFs, and the banned cells in
+# both stages' netlists
+define HANDOFF_REPORT
+$$(HANDOFF_WORK)/ports_$(1).txt: $$(call HANDOFF_DEF_pre_eco,$(1)) $$(call HANDOFF_DEF_eco,$(1)) $$(HANDOFF_SCRIPT)
+	mkdir -p $$(@D)
+	python3 $$(HANDOFF_SCRIPT) ports $$(filter %.def,$$^) > $$@.tmp || { cat $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
+
+$$(HANDOFF_WORK)/cells_$(1).txt: $$(HANDOFF)/pre_eco/$(1)/$(1).v $$(HANDOFF)/eco/$(1)/$(1).v \
+		$$(HANDOFF_ROOT)/eco/kit/banned_cells.txt $$(HANDOFF_SCRIPT)
+	mkdir -p $$(@D)
+	python3 $$(HANDOFF_SCRIPT) cells --banned $$(HANDOFF_ROOT)/eco/kit/banned_cells.txt $$(filter %.v,$$^) > $$@.tmp
+	mv $$@.tmp $$@
+
+HANDOFF_REPORTS += $$(HANDOFF_WORK)/ports_$(1).txt $$(HANDOFF_WORK)/cells_$(1).txt
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call HANDOFF_REPORT,$(level))))
+
+# The manifest is written only after every SDC has read back cleanly.
+$(HANDOFF)/manifest.txt: $(HANDOFF_FILES) $(HANDOFF_READBACK) $(HANDOFF_SCRIPT)
+	mkdir -p $(HANDOFF_WORK)
+	@printf '%s\n' $(foreach entry,$(HANDOFF_ENTRIES),'$(entry)') | tr '|' ' ' > $(HANDOFF_WORK)/entries.txt
+	python3 $(HANDOFF_SCRIPT) manifest --root $(HANDOFF) --entries $(HANDOFF_WORK)/entries.txt \
+		--repo $(HANDOFF_ROOT) --out $@.tmp
+	mv $@.tmp $@
+
+.PHONY: handoff handoff-check handoff-check-bad handoff-readback-bad
+handoff: $(HANDOFF)/manifest.txt $(HANDOFF_REPORTS)
+
+handoff-check:
+	python3 $(HANDOFF_SCRIPT) check --root $(HANDOFF)
+
+# one view taken out of a linked copy of the folder; passes when the check
+# fails on exactly that view
+HANDOFF_CASES = $(HANDOFF_ROOT)/tests/cases/handoff
+HANDOFF_BAD = $(HANDOFF_WORK)/bad
+handoff-check-bad:
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)/handoff
+	cp -al $(HANDOFF)/. $(HANDOFF_BAD)/handoff/
+	rm $(HANDOFF_BAD)/handoff/$$(cat $(HANDOFF_CASES)/removed.txt)
+	! python3 $(HANDOFF_SCRIPT) check --root $(HANDOFF_BAD)/handoff > $(HANDOFF_BAD)/check.txt
+	grep "^FAIL" $(HANDOFF_BAD)/check.txt | diff - $(HANDOFF_CASES)/expected_failures.txt
+	@echo "hand-off check fails on the removed view alone, as expected"
+
+HANDOFF_READBACK_BAD = $(HANDOFF_WORK)/readback_bad
+
+# the quadrant's written SDC with a port and a pin that the netlist lacks;
+# passes when the readback fails on exactly those two names
+handoff-readback-bad: $(pre_eco_quadrant_OUT)/quadrant_func.sdc $(pre_eco_quadrant_OUT)/quadrant.v \
+		$(pre_eco_quadrant_OUT)/quadrant_slow.spef
+	mkdir -p $(HANDOFF_READBACK_BAD)
+	cat $< $(HANDOFF_CASES)/unmatched.sdc > $(HANDOFF_READBACK_BAD)/quadrant_func.sdc
+	HANDOFF_TASK=readback HANDOFF_LIBS="$(pre_eco_quadrant_LIBS)" HANDOFF_NETLIST=$(pre_eco_quadrant_OUT)/quadrant.v \
+		HANDOFF_TOP=quadrant HANDOFF_SPEF=$(pre_eco_quadrant_OUT)/quadrant_slow.spef HANDOFF_SDC=$(HANDOFF_READBACK_BAD)/quadrant_func.sdc \
+		$(HANDOFF_SESSION) $(HANDOFF_TCL) > $(HANDOFF_READBACK_BAD)/readback.log 2>&1 || true
+	! python3 $(HANDOFF_SCRIPT) readback --allow $(HANDOFF_ALLOWED_WARNINGS) -- $(HANDOFF_READBACK_BAD)/readback.log > $(HANDOFF_READBACK_BAD)/readback.txt
+	grep "^FAIL unmatched" $(HANDOFF_READBACK_BAD)/readback.txt | diff - $(HANDOFF_CASES)/expected_readback.txt
+	@echo "readback fails on the two unmatched names, as expected"
