@@ -182,10 +182,38 @@ def def_pins(path):
         direction = re.search(r"\+ DIRECTION (\w+)", entry).group(1)
         layers = sorted(set(re.findall(r"\+ LAYER (\w+)", entry)))
         places = re.findall(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", entry)
+        # shapes of each port, moved to the port's place
+        rects = []
+        for port in entry.split("+ PORT")[1:]:
+            place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", port)
+            x, y = (int(value) for value in place.groups()) if place else (0, 0)
+            for layer, *box in re.findall(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port):
+                left, bottom, right, top = (int(value) for value in box)
+                rects.append((layer, (x + left) / units, (y + bottom) / units, (x + right) / units, (y + top) / units))
         pins.append({"name": name, "use": use.group(1) if use else "SIGNAL", "direction": direction,
                      "layers": layers, "places": [(int(x) / units, int(y) / units) for x, y in places],
-                     "shapes": len(re.findall(r"\+ LAYER ", entry))})
+                     "rects": rects})
     return die, pins
+
+
+# straps of a supply pin: shapes longer than half the die across or up
+def supply(die, pin):
+    straps = collections.defaultdict(list)
+    for layer, left, bottom, right, top in pin["rects"]:
+        if right - left > (die[2] - die[0]) / 2:
+            straps[(layer, "east-west")].append((top - bottom, (bottom + top) / 2, left, right))
+        elif top - bottom > (die[3] - die[1]) / 2:
+            straps[(layer, "north-south")].append((right - left, (left + right) / 2, bottom, top))
+    if not straps:
+        print(f"supply {pin['name']}: no straps found")
+    for (layer, run), found in sorted(straps.items()):
+        widths = sorted({round(width, 3) for width, _, _, _ in found})
+        centres = sorted(centre for _, centre, _, _ in found)
+        pitches = sorted({round(second - first, 3) for first, second in zip(centres, centres[1:])})
+        print(f"supply {pin['name']} {pin['use'].lower()} {layer} {run}: {len(found)} straps, "
+              f"width {','.join(f'{width:.2f}' for width in widths)} um, centres {centres[0]:.2f} to {centres[-1]:.2f} um, "
+              f"pitch {','.join(f'{pitch:.2f}' for pitch in pitches)} um, "
+              f"from {min(start for *_, start, _ in found):.2f} to {max(end for *_, end in found):.2f} um")
 
 
 def edge_of(die, x, y):
@@ -199,15 +227,28 @@ def ports(args):
     groups = collections.OrderedDict()
     for pin in pins:
         if pin["use"] in ("POWER", "GROUND"):
-            print(f"supply {pin['name']} {pin['use'].lower()} {','.join(pin['layers'])} {pin['shapes']} shapes")
+            supply(die, pin)
             continue
-        base = re.sub(r"\[\d+\]$", "", pin["name"])
+        bit = re.search(r"\[(\d+)\]$", pin["name"])
+        base = pin["name"][:bit.start()] if bit else pin["name"]
         for x, y in pin["places"]:
-            key = (base, pin["direction"].lower(), edge_of(die, x, y), ",".join(pin["layers"]))
-            groups.setdefault(key, []).append(x if key[2] in ("south", "north") else y)
-    print("port\tdirection\tedge\tlayer\tpins\tfrom_um\tto_um")
-    for (base, direction, edge, layer), spots in sorted(groups.items(), key=lambda item: (item[0][2], min(item[1]))):
-        print(f"{base}\t{direction}\t{edge}\t{layer}\t{len(spots)}\t{min(spots):.2f}\t{max(spots):.2f}")
+            key = (base, pin["direction"].lower(), edge_of(die, x, y))
+            spot = x if key[2] in ("south", "north") else y
+            groups.setdefault(key, []).append((spot, int(bit.group(1)) if bit else None, ",".join(pin["layers"])))
+    print("port\tdirection\tedge\tbits\tpins\tlayers\tfrom_um\tto_um")
+    for (base, direction, edge), spots in sorted(groups.items(), key=lambda item: (item[0][2], min(item[1])[0])):
+        bits = sorted(bit for _, bit, _ in spots if bit is not None)
+        if not bits:
+            span = "-"
+        elif bits == list(range(bits[0], bits[-1] + 1)):
+            span = f"{bits[0]}:{bits[-1]}"
+        else:
+            span = "scattered"
+        layers = collections.Counter(layer for _, _, layer in spots)
+        where = [spot for spot, _, _ in spots]
+        print(f"{base}\t{direction}\t{edge}\t{span}\t{len(spots)}\t"
+              f"{' '.join(f'{layer}:{count}' for layer, count in sorted(layers.items()))}\t"
+              f"{min(where):.2f}\t{max(where):.2f}")
 
     # the pins of every other DEF against the first
     first = {(pin["name"], tuple(pin["layers"]), tuple(pin["places"])) for pin in pins}
