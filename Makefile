@@ -71,8 +71,8 @@ ci:
 
 # every level from its netlist to GDS, its views, the kit-update ECO of each,
 # the whole sign-off of each level in both modes before and after the ECO,
-# quadrant first, and the project's own layout checks; each sign-off run keeps
-# its reports in a folder of its own
+# quadrant first, and the project's own layout checks with their bad cases;
+# each sign-off run keeps its reports in a folder of its own
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 SIGNOFF_CONFIGS = quadrant spike_router quadrant_eco spike_router_eco
@@ -89,4 +89,5 @@ signoff: layouts
 		signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory -k checks-bad || status=1; \
 	exit $$status
