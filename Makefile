@@ -42,7 +42,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/scan_shift.mk scripts/measure.mk scripts/flat_timing.mk
 include eco/kit.mk eco/eco.mk
-include scripts/placement_case.mk scripts/antenna.mk
+include scripts/placement_case.mk scripts/antenna.mk scripts/handoff.mk
 
 # protocol models, run outside CI
 MODEL_BUILD = $(BUILD)/model
