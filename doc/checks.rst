@@ -360,6 +360,22 @@ target passes only when the check fails as expected.
      - the top's constraints with ``clk`` at 6 ns, as described under flat
        timing below.
 
+   * - ``eco-check-bad``
+     - The top before the ECO, whose netlist and database hold the banned
+       cells, against a start DEF in which ``move_macro.py`` has moved one SRAM
+       4.8 um east. The failing items must be exactly those in
+       ``tests/cases/eco/expected_failures.txt``.
+   * - ``kit-check-bad``
+     - ``tests/cases/kit/break_kit.py`` writes a copy of the updated kit with
+       one Metal3 coupling value scaled by 1.10 and ``sg13g2_buf_1`` marked
+       ``dont_use`` at the typical corner. The failing items must be exactly
+       those in ``expected_failures.txt``.
+   * - ``placement-reader-case-bad``
+     - The row case with one cell moved by half a row. The router's check must
+       fail.
+   * - ``antenna-strict-bad``
+     - The top's GDS without its edge diodes, as described above.
+
 ``make checks-bad`` runs every one of them.
 
 Flat timing across the hierarchy
@@ -451,9 +467,15 @@ Placement legality
 ------------------
 
 The sign-off command's placement item reads the top's DEF with a legality check
-that builds its grid as if the rows were contiguous, and it stops with a range
-error because the quadrants interrupt the rows. Until that is mended, ``make
-legal-spike_router`` reads the same DEF, with the technology, cell, SRAM and
+that turns a y coordinate into a row number as if the rows were unbroken, and
+looks that number up in a table of only the rows that exist. An inclusive
+placement region above a band without rows is then misread, and on the top,
+whose south quadrants leave such a band below six regions, it stops with a
+range error. ``tests/cases/placement_rows/`` keeps a block of 36 cells that
+gives the same error, and the same block with the band's rows present, which
+passes (record ``placement-reader-1``). ``make placement-reader-case`` builds
+both and runs the router's legality check on each. Until the reader is mended,
+``make legal-spike_router`` reads the top's DEF, with the technology, cell, SRAM and
 quadrant LEFs, into the router and runs its ``check_placement``. It passes when
 every instance stands on a row site and none overlaps, and prints
 ``LEGAL PASS`` with the number of instances or ``LEGAL FAIL`` with the reason.
@@ -514,3 +536,18 @@ and the deck must not be written from any of the copies. ``break_report.py``
 writes a truncated copy of the quadrant's clean report, one without the rule
 Ant.b_Metal3 and one with a single violation, and the parser must fail on each
 of them and on a missing report.
+
+Checks of the kit-update ECO
+----------------------------
+
+``make eco-check`` reads each level's netlist and DEF after the ECO
+(``eco/check.py``). It fails when either holds an instance of a cell in
+``eco/kit/banned_cells.txt``, and when any macro (SRAM or quadrant) differs in
+name, master, place or orientation from the signed-off DEF that the ECO started
+from. ``make eco-own-checks`` runs that check and then the layout measurements,
+the flat timing, the scan-shift check and the stricter antenna run on the ECO's
+databases, with the updated kit's libraries, the quadrant's ECO views and the
+ECO's parasitics of each corner. The tick barrier after the ECO is covered by
+the sign-off's netlist simulations of the testbench, which asserts it in every
+run. ``make kit-check`` compares the updated kit with the installed one, as the
+Kit-update ECO chapter describes.
