@@ -1,0 +1,78 @@
+// A quadrant as the top drives it: tick_advance comes from the top's own tick
+// barrier, for which the other three quadrants' ready and phase are free.
+module quadrant_proof (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [3:0]  core_spike_valid,
+  input  logic [63:0] core_spike_data,
+  input  logic [3:0]  core_event_ready,
+  input  logic [3:0]  core_done,
+  input  logic        up_credit,
+  input  logic        down_valid,
+  input  logic [31:0] down_data,
+  input  logic [2:0]  other_ready,
+  input  logic [2:0]  other_phase
+);
+
+  logic [11:0] scan_out;
+  logic [3:0]  core_spike_ready;
+  logic [3:0]  core_event_valid;
+  logic [63:0] core_event_data;
+  logic [3:0]  core_tick;
+  logic        up_valid;
+  logic [20:0] up_data;
+  logic        down_credit;
+  logic [3:0]  tick_advance;
+  logic        quad_ready;
+  logic        quad_phase;
+  logic        pool_overflow;
+  logic [31:0] tick_count;
+
+  quadrant u_quadrant (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(12'd0),
+    .scan_out(scan_out),
+    .core_spike_valid(core_spike_valid),
+    .core_spike_data(core_spike_data),
+    .core_spike_ready(core_spike_ready),
+    .core_event_valid(core_event_valid),
+    .core_event_data(core_event_data),
+    .core_event_ready(core_event_ready),
+    .core_done(core_done),
+    .core_tick(core_tick),
+    .up_valid(up_valid),
+    .up_data(up_data),
+    .up_credit(up_credit),
+    .down_valid(down_valid),
+    .down_data(down_data),
+    .down_credit(down_credit),
+    .tick_advance(tick_advance[0]),
+    .quad_ready(quad_ready),
+    .quad_phase(quad_phase),
+    .pool_overflow(pool_overflow)
+  );
+
+  tick_barrier u_tick_barrier (
+    .clk(clk),
+    .rst_n(rst_n),
+    .quad_ready({other_ready, quad_ready}),
+    .quad_phase({other_phase, quad_phase}),
+    .tick_advance(tick_advance),
+    .tick_count(tick_count)
+  );
+
+  // the proof starts in the core reset
+  logic first = 1'b1;
+
+  always_ff @(posedge clk) begin
+    first <= 1'b0;
+  end
+
+  always_comb begin
+    if (first) assume (!rst_n);
+  end
+
+endmodule
