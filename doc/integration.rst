@@ -2,53 +2,274 @@ Integration notes
 =================
 
 The spike router is delivered as one hardened block, ``spike_router``, with the
-four quadrant partitions inside it. The chip sees only the top's ports and
-supply pins. This chapter lists what the chip team must provide and what it can
-rely on.
+four quadrant partitions inside it. The block is 2,669.76 x 1,670.76 um. The
+chip sees only the top's ports and its supply pins, and every port lies on
+Metal3, Metal4 or Metal5. This chapter gives what the chip team must provide,
+what it can rely on and where the views are. The port and strap figures were
+read from both stages' DEFs by ``make handoff`` at commit ``cb280ee``, the run
+that wrote the manifest of the views. That run found the outline and every
+pin the same before and after the kit-update ECO, at both levels.
 
-Hand-off views
---------------
+Ports
+-----
+
+The cores' ports lie on the south and north edges on Metal4, each core's ports
+in one group, in core order from west to east. The south edge serves cores 0
+to 7 (quadrants ``u_quadrant_sw`` and ``u_quadrant_se``) and the north edge
+cores 8 to 15 (``u_quadrant_nw`` and ``u_quadrant_ne``), at the same x
+positions. Positions are pin centres, x on the south and north edges and y on
+the west and east edges.
+
+.. list-table:: Core ports, south and north edges, Metal4
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - South (cores 0 to 7)
+     - North (cores 8 to 15)
+     - x (um)
+   * - ``core_spike_valid``
+     - in
+     - [7:0]
+     - [15:8]
+     - 84.48 to 2,407.68
+   * - ``core_spike_data``
+     - in
+     - [127:0]
+     - [255:128]
+     - 89.28 to 2,484.48
+   * - ``core_spike_ready``
+     - out
+     - [7:0]
+     - [15:8]
+     - 166.08 to 2,489.28
+   * - ``core_event_valid``
+     - out
+     - [7:0]
+     - [15:8]
+     - 170.88 to 2,494.08
+   * - ``core_event_data``
+     - out
+     - [127:0]
+     - [255:128]
+     - 175.68 to 2,570.88
+   * - ``core_event_ready``
+     - in
+     - [7:0]
+     - [15:8]
+     - 252.48 to 2,575.68
+   * - ``core_done``
+     - in
+     - [7:0]
+     - [15:8]
+     - 257.28 to 2,580.48
+   * - ``core_tick``
+     - out
+     - [7:0]
+     - [15:8]
+     - 262.08 to 2,585.28
+
+The west and east edges carry the clocks, resets, test ports, the register
+port and the DMA bus. Buses alternate between Metal3 and Metal5 pin by pin,
+half of the pins on each.
+
+.. list-table:: Ports on the west and east edges
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Edge
+     - Layer
+     - y (um)
+   * - ``dma_clk``
+     - in
+     - west
+     - Metal3
+     - 621.18
+   * - ``dma_rst_n``
+     - in
+     - west
+     - Metal5
+     - 621.60
+   * - ``dma_eastbound_in[135:0]``
+     - in
+     - west
+     - Metal3, Metal5
+     - 622.02 to 678.72
+   * - ``dma_westbound_out[39:0]``
+     - out
+     - west
+     - Metal3, Metal5
+     - 679.14 to 695.52
+   * - ``scan_in[63:0]``
+     - in
+     - west
+     - Metal3
+     - 732.48 to 785.40
+   * - ``scan_out[63:0]``
+     - out
+     - west
+     - Metal5
+     - 732.90 to 785.82
+   * - ``clk``
+     - in
+     - west
+     - Metal3
+     - 786.24
+   * - ``rst_n``
+     - in
+     - west
+     - Metal5
+     - 786.66
+   * - ``scan_en``
+     - in
+     - west
+     - Metal3
+     - 787.08
+   * - ``test_mode``
+     - in
+     - west
+     - Metal5
+     - 787.50
+   * - ``reg_ack``
+     - out
+     - west
+     - Metal3
+     - 813.96
+   * - ``reg_addr[15:0]``
+     - in
+     - west
+     - Metal3, Metal5
+     - 814.38 to 820.68
+   * - ``reg_clk``
+     - in
+     - west
+     - Metal5
+     - 821.10
+   * - ``reg_rdata[31:0]``
+     - out
+     - west
+     - Metal3, Metal5
+     - 821.52 to 834.54
+   * - ``reg_req``
+     - in
+     - west
+     - Metal3
+     - 834.96
+   * - ``reg_rst_n``
+     - in
+     - west
+     - Metal5
+     - 835.38
+   * - ``reg_wdata[31:0]``
+     - in
+     - west
+     - Metal3, Metal5
+     - 835.80 to 848.82
+   * - ``reg_write``
+     - in
+     - west
+     - Metal3
+     - 849.24
+   * - ``dma_eastbound_out[135:0]``
+     - out
+     - east
+     - Metal3, Metal5
+     - 621.60 to 678.30
+   * - ``dma_westbound_in[39:0]``
+     - in
+     - east
+     - Metal3, Metal5
+     - 678.72 to 695.10
+
+Clocks and timing budgets
+-------------------------
+
+The three clocks enter on the west edge and may be asynchronous to each other.
+Only the register port crosses between ``reg_clk`` and ``clk``, and the DMA bus
+does not meet the other domains.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Made by
-     - Location after ``make handoff``
-   * - GDS
-     - the layout flow, merged with the kit's cells and SRAMs
-     - ``build/handoff/spike_router.gds``
-   * - LEF abstract
-     - the layout flow
-     - ``build/handoff/spike_router.lef``
-   * - Liberty, slow, typical and fast
-     - one timing session per corner
-     - ``build/handoff/spike_router_<corner>.lib``
-   * - Gate-level netlist
-     - the final database
-     - ``build/handoff/spike_router.v``
-   * - SPEF, per corner
-     - extraction of the final database
-     - ``build/handoff/spike_router_<corner>.spef``
-   * - SDC, per mode
-     - the project's constraints
-     - ``constraints/``
+   * - Clock
+     - Functional period
+     - Shift period
+     - Setup uncertainty (func)
+   * - ``clk``
+     - 8.696 ns (115 MHz)
+     - 50 ns
+     - 0.261 ns
+   * - ``dma_clk``
+     - 10.0 ns (100 MHz)
+     - 50 ns
+     - 0.300 ns
+   * - ``reg_clk``
+     - 40.0 ns (25 MHz)
+     - 50 ns
+     - 1.200 ns
 
-The quadrant's own views are built the same way under ``build/handoff/quadrant``
-and are needed only for flat timing.
+The setup uncertainty is 3% of the period, 1.5 ns in the shift mode, and the
+hold uncertainty is 0.05 ns on every clock. Cell and net delays are derated by 0.95
+early and 1.05 late.
 
-Clocks and resets
------------------
+.. list-table:: Port budgets, minimum delay 0 on every port
+   :header-rows: 1
 
-``clk`` (115 MHz), ``dma_clk`` (100 MHz) and ``reg_clk`` (25 MHz) enter on the
-west edge and may be asynchronous to each other. Each reset is asserted low and
-may be driven asynchronously. The block synchronizes both edges of each reset
-to its own clock, so a reset must be held for at least two cycles of its clock
-while that clock runs. Until the synchronized reset arrives, two edges after
-power-up at the earliest, the block's registers hold their power-up values and
-its outputs are undefined, so the chip must hold the cores in reset over that
-time. The three resets are independent. The chip must hold
-``test_mode`` and ``scan_en`` low in functional operation.
+   * - Ports
+     - Input delay
+     - Output delay
+     - Clock
+   * - Core ports
+     - 3.9 ns
+     - 3.5 ns
+     - ``clk``
+   * - DMA bus
+     - 5.0 ns
+     - 5.0 ns
+     - ``dma_clk``
+   * - Register port
+     - 16 ns
+     - 16 ns
+     - ``reg_clk``
+   * - Scan chains 0 to 11 and 16 to 63
+     - 3.9 ns
+     - 3.5 ns
+     - ``clk``
+   * - Scan chains 12 and 13
+     - 3.9 ns
+     - 3.5 ns
+     - ``dma_clk``
+   * - Scan chains 14 and 15
+     - 3.9 ns
+     - 3.5 ns
+     - ``reg_clk``
+
+Each delay counts from the mean clock arrival at the block's registers. In the
+delivered SDC this reference is resolved to the clock pin of one register, the
+one nearest that mean, as ``-reference_pin``. The chip's clock tree must
+deliver each clock so that this arrival matches the chip's registers at the
+far end of each path. Inputs are specified with an ``sg13g2_buf_4`` driver and
+outputs with a 20 fF load. In the shift mode every port keeps its functional
+budget.
+
+The register port's crossings are bounded by one ``clk`` period of maximum
+delay, with clock latency ignored and hold cut. The request and done levels
+pass two-flop synchronizers, while the address and data stay stable.
+
+Resets
+------
+
+``rst_n`` (``clk``), ``dma_rst_n`` (``dma_clk``) and ``reg_rst_n``
+(``reg_clk``) are asserted low and independent, and each may be driven
+asynchronously. The block synchronizes both edges of each reset to its own
+clock, so a reset must be held for at least two cycles of its clock while that
+clock runs. Each reset port is constrained by one period of its clock as
+maximum delay, with clock latency ignored and no hold check. Until the
+synchronized reset arrives, two edges after power-up at the earliest, the
+block's registers hold their power-up values and its outputs are undefined, so
+the chip must hold the cores in reset over that time. In ``test_mode`` the
+synchronizers are bypassed and each reset comes straight from its port.
 
 Start-up
 --------
@@ -67,43 +288,201 @@ find the pool full are dropped and counted in ``POOL_OVERFLOW``.
 Power
 -----
 
-The block's supply pins are the TopMetal2 straps of ``VDD`` and ``VSS``, to be
-fed at their west and east ends. The block's static IR drop is held to 1.5% of
-the supply, leaving 1.5% to the chip's grid.
+The supply pins are the TopMetal2 straps of ``VDD`` and ``VSS``, which run
+east-west over the whole width of the block. The chip must feed each strap at
+both its west and east ends, at x = 3.0 um and x = 2,666.76 um, because the
+sign-off's static IR analysis takes its sources at exactly those points
+(``[power]`` of ``signoff/spike_router.common.toml``). The block has no other
+supply pins.
 
-Timing at the block's edge
---------------------------
-
-.. list-table::
+.. list-table:: Supply straps (``make handoff`` at commit ``cb280ee``)
    :header-rows: 1
 
-   * - Ports
-     - Input delay
-     - Output delay
-     - Reference
-   * - Core spike, event and barrier ports
-     - 3.9 ns
-     - 3.5 ns
-     - ``clk``
-   * - DMA bus
-     - 5.0 ns
-     - 5.0 ns
-     - ``dma_clk``
-   * - Register port
-     - 16 ns
-     - 16 ns
-     - ``reg_clk``
+   * - Net
+     - Straps
+     - Width
+     - Centres (y)
+     - Pitch
+   * - ``VDD``
+     - 28
+     - 6.00 um
+     - 40.38 to 1,660.38 um
+     - 60.00 um
+   * - ``VSS``
+     - 28
+     - 6.00 um
+     - 10.38 to 1,630.38 um
+     - 60.00 um
 
-Each delay is measured from the mean clock arrival at the block's port
-registers, with a minimum delay of 0. The chip's clock tree must deliver each
-clock to the block's clock pin so that this mean arrival matches the chip's own
-registers at the far end of each path. Inputs are specified with a
-``sg13g2_buf_4`` driver and outputs with a 20 fF load.
+The static IR-drop limit of 3% of the supply per rail is split 1.5% to each
+level, quadrant and top, because the drops add (the Specification chapter,
+Floorplan section). Both levels' sign-off limits hold this 1.5%. The drops
+below come from the sign-off's ``ir`` item alone, run on each level's
+configuration before and after the ECO at commit ``cb280ee``. The quadrant is
+fed over all of its TopMetal1 pin shapes, and the top at the 112 feed points
+above.
+
+.. list-table:: Static IR drop, share of the supply (sign-off ``ir``, commit ``cb280ee``)
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - ``VDD``
+     - ``VSS``
+   * - quadrant
+     - before the ECO
+     - 0.015%
+     - 0.014%
+   * - quadrant
+     - after the ECO
+     - 0.0135%
+     - 0.0134%
+   * - top
+     - before the ECO
+     - 0.136%
+     - 0.1365%
+   * - top
+     - after the ECO
+     - 0.1425%
+     - 0.1423%
 
 Test
 ----
 
-Scan chains 0 to 63 enter on ``scan_in`` and leave on ``scan_out``. Chains 0 to 11
-are on ``clk``, 12 and 13 on ``dma_clk``, 14 and 15 on ``reg_clk``, and chain
-16+12q to 27+12q belongs to quadrant *q*, on ``clk``. Shifting runs at 20 MHz
-with ``scan_en`` and ``test_mode`` high.
+Scan is full, with 64 chains on ``scan_in[63:0]`` and ``scan_out[63:0]``. No
+chain mixes clock domains or is longer than 256 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in
+   * - 0 to 11
+     - ``clk``
+     - the top
+   * - 12, 13
+     - ``dma_clk``
+     - the top
+   * - 14, 15
+     - ``reg_clk``
+     - the top
+   * - 16 to 27
+     - ``clk``
+     - ``u_quadrant_sw``
+   * - 28 to 39
+     - ``clk``
+     - ``u_quadrant_se``
+   * - 40 to 51
+     - ``clk``
+     - ``u_quadrant_nw``
+   * - 52 to 63
+     - ``clk``
+     - ``u_quadrant_ne``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - functional periods
+   * - ``shift``
+     - 1
+     - 1
+     - 50 ns (20 MHz) each
+
+The chip must hold ``test_mode`` and ``scan_en`` low in functional operation.
+While the chains shift, every clock gate is open and the resets must be held
+high.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels, before and after the ECO,
+to ``build/handoff/STAGE/LEVEL/``, where ``STAGE`` is ``pre_eco`` or ``eco``.
+It depends on the routed layouts that ``make layouts`` builds and redoes
+none that is current. A view that is missing or empty stops the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made from
+   * - GDS
+     - ``LEVEL.gds``
+     - the level's final GDS, merged with the kit's cells and SRAMs
+   * - LEF abstract
+     - ``LEVEL.lef``
+     - the quadrant's abstract as the top reads it, and for the top an
+       abstract written from its routed database
+   * - Liberty, quadrant only
+     - ``quadrant_slow.lib``, ``quadrant_typ.lib``, ``quadrant_fast.lib``
+     - the quadrant's timing views as the top reads them
+   * - Netlist
+     - ``LEVEL.v``
+     - the routed database, without power pins, fill and decap cells, and
+       with the antenna diodes, which the parasitics name
+   * - SPEF
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - the level's extraction, scaled to maximum RC at the slow corner,
+       nominal at the typical corner and minimum RC at the fast corner
+   * - SDC
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - a timing session on the routed database with the slow corner's
+       libraries and parasitics, in which the project's constraints are
+       sourced in the mode and written as plain SDC
+
+The hand-off holds no timing model of the top. The chip times the block from
+its netlist, parasitics and SDC, with the quadrant's Liberty views for the
+four quadrant instances. Each SDC names registers of its own stage's netlist,
+so it must be read with that netlist. Every SDC is read back in a fresh
+session with the delivered netlist and slow-corner parasitics, and the run
+fails on any name that is not found.
+
+``build/handoff/manifest.txt`` lists every view with its stage, level, kind,
+corner or mode, path, size and SHA-256, the file or database it came from,
+and the commit of the checkout (``+modified`` where ``flow/``, ``eco/``,
+``constraints/`` or ``rtl/`` differ from it). The run at commit ``cb280ee``
+listed 38 views, 19 per stage. ``make handoff-check`` reads the manifest back
+and fails on a missing file, a size or hash that differs, or a view of the
+expected set that is not listed.
+
+After the kit-update ECO
+------------------------
+
+The ECO changes cells inside both levels and nothing at their edges, so the
+ports, the outline and the supply straps above hold for both stages. The
+chip must take every view from ``build/handoff/eco/`` together, and time them
+with the updated kit's standard-cell Liberty in ``build/kit/``, as described
+in the Kit-update ECO chapter. The ECO's parasitics were extracted with the
+updated rules. The pre-ECO views hold cells that the updated kit bans.
+
+.. list-table:: Banned cells in the delivered netlists (``make handoff`` at commit ``cb280ee``)
+   :header-rows: 1
+
+   * - Cell
+     - Replaced by
+     - Quadrant, before
+     - Top, before
+   * - ``sg13g2_sdfrbpq_1``
+     - ``sg13g2_sdfrbpq_2``
+     - 2,689
+     - 2,948
+   * - ``sg13g2_a22oi_1``
+     - ``sg13g2_and2_1`` driving ``sg13g2_a21oi_1``
+     - 1,511
+     - 1,715
+
+No other banned cell was found in the pre-ECO netlists, and no banned cell in
+the ECO netlists. The top's counts are of its own cells, outside the
+quadrants. Counting the kit's cell instances in each delivered netlist, fill
+and decap cells aside, the quadrant grew from 10,493 to 12,329 and the top
+from 17,442 to 19,987. Each split AND-OR-invert cell adds one instance, which
+accounts for 1,511 and 1,715 of the growth, and the rest came from the ECO's
+repair.
