@@ -70,6 +70,7 @@ ci:
 	scripts/ci.sh
 
 # every level from its netlist to GDS, its views, the kit-update ECO of each,
+# the hand-off views before and after it,
 # the whole sign-off of each level in both modes before and after the ECO,
 # quadrant first, and the project's own layout checks with their bad cases;
 # each sign-off run keeps its reports in a folder of its own
@@ -78,10 +79,10 @@ SIGNOFF_ARGS ?=
 SIGNOFF_CONFIGS = quadrant spike_router quadrant_eco spike_router_eco
 .PHONY: signoff layouts own-checks
 layouts: quadrant-final quadrant-routed-report quadrant-views spike_router-final spike_router-routed-report \
-	spike_router-routed-picture eco
+	spike_router-routed-picture eco handoff
 
 own-checks: layouts
-	$(MAKE) --no-print-directory -k legal-spike_router placement-reader-case scan-shift measure flat-timing antenna-strict kit-check eco-own-checks
+	$(MAKE) --no-print-directory -k legal-spike_router placement-reader-case scan-shift measure flat-timing antenna-strict kit-check eco-own-checks handoff-check
 
 signoff: layouts
 	status=0; \
