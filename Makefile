@@ -42,7 +42,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/scan_shift.mk scripts/measure.mk scripts/flat_timing.mk
 include eco/kit.mk eco/eco.mk
-include scripts/placement_case.mk scripts/antenna.mk scripts/handoff.mk
+include scripts/placement_case.mk scripts/antenna.mk scripts/handoff.mk scripts/mutant_proofs.mk
 
 # protocol models, run outside CI
 MODEL_BUILD = $(BUILD)/model
@@ -82,7 +82,8 @@ layouts: quadrant-final quadrant-routed-report quadrant-views spike_router-final
 	spike_router-routed-picture eco handoff
 
 own-checks: layouts
-	$(MAKE) --no-print-directory -k legal-spike_router placement-reader-case scan-shift measure flat-timing antenna-strict kit-check eco-own-checks handoff-check
+	$(MAKE) --no-print-directory -k legal-spike_router placement-reader-case scan-shift measure flat-timing antenna-strict kit-check eco-own-checks handoff-check \
+		quadrant-bench mutant-proofs
 
 signoff: layouts
 	status=0; \

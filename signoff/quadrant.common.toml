@@ -45,3 +45,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after the first placement"
+
+# one quadrant alone, driven as the top drives it, so that a fault of one
+# quadrant that the other three mask at the top is seen at its own ports
+[[extra_bench]]
+top = "quadrant_tb"
+files = ["tb/quadrant_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
