@@ -171,3 +171,46 @@ value of Metal3 over Metal2 scaled by 1.10 and ``sg13g2_buf_1`` marked
 ``dont_use`` at the typical corner. It passes only when the check fails on
 exactly those items and on the three delay cells' replacements, which the extra
 mark takes away.
+
+The ECO stages
+--------------
+
+The ECO works on each level's signed-off routed database and never lays a
+level out again. ``make eco`` runs two rounds of ``eco/round.tcl`` on each
+level, quadrant first, in the flow variant ``eco``, so the databases before
+the update stay as they are and ``make signoff`` signs off both. A round reads
+the updated Liberty of the slow and fast corners, the database, the updated
+routing RC and the layout's constraints, extracts the routed wires with the
+updated rules, and reads them as maximum RC at the slow corner and minimum RC
+at the fast corner. The banned cells and every delay cell are barred from
+repair.
+
+The first round swaps every banned instance. A drive-1 flop takes its drive-2
+variant in place, with the same pins, so it keeps its place in its scan chain
+and its name. A ``sg13g2_a22oi_1`` is replaced by ``sg13g2_a21oi_1``, which
+keeps the instance name and the pins ``A1``, ``A2`` and ``Y``, and a new
+``sg13g2_and2_1`` (``eco_and_N``) on ``B1`` and ``B2`` that drives its ``B1``
+over the net ``eco_split_N``. Both are put at the old cell's place. Each round
+then repairs slew and capacitance with margins of 20%, setup, and hold to 0.1
+ns with buffers. The cells that the round did not change are locked while the
+new, swapped and resized ones are legalized. Where the wider flops stand in
+full rows, such as the capture rows beside the top's SRAM pins, that fails,
+and the round legalizes once more with every cell free. The wires of every net
+with a new, moved or resized cell are removed and routed again from an
+incremental global route, and the rows are filled.
+
+The second round reads the first round's database and repairs on its
+extraction, so that the nets that the first round rerouted are judged on their
+new wires. The stock flow's final report then extracts the result with the
+updated rules and writes the final database, DEF, netlist and parasitics, and
+its GDS merge writes the GDS. The quadrant's LEF and Liberty views are written
+from its ECO database, one corner a session, before the top's rounds read
+them.
+
+The sign-off of each level after the ECO has a configuration of its own
+(``signoff/quadrant_eco.toml``, ``signoff/spike_router_eco.toml``). It includes
+the same locked limits and the same modes, ports, macros and crossings as the
+sign-off before the ECO, gives the updated Liberty and rules as second entries
+of the three corners, and freezes the ports, pins, pin order and outline
+against the signed-off DEF. ``make eco-check`` shows the macros' places and
+orientations unchanged and no banned cell left.
