@@ -8,9 +8,16 @@ routing in ``route-1``. Hold is repaired after the clock tree, so it is given
 for routed runs only, at the fast corner. DRC is the router's count after its
 last pass. The sign-off runs have records of their own: ``scan-shift-1``,
 ``measure-1`` and ``flat-timing-1`` for the project's own checks,
-``mutants-2`` for the tests added against a second draw of mutants,
-``signoff-1`` for the whole sign-off from a clean checkout, and
-``top-floorplan-1`` for the trials that led to the floorplan of ``route-1``.
+``mutants-2`` and ``mutants-3`` for the tests and proofs added against the
+mutants' survivors, ``signoff-1`` and ``signoff-2`` for the whole sign-off from
+a clean checkout, ``top-floorplan-1`` for the trials that led to the floorplan
+of ``route-1``, ``scan-shift-2`` for the scan check by flop order,
+``antenna-1`` for the stricter antenna run, ``placement-reader-1`` for the case
+that reproduces the sign-off reader's fault, and ``hold-1`` for the breakdown
+of the hold buffers. From ``rc-corners-1`` on, the flow reads maximum RC at the
+slow corner and minimum RC at the fast corner. The ECO rows give the flow's
+timing after the second round, with the updated kit's Liberty and
+extraction.
 
 .. list-table::
    :header-rows: 1
@@ -115,3 +122,33 @@ last pass. The sign-off runs have records of their own: ``scan-shift-1``,
      - 0
      - 311,962 with the quadrant blocks' abstracts
      - :doc:`route-1`
+   * - ``rc-corners-1``
+     - spike_router
+     - routed, GDS; laid out again on the quadrant views at their RC corners
+     - +1.254
+     - 0
+     - +0.029
+     - not read
+     - 0
+     - 306,842 with the quadrant blocks' abstracts
+     - :doc:`rc-corners-1`
+   * - ``eco-1``
+     - quadrant
+     - kit-update ECO, two rounds, GDS
+     - +1.472
+     - 0
+     - +0.136
+     - not read
+     - 0
+     - 261,499
+     - :doc:`eco-1`
+   * - ``eco-1``
+     - spike_router
+     - kit-update ECO, two rounds, GDS
+     - +1.001
+     - 0
+     - +0.120
+     - not read
+     - 0
+     - 331,095 with the quadrant blocks' abstracts
+     - :doc:`eco-1`
