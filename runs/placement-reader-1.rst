@@ -172,3 +172,20 @@ exclusive), rows of other heights, several bands in the small case and cells
 that span two rows were not tried. The router's check was not run on the
 copies of the top, only on the DEF as routed. No layout was changed to work
 around the reader.
+
+Rows in the channel and under the quadrants
+-------------------------------------------
+
+Rows across the channel between the west and east quadrants, or across the
+band that the south quadrants cover, would let the reader pass, but they are
+added only where the design needs cells there, and it needs none. No net runs
+along the channel: the core ports of each quadrant lie on its outer edge at the
+die edge, and its links to the spine leave its inner edge into the band, which
+has rows. Timing needs no repeater beside a quadrant pin, with setup slack of
++0.88 ns at the top after the kit-update ECO (``eco-1``) and no slew or
+capacitance limit broken at sign-off. The density rules pass at sign-off with
+the channel empty, so no fill is needed there. Decoupling is not needed either,
+since the top's IR drop is about 0.15% against its share of 1.5%, and the kit's
+decap cells break rule M1.b in this flow. The channel therefore stays without
+rows, and the placement item stays open as a fault of the reader, with the
+router's legality check standing in.
