@@ -78,7 +78,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 SIGNOFF_CONFIGS = quadrant spike_router quadrant_eco spike_router_eco
 .PHONY: signoff layouts own-checks
-layouts: quadrant-final quadrant-routed-report quadrant-views spike_router-final spike_router-routed-report \
+layouts: quadrant-place spike_router-place quadrant-final quadrant-routed-report quadrant-views spike_router-final spike_router-routed-report \
 	spike_router-routed-picture eco handoff
 
 own-checks: layouts
