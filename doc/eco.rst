@@ -214,3 +214,120 @@ sign-off before the ECO, gives the updated Liberty and rules as second entries
 of the three corners, and freezes the ports, pins, pin order and outline
 against the signed-off DEF. ``make eco-check`` shows the macros' places and
 orientations unchanged and no banned cell left.
+
+Results
+-------
+
+The figures are those of run ``signoff-2``, ``make signoff`` from a clean
+checkout of commit ``cde4951``, whose ECO layouts are those of run ``eco-1``. Both levels pass every
+item of their sign-off after the ECO under the updated kit, in both modes,
+except the top's placement item, which stays open on the sign-off reader's
+fault as it does before the ECO.
+
+.. list-table:: Instances swapped
+   :header-rows: 1
+
+   * - Banned cell
+     - Replacement
+     - Quadrant
+     - Top's own cells
+   * - ``sg13g2_sdfrbpq_1``
+     - ``sg13g2_sdfrbpq_2``
+     - 2,689
+     - 2,948
+   * - ``sg13g2_a22oi_1``
+     - ``sg13g2_a21oi_1`` and ``sg13g2_and2_1``
+     - 1,511
+     - 1,715
+   * - any other banned cell
+     -
+     - 0
+     - 0
+
+.. list-table:: Changes as the sign-off's frozen item reports them
+   :header-rows: 1
+
+   * - Figure
+     - Quadrant
+     - Top
+   * - cells added
+     - 1,836
+     - 2,529
+   * - cells removed
+     - 0
+     - 0
+   * - cells resized
+     - 4,204
+     - 4,840
+   * - cells moved
+     - 2,256
+     - 2,444
+   * - nets rerouted
+     - 9,506
+     - 12,439
+
+The cells added are the AND cells of the split AND-OR-invert cells, the repair
+buffers and the hold buffers (324 at the quadrant and 743 at the top over both
+rounds). The resized cells include every swapped flop and AND-OR-invert cell.
+The frozen item passes on ports, pins, pin order and outline at both levels,
+and ``make eco-check`` finds every SRAM and quadrant at its place.
+
+.. list-table:: Worst slack at sign-off, before and after the ECO
+   :header-rows: 1
+
+   * - Check
+     - Quadrant before
+     - Quadrant after
+     - Top before
+     - Top after
+   * - setup, func, slow
+     - +1.460 ns
+     - +1.412 ns
+     - +1.266 ns
+     - +0.880 ns
+   * - hold, func, fast
+     - +0.054 ns
+     - +0.054 ns
+     - +0.058 ns
+     - +0.026 ns
+   * - setup, shift, slow
+     - +41.52 ns
+     - +41.48 ns
+     - +29.62 ns
+     - +29.40 ns
+   * - hold, shift, fast
+     - +0.054 ns
+     - +0.054 ns
+     - +0.058 ns
+     - +0.026 ns
+
+The quadrant's worst setup path stays the pool bank's read data into its
+capture register (``u_slot_store.g_bank[0].u_bank.u_sram.u_macro/A_DOUT[25]``
+to ``capture[25]``). At the top the worst setup path moves from the source
+table's read data to a spine link, ``u_fanout_lookup.read_select[1]`` to
+``u_entry_distributor.link_word[1][19]``, which the added wire capacitance
+slows most, as the specification's risks foresaw. The worst hold paths after
+the ECO are input ports into their first register: ``down_data[16]`` in the
+quadrant and ``dma_eastbound_in[65]`` at the top, each with hold buffers of the
+ECO's repair.
+
+.. list-table:: Hold buffers, share of the cell area
+   :header-rows: 1
+
+   * - Level
+     - Before the ECO
+     - After the ECO
+   * - quadrant
+     - 0.76% (249 cells)
+     - 1.61% (573 cells)
+   * - top
+     - 3.63% (1,480 cells)
+     - 5.02% (2,223 cells)
+
+No delay cell is used at either level before or after the ECO.
+
+What stays open: the top's placement item, on the reader's fault, before and
+after the ECO. The update's TopMetal factor reaches the extraction rules, which
+the sign-off reads, but not the router's estimates inside the rounds, which
+read the technology stored in each database; the signals route on Metal1 to
+Metal5 only, so no estimate of a signal wire uses it.
