@@ -56,7 +56,7 @@ step flat-timing-bad make flat-timing-bad
 step kit-check make kit-check
 step kit-check-bad make kit-check-bad
 step eco make eco
-step eco-checks make eco-own-checks
+step eco-checks make -k eco-check eco-measure eco-flat-timing eco-scan-shift
 step eco-check-bad make eco-check-bad
 
 echo
