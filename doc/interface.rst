@@ -226,8 +226,10 @@ The register port is a four-phase handshake on ``reg_clk``:
 4. The router lowers ``reg_ack``. The next request may then be raised.
 
 An access takes between 4 and 8 ``reg_clk`` cycles from ``reg_req`` to
-``reg_ack`` when ``clk`` runs at its nominal frequency. A read of an unmapped
-address returns 0, and a write to it has no effect. Both are acknowledged.
+``reg_ack`` when ``clk`` runs at its nominal frequency. ``clk`` may also run
+slower, even slower than ``reg_clk``, and an access then takes longer under the
+same handshake. A read of an unmapped address returns 0, and a write to it has
+no effect. Both are acknowledged.
 
 Register map
 ~~~~~~~~~~~~
@@ -430,7 +432,8 @@ port drives the reset directly.
 ``reg_rst_n`` alone
   The register port's request and acknowledge logic is reset; the address and
   data registers are not, so an access that has already crossed into the
-  ``clk`` domain completes with the values that the host gave. After the reset
+  ``clk`` domain completes with the values that the host gave. A table write
+  cut short by the reset is carried out whole or not at all. After the reset
   ends, ``reg_ack`` stays low and no new request is taken until the ``clk``
   side has finished the earlier access. Lookups are not disturbed.
 ``dma_rst_n`` alone

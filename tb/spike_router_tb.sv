@@ -1874,6 +1874,83 @@ module spike_router_tb;
     end
   endtask
 
+  // With clk at 200 ns a table write keeps the clk side busy for several
+  // reg_clk cycles. The register port is reset in mid-access and the host
+  // raises the next write in the first cycle after the reset ends, about 20
+  // reg_clk cycles after the first was taken, while the busy level is already
+  // synchronized and the done level is not. The port must hold the new request
+  // until the old access has finished, and then carry it out.
+  int slow_accesses = 0;
+
+  task automatic reset_slow_access(input bit row_first);
+    int row = SPARE_ROW + reg_reset_rounds + int'(row_first);
+    int source = int'(draw(STREAM_PROGRAM, 16)) * 64 + 60;
+    logic [56:0] row_old = {25'(draw_word(STREAM_PROGRAM)), draw_word(STREAM_PROGRAM)};
+    logic [56:0] row_new = {25'(draw_word(STREAM_PROGRAM)), draw_word(STREAM_PROGRAM)};
+    logic [31:0] source_new = {6'd0, 26'(draw_word(STREAM_PROGRAM))};
+    logic [15:0] row_address = FANOUT_BASE + 16'(2 * row + 1);
+    logic [31:0] row_high = {7'd0, row_new[56:32]};
+    logic [63:0] row_word;
+    logic [31:0] source_word;
+    logic [31:0] value;
+    bit completed;
+    real nominal = clk_period;
+
+    write_row(row, row_old);
+    write_source(source, 26'(draw_word(STREAM_PROGRAM)));
+    reg_write_word(FANOUT_BASE + 16'(2 * row), row_new[31:0]);
+    row_word = fanout_mirror[row];
+    source_word = source_mirror[source];
+
+    // slow clk
+    @(posedge clk);
+    clk_period = 200.0;
+    wait_edges(0, 2);
+
+    // first write, taken one edge after the host raises reg_req
+    op_write = 1'b1;
+    op_addr = row_first ? row_address : 16'(source);
+    op_wdata = row_first ? row_high : source_new;
+    op_finished = 1'b0;
+    op_valid = 1'b1;
+    wait (host_state == HOST_WAIT_ACK);
+    wait_edges(1, 17);
+    #10.0;
+    reg_rst_n = 1'b0;
+    wait (op_finished);
+    if (op_completed) fail("the write before the register port reset was acknowledged");
+
+    // second write, raised at the edge that ends the reset
+    op_addr = row_first ? 16'(source) : row_address;
+    op_wdata = row_first ? source_new : row_high;
+    op_finished = 1'b0;
+    wait_edges(1, 1);
+    #10.0;
+    reg_rst_n = 1'b1;
+    wait (op_finished);
+    op_valid = 1'b0;
+    if (!op_completed) fail($sformatf("the write to %04h after the register port reset did not complete", op_addr));
+    else mirror_write(op_addr, op_wdata);
+
+    // back to the nominal clk
+    @(posedge clk);
+    clk_period = nominal;
+    wait_edges(0, 4);
+
+    // the cut write may or may not be done, the second must be
+    if (row_first) begin
+      reg_read_word(16'(source), value);
+      check_row_whole(row, row_word, encode_word(row_new, 57));
+    end else begin
+      reg_access(1'b0, 16'(source), 32'h0, value, completed);
+      if (value === (encode_word(57'(source_new[25:0]), 26) & 64'hFFFF_FFFF)) source_mirror[source] = value;
+      else if (value !== source_word) fail($sformatf("source word %0d reads %08h after a register port reset, neither old %08h nor new", source, value, source_word));
+      reg_read_word(row_address, value);
+      reg_read_word(row_address - 16'd1, value);
+    end
+    slow_accesses++;
+  endtask
+
   task automatic run_reset_reg();
     logic [31:0] value;
     load_random_tables(4, 5);
@@ -1915,6 +1992,9 @@ module spike_router_tb;
     drain_traffic();
     for (int round = 0; round < 3; round++) abandon_held_access(15 + 5 * round);
     $display("reset_reg: %0d of 3 abandoned writes were carried out", held_accesses);
+    reset_slow_access(1'b1);
+    reset_slow_access(1'b0);
+    $display("reset_reg: %0d writes taken after a register port reset in a slow clk access", slow_accesses);
 
     // an access cut by the reset must not have written any other word
     for (int n = 0; n < core_count; n++) reg_read_word(16'(n * 64 + active_neurons[n][0]), value);
