@@ -73,8 +73,8 @@ Survivors and their answers
    * - top 108 (seed 2)
      - ``register_port.sv:74``, ``~settle[1] & ~busy_sync`` stuck at 1 in
        ``idle``
-     - Open. No test and no proof were made in this run; the argument of
-       ``mutants-2`` stands.
+     - Open in this run, with the argument of ``mutants-2``. Test since (see
+       Top 108 below).
    * - quadrant 13 (seed 2)
      - ``pool_bank.sv:205``, park registers loaded while ``park_valid`` is low
      - Proof, ``make -f Makefile -f scripts/mutant_proofs.mk
@@ -178,11 +178,64 @@ The quadrant's sign-off configuration can take the testbench as::
    files = ["tb/quadrant_tb.sv"]
    plusargs = ["+seed=1", "+seed=2"]
 
+Top 108 and a slow clk
+----------------------
+
+With ``idle`` reduced to ``~done_sync`` the register side takes a new request
+while its synchronized busy level is still high. At the nominal clocks a table
+write ends in the ``clk`` domain before the busy level reaches ``reg_clk``, so
+only a slower ``clk`` separates the mutant. The Interface chapter now allows
+``clk`` to run slower than ``reg_clk``, and states that a table write cut short
+by a register-port reset is carried out whole or not at all.
+
+``reset_reg`` gained two rounds at its end in which ``clk`` runs at 200 ns. The
+port is reset about 16 ``reg_clk`` cycles after it takes a table write (a
+fan-out row's odd half, then a source word), and the host raises a write to the
+other table in the first cycle after the reset ends. In a trial of the first round
+with probes on the design (seed 4), the ``clk`` side was busy from 14 to 39
+``reg_clk`` cycles after the request was taken, and its busy level reached the
+register side at cycle 16. The new request was raised at cycle 21 and taken at
+cycle 46, once the old access had finished. From the RTL, the mutant takes it
+at once, the old access's done level then acknowledges it, and the write is
+never performed. In ``reset_reg`` with seeds 1 to 8, simulated outside the
+sign-off on the design and on a copy of the port with the mutant's change, the
+design passed and the mutant failed every time, each time on the word of the
+second write. In the sign-off's second draw the mutant's run
+``test=reset_reg,seed=4`` fails::
+
+   ERROR at 148728000 ps: table word 027c reads c6d5b7a2, written a8d157d1
+   ERROR at 155288000 ps: table word 0f21 reads d8303db7, written 03ce7491
+
+Reruns of the top with the items ``lock,design,bench,mutants`` and ``-j 3``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All
+     - Control
+     - Survivors
+     - Mutants item
+   * - seed 2
+     - 30 of 30 (100%)
+     - 19 of 20 (95%)
+     - 101
+     - 350 s
+   * - default
+     - 30 of 30 (100%)
+     - 20 of 20 (100%)
+     - none
+     - 266 s
+
+The twelve runs passed in both reruns and in a bench-only run, where they took
+13.8 s together (15.8 s and 16.4 s in the two reruns' bench items).
+
 Unchecked
 ---------
 
-Top 108 has neither a test nor a proof, and a core reset during the register
-handshake was not tried against it. The proofs cover the four mutants at the
+Top 108 had neither a test nor a proof in the run of this record (see Top 108
+above), and a core reset during the register handshake was not tried against
+it. The proofs cover the four mutants at the
 level of a pool bank inside one quadrant. The RTL's own concurrent assertions
 are dropped from the proof copies, since the formal front end does not read
 them. The quadrant testbench has not been run in the sign-off's gates or
