@@ -91,3 +91,9 @@ The top's placement item stays open before and after the ECO on the sign-off
 reader's fault (``placement-reader-1``). The lock item reported itself not
 applicable in the clone, which has no locked limits beside it; ``signoff
 lock`` passes in the working copy.
+
+After this run the ``reset_reg`` run of the testbench gained a phase with
+``clk`` at 200 ns (commit ``ff74002``, record ``mutants-3``). The sign-off's
+bench, coverage and netlist-simulation items were run again with it on the
+layouts of this run, for all four configurations, and passed; the top's mutant
+items of both draws passed too. The quadrant's mutant items were not run again.

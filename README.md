@@ -22,8 +22,13 @@ all of its logic in the band below.
 rebuilt both levels from a clean checkout of that commit, applied the kit
 update, ran the ECO, and signed off both levels before and after it in both
 modes (run `signoff-2`, 86 minutes). The commits after it hold its records and
-documents, and one Makefile change that makes `make layouts` also write the
-placed DEFs (see below).
+documents, one Makefile change that makes `make layouts` also write the
+placed DEFs (see below), and one testbench change (commit `ff74002`): the
+`reset_reg` run gained a phase with `clk` at 200 ns that catches the last
+mutant survivor of the second draw at the top. That bench passes the sign-off's
+bench, coverage and netlist-simulation items of all four configurations on the
+layouts of `signoff-2`, and the top's mutant items of both draws (`mutants-3`);
+the quadrant's mutant items were not run again with it.
 
 - **The quadrant is signed off (SIGNOFF PASS) before and after the ECO.**
 - **The top is not signed off.** Before and after the ECO every item passes
@@ -54,7 +59,7 @@ sign-off figures are in `runs/signoff.csv`, and each run has a record in
 | Scan chains | at most 256 flops, every chain shifts in order | longest 225; every flop of all 76 chains at its listed place | the same | `scan-shift-2`, `signoff-2` |
 | Antenna ratios across the quadrants' edges | no violation | none at either level | none | `antenna-1`, `signoff-2` |
 | Bench coverage, lines and branches | 90% | top 99.8% and 99.8%, quadrant 100% and 100% | the same RTL | sign-off `coverage` |
-| Mutants caught (all, control) | 85%, 70% | default draw: top 100%, 100%, quadrant 96.7%, 95%; second draw: top 100%, 90%, quadrant 96.7%, 95% | the same RTL | sign-off `mutants`, `mutants-3` |
+| Mutants caught (all, control) | 85%, 70% | default draw: top 100%, 100%, quadrant 96.7%, 95%; second draw: top 100%, 95%, quadrant 96.7%, 95% | the same RTL | sign-off `mutants`, `mutants-3` |
 | Quadrant cells | planned 7,300 synthesized | 7,264 synthesized, 10,493 placed | 12,329 placed | `synth-2`, `signoff-2` |
 | Top own cells | about 10,000 | 10,053 synthesized, 17,442 placed | 19,987 placed | `synth-2`, `signoff-2` |
 | Placed cells in all | about 58,000 | 59,414 | 69,303 | `signoff-2` |
@@ -78,12 +83,11 @@ Known weaknesses, each in its record:
 - `floorplan-check-bad` could not run in `signoff-2`, since `make layouts` did
   not then write the placed DEFs; it passed when run in the same clone after
   them, and `make layouts` now writes them (commit `0662765`).
-- One mutant survivor of the second draw at the top (108, in the register
-  port's idle term) has neither a test nor a proof, and a core reset during the
-  register handshake is untried (`mutants-3`). The top's survivor 101 is caught
-  only by the quadrant testbench, which the top's sign-off does not run; the
-  four pool-bank survivors of the quadrant are proved by k-induction, not by
-  the equivalence checker, which refused the mutated RTL.
+- Every mutant survivor of both draws has a test or a proof (`mutants-3`), but
+  two still count as survivors in the sign-off's figures: the top's 101 is
+  caught only by the quadrant testbench, which the top's sign-off does not run,
+  and the quadrant's four pool-bank survivors are proved by k-induction with
+  SymbiYosys, since the equivalence checker refused the mutated RTL.
 - The hold buffers at the top's ports and quadrant inputs are partly a pad for
   the global-route estimate, not a need of the design (`hold-1`); they were not
   removed.
