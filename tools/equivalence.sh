@@ -1,10 +1,11 @@
 #!/bin/sh
 # usage: equivalence.sh LEVEL NETLIST STAGES WORK
+# EQUIVALENCE_STAGES and EQUIVALENCE_WORK, where set, replace STAGES and WORK
 set -eu
 level=$1
 netlist=$2
-stages=$3
-work=$4
+stages=${EQUIVALENCE_STAGES:-$3}
+work=${EQUIVALENCE_WORK:-$4}
 
 # eqcheck refuses paths through links and inputs in its own folder
 rm -rf "$work"
