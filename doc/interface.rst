@@ -166,12 +166,12 @@ Core event port
 Each event is the 16-bit event field of a fan-out entry. The router holds
 ``core_event_valid`` and the data stable until ``core_event_ready`` is high at a
 rising edge. A core may hold ``core_event_ready`` low for any time. The router
-delivers every event of tick *T* (the entries whose spike time plus delay is *T*)
-after ``core_tick`` has announced tick *T* and before the tick advances again.
-The order of the events of one tick at one core is free. An event is delivered
-exactly once, unless its entry was dropped (see Errors and drops). From the
-core reset until a core's first event is offered, its ``core_event_data`` lanes
-are zero.
+delivers every event of tick *T* (the entries whose spike time plus delay is
+*T*, a delay of 0 counting as 1) after ``core_tick`` has announced tick *T* and
+before the tick advances again. The order of the events of one tick at one core
+is free. An event is delivered exactly once, unless its entry was dropped (see
+Errors and drops). From the core reset until a core's first event is offered,
+its ``core_event_data`` lanes are zero.
 
 Tick barrier
 ------------
@@ -262,7 +262,7 @@ Addresses are word addresses. Reserved bits read 0.
    * - 0x1000
      - ``ID``
      - R
-     - 0x5352_0001
+     - 0x5352_0002
    * - 0x1001
      - ``CONFIG``
      - R
@@ -307,7 +307,9 @@ Addresses are word addresses. Reserved bits read 0.
    * - 0x100A
      - ``DELAY_DROPS``
      - R/W
-     - Valid entries dropped for a delay of 0 or of ``SLOT_COUNT`` or more
+     - Valid entries of rows with a delay of 0 or of ``SLOT_COUNT`` or more. An
+       entry of delay 0 is delivered as one of delay 1, and a longer one is
+       dropped.
    * - 0x100C to 0x100F
      - ``POOL_OVERFLOW[q]``
      - R/W
@@ -404,11 +406,25 @@ A dropped item is never delivered, and each drop is counted once in the
 register named. A spike with a nonzero bit in 15 to 6 (``SPIKE_DROPS``), a source
 word with a double-bit error (``SOURCE_UNCORRECTABLE``) or a row range beyond
 row 1,023 (``RANGE_DROPS``) drops the whole spike. A fan-out row with a double-bit
-error drops both entries (``FANOUT_UNCORRECTABLE``). An entry with a delay of 0 or
-of ``SLOT_COUNT`` or more is dropped (``DELAY_DROPS``). An entry that finds no free
-word in either pool bank of its quadrant is dropped at once (``POOL_OVERFLOW``).
-An invalid entry (valid bit 0) is skipped and not counted. Single-bit errors are
-corrected and counted.
+error drops both entries (``FANOUT_UNCORRECTABLE``) and is counted nowhere else.
+An entry with a delay of ``SLOT_COUNT`` or more is dropped (``DELAY_DROPS``). An
+entry that finds no free word in either pool bank of its quadrant is dropped at
+once (``POOL_OVERFLOW``). An invalid entry (valid bit 0) is skipped and not
+counted. Single-bit errors are corrected and counted, and the corrected row's
+delay is the one used.
+
+A valid entry of a row whose delay is 0 is stored in the slot of tick *T* + 1,
+where *T* is its spike's tick, and delivered in that tick, exactly once, like an
+entry of delay 1. It is also counted in ``DELAY_DROPS``, so that software can
+still see a table that needs its delays raised. The counter grows by the number
+of valid entries of each such row. With the largest slot count of 32 a 5-bit
+delay never reaches ``SLOT_COUNT``, so ``DELAY_DROPS`` then counts delay-0
+entries alone and no entry is dropped for its delay.
+
+The base layouts, those of release 1.0 and of release 1.1 before the top's
+metal-only fix, differ from this chapter in two points: ``ID`` reads
+0x5352_0001, and the valid entries of a row whose delay is 0 are dropped
+(still counted in ``DELAY_DROPS``) instead of being delivered.
 
 Resets
 ------

@@ -15,10 +15,12 @@ Function
 
 A spike from core *c* of quadrant *q* with neuron number *n* has the source index
 ``{q, c mod 4, n}``, one of 1,024. Its source word gives a row pointer and a row
-count. Each fan-out row holds a delay of 1 to ``SLOT_COUNT`` - 1 ticks and up to
+count. Each fan-out row holds a delay of 0 to ``SLOT_COUNT`` - 1 ticks and up to
 two target entries. Every valid entry becomes one synaptic event for its target
 core, delivered in tick *T* + *d*, where *T* is the tick in which the spike was
-accepted and *d* the row's delay.
+accepted and *d* the row's delay, or 1 for a row whose delay is 0. The table
+compiler writes a delay of 0 for a synapse of the shortest delay, and the
+fan-out lookup passes such a row on as a row of delay 1.
 
 .. list-table:: Data flow
    :header-rows: 1

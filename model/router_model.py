@@ -4,6 +4,10 @@
 Pool overflow depends on how the walk of the current slot interleaves with the
 new entries, which the model does not time. Each tick is played twice, with the
 walk freeing its words before and after the tick's entries.
+
+The identity chooses the behaviour: the fixed top (ID 0x5352_0002) delivers the
+entries of a delay-0 row as delay 1, and the base layouts (ID 0x5352_0001) drop
+them. Both count them in DELAY_DROPS.
 """
 
 import argparse
@@ -36,7 +40,8 @@ PERF_SNAPSHOT = 0x1010
 PERF_ENTRIES = 0x1011
 PERF_CYCLES = 0x1012
 
-ID_VALUE = 0x5352_0001
+ID_BASE = 0x5352_0001
+ID_FIXED = 0x5352_0002
 COUNTER_MAX = 0xFFFF
 POOL_WORDS = 2 * 512
 
@@ -132,8 +137,13 @@ def fanout_row(entry0, entry1, delay, spare=0):
 class Router:
     """Registers, tables and counters, as seen through the register port."""
 
-    def __init__(self, slot_count=16):
+    # The base identity stays the default, because the committed base cases
+    # are generated and replayed with it.
+    def __init__(self, slot_count=16, identity=ID_BASE):
+        if identity not in (ID_BASE, ID_FIXED):
+            raise ValueError("no behaviour for ID 0x%08x" % identity)
         self.slot_count = slot_count
+        self.identity = identity
         self.source = [None] * SOURCE_WORDS
         self.fanout = [None] * FANOUT_ROWS
         self.staged_low = 0
@@ -187,7 +197,7 @@ class Router:
                 return None
             return (codeword >> 32) if address & 1 else (codeword & 0xFFFFFFFF)
         if address == ID:
-            return ID_VALUE
+            return self.identity
         if address == CONFIG:
             return self.slot_count
         if address == INJECT:
@@ -239,13 +249,16 @@ class Router:
             if status == "corrected":
                 self._count("fanout_corrected")
             delay = (data >> 42) & 0x1F
+            counted = delay == 0 or delay >= self.slot_count
+            kept = delay < self.slot_count and (delay != 0 or self.identity == ID_FIXED)
+            delay = max(delay, 1)
             for field in (data & 0x1FFFFF, (data >> 21) & 0x1FFFFF):
                 if not (field >> 20) & 1:
                     continue
-                if delay == 0 or delay >= self.slot_count:
+                if counted:
                     self._count("delay_drops")
-                    continue
-                entries.append(((field >> 18) & 3, (field >> 16) & 3, field & 0xFFFF, delay))
+                if kept:
+                    entries.append(((field >> 18) & 3, (field >> 16) & 3, field & 0xFFFF, delay))
         return entries
 
     # ticks
@@ -403,13 +416,21 @@ def read_case(path):
     return records
 
 
-def replay_case(records, slot_count=None):
+def case_identity(records):
+    """The identity that a case expects at its first read of ID, else the base's."""
+    for kind, address, _, value, mask, _ in records:
+        if kind == RECORD_READ and address == ID and (mask & 3) == 3 and value in (ID_BASE, ID_FIXED):
+            return value
+    return ID_BASE
+
+
+def replay_case(records, slot_count=None, identity=None):
     """Runs a case file through the model and lists every disagreement."""
     setup = [r for r in records if r[0] == RECORD_SETUP]
     if slot_count is None:
         slot_count = setup[0][3] if setup else 16
     flags = setup[0][4] if setup else FLAG_EXACT
-    router = Router(slot_count)
+    router = Router(slot_count, identity or case_identity(records))
     problems = []
     ticks = next((r[3] for r in records if r[0] == RECORD_TICKS), 0)
     spikes = [(r[1], r[2], r[3]) for r in records if r[0] == RECORD_SPIKE]
@@ -452,10 +473,12 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("cases", nargs="+", help="case files to replay through the model")
     parser.add_argument("--slot-count", type=int, default=None)
+    parser.add_argument("--identity", type=lambda text: int(text, 0), choices=(ID_BASE, ID_FIXED), default=None,
+                        help="behaviour by ID (0x53520001 base, 0x53520002 fixed); default: the ID that each case reads")
     args = parser.parse_args(argv)
     failed = 0
     for path in args.cases:
-        problems = replay_case(read_case(path), args.slot_count)
+        problems = replay_case(read_case(path), args.slot_count, args.identity)
         for problem in problems:
             print("%s: %s" % (path, problem))
         print("%s: %s" % (path, "agrees" if not problems else "DIFFERS"))
