@@ -77,14 +77,14 @@ ci:
 # each sign-off run keeps its reports in a folder of its own
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
-SIGNOFF_CONFIGS = quadrant spike_router quadrant_eco spike_router_eco
+SIGNOFF_CONFIGS = quadrant spike_router quadrant_eco spike_router_eco spike_router_fix
 .PHONY: signoff layouts own-checks
 layouts: quadrant-place spike_router-place quadrant-final quadrant-routed-report quadrant-views spike_router-final spike_router-routed-report \
-	spike_router-routed-picture eco handoff
+	spike_router-routed-picture eco fix-synth fix-tb fix handoff
 
 own-checks: layouts
-	$(MAKE) --no-print-directory -k legal-spike_router placement-reader-case scan-shift measure flat-timing antenna-strict kit-check eco-own-checks handoff-check \
-		quadrant-bench mutant-proofs
+	$(MAKE) --no-print-directory -k legal-spike_router legal-eco-spike_router legal-fix placement-reader-case scan-shift measure flat-timing antenna-strict kit-check eco-own-checks handoff-check \
+		quadrant-bench mutant-proofs spare-check fix-registers fix-equivalence fix-layout-equivalence fix-unit fix-bench fix-report
 
 signoff: layouts
 	status=0; \

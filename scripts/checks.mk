@@ -81,7 +81,8 @@ xcheck-bad: $(addprefix $(CHECKS_ROOT)/,$(XCHECK_RTL)) $(XCHECK_BENCH) $(CHECK_C
 
 .PHONY: checks-bad
 checks-bad: floorplan-check-bad xcheck-bad legal-bad scan-shift-bad measure-bad flat-timing-bad eco-check-bad kit-check-bad placement-reader-case-bad antenna-strict-bad \
-	handoff-check-bad handoff-readback-bad quadrant-bench-bad mutant-proofs-bad
+	handoff-check-bad handoff-readback-bad quadrant-bench-bad mutant-proofs-bad spare-check-bad fix-rtl-bad fix-registers-bad fix-tb-bad \
+	fix-bench-bad fix-splice-bad
 
 # Placement legality of a routed level's DEF, read by the router. This stands
 # in for the sign-off placement check at the top, whose reader stops on rows
@@ -98,10 +99,19 @@ LEGAL_LEFS="$(LEGAL_LEFS)" LEGAL_DEF=$(1) $(CHECK_LAYOUT) $(CHECK_LAYOUT_ARGS) $
 	grep -q "^LEGAL PASS" $(2) && exit $$status || exit 1
 endef
 
-.PHONY: legal-spike_router legal-bad
+.PHONY: legal-spike_router legal-eco-spike_router legal-fix legal-bad
 legal-spike_router:
 	mkdir -p $(CHECKS_BUILD)/legal
 	$(call legal_check,$(CHECKS_ROOT)/build/spike_router/final.def,$(CHECKS_BUILD)/legal/spike_router.log)
+
+# the same after the kit-update ECO and after the metal-only fix
+legal-eco-spike_router:
+	mkdir -p $(CHECKS_BUILD)/legal
+	$(call legal_check,$(CHECKS_ROOT)/build/eco/spike_router/final.def,$(CHECKS_BUILD)/legal/spike_router_eco.log)
+
+legal-fix:
+	mkdir -p $(CHECKS_BUILD)/legal
+	$(call legal_check,$(CHECKS_ROOT)/build/fix/spike_router/final.def,$(CHECKS_BUILD)/legal/spike_router_fix.log)
 
 # the top's DEF with one cell moved half a row up; passes when the check fails
 legal-bad:
