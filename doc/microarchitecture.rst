@@ -142,7 +142,9 @@ row-less item that carries only the markers.
 ``fanout_lookup`` reads row bit 9's SRAM, captures and decodes like the source
 lookup, checks the delay and passes ``{entry0, entry1, delay, parity,
 marker_count}`` to the distributor, each entry ``{valid, quadrant, core,
-event}``. A dropped row keeps its markers.
+event}``. A dropped row keeps its markers. In the fixed top a row of delay 0
+is passed on with delay 1, and its entries are still counted for
+``DELAY_DROPS``. The base layouts drop them.
 
 The lookups issue an SRAM read only when the stage after them has room, so the
 SRAM pipeline never stalls. A table access from the register port takes one
