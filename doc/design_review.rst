@@ -154,3 +154,74 @@ Second review
      - Markers are flags that ride the next item on every link and travel alone
        only on an idle link.
      - ``workload`` run over at least four ticks
+
+Review of release 1.1
+---------------------
+
+Release 1.1 lays spare cells and decap into the base of both levels and then
+changes the top in metal alone on its spares (a fan-out row of delay 0 is
+delivered as delay 1 and ``ID`` reads 0x5352_0002). Its plan was read once
+more in the same way, for failures in operation, at mode changes and against
+the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R11-1
+     - Each kit-update round removed every filler, and the kit marks decap
+       cells as fillers, so the rounds refilled with plain fill and the
+       layouts that ship after the ECO, which the fix starts from, held no
+       decap.
+     - serious
+     - The rounds remove only the plain fill cells. Decap is placed before
+       detailed routing and fixed, and the spares are fixed, so neither moves
+       in a round.
+     - decap count of each level from the DEF that ships, equal before and
+       after the ECO (``make measure``, ``make eco-measure``); spare check
+       after the ECO
+   * - R11-2
+     - The router moves neighbouring wires and clock trunks when it routes
+       changed nets, whatever their wire type, so held masks change and clock
+       arrivals shift at endpoints whose nets were never touched. The top had
+       +0.026 ns of fast-corner hold after the ECO.
+     - serious
+     - The changed nets are routed in a scratch session in which every other
+       net is held as special wiring, and only their wiring is spliced back.
+       Hold and setup are read at every endpoint in both modes after the fix.
+     - ``frozen`` item of the fixed top (no cell added, removed or moved,
+       Metal5 and the grid's masks unchanged, the rerouted nets counted);
+       ``make fix-timing``; the fixed top's ``slack`` item
+   * - R11-3
+     - A spare of the design's scan flop kind that sits on no chain fails the
+       measurement check and the scan-shift census, before and after the ECO.
+     - serious
+     - The spare flops are clocked from the tree with their data input tied
+       and stitched into the chains like any flop, so a later use is a change
+       of data connections alone.
+     - ``make scan-shift``, ``make measure`` and ``make spare-check`` on both
+       levels before and after the ECO
+   * - R11-4
+     - The change reaches the fan-out lookup's FIFO write enables, so copying
+       the fan-in cones of every changed register takes in the whole FIFO,
+       hundreds of cells against spares sized for a few gates, and sweeping
+       dead gates removes base cells, which the frozen base layers forbid.
+     - serious
+     - The patch is stated at its cut points (the keep terms, the stored delay
+       bit and the ``ID`` bits at the read mux), cells that lose their loads
+       stay in place, and the result is proved by equivalence.
+     - ``equiv`` and ``rtl`` items of the fixed top; ``make
+       fix-layout-equivalence``; the patch table of ``make fix-report``
+   * - R11-5
+     - The fix keeps the base's rows and regions, so its placement item meets
+       the same reader fault as the base, and the plan allowed the tool row to
+       the base alone.
+     - serious
+     - The fixed top carries the same placement tool row, with the router's
+       legality check standing in.
+     - ``make legal-fix``; the pending list

@@ -92,3 +92,27 @@ fix-bench-bad: fix-tb
 	$(call fix_fails,$(FIX_BENCH_BUILD)/bad_basics,spike_router_tb,1000 reads 53520001)
 	grep -m 1 "events of quadrant [0-3] not delivered" $(FIX_BENCH_BUILD)/bad_basics/unit/spike_router_tb.log
 	@echo "the changed testbenches fail on the base RTL as expected"
+
+# each part of the change undone alone on a copy of the changed RTL, where the
+# delay_zero run must fail on that part
+FIX_PARTS = keep stored_delay counter identity
+FIX_PART_EDIT_keep = s/assign delay_in_range = 32'(delay) < 32'(SLOT_COUNT);/assign delay_in_range = !delay_zero \&\& 32'(delay) < 32'(SLOT_COUNT);/
+FIX_PART_EDIT_stored_delay = s/assign stored_delay = delay_zero ? DELAY_BITS'(1) : delay;/assign stored_delay = delay;/
+FIX_PART_EDIT_counter = s/check_good \&\& (delay_zero || !delay_in_range)/check_good \&\& !delay_in_range/
+FIX_PART_EDIT_identity = s/ID_VALUE = 32'h5352_0002;/ID_VALUE = 32'h5352_0001;/
+FIX_PART_ERROR_keep = events of quadrant [0-3] not delivered
+FIX_PART_ERROR_stored_delay = no tick advance
+FIX_PART_ERROR_counter = DELAY_DROPS (100a) reads 0
+FIX_PART_ERROR_identity = ID reads 53520001
+
+.PHONY: fix-bench-parts-bad $(addprefix fix-bench-part-,$(FIX_PARTS))
+fix-bench-parts-bad: $(addprefix fix-bench-part-,$(FIX_PARTS))
+	@echo "the delay_zero run fails on each part of the change undone alone, as expected"
+
+$(addprefix fix-bench-part-,$(FIX_PARTS)): fix-bench-part-%: fix-tb fix-rtl
+	rm -rf $(FIX_BENCH_BUILD)/part_$*/rtl && mkdir -p $(FIX_BENCH_BUILD)/part_$*/rtl
+	cp $(BUILD)/fix/rtl/*.sv $(FIX_BENCH_BUILD)/part_$*/rtl/
+	sed -i "$(FIX_PART_EDIT_$*)" $(FIX_BENCH_BUILD)/part_$*/rtl/fanout_lookup.sv $(FIX_BENCH_BUILD)/part_$*/rtl/register_port.sv
+	! diff -q $(BUILD)/fix/rtl $(FIX_BENCH_BUILD)/part_$*/rtl > /dev/null
+	$(call fix_top_list,$(FIX_BENCH_BUILD)/part_$*/rtl,$(FIX_BENCH_BUILD)/part_$*/run,+test=delay_zero +seed=8)
+	$(call fix_fails,$(FIX_BENCH_BUILD)/part_$*/run,spike_router_tb,$(FIX_PART_ERROR_$*))
