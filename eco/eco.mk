@@ -12,13 +12,13 @@ eco_results = $(ECO_ROOT)/build/$(1)/orfs/results/ihp-sg13g2/$(1)/eco
 ECO_THREADS_quadrant = 8
 ECO_THREADS_spike_router = 4
 
-# the updated kit: the flow's Liberty and routing RC, and the extraction rules
+# the updated kit: the kit's Liberty, the flow's routing RC, and the extraction rules
 ECO_KIT_FILES = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,\
 	$(ECO_KIT)/platform/sg13g2_stdcell_$(corner).lib $(ECO_KIT)/sg13g2_stdcell_$(corner).lib) \
 	$(ECO_KIT)/setRC.tcl $(ECO_KIT)/IHP_rcx_patterns.rules
-ECO_CELLS_slow = $(ECO_KIT)/platform/sg13g2_stdcell_slow_1p08V_125C.lib
-ECO_CELLS_typ = $(ECO_KIT)/platform/sg13g2_stdcell_typ_1p20V_25C.lib
-ECO_CELLS_fast = $(ECO_KIT)/platform/sg13g2_stdcell_fast_1p32V_m40C.lib
+ECO_CELLS_slow = $(ECO_KIT)/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_CELLS_typ = $(ECO_KIT)/sg13g2_stdcell_typ_1p20V_25C.lib
+ECO_CELLS_fast = $(ECO_KIT)/sg13g2_stdcell_fast_1p32V_m40C.lib
 ECO_BANK_slow = $(ECO_SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 ECO_BANK_typ = $(ECO_SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 ECO_BANK_fast = $(ECO_SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
@@ -33,7 +33,8 @@ ECO_QUADRANT_VIEWS = $(ECO_BUILD)/quadrant/quadrant.lef $(ECO_BUILD)/quadrant/fi
 ECO_VIEWS_quadrant =
 ECO_VIEWS_spike_router = $(ECO_QUADRANT_VIEWS)
 
-ECO_SCRIPTS = $(ECO_DIR)/eco.mk $(ECO_DIR)/round.tcl $(ECO_DIR)/kit/banned_cells.txt $(ECO_ROOT)/flow/spef_corner.py
+ECO_SCRIPTS = $(ECO_DIR)/eco.mk $(ECO_DIR)/round.tcl $(ECO_DIR)/kit/banned_cells.txt $(ECO_ROOT)/flow/spef_corner.py \
+	$(ECO_ROOT)/tools/flow_tools.mk
 
 # $(call eco_round,level,start,result,swap,work)
 define eco_round
@@ -46,7 +47,7 @@ ECO_SDC=$(ECO_ROOT)/constraints/$(1).sdc ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 EC
 ECO_FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
 	$(PNR_EXE) -exit -no_init -no_splash -threads $(ECO_THREADS_$(1)) $(ECO_DIR)/round.tcl > $(5)/round.log 2>&1 \
 	|| { tail -n 30 $(5)/round.log; exit 1; }
-sed -n '/^timing of the start/,/^  fast  hold/p;/^swapped instances/,/^[^ ]/p;/^nets rerouted/p;/^timing after/,/^  fast  hold/p' $(5)/round.log
+sed -n '/^timing of the start/,/^  fast  hold/p;/^removed .* fill cells/p;/^swapped instances/,/^[^ ]/p;/^legalization/p;/^nets rerouted/p;/^decap cells/p;/^timing after/,/^  fast  hold/p' $(5)/round.log
 endef
 
 # the stock flow's finishing on the ECO's database: final report, extraction
@@ -156,13 +157,13 @@ ECO_RESULTS_Q = $(call eco_results,quadrant)
 ECO_RESULTS_T = $(call eco_results,spike_router)
 .PHONY: eco-own-checks eco-measure eco-flat-timing eco-scan-shift eco-antenna
 eco-measure:
-	$(MAKE) --no-print-directory measure MEASURE_VARIANT=eco MEASURE_CELL_DIR=$(ECO_KIT)/platform \
-		MEASURE_QUADRANT_VIEWS=$(ECO_BUILD)/quadrant MEASURE_BUILD=$(ECO_ROOT)/build/measure_eco
+	$(MAKE) --no-print-directory measure MEASURE_VARIANT=eco MEASURE_CELL_DIR=$(ECO_KIT) \
+		MEASURE_QUADRANT_VIEWS=$(ECO_BUILD)/quadrant MEASURE_BUILD=$(ECO_ROOT)/build/measure_eco MEASURE_DEF_DIR=$(ECO_BUILD)
 
 eco-flat-timing:
 	$(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(ECO_ROOT)/build/flat_timing_eco \
 		FLAT_SOURCE_quadrant=$(ECO_RESULTS_Q) FLAT_SOURCE_spike_router=$(ECO_RESULTS_T) \
-		FLAT_QUADRANT_VIEWS=$(ECO_BUILD)/quadrant FLAT_CELL_LIBS=$(ECO_KIT)/platform
+		FLAT_QUADRANT_VIEWS=$(ECO_BUILD)/quadrant FLAT_CELL_LIBS=$(ECO_KIT)
 
 eco-scan-shift:
 	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_OUT=scan_shift_eco \

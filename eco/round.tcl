@@ -68,7 +68,26 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
 }
 
-remove_fillers
+proc eco_count_decap {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+set decap_start [eco_count_decap]
+
+# only plain fill goes; the fixed decap and spares stay where they are
+set fill_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(ECO_FILL_CELLS)} {
+    odb::dbInst_destroy $inst
+    incr fill_count
+  }
+}
+puts "\nremoved $fill_count fill cells; $decap_start decap cells stay"
 global_route -start_incremental
 
 # swap every banned instance for a cell of the same function: a flop for
@@ -82,7 +101,7 @@ if {$::env(ECO_SWAP)} {
   set count 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {$master ni $banned} {
+    if {$master ni $banned || [string match spare_* [$inst getName]]} {
       continue
     }
     dict incr swapped $master
@@ -128,32 +147,56 @@ dict for {master count} $swapped {
 # then setup, then hold with buffers alone
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100 {*}$::env(HOLD_REPAIR_ARGS)
 
 # legalize: only new, resized and swapped cells move
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"} {
-    lassign [dict get $before $name] master x y
-    if {$master eq [$inst getMaster]} {
-      $inst setPlacementStatus LOCKED
+proc eco_lock {before keep_regions} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"} {
+      lassign [dict get $before $name] master x y
+      if {$master eq [$inst getMaster] && ($keep_regions || [$inst getGroup] eq "NULL")} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+  }
+}
+proc eco_unlock {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
     }
   }
 }
 # Where the wider flops stand in full rows, such as the capture rows beside
-# the SRAM pins, the locked neighbours leave no room; those rows are then
-# legalized with every cell free to move.
+# the SRAM pins, the locked neighbours leave no room. The cells of those
+# regions then move among themselves; if that is not enough, every cell but
+# the fixed spares and decap may move.
+eco_lock $before 1
 set legal [expr {![catch {detailed_placement} message]}]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+eco_unlock
+if {!$legal} {
+  puts "legalization with unchanged cells locked failed ($message), so the cells of regions may move"
+  eco_lock $before 0
+  set legal [expr {![catch {detailed_placement} message]}]
+  eco_unlock
 }
 if {!$legal} {
-  puts "legalization with unchanged cells locked failed ($message), so every cell may move"
+  puts "legalization with the rest locked failed ($message), so every cell may move"
   detailed_placement
 }
 check_placement -verbose
+
+# spares stand as they were
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match spare_* $name]} {
+    lassign [dict get $before $name] master x y
+    if {$master ne [$inst getMaster] || [list $x $y] ne [$inst getLocation]} {
+      error "spare $name changed in the round"
+    }
+  }
+}
 
 # wires of every net whose pins changed, moved or are new go; the router
 # redoes them from the incremental global route
@@ -188,6 +231,16 @@ filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 check_placement -verbose
 check_antennas
+
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match sg13g2_decap_* [[$inst getMaster] getName]] && [dict exists $before $name]
+      && [lrange [dict get $before $name] 1 2] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+puts "\ndecap cells: $decap_start at the start, [eco_count_decap] at the end, $moved of them moved"
 
 eco_read_parasitics end
 eco_report "timing after the round"

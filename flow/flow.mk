@@ -7,6 +7,7 @@ export NUM_CORES ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CELL_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 
 QUADRANT_NETLIST ?= $(FLOW_BUILD)/quadrant/synth.v
 QUADRANT_SDC ?= $(FLOW_BUILD)/quadrant/synth.sdc
@@ -32,7 +33,7 @@ $(FLOW_BUILD)/quadrant/outline.mk $(FLOW_BUILD)/spike_router/outline.mk &: \
 	python3 $(FLOW_DIR)/outline.py $(OUTLINE_ARGS) \
 		--quadrant-netlist $(QUADRANT_NETLIST) \
 		--top-netlist $(TOP_NETLIST) \
-		--liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+		--liberty $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
 		--lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
 		--quadrant-out $(FLOW_BUILD)/quadrant/outline.mk \
 		--top-out $(FLOW_BUILD)/spike_router/outline.mk
@@ -43,7 +44,18 @@ PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_st
 	$(SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
 # the shared scripts that shape the floorplan and placement
-PLACE_SCRIPTS = layers.tcl place_repair.tcl query.tcl scan_stitch.tcl scan_swap.tcl tracks.tcl
+PLACE_SCRIPTS = first_place.tcl layers.tcl place_repair.tcl query.tcl scan_stitch.tcl scan_swap.tcl spares.tcl tracks.tcl
+
+# Every logic cell must have a spare of each kind within about 150 um. A
+# square of the spare grid may reach at most this far (Manhattan) from its
+# centre, which leaves the rest for the spread of a group's cells.
+export SPARE_REACH = 141
+
+# decap cells and their capacitance in pF, from an AC analysis of the kit's
+# netlists with the typical models at 1.2 V (make decap-values), and the
+# fewest rows that a strip of rows needs to take decap
+export DECAP_CELLS = sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179
+export DECAP_MIN_ROWS = 10
 
 # The placer and router give the same result only at the same thread count, so
 # each level's count is fixed here.
@@ -73,8 +85,9 @@ $(1)_SCRIPTS = $$(FLOW_DIR)/$(1)/config.mk $$(addprefix $$(FLOW_DIR)/$(1)/,macro
 # checkout or an unchanged netlist redoes nothing.
 STAMP_INPUTS_flow-$(1)-synth = $(2) $(3) $(4)
 STAMP_INPUTS_flow-$(1)-floorplan = $$(FLOW_BUILD)/$(1)/outline.mk $$($(1)_SCRIPTS)
-STAMP_INPUTS_flow-$(1)-cts = $$(FLOW_DIR)/common/cts_repair.tcl
-STAMP_INPUTS_flow-$(1)-grt = $$(FLOW_DIR)/common/route_layers.tcl $$(wildcard $$(FLOW_DIR)/$(1)/global_route.tcl)
+STAMP_INPUTS_flow-$(1)-cts = $$(FLOW_DIR)/common/cts_repair.tcl $$(FLOW_ROOT)/tools/flow_tools.mk
+STAMP_INPUTS_flow-$(1)-grt = $$(FLOW_DIR)/common/route_layers.tcl $$(FLOW_DIR)/common/grt_repair.tcl $$(wildcard $$(FLOW_DIR)/$(1)/global_route.tcl)
+STAMP_INPUTS_flow-$(1)-route = $$(FLOW_DIR)/common/decap.tcl $$(FLOW_DIR)/common/route_repair.tcl $$(FLOW_DIR)/spef_corner.py
 $$(FLOW_BUILD)/stamps/flow-$(1)-synth.sha: $(2) $(3) $(4)
 $$(FLOW_BUILD)/stamps/flow-$(1)-floorplan.sha: $$(FLOW_BUILD)/$(1)/outline.mk
 
@@ -121,7 +134,7 @@ $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$(FLOW_BUILD)/stamps/f
 $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$(FLOW_BUILD)/stamps/flow-$(1)-grt.sha
 	$$($(1)_ORFS) do-5_1_grt
 
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $$(FLOW_BUILD)/stamps/flow-$(1)-route.sha
 	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
@@ -183,12 +196,12 @@ endef
 QUADRANT_VIEWS = $(FLOW_BUILD)/quadrant
 QUADRANT_FINAL = $(FLOW_BUILD)/quadrant/orfs/results/ihp-sg13g2/quadrant/base/6_final.odb
 VIEW_WORK = $(FLOW_BUILD)/flow/views
-VIEW_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+VIEW_LIBS_slow = $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-VIEW_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+VIEW_LIBS_typ = $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 SRAM_FAST_64 = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
-VIEW_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+VIEW_LIBS_fast = $(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
 
 $(QUADRANT_VIEWS)/quadrant_%.lib: $(QUADRANT_FINAL) $(QUADRANT_SDC) $(FLOW_DIR)/common/views.tcl $(QUADRANT_FINAL:.odb=_%.spef)
@@ -208,6 +221,14 @@ quadrant-views: $(QUADRANT_VIEW_FILES)
 
 $(eval $(call FLOW_LEVEL,quadrant,$(QUADRANT_NETLIST),$(QUADRANT_SDC),))
 $(eval $(call FLOW_LEVEL,spike_router,$(TOP_NETLIST),$(TOP_SDC),$(QUADRANT_VIEW_FILES)))
+
+# the decap cells' capacitance, as DECAP_CELLS gives it
+.PHONY: decap-values
+decap-values:
+	mkdir -p $(FLOW_BUILD)/flow/decap
+	cp $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/.spiceinit $(FLOW_BUILD)/flow/decap/
+	cd $(FLOW_BUILD)/flow/decap && PDK=ihp-sg13g2 ngspice -b $(FLOW_DIR)/decap.cir > decap.log 2>&1
+	grep "^cap_" $(FLOW_BUILD)/flow/decap/decap.log
 
 # the same checks on a broken copy of the placed quadrant; passes when they fail
 # on exactly the expected items

@@ -11,7 +11,7 @@ flat_results = $(FLAT_ROOT)/build/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 FLAT_SOURCE_quadrant ?= $(call flat_results,quadrant)
 FLAT_SOURCE_spike_router ?= $(call flat_results,spike_router)
 FLAT_QUADRANT_VIEWS ?= $(FLAT_ROOT)/build/quadrant
-FLAT_CELL_LIBS ?= $(FLAT_PLATFORM)/lib
+FLAT_CELL_LIBS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 
 FLAT_QUADRANTS = u_quadrant_sw u_quadrant_se u_quadrant_nw u_quadrant_ne
 FLAT_VIEWS = flat top quadrant

@@ -10,13 +10,15 @@ measure_base = $(MEASURE_ROOT)/build/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 # another layout of the same floorplan and chains (the ECO's) is measured by
 # giving its flow variant, its cell libraries and the quadrant views it uses
 MEASURE_VARIANT ?= base
-MEASURE_CELL_DIR ?= $(MEASURE_PLATFORM)/lib
+MEASURE_CELL_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 MEASURE_QUADRANT_VIEWS ?= $(MEASURE_ROOT)/build/quadrant
+MEASURE_DEF_DIR ?= $(MEASURE_ROOT)/build
 measure_results = $(MEASURE_ROOT)/build/$(1)/orfs/results/ihp-sg13g2/$(1)/$(MEASURE_VARIANT)
 
 # libraries of each corner, loaded one corner a session
 MEASURE_CELLS_slow = $(MEASURE_CELL_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
 MEASURE_CELLS_fast = $(MEASURE_CELL_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib
+MEASURE_CELLS_typ = $(MEASURE_CELL_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib
 MEASURE_BANK_slow = $(MEASURE_SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 MEASURE_BANK_fast = $(MEASURE_SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
 MEASURE_TABLE_slow = $(MEASURE_PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
@@ -28,6 +30,9 @@ measure_libs_spike_router = $(MEASURE_CELLS_$(1)) $(MEASURE_BANK_$(1)) $(MEASURE
 MEASURE_PARTITIONS_spike_router = quadrant
 MEASURE_ARGS_quadrant = --utilization 53 --clocks clk
 MEASURE_ARGS_spike_router = --utilization 52 --clocks "clk dma_clk reg_clk" --synchronizers
+
+# the decap of the DEF that ships, with its leakage at the typical corner
+measure_decap = --def $(2) --liberty $(MEASURE_CELLS_typ) --decap-cells "$(DECAP_CELLS)"
 
 # $(call measure_part,part,level,output,environment)
 define measure_part
@@ -48,7 +53,8 @@ endef
 define MEASURE_LEVEL
 MEASURE_INPUTS_$(1) = $$(addprefix $$(call measure_base,$(1))/,2_floorplan.odb scan_chains.txt) \
 	$$(addprefix $$(call measure_results,$(1))/,6_final.odb 6_final_slow.spef 6_final_fast.spef) \
-	$$(sort $$(call measure_libs_$(1),slow) $$(call measure_libs_$(1),fast)) $$(MEASURE_ROOT)/constraints/$(1).sdc
+	$$(sort $$(call measure_libs_$(1),slow) $$(call measure_libs_$(1),fast)) $$(MEASURE_ROOT)/constraints/$(1).sdc \
+	$$(MEASURE_DEF_DIR)/$(1)/final.def $$(MEASURE_CELLS_typ)
 
 .PHONY: measure-report-$(1) measure-$(1)
 measure-report-$(1):
@@ -69,7 +75,8 @@ measure-report-$(1):
 
 measure-$(1): measure-report-$(1)
 	cat $$(MEASURE_BUILD)/$(1)/measure.rpt
-	python3 $$(MEASURE_ROOT)/scripts/measure.py --level $(1) $$(MEASURE_ARGS_$(1)) $$(MEASURE_BUILD)/$(1)/measure.rpt \
+	python3 $$(MEASURE_ROOT)/scripts/measure.py --level $(1) $$(MEASURE_ARGS_$(1)) \
+		$$(call measure_decap,$(1),$$(MEASURE_DEF_DIR)/$(1)/final.def) $$(MEASURE_BUILD)/$(1)/measure.rpt \
 		> $$(MEASURE_BUILD)/$(1)/measure.txt; status=$$$$?; cat $$(MEASURE_BUILD)/$(1)/measure.txt; exit $$$$status
 endef
 
@@ -79,13 +86,15 @@ $(eval $(call MEASURE_LEVEL,spike_router))
 .PHONY: measure measure-bad measure-bad-report measure-bad-chain
 measure: measure-quadrant measure-spike_router
 
-# the quadrant's report with its floorplan utilization and hold share raised,
-# chain 3 at 257 flops and a stray line; the checker must fail on exactly the
-# items in report_failures.txt
+# the quadrant's report with its floorplan utilization, hold share and spare
+# share raised, chain 3 at 257 flops and a stray line, and its DEF without
+# decap; the checker must fail on exactly the items in report_failures.txt
 measure-bad-report: measure-report-quadrant
 	mkdir -p $(MEASURE_BUILD)/bad
-	python3 $(MEASURE_CASES)/break_report.py $(MEASURE_BUILD)/quadrant/measure.rpt $(MEASURE_BUILD)/bad/report.rpt
+	python3 $(MEASURE_CASES)/break_report.py $(MEASURE_BUILD)/quadrant/measure.rpt $(MEASURE_BUILD)/bad/report.rpt \
+		$(MEASURE_DEF_DIR)/quadrant/final.def $(MEASURE_BUILD)/bad/quadrant.def
 	! python3 $(MEASURE_ROOT)/scripts/measure.py --level quadrant $(MEASURE_ARGS_quadrant) \
+		$(call measure_decap,quadrant,$(MEASURE_BUILD)/bad/quadrant.def) \
 		$(MEASURE_BUILD)/bad/report.rpt > $(MEASURE_BUILD)/bad/report.txt
 	grep "^FAIL" $(MEASURE_BUILD)/bad/report.txt | awk '{print $$2}' | diff - $(MEASURE_CASES)/report_failures.txt
 	@echo "measurement checker fails on the broken quadrant report as expected"
@@ -103,6 +112,7 @@ measure-bad-chain: measure-report-spike_router
 	cat $(addprefix $(MEASURE_BUILD)/spike_router/,header.txt floorplan.txt) $(MEASURE_BUILD)/bad/chain_final.txt \
 		$(addprefix $(MEASURE_BUILD)/spike_router/,slow.txt fast.txt) > $(MEASURE_BUILD)/bad/chain.rpt
 	! python3 $(MEASURE_ROOT)/scripts/measure.py --level spike_router $(MEASURE_ARGS_spike_router) \
+		$(call measure_decap,spike_router,$(MEASURE_DEF_DIR)/spike_router/final.def) \
 		$(MEASURE_BUILD)/bad/chain.rpt > $(MEASURE_BUILD)/bad/chain.txt
 	grep "^FAIL" $(MEASURE_BUILD)/bad/chain.txt | awk '{print $$2}' | diff - $(MEASURE_CASES)/chain_failures.txt
 	@echo "measurement checker fails on the top with a chain ending on a synchronizer as expected"

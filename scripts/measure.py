@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Judge a level's layout measurements, as written by flow/common/measure.tcl."""
+"""Judge a level's layout measurements, as written by flow/common/measure.tcl, and the decap of its DEF."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -21,7 +22,7 @@ SECTIONS = {
     "inputs": [("file", NAME), ("modified", NAME)],
     "utilization floorplan": UTILIZATION,
     "utilization final": UTILIZATION,
-    "hold cells": [("group", r"cells|hold_buffers|hold_other|delay_cells"), ("count", INT),
+    "hold cells": [("group", r"cells|hold_buffers|hold_other|delay_cells|spares"), ("count", INT),
                    ("area_um2", NUMBER)],
     "hold masters": [("master", NAME), ("count", INT)],
     "synchronizers": [("module", NAME), ("flops", INT), ("first_stages", INT)],
@@ -35,6 +36,7 @@ SECTIONS = {
 
 UTILIZATION_TOLERANCE = 1.0
 HOLD_SHARE_LIMIT = 8.0
+SPARE_SHARE_LIMIT = 3.0
 CHAIN_LIMIT = 256
 
 
@@ -156,17 +158,27 @@ def judge_hold(sections, verdicts):
     rows = sections.get("hold cells")
     groups = {row["group"]: row for row in rows or []}
     limit = f"{HOLD_SHARE_LIMIT:g}%"
-    needed = ["cells", "hold_buffers", "hold_other", "delay_cells"]
+    needed = ["cells", "hold_buffers", "hold_other", "delay_cells", "spares"]
     if rows is None or sorted(groups) != sorted(needed) or len(rows) != len(needed):
         verdicts.missing("hold_share", "section hold cells incomplete", limit)
+        verdicts.missing("spare_share", "section hold cells incomplete", f"{SPARE_SHARE_LIMIT:g}%")
         verdicts.missing("hold_naming", "section hold cells incomplete", "every hold* cell a buffer")
         return
-    area = sum(float(groups[group]["area_um2"]) for group in needed[1:])
-    count = sum(int(groups[group]["count"]) for group in needed[1:])
+    held = ["hold_buffers", "hold_other", "delay_cells"]
+    area = sum(float(groups[group]["area_um2"]) for group in held)
+    count = sum(int(groups[group]["count"]) for group in held)
     cells = float(groups["cells"]["area_um2"])
     share = 100.0 * area / cells if cells > 0 else float("inf")
     verdicts.add(share <= HOLD_SHARE_LIMIT, "hold_share",
-                 f"{share:.2f}% ({count} cells, {area:.0f} of {cells:.0f} um2)", limit)
+                 f"{share:.2f}% ({count} cells, {area:.0f} of {cells:.0f} um2; spares, fill, decap and "
+                 f"diodes left out)", limit)
+
+    spares = float(groups["spares"]["area_um2"])
+    spare_count = int(groups["spares"]["count"])
+    share = 100.0 * spares / (cells + spares) if cells + spares > 0 else float("inf")
+    verdicts.add(spare_count > 0 and share <= SPARE_SHARE_LIMIT, "spare_share",
+                 f"{share:.2f}% ({spare_count} cells, {spares:.0f} of {cells + spares:.0f} um2)"
+                 + ("" if spare_count else "; no spare cell"), f"{SPARE_SHARE_LIMIT:g}%")
 
     other = int(groups["hold_other"]["count"])
     masters = sections.get("hold masters")
@@ -262,6 +274,79 @@ def judge_clocks(sections, verdicts, clocks):
                 verdicts.add(False, f"clock_{corner}", f"clocks not expected: {', '.join(strays)}", "")
 
 
+def read_liberty_cells(path, names):
+    """Area and leakage of the named cells, and the leakage unit in watts."""
+    cells = {}
+    unit = None
+    current = None
+    with open(path) as liberty:
+        for line in liberty:
+            match = re.match(r'\s*leakage_power_unit\s*:\s*"?1(pW|nW|uW|mW)"?', line)
+            if match:
+                unit = {"pW": 1e-12, "nW": 1e-9, "uW": 1e-6, "mW": 1e-3}[match.group(1)]
+            match = re.match(r'\s*cell\s*\(\s*"?(\w+)"?\s*\)', line)
+            if match:
+                current = match.group(1) if match.group(1) in names else None
+                if current:
+                    cells[current] = {}
+                continue
+            match = re.match(r"\s*(area|cell_leakage_power)\s*:\s*([-\d.eE+]+)", line)
+            if match and current and match.group(1) not in cells[current]:
+                cells[current][match.group(1)] = float(match.group(2))
+    return cells, unit
+
+
+def read_def_masters(path):
+    """Instance count by master in the COMPONENTS section of a DEF."""
+    counts = {}
+    inside = False
+    declared = None
+    with open(path) as layout:
+        for line in layout:
+            if line.startswith("COMPONENTS"):
+                inside = True
+                declared = int(line.split()[1])
+                continue
+            if inside and line.startswith("END COMPONENTS"):
+                break
+            if inside:
+                match = re.match(r"\s*- (\S+) (\S+)", line)
+                if match:
+                    counts[match.group(2)] = counts.get(match.group(2), 0) + 1
+    if declared is None or sum(counts.values()) != declared:
+        raise ValueError(f"{path}: COMPONENTS lists {sum(counts.values())} cells where it declares {declared}")
+    return counts
+
+
+def judge_decap(verdicts, layout, liberty, values):
+    limit = "decap in the layout, every decap cell with a stated capacitance"
+    pairs = values.split()
+    capacitance = {name: float(value) for name, value in zip(pairs[0::2], pairs[1::2])}
+    try:
+        counts = read_def_masters(layout)
+        cells, unit = read_liberty_cells(liberty, set(capacitance))
+    except (OSError, ValueError) as error:
+        verdicts.missing("decap", str(error), limit)
+        return
+    unknown = [name for name in counts if "decap" in name and name not in capacitance]
+    missing = [name for name in capacitance if not {"area", "cell_leakage_power"} <= set(cells.get(name, {}))]
+    if unknown or missing or unit is None:
+        problem = "; ".join(filter(None, [
+            "no capacitance for " + ", ".join(unknown) if unknown else "",
+            "not in the Liberty: " + ", ".join(missing) if missing else "",
+            "no leakage unit in the Liberty" if unit is None else ""]))
+        verdicts.missing("decap", problem, limit)
+        return
+    used = {name: counts.get(name, 0) for name in capacitance}
+    total = sum(used.values())
+    cap = sum(count * capacitance[name] for name, count in used.items())
+    area = sum(count * cells[name]["area"] for name, count in used.items())
+    leakage = sum(count * cells[name]["cell_leakage_power"] for name, count in used.items()) * unit
+    figure = (", ".join(f"{count} {name}" for name, count in used.items())
+              + f"; {cap:.1f} pF, {area:.0f} um2, leakage {leakage * 1e6:.2f} uW ({os.path.basename(liberty)})")
+    verdicts.add(total > 0, "decap", figure, limit)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report")
@@ -269,6 +354,9 @@ def main():
     parser.add_argument("--utilization", type=float, required=True, help="target at the floorplan, in percent")
     parser.add_argument("--clocks", required=True, help="the level's clocks, separated by spaces")
     parser.add_argument("--synchronizers", action="store_true", help="the level holds synchronizers")
+    parser.add_argument("--def", dest="layout", required=True, help="the DEF that ships, for its decap")
+    parser.add_argument("--liberty", required=True, help="cell Liberty for the decap cells' area and leakage")
+    parser.add_argument("--decap-cells", required=True, help="decap cells and their capacitance in pF, in pairs")
     args = parser.parse_args()
 
     verdicts = Verdicts()
@@ -291,6 +379,7 @@ def main():
     judge_hold(sections, verdicts)
     judge_scan(sections, verdicts, args.synchronizers)
     judge_clocks(sections, verdicts, args.clocks.split())
+    judge_decap(verdicts, args.layout, args.liberty, args.decap_cells)
 
     verdicts.print(f"{args.level}: {args.report}" + (f" (commit {commit})" if commit else ""))
     failed = verdicts.failed()

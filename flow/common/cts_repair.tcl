@@ -4,6 +4,6 @@ set ::clock_tree_built 1
 source $::env(LAYOUT_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 check_placement -verbose

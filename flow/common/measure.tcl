@@ -78,17 +78,23 @@ proc measure_utilization {stage} {
       [format %.1f $core_area] [format %.1f $partition_area] [format %.2f $share]]]
 }
 
-# hold buffers against the standard-cell area, fill, tap and antenna cells left out
+# hold buffers against the design's standard-cell area, with fill, decap,
+# tap, antenna and spare cells left out; the spares are counted on their own
 proc measure_hold {} {
   set block [ord::get_db_block]
-  set totals [dict create cells {0 0.0} hold_buffers {0 0.0} hold_other {0 0.0} delay_cells {0 0.0}]
+  set totals [dict create cells {0 0.0} hold_buffers {0 0.0} hold_other {0 0.0} delay_cells {0 0.0} spares {0 0.0}]
   set masters {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    set area [flow_area $master]
+    if {[string match spare_* [$inst getName]]} {
+      lassign [dict get $totals spares] count sum
+      dict set totals spares [list [incr count] [expr {$sum + $area}]]
+      continue
+    }
     if {![$master isCore] || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
       continue
     }
-    set area [flow_area $master]
     set groups cells
     if {[string match hold* [$inst getName]]} {
       dict incr masters [$master getName]

@@ -30,13 +30,14 @@ report_clock_latency -digits 3
 report_clock_skew -digits 3
 report_clock_skew -hold -digits 3
 
-# hold buffers against the cell area, fill and diodes left out
+# hold buffers against the cell area, fill, decap, diodes and spares left out
 set cells 0.0
 set hold 0.0
 set hold_count 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {![$master isCore] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}} {
+  if {![$master isCore] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}
+      || [string match spare_* [$inst getName]]} {
     continue
   }
   set area [expr {[$master getWidth] * [$master getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron]) ** 2}]

@@ -2,23 +2,6 @@ source $::env(FLOW_DIR)/common/query.tcl
 
 set block [ord::get_db_block]
 
-# chains are cut from a placement; with every pin fixed the stock step places nothing
-set cells 0
-set placed 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isCore]} {
-    incr cells
-    if {[$inst isPlaced]} {
-      incr placed
-    }
-  }
-}
-if {$placed < $cells / 2} {
-  global_placement -density [place_density_with_lb_addon] \
-    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
-    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
-}
-
 # clock of each scan flop, traced through the clock tree's buffers and clock gates
 set clock_of_port {}
 foreach clock [all_clocks] {

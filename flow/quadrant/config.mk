@@ -16,6 +16,14 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fa
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 export CORNERS = slow fast
 
+# standard cells from the kit's own Liberty (revision 0.1.4), which synthesis
+# and sign-off read too
+KIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
+export SLOW_LIB_FILES = $(KIT_CELLS)_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(KIT_CELLS)_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(KIT_CELLS)_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+export LIB_FILES = $(TYP_LIB_FILES)
+
 # floorplan
 include $(FLOW_BUILD)/quadrant/outline.mk
 export MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl
@@ -38,11 +46,16 @@ export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
 export SCAN_CHAINS = clk 0 11
 export SCAN_MAX_LENGTH = 256
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/first_place.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
 export POST_RESIZE_TCL = $(FLOW_DIR)/common/place_repair.tcl
+
+# spares: a grid by origin, pitch and count (x, y in um), here ten by four
+# squares over the core
+export SPARE_GRID = 4.8 3.78 131.04 140.805 10 4
+export SPARE_CLOCK = clk
 
 # clock tree: Liberty allows a fanout of 8, clock nets included
 export CTS_CLUSTER_SIZE = 8
@@ -56,10 +69,16 @@ export LAYOUT_SDC := $(SDC_FILE)
 # at sign-off than in the flow. Delay cells are kept out, so hold is repaired
 # with buffers.
 export HOLD_SLACK_MARGIN = 0.1
+export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export DONT_USE_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 
 # global and detailed route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/quadrant/global_route.tcl
+# hold is repaired on the extracted route rather than on the global routes
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/grt_repair.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/common/decap.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/common/route_repair.tcl
 
-# finishing: decap cells break M1.b, so the rows are filled with plain fill cells
+# finishing: the rows left after decap take plain fill cells
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -27,6 +27,14 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ
 	$(VIEWS)/quadrant_typ.lib
 export CORNERS = slow fast
 
+# standard cells from the kit's own Liberty (revision 0.1.4), which synthesis
+# and sign-off read too
+KIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
+export SLOW_LIB_FILES = $(KIT_CELLS)_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(KIT_CELLS)_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(KIT_CELLS)_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+export LIB_FILES = $(TYP_LIB_FILES)
+
 # floorplan
 include $(FLOW_BUILD)/spike_router/outline.mk
 export MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl
@@ -49,11 +57,21 @@ export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
 export SCAN_CHAINS = clk 0 11 dma_clk 12 13 reg_clk 14 15
 export SCAN_MAX_LENGTH = 256
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/first_place.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
 export POST_RESIZE_TCL = $(FLOW_DIR)/common/place_repair.tcl
+
+# spares: a grid by origin, pitch and count (x, y in um)
+# The grid starts at the foot of the logic band, so that two rows of squares
+# cover the band exactly and two more the spine gap above it. The rows along
+# the die's north and south edges hold only the buffers of the core ports and
+# lie outside it. The dma end regions are as wide as a square, and the groups
+# at the band's ends stand inside them.
+export SPARE_GRID = 4.8 593.46 140.0085 134.19 19 4
+export SPARE_REGIONS = dma_west dma_east
+export SPARE_CLOCK = clk
 
 # clock tree: Liberty allows a fanout of 8, clock nets included
 export CTS_CLUSTER_SIZE = 8
@@ -71,10 +89,16 @@ export SLEW_MARGIN = 20
 # Hold is padded to 0.1 ns, as in the quadrant, for the SRAMs' input checks.
 # Delay cells are kept out, so hold is repaired with buffers.
 export HOLD_SLACK_MARGIN = 0.1
+export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export DONT_USE_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 
 # global and detailed route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/spike_router/global_route.tcl
+# hold is repaired on the extracted route rather than on the global routes
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/grt_repair.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/common/decap.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/common/route_repair.tcl
 
-# finishing: decap cells break M1.b, so the rows are filled with plain fill cells
+# finishing: the rows left after decap take plain fill cells
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -4,7 +4,10 @@ source $::env(FLOW_DIR)/common/route_layers.tcl
 # The quadrants' abstracts carry no antenna figures, so the router sees neither
 # the gates behind a quadrant input nor a quadrant output as a driver. Each net
 # into a quadrant gets a diode beside that input pin, and each gate that a
-# quadrant output drives gets one beside its input pin.
+# quadrant output drives gets one beside its input pin. A tied pin gets none,
+# since its tie cell stands beside it, and the repair after global routing
+# gives a tie cell with more than one load a second one, which left 62 diodes
+# of release 1.0 on nets that reached no quadrant pin.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set core [$block getCoreArea]
@@ -20,6 +23,16 @@ proc flow_put_diode {block diode net box name} {
   $inst setPlacementStatus PLACED
 }
 
+proc flow_is_tied {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [regexp {^sg13g2_tie(lo|hi)$} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set tied 0
 foreach quadrant [$block getInsts] {
   if {[[$quadrant getMaster] getName] ne "quadrant"} {
     continue
@@ -27,6 +40,10 @@ foreach quadrant [$block getInsts] {
   foreach iterm [$quadrant getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {[flow_is_tied $net]} {
+      incr tied
       continue
     }
     if {[$iterm getIoType] eq "INPUT"} {
@@ -43,7 +60,7 @@ foreach quadrant [$block getInsts] {
     }
   }
 }
-puts "placed $count diodes at the quadrants' edges"
+puts "placed $count diodes at the quadrants' edges, none on $tied tied pins"
 
 global_connect
 detailed_placement

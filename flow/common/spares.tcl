@@ -1,0 +1,257 @@
+source $::env(FLOW_DIR)/common/query.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# one group: three rows from the bottom up, cells from the left
+set spare_layout {
+  {flop sg13g2_sdfrbpq_2}
+  {tielo sg13g2_tielo tiehi sg13g2_tiehi diode sg13g2_antennanp nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1
+    inv_a sg13g2_inv_1 inv_b sg13g2_inv_1 buf sg13g2_buf_1 and2 sg13g2_and2_1}
+  {or2 sg13g2_or2_1 mux2 sg13g2_mux2_1 xor2 sg13g2_xor2_1 a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1}
+}
+set group_width 0
+set group_area 0.0
+foreach cells $spare_layout {
+  set width 0
+  foreach {kind name} $cells {
+    set master [$db findMaster $name]
+    if {$master eq "NULL"} {
+      error "spares: no master $name"
+    }
+    incr width [$master getWidth]
+    set group_area [expr {$group_area + [flow_area $master]}]
+  }
+  set group_width [expr {max($group_width, $width)}]
+}
+
+# grid
+lassign $::env(SPARE_GRID) x0 y0 pitch_x pitch_y columns grid_rows
+if {($pitch_x + $pitch_y) / 2.0 > $::env(SPARE_REACH)} {
+  error "spares: squares of $pitch_x by $pitch_y um reach beyond $::env(SPARE_REACH) um from their centres"
+}
+set core [$block getCoreArea]
+
+# rows by height, each with its spans
+set rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [lindex [$row getOrigin] 0]]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# what a group keeps clear of: fixed cells and blocks with their halos,
+# placement blockages and regions
+# A region named in SPARE_REGIONS may take a whole group, which then joins
+# the region's group.
+set obstacles {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set halo [$inst getHalo]
+  if {$halo eq "NULL"} {
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    lappend obstacles [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+      [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set open_regions [expr {[info exists ::env(SPARE_REGIONS)] ? $::env(SPARE_REGIONS) : {}}]
+set region_boxes {}
+set areas [list [list NULL [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]]
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  if {$region eq "NULL"} {
+    continue
+  }
+  foreach box [$region getBoundaries] {
+    set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend region_boxes $box
+    if {[$region getName] in $open_regions} {
+      lappend areas [list $group $box]
+    }
+  }
+}
+
+proc spare_free_spans {spans obstacles low high} {
+  foreach box $obstacles {
+    lassign $box left bottom right top
+    if {$bottom >= $high || $top <= $low} {
+      continue
+    }
+    set kept {}
+    foreach span $spans {
+      lassign $span a b
+      if {$right <= $a || $left >= $b} {
+        lappend kept $span
+        continue
+      }
+      if {$left > $a} {
+        lappend kept [list $a $left]
+      }
+      if {$right < $b} {
+        lappend kept [list $right $b]
+      }
+    }
+    set spans $kept
+  }
+  return $spans
+}
+
+proc spare_overlap {first second} {
+  set result {}
+  foreach a $first {
+    foreach b $second {
+      set low [expr {max([lindex $a 0], [lindex $b 0])}]
+      set high [expr {min([lindex $a 1], [lindex $b 1])}]
+      if {$high > $low} {
+        lappend result [list $low $high]
+      }
+    }
+  }
+  return $result
+}
+
+# each group takes the legal free place nearest the centre of its square,
+# within that square, and a square without room for it takes none
+set heights [lsort -integer [dict keys $rows]]
+set placed {}
+set skipped {}
+for {set j 0} {$j < $grid_rows} {incr j} {
+  for {set i 0} {$i < $columns} {incr i} {
+    set left [flow_dbu [expr {$x0 + $i * $pitch_x}]]
+    set right [expr {min([flow_dbu [expr {$x0 + ($i + 1) * $pitch_x}]], [$core xMax])}]
+    set bottom [flow_dbu [expr {$y0 + $j * $pitch_y}]]
+    set top [expr {min([flow_dbu [expr {$y0 + ($j + 1) * $pitch_y}]], [$core yMax])}]
+    set center_x [expr {($left + $right) / 2}]
+    set center_y [expr {($bottom + $top) / 2}]
+    set best {}
+    foreach area $areas {
+      lassign $area group window
+      lassign $window window_left window_bottom window_right window_top
+      set blocked [concat $obstacles [lsearch -all -inline -exact -not $region_boxes $window]]
+      foreach y $heights {
+        set middle [expr {$y + 3 * $row_height / 2}]
+        if {$middle < $bottom || $middle >= $top || $y < $window_bottom || $y + 3 * $row_height > $window_top} {
+          continue
+        }
+        set spans [list [list $window_left $window_right]]
+        set orients {}
+        for {set k 0} {$k < 3} {incr k} {
+          set height [expr {$y + $k * $row_height}]
+          if {![dict exists $rows $height]} {
+            set spans {}
+            break
+          }
+          set row_spans [lmap item [dict get $rows $height] { lrange $item 0 1 }]
+          set free [spare_free_spans $row_spans $blocked $height [expr {$height + $row_height}]]
+          set spans [spare_overlap $spans $free]
+          lappend orients [lindex [dict get $rows $height] 0 2]
+        }
+        set origin [lindex [dict get $rows $y] 0 3]
+        foreach span $spans {
+          lassign $span a b
+          set a [expr {$origin + int(ceil(double($a - $origin) / $site_width)) * $site_width}]
+          set last [expr {$origin + int(floor(double($b - $group_width - $origin) / $site_width)) * $site_width}]
+          if {$last < $a} {
+            continue
+          }
+          set x [expr {$center_x - $group_width / 2}]
+          set x [expr {$origin + int(round(double($x - $origin) / $site_width)) * $site_width}]
+          set x [expr {min(max($x, $a), $last)}]
+          set group_center [expr {$x + $group_width / 2}]
+          if {$group_center < $left || $group_center >= $right} {
+            continue
+          }
+          set distance [expr {abs($group_center - $center_x) + abs($middle - $center_y)}]
+          if {![llength $best] || $distance < [lindex $best 0]} {
+            set best [list $distance $x $y $orients $group]
+          }
+        }
+      }
+    }
+    set tag [format %02d_%02d $i $j]
+    if {![llength $best]} {
+      lappend skipped $tag
+      continue
+    }
+    lassign $best distance x y orients group
+    lappend obstacles [list $x $y [expr {$x + $group_width}] [expr {$y + 3 * $row_height}]]
+    lappend placed [list $tag $x $y $orients [flow_microns $distance] $group]
+  }
+}
+
+# each group's cells, fixed, with their inputs on the group's tie nets
+# The flop's scan input and output are left to the stitch.
+set clock [$block findNet $::env(SPARE_CLOCK)]
+set enable [$block findNet $::env(SCAN_ENABLE_PORT)]
+if {$clock eq "NULL" || $enable eq "NULL"} {
+  error "spares: no net $::env(SPARE_CLOCK) or $::env(SCAN_ENABLE_PORT)"
+}
+set shifts {}
+foreach group $placed {
+  lassign $group tag x y orients distance region_group
+  set low [odb::dbNet_create $block spare_${tag}_low]
+  set high [odb::dbNet_create $block spare_${tag}_high]
+  set k 0
+  foreach cells $spare_layout {
+    set left $x
+    foreach {kind name} $cells {
+      set master [$db findMaster $name]
+      set inst [odb::dbInst_create $block $master spare_${tag}_$kind]
+      $inst setOrient [lindex $orients $k]
+      $inst setLocation $left [expr {$y + $k * $row_height}]
+      $inst setPlacementStatus FIRM
+      if {$region_group ne "NULL"} {
+        $region_group addInst $inst
+      }
+      incr left [$master getWidth]
+      switch $kind {
+        tielo { [$inst findITerm L_LO] connect $low }
+        tiehi { [$inst findITerm L_HI] connect $high }
+        flop {
+          [$inst findITerm CLK] connect $clock
+          [$inst findITerm D] connect $low
+          [$inst findITerm RESET_B] connect $high
+          [$inst findITerm SCE] connect $enable
+        }
+        default {
+          foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+              $iterm connect $low
+            }
+          }
+        }
+      }
+      # A flop that the tree builder may not touch stops it (ODB-0370), so
+      # the spare flop stays free.
+      if {$kind ne "flop"} {
+        $inst setDoNotTouch 1
+      }
+    }
+    incr k
+  }
+  $low setDoNotTouch 1
+  $high setDoNotTouch 1
+  if {$distance > 0} {
+    lappend shifts "$tag [format %.2f $distance]"
+  }
+}
+global_connect
+
+set cells 0
+foreach row $spare_layout {
+  incr cells [expr {[llength $row] / 2}]
+}
+puts [format "spares: %d groups of %d cells on a grid of %d by %d squares of %.2f by %.2f um, %.0f um2" \
+  [llength $placed] $cells $columns $grid_rows $pitch_x $pitch_y [expr {[llength $placed] * $group_area}]]
+puts "spares: moved off the centre of their square (um): [join $shifts {, }]"
+puts "spares: squares without room for a group: [join $skipped {, }]"
