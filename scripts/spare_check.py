@@ -28,6 +28,8 @@ parser.add_argument("--limit", type=float, required=True, help="farthest logic c
 parser.add_argument("--share", type=float, default=3.0, help="spare area over the cell area, percent")
 parser.add_argument("--used", help="spares taken by a fix, one instance name a line")
 parser.add_argument("--reference-def", help="the layout that the used spares were taken from")
+parser.add_argument("--strip-rows", nargs="*", default=[], help="group rows of the port strips' smaller groups")
+parser.add_argument("--strip-kinds", nargs="*", default=[], help="the kinds that those groups hold")
 args = parser.parse_args()
 failures = 0
 
@@ -205,10 +207,22 @@ for kind, master in KINDS.items():
 
 columns = sorted({column for column, _ in groups})
 rows = sorted({row for _, row in groups})
-short = [f"spare_{column}_{row} without {', '.join(sorted(set(KINDS) - set(kinds)))}"
-         for (column, row), kinds in sorted(groups.items()) if set(kinds) != set(KINDS)]
+strip_kinds = set(args.strip_kinds)
+if set(args.strip_kinds) - set(KINDS):
+    stop("groups", f"unknown strip kinds {listing(sorted(strip_kinds - set(KINDS)))}")
+
+
+def expected_kinds(row):
+    return strip_kinds if row in args.strip_rows else set(KINDS)
+
+
+short = [f"spare_{column}_{row} without {', '.join(sorted(expected_kinds(row) - set(kinds)))}"
+         + (f", with {', '.join(sorted(set(kinds) - expected_kinds(row)))}" if set(kinds) - expected_kinds(row) else "")
+         for (column, row), kinds in sorted(groups.items()) if set(kinds) != expected_kinds(row)]
+strip_groups = [group for group in groups if group[1] in args.strip_rows]
 report(groups and not short, "groups", f"{len(groups)} groups on {len(columns)} columns and {len(rows)} rows"
-       + (f", {len(short)} incomplete ({listing(short, 2)})" if short else ", each with every kind" if groups else ""))
+       + (f", {len(strip_groups)} of them in the port strips with {len(strip_kinds)} kinds" if strip_groups else "")
+       + (f", {len(short)} incomplete ({listing(short, 2)})" if short else ", each with its kinds" if groups else ""))
 
 
 def area(master):
@@ -270,6 +284,30 @@ def driven_from(source, pins_of, loads, net, port):
     return False
 
 
+def scan_load(source, pins_of, loads, net, name):
+    # forward to the next scan input through buffers and pairs of inverters,
+    # which hold repair may put on a chain
+    seen = set()
+    owner, owner_pin, inverted = name, "Q", False
+    while net is not None and net not in seen:
+        seen.add(net)
+        chain = others(loads, net, owner, owner_pin)
+        if len(chain) != 1:
+            return False, chain
+        inst, pin = chain[0]
+        if inst == PORT:
+            return pin.startswith("scan_out[") and not inverted, chain
+        if pin == "SCD":
+            return not inverted, chain
+        master = master_of(source, inst)
+        if master not in cells or cells[master][3] not in (BUFFER, INVERTER) or pin != "A":
+            return False, chain
+        inverted ^= cells[master][3] == INVERTER
+        owner, owner_pin = inst, "X" if cells[master][3] == BUFFER else "Y"
+        net = pins_of[inst].get(owner_pin)
+    return False, []
+
+
 # a spare's inputs on its group's tie nets, its outputs open, the flop in
 # a chain, and the tie nets inside their group, in the netlist and the layout
 for source in ("netlist", "database"):
@@ -302,11 +340,10 @@ for source in ("netlist", "database"):
                        direction(source, inst, pin) == "OUTPUT"]
             if len(drivers) != 1:
                 flops.append(f"{name} SCD on {net['SCD'] or 'no net'}, not driven by one cell or scan input")
-            chain = others(loads, net["Q"], name, "Q")
-            if len(chain) != 1 or not (chain[0][0] == PORT and chain[0][1].startswith("scan_out[") or
-                                       chain[0][0] != PORT and chain[0][1] == "SCD"):
+            reached, chain = scan_load(source, pins_of, loads, net["Q"], name)
+            if not reached:
                 flops.append(f"{name} Q drives {listing([f'{inst} {pin}' for inst, pin in chain]) or 'nothing'}, "
-                             "not one scan input or output")
+                             "not one scan input or output through buffers")
             continue
         if kind in TIES:
             continue
@@ -394,7 +431,21 @@ if unplaced:
 points = [(centre(name), name) for name in logic]
 
 
-def farthest(kind, left_out):
+# A cell whose nearest group is a port strip's smaller group is held to that
+# group's kinds alone; the other kinds are reported for it, not judged.
+group_centres = []
+for group, members in groups.items():
+    places = [centre(name) for name in members.values()]
+    group_centres.append((sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places), group))
+strip_served = set()
+if strip_groups:
+    for (x, y), name in points:
+        nearest = min(group_centres, key=lambda item: abs(item[0] - x) + abs(item[1] - y))
+        if nearest[2][1] in args.strip_rows:
+            strip_served.add(name)
+
+
+def farthest(kind, left_out, judged=None):
     targets = sorted((centre(name), name) for name, spare in spares.items() if spare == kind and name not in left_out)
     if not targets:
         return float("inf"), "", "", len(points)
@@ -402,6 +453,8 @@ def farthest(kind, left_out):
     worst = (-1.0, "", "")
     beyond = 0
     for (x, y), name in points:
+        if judged is not None and (name in strip_served) != judged:
+            continue
         best = (float("inf"), "")
         start = bisect.bisect_left(xs, x)
         for step in (-1, 1):
@@ -416,13 +469,17 @@ def farthest(kind, left_out):
 
 
 for kind in KINDS:
-    distance, cell, spare, beyond = farthest(kind, set())
+    judged = None if not strip_served or kind in strip_kinds else False
+    distance, cell, spare, beyond = farthest(kind, set(), judged)
     detail = f"{distance:.1f} um from {cell} to {spare}" if spare else f"no {kind} spare"
     if beyond:
         detail += f", {beyond} cells beyond the limit"
     taken = {name for name in used if spares.get(name) == kind}
     if taken:
-        detail += f", {farthest(kind, taken)[0]:.1f} um without the used ones"
+        detail += f", {farthest(kind, taken, judged)[0]:.1f} um without the used ones"
+    if judged is False:
+        detail += (f"; {len(strip_served)} cells of the port strips not judged, farthest "
+                   f"{farthest(kind, set(), True)[0]:.1f} um")
     report(distance <= args.limit, f"distance_{kind}", f"{detail} (limit {args.limit:g} um, {len(points)} logic cells)")
 
 print("all items pass" if not failures else f"{failures} item{'s' * (failures > 1)} fail{'s' * (failures == 1)}")

@@ -9,7 +9,9 @@ spare_results = $(SPARE_ROOT)/build/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 
 # the ports that the flow gives the spare flops, from each level's settings
 spare_setting = $(shell sed -n 's/^export $(2) *= *//p' $(SPARE_ROOT)/flow/$(1)/config.mk)
-spare_ports = --clock $(call spare_setting,$(1),SPARE_CLOCK) --scan-enable $(call spare_setting,$(1),SCAN_ENABLE_PORT)
+spare_ports = --clock $(call spare_setting,$(1),SPARE_CLOCK) --scan-enable $(call spare_setting,$(1),SCAN_ENABLE_PORT) \
+	$(if $(call spare_setting,$(1),SPARE_STRIPS),--strip-rows $(wordlist 1,$(words $(call spare_setting,$(1),SPARE_STRIPS)),90 91 92 93) \
+	--strip-kinds $(call spare_setting,$(1),SPARE_STRIP_KINDS))
 
 # the spares that a fix has taken, one instance name a line; give
 # SPARE_USED_LEVEL on the command line, checked after the ECO only

@@ -184,7 +184,71 @@ for {set j 0} {$j < $grid_rows} {incr j} {
     }
     lassign $best distance x y orients group
     lappend obstacles [list $x $y [expr {$x + $group_width}] [expr {$y + 3 * $row_height}]]
-    lappend placed [list $tag $x $y $orients [flow_microns $distance] $group]
+    lappend placed [list $tag $x $y $orients [flow_microns $distance] $group {}]
+  }
+}
+
+# The rows along the die's north and south edges hold only the buffers of
+# the core ports, which reach no register of the top, so their groups are one
+# row of the simple gates, ties and a diode, spaced along the row. An AND, OR,
+# MUX or XOR there is built from the group's NAND, NOR, AOI and OAI cells.
+set strip_layout {}
+if {[info exists ::env(SPARE_STRIPS)]} {
+  set masters [dict create]
+  foreach cells $spare_layout {
+    foreach {kind name} $cells {
+      dict set masters $kind $name
+    }
+  }
+  set strip_cells {}
+  set strip_width 0
+  set strip_area 0.0
+  foreach kind $::env(SPARE_STRIP_KINDS) {
+    set master [$db findMaster [dict get $masters $kind]]
+    lappend strip_cells $kind [dict get $masters $kind]
+    incr strip_width [$master getWidth]
+    set strip_area [expr {$strip_area + [flow_area $master]}]
+  }
+  set strip_layout [list $strip_cells]
+  set strip_pitch [flow_dbu $::env(SPARE_STRIP_PITCH)]
+  set strip_columns [expr {int(ceil(double([$core dx]) / $strip_pitch))}]
+  set strip_pitch [expr {[$core dx] / $strip_columns}]
+  set strip 90
+  foreach strip_y $::env(SPARE_STRIPS) {
+    set y [flow_dbu $strip_y]
+    if {![dict exists $rows $y]} {
+      error "spares: no row at $strip_y um for a port strip"
+    }
+    set origin [lindex [dict get $rows $y] 0 3]
+    set row_spans [lmap item [dict get $rows $y] { lrange $item 0 1 }]
+    set free [spare_free_spans $row_spans $obstacles $y [expr {$y + $row_height}]]
+    for {set i 0} {$i < $strip_columns} {incr i} {
+      set center_x [expr {[$core xMin] + ($i * 2 + 1) * $strip_pitch / 2}]
+      set best {}
+      foreach span $free {
+        lassign $span a b
+        set a [expr {$origin + int(ceil(double($a - $origin) / $site_width)) * $site_width}]
+        set last [expr {$origin + int(floor(double($b - $strip_width - $origin) / $site_width)) * $site_width}]
+        if {$last < $a} {
+          continue
+        }
+        set x [expr {$origin + int(round(double($center_x - $strip_width / 2 - $origin) / $site_width)) * $site_width}]
+        set x [expr {min(max($x, $a), $last)}]
+        set distance [expr {abs($x + $strip_width / 2 - $center_x)}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+          set best [list $distance $x]
+        }
+      }
+      set tag [format %02d_%02d $i $strip]
+      if {![llength $best]} {
+        lappend skipped $tag
+        continue
+      }
+      lassign $best distance x
+      lappend obstacles [list $x $y [expr {$x + $strip_width}] [expr {$y + $row_height}]]
+      lappend placed [list $tag $x $y [list [lindex [dict get $rows $y] 0 2]] [flow_microns $distance] NULL $strip_layout]
+    }
+    incr strip
   }
 }
 
@@ -197,11 +261,14 @@ if {$clock eq "NULL" || $enable eq "NULL"} {
 }
 set shifts {}
 foreach group $placed {
-  lassign $group tag x y orients distance region_group
+  lassign $group tag x y orients distance region_group layout
+  if {$layout eq ""} {
+    set layout $spare_layout
+  }
   set low [odb::dbNet_create $block spare_${tag}_low]
   set high [odb::dbNet_create $block spare_${tag}_high]
   set k 0
-  foreach cells $spare_layout {
+  foreach cells $layout {
     set left $x
     foreach {kind name} $cells {
       set master [$db findMaster $name]
@@ -251,7 +318,13 @@ set cells 0
 foreach row $spare_layout {
   incr cells [expr {[llength $row] / 2}]
 }
+set strip_groups [llength [lsearch -all -index 6 -not -exact $placed {}]]
+set grid_groups [expr {[llength $placed] - $strip_groups}]
 puts [format "spares: %d groups of %d cells on a grid of %d by %d squares of %.2f by %.2f um, %.0f um2" \
-  [llength $placed] $cells $columns $grid_rows $pitch_x $pitch_y [expr {[llength $placed] * $group_area}]]
+  $grid_groups $cells $columns $grid_rows $pitch_x $pitch_y [expr {$grid_groups * $group_area}]]
+if {$strip_groups} {
+  puts [format "spares: %d groups of %d cells in the port strips, %.0f um2" \
+    $strip_groups [expr {[llength $::env(SPARE_STRIP_KINDS)]}] [expr {$strip_groups * $strip_area}]]
+}
 puts "spares: moved off the centre of their square (um): [join $shifts {, }]"
 puts "spares: squares without room for a group: [join $skipped {, }]"

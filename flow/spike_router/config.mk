@@ -72,6 +72,13 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/common/place_repair.tcl
 export SPARE_GRID = 4.8 593.46 140.0085 134.19 19 4
 export SPARE_REGIONS = dma_west dma_east
 export SPARE_CLOCK = clk
+# the port strips: the middle row of each, with a group of the simple kinds
+# at the centre of every tenth of its length (266 um), so that no port buffer
+# is more than about 140 um from one; the kinds are cut to what keeps the
+# level's spares under 3% of its cell area
+export SPARE_STRIPS = 7.56 1659.42
+export SPARE_STRIP_PITCH = 270
+export SPARE_STRIP_KINDS = tielo tiehi diode nand2 nor2 inv_a buf a21oi o21ai
 
 # clock tree: Liberty allows a fanout of 8, clock nets included
 export CTS_CLUSTER_SIZE = 8
