@@ -34,9 +34,9 @@ $(FIX_OUTPUTS): NUM_CORES = $(FIX_THREADS)
 STAMP_INPUTS_$(FIX_TAG)-patch = $(FIX_START_ODB) $(FIX_SCRIPTS)/patch.tcl $(call fix_cells,slow_1p08V_125C) \
 	$(FIX_LAYOUT)/diode_nets.txt
 STAMP_INPUTS_$(FIX_TAG)-trim = $(addprefix $(FIX_LAYOUT)/,patched.def pins.txt) $(FIX_SCRIPTS)/trim.py
-STAMP_INPUTS_$(FIX_TAG)-route = $(addprefix $(FIX_LAYOUT)/,trimmed.def changed_nets.txt kept_nets.txt) \
+STAMP_INPUTS_$(FIX_TAG)-route = $(addprefix $(FIX_LAYOUT)/,trimmed.def changed_nets.txt kept_nets.txt held_branches.txt) \
 	$(FIX_SCRIPTS)/route.tcl $(FIX_LEFS) $(FIX_ROUTE_HOOK)
-STAMP_INPUTS_$(FIX_TAG)-splice = $(addprefix $(FIX_LAYOUT)/,trimmed.def routed.def changed_nets.txt kept_nets.txt) \
+STAMP_INPUTS_$(FIX_TAG)-splice = $(addprefix $(FIX_LAYOUT)/,trimmed.def routed.def changed_nets.txt kept_nets.txt held_branches.txt) \
 	$(FIX_SCRIPTS)/splice.py
 STAMP_INPUTS_$(FIX_TAG)-load = $(FIX_LAYOUT)/spliced.def $(FIX_START)6_final.sdc $(FIX_SCRIPTS)/load.tcl $(FIX_LEFS)
 $(BUILD)/stamps/$(FIX_TAG)-trim.sha: $(FIX_LAYOUT)/patched.def
@@ -72,18 +72,19 @@ $(addprefix $(FIX_LAYOUT)/,changed_nets.txt pins.txt moved_pins.txt used_spares.
 
 # trim: a changed net with wire above the route's layers keeps what still
 # serves its pins, and hands what led only to the pins that it lost to the
-# net that took them
+# net that took them; the route holds such a branch as it is and joins the
+# new driver to it where it was cut
 $(FIX_LAYOUT)/trimmed.def: $(BUILD)/stamps/$(FIX_TAG)-trim.sha
 	python3 $(FIX_SCRIPTS)/trim.py --def $(@D)/patched.def --pins $(@D)/pins.txt --tech-lef $(FIX_KIT)/sg13g2_tech.lef \
-		--top-layer $(FIX_TOP_LAYER) --out $@.tmp --kept $(@D)/kept_nets.txt
+		--top-layer $(FIX_TOP_LAYER) --out $@.tmp --kept $(@D)/kept_nets.txt --held $(@D)/held_branches.txt
 	mv $@.tmp $@
 
-$(FIX_LAYOUT)/kept_nets.txt: $(FIX_LAYOUT)/trimmed.def
+$(FIX_LAYOUT)/kept_nets.txt $(FIX_LAYOUT)/held_branches.txt: $(FIX_LAYOUT)/trimmed.def
 
 # route: the changed nets alone, every other net held as special wiring
 $(FIX_LAYOUT)/routed.def: $(BUILD)/stamps/$(FIX_TAG)-route.sha
 	$(call fix_step,route.tcl,route.log,FIX_LEFS="$(FIX_LEFS)" FIX_PATCHED_DEF=trimmed.def FIX_CHANGED=changed_nets.txt \
-		FIX_KEPT=kept_nets.txt \
+		FIX_KEPT=kept_nets.txt FIX_HELD=held_branches.txt \
 		FIX_THREADS=$(FIX_THREADS) FIX_BOTTOM_LAYER=$(FIX_BOTTOM_LAYER) FIX_TOP_LAYER=$(FIX_TOP_LAYER) \
 		FIX_HELD_TOP_LAYER=$(FIX_HELD_TOP_LAYER) FIX_ROUTE_HOOK=$(FIX_ROUTE_HOOK) \
 		FIX_DRC=route_drc.rpt FIX_ROUTED_DEF=routed.def)
@@ -92,14 +93,14 @@ $(FIX_LAYOUT)/routed.def: $(BUILD)/stamps/$(FIX_TAG)-route.sha
 # splice: the changed nets' new wiring into the trimmed DEF
 $(FIX_LAYOUT)/spliced.def: $(BUILD)/stamps/$(FIX_TAG)-splice.sha
 	python3 $(FIX_SCRIPTS)/splice.py --patched $(@D)/trimmed.def --routed $(@D)/routed.def \
-		--changed $(@D)/changed_nets.txt --kept $(@D)/kept_nets.txt --tech-lef $(FIX_KIT)/sg13g2_tech.lef \
+		--changed $(@D)/changed_nets.txt --kept $(@D)/kept_nets.txt --held $(@D)/held_branches.txt --tech-lef $(FIX_KIT)/sg13g2_tech.lef \
 		--layers Metal1 $(FIX_BOTTOM_LAYER) Metal3 $(FIX_TOP_LAYER) --out $@.tmp
 	mv $@.tmp $@
 
 # load: the spliced layout as the filled database of the flow variant fix
 $(FIX_RESULTS)/6_1_fill.odb: $(BUILD)/stamps/$(FIX_TAG)-load.sha
 	mkdir -p $(@D)
-	$(call fix_step,load.tcl,load.log,FIX_LEFS="$(FIX_LEFS)" FIX_SPLICED_DEF=spliced.def FIX_FILL_ODB=$@)
+	$(call fix_step,load.tcl,load.log,FIX_LEFS="$(FIX_LEFS)" FIX_SPLICED_DEF=spliced.def FIX_CHECK_DRC=spliced_drc.rpt FIX_FILL_ODB=$@)
 	cp $(FIX_START)6_final.sdc $(FIX_RESULTS)/6_1_fill.sdc
 	cp $(FIX_START)6_final.sdc $(FIX_RESULTS)/6_final.sdc
 
@@ -188,17 +189,18 @@ fix-layout-equivalence: $(FIX_LAYOUT)/final.v $(FIX_RTL)
 		EQUIVALENCE_STAGES=$(FIX_SYNTH)/stages EQUIVALENCE_WORK=$(BUILD)/equivalence/$(FIX_TAG)_layout
 
 # the splice refuses a changed net routed on Metal5, a held net that comes
-# back with wiring, and a kept wire that the route lost
+# back with wiring, a kept wire that the route lost, and a held branch that
+# the new driver was not routed to
 FIX_BAD = $(FIX_LAYOUT)/bad
+FIX_SPLICE_INPUTS = $(addprefix $(FIX_LAYOUT)/,trimmed.def routed.def changed_nets.txt kept_nets.txt held_branches.txt)
 .PHONY: fix-splice-bad
-fix-splice-bad: $(addprefix $(FIX_LAYOUT)/,trimmed.def routed.def changed_nets.txt kept_nets.txt)
+fix-splice-bad: $(FIX_SPLICE_INPUTS)
 	rm -rf $(FIX_BAD)
 	mkdir -p $(FIX_BAD)
-	python3 tests/cases/fix/splice_bad.py $(addprefix $(FIX_LAYOUT)/,trimmed.def routed.def changed_nets.txt kept_nets.txt) \
-		$(FIX_BAD)
-	for case in upper held kept; do \
+	python3 tests/cases/fix/splice_bad.py $(FIX_SPLICE_INPUTS) $(FIX_BAD)
+	for case in upper held kept branch; do \
 		if python3 $(FIX_SCRIPTS)/splice.py --patched $(FIX_BAD)/$$case.patched.def --routed $(FIX_BAD)/$$case.routed.def \
-			--changed $(FIX_LAYOUT)/changed_nets.txt --kept $(FIX_BAD)/$$case.kept.txt \
+			--changed $(FIX_LAYOUT)/changed_nets.txt --kept $(FIX_BAD)/$$case.kept.txt --held $(FIX_BAD)/$$case.held.txt \
 			--tech-lef $(FIX_KIT)/sg13g2_tech.lef --layers Metal1 $(FIX_BOTTOM_LAYER) Metal3 $(FIX_TOP_LAYER) \
 			--out $(FIX_BAD)/$$case.spliced.def 2> $(FIX_BAD)/$$case.txt; then \
 			echo "the splice took the $$case case"; exit 1; fi; \
@@ -206,4 +208,5 @@ fix-splice-bad: $(addprefix $(FIX_LAYOUT)/,trimmed.def routed.def changed_nets.t
 	grep -q "is routed on Metal5" $(FIX_BAD)/upper.txt
 	grep -q "^splice: held net .* has wiring in the routed DEF" $(FIX_BAD)/held.txt
 	grep -q "lost 1 of its kept wires above" $(FIX_BAD)/kept.txt
-	@echo "the splice refuses a changed net on Metal5, a held net with wiring and a lost kept wire"
+	grep -q "changed net .* has no wiring in the routed DEF" $(FIX_BAD)/branch.txt
+	@echo "the splice refuses a changed net on Metal5, a held net with wiring, a lost kept wire and a held branch left unjoined"

@@ -8,6 +8,7 @@ parser.add_argument("--patched", required=True)
 parser.add_argument("--routed", required=True)
 parser.add_argument("--changed", required=True)
 parser.add_argument("--kept", required=True, help="changed nets that keep some wires and gain branches")
+parser.add_argument("--held", required=True, help="branches that the route held as special wiring of their nets")
 parser.add_argument("--tech-lef", required=True)
 parser.add_argument("--layers", nargs="+", required=True, help="routing layers the changed nets may use")
 parser.add_argument("--out", required=True)
@@ -99,6 +100,14 @@ def layers(statement):
 # route's layers: those must come back exactly, and any new wire must keep
 # to the route's layers.
 kept = {line.strip().replace("\\", "") for line in open(args.kept) if line.strip()}
+branches = set()
+for line in open(args.held):
+    words = line.split()
+    if not words:
+        continue
+    if words[0] not in ("anchor", "served") or len(words) != (7 if words[0] == "anchor" else 4):
+        fail(f"held branch line not read: {line.strip()}")
+    branches.add(words[1].replace("\\", ""))
 spliced = dict(patched)
 for name in changed:
     if name not in patched or name not in routed:
@@ -112,6 +121,15 @@ for name in changed:
     if not wires and len(connections(routed[name])) > 1:
         fail(f"changed net {name} has no wiring in the routed DEF")
     new = statements(wires)
+    if name in branches:
+        # the held branch comes back as it was, with the new driver's way to it
+        if not old:
+            fail(f"changed net {name} has a held branch but no wiring in the patched DEF")
+        if old & new:
+            fail(f"changed net {name} has held wiring in the routed DEF")
+        lines = routed[name].rstrip().rstrip(";").rstrip() + "".join(f"\n      NEW {statement}" for statement in sorted(old))
+        routed[name] = lines + " ;\n"
+        new |= old
     above = {statement for statement in old if layers(statement) - allowed}
     if not above <= new:
         fail(f"changed net {name} lost {len(above - new)} of its kept wires above the route's layers, "

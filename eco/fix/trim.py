@@ -10,6 +10,8 @@ parser.add_argument("--tech-lef", required=True)
 parser.add_argument("--top-layer", required=True, help="highest layer that the route step may use")
 parser.add_argument("--out", required=True)
 parser.add_argument("--kept", required=True, help="nets that go to the route step with wires")
+parser.add_argument("--held", required=True,
+                    help="branches that the route step holds as they are: their anchors and the pins they serve")
 args = parser.parse_args()
 
 
@@ -126,6 +128,7 @@ for line in open(args.pins):
 
 replaced = {}
 kept = []
+branches = []
 for net, net_pins in pins.items():
     head, statements = statements_of(find_entry(net).group(0))
     shapes = [shapes_of(statement) for statement in statements]
@@ -218,6 +221,40 @@ for net, net_pins in pins.items():
     left = {item for item in alive if not links[item] & given}
     if any(layers_of(shapes[item]) & upper for item in alive - left):
         fail(f"net {net}: its wire above {args.top_layer} meets the branch that {target} takes over")
+    # The router cuts back wire that leads past its new driver, Metal5 too,
+    # so the route step holds the branch as it is and joins the new driver
+    # to an anchor where the branch met the wire left behind, on a layer
+    # that the route may use. The pins on the branch are served by it.
+    joins = []
+    for item in sorted(given):
+        for other in sorted(links[item] & (alive - left)):
+            for layer, box in metal[item]:
+                if layer in upper:
+                    continue
+                for other_layer, other_box in metal[other]:
+                    if other_layer == layer and touch(box, other_box):
+                        joins.append((layer, (max(box[0], other_box[0]), max(box[1], other_box[1]),
+                                              min(box[2], other_box[2]), min(box[3], other_box[3]))))
+    if not joins:
+        fail(f"net {net}: the branch that {target} takes over meets the wire left behind on no layer "
+             f"up to {args.top_layer}")
+    # overlapping joins on one layer make one anchor
+    anchors = []
+    for layer, box in sorted(set(joins)):
+        for index, (other_layer, other_box) in enumerate(anchors):
+            if other_layer == layer and touch(box, other_box):
+                anchors[index] = (layer, (min(box[0], other_box[0]), min(box[1], other_box[1]),
+                                          max(box[2], other_box[2]), max(box[3], other_box[3])))
+                break
+        else:
+            anchors.append((layer, box))
+    for layer, box in anchors:
+        branches.append(f"anchor {target} {layer} {' '.join(str(round(value)) for value in box)}")
+    served = [(cell, pin) for cell, pin, to, box in lost
+              if to == target and any(on_pin(item, box) for item in given)]
+    if len(served) != len(lost):
+        fail(f"net {net}: the branch that {target} takes over does not reach every pin that {target} took")
+    branches += [f"served {target} {cell} {pin}" for cell, pin in served]
     replaced[net] = (head, [statements[item] for item in sorted(left)])
     replaced[target] = (target_head, [statements[item] for item in sorted(given)])
     kept += [net, target]
@@ -229,4 +266,5 @@ for net, (head, statements) in replaced.items():
     text = text[:match.start()] + entry_of(head, statements) + text[match.end():]
     print(f"trim: {net} keeps {len(statements)} wires")
 open(args.out, "w").write(text)
+open(args.held, "w").write("".join(f"{line}\n" for line in branches))
 open(args.kept, "w").write("".join(f"{net}\n" for net in sorted(set(net for net in kept if replaced[net][1]))))
