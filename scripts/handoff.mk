@@ -9,27 +9,36 @@ HANDOFF_TCL = $(HANDOFF_ROOT)/flow/common/handoff.tcl
 HANDOFF_THREADS = 1
 HANDOFF_SESSION = $(PNR_EXE) -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
 
-HANDOFF_STAGES = pre_eco eco
 HANDOFF_LEVELS = quadrant spike_router
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
 
+# stages laid out at each level; the metal-only fix leaves the quadrant as the
+# ECO made it
+HANDOFF_STAGES_quadrant = pre_eco eco
+HANDOFF_STAGES_spike_router = pre_eco eco fix
+
 # where each stage's views come from
 HANDOFF_DB_pre_eco = $(HANDOFF_ROOT)/build/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 HANDOFF_DB_eco = $(HANDOFF_ROOT)/build/$(1)/orfs/results/ihp-sg13g2/$(1)/eco
+HANDOFF_DB_fix = $(HANDOFF_ROOT)/build/fix/$(1)/orfs/results/ihp-sg13g2/$(1)/fix
 HANDOFF_GDS_pre_eco = $(HANDOFF_ROOT)/build/$(1)/final.gds
 HANDOFF_GDS_eco = $(HANDOFF_ROOT)/build/eco/$(1)/final.gds
+HANDOFF_GDS_fix = $(HANDOFF_ROOT)/build/fix/$(1)/final.gds
 HANDOFF_DEF_pre_eco = $(HANDOFF_ROOT)/build/$(1)/final.def
 HANDOFF_DEF_eco = $(HANDOFF_ROOT)/build/eco/$(1)/final.def
+HANDOFF_DEF_fix = $(HANDOFF_ROOT)/build/fix/$(1)/final.def
 HANDOFF_VIEWS_pre_eco = $(HANDOFF_ROOT)/build/quadrant
 HANDOFF_VIEWS_eco = $(HANDOFF_ROOT)/build/eco/quadrant
 
 # the slow corner's cells and SRAMs, in which every SDC is written and read
-# back; the ECO takes the updated kit's cells
+# back: the kit's cells before the ECO, and the updated kit's in the ECO and
+# the fix, as the layouts of each stage read them
 HANDOFF_SRAMS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
 	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-HANDOFF_LIBS_pre_eco = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(HANDOFF_SRAMS)
-HANDOFF_LIBS_eco = $(HANDOFF_ROOT)/build/kit/platform/sg13g2_stdcell_slow_1p08V_125C.lib $(HANDOFF_SRAMS)
+HANDOFF_CELLS_pre_eco = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+HANDOFF_CELLS_eco = $(HANDOFF_ROOT)/build/kit/sg13g2_stdcell_slow_1p08V_125C.lib
+HANDOFF_CELLS_fix = $(HANDOFF_CELLS_eco)
 HANDOFF_BLOCKS_quadrant =
 HANDOFF_BLOCKS_spike_router = $(HANDOFF)/$(1)/quadrant/quadrant_slow.lib
 
@@ -38,7 +47,7 @@ define HANDOFF_LEVEL
 $(1)_$(2)_DB = $$(call HANDOFF_DB_$(1),$(2))
 $(1)_$(2)_OUT = $$(HANDOFF)/$(1)/$(2)
 $(1)_$(2)_WORK = $$(HANDOFF_WORK)/$(1)/$(2)
-$(1)_$(2)_LIBS = $$(HANDOFF_LIBS_$(1)) $$(call HANDOFF_BLOCKS_$(2),$(1))
+$(1)_$(2)_LIBS = $$(HANDOFF_CELLS_$(1)) $$(HANDOFF_SRAMS) $$(call HANDOFF_BLOCKS_$(2),$(1))
 
 $$($(1)_$(2)_OUT)/$(2).gds: $$(call HANDOFF_GDS_$(1),$(2))
 	mkdir -p $$(@D)
@@ -55,7 +64,7 @@ $$($(1)_$(2)_OUT)/$(2).v: $$($(1)_$(2)_DB)/6_final.odb $$(HANDOFF_TCL)
 	mv $$@.tmp $$@
 
 $$($(1)_$(2)_OUT)/$(2)_%.sdc: $$($(1)_$(2)_DB)/6_final.odb $$($(1)_$(2)_DB)/6_final_slow.spef \
-		$$(HANDOFF_ROOT)/constraints/$(2).sdc $$(HANDOFF_TCL) $$(call HANDOFF_BLOCKS_$(2),$(1))
+		$$(HANDOFF_ROOT)/constraints/$(2).sdc $$(HANDOFF_TCL) $$($(1)_$(2)_LIBS)
 	mkdir -p $$(@D) $$($(1)_$(2)_WORK)
 	HANDOFF_TASK=sdc HANDOFF_LIBS="$$($(1)_$(2)_LIBS)" HANDOFF_ODB=$$< HANDOFF_SPEF=$$($(1)_$(2)_DB)/6_final_slow.spef \
 		HANDOFF_CONSTRAINTS=$$(HANDOFF_ROOT)/constraints/$(2).sdc HANDOFF_MODE=$$* HANDOFF_SDC=$$@.tmp \
@@ -66,7 +75,7 @@ $$($(1)_$(2)_OUT)/$(2)_%.sdc: $$($(1)_$(2)_DB)/6_final.odb $$($(1)_$(2)_DB)/6_fi
 
 # the written SDC with the delivered netlist and parasitics in a fresh session
 $$($(1)_$(2)_WORK)/readback_%.txt: $$($(1)_$(2)_OUT)/$(2)_%.sdc $$($(1)_$(2)_OUT)/$(2).v $$($(1)_$(2)_OUT)/$(2)_slow.spef \
-		$$(HANDOFF_SCRIPT) $$(call HANDOFF_BLOCKS_$(2),$(1))
+		$$(HANDOFF_SCRIPT) $$(HANDOFF_TCL) $$($(1)_$(2)_LIBS)
 	HANDOFF_TASK=readback HANDOFF_LIBS="$$($(1)_$(2)_LIBS)" HANDOFF_NETLIST=$$($(1)_$(2)_OUT)/$(2).v HANDOFF_TOP=$(2) \
 		HANDOFF_SPEF=$$($(1)_$(2)_OUT)/$(2)_slow.spef HANDOFF_SDC=$$< \
 		$$(HANDOFF_SESSION) $$(HANDOFF_TCL) > $$(@:.txt=.log) 2>&1 || true
@@ -81,7 +90,7 @@ HANDOFF_ENTRIES += $(1)|$(2)|gds|-|$$(call HANDOFF_GDS_$(1),$(2)) $(1)|$(2)|netl
 	$$(foreach mode,$$(HANDOFF_MODES),$(1)|$(2)|sdc|$$(mode)|$$($(1)_$(2)_DB)/6_final.odb)
 endef
 
-$(foreach stage,$(HANDOFF_STAGES),$(foreach level,$(HANDOFF_LEVELS),$(eval $(call HANDOFF_LEVEL,$(stage),$(level)))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach stage,$(HANDOFF_STAGES_$(level)),$(eval $(call HANDOFF_LEVEL,$(stage),$(level)))))
 
 # the quadrant's abstract and timing views as the top reads them
 define HANDOFF_QUADRANT
@@ -102,7 +111,7 @@ HANDOFF_ENTRIES += $(1)|quadrant|lef|-|$$(HANDOFF_VIEWS_$(1))/quadrant.lef \
 	$$(foreach corner,$$(HANDOFF_CORNERS),$(1)|quadrant|liberty|$$(corner)|$$(HANDOFF_VIEWS_$(1))/quadrant_$$(corner).lib)
 endef
 
-$(foreach stage,$(HANDOFF_STAGES),$(eval $(call HANDOFF_QUADRANT,$(stage))))
+$(foreach stage,$(HANDOFF_STAGES_quadrant),$(eval $(call HANDOFF_QUADRANT,$(stage))))
 
 # the top's abstract, written from its routed database
 define HANDOFF_TOP_LEF
@@ -117,7 +126,7 @@ $$(HANDOFF)/$(1)/spike_router/spike_router.lef: $$(call HANDOFF_DB_$(1),spike_ro
 HANDOFF_ENTRIES += $(1)|spike_router|lef|-|$$(call HANDOFF_DB_$(1),spike_router)/6_final.odb
 endef
 
-$(foreach stage,$(HANDOFF_STAGES),$(eval $(call HANDOFF_TOP_LEF,$(stage))))
+$(foreach stage,$(HANDOFF_STAGES_spike_router),$(eval $(call HANDOFF_TOP_LEF,$(stage))))
 
 # Parasitics of each corner. The flow leaves no typical file before the ECO,
 # so that one is scaled here from the nominal extraction by the flow's own
@@ -132,7 +141,8 @@ $$(HANDOFF)/$(1)/$(2)/$(2)_%.spef: $$(call HANDOFF_DB_$(1),$(2))/6_final_%.spef
 HANDOFF_ENTRIES += $$(foreach corner,$$(HANDOFF_CORNERS),$(1)|$(2)|spef|$$(corner)|$$(call HANDOFF_DB_$(1),$(2))/6_final_$$(corner).spef)
 endef
 
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call HANDOFF_SPEF,eco,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach stage,$(filter-out pre_eco,$(HANDOFF_STAGES_$(level))),\
+	$(eval $(call HANDOFF_SPEF,$(stage),$(level)))))
 
 define HANDOFF_SPEF_PRE
 $$(HANDOFF)/pre_eco/$(1)/$(1)_typ.spef: $$(call HANDOFF_DB_pre_eco,$(1))/6_final.odb $$(HANDOFF_ROOT)/flow/spef_corner.py
@@ -155,15 +165,36 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call HANDOFF_SPEF_PRE,$(level))))
 
-# ports by edge and layer from both stages' DEFs, and the banned cells in
-# both stages' netlists
+# The fix leaves the quadrant as the ECO made it, so the quadrant's views of
+# that stage are copies of the ECO's delivered files. The fixed top's folder
+# then holds every view that the chip reads with it, and the manifest shows
+# the same hashes as the ECO's rows. Their SDC was read back in the ECO's stage.
+HANDOFF_FIX_QUADRANT = quadrant.gds quadrant.lef quadrant.v \
+	$(foreach corner,$(HANDOFF_CORNERS),quadrant_$(corner).spef quadrant_$(corner).lib) \
+	$(foreach mode,$(HANDOFF_MODES),quadrant_$(mode).sdc)
+
+$(addprefix $(HANDOFF)/fix/quadrant/,$(HANDOFF_FIX_QUADRANT)): $(HANDOFF)/fix/quadrant/%: $(HANDOFF)/eco/quadrant/%
+	mkdir -p $(@D)
+	cp $< $@.tmp
+	test -s $@.tmp
+	mv $@.tmp $@
+
+HANDOFF_FILES += $(addprefix $(HANDOFF)/fix/quadrant/,$(HANDOFF_FIX_QUADRANT))
+HANDOFF_ENTRIES += fix|quadrant|gds|-|$(HANDOFF)/eco/quadrant/quadrant.gds fix|quadrant|lef|-|$(HANDOFF)/eco/quadrant/quadrant.lef \
+	fix|quadrant|netlist|-|$(HANDOFF)/eco/quadrant/quadrant.v \
+	$(foreach corner,$(HANDOFF_CORNERS),fix|quadrant|spef|$(corner)|$(HANDOFF)/eco/quadrant/quadrant_$(corner).spef \
+		fix|quadrant|liberty|$(corner)|$(HANDOFF)/eco/quadrant/quadrant_$(corner).lib) \
+	$(foreach mode,$(HANDOFF_MODES),fix|quadrant|sdc|$(mode)|$(HANDOFF)/eco/quadrant/quadrant_$(mode).sdc)
+
+# ports by edge and layer from every stage's DEF, each stage's pins against
+# the stage before, and the banned cells in every stage's netlist
 define HANDOFF_REPORT
-$$(HANDOFF_WORK)/ports_$(1).txt: $$(call HANDOFF_DEF_pre_eco,$(1)) $$(call HANDOFF_DEF_eco,$(1)) $$(HANDOFF_SCRIPT)
+$$(HANDOFF_WORK)/ports_$(1).txt: $(foreach stage,$(HANDOFF_STAGES_$(1)),$(call HANDOFF_DEF_$(stage),$(1))) $$(HANDOFF_SCRIPT)
 	mkdir -p $$(@D)
 	python3 $$(HANDOFF_SCRIPT) ports $$(filter %.def,$$^) > $$@.tmp || { cat $$@.tmp; exit 1; }
 	mv $$@.tmp $$@
 
-$$(HANDOFF_WORK)/cells_$(1).txt: $$(HANDOFF)/pre_eco/$(1)/$(1).v $$(HANDOFF)/eco/$(1)/$(1).v \
+$$(HANDOFF_WORK)/cells_$(1).txt: $(foreach stage,$(HANDOFF_STAGES_$(1)),$$(HANDOFF)/$(stage)/$(1)/$(1).v) \
 		$$(HANDOFF_ROOT)/eco/kit/banned_cells.txt $$(HANDOFF_SCRIPT)
 	mkdir -p $$(@D)
 	python3 $$(HANDOFF_SCRIPT) cells --banned $$(HANDOFF_ROOT)/eco/kit/banned_cells.txt $$(filter %.v,$$^) > $$@.tmp
@@ -215,3 +246,15 @@ handoff-readback-bad: $(pre_eco_quadrant_OUT)/quadrant_func.sdc $(pre_eco_quadra
 	! python3 $(HANDOFF_SCRIPT) readback --allow $(HANDOFF_ALLOWED_WARNINGS) -- $(HANDOFF_READBACK_BAD)/readback.log > $(HANDOFF_READBACK_BAD)/readback.txt
 	grep "^FAIL unmatched" $(HANDOFF_READBACK_BAD)/readback.txt | diff - $(HANDOFF_CASES)/expected_readback.txt
 	@echo "readback fails on the two unmatched names, as expected"
+
+# the fixed top's DEF with one pin moved along its edge and another put on
+# another layer; passes when the port report fails on exactly those two pins
+HANDOFF_PORTS_BAD = $(HANDOFF_WORK)/ports_bad
+.PHONY: handoff-ports-bad
+handoff-ports-bad:
+	mkdir -p $(HANDOFF_PORTS_BAD)
+	python3 $(HANDOFF_CASES)/move_pins.py $(call HANDOFF_DEF_fix,spike_router) $(HANDOFF_PORTS_BAD)/spike_router.def
+	! python3 $(HANDOFF_SCRIPT) ports $(call HANDOFF_DEF_eco,spike_router) $(HANDOFF_PORTS_BAD)/spike_router.def \
+		> $(HANDOFF_PORTS_BAD)/ports.txt
+	grep "^FAIL" $(HANDOFF_PORTS_BAD)/ports.txt | cut -d' ' -f1-3 | diff - $(HANDOFF_CASES)/expected_ports.txt
+	@echo "port report fails on the moved pin and the pin on another layer, as expected"

@@ -7,7 +7,7 @@ import re
 import subprocess
 import sys
 
-STAGES = ["pre_eco", "eco"]
+STAGES = ["pre_eco", "eco", "fix"]
 LEVELS = ["quadrant", "spike_router"]
 CORNERS = ["slow", "typ", "fast"]
 MODES = ["func", "shift"]
@@ -250,16 +250,22 @@ def ports(args):
               f"{' '.join(f'{layer}:{count}' for layer, count in sorted(layers.items()))}\t"
               f"{min(where):.2f}\t{max(where):.2f}")
 
-    # the pins of every other DEF against the first
-    first = {(pin["name"], tuple(pin["layers"]), tuple(pin["places"])) for pin in pins}
+    # the outline and pins of every DEF against the one before it
     status = 0
+    previous, previous_die, previous_pins = args.defs[0], die, pins
     for other in args.defs[1:]:
         other_die, other_pins = def_pins(other)
+        first = {(pin["name"], tuple(pin["layers"]), tuple(pin["places"])) for pin in previous_pins}
         second = {(pin["name"], tuple(pin["layers"]), tuple(pin["places"])) for pin in other_pins}
-        same = first == second and other_die == die
-        print(f"{other}: outline and pins {'equal to' if same else 'differ from'} the first, "
-              f"{len(first ^ second)} pins differ")
+        names = sorted({name for name, _, _ in first ^ second})
+        if other_die != previous_die:
+            print(f"FAIL outline of {other} differs from {previous}")
+        for name in names:
+            print(f"FAIL pin {name} of {other} differs from {previous}")
+        same = not names and other_die == previous_die
+        print(f"{other}: outline and pins {'equal to' if same else 'differ from'} {previous}, {len(names)} pins differ")
         status |= 0 if same else 1
+        previous, previous_die, previous_pins = other, other_die, other_pins
     return status
 
 

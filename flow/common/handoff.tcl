@@ -43,14 +43,19 @@ if {$task eq "readback"} {
   read_sdc $::env(HANDOFF_SDC)
   puts "handoff end sdc"
 
-  # drivers without parasitics, with their loads
+  # drivers without parasitics, with their loads; an open output, such as an
+  # unused spare's, has a null net and no loads
   with_output_to_variable text { report_parasitic_annotation -report_unannotated }
   foreach line [split $text "\n"] {
     set name [string trim $line]
     if {$name eq "" || [string match "Found *" $name]} {
       continue
     }
-    set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == input"]
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    set loads {}
+    if {$net ne "NULL"} {
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    }
     puts "handoff unannotated $name [llength $loads]"
   }
 
