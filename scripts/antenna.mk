@@ -62,7 +62,9 @@ antenna-strict: antenna-deck
 
 # The top without the diodes that the router places at the quadrants' edges.
 # Passes when the check fails and every violation lies on a gate whose net
-# crosses a quadrant's edge. The deck and report cases below run first.
+# crosses a quadrant's edge or held one of the removed diodes (a repair buffer
+# can come between an edge net's gate and the edge after the diodes are
+# placed). The deck and report cases below run first.
 ANTENNA_BAD = $(ANTENNA_BUILD)/bad
 ANTENNA_LEF = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
@@ -75,7 +77,7 @@ antenna-strict-bad: antenna-deck-bad antenna-report-bad antenna-deck
 	$(ANTENNA_PYTHON) $(ANTENNA_ROOT)/scripts/antenna_locate.py --report $(ANTENNA_BAD)/run/antenna.lyrdb \
 		--gds $(ANTENNA_BAD)/run/input.gds --top spike_router \
 		--top-def $(ANTENNA_ROOT)/build/spike_router/final.def --quadrant-def $(ANTENNA_ROOT)/build/quadrant/final.def \
-		--lef $(ANTENNA_LEF) --require-edge > $(ANTENNA_BAD)/located.txt; \
+		--lef $(ANTENNA_LEF) --require-edge --removed $(ANTENNA_BAD)/removed.txt > $(ANTENNA_BAD)/located.txt; \
 		status=$$?; cat $(ANTENNA_BAD)/located.txt; exit $$status
 	@echo "strict antenna check fails on the top without its edge diodes as expected"
 

@@ -108,6 +108,10 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--require-edge", action="store_true",
                         help="fail unless there are violations and each lies on a net across a quadrant's edge")
+    parser.add_argument("--removed",
+                        help="the edge diodes taken out, one instance name first on each line; a net that held one "
+                             "counts with the nets across the edge, since a repair buffer may have come between "
+                             "the diode's gate and the edge after the diode was placed")
     args = parser.parse_args()
 
     counts, items, problems = read(args.report)
@@ -133,6 +137,16 @@ def main():
     top_edge = {net for (instance, _), net in top.pins.items() if instance in partitions}
     if args.top == args.quadrant_cell:
         top_edge = set(top.ports)
+    diode_nets = set()
+    if args.removed:
+        removed = [line.split()[0] for line in open(args.removed) if line.strip()]
+        if not removed:
+            sys.exit(f"antenna_locate: no diodes listed in {args.removed}")
+        nets = {instance: net for (instance, _), net in top.pins.items()}
+        missing = [name for name in removed if name not in nets]
+        if missing:
+            sys.exit(f"antenna_locate: {len(missing)} removed diodes not in {args.top_def}, such as {missing[0]}")
+        diode_nets = {nets[name] for name in removed} - top_edge
 
     total = 0
     on_edge = 0
@@ -140,11 +154,11 @@ def main():
         for centre, others in markers:
             total += 1
             point = db.Point(round(centre[0] / layout.dbu), round(centre[1] / layout.dbu))
-            where, level, edge = args.top, top, top_edge
+            where, level, edge, held = args.top, top, top_edge, diode_nets
             candidates = top.instances_at(point)
             for name, instance in candidates:
                 if quadrant is not None and instance.cell.name == args.quadrant_cell:
-                    where, level, edge = name, quadrant, quadrant.ports
+                    where, level, edge, held = name, quadrant, quadrant.ports, set()
                     point = instance.cplx_trans.inverted() * point
                     candidates = quadrant.instances_at(point)
                     break
@@ -157,16 +171,18 @@ def main():
                 continue
             name, instance = cells[0]
             nets = level.inputs.get(name, [])
-            crossing = [net for _, net in nets if net in edge]
+            crossing = [net for _, net in nets if net in edge or net in held]
             if crossing:
                 on_edge += 1
-            listed = " ".join(f"{pin}={net}{' (edge)' if net in edge else ''}" for pin, net in nets)
+            listed = " ".join(f"{pin}={net}{' (edge)' if net in edge else ' (edge diode)' if net in held else ''}"
+                              for pin, net in nets)
             print(f"{text} cell {name} ({instance.cell.name}) inputs {listed} {' '.join(others)}".rstrip())
 
-    print(f"violations {total}, on a cell with an input across a quadrant's edge {on_edge}")
+    print(f"violations {total}, on a cell with an input across a quadrant's edge or on a net of a removed "
+          f"edge diode {on_edge}" + (f" ({len(diode_nets)} such nets not across the edge)" if args.removed else ""))
     if args.require_edge:
         if total and on_edge == total:
-            print("LOCATE PASS every violation lies on a net across a quadrant's edge")
+            print("LOCATE PASS every violation lies on a net across a quadrant's edge or on a net of a removed edge diode")
         else:
             print("LOCATE FAIL violations are missing or lie away from the quadrants' edges")
             sys.exit(1)
