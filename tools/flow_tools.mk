@@ -6,6 +6,8 @@ PNR_ARGS = -exit -no_init -no_splash -threads $(NUM_CORES)
 # the metal-only fix: the router's own command that keeps the changed nets
 # below the held layers
 FIX_ROUTE_HOOK = $(FLOW_ROOT)/tools/fix_route.tcl
+# and its own option that checks the spliced layout without routing it
+FIX_CHECK_HOOK = $(FLOW_ROOT)/tools/fix_check.tcl
 
 # The router's hold repair also pads ends that already meet the margin unless
 # told otherwise; on the top's global routes that took 1,508 buffers where 352
