@@ -12,6 +12,7 @@ FIX_BOTTOM_LAYER = Metal2
 FIX_TOP_LAYER = Metal4
 FIX_HELD_TOP_LAYER = Metal5
 FIX_ROUTE_HOOK ?=
+FIX_CHECK_HOOK ?=
 
 FIX_KIT = $(BUILD)/kit
 FIX_PLATFORM = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
@@ -38,7 +39,7 @@ STAMP_INPUTS_$(FIX_TAG)-route = $(addprefix $(FIX_LAYOUT)/,trimmed.def changed_n
 	$(FIX_SCRIPTS)/route.tcl $(FIX_LEFS) $(FIX_ROUTE_HOOK)
 STAMP_INPUTS_$(FIX_TAG)-splice = $(addprefix $(FIX_LAYOUT)/,trimmed.def routed.def changed_nets.txt kept_nets.txt held_branches.txt) \
 	$(FIX_SCRIPTS)/splice.py
-STAMP_INPUTS_$(FIX_TAG)-load = $(FIX_LAYOUT)/spliced.def $(FIX_START)6_final.sdc $(FIX_SCRIPTS)/load.tcl $(FIX_LEFS)
+STAMP_INPUTS_$(FIX_TAG)-load = $(FIX_LAYOUT)/spliced.def $(FIX_START)6_final.sdc $(FIX_SCRIPTS)/load.tcl $(FIX_LEFS) $(FIX_CHECK_HOOK)
 $(BUILD)/stamps/$(FIX_TAG)-trim.sha: $(FIX_LAYOUT)/patched.def
 $(BUILD)/stamps/$(FIX_TAG)-route.sha: $(FIX_LAYOUT)/trimmed.def
 $(BUILD)/stamps/$(FIX_TAG)-splice.sha: $(FIX_LAYOUT)/routed.def
@@ -100,7 +101,8 @@ $(FIX_LAYOUT)/spliced.def: $(BUILD)/stamps/$(FIX_TAG)-splice.sha
 # load: the spliced layout as the filled database of the flow variant fix
 $(FIX_RESULTS)/6_1_fill.odb: $(BUILD)/stamps/$(FIX_TAG)-load.sha
 	mkdir -p $(@D)
-	$(call fix_step,load.tcl,load.log,FIX_LEFS="$(FIX_LEFS)" FIX_SPLICED_DEF=spliced.def FIX_CHECK_DRC=spliced_drc.rpt FIX_FILL_ODB=$@)
+	$(call fix_step,load.tcl,load.log,FIX_LEFS="$(FIX_LEFS)" FIX_SPLICED_DEF=spliced.def FIX_CHECK_DRC=spliced_drc.rpt \
+		FIX_CHECK_HOOK=$(FIX_CHECK_HOOK) FIX_FILL_ODB=$@)
 	cp $(FIX_START)6_final.sdc $(FIX_RESULTS)/6_1_fill.sdc
 	cp $(FIX_START)6_final.sdc $(FIX_RESULTS)/6_final.sdc
 
