@@ -58,14 +58,14 @@ module spike_router_tb;
   localparam int STREAM_DMA = 2;
   localparam int STREAM_RESET = 3;
 
-  // ports
-
+  // ports; the resets start released and bring_up asserts them, so that every
+  // asynchronous reset falls once, which a two-state start may otherwise skip
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic dma_clk = 1'b0;
-  logic dma_rst_n = 1'b0;
+  logic dma_rst_n = 1'b1;
   logic reg_clk = 1'b0;
-  logic reg_rst_n = 1'b0;
+  logic reg_rst_n = 1'b1;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
@@ -1466,7 +1466,7 @@ module spike_router_tb;
 
   task automatic bring_up();
     logic [31:0] value;
-    rst_n = 1'b0;
+    #(120.0) rst_n = 1'b0;  // after two reg_clk edges, which load the synchronizers
     reg_rst_n = 1'b0;
     dma_rst_n = 1'b0;
     #(100.0);
