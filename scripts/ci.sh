@@ -28,7 +28,6 @@ step function-quadrant signoff run signoff/quadrant.toml --only lock,design,benc
 step function-spike_router signoff run signoff/spike_router.toml --only lock,design,bench,coverage,mutants --out build/ci/function-spike_router -j 8
 step unit-benches make unit
 step fix-rtl make fix-rtl fix-rtl-bad fix-tb fix-tb-bad
-step fix-function signoff run signoff/spike_router_fix.toml --only lock,design,bench --out build/ci/function-spike_router_fix -j 8
 step fix-unit make fix-unit fix-bench
 step fix-bench-bad make fix-bench-bad
 step fix-synth make fix-synth fix-registers fix-registers-bad fix-equivalence
@@ -67,6 +66,8 @@ step spare-check make -k spare-check-quadrant spare-check-spike_router spare-che
 step spare-check-bad make spare-check-bad
 
 # the metal-only fix of the top on its spares, and its own checks
+# (the fixed top's sign-off reads the updated kit's Liberty)
+step fix-function signoff run signoff/spike_router_fix.toml --only lock,design,bench --out build/ci/function-spike_router_fix -j 8
 step fix make fix fix-timing
 step fix-checks make -k spare-check-fix fix-layout-equivalence fix-splice-bad
 step fix-frozen signoff run signoff/spike_router_fix.toml --only frozen --out build/ci/fix-frozen
