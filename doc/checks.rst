@@ -529,8 +529,12 @@ the diodes that its global-routing script places at the quadrants' edges.
 instances named ``block_diode_*``. ``scripts/antenna_locate.py`` then finds the
 standard cell under each marker in the GDS and its input nets in both levels'
 ``final.def``. Every marker must lie on a cell with an input on a net across a
-quadrant's edge. At the top that is a net that reaches a quadrant instance, and
-inside a quadrant a net of one of its ports. The target first runs two smaller
+quadrant's edge, or on a net that held one of the removed diodes. At the top
+a net across the edge is one that reaches a quadrant instance, and inside a
+quadrant a net of one of its ports. A net of a removed diode that is not
+across the edge is one where a repair buffer came between the edge and the
+diode's gate after the diodes were placed; on the base of release 1.1, 8 of
+226 markers lie on such a net. The target first runs two smaller
 cases. ``alter_deck.py`` changes each edited text of the kit's deck in turn,
 and the deck must not be written from any of the copies. ``break_report.py``
 writes a truncated copy of the quadrant's clean report, one without the rule
@@ -551,3 +555,81 @@ ECO's parasitics of each corner. The tick barrier after the ECO is covered by
 the sign-off's netlist simulations of the testbench, which asserts it in every
 run. ``make kit-check`` compares the updated kit with the installed one, as the
 Kit-update ECO chapter describes.
+
+Spare cells
+-----------
+
+``make spare-check`` runs ``scripts/spare_check.py`` on five layouts: each
+level before and after the kit-update ECO, and the top after its metal-only
+fix. It reads the level's DEF, its netlist and the cells' LEF, and prints one
+``PASS`` or ``FAIL`` row per item:
+
+- ``names``, ``spares_KIND`` and ``groups``: every instance named
+  ``spare_COLUMN_ROW_KIND`` belongs to a group, each kind is of its stated cell,
+  and every group holds its whole set (the port strips' groups their smaller
+  set);
+- ``area``: the spares' cell area against all cells of the level, fill, decap,
+  taps and diodes left out, at most 3%;
+- ``spares_netlist``: the netlist holds every spare of the layout but the
+  physical-only diodes;
+- ``tied_netlist``, ``open_netlist``, ``tied_database`` and ``open_database``:
+  in both the netlist and the DEF every spare input is on its own group's tie
+  net and every output is without a load;
+- ``flops_netlist`` and ``flops_database``: each spare flop has its data input
+  on the group's low tie, its clock from the tree of ``clk``, its scan enable
+  on the level's scan enable and its scan input and output in a chain, where
+  the chain is traced through buffers and inverters to the next flop;
+- ``tie_nets_*``: each tie net is driven by its group's tie cell and reaches
+  no cell outside the group;
+- ``distance_KIND``: the farthest logic cell from the nearest spare of each
+  kind, by Manhattan distance between cell centres, at most 150 um. A cell
+  whose nearest group is one of the port strips' smaller groups is judged only
+  for the kinds that those groups hold, and the farthest distance of the
+  others is printed beside the item;
+- ``used``, after the fix: each spare that the patch took is at its place and
+  of its cell in the layout that the fix started from. Its inputs and output
+  are left out of the tie and load items, and the distance items also give
+  the figure without the used spares.
+
+A DEF or netlist that cannot be read, or a line of it that is not understood,
+stops the check with a failure. ``make spare-check-bad`` breaks a copy of the
+quadrant's DEF and netlist (``tests/cases/spares/break_spares.py``): one spare
+input on a logic net, one spare output with a load, one whole group removed
+and one flop's data input left open. It passes only when the check fails on
+exactly the items in ``tests/cases/spares/expected_failures.txt``.
+
+Checks of the metal-only fix
+----------------------------
+
+The fix's own checks, each in ``make signoff``:
+
+- ``make fix-registers``: the register, latch and clock-gate names of the base
+  top's synthesized netlist and the changed one are the same, since the
+  equivalence items pair registers by name. ``make fix-registers-bad`` renames
+  one register in a copy and must fail.
+- ``make fix-equivalence`` and ``make fix-layout-equivalence``: the changed
+  RTL's synthesized netlist, and the fixed layout's netlist, each proved equal
+  to the changed RTL by the equivalence checker.
+- ``make fix-unit`` and ``make fix-bench``: the changed unit benches of the
+  fan-out lookup and register port, the lookup again with 16 slots, and the
+  top testbench's ``delay_zero`` run and basic runs on the changed RTL.
+  ``make fix-bench-bad`` runs the changed benches on the base RTL, where each
+  must fail on the change, and ``make fix-bench-parts-bad`` undoes each part
+  of the change alone (the keep terms, the stored delay, the count condition,
+  the ``ID``) on a copy of the changed RTL, where the ``delay_zero`` run must
+  fail on each.
+- ``make fix-rtl-bad`` and ``make fix-tb-bad``: the RTL and testbench patches
+  must apply exactly, and a hunk moved by three lines must fail.
+- ``make fix-report``: the patch table, the rerouted nets by layer and the
+  timing before and after the fix (see the Kit-update ECO chapter).
+- ``make legal-fix``: the router's legality check of the fixed top's DEF, which
+  stands in for the sign-off's placement item.
+- ``make fix-splice-bad``: the splice of the fix's route must refuse a changed
+  net routed on Metal5, a held net with wiring, a kept wire above Metal4 that
+  the route lost, and a changed net without wiring.
+
+The sign-off's mutant items draw their mutants from the whole RTL. In the
+default draw and in the draws of seeds 2 to 16 of the fixed top's
+configuration (record ``mutants-4``), none fell on the changed lines; those lines are covered by
+``make fix-bench-parts-bad`` instead, which undoes each part of the change
+and sees the ``delay_zero`` run fail.

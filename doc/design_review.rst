@@ -225,3 +225,40 @@ the budgets.
      - The fixed top carries the same placement tool row, with the router's
        legality check standing in.
      - ``make legal-fix``; the pending list
+   * - R11-6
+     - On the base of release 1.1 the stored delay bit's old net reaches its
+       FIFO data inputs over a Metal5 trunk, which the new net takes over.
+       The router joined the multiplexer at the trunk's nearest point and cut
+       back the rest as a dangling end, which changes Metal5 and Via4 (run
+       ``fix-1``).
+     - serious
+     - The route holds such a branch as special wiring of its net and routes
+       the new driver to the point where the branch was cut; the splice puts
+       the branch back as it was, and the loaded layout passes the router's
+       rule check.
+     - ``frozen`` item of the fixed top (Metal5 and Via4 unchanged); ``make
+       fix-splice-bad``; the DRC and LVS items of the fixed top
+   * - R11-7
+     - The top's port strips hold only the buffers of the core ports, and
+       full spare groups there would take the top's spares over 3% of its
+       cell area.
+     - minor
+     - The strips carry groups of nine simple kinds every 270 um; the other
+       six kinds (second inverter, AND2, OR2, MUX2, XOR2, flop) lie up to
+       943 um from a port buffer. Open: a patch of those kinds at a port
+       buffer must reach into the logic band.
+     - ``make spare-check`` prints the farthest distance of those kinds beside
+       each item; README weaknesses
+   * - R11-8
+     - The sign-off's netlist simulation starts every flop at a random value.
+       With the resets low from time zero, a start in which a reset
+       synchronizer begins low gives no falling edge, so a flop with an
+       asynchronous reset behind a closed clock gate keeps its start value;
+       the changed netlist failed every run from one start on the quadrant's
+       event data (run ``signoff-3``). Silicon holds such a flop by the
+       reset's level.
+     - minor
+     - The testbench starts with the resets released and asserts them after
+       120 ns, so every asynchronous reset falls once; its checks begin at the
+       reset's effect as before.
+     - ``gatesim`` item of every configuration; ``bench`` items

@@ -39,8 +39,10 @@ can be pointed at them.
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C``. The kit's standard-cell Liberty files and the flow
 platform's copies are not the same files. The kit's are revision 0.1.4, which
-synthesis reads, and the platform's are revision 0.1.3, which the layout flow
-and the project's timing checks read. They differ in pin capacitance, leakage,
+synthesis and the sign-off read, and the platform's are revision 0.1.3, which
+the layout flow and the project's timing checks read in release 1.0. From
+release 1.1 on, the flow, the ECO rounds, the views and the project's timing
+checks read the kit's revision as well. They differ in pin capacitance, leakage,
 some delay values, timing conditions and footprint names, but have the same 84
 cells and ``dont_use`` marks and give the same banned cells and replacements. Each therefore gets an updated copy of its own, so that
 a tool that is moved to the updated views sees no other change. The line
@@ -215,10 +217,10 @@ of the three corners, and freezes the ports, pins, pin order and outline
 against the signed-off DEF. ``make eco-check`` shows the macros' places and
 orientations unchanged and no banned cell left.
 
-Results
--------
+Results of release 1.0
+----------------------
 
-The figures are those of run ``signoff-2``, ``make signoff`` from a clean
+The figures of this section are those of release 1.0, run ``signoff-2``, ``make signoff`` from a clean
 checkout of commit ``cde4951``, whose ECO layouts are those of run ``eco-1``. Both levels pass every
 item of their sign-off after the ECO under the updated kit, in both modes,
 except the top's placement item, which stays open on the sign-off reader's
@@ -331,3 +333,183 @@ after the ECO. The update's TopMetal factor reaches the extraction rules, which
 the sign-off reads, but not the router's estimates inside the rounds, which
 read the technology stored in each database; the signals route on Metal1 to
 Metal5 only, so no estimate of a signal wire uses it.
+
+Release 1.1: spares and decap through the rounds
+------------------------------------------------
+
+The base of release 1.1 has spare-cell groups and decap at both levels (see
+the Integration chapter for their counts). Both are placed by the layout flow
+before the kit update and then carried through the ECO: a round removes only
+the plain fill cells (``sg13g2_fill_*``), never a decap cell, and refills with
+plain fill once it has legalized its own cells. Decap and spares are fixed in
+place, so the legalizer does not move them, and the round stops with an error
+if a spare's master, place or connections changed. Each round prints the
+decap count at its start and at its end and how many of them moved; in the
+ECO of release 1.1 both counts are equal at both levels and none moved. A
+spare flop is of the drive-2 kind that the updated kit allows, so the rounds
+have nothing to swap in a group.
+
+From release 1.1 on, the rounds read the kit's Liberty revision 0.1.4, as the
+sign-off does, and the hold repair of each round pads only endpoints that miss
+the 0.1 ns margin, rather than every endpoint below it. The base layouts read
+the same revision, so that the layouts, the ECO and the sign-off time the same
+tables.
+
+Metal-only fix of the top
+-------------------------
+
+Release 1.1 changes the top after the ECO in metal alone, on the spares of its
+base. The change request (Plan chapter and Interface chapter) makes a fan-out
+row of delay 0 deliver its entries with delay 1 in the next tick, keeps the
+register at 0x100A counting those rows, and makes ``ID`` read 0x5352_0002. The
+quadrant is untouched.
+
+The changed RTL is the base RTL with ``eco/fix/rtl.patch`` applied (``make
+fix-rtl``, into ``build/fix/rtl/``), and the changed benches likewise with
+``eco/fix/tb.patch``. The base configurations keep building from the
+committed RTL with the base's behaviour. ``make fix-synth`` synthesizes the
+changed RTL as a reference for the equivalence items; its netlist is not laid
+out.
+
+The stage
+~~~~~~~~~
+
+``make fix`` runs five scripted steps from the top's routed database after the
+ECO (``build/spike_router/orfs/results/ihp-sg13g2/spike_router/eco/6_final.odb``)
+into ``build/fix/spike_router/``. Each step waits on a hash of its inputs'
+content, so a step whose inputs did not change is not run again.
+
+1. ``eco/fix/patch.tcl`` finds the cut points from register names and logic
+   functions in the base netlist, maps each new gate onto the nearest free
+   spare of its kind, disconnects the spare's ties from the inputs it uses,
+   and moves the loads onto the new nets. Cells that lose their loads stay in
+   place. It writes the patch table, the changed nets and the moved pins.
+2. ``eco/fix/trim.py`` takes the wires off the changed nets. Where a changed
+   net has wire above Metal4 that led only to pins it lost, that branch goes
+   whole to the net that took the pins, and the step records where it was cut
+   and which pins it serves.
+3. ``eco/fix/route.tcl`` routes the changed nets in a scratch session read from
+   the DEF. Every other net is made special with its shapes as special wires,
+   which the router neither moves nor rips up, so neighbouring wires and clock
+   trunks stay where they are. A branch taken over with wire above Metal4 is
+   held as special wiring of its net, its pins are left out of the route, and
+   the new driver is routed to a pin at the point where the branch was cut; the
+   router would otherwise cut the branch back past the new driver, Metal5
+   included. The changed nets route on Metal2 to Metal4. The router's report
+   may hold only the held branch's pads on the pins it serves, which read as
+   shorts while those pins are out of the route.
+4. ``eco/fix/splice.py`` puts the changed nets' new wiring, and each held
+   branch as it was, into the trimmed DEF. It fails on a changed net routed
+   above Metal4, on a held net that comes back with wiring, on a kept wire
+   above Metal4 that the route lost, and on a changed net with pins but no
+   wiring (``make fix-splice-bad``).
+5. ``eco/fix/load.tcl`` reads the spliced DEF, checks placement, and runs the
+   router's rule check over the whole layout with every net joined, which must
+   find nothing. The stock flow's final report and GDS merge then extract the
+   result with the updated rules and write the database, DEF, netlist,
+   parasitics and GDS of the flow variant ``fix``.
+
+The whole stage takes under a minute.
+
+The patch
+~~~~~~~~~
+
+The patch is stated at its cut points rather than by copying the fan-in cones
+of the changed registers, which reach the fan-out lookup's FIFO write enables
+and would take hundreds of cells and delete base cells. Run ``fix-1`` (``make
+fix`` on the base of run ``layout-3``) used six spares: the
+tie-high of one group for the keep terms, two multiplexers, an AND2, and the
+tie-high cells of the multiplexers' own groups for their constant inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Spare
+     - Place (um)
+     - Inputs
+     - Output net
+     - Loads moved onto it
+   * - keep terms: the delay-not-zero term of the keep logic reads as true
+     - ``spare_09_01_tiehi``
+     - (1328.16, 793.80)
+     - (was ``_00547_``)
+     - ``spare_09_01_high``
+     - ``_07560_/C``, ``_07559_/C``
+   * - stored delay bit 0: a delay of 0 is stored as 1
+     - ``spare_10_01_mux2``
+     - (1468.80, 797.58)
+     - S = ``_00547_``, A1 = ``check_word[42]``, A0 = tie high
+     - ``fix_stored_delay_0``
+     - ``_13570_/A``, ``_14016_/A``, ``eco_and_1552/A``, ``_13906_/A2``
+   * - ``ID`` bit 0 cleared on a read of 0x1000
+     - ``spare_05_00_and2``
+     - (780.00, 657.72)
+     - A = ``_01006_``, B = ``_01394_``
+     - ``fix_id_bit_0``
+     - ``read_data[0]`` register's D
+   * - ``ID`` bit 1 set on a read of 0x1000
+     - ``spare_04_00_mux2``
+     - (628.80, 661.50)
+     - S = ``_01394_``, A1 = ``_01076_``, A0 = tie high
+     - ``fix_id_bit_1``
+     - ``read_data[1]`` register's D
+
+The register at 0x100A is left as it was: its count condition still takes the
+original delay term ``_00547_``, so it counts delay-0 rows as before.
+The tie cells ``spare_04_00_tiehi`` and ``spare_10_01_tiehi`` feed the
+multiplexers' constant inputs from their own groups.
+
+Nets rerouted and masks changed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Fourteen nets were routed again: the five new or re-tied outputs, the patch's
+input nets and the spares' tie nets whose pins changed. All new wire lies on
+Metal2 to Metal4 with Via1 to Via3. One net keeps Metal5 without changing it:
+``check_word[42]`` reached the four FIFO data inputs of delay bit 0 over a
+Metal5 trunk of 167.6 um, which now belongs to ``fix_stored_delay_0``. The
+trunk is held as it was, and the multiplexer's output is routed on Metal3 and
+Metal4 (185.7 um) to the trunk's far end, where it was cut from
+``check_word[42]``. That costs a longer net than a direct route, but leaves
+Metal5 and Via4 exactly as they were.
+
+The sign-off's frozen item of the fixed top (configuration
+``spike_router_fix``, start = the ECO's DEF) reported in run ``fix-1``: 0
+cells added, 0 removed, 0 resized, 0 moved, 14 nets rerouted, and no change to
+the base layers, pins, pin order, outline, Metal5, Via4, TopVia1, TopMetal1,
+TopVia2 or TopMetal2.
+
+Timing of the touched paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make fix-timing`` times the database before and after the fix in both modes,
+one corner a session, with the updated Liberty and the extracted parasitics of
+each corner, and reports the endpoints of every path through a changed net or
+a gate with a moved input, and every endpoint of the design. In run ``fix-1``
+the 275 touched endpoints in the ``func`` mode had:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After
+   * - setup, slow corner
+     - +2.199 ns
+     - +1.651 ns
+   * - hold, slow corner
+     - +0.764 ns
+     - +0.726 ns
+   * - setup, fast corner
+     - +6.080 ns
+     - +5.894 ns
+   * - hold, fast corner
+     - +0.260 ns
+     - +0.247 ns
+
+The worst touched setup path after the fix is the ``ID`` bit 0 into
+``read_data[0]`` (+1.651 ns); the stored delay bit's longer net leaves +5.113
+ns into ``storage[1][42]``. Over every endpoint, setup (+0.590 ns slow) and
+hold (+0.095 ns fast) are the same before and after in both modes, so no
+untouched endpoint moved. The sign-off's own figures of the fixed top are in
+the README.

@@ -8,7 +8,11 @@ Metal3, Metal4 or Metal5. This chapter gives what the chip team must provide,
 what it can rely on and where the views are. The port and strap figures were
 read from both stages' DEFs by ``make handoff`` at commit ``cb280ee``, the run
 that wrote the manifest of the views. That run found the outline and every
-pin the same before and after the kit-update ECO, at both levels.
+pin the same before and after the kit-update ECO, at both levels. Release 1.1
+keeps the outline, pins, macro places and supply grid of release 1.0; its run
+``signoff-4`` found the outline and every pin the same before and after the
+ECO and after the top's metal-only fix. Figures that name commit ``cb280ee``
+are those of release 1.0; the last section gives those of release 1.1.
 
 Ports
 -----
@@ -404,7 +408,11 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels, before and after the ECO,
-to ``build/handoff/STAGE/LEVEL/``, where ``STAGE`` is ``pre_eco`` or ``eco``.
+and of the top after its metal-only fix, to ``build/handoff/STAGE/LEVEL/``,
+where ``STAGE`` is ``pre_eco``, ``eco`` or ``fix``. The fix leaves the
+quadrant as the ECO made it, so ``build/handoff/fix/quadrant/`` holds copies
+of the ECO's quadrant views, and the manifest lists them with the ECO's
+files as their source.
 It depends on the routed layouts that ``make layouts`` builds and redoes
 none that is current. A view that is missing or empty stops the run.
 
@@ -436,7 +444,9 @@ none that is current. A view that is missing or empty stops the run.
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - a timing session on the routed database with the slow corner's
        libraries and parasitics, in which the project's constraints are
-       sourced in the mode and written as plain SDC
+       sourced in the mode and written as plain SDC; before the ECO the
+       session reads the kit's standard-cell Liberty, and after the ECO and
+       the fix the updated kit's, as the layouts of each stage do
 
 The hand-off holds no timing model of the top. The chip times the block from
 its netlist, parasitics and SDC, with the quadrant's Liberty views for the
@@ -449,7 +459,8 @@ fails on any name that is not found.
 corner or mode, path, size and SHA-256, the file or database it came from,
 and the commit of the checkout (``+modified`` where ``flow/``, ``eco/``,
 ``constraints/`` or ``rtl/`` differ from it). The run at commit ``cb280ee``
-listed 38 views, 19 per stage. ``make handoff-check`` reads the manifest back
+listed 38 views, 19 per stage; that of release 1.1 (run ``signoff-4``) lists
+57, 19 for each of the three stages. ``make handoff-check`` reads the manifest back
 and fails on a missing file, a size or hash that differs, or a view of the
 expected set that is not listed.
 
@@ -486,3 +497,80 @@ and decap cells aside, the quadrant grew from 10,493 to 12,329 and the top
 from 17,442 to 19,987. Each split AND-OR-invert cell adds one instance, which
 accounts for 1,511 and 1,715 of the growth, and the rest came from the ECO's
 repair.
+
+Release 1.1: spare cells, decap and the fixed top
+-------------------------------------------------
+
+From release 1.1 both levels carry spare-cell groups and decap, placed by the
+layout flow before the kit update and kept through the ECO (see the Kit-update
+ECO chapter). The figures below are from the DEFs that ship, as ``make
+measure``, ``make eco-measure`` and ``make spare-check`` read them in run
+``layout-3`` and its ECO, run ``eco-2``.
+
+A spare group holds NAND2, NOR2, two inverters, a buffer, AND2, OR2, MUX2,
+XOR2, AOI21, OAI21, a scan flop of the design's kind at the updated kit's
+drive 2, tie-low, tie-high and an antenna diode (15 cells, 186.9 um2), the
+kinds that a patch of a few gates needs, with a diode because a metal-only fix
+cannot add one. Groups stand at the centre of every square of a grid of about
+140 um that holds rows, so that each logic cell has each kind within about
+150 um. Every spare is named ``spare_COLUMN_ROW_KIND``, its inputs are on its
+group's tie nets and its output is open. The spare flop is clocked from the
+tree of ``clk`` with its data input tied low and stands in a scan chain, so
+full scan holds and a later use is a change of data connections alone. The
+top's north and south port strips, rows along the die's edges that hold only
+the core ports' buffers, carry smaller groups of nine kinds (the tie cells,
+the diode, NAND2, NOR2, one inverter, the buffer, AOI21 and OAI21) every 270
+um, which keeps the top's spares under 3% of its cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Quadrant
+     - Top
+   * - spare groups
+     - 34
+     - 64 (44 on the grid, 20 in the port strips)
+   * - spare cells
+     - 510 (34 of each kind)
+     - 840
+   * - spare area, share of the cell area (fill and decap left out)
+     - 6,354 um2, 2.51%; 2.36% after the ECO
+     - 9,529 um2, 2.94%; 2.78% after the ECO
+   * - farthest logic cell from a spare of each kind
+     - 137.3 um
+     - 138.1 um; for the 1,257 port-strip cells (1,337 after the ECO) 138.1
+       um for the strip's nine kinds and up to 943.3 um for the other six
+   * - decap cells
+     - 7,030 (6,416 ``sg13g2_decap_8``, 614 ``sg13g2_decap_4``)
+     - 8,390 (7,544 ``sg13g2_decap_8``, 846 ``sg13g2_decap_4``)
+   * - decap capacitance
+     - 238.8 pF
+     - 283.0 pF
+   * - decap area
+     - 85,944 um2
+     - 101,955 um2
+   * - decap leakage, typical corner
+     - 5.32 uW
+     - 6.30 uW
+
+The decap counts are the same before and after the ECO at both levels, and
+the fixed top keeps the ECO's. The capacitance of each decap cell comes from
+an AC analysis of the kit's netlist with the typical models at 1.2 V (``make
+decap-values``): 35.5 fF for ``sg13g2_decap_8`` and 17.9 fF for
+``sg13g2_decap_4``. Decap goes in before detailed routing, where the grid's
+drop is largest first, up to ten times the capacitance that the clock network
+switches at an edge and at most half of the free row area, and strips of
+fewer than ten rows take none. Decap placed as fill after routing breaks the
+kit's Metal1 spacing rule M1.b; placed before routing, it routes clean, and
+the sign-off's DRC item passes on both levels.
+
+The metal-only fix of the top (Kit-update ECO chapter) changes the top's
+``ID`` to 0x5352_0002 and the delivery of delay-0 fan-out rows. It changes no
+cell, port, pin or outline and leaves the quadrant as the ECO made it. Only
+Metal1 to Metal4 and Via1 to Via3 differ from the ECO's layout: the masks
+Metal5, Via4, TopVia1, TopMetal1, TopVia2 and TopMetal2 and every base layer
+are unchanged, as the sign-off's frozen item of the fixed top shows. A chip
+that has taken the ECO's base masks takes the fixed top's Metal1 to Metal4
+and Via1 to Via3 masks. The views of the fixed top are in
+``build/handoff/fix/``; those of its quadrants equal the ECO's.

@@ -14,7 +14,11 @@ a clean checkout, ``top-floorplan-1`` for the trials that led to the floorplan
 of ``route-1``, ``scan-shift-2`` for the scan check by flop order,
 ``antenna-1`` for the stricter antenna run, ``placement-reader-1`` for the case
 that reproduces the sign-off reader's fault, and ``hold-1`` for the breakdown
-of the hold buffers. From ``rc-corners-1`` on, the flow reads maximum RC at the
+of the hold buffers. ``layout-3``, ``eco-2`` and ``fix-1`` are the base of release
+1.1, its ECO and the top's metal-only fix, ``signoff-3`` a clean sign-off
+stopped on a netlist simulation, and ``signoff-4`` the whole sign-off of release
+1.1 from a clean checkout; ``mutants-4`` holds further mutant draws of the fixed
+top. From ``rc-corners-1`` on, the flow reads maximum RC at the
 slow corner and minimum RC at the fast corner. The ECO rows give the flow's
 timing after the second round, with the updated kit's Liberty and
 extraction.
@@ -152,3 +156,53 @@ extraction.
      - 0
      - 331,095 with the quadrant blocks' abstracts
      - :doc:`eco-1`
+   * - ``layout-3``
+     - quadrant
+     - routed, GDS; base of release 1.1 with spares and decap
+     - +1.444
+     - 0
+     - +0.100
+     - not read
+     - 0
+     - 252,857 (fill and decap left out)
+     - :doc:`layout-3`
+   * - ``layout-3``
+     - spike_router
+     - routed, GDS; base of release 1.1 with spares and decap
+     - +1.207
+     - 0
+     - +0.099
+     - not read
+     - 0
+     - 324,177 (fill and decap left out)
+     - :doc:`layout-3`
+   * - ``eco-2``
+     - quadrant
+     - kit-update ECO of ``layout-3``, two rounds, GDS
+     - +1.304
+     - 0
+     - +0.100
+     - not read
+     - 0
+     - 268,983 (fill and decap left out)
+     - :doc:`eco-2`
+   * - ``eco-2``
+     - spike_router
+     - kit-update ECO of ``layout-3``, two rounds, GDS
+     - +0.551
+     - 0
+     - +0.101
+     - not read
+     - 0
+     - 343,221 (fill and decap left out)
+     - :doc:`eco-2`
+   * - ``fix-1``
+     - spike_router
+     - metal-only fix of ``eco-2``, GDS
+     - +0.590
+     - 0
+     - +0.095
+     - not read
+     - 0 (router's check of the whole layout)
+     - 343,221 (fill and decap left out)
+     - :doc:`fix-1`
