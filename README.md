@@ -8,112 +8,187 @@ cores behind a tick barrier. It is built as four hardened quadrant partitions
 (`quadrant`) around a top spine (`spike_router`) with the lookup tables, the
 distributor, a register port and a DMA pass-through. After sign-off a kit
 update banned some cells and raised the wire capacitance, and both levels were
-brought onto the updated kit by a scripted ECO.
+brought onto the updated kit by a scripted ECO. From release 1.1 both levels
+carry spare-cell groups and decap in their base, and the top has a functional
+change made in metal alone on its spares.
 
-![Top level after the kit-update ECO](runs/spike_router_eco_routed.png)
+![Top level of release 1.1](runs/spike_router_release_1_1.png)
 
-The routed top after the ECO (run `eco-1`): the four quadrants, north pair
-mirrored, and the spine with the row of table SRAMs along its north edge and
-all of its logic in the band below.
+The routed top of release 1.1 before the ECO (run `signoff-4`): the four
+quadrants, north pair mirrored, the spine with the row of table SRAMs along its
+north edge and all of its logic, spares and decap in the band below.
 
 ## Status
 
-**Release 1.0** is the design and scripts of commit `cde4951`. `make signoff`
-rebuilt both levels from a clean checkout of that commit, applied the kit
-update, ran the ECO, and signed off both levels before and after it in both
-modes (run `signoff-2`, 86 minutes). The commits after it hold its records and
-documents, one Makefile change that makes `make layouts` also write the
-placed DEFs (see below), and one testbench change (commit `ff74002`): the
-`reset_reg` run gained a phase with `clk` at 200 ns that catches the last
-mutant survivor of the second draw at the top. That bench passes the sign-off's
-bench, coverage and netlist-simulation items of all four configurations on the
-layouts of `signoff-2`, and the top's mutant items of both draws (`mutants-3`);
-the quadrant's mutant items were not run again with it.
+**Release 1.1** is commit `07b850a`. `make signoff SIGNOFF_ARGS=--record` ran
+from a clean checkout of that commit with an empty build folder (run
+`signoff-4`, 121 minutes): it laid both levels out with spares and decap,
+applied the kit update and the ECO, made the top's metal-only fix, built the
+hand-off views, ran the whole sign-off of the five configurations, the own
+checks and every bad case. Every figure below is from run `signoff-4` unless
+another run is named; the sign-off figures are in `runs/signoff.csv`. The
+commits after `07b850a` hold only documents, records and log excerpts.
+
+```
+SIGNOFF PASS quadrant: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+SIGNOFF OPEN spike_router (not signed off): 29 passed; open: placement; not applicable: frozen, rebuilt, faults, record
+SIGNOFF PASS quadrant_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+SIGNOFF OPEN spike_router_eco (not signed off): 30 passed; open: placement; not applicable: rebuilt, faults, record
+SIGNOFF OPEN spike_router_fix (not signed off): 30 passed; open: placement; not applicable: rebuilt, faults, record
+```
 
 - **The quadrant is signed off (SIGNOFF PASS) before and after the ECO.**
-- **The top is not signed off.** Before and after the ECO every item passes
-  (28 and 29, DRC, LVS and the ECO's frozen item among them) except placement,
-  which is open on a fault of the sign-off command's legality reader. A small
-  case outside the design reproduces it (`tests/cases/placement_rows/`, run
-  `placement-reader-1`), and the router's own legality check of the top's DEF
-  stands in (`make legal-spike_router`, 59,851 instances legal).
+- **The top is not signed off**, before or after the ECO, nor the fixed top:
+  every item passes (29, 30 and 30, the lock, DRC, LVS and the frozen items
+  among them) except placement, which is open on a fault of the sign-off
+  command's legality reader (tool row in `signoff/pending`). The router's own
+  legality check stands in and passes on all three layouts (`make
+  legal-spike_router`, `make legal-eco-spike_router`, `make legal-fix`).
+- The fixed top's frozen item shows no cell added, removed, resized or moved,
+  14 nets rerouted, and Metal5, Via4, TopVia1, TopMetal1, TopVia2 and
+  TopMetal2 unchanged; its `equiv` and `rtl` items pass against the changed
+  RTL (the `rtl` item with 75 of 10,835 compare points on random cycles, see
+  below), `make fix-layout-equivalence` proves the fixed layout's netlist
+  equal to the changed RTL, and its bench and netlist simulations run the new
+  checks (the `delay_zero` run among them) and pass.
+- Every own check of the run passed and every bad case failed its check as
+  expected (`make signoff` exit 0); CI (`make ci`, 40 steps) passes at the
+  release commit in a clean clone with an empty HOME.
 
-Every figure below is from run `signoff-2` unless another run is named. The
-sign-off figures are in `runs/signoff.csv`, and each run has a record in
-`runs/`. The RTL is frozen at commit `f10948a`.
+**Release 1.0** was signed off at commit `cde4951` (run `signoff-2`); its
+testbench and Makefile changed in the commits after it. `7d6f727` is the
+commit whose clean run reproduces release 1.0: `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of it, with the locked limits
+beside it, gave the same four verdicts and a `runs/signoff.csv` identical to
+the one committed there. To rebuild release 1.0, check out `7d6f727` and run
+`make signoff`. From release 1.1 on, a release is the commit at which the
+clean `make signoff` ran, and a later design or script change is a new
+release.
 
-| Target (the specification's) | Limit | Before the ECO | After the ECO | Run |
-| --- | --- | --- | --- | --- |
-| Sustained rate, `bench_events_per_cycle` | at least 2.0 | 2.0000 | 2.0000 (netlist simulations) | bench `workload` |
-| Tick barrier, last flag to `core_tick` | at most 6 cycles | 6 | 6 (netlist simulations) | bench assertion, every run |
-| `clk` setup, slow corner, sign-off | met | quadrant +1.460 ns, top +1.266 ns | quadrant +1.347 ns, top +0.880 ns | `signoff-2` |
-| Hold, fast corner, sign-off | met | quadrant +0.054 ns, top +0.058 ns | quadrant +0.054 ns, top +0.026 ns | `signoff-2` |
-| Flat timing across the hierarchy (both modes, both corners) | met | 79 of 79; clk setup +1.254 ns, hold +0.029 ns | 79 of 79; clk setup +0.877 ns, hold +0.136 ns | `signoff-2`, `rc-corners-1` |
-| `dma_clk`, `reg_clk` | met | met in both modes at both corners | met | `signoff-2` |
-| Hold buffers, share of cell area | under 8% | quadrant 0.76%, top 3.63% | quadrant 1.61%, top 5.02%, no delay cell | `signoff-2`, `hold-1` |
-| Static IR drop per level | 1.5% each | quadrant 0.015%, top 0.142% | quadrant 0.0135%, top 0.150% | sign-off `ir` |
-| Banned cells of the kit update | none | (2,689 and 2,948 `sdfrbpq_1`, 1,511 and 1,715 `a22oi_1`) | none in either netlist or database | `make eco-check` |
-| Outline, macros and pins after the ECO | unchanged | | unchanged (frozen item, macro check) | `signoff-2` |
-| Outline | at most 753,500 and 4,461,000 um2 | quadrant 1,320.00 x 570.78 um, die 2,669.76 x 1,670.76 um = 4.461 mm2, 1.598:1 | unchanged | sign-off `goals` |
-| Utilization at the floorplan | 53% quadrant, 52% top | 53.07%, 52.05% | unchanged | `signoff-2` |
-| Scan chains | at most 256 flops, every chain shifts in order | longest 225; every flop of all 76 chains at its listed place | the same | `scan-shift-2`, `signoff-2` |
-| Antenna ratios across the quadrants' edges | no violation | none at either level | none | `antenna-1`, `signoff-2` |
-| Bench coverage, lines and branches | 90% | top 99.8% and 99.8%, quadrant 100% and 100% | the same RTL | sign-off `coverage` |
-| Mutants caught (all, control) | 85%, 70% | default draw: top 100%, 100%, quadrant 96.7%, 95%; second draw: top 100%, 95%, quadrant 96.7%, 95% | the same RTL | sign-off `mutants`, `mutants-3` |
-| Quadrant cells | planned 7,300 synthesized | 7,264 synthesized, 10,493 placed | 12,329 placed | `synth-2`, `signoff-2` |
-| Top own cells | about 10,000 | 10,053 synthesized, 17,442 placed | 19,987 placed | `synth-2`, `signoff-2` |
-| Placed cells in all | about 58,000 | 59,414 | 69,303 | `signoff-2` |
+### The base of release 1.1 and the fixed top
 
-The kit update and the ECO are described in the Kit-update ECO chapter of
-`doc/`, and chip integration's notes and the hand-off views (`make handoff`) in
-its Integration chapter.
+The base has the RTL, outline, pins, macro places and floorplan of release
+1.0. It was laid out again with the spares and decap and carried through the
+kit-update ECO as in release 1.0; it was not laid out on the updated kit
+directly. The fixed top is the base after the ECO, changed in metal alone: a
+fan-out row of delay 0 is delivered with delay 1, the register at 0x100A still
+counts such rows, and `ID` reads 0x5352_0002 (Plan and Interface chapters of
+`doc/`).
+
+| Target (the specification's) | Limit | Quadrant, base | Top, base | Quadrant after ECO | Top after ECO | Fixed top | Run |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| `clk` setup, slow corner, func (ns) | met | +1.479 | +1.297 | +1.324 | +0.541 | +0.541 | sign-off `slack` |
+| Hold, fast corner, func (ns) | met | +0.110 | +0.103 | +0.093 | +0.080 | +0.080 | sign-off `slack` |
+| Setup, slow corner, shift (ns) | met | +41.54 | +29.82 | +41.39 | +29.59 | +29.59 | sign-off `slack` |
+| Hold, fast corner, shift (ns) | met | +0.110 | +0.103 | +0.093 | +0.080 | +0.080 | sign-off `slack` |
+| Sustained rate, `bench_events_per_cycle` | at least 2.0 | 2.0000 | 2.0000 | 2.0000 | 2.0000 | 2.0000 | sign-off `bench` |
+| Static IR drop | 1.5% each | 0.0128% | 0.1465% | 0.0161% | 0.1577% | 0.1577% | sign-off `ir` |
+| Power on the workload | recorded | 9.13 mW | 61.81 mW | 9.38 mW | 64.04 mW | 64.04 mW | sign-off `power` |
+| Cell area (um2, fill and decap left out) | recorded | 252,857 | 324,177 | 268,983 | 343,221 | 343,221 | sign-off |
+| Placed cells (fill and decap left out) | recorded | 11,119 | 18,492 | 12,666 | 20,354 | 20,354 | sign-off |
+| Utilization at the floorplan | 53% quadrant, 52% top | 53.07% | 52.05% | 53.07% | 52.05% | 52.05% | `make measure` |
+| Placed cells in all levels (four quadrants and the top) | about 58,000 |  | 62,968 |  | 71,018 | 71,018 | sign-off |
+| Tick barrier, last flag to `core_tick` | at most 6 cycles | met | met | met | met | met | bench assertion, every run and netlist run |
+| Scan chains | at most 256 flops, every chain shifts in order | longest 227 | longest 227 | longest 227 | longest 227 | the ECO's chains | `make scan-shift`, `make measure` |
+| Antenna ratios across the quadrants' edges (stricter run) | no violation | none | none | none | none | not run | `make antenna-strict` |
+| Bench coverage, lines / branches | 90% | 100.0% / 100.0% | 99.8% / 99.8% | 100.0% / 100.0% | 99.8% / 99.8% | 99.8% / 99.8% | sign-off `coverage` |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 95.0% | 100.0% / 100.0% | 96.7% / 95.0% | 100.0% / 100.0% | 100.0% / 100.0% | sign-off `mutants` |
+| DRC violations | none | 0 | 0 | 0 | 0 | 0 | sign-off `drc` |
+| Frozen: cells added / removed / resized / moved, nets rerouted | fix: no cell changed | - | - | 1,547 / 0 / 4,214 / 2,662 / 9,292 | 1,857 / 0 / 4,719 / 3,032 / 12,039 | 0 / 0 / 0 / 0 / 14 | sign-off `frozen` |
+| Verdict | SIGNOFF PASS | PASS | OPEN | PASS | OPEN | OPEN | sign-off |
+
+Spares and decap of the base, from the DEFs that ship (`make measure`, `make
+eco-measure` and `make spare-check` in run `signoff-4`; the rule for each is in
+the Integration chapter):
+
+| Figure | Limit | Quadrant | Top |
+| --- | --- | --- | --- |
+| Spare groups, cells | a group of each kind within about 150 um | 34 groups, 510 cells | 64 groups (20 in the port strips), 840 cells |
+| Spare area, share of the cells (spare check) | at most 3% | 2.51%, after the ECO 2.36% | 2.94%, after the ECO 2.78% |
+| Farthest logic cell from a spare of each kind | about 150 um | 137.3 um | 138.1 um; port-strip cells: 138.1 um for the strips' nine kinds, up to 943.3 um for the other six |
+| Decap cells | | 7,030 | 8,390 |
+| Decap capacitance, area, leakage (typical) | | 238.8 pF, 85,944 um2, 5.32 uW | 283.0 pF, 101,955 um2, 6.30 uW |
+| Hold buffers over the design's cells | under 8% | 1.53%, after the ECO 1.50% | 3.84%, after the ECO 3.83% (the fix adds none) |
+| Spare flops on the scan chains | all | every spare flop, 2,724 of 2,724 flops | 3,030 of 3,030 of the top's own flops |
+
+The decap counts are the same before and after the ECO, and the fixed top keeps
+the ECO's cells, spares and decap: its frozen item found no cell added,
+removed, resized or moved, 14 nets rerouted on Metal2 to Metal4, and Metal5,
+Via4 and the grid's masks unchanged. The fix used six spares: two
+multiplexers, an AND2 and three tie-high cells (`fix-1`).
+
+The kit update, the ECO and the metal-only fix are described in the Kit-update
+ECO chapter of `doc/`, chip integration's notes and the hand-off views (`make
+handoff`) in its Integration chapter, and the project's own checks in its
+Project checks chapter.
 
 ## Open items and weaknesses
 
 Open items stand in `signoff/pending` with their reasons:
 
-- The top's placement item, before and after the ECO: the sign-off reader turns
-  a y coordinate into a row number as if the rows were unbroken, and misreads
-  the top's placement regions above the band that the south quadrants leave
-  without rows. The design needs no rows there (`placement-reader-1`), so the
-  item stays a tool row with the router's legality check standing in.
+- The top's placement item, before and after the ECO and after the fix: the
+  sign-off reader turns a y coordinate into a row number as if the rows were
+  unbroken, and misreads the top's placement regions above the band that the
+  south quadrants leave without rows. The design needs no rows there
+  (`placement-reader-1`), so the item stays a tool row with the router's
+  legality check standing in (`make legal-spike_router`, `make
+  legal-eco-spike_router`, `make legal-fix`). It was tried again with sign-off
+  version 1.6d in this release and stopped with the same range error.
 
 Known weaknesses, each in its record:
 
-- `floorplan-check-bad` could not run in `signoff-2`, since `make layouts` did
-  not then write the placed DEFs; it passed when run in the same clone after
-  them, and `make layouts` now writes them (commit `0662765`).
-- Every mutant survivor of both draws has a test or a proof (`mutants-3`), but
-  two still count as survivors in the sign-off's figures: the top's 101 is
-  caught only by the quadrant testbench, which the top's sign-off does not run,
-  and the quadrant's four pool-bank survivors are proved by k-induction with
-  SymbiYosys, since the equivalence checker refused the mutated RTL.
+- At the top, the port strips' 1,257 cells (the core ports' buffers along the
+  north and south edges) have only the strip groups' nine spare kinds within
+  150 um; the second inverter, AND2, OR2, MUX2, XOR2 and the spare flop lie up
+  to 943 um away. Full groups in the strips would have taken the top's spares
+  over 3% of its cell area (`layout-3`).
+- The sign-off's mutant draws of the fixed top (the default and seeds 2 to 16)
+  put no mutant on the changed lines; `make fix-bench-parts-bad` undoes each
+  part of the change alone and sees the `delay_zero` run fail on each instead.
+- Further draws of the fixed top's mutants (seeds 9 to 16, `mutants-4`, with
+  the testbench before its reset-start change) left survivors that have no
+  test or proof yet, and seed 12 caught 25 of 30, under the bar of 85%. Most
+  lie in the quadrant's slot store and pool bank. The default draw, which the
+  sign-off judges, passes.
+- The fix routes the stored delay bit's multiplexer to the far end of the old
+  net's Metal5 trunk, which it keeps unchanged, so that net is longer than a
+  direct route (185.7 um on Metal2 to Metal4 and the 167.6 um trunk); its
+  slack is +5.113 ns (`fix-1`).
+- Spares used by the fix leave the nearest AND2, MUX2 and tie-high near the
+  patch up to 206 um away for a second fix there (`fix-1`).
 - The hold buffers at the top's ports and quadrant inputs are partly a pad for
-  the global-route estimate, not a need of the design (`hold-1`); they were not
-  removed.
-- The ECO's repair reads the platform's Liberty (revision 0.1.3), while the
-  sign-off reads the kit's (0.1.4); the ECO keeps a hold margin of 0.1 ns for
-  that reason (`eco-1`). The update's TopMetal factor reaches the extraction
-  rules but not the router's estimates, which carry no TopMetal signal wire.
-- 62 of the top's edge diodes sit on tie nets that reach no quadrant pin
-  (`antenna-1`).
+  the global-route estimate, not a need of the design (`hold-1`, release 1.0);
+  they were not removed.
+- The sign-off's `rtl` item of the top rests 62 of its 10,835 compare points
+  before the ECO, and 75 after the ECO and after the fix, on 20,000 random
+  cycles rather than a proof (a note of the item, around the fan-out lookup's
+  check word). For the fixed top, `make fix-layout-equivalence` proves the
+  fixed layout's netlist equal to the changed RTL with the equivalence
+  checker; the base top's layout netlists have no such proof of their own.
 - The sign-off's lock item is not applicable in a clone without the locked
-  limits beside it; `signoff lock` passes in the working copy.
+  limits beside it; it passed in the release's clone, which has them.
+
+Findings of the review of release 1.0 and what became of them: the layout, the
+ECO rounds, the views and the own timing checks now read the kit's Liberty
+revision 0.1.4, as synthesis and the sign-off do; the 62 edge diodes on tie
+nets were taken out (the top's edge diodes now skip 24 tied pins); the decap
+note of the flow is replaced by decap placed before detailed routing, which
+passes the Metal1 rules.
 
 ## Layout of the repository
 
 | Folder | Content |
 | --- | --- |
-| `doc/` | the specification (Plan chapter), interface, microarchitecture, integration notes, kit-update ECO, design review, own checks |
+| `doc/` | the specification (Plan chapter), interface, microarchitecture, integration notes, kit-update ECO and metal-only fix, design review, own checks |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level and quadrant testbenches and unit testbenches |
 | `model/` | the Python reference model |
 | `models/` | Murphi models of the tick barrier and of the store pipeline |
 | `constraints/` | SDC of both levels, for the functional and shift modes |
-| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing and view scripts of both levels |
-| `eco/` | the kit-update script and its generated lists, the ECO rounds and the ECO's checks |
+| `flow/` | floorplan, pins, power grid, scan, spares, decap, placement, clock tree, routing and view scripts of both levels |
+| `eco/` | the kit-update script and its generated lists, the ECO rounds and the ECO's checks; `eco/fix/` the metal-only fix: the RTL and testbench patches and the fix's stages |
 | `scripts/` | the project's own checks, the hand-off views and the CI sequence |
-| `signoff/` | sign-off configurations before and after the ECO, locked limits and the pending list |
+| `signoff/` | sign-off configurations before and after the ECO and of the fixed top, locked limits and the pending list |
 | `runs/` | the run table, run records, layout pictures and report excerpts |
 | `tests/` | bad inputs of the own checks, the placement row case and the mutant proofs |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
@@ -121,19 +196,21 @@ Known weaknesses, each in its record:
 ## Building and testing
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in
-`$FLOW_HOME`, Verilator, Rumur, KLayout, SymbiYosys and OpenROAD, the team's
-tools listed in `tools/README.rst`, and the `signoff` command, which is the
-project's sign-off.
+`$FLOW_HOME`, Verilator, Rumur, KLayout, SymbiYosys and OpenROAD (ngspice for `make decap-values`), the
+team's tools listed in `tools/README.rst`, and the `signoff` command, which is
+the project's sign-off.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: bench, coverage, mutants, unit benches, four-state reset checks, both levels placed and routed to GDS with their floorplan, legality, scan-shift, measurement and flat-timing checks, the kit update, the ECO and its checks, each check's bad case, equivalence of the placed quadrant, early sign-off of both levels |
+| `make ci` | the test command: bench, coverage, mutants, unit benches, the changed RTL's benches and synthesis, four-state reset checks, both levels placed and routed to GDS with their floorplan, legality, scan-shift, measurement, spare and flat-timing checks, the kit update, the ECO and its checks, the metal-only fix with its frozen item, each check's bad case, equivalence of the placed quadrant, early sign-off of both levels |
 | `make synth` | synthesis of both levels |
-| `make quadrant-place`, `make spike_router-place` | floorplan and placement |
-| `make quadrant-final`, `make spike_router-final` | clock tree, routing, fill and GDS (`build/LEVEL/final.def`, `final.gds`) |
+| `make quadrant-place`, `make spike_router-place` | floorplan, placement and spares |
+| `make quadrant-final`, `make spike_router-final` | clock tree, decap, routing, fill and GDS (`build/LEVEL/final.def`, `final.gds`) |
 | `make kit-update`, `make eco` | the updated kit in `build/kit/`, and the ECO of both levels (`build/eco/LEVEL/`) |
-| `make handoff` | the hand-off views before and after the ECO, with their manifest |
-| `make signoff` | every level to GDS before and after the ECO, the whole sign-off of the four configurations, the own checks and their bad cases |
+| `make fix-rtl`, `make fix-synth`, `make fix` | the changed RTL, its synthesis, and the top's metal-only fix (`build/fix/spike_router/`) |
+| `make spare-check` | the spare check of all five layouts |
+| `make handoff` | the hand-off views before and after the ECO and of the fixed top, with their manifest |
+| `make signoff` | every level to GDS before and after the ECO, the fix, the whole sign-off of the five configurations, the own checks and their bad cases |
 | `make model` | both Murphi models (outside CI) |
 | `make unit` | the unit testbenches |
 
