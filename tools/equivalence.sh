@@ -1,6 +1,7 @@
 #!/bin/sh
 # usage: equivalence.sh LEVEL NETLIST STAGES WORK
-# EQUIVALENCE_STAGES and EQUIVALENCE_WORK, where set, replace STAGES and WORK
+# EQUIVALENCE_STAGES and EQUIVALENCE_WORK, where set, replace STAGES and WORK;
+# EQUIVALENCE_REFERENCE, where set, is the reference
 set -eu
 level=$1
 netlist=$2
@@ -26,11 +27,20 @@ for clock in $EQUIVALENCE_CLOCKS; do
   clocks="$clocks '$clock',"
 done
 
-# reference from the RTL, and the netlist without the scan outputs
-"$SYNTHESIS" ref --top "$level" $(for file in $EQUIVALENCE_LIBERTY; do echo --lib "$file"; done) $boxes \
-  --remove-port scan_out --findings "$inputs/ref.findings" --threads "$EQUIVALENCE_THREADS" \
-  -o "$inputs/ref.v" $RTL > "$work/ref.log" 2>&1 || { tail -n 20 "$work/ref.log"; exit 1; }
-python3 tools/strip_ports.py "$netlist" "$inputs/net.v" scan_out
+# reference from the RTL, and the netlist without the scan outputs; or, where
+# EQUIVALENCE_REFERENCE names a reference written before (with its .boxes)
+# and the netlist is ready, these two as they are
+if [ -n "${EQUIVALENCE_REFERENCE:-}" ]; then
+  cp "$EQUIVALENCE_REFERENCE" "$inputs/ref.v"
+  cp "$EQUIVALENCE_REFERENCE.boxes" "$inputs/ref.v.boxes"
+  : > "$inputs/ref.findings"
+  cp "$netlist" "$inputs/net.v"
+else
+  "$SYNTHESIS" ref --top "$level" $(for file in $EQUIVALENCE_LIBERTY; do echo --lib "$file"; done) $boxes \
+    --remove-port scan_out --findings "$inputs/ref.findings" --threads "$EQUIVALENCE_THREADS" \
+    -o "$inputs/ref.v" $RTL > "$work/ref.log" 2>&1 || { tail -n 20 "$work/ref.log"; exit 1; }
+  python3 tools/strip_ports.py "$netlist" "$inputs/net.v" scan_out
+fi
 hints=""
 if [ -d "$stages" ]; then
   cp -r "$stages" "$inputs/stages"
