@@ -43,6 +43,7 @@ include scripts/checks.mk
 include scripts/scan_shift.mk scripts/measure.mk scripts/flat_timing.mk
 include eco/kit.mk eco/eco.mk
 include scripts/placement_case.mk scripts/antenna.mk scripts/handoff.mk scripts/mutant_proofs.mk
+include scripts/layout_equivalence.mk
 include scripts/layouts_kept.mk
 include $(wildcard scripts/spares.mk) $(sort $(wildcard eco/fix/*.mk))
 
@@ -85,8 +86,8 @@ layouts: quadrant-place spike_router-place quadrant-final quadrant-routed-report
 
 own-checks: layouts
 	$(MAKE) --no-print-directory -k legal-spike_router legal-eco-spike_router legal-fix placement-reader-case scan-shift measure flat-timing antenna-strict kit-check eco-own-checks handoff-check \
-		quadrant-bench mutant-proofs spare-check fix-registers fix-equivalence fix-layout-equivalence fix-unit fix-bench fix-report \
-		layouts-kept
+		quadrant-bench mutant-proofs spare-check fix-registers fix-equivalence fix-unit fix-bench fix-report \
+		layouts-kept layout-equivalence
 
 signoff: layouts
 	status=0; \

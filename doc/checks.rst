@@ -463,6 +463,215 @@ of the top's constraints with ``clk`` at 6 ns. The failing items must be
 exactly those in ``tests/cases/flat_timing/expected_failures.txt``: setup on
 ``clk`` and on ``asynchronous`` at the slow corner.
 
+Equivalence of the routed netlists
+----------------------------------
+
+Every routed netlist that the release ships is proved equal to its RTL by the
+equivalence checker, in the way that the fixed top's layout proof has always
+run. The reference is written from the RTL by synthesis's reference writer,
+and the scan outputs are removed from both the reference and a copy of the
+netlist. ``scan_en`` and ``test_mode`` are held at 0, so the scan path is not
+compared (the scan-shift check covers it). Registers are matched by behaviour
+rather than by name, every clock of the level is listed, and the SRAMs are
+compared at their pins. At the top the quadrant is a black box, compared at its
+pins, and the glitch and crossing rule is off because the top has three clocks.
+Fill, decap and antenna cells are left out of the comparison.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 22 10 10
+
+   * - Netlist
+     - File
+     - Cell Liberty and RTL
+     - Compare points
+     - Wall (s)
+   * - ``quadrant_base``
+     - ``build/quadrant/orfs/results/ihp-sg13g2/quadrant/base/6_final.v``
+     - kit, ``rtl/``
+     - 969
+     - 2.5
+   * - ``spike_router_base``
+     - ``build/spike_router/orfs/results/ihp-sg13g2/spike_router/base/6_final.v``
+     - kit, ``rtl/``
+     - 1,997
+     - 4.2
+   * - ``quadrant_eco``
+     - ``build/eco/quadrant/final.v``
+     - updated kit, ``rtl/``
+     - 969
+     - 2.1
+   * - ``spike_router_eco``
+     - ``build/eco/spike_router/final.v``
+     - updated kit, ``rtl/``
+     - 1,997
+     - 3.4
+   * - ``spike_router_fix``
+     - ``build/fix/spike_router/final.v``
+     - updated kit, ``build/fix/rtl``
+     - 1,997
+     - 3.4
+
+The compare points are the output ports, the register inputs and the pins of
+the boxes. The quadrant has 102 outputs, 555 register inputs and 312 SRAM pins.
+The updated kit's cell Liberty is ``build/kit/sg13g2_stdcell_slow_1p08V_125C.lib``,
+and its macros are those that the ECO's timing reads.
+
+Spares and decap
+~~~~~~~~~~~~~~~~
+
+The checker sees the spare gates and flops as logic that reaches no compare
+point, and it never sees the decap and fill cells, which the flow's netlist
+leaves out. ``scripts/layout_cells.py`` shows this from the netlist, the DEF and
+the cell views before each proof. Every output of a spare must drive nothing,
+an input of another spare, a flop's scan data pin (``SCD``) or the scan
+output, looking through the hold buffers that the flow puts on the scan chain.
+The spare flops sit on the scan chains, so their ``Q`` reaches scan data pins
+alone. Decap and fill cells must have no signal pin in the cell views and no
+instance in the netlist, and antenna diodes must have input pins alone. At the
+fixed top the six spares that the patch took (``used_spares.txt``) are part of
+the logic and are compared by the proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 18 26 20
+
+   * - Netlist
+     - Spares
+     - Spares' loads
+     - Decap and fill in the DEF
+     - Antenna diodes in the DEF
+   * - ``quadrant_base``
+     - 476 in 34 groups
+     - 28 scan data pins
+     - 27,957
+     - 154
+   * - ``spike_router_base``
+     - 776 in 64 groups
+     - 28 scan data pins
+     - 42,385
+     - 1,114
+   * - ``quadrant_eco``
+     - 476 in 34 groups
+     - 28 scan data pins
+     - 28,282
+     - 154
+   * - ``spike_router_eco``
+     - 776 in 64 groups
+     - 28 scan data pins
+     - 42,320
+     - 1,119
+   * - ``spike_router_fix``
+     - 776 in 64 groups, 6 used
+     - 28 scan data pins
+     - 42,320
+     - 1,119
+
+The remaining spare outputs drive other spares' inputs (the ties) or nothing.
+
+Values left open by the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference writer's findings name an x once for each level (``x Const in
+quadrant``, ``x Const in spike_router``), so the proof treats each x of the
+reference as a value that may be anything. ``scripts/reference_x.py`` lists
+every place where the reference can hold an x, and fails on a word cell that it
+does not know to be free of x. There are three kinds:
+
+- the default of a selection, which the reference writer builds from an
+  ``if``/``else if`` chain of a register with an x for the case where no branch
+  holds, followed by a multiplexer that keeps the register's value in that case,
+- the selection of several items at once, which the reference reads as x,
+- a part-select at a run-time index past the end of a word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Register or signal reached
+     - Kind
+     - RTL
+   * - ``u_register_port.reg_ack``, ``request``, ``access_busy``
+     - default and several
+     - handshake chains of the register port
+   * - ``u_register_port.inject_a_enable``, ``inject_a_index``, ``inject_b_enable``, ``inject_b_index``
+     - default and several
+     - register write against table write
+   * - ``u_register_port.read_data``
+     - several
+     - ``case (register_index)``
+   * - ``u_row_sequencer.row_markers``
+     - several
+     - ``if`` chain of the row sequencer
+   * - ``u_ingress_arbiter`` head entry, read pointer and ``item_marker``
+     - past the end
+     - ``storage[grant][read_pointer[grant]]``
+
+These are the 19 places of the top before the ECO. The top after the ECO has
+the same places, and the fixed top the same under other cell numbers. The
+quadrant has 102: the default and several-items x of ``u_slot_store.toggle``
+(one for each of the 32 slots) and of ``hold_core``, ``hold_event``,
+``park_valid`` and ``prefetch_valid`` in each of the two pool banks, the
+several-items x of the two banks' ``walk_word`` and of four further selections,
+and 16 part-selects of ``u_spike_ingress``, ``u_slot_store`` and
+``u_event_egress`` words. The list of each netlist, with cell names, is
+printed by the check.
+
+Each place is shown to reach no compare point by a second proof. The script
+writes a copy of the reference in which every x bit, every selection of
+several items and every bit past an end is a bit of a new input
+``reference_x`` (1,718 bits in the quadrant, 702 at the top), and a copy of
+the netlist with that input unread. The checker then proves the two equal with
+x not treated as open. Because the netlist does not read ``reference_x``, the
+reference's compare points cannot depend on it, so no value that such an x
+might take is ever seen, from any state that the proof reaches and under its
+held inputs. Both proofs pass on every netlist.
+
+Running the check
+~~~~~~~~~~~~~~~~~
+
+``make layout-equivalence`` runs every netlist in turn, and
+``make layout-equivalence-NAME`` one of them, with 4 threads each. The whole run
+takes under a minute. Each netlist works in ``build/equivalence/NAME/``:
+``rtl/`` and ``resolved/`` hold the two proofs, and ``summary.txt`` the cell
+check, the verdict of each proof with its compare points and wall time, and the
+list of x places. A proof passes only with the verdict equal, the checker's
+exit status 0 and no compare point that is one-sided, open or broken. An
+undecided proof, a time-out (one hour), a missing report and a failed cell
+check all fail. The targets read the netlists as they are and never start the
+flow.
+
+``make layout-equivalence-bad`` first puts the output of an unloaded spare NAND
+gate on a logic net in a copy of the quadrant's netlist before the ECO
+(``tests/cases/layout_equivalence/load_spare.py``), and the cell check must
+fail on that spare. It then copies the same netlist with one gate changed in
+function (``tests/cases/layout_equivalence/change_gate.py``
+takes the first gate, by compare point, that reaches an output port or SRAM
+pin through buffers alone, and swaps it for its dual, such as ``o21ai`` for
+``a21oi``). The proof must end not equal and name that compare point as
+different. Last, the quadrant's resolved reference is copied with one
+selection's x default made visible (``expose_x.py``, the multiplexer after it always takes
+the selection), and the second proof must end not equal. The run of this
+release gave:
+
+.. code-block:: text
+
+   spare_00_00_nand2 drives _04697_/A
+   FAIL  spare outputs: 6 loads on other pins: spare_00_00_nand2 to \u_slot_store.g_bank[0].u_bank.fresh_count[9]$_DFFE_PN0P_/Q, spare_00_00_nand2 to _04697_/A, ...
+   changed _06260_ from sg13g2_o21ai_1 to sg13g2_a21oi_1 before u_slot_store.g_bank[0].u_bank.u_sram.u_macro.A_ADDR[8]
+   verdict different exit 1 points 969 one_sided 0 open 0 broken 0 wall 9.6
+   differs u_slot_store.g_bank[0].u_bank.u_sram.u_macro.A_ADDR[8]
+   the x default of _2176_ reaches _2177_
+   verdict different exit 1 points 969 one_sided 0 open 0 broken 0 wall 6.1
+   differs u_slot_store.g_bank[0].u_bank.u_sram.u_macro.A_WEN
+
+Not covered: the scan path and test mode (held off), glitches and clock
+crossings at the top (left to the crossing check), and the start state, since
+the reference may power up in whatever state serves. ``make
+fix-layout-equivalence`` proves the fixed top with the kit's Liberty from
+before the update, and ``layout-equivalence-spike_router_fix`` with the
+updated kit's. Both pass.
+
 Placement legality
 ------------------
 

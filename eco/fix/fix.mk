@@ -185,10 +185,10 @@ fix-report: fix fix-timing
 	@echo
 	@cat $(FIX_LAYOUT)/timing.txt
 
-# the fixed layout's netlist against the changed RTL
+# the fixed layout's netlist against the changed RTL, with the updated kit's
+# cells and every x of the reference shown unobservable
 fix-layout-equivalence: $(FIX_LAYOUT)/final.v $(FIX_RTL)
-	$(MAKE) --no-print-directory equivalence-spike_router RTL="$(FIX_RTL)" NETLIST=$< \
-		EQUIVALENCE_STAGES=$(FIX_SYNTH)/stages EQUIVALENCE_WORK=$(BUILD)/equivalence/$(FIX_TAG)_layout
+	$(MAKE) --no-print-directory layout-equivalence-spike_router_fix
 
 # the splice refuses a changed net routed on Metal5, a held net that comes
 # back with wiring, a kept wire that the route lost, and a held branch that
