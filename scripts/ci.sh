@@ -72,6 +72,11 @@ step fix make fix fix-timing
 step fix-checks make -k spare-check-fix fix-layout-equivalence fix-splice-bad
 step fix-frozen signoff run signoff/spike_router_fix.toml --only frozen --out build/ci/fix-frozen
 
+# every routed netlist against its RTL, and every DEF against release 1.1's
+step layout-equivalence make layout-equivalence
+step layout-equivalence-bad make layout-equivalence-bad
+step layouts-kept make layouts-kept layouts-kept-bad
+
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
