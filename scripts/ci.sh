@@ -75,7 +75,7 @@ step fix-frozen signoff run signoff/spike_router_fix.toml --only frozen --out bu
 # every routed netlist against its RTL, and every DEF against release 1.1's
 step layout-equivalence make layout-equivalence
 step layout-equivalence-bad make layout-equivalence-bad
-step layouts-kept make layouts-kept layouts-kept-bad
+step layouts-kept make spike_router-place layouts-kept layouts-kept-bad
 
 echo
 if [ "$failed" -gt 0 ]; then
