@@ -8,6 +8,7 @@ megrim-sr spike router
    interface
    microarchitecture
    integration
+   power
    eco
    design_review
    checks

@@ -350,6 +350,60 @@ above.
      - 0.1425%
      - 0.1423%
 
+Power by operating point
+------------------------
+
+The block's power at the operating points of the Plan chapter, measured on
+the netlists of the layouts that ship with their parasitics (Power chapter),
+is given below for the whole block at the typical corner. The clocks run at
+their periods at every point, and a tick lasts 1 ms except at full rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Power
+     - Of it, the four quadrants
+   * - Idle (no spike, ticks advancing, DMA bus and register port quiet)
+     - 41.8 mW
+     - 25.1 mW
+   * - Sparse, 32 entries per tick per quadrant
+     - 41.5 mW
+     - 24.9 mW
+   * - Sparse, 320 entries per tick per quadrant
+     - 41.4 mW
+     - 25.0 mW
+   * - DMA bus alone, random data in every ``dma_clk`` cycle
+     - 47.3 mW
+     - 25.1 mW
+   * - Full rate (two entries per cycle, the sign-off's workload)
+     - 85.9 mW
+     - 53.1 mW
+
+A chip that runs the block at other rates can scale from idle with the
+figures below, at the typical corner. Within the idle figure, the registers'
+clock pins draw 22.0 to 22.8 mW depending on the values that the registers
+hold, which is more than sparse traffic adds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Idle power, 1 ms tick
+     - 41.8 mW
+   * - Energy per tick
+     - 0.14 nJ
+   * - Energy per entry delivered
+     - 252 pJ
+   * - DMA bus with random data in every cycle, over idle
+     - 5.5 mW
+
+Leakage is 48 uW at the typical corner, 106 uW at the slow corner (125 C) and
+148 uW at the fast corner (-40 C), where the decap's leakage, 102 uW, is the
+largest part. The always-on budget should take the fast corner's figure, not
+the hot one's.
+
 Test
 ----
 

@@ -341,6 +341,71 @@ planned sizes.
    * - Top utilization outside the quadrants
      - 51.7%
 
+Operating points
+----------------
+
+The block serves always-on sensor modules, which spend most of their life
+idle or at sparse activity, so its power is given at the operating points
+below rather than at the full-rate workload alone. Every point runs ``clk``,
+``dma_clk`` and ``reg_clk`` at their periods with the resets released,
+``scan_en`` and ``test_mode`` low and the tables loaded, and every core takes
+each event in the cycle that it is offered. The Power chapter gives the power
+of each point and how it is measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Point
+     - Workload
+     - Basis
+   * - Full rate
+     - The testbench's ``workload`` run: two entries per cycle, ticks of 512
+       cycles, random words on both DMA buses in every ``dma_clk`` cycle.
+       The window is the run's own, between its ``PERF_SNAPSHOT`` writes at
+       ticks 4 and 10 (26.72 us, six ticks).
+     - The sign-off's power item runs the same workload.
+   * - Idle
+     - No spike. Every core pulses ``core_done`` so that a tick lasts 115,000
+       ``clk`` cycles (1 ms). The DMA inputs are held at zero and the
+       register port makes no access.
+     - A module between events: the clocks run and the ticks advance.
+   * - Sparse, low
+     - Idle, and each core sends 2 spikes per tick, spread over the tick:
+       32 entries per tick per quadrant.
+     - Sparse sensor activity, one spike per core every 0.5 ms.
+   * - Sparse, high
+     - As the low point with 20 spikes per core and tick: 320 entries per
+       tick per quadrant.
+     - The busiest sparse load that keeps the slot store under three
+       quarters of its pool (below).
+   * - DMA alone
+     - Idle, and both DMA input buses take a new random word in every
+       ``dma_clk`` cycle, so each bit toggles with a probability of 1/2 per
+       cycle (50 M toggles per second).
+     - Weight loading through the block while its own traffic is idle.
+
+At the sparse points every spike reads a source word of two fan-out rows,
+and each row holds two valid entries for two different quadrants, so a spike
+gives four entries, one to each quadrant. The rows' delays are 1, 2, 3 and 4
+ticks in the ratio 4:3:2:1, a mean of 2 ticks. An entry of delay *d* holds
+its pool word for *d* ticks, so at the start of a tick the store of a
+quadrant holds the entries of the last four ticks that are still due, *R*
+times the mean delay for *R* entries per tick: 64 words at the low point and
+640 at the high point, 6% and 63% of the 1,024 pool words. Entries that
+arrive while the current slot is walked add a few words to this, since the
+walk takes a few hundred cycles of the tick. A sparse point is not a
+percentage of the sustained rate: at a 1 ms tick two entries per cycle would
+be 230,000 entries per tick, far beyond the store.
+
+A sparse point's window starts after five ticks of its traffic, longer than
+its longest delay, so that the store holds the entries of every delay. It
+covers one whole tick from one ``core_tick`` pulse to the next (these follow
+``tick_advance`` by two cycles), and ``POOL_OVERFLOW`` must read 0 in every
+quadrant after it. The idle and DMA points take one tick of warm-up and one
+tick of window. Energy per tick is taken from one more point, idle with a
+tick of 1,150 cycles (10 us) and a window of 20 ticks.
+
 Verification
 ------------
 

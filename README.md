@@ -122,6 +122,32 @@ ECO chapter of `doc/`, chip integration's notes and the hand-off views (`make
 handoff`) in its Integration chapter, and the project's own checks in its
 Project checks chapter.
 
+### Power at the operating points
+
+The Power chapter of `doc/` gives the block's power at the operating points
+of the Plan chapter, measured by `make power` on the netlists of the layouts
+that ship (the fixed top with four quadrants after the ECO) with their
+parasitics. It takes about 25 minutes on four threads and is not part of
+`make signoff`. Whole block, typical corner:
+
+| Point | Power | Window |
+| --- | --- | --- |
+| Idle, 1 ms tick | 41.8 mW | one tick |
+| Sparse, 32 entries per tick per quadrant | 41.5 mW | one tick after five |
+| Sparse, 320 entries per tick per quadrant | 41.4 mW | one tick after five |
+| DMA bus alone | 47.3 mW | one tick |
+| Full rate (the sign-off's workload) | 85.9 mW | ticks 4 to 10 |
+| Whole workload run, against the sign-off's 64.04 mW | 63.6 mW | 146.8 us |
+
+Energy per tick is 0.14 nJ and per entry delivered 252 pJ. Leakage is 48 uW
+at the typical corner, 106 uW at the slow corner and 148 uW at the fast
+corner. The clock network does not stop in idle. Only 22% of the top's
+registers and 77% of the quadrant's are behind a clock gate, and the tree and
+the other registers run on. The chapter lists what power the next release can recover,
+with an estimate at each point. `make power` fails on one listed miss, the
+model's increase over idle at the low sparse point, which is 26% off the
+simulated one against a limit of 20%. `make power-bad` passes.
+
 ## Open items and weaknesses
 
 Open items stand in `signoff/pending` with their reasons:
@@ -211,6 +237,8 @@ the project's sign-off.
 | `make spare-check` | the spare check of all five layouts |
 | `make handoff` | the hand-off views before and after the ECO and of the fixed top, with their manifest |
 | `make signoff` | every level to GDS before and after the ECO, the fix, the whole sign-off of the five configurations, the own checks and their bad cases |
+| `make power` | the power at each operating point, its breakdown, the clock gating and the recovery list (outside CI) |
+| `make power-bad` | the power analysis's bad cases: a truncated activity file and a window of the wrong length |
 | `make model` | both Murphi models (outside CI) |
 | `make unit` | the unit testbenches |
 
