@@ -409,9 +409,14 @@ row 1,023 (``RANGE_DROPS``) drops the whole spike. A fan-out row with a double-b
 error drops both entries (``FANOUT_UNCORRECTABLE``) and is counted nowhere else.
 An entry with a delay of ``SLOT_COUNT`` or more is dropped (``DELAY_DROPS``). An
 entry that finds no free word in either pool bank of its quadrant is dropped at
-once (``POOL_OVERFLOW``). An invalid entry (valid bit 0) is skipped and not
-counted. Single-bit errors are corrected and counted, and the corrected row's
-delay is the one used.
+once (``POOL_OVERFLOW``). The pool of a quadrant has 1,024 words, one for each
+stored entry. The walk of a slot frees the words of its entries, and once the
+walk has ended, an entry is dropped only when all 1,024 words hold entries.
+Entries reach a quadrant in row order within a spike and in acceptance order
+between the spikes of one core, and each takes a free word in that order, so
+when a pool fills, the entries dropped are the last to arrive. An invalid entry
+(valid bit 0) is skipped and not counted. Single-bit errors are corrected and
+counted, and the corrected row's delay is the one used.
 
 A valid entry of a row whose delay is 0 is stored in the slot of tick *T* + 1,
 where *T* is its spike's tick, and delivered in that tick, exactly once, like an

@@ -600,6 +600,48 @@ module spike_router_tb;
     if (tick_now < 3) plan[2 * tick_now + 1].push_back({10'b0, active_neurons[2 * tick_now + 1][3]});
   endfunction
 
+  // pool run, in steps of one tick: a spike of POOL_NEURON gives every
+  // quadrant 32 entries of delay 1, one of POOL_LATE_NEURON the same of delay 3
+  localparam int MODE_POOL = 7;
+  localparam int POOL_WORDS = 1024;
+  localparam int POOL_ENTRIES = 32;
+  localparam int POOL_STEPS = 16;
+  localparam int POOL_FILL_STEP = 12;
+  localparam int POOL_CUT_STEP = 15;
+  localparam int POOL_NEURON = 40;
+  localparam int POOL_LATE_NEURON = 41;
+  localparam int POOL_LIGHT_NEURON = 42;
+  localparam int POOL_FLOOD_NEURON = 43;
+  localparam int POOL_SPREAD_NEURON = 44;
+  localparam int POOL_FILL_NEURON = 45;
+  localparam int POOL_SPREAD_STEP = 9;
+  localparam int POOL_SPREAD_ROW = 160;
+  localparam int POOL_FILL_ROW = 216;
+  localparam int POOL_LIGHT_ROW = 128;
+  localparam int POOL_FLOOD_ROW = 136;
+
+  int pool_first_tick = 0;
+  int pool_light_ticks = 0;
+  int pool_program [$];
+  int pool_spikes [POOL_STEPS] = '{29, 0, 29, 0, 18, 11, 18, 9, 18, 0, 29, 0, 8, 0, 29, 40};
+  int pool_neuron [POOL_STEPS] = '{40, 40, 40, 40, 40, 40, 40, 40, 40, 40, 41, 40, 45, 40, 41, 43};
+
+  function automatic void plan_pool();
+    int step = tick_now - pool_first_tick;
+    if (step < 0) return;
+    if (step < pool_light_ticks) begin
+      plan[step % CORES].push_back(16'(POOL_LIGHT_NEURON));
+      return;
+    end
+    step -= pool_light_ticks;
+    if (step >= pool_program.size()) return;
+    step = pool_program[step];
+    for (int s = 0; s < pool_spikes[step]; s++) plan[step == POOL_FILL_STEP ? 0 : s % CORES].push_back(16'(pool_neuron[step]));
+    if (step == POOL_SPREAD_STEP) plan[0].push_back(16'(POOL_SPREAD_NEURON));
+    // one core of each quadrant holds its port while the walk fills its FIFO
+    for (int q = 0; q < 4; q++) stall_until[4 * q + int'(draw(STREAM_CORE, 4))] = cycle + 100 + longint'(draw(STREAM_CORE, 100));
+  endfunction
+
   // all cores, all cores, odd cores, quadrants 0 and 2
   function automatic bit stall_pattern(int round, int core);
     case (round)
@@ -642,6 +684,7 @@ module spike_router_tb;
           end
         end
         MODE_DRAIN: plan_drain();
+        MODE_POOL: plan_pool();
         default: ;
       endcase
     end
@@ -1662,6 +1705,199 @@ module spike_router_tb;
     start_traffic(MODE_BARRIER, 24);
     drain_traffic();
     if (checked_ticks < 20) fail($sformatf("barrier latency checked in only %0d ticks", checked_ticks));
+    check_counters();
+    tick_edge_resets();
+  endtask
+
+  // A core reset between two edges in test_mode acts at once, so core_tick
+  // is checked with the spike and event ports just after rst_n falls.
+  task automatic short_core_reset();
+    #(clk_period * 0.05);
+    rst_n = 1'b0;
+    #0.5;
+    if (core_tick !== 16'h0) fail($sformatf("core_tick %04h just after a short rst_n pulse fell in test_mode", core_tick));
+    if (core_spike_ready !== 16'h0) fail($sformatf("core_spike_ready %04h just after a short rst_n pulse fell in test_mode", core_spike_ready));
+    if (core_event_valid !== 16'h0) fail($sformatf("core_event_valid %04h just after a short rst_n pulse fell in test_mode", core_event_valid));
+    #(clk_period * 0.2);
+    rst_n = 1'b1;
+    core_pulsed = 1'b1;
+    wait_edges(0, 2);
+  endtask
+
+  function automatic bit tick_flags_known();
+    for (int n = 0; n < core_count; n++) if (!done_seen[n]) return 1'b0;
+    for (int q = 0; q < 4; q++) if (tick_pending[tick_now][q] != 0 || tick_delivered[tick_now][q] == 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Short core resets at each cycle from the last flag of a tick to 39 cycles
+  // later, one per restart, so that one falls on every stage of the advance,
+  // the walk's start and the first entries of the next tick.
+  task automatic tick_edge_resets();
+    test_mode = 1'b1;
+    start_traffic(MODE_BARRIER, MAX_TICKS - 60);
+    for (int offset = 0; offset < 40; offset++) begin
+      longint flag = 0;
+      do @(negedge clk); while (!(tick_now >= 1 && tick_flags_known()));
+      for (int n = 0; n < core_count; n++) if (done_cycle[n] > flag) flag = done_cycle[n];
+      if (tick_last_event[tick_now] > flag) flag = tick_last_event[tick_now];
+      while (cycle < flag + offset) @(negedge clk);
+      if (offset == 39) traffic_ticks = 0;
+      short_core_reset();
+    end
+    drain_traffic();
+    test_mode = 1'b0;
+  endtask
+
+  // Every word of the pool passes through the free lists before a slot of
+  // each quadrant is filled: 928 entries of delay 3, then 128 of core 0's
+  // spikes, one entry a row, two ticks later. Only the first of those that
+  // find room may be stored, so the drops are exactly the rest and the events
+  // of the fill rows come in the numbers of row order. A last flood of
+  // quadrant 0 is cut by a short core reset, after which POOL_OVERFLOW must
+  // read 0. Before it, a short core reset comes while the free lists hold
+  // the words of the fill, and four more ticks of up to 928 entries per
+  // quadrant must run as after a first reset.
+  // The run starts with a core reset, so that every slot's toggle points at
+  // bank 0. The light ticks turn it to bank 1 in quadrants 0 and 1, where
+  // each slot gets three entries, and leave it in quadrants 2 and 3. The
+  // single entries of the spread then fill one bank first, which leaves the
+  // other with free-list words alone for the last entries of the fill.
+  bit fill_watch = 1'b0;
+  int fill_delivered [bit [23:0]];
+
+  always @(posedge clk) begin
+    bit [23:0] key;
+    if (fill_watch) begin
+      for (int n = 0; n < core_count; n++) begin
+        if (core_event_valid[n] === 1'b1 && core_event_ready[n] === 1'b1 && core_event_data[16 * n + 15] === 1'b1) begin
+          key = {8'(n), core_event_data[16 * n +: 16]};
+          if (fill_delivered.exists(key)) fill_delivered[key]++;
+          else fill_delivered[key] = 1;
+        end
+      end
+    end
+  end
+
+  function automatic logic [15:0] fill_event(int row);
+    return 16'h8000 | 16'(row);
+  endfunction
+
+  task automatic run_pool();
+    int spread = slot_count - 5;
+    int room = POOL_WORDS - pool_spikes[POOL_FILL_STEP - 2] * POOL_ENTRIES - spread;
+    int dropped = pool_spikes[POOL_FILL_STEP] * 16 - room;
+    int stored [bit [23:0]];
+    int first;
+    int sent;
+    logic [31:0] value;
+
+    // rows 0 to 63 at delay 1 and 64 to 127 at delay 3, each with both entries for one quadrant
+    for (int row = 0; row < 64; row++) begin
+      int core = (row / 4) % 4;
+      write_row(row, make_row(make_entry(row % 4, core, 16'(draw_word(STREAM_PROGRAM)) & 16'h7FFF, 1'b1),
+        make_entry(row % 4, int'(draw(STREAM_PROGRAM, 4)), 16'(draw_word(STREAM_PROGRAM)) & 16'h7FFF, 1'b1), 1));
+      write_row(64 + row, make_row(make_entry(row % 4, core, 16'(draw_word(STREAM_PROGRAM)) & 16'h7FFF, 1'b1),
+        make_entry(row % 4, int'(draw(STREAM_PROGRAM, 4)), 16'(draw_word(STREAM_PROGRAM)) & 16'h7FFF, 1'b1), 3));
+      write_row(POOL_FILL_ROW + row, make_row(make_entry(row / 16, row % 4, fill_event(row), 1'b1),
+        make_entry(row / 16, 0, 16'h0, 1'b0), 1));
+    end
+    // back-to-back entries for each quadrant, three for quadrants 0 and 1 and
+    // four for 2 and 3, then sixteen rows for quadrant 0
+    for (int row = 0; row < 8; row++) begin
+      write_row(POOL_LIGHT_ROW + row, make_row(make_entry(row / 2, row % 4, 16'(draw_word(STREAM_PROGRAM)) & 16'h7FFF, 1'b1),
+        make_entry(row / 2, (row + 1) % 4, 16'(draw_word(STREAM_PROGRAM)) & 16'h7FFF, row >= 4 || !row[0]), 1));
+    end
+    for (int row = 0; row < 16; row++) begin
+      write_row(POOL_FLOOD_ROW + row, make_row(make_entry(0, row % 4, 16'(draw_word(STREAM_PROGRAM)) & 16'h7FFF, 1'b1),
+        make_entry(0, (row + 3) % 4, 16'(draw_word(STREAM_PROGRAM)) & 16'h7FFF, 1'b1), 1));
+    end
+    // one entry for every quadrant in each slot from 5 ticks ahead to the last
+    for (int delay = 5; delay < slot_count; delay++) begin
+      write_row(POOL_SPREAD_ROW + 2 * (delay - 5), make_row(make_entry(0, delay % 4, 16'(draw_word(STREAM_PROGRAM)) & 16'h7FFF, 1'b1),
+        make_entry(1, delay % 4, 16'(draw_word(STREAM_PROGRAM)) & 16'h7FFF, 1'b1), delay));
+      write_row(POOL_SPREAD_ROW + 2 * (delay - 5) + 1, make_row(make_entry(2, delay % 4, 16'(draw_word(STREAM_PROGRAM)) & 16'h7FFF, 1'b1),
+        make_entry(3, delay % 4, 16'(draw_word(STREAM_PROGRAM)) & 16'h7FFF, 1'b1), delay));
+    end
+    for (int n = 0; n < core_count; n++) begin
+      write_source(n * 64 + POOL_SPREAD_NEURON, {6'd0, 10'(2 * spread), 10'(POOL_SPREAD_ROW)});
+      write_source(n * 64 + POOL_NEURON, {6'd0, 10'd64, 10'd0});
+      write_source(n * 64 + POOL_LATE_NEURON, {6'd0, 10'd64, 10'd64});
+      write_source(n * 64 + POOL_LIGHT_NEURON, {6'd0, 10'd8, 10'(POOL_LIGHT_ROW)});
+      write_source(n * 64 + POOL_FLOOD_NEURON, {6'd0, 10'd16, 10'(POOL_FLOOD_ROW)});
+      write_source(n * 64 + POOL_FILL_NEURON, {6'd0, 10'd64, 10'(POOL_FILL_ROW)});
+    end
+
+    // the first entries of each quadrant in spike and row order find room
+    for (int q = 0; q < 4; q++) begin
+      int taken = 0;
+      for (int spike = 0; spike < pool_spikes[POOL_FILL_STEP]; spike++) begin
+        for (int row = 16 * q; row < 16 * q + 16; row++) begin
+          bit [23:0] key = {8'(4 * q + row % 4), fill_event(row)};
+          if (taken++ >= room) continue;
+          if (stored.exists(key)) stored[key]++;
+          else stored[key] = 1;
+        end
+      end
+    end
+
+    request_pulse(0, 0, 4, 1'b0);
+    wait (pulse_domain < 0);
+    wait (!core_in_reset);
+    wait_cycles(2);
+
+    event_stall_percent = 30;
+    gap_percent = 0;
+    done_delay_max = 4;
+    pool_first_tick = tick_now;
+    pool_light_ticks = slot_count;
+    first = pool_first_tick + pool_light_ticks;
+    pool_program.delete();
+    for (int step = 0; step < POOL_STEPS; step++) pool_program.push_back(step);
+    fill_delivered.delete();
+    fill_watch = 1'b1;
+    start_traffic(MODE_POOL, first + POOL_STEPS);
+
+    // the fill, read once its slot has been walked
+    wait_tick(first + POOL_FILL_STEP - 2);
+    pool_drops_allowed = 1'b1;
+    wait_tick(first + POOL_FILL_STEP + 2);
+    fill_watch = 1'b0;
+    for (int q = 0; q < 4; q++) begin
+      expect_register(POOL_OVERFLOW + 16'(q), dropped, dropped, $sformatf("POOL_OVERFLOW[%0d] after the fill", q));
+      if (missing[q] != dropped) fail($sformatf("quadrant %0d lost %0d events of the fill, %0d entries found no room", q, missing[q], dropped));
+    end
+    foreach (stored[key]) begin
+      int count = fill_delivered.exists(key) ? fill_delivered[key] : 0;
+      if (count != stored[key]) fail($sformatf("core %0d took event %04h %0d times from the fill, the first %0d entries in row order give %0d", key[23:16], key[15:0], count, room, stored[key]));
+    end
+    foreach (fill_delivered[key]) begin
+      if (!stored.exists(key)) fail($sformatf("core %0d took event %04h from the fill, which only entries beyond the first %0d in row order give", key[23:16], key[15:0], room));
+    end
+
+    // a reset with words in the free lists, then the cut flood once 400 of its
+    // entries have left the top
+    pool_drops_allowed = 1'b0;
+    pool_first_tick = 0;
+    pool_light_ticks = 0;
+    pool_program = '{0, 1, 2, 3, POOL_CUT_STEP - 1, POOL_CUT_STEP};
+    traffic_ticks = pool_program.size();
+    test_mode = 1'b1;
+    @(negedge clk);
+    short_core_reset();
+    test_mode = 1'b0;
+    wait_tick(pool_program.size() - 1);
+    sent = entries_sent;
+    do begin
+      reg_write_word(PERF_SNAPSHOT, 32'h0);
+      reg_read_word(PERF_ENTRIES, value);
+    end while (value < 32'(sent + 400) && tick_now == pool_program.size() - 1);
+    traffic_ticks = 0;
+    test_mode = 1'b1;
+    @(negedge clk);
+    short_core_reset();
+    drain_traffic();
+    test_mode = 1'b0;
   endtask
 
   task automatic run_drain();
@@ -1698,6 +1934,8 @@ module spike_router_tb;
     drain_stall_cycles = 80;
     start_traffic(MODE_DRAIN, slot_count + 8);
     drain_traffic();
+    check_counters();
+    run_pool();
     $display("drain: %0d slot walks timed, at most %0d cycles over one event a cycle", drain_checks, drain_worst);
     for (int q = 0; q < 4; q++) begin
       if (drain_slots[q] != every_slot) fail($sformatf("the walk rate of quadrant %0d was timed only in slots %h", q, drain_slots[q]));

@@ -13,10 +13,10 @@ diff -ru a/tb/README.rst b/tb/README.rst
         count 0, range drop, spike drop, counter clears. In the last tick
         with spikes, core 8 sends twenty spikes that each read 24 rows of
         invalid entries and core 12 thirty spikes whose source word has no
-@@ -99,6 +100,18 @@
-        ``core_done`` in the cycle of their last accepted spike or the one after,
-        some start late and some stall their events, so that each of the flags
-        is sometimes the last.
+@@ -105,6 +106,18 @@
+        entries of tick 2. ``core_tick``, ``core_spike_ready`` and
+        ``core_event_valid`` must be low just after each pulse falls, and the
+        traffic that follows must be as after a first reset.
 +   * - ``delay_zero``
 +     - The workload's load of 16 ticks, with the first six of every sixteen
 +       rows at delay 0 (37.5% of the entries) and the others at delays 1 to 3.
@@ -32,7 +32,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
     * - ``drain``
       - Rows of delay 1, 2, 7 and ``SLOT_COUNT`` - 1 give every quadrant 24
         events a tick, for its four cores in turn, over ``SLOT_COUNT`` + 8
-@@ -112,7 +125,8 @@
+@@ -135,7 +148,8 @@
  Checks made in every run:
  
  * every event arrives exactly once, at its core, in the tick given by the
@@ -42,7 +42,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
  * the tick advances only after every core has pulsed ``core_done`` and every
    event of the tick has been taken, with one ``core_tick`` pulse of one cycle
    on all sixteen cores;
-@@ -143,11 +157,14 @@
+@@ -166,11 +180,14 @@
  The directed cases are written by ``tests/cases/generate.py`` from the
  reference model in ``model/``, once for each slot count of 8, 16, 24 and 32 in
  ``tests/cases/slotsN/``, and the bench reads the set that matches ``CONFIG``.
@@ -149,7 +149,7 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
  
    logic [5:0] active_neurons [CORES][4];
    int active_count = 0;
-@@ -615,7 +635,7 @@
+@@ -657,7 +677,7 @@
      int late_core = -1;
      int burst_core = -1;
      if (traffic_mode == MODE_BARRIER && generate_spikes && int'(draw(STREAM_CORE, 100)) < late_core_percent) late_core = int'(draw(STREAM_CORE, CORES));
@@ -158,7 +158,7 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
      for (int n = 0; n < core_count; n++) begin
        plan[n].delete();
        stall_until[n] = 0;
-@@ -629,7 +649,7 @@
+@@ -671,7 +691,7 @@
            end
          end
          MODE_RANDOM: plan_random(planned);
@@ -167,7 +167,7 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
            for (int n = 0; n < core_count; n++) begin
              plan[n].push_back(16'd0);
              plan[n].push_back(16'd1);
-@@ -938,7 +958,7 @@
+@@ -981,7 +1001,7 @@
        case (core_phase[n])
          CORE_START: begin
            if (core_wait[n] > 0) core_wait[n]--;
@@ -176,7 +176,7 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
          end
          CORE_DONE_WAIT: begin
            if (core_wait[n] > 0) begin
-@@ -1483,8 +1503,8 @@
+@@ -1526,8 +1546,8 @@
      end
    endtask
  
@@ -187,7 +187,7 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
      logic [127:0] records [CASE_RECORDS];
      int kind;
      int ticks = 0;
-@@ -1704,6 +1724,107 @@
+@@ -1942,6 +1962,107 @@
      end
    endtask
  
@@ -295,7 +295,7 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
    // spare words are never read by a lookup, so writes to them may overlap traffic
    task automatic spare_access(input bit rows);
      int pick = int'(draw(STREAM_PROGRAM, 3));
-@@ -2048,7 +2169,7 @@
+@@ -2286,7 +2407,7 @@
      bring_up();
      case (test_name)
        "workload": run_workload();
@@ -304,7 +304,7 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
        "ecc": run_case("ecc");
        "overflow": run_case("overflow");
        "recycle": run_case("recycle");
-@@ -2058,6 +2179,7 @@
+@@ -2296,6 +2417,7 @@
        end
        "barrier": run_barrier();
        "drain": run_drain();
