@@ -225,11 +225,20 @@ The register port is a four-phase handshake on ``reg_clk``:
 3. The host lowers ``reg_req``.
 4. The router lowers ``reg_ack``. The next request may then be raised.
 
+The router lowers ``reg_ack`` only once the ``clk`` side has seen ``reg_req``
+fall and is ready for the next request, never before the fourth rising edge of
+``reg_clk`` after the edge that first samples ``reg_req`` low. A request raised
+as soon as ``reg_ack`` is low is therefore taken at the first edge that samples
+it.
+
 An access takes between 4 and 8 ``reg_clk`` cycles from ``reg_req`` to
 ``reg_ack`` when ``clk`` runs at its nominal frequency. ``clk`` may also run
 slower, even slower than ``reg_clk``, and an access then takes longer under the
 same handshake. A read of an unmapped address returns 0, and a write to it has
-no effect. Both are acknowledged.
+no effect. Both are acknowledged. Every address that the register map does not
+name is unmapped, among them 0x0400 to 0x07FF, 0x100B and 0x1013 to 0xFFFF. A
+write there leaves every table word and register unchanged, including the
+staged low word of a fan-out row write and ``INJECT``.
 
 Register map
 ~~~~~~~~~~~~
@@ -329,8 +338,9 @@ Addresses are word addresses. Reserved bits read 0.
      - ``clk`` cycles since the core reset, at the last snapshot
 
 The counters from 0x1004 to 0x100F are 16 bits wide and stop at 0xFFFF. A write
-of any value clears one. Every counter and snapshot register is cleared by the
-core reset.
+of any value clears the counter at its address and no other, and a write to any
+other register clears none. Every counter and snapshot register is cleared by
+the core reset.
 
 Source word (26 data bits): row pointer in bits 9 to 0, row count in bits 19 to
 10, spare in bits 25 to 20. The source index of a spike is
@@ -433,12 +443,15 @@ Each reset is asserted low at its port and may change at any time. The router
 synchronizes both its assertion and its release to the reset's own clock: a
 reset takes effect at the second rising edge of its clock after the port falls,
 and ends at the second rising edge after the port rises. In ``test_mode`` the
-port drives the reset directly.
+port drives the reset directly, for ``rst_n``, ``reg_rst_n`` and ``dma_rst_n``
+alike, so that each reset acts as its port falls and ends as it rises.
 
 ``rst_n`` alone
   Every ``clk`` flop of the top and the quadrants is reset at the same edge. From
   that edge, ``core_spike_ready``, ``core_event_valid`` and ``core_tick`` are low;
   spikes and entries in flight and stored events are discarded; the tick is 0.
+  A table lookup under way is dropped with its spike and counted in no
+  register, even where the word it read has an error.
   The tables keep their contents, because no table write is in progress once the
   reset takes effect. A register access in progress is carried out, or
   carried out again, once the reset ends, and is then acknowledged. The staged

@@ -1009,6 +1009,7 @@ module spike_router_tb;
   bit op_finished = 1'b0;
   bit op_completed = 1'b0;
   int op_edges = 0;
+  int release_edges = 0;
   int op_core_resets = 0;
   bit op_after_abort = 1'b0;
   bit last_op_aborted = 1'b0;
@@ -1027,7 +1028,7 @@ module spike_router_tb;
     was_in_reset = reg_in_reset;
     reg_sync2 = reg_sync1;
     reg_sync1 = reg_rst_n;
-    reg_in_reset = !reg_sync2;
+    reg_in_reset = test_mode ? !reg_rst_n : !reg_sync2;
     effect_edge = !was_in_reset && reg_in_reset;
     release_edge = was_in_reset && !reg_in_reset;
 
@@ -1054,7 +1055,7 @@ module spike_router_tb;
         last_op_aborted = 1'b1;
       end
     end
-    reg_zero_check = reg_in_reset || release_edge;
+    reg_zero_check = reg_in_reset || (release_edge && !test_mode);
 
     if (!reg_in_reset) begin
       case (host_state)
@@ -1081,6 +1082,7 @@ module spike_router_tb;
             op_ack_tick = tick_now;
             reg_req <= 1'b0;
             host_state = HOST_WAIT_LOW;
+            release_edges = 0;
             // the first access after an aborted one may wait for the core side to finish the old one
             if (op_core_resets == core_resets && !core_in_reset && !op_after_abort) begin
               accesses++;
@@ -1094,6 +1096,11 @@ module spike_router_tb;
           end
         end
         HOST_WAIT_LOW: begin
+          // reg_ack may fall at the fourth edge after the one that samples reg_req low, seen here at the fifth
+          release_edges++;
+          if (reg_ack !== 1'b1 && release_edges < 5) begin
+            fail($sformatf("reg_ack fell %0d reg_clk edges after reg_req was first sampled low in the access to %04h", release_edges - 1, op_addr));
+          end
           if (reg_ack !== 1'b1) begin
             host_state = HOST_IDLE;
             op_completed = 1'b1;
@@ -1161,7 +1168,15 @@ module spike_router_tb;
     was_in_reset = !dma_sync2;
     dma_sync2 = dma_sync1;
     dma_sync1 = dma_rst_n;
-    in_reset = !dma_sync2;
+    in_reset = test_mode ? !dma_rst_n : !dma_sync2;
+
+    // in test_mode the port clears both stages at once and releases them before the next edge
+    if (test_mode && in_reset) begin
+      east_stage1 = '0;
+      east_stage2 = '0;
+      west_stage1 = '0;
+      west_stage2 = '0;
+    end
 
     if (dma_started) begin
       if (dma_eastbound_out !== east_stage2) fail($sformatf("dma_eastbound_out %h, expected %h", dma_eastbound_out, east_stage2));
@@ -1173,7 +1188,7 @@ module spike_router_tb;
       dma_resets++;
     end
 
-    if (was_in_reset || in_reset) begin
+    if (in_reset || (was_in_reset && !test_mode)) begin
       east_stage1 = '0;
       east_stage2 = '0;
       west_stage1 = '0;
@@ -1772,14 +1787,18 @@ module spike_router_tb;
 
     // Shorter pulses, each between two edges, come just after every core has
     // had a spike accepted and then in the middle of a slot's walk. Neither
-    // the spikes nor the events in flight may leave a trace.
+    // the spikes nor the events in flight may leave a trace, nor may the
+    // lookups in flight be counted, so every row and source word they read
+    // carries a single-bit error.
     for (int row = 0; row < 4; row++) begin
       int base = row[0] ? 2 : 0;
-      write_row(BETWEEN_ROW + row, make_row(make_entry(base, row, 16'(draw_word(STREAM_PROGRAM)), 1'b1),
-        make_entry(base + 1, 3 - row, 16'(draw_word(STREAM_PROGRAM)), 1'b1), 1));
+      write_row_injected(BETWEEN_ROW + row, make_row(make_entry(base, row, 16'(draw_word(STREAM_PROGRAM)), 1'b1),
+        make_entry(base + 1, 3 - row, 16'(draw_word(STREAM_PROGRAM)), 1'b1), 1), random_inject(64, 1'b0));
     end
     for (int n = 0; n < core_count; n++) begin
+      reg_write_word(INJECT, 32'(random_inject(32, 1'b0)));
       write_source(n * 64, {6'd0, 10'd2, 10'(BETWEEN_ROW)});
+      reg_write_word(INJECT, 32'(random_inject(32, 1'b0)));
       write_source(n * 64 + 1, {6'd0, 10'd2, 10'(BETWEEN_ROW + 2)});
     end
     event_stall_percent = 0;
@@ -1793,6 +1812,13 @@ module spike_router_tb;
       wait (tick_now > 0 && tick_delivered[tick_now][round] >= 5 + 3 * round);
       pulse_between_edges();
     end
+
+    // The last pulse comes 15 cycles after every core has had a spike
+    // accepted. The source and the fan-out lookup are then both at work,
+    // with a margin of two cycles either way at the nominal clk.
+    wait (accepted_now == 16'hFFFF);
+    wait_cycles(15);
+    pulse_between_edges();
     drain_traffic();
     test_mode = 1'b0;
   endtask
@@ -2002,6 +2028,7 @@ module spike_router_tb;
       reg_read_word(FANOUT_BASE + 16'(2 * row), value);
       reg_read_word(FANOUT_BASE + 16'(2 * row + 1), value);
     end
+    reg_reset_test_mode();
   endtask
 
   task automatic run_reset_dma();
@@ -2020,6 +2047,155 @@ module spike_router_tb;
       wait (pulse_domain < 0);
     end
     drain_traffic();
+    drop_burst();
+    check_counter_clears();
+    dma_reset_test_mode();
+  endtask
+
+  // register map checks
+
+  function automatic bit mapped(logic [15:0] address);
+    if (address < 16'h0400) return 1'b1;
+    if (address >= FANOUT_BASE && address < 16'h1000) return 1'b1;
+    return address >= ID && address <= PERF_CYCLES && address != 16'h100B;
+  endfunction
+
+  function automatic int counter_model(logic [15:0] address);
+    case (address)
+      SPIKE_DROPS: return count_spike_drops;
+      SOURCE_CORRECTED: return count_source_corrected;
+      SOURCE_UNCORRECTABLE: return count_source_uncorrectable;
+      RANGE_DROPS: return count_range_drops;
+      FANOUT_CORRECTED: return count_fanout_corrected;
+      FANOUT_UNCORRECTABLE: return count_fanout_uncorrectable;
+      DELAY_DROPS: return count_delay_drops;
+      default: return missing[address - POOL_OVERFLOW] > 16'hFFFF ? 16'hFFFF : missing[address - POOL_OVERFLOW];
+    endcase
+  endfunction
+
+  // Every address one bit away from a source word, a fan-out row or INJECT
+  // that lies outside the map, and every unused register address, is written
+  // and read while a fan-out row is half written and INJECT is armed. Each
+  // must read 0, and the staged half, INJECT and the table words must be
+  // unchanged.
+  task automatic check_unmapped();
+    int source = 64 * int'(draw(STREAM_PROGRAM, 16)) + 1 + int'(draw(STREAM_PROGRAM, 62));
+    int row = SPARE_ROW + int'(draw(STREAM_PROGRAM, 100));
+    logic [56:0] data = {25'(draw_word(STREAM_PROGRAM)), draw_word(STREAM_PROGRAM)};
+    logic [14:0] inject = random_inject(64, 1'b1);
+    logic [15:0] bases [4];
+    logic [15:0] tried [$];
+    bit done [logic [15:0]];
+    logic [31:0] value;
+
+    write_source(source, 26'(draw_word(STREAM_PROGRAM)));
+    reg_write_word(FANOUT_BASE + 16'(2 * row), data[31:0]);
+    reg_write_word(INJECT, 32'(inject));
+    bases = '{16'(source), FANOUT_BASE + 16'(2 * row), FANOUT_BASE + 16'(2 * row + 1), INJECT};
+    foreach (bases[i]) begin
+      for (int b = 0; b < 16; b++) tried.push_back(bases[i] ^ (16'd1 << b));
+    end
+    tried.push_back(16'h100B);
+    for (int address = 16'h1013; address < 16'h1020; address++) tried.push_back(16'(address));
+
+    foreach (tried[i]) begin
+      if (mapped(tried[i]) || done.exists(tried[i])) continue;
+      done[tried[i]] = 1'b1;
+      reg_write_word(tried[i], draw_word(STREAM_PROGRAM));
+      reg_read_word(tried[i], value);
+      if (value !== 32'h0) fail($sformatf("unmapped address %04h reads %08h", tried[i], value));
+    end
+
+    reg_read_word(INJECT, value);
+    if (value !== {17'd0, inject_mirror}) fail($sformatf("INJECT reads %08h after writes to unmapped addresses, written %08h", value, inject));
+    reg_write_word(FANOUT_BASE + 16'(2 * row + 1), {7'd0, data[56:32]});
+    reg_read_word(16'(source), value);
+    reg_read_word(FANOUT_BASE + 16'(2 * row), value);
+    reg_read_word(FANOUT_BASE + 16'(2 * row + 1), value);
+  endtask
+
+  // A write clears exactly the counter at its address. Writes to the other
+  // registers and to unused register addresses clear none.
+  task automatic check_counter_clears();
+    logic [15:0] counters [11] = '{SPIKE_DROPS, SOURCE_CORRECTED, SOURCE_UNCORRECTABLE, RANGE_DROPS,
+      FANOUT_CORRECTED, FANOUT_UNCORRECTABLE, DELAY_DROPS, POOL_OVERFLOW, POOL_OVERFLOW + 16'd1,
+      POOL_OVERFLOW + 16'd2, POOL_OVERFLOW + 16'd3};
+    logic [15:0] others [6] = '{ID, CONFIG, INJECT, TICK_COUNT, 16'h100B, PERF_SNAPSHOT};
+
+    foreach (others[i]) reg_write_word(others[i], others[i] == INJECT ? 32'h0 : draw_word(STREAM_PROGRAM));
+    for (int address = 16'h1013; address < 16'h1020; address++) reg_write_word(16'(address), draw_word(STREAM_PROGRAM));
+    foreach (counters[i]) begin
+      int value = counter_model(counters[i]);
+      expect_register(counters[i], value, value, "counter after writes to other registers");
+    end
+    foreach (counters[i]) begin
+      reg_write_word(counters[i], draw_word(STREAM_PROGRAM));
+      for (int j = i; j < 11; j++) begin
+        int value = counter_model(counters[j]);
+        expect_register(counters[j], value, value, $sformatf("counter after a write to %04h", counters[i]));
+      end
+    end
+  endtask
+
+  // Every core sends spikes whose rows run past row 1,023, a tenth of them
+  // with bits 15 to 6 set, until RANGE_DROPS has counted beyond 8,192.
+  task automatic drop_burst();
+    for (int n = 0; n < core_count; n++) begin
+      write_source(n * 64 + active_neurons[n][0], {6'd0, 10'd12, 10'(1016 + n % 8)});
+    end
+    active_count = 1;
+    event_stall_percent = 0;
+    gap_percent = 0;
+    done_delay_max = 2;
+    max_spikes = 240;
+    bad_spike_percent = 10;
+    start_traffic(MODE_RANDOM, tick_now + 6);
+    drain_traffic();
+    $display("reset_dma: %0d range drops and %0d spike drops counted", count_range_drops, count_spike_drops);
+    if (count_range_drops < 8192) fail($sformatf("bench fault: only %0d range drops, fewer than 8,192", count_range_drops));
+    expect_register(RANGE_DROPS, count_range_drops, count_range_drops, "RANGE_DROPS");
+    expect_register(SPIKE_DROPS, count_spike_drops, count_spike_drops, "SPIKE_DROPS");
+  endtask
+
+  // in test_mode the register port reset acts as the port falls and ends as it rises
+  task automatic reg_reset_test_mode();
+    logic [31:0] value;
+    test_mode = 1'b1;
+    wait_edges(1, 2);
+    op_write = 1'b0;
+    op_addr = 16'(active_neurons[0][0]);
+    op_finished = 1'b0;
+    op_valid = 1'b1;
+    wait (host_state == HOST_WAIT_LOW);
+    #10.0;
+    reg_rst_n = 1'b0;
+    #1.0;
+    if (reg_ack !== 1'b0) fail($sformatf("reg_ack %b just after reg_rst_n fell in test_mode", reg_ack));
+    wait (op_finished);
+    op_valid = 1'b0;
+    wait_edges(1, 3);
+    #10.0;
+    reg_rst_n = 1'b1;
+    for (int n = 0; n < core_count; n += 5) reg_read_word(16'(n * 64 + active_neurons[n][0]), value);
+    wait_edges(1, 2);
+    test_mode = 1'b0;
+  endtask
+
+  // in test_mode the DMA reset clears both outputs as the port falls
+  task automatic dma_reset_test_mode();
+    test_mode = 1'b1;
+    wait_edges(2, 2);
+    #3.0;
+    dma_rst_n = 1'b0;
+    #1.0;
+    if (dma_eastbound_out !== '0 || dma_westbound_out !== '0) begin
+      fail($sformatf("DMA outputs %h and %h just after dma_rst_n fell in test_mode", dma_eastbound_out, dma_westbound_out));
+    end
+    wait_edges(2, 3);
+    #3.0;
+    dma_rst_n = 1'b1;
+    wait_edges(2, 6);
+    test_mode = 1'b0;
   endtask
 
   initial begin
@@ -2063,6 +2239,8 @@ module spike_router_tb;
       "reset_dma": run_reset_dma();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if (test_name == "basics") check_unmapped();
+    if (test_name == "overflow") check_counter_clears();
     if (!model_loaded) check_counters();
     finish_run();
   end
