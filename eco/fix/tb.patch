@@ -1,6 +1,6 @@
 diff -ru a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst
-+++ b/tb/README.rst
+--- a/tb/README.rst	2026-12-23 14:10:41.635810327 +0000
++++ b/tb/README.rst	2026-12-23 14:10:41.646573953 +0000
 @@ -36,8 +36,9 @@
         table load and read-back, a row and a source word at address 0 and at
         each single address bit of both macros of each table, all written
@@ -13,7 +13,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
         count 0, range drop, spike drop, counter clears. In the last tick
         with spikes, core 8 sends twenty spikes that each read 24 rows of
         invalid entries and core 12 thirty spikes whose source word has no
-@@ -105,6 +106,18 @@
+@@ -124,6 +125,18 @@
         entries of tick 2. ``core_tick``, ``core_spike_ready`` and
         ``core_event_valid`` must be low just after each pulse falls, and the
         traffic that follows must be as after a first reset.
@@ -32,7 +32,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
     * - ``drain``
       - Rows of delay 1, 2, 7 and ``SLOT_COUNT`` - 1 give every quadrant 24
         events a tick, for its four cores in turn, over ``SLOT_COUNT`` + 8
-@@ -135,7 +148,8 @@
+@@ -154,7 +167,8 @@
  Checks made in every run:
  
  * every event arrives exactly once, at its core, in the tick given by the
@@ -42,7 +42,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
  * the tick advances only after every core has pulsed ``core_done`` and every
    event of the tick has been taken, with one ``core_tick`` pulse of one cycle
    on all sixteen cores;
-@@ -166,11 +180,14 @@
+@@ -187,11 +201,14 @@
  The directed cases are written by ``tests/cases/generate.py`` from the
  reference model in ``model/``, once for each slot count of 8, 16, 24 and 32 in
  ``tests/cases/slotsN/``, and the bench reads the set that matches ``CONFIG``.
@@ -60,8 +60,8 @@ diff -ru a/tb/README.rst b/tb/README.rst
  Quadrant testbench
  ==================
 diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
---- a/tb/spike_router_tb.sv
-+++ b/tb/spike_router_tb.sv
+--- a/tb/spike_router_tb.sv	2026-12-23 14:10:41.636227538 +0000
++++ b/tb/spike_router_tb.sv	2026-12-23 14:10:41.647060524 +0000
 @@ -27,6 +27,7 @@
    localparam logic [15:0] PERF_SNAPSHOT = 16'h1010;
    localparam logic [15:0] PERF_ENTRIES = 16'h1011;
@@ -176,7 +176,7 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
          end
          CORE_DONE_WAIT: begin
            if (core_wait[n] > 0) begin
-@@ -1526,8 +1546,8 @@
+@@ -1541,8 +1561,8 @@
      end
    endtask
  
@@ -187,7 +187,7 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
      logic [127:0] records [CASE_RECORDS];
      int kind;
      int ticks = 0;
-@@ -1942,6 +1962,107 @@
+@@ -1957,6 +1977,107 @@
      end
    endtask
  
@@ -295,7 +295,7 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
    // spare words are never read by a lookup, so writes to them may overlap traffic
    task automatic spare_access(input bit rows);
      int pick = int'(draw(STREAM_PROGRAM, 3));
-@@ -2286,7 +2407,7 @@
+@@ -2462,7 +2583,7 @@
      bring_up();
      case (test_name)
        "workload": run_workload();
@@ -304,7 +304,7 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
        "ecc": run_case("ecc");
        "overflow": run_case("overflow");
        "recycle": run_case("recycle");
-@@ -2296,6 +2417,7 @@
+@@ -2472,6 +2593,7 @@
        end
        "barrier": run_barrier();
        "drain": run_drain();
@@ -313,8 +313,8 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
        "reset_reg": run_reset_reg();
        "reset_dma": run_reset_dma();
 diff -ru a/tb/unit/lookup_pipeline_tb.sv b/tb/unit/lookup_pipeline_tb.sv
---- a/tb/unit/lookup_pipeline_tb.sv
-+++ b/tb/unit/lookup_pipeline_tb.sv
+--- a/tb/unit/lookup_pipeline_tb.sv	2026-12-23 14:10:41.637081206 +0000
++++ b/tb/unit/lookup_pipeline_tb.sv	2026-12-23 14:10:41.647902020 +0000
 @@ -233,6 +233,7 @@
    int          expect_fanout_corrected;
    int          expect_fanout_uncorrectable;
@@ -389,8 +389,8 @@ diff -ru a/tb/unit/lookup_pipeline_tb.sv b/tb/unit/lookup_pipeline_tb.sv
        sent_spikes, received_entries, received_markers, tick,
        seen_spike_drops, seen_source_corrected, seen_source_uncorrectable, seen_range_drops,
 diff -ru a/tb/unit/register_port_tb.sv b/tb/unit/register_port_tb.sv
---- a/tb/unit/register_port_tb.sv
-+++ b/tb/unit/register_port_tb.sv
+--- a/tb/unit/register_port_tb.sv	2026-12-23 14:10:41.637574110 +0000
++++ b/tb/unit/register_port_tb.sv	2026-12-23 14:10:41.648223402 +0000
 @@ -3,7 +3,7 @@
    timeunit 1ns;
    timeprecision 1ps;
