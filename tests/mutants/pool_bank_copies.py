@@ -22,7 +22,52 @@ MUTANTS = {
     "head_read_resume": ("quadrant 100, default draw",
                          "assign head_read = !walk_read_2 && !resume && start_pending && start_allowed;",
                          "assign head_read = !walk_read_2 && start_pending && start_allowed;"),
-    # caught by the testbench; the proof must fail on it
+    "take_prefetch_fresh": ("spike_router_fix 101, --seed 10",
+                            "assign take_prefetch = write_enable && !recycle_filled && !fresh_left;",
+                            "assign take_prefetch = write_enable && !recycle_filled;"),
+    "free_head_empty": ("quadrant 92, --seed 13",
+                        "    end else if (pop_read_2 && !free_empty) begin\n      free_head <= capture_next;",
+                        "    end else if (pop_read_2) begin\n      free_head <= capture_next;"),
+    "pop_after_pop": ("spike_router_fix 101, --seed 12",
+                      "&& !recycle_full && !pop_read_1 && !free_empty;",
+                      "&& !recycle_full && !free_empty;"),
+    "pop_with_push": ("spike_router_fix 108, --seed 14",
+                      "assign pop = !walk_read && !write_enable && !push && !prefetch_valid",
+                      "assign pop = !walk_read && !write_enable && !prefetch_valid"),
+    "walk_last_reset": ("quadrant 107, --seed 16",
+                        "      walk_last <= 1'b0;\n    end else if (walk_read) begin\n      walk_word <= walk_address;\n      walk_last <= walk_address == tail_current;\n    end\n  end\n",
+                        "    end else if (walk_read) begin\n      walk_word <= walk_address;\n    end\n  end\n\n"
+                        "  always_ff @(posedge clk) begin\n    if (rst_n && walk_read) begin\n      walk_last <= walk_address == tail_current;\n    end\n  end\n"),
+    "start_pending_reset": ("quadrant 96 of --seed 10 and of --seed 16",
+                            "      start_pending <= 1'b0;\n      active <= 1'b0;\n    end else if (walk_begin) begin",
+                            "      active <= 1'b0;\n    end else if (walk_begin) begin"),
+    # mutants that change an output, for a trace
+    "prefetch_clear": ("quadrant 101, --seed 10",
+                       "    end else if (take_prefetch) begin\n      prefetch_valid <= 1'b0;",
+                       "    end else begin\n      prefetch_valid <= 1'b0;"),
+    "word_exists_free": ("quadrant 97, --seed 9",
+                         "assign word_exists = word_ready || !free_empty;",
+                         "assign word_exists = word_ready;"),
+    "pop_empty": ("spike_router_fix 95, --seed 12",
+                  "&& !recycle_full && !pop_read_1 && !free_empty;",
+                  "&& !recycle_full && !pop_read_1;"),
+    "return_word_load": ("quadrant 96 of --seed 14 and of --seed 15",
+                         "    if (freed_to_return) begin\n      return_word <= walk_word;",
+                         "    if (1'b1) begin\n      return_word <= walk_word;"),
+    # bad cases, which the proof must fail on
+    "take_prefetch_recycle": ("a take of a recycled word that drops the prefetched word",
+                              "assign take_prefetch = write_enable && !recycle_filled && !fresh_left;",
+                              "assign take_prefetch = write_enable && !fresh_left;"),
+    "pop_unguarded": ("a pop in every free cycle, prefetched word or not",
+                      "!push && !prefetch_valid && !fresh_left\n               && !recycle_full && !pop_read_1 && !free_empty;",
+                      "!push && !fresh_left\n               && !recycle_full && !free_empty;"),
+    "pop_with_return": ("a pop beside a waiting return",
+                        "assign pop = !walk_read && !write_enable && !push && !prefetch_valid && !fresh_left\n               && !recycle_full",
+                        "assign pop = !walk_read && !write_enable && !prefetch_valid && !fresh_left\n               "),
+    "walk_last_every_cycle": ("walk_last loaded in every cycle, not only with a walk read",
+                              "    end else if (walk_read) begin\n      walk_word <= walk_address;\n      walk_last <= walk_address == tail_current;",
+                              "    end else begin\n      if (walk_read) walk_word <= walk_address;\n      walk_last <= walk_address == tail_current;"),
+    # caught by the testbench
     "chain_read": ("a mutant that loses a walked word",
                    "assign chain_read = walk_read_2 && !hold_valid && !walk_last;",
                    "assign chain_read = walk_read_2 && !walk_last;"),
@@ -101,8 +146,10 @@ def drop_assertions(text):
     return text
 
 
-def make_copy(rtl, name, mutant):
+def make_copy(rtl, name, mutant, fresh_used):
     text = drop_assertions(rtl)
+    if fresh_used:
+        text = edit(text, "fresh_count <= '0;", f"fresh_count <= 10'd{fresh_used};")
     if mutant:
         text = edit(text, MUTANTS[mutant][1], MUTANTS[mutant][2])
     text = edit(text, "module pool_bank (", f"module {name} #(parameter int STATE_BITS = {STATE_BITS}) (")
@@ -121,6 +168,9 @@ def main():
     parser.add_argument("--mutant", choices=sorted(MUTANTS))
     # for the contract's bad case: quad_ready without the drained slot
     parser.add_argument("--break-barrier", action="store_true")
+    # fresh words taken at reset in both copies, to reach the prefetch in a
+    # few cycles
+    parser.add_argument("--fresh-used", type=int, default=0)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -133,9 +183,9 @@ def main():
             text = edit(text, "(&done_seen) & slot_drained & egress_empty", "(&done_seen) & egress_empty")
         (out / f"{module}.sv").write_text(text)
     rtl = (rtl_dir / "pool_bank.sv").read_text()
-    (out / "pool_bank_design.sv").write_text(make_copy(rtl, "pool_bank_design", None))
+    (out / "pool_bank_design.sv").write_text(make_copy(rtl, "pool_bank_design", None, args.fresh_used))
     if args.mutant:
-        (out / "pool_bank_mutant.sv").write_text(make_copy(rtl, "pool_bank_mutant", args.mutant))
+        (out / "pool_bank_mutant.sv").write_text(make_copy(rtl, "pool_bank_mutant", args.mutant, args.fresh_used))
         print(f"{args.mutant}: {MUTANTS[args.mutant][0]}")
 
 

@@ -147,7 +147,8 @@ module pool_bank (
     if (first) assume (design_state == mutant_state);
   end
 
-  // outputs, and the SRAM as far as it acts on them
+  // outputs, and the SRAM as far as it acts on them; a run that looks for a
+  // trace at the bank's ports alone leaves out the SRAM and the lemmas
   always_comb begin
     if (!first) begin
       assert (mutant_start_pending == start_pending);
@@ -159,16 +160,20 @@ module pool_bank (
       assert (mutant_word_ready == word_ready);
       assert (mutant_word_exists == word_exists);
       assert (mutant_write_word == write_word);
+`ifndef PORTS_ONLY
       assert (mutant_enable == design_enable);
       assert (!design_enable || mutant_write == design_write);
       assert (!design_enable || mutant_address == design_address);
       assert (!design_enable || !design_write || mutant_write_data == design_write_data);
+`endif
     end
   end
 
   // Lemmas for the induction: the copies differ at most in the park words
   // while no word is parked, and a walk has one read in flight at a time,
-  // none while a word is parked or a start is pending.
+  // none while a word is parked or a start is pending. A prefetch is made
+  // only once the fresh words are used up, and a word waits for the free list
+  // only while the recycle FIFO is full.
   logic walk_read_1;
   logic walk_read_2;
   logic park_valid;
@@ -176,14 +181,29 @@ module pool_bank (
 
   assign {walk_read_1, walk_read_2, park_valid, start_pending_q} = {design_control[4:2], design_control[0]};
 
+  // walk_last is read only two cycles after a walk read loads it
+  localparam int WALK_LAST = STATE_BITS - 113;
+
+  logic [STATE_BITS-1:0] may_differ;
+
+  always_comb begin
+    may_differ = '0;
+    if (!park_valid) may_differ[PARK_BITS-1:0] = '1;
+    if (!walk_read_1 && !walk_read_2) may_differ[WALK_LAST] = 1'b1;
+  end
+
+`ifndef PORTS_ONLY
   always_comb begin
     if (!first) begin
-      assert (design_state[STATE_BITS-1:PARK_BITS] == mutant_state[STATE_BITS-1:PARK_BITS]);
-      assert (!park_valid || design_state[PARK_BITS-1:0] == mutant_state[PARK_BITS-1:0]);
+      assert (((design_state ^ mutant_state) & ~may_differ) == '0);
+      assert (design_state[WALK_LAST] == u_design.walk_last);
       assert (!(walk_read_1 && walk_read_2));
       assert (!(park_valid && (walk_read_1 || walk_read_2)));
       assert (!(start_pending_q && (walk_read_1 || walk_read_2 || park_valid || hold_valid)));
+      assert (!u_design.prefetch_valid || u_design.fresh_count[9]);
+      assert (!u_design.return_valid || u_design.recycle_full);
     end
   end
+`endif
 
 endmodule

@@ -1,0 +1,44 @@
+#!/usr/bin/env python3
+"""Copies of RTL modules for the unit proofs, each with an optional edit that a bad case or a mutant makes."""
+import argparse
+import pathlib
+import sys
+
+# name: (what it is, file, text of the RTL, text of the copy)
+EDITS = {
+    "tick_count_bit_24": ("spike_router_fix seed 9, tick_count[24] stuck at 0 at the adder's input",
+                          "tick_barrier.sv",
+                          "tick_count <= tick_count + 32'd1;",
+                          "tick_count <= (tick_count & ~(32'd1 << 24)) + 32'd1;"),
+    "tick_count_carry": ("the carry from bit 23 into bit 24 of the tick counter cut",
+                         "tick_barrier.sv",
+                         "tick_count <= tick_count + 32'd1;",
+                         "tick_count <= {tick_count[31:24], tick_count[23:0] + 24'd1};"),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--rtl", default="rtl")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--edit", choices=sorted(EDITS))
+    parser.add_argument("modules", nargs="+")
+    args = parser.parse_args()
+
+    out = pathlib.Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    for module in args.modules:
+        text = (pathlib.Path(args.rtl) / f"{module}.sv").read_text()
+        if args.edit and EDITS[args.edit][1] == f"{module}.sv":
+            _, _, old, new = EDITS[args.edit]
+            if text.count(old) != 1:
+                sys.exit(f"rtl_copies: expected one '{old}' in {module}.sv, found {text.count(old)}")
+            text = text.replace(old, new)
+            print(f"{args.edit}: {EDITS[args.edit][0]}")
+        (out / f"{module}.sv").write_text(text)
+    if args.edit and EDITS[args.edit][1] not in [f"{module}.sv" for module in args.modules]:
+        sys.exit(f"rtl_copies: {args.edit} edits {EDITS[args.edit][1]}, which is not copied")
+
+
+if __name__ == "__main__":
+    main()
