@@ -842,3 +842,79 @@ default draw and in the draws of seeds 2 to 16 of the fixed top's
 configuration (record ``mutants-4``), none fell on the changed lines; those lines are covered by
 ``make fix-bench-parts-bad`` instead, which undoes each part of the change
 and sees the ``delay_zero`` run fail.
+
+Proofs of mutant survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A survivor that changes no output of its unit is answered by a proof in
+``tests/mutants/``, which ``make mutant-proofs`` runs and ``make
+mutant-proofs-bad`` sees fail on a broken copy. Each bad case edits the gate
+or register of the proved mutant so that an output changes. A proof not
+decided within 600 s fails, and so does a proof that ends undecided.
+
+The pool bank miter compares a pool bank with each mutant against the design,
+on the same inputs and the same SRAM read data, under the walk start that the
+quadrant gives. That start is proved in the quadrant under the top's tick
+barrier. The miter also takes the mutants of the prefetch take, both pop
+guards and the walk_last reset. Two lemmas were added: a prefetch exists only
+once the fresh words are used up, and a word waits for the free list only
+while the recycle FIFO is full. The deep bad cases start with 511 fresh words
+taken.
+
+The top's fan-out lookup and entry distributor are compared with a copy whose
+table macro reads during writes, using the kit model's write-through. The
+table port is taken as the register port drives it (request, write and index
+set at one edge, no request within three cycles of the last), which is argued
+from the RTL and not proved. TICK_COUNT is proved from any state to hold or
+step by one with tick_advance, and a copy with the carry into bit 24 cut
+fails.
+
+Clock gates with an inverted clock
+..................................
+
+A clock gate whose clock is inverted at the cell loads its registers at the
+falling edge, half a cycle early, with the enable of the first half of the
+cycle. The proof models the kit's clock-gate cell as its simulation model
+behaves (a latch open while CLK is low, and an AND of CLK with the latch) for
+every gate of the slot store, and runs with both clock edges: the clock is a
+free input, the reset may change at any step, and every other input comes
+from a register on the rising edge, as in the quadrant. The register behind
+the mutated gate is kept twice, once behind the gate with the inverted clock,
+which the logic reads, and once behind the design's gate. The proof shows
+that the two hold the same value in every step in which the logic reads the
+register. A tail register is read only by walk_last at a walk read of its
+slot, and a downlink FIFO item only with a FIFO pop, so the slot store's
+outputs are those of the design. The pool banks' SRAMs return any word.
+
+The proof holds under two conditions on the environment:
+
+- The slot index moves only after a cycle in which both banks are idle and no
+  walk begins. This is proved in the quadrant, with the walk start.
+- The downlink sends only against a credit. The entry distributor counts a
+  credit down no later than the entry reaches the slot store and up a cycle
+  after ``down_credit``, so it never holds more credits than the proof's own
+  count. This is argued from the RTL and not proved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Mutant
+     - Result
+   * - Tail gate of bank 1, slot 31
+     - ``spike_router_fix`` 11 of seed 12
+     - proved by k-induction
+   * - Tail gate of bank 0, slot 8
+     - ``spike_router_fix`` 11 of seed 13
+     - proved by k-induction
+   * - Downlink FIFO gate of entry 6
+     - ``quadrant`` 5 of seed 14
+     - proved by k-induction
+
+The lemmas are that the mutant's register holds the word that the design's
+loads at the next rising edge while the clock is low with the enable high,
+and that otherwise a tail differs only while its slot is empty and not walked,
+and an item only while it is not in the FIFO. A reset that falls after the
+falling edge leaves the two different, in an empty slot or outside the FIFO.
+The bad cases hold the inverted gate open, so that its register loads at every
+falling edge, and must fail within 30 steps.

@@ -6,6 +6,7 @@ PROOF_SOURCES = $(PROOFS_ROOT)/tests/mutants
 PROOF_MUTANTS = park_load resume head_read_return head_read_resume take_prefetch_fresh pop_after_pop \
 	pop_with_push walk_last_reset
 PROOF_TABLES = table_0_read table_1_read
+PROOF_GATES = tail_1_31 tail_0_8 fifo_6
 PROOF_WALL = 600
 PROOF_FIX_RTL = $(PROOFS_ROOT)/build/fix/rtl
 
@@ -16,9 +17,9 @@ prove = $(PROOF_SOURCES)/prove.sh $(1) $(2) $(3) $(4)
 # the quadrant gives, and that start proved in the quadrant under the top's
 # tick barrier; undecided or failed is a failure
 .PHONY: mutant-proofs mutant-proofs-bad $(addprefix mutant-proof-,$(PROOF_MUTANTS) $(PROOF_TABLES)) \
-	mutant-proof-contract mutant-proof-tick_count
+	$(addprefix mutant-proof-gate_,$(PROOF_GATES)) mutant-proof-contract mutant-proof-tick_count
 mutant-proofs: $(addprefix mutant-proof-,$(PROOF_MUTANTS) $(PROOF_TABLES)) mutant-proof-contract \
-	mutant-proof-tick_count
+	mutant-proof-tick_count $(addprefix mutant-proof-gate_,$(PROOF_GATES))
 
 $(addprefix mutant-proof-,$(PROOF_MUTANTS)): mutant-proof-%:
 	$(call prove,$(PROOFS_BUILD)/$*,bank_miter.sby,pool_bank_copies.py,--mutant $*)
@@ -30,6 +31,12 @@ mutant-proof-contract:
 mutant-proof-tick_count:
 	$(call prove,$(PROOFS_BUILD)/tick_count,tick_count.sby,rtl_copies.py,tick_barrier)
 
+# a slot store with the clock-gate cell's latch and both clock edges, the
+# register behind one gate kept once with the clock inverted at the cell and
+# once as designed
+$(addprefix mutant-proof-gate_,$(PROOF_GATES)): mutant-proof-gate_%:
+	$(call prove,$(PROOFS_BUILD)/gate_$*,gate.sby,slot_store_copies.py,--gate $*)
+
 # the fan-out lookup of the fixed top and its entry distributor, with a table
 # macro that also reads while it writes
 $(addprefix mutant-proof-,$(PROOF_TABLES)): mutant-proof-%: fix-rtl
@@ -39,7 +46,8 @@ $(addprefix mutant-proof-,$(PROOF_TABLES)): mutant-proof-%: fix-rtl
 # output changes, and passes only when the proof fails. The prefetch and pop
 # cases start both copies with 511 of the 512 fresh words taken, since those
 # gates act only once the fresh words are used up, and look for a trace at the
-# bank's ports alone.
+# bank's ports alone. The clock-gate cases hold the inverted gate open and
+# look for a trace of up to 30 steps, each a clock edge or a reset change.
 define expect_failure
 	! ( $(2) )
 	grep -q "DONE (FAIL, rc=2)" $(1)/sby.log
@@ -57,6 +65,9 @@ mutant-proofs-bad: fix-rtl
 	$(call expect_failure,$(PROOFS_BUILD)/bad_tick_count_bit_24,$(call prove,$(PROOFS_BUILD)/bad_tick_count_bit_24,tick_count.sby,rtl_copies.py,--edit tick_count_bit_24 tick_barrier),tick_count_proof.* at tick_count_proof.sv)
 	$(call expect_failure,$(PROOFS_BUILD)/bad_table_0,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_table_0,fanout_table.sby,fanout_copies.py,--mutant table_0_no_read),fanout_table_miter)
 	$(call expect_failure,$(PROOFS_BUILD)/bad_table_1,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_table_1,fanout_table.sby,fanout_copies.py,--mutant table_1_no_read),fanout_table_miter)
+	$(call expect_failure,$(PROOFS_BUILD)/bad_gate_tail_1_31,$(call prove,$(PROOFS_BUILD)/bad_gate_tail_1_31,gate_bad.sby,slot_store_copies.py,--gate tail_1_31 --open),gate_proof.* at slot_store.sv)
+	$(call expect_failure,$(PROOFS_BUILD)/bad_gate_tail_0_8,$(call prove,$(PROOFS_BUILD)/bad_gate_tail_0_8,gate_bad.sby,slot_store_copies.py,--gate tail_0_8 --open),gate_proof.* at slot_store.sv)
+	$(call expect_failure,$(PROOFS_BUILD)/bad_gate_fifo_6,$(call prove,$(PROOFS_BUILD)/bad_gate_fifo_6,gate_bad.sby,slot_store_copies.py,--gate fifo_6 --open),gate_proof.* at slot_store.sv)
 	@echo "every proof fails on its broken copy as expected"
 
 # a bank-level trace of a mutant that changes an output, for a port test

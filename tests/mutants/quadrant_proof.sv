@@ -75,4 +75,27 @@ module quadrant_proof (
     if (first) assume (!rst_n);
   end
 
+  // the slot index moves only after a cycle in which both banks are idle and
+  // no walk begins, which the clock-gate proofs take as given
+  logic       idle;
+  logic       last_idle;
+  logic [4:0] last_slot;
+
+  assign idle = &u_quadrant.u_slot_store.walk_done && !u_quadrant.u_slot_store.walk_begin
+                && !u_quadrant.u_slot_store.g_bank[0].u_bank.u_design.walk_read_1
+                && !u_quadrant.u_slot_store.g_bank[0].u_bank.u_design.walk_read_2
+                && !u_quadrant.u_slot_store.g_bank[1].u_bank.u_design.walk_read_1
+                && !u_quadrant.u_slot_store.g_bank[1].u_bank.u_design.walk_read_2;
+
+  always_ff @(posedge clk) begin
+    last_idle <= idle;
+    last_slot <= u_quadrant.slot_index;
+  end
+
+  always_comb begin
+    if (!first && rst_n) begin
+      assert (u_quadrant.slot_index == last_slot || last_idle);
+    end
+  end
+
 endmodule

@@ -1,0 +1,21 @@
+// The kit's clock-gate cell as its simulation model behaves: a latch that is
+// open while CLK is low and holds GATE or SCE, and an AND of CLK with the
+// latch.
+module sg13g2_slgcp_1 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic open_q;
+
+  always_latch begin
+    if (!CLK) begin
+      open_q = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & open_q;
+
+endmodule
