@@ -158,7 +158,10 @@ not all zero is accepted and then dropped, and the drop is counted in
 ``core_spike_ready`` may be high while ``core_spike_valid`` is low, and may fall
 at any edge. A core must not withdraw or change a spike before it is accepted.
 Spikes of one core are looked up in the order in which they were accepted. The
-order between cores is free.
+four cores of a quadrant take turns (round-robin) on one path to the lookups,
+so while a core offers a spike, no other core of its quadrant has more than 12
+spikes accepted before that spike is. The order between cores is otherwise
+free.
 
 Core event port
 ---------------

@@ -332,6 +332,14 @@ module spike_router_tb;
   longint prompt_latency = 0;
   int advances = 0;
 
+  // events taken by each core since the core reset
+  int core_taken [CORES];
+
+  // spikes accepted from the other cores of a quadrant while a core's spike waits
+  localparam int TURN_LIMIT = 12;
+  int turns_passed [CORES][4];
+  int worst_turns = 0;
+
   function automatic int bump(int counter);
     return counter < 16'hFFFF ? counter + 1 : counter;
   endfunction
@@ -367,6 +375,8 @@ module spike_router_tb;
     for (int n = 0; n < core_count; n++) begin
       done_seen[n] = 1'b0;
       done_cycle[n] = 0;
+      core_taken[n] = 0;
+      for (int k = 0; k < 4; k++) turns_passed[n][k] = 0;
     end
   endfunction
 
@@ -642,6 +652,48 @@ module spike_router_tb;
     for (int q = 0; q < 4; q++) stall_until[4 * q + int'(draw(STREAM_CORE, 4))] = cycle + 100 + longint'(draw(STREAM_CORE, 100));
   endfunction
 
+  // Egress holds, in steps of one tick. A spike of core p (p < 8) gives
+  // cores p and p + 8 the same number of events, each from its own row, in
+  // the next tick, in which they hold their event ports off for EGRESS_HOLD
+  // cycles. In the first twenty steps every core gets one to five events and
+  // holds, and in the last sixteen one core of each quadrant in turn gets six
+  // and holds while the others get one. Between two holds of the same depth
+  // a core takes a number of events that is not a multiple of four, so that
+  // every hold starts at each place of the egress FIFO.
+  localparam int MODE_EGRESS = 8;
+  localparam int EGRESS_ROW = 600;
+  localparam int EGRESS_NEURON = 48;
+  localparam int EGRESS_HOLD = 100;
+  localparam int EGRESS_SHALLOW = 20;
+  localparam int EGRESS_STEPS = 36;
+  localparam int EGRESS_DEEP = 6;
+
+  int egress_first_tick = 0;
+  logic [31:0] egress_held [CORES];
+
+  function automatic int egress_depth(int step, int core);
+    if (step < EGRESS_SHALLOW) return 1 + (step + core % 8) % 5;
+    return (step - EGRESS_SHALLOW) % 4 == core % 4 ? EGRESS_DEEP : 1;
+  endfunction
+
+  function automatic void plan_egress();
+    int step = tick_now - egress_first_tick;
+    if (step < 0 || step >= EGRESS_STEPS) return;
+    for (int p = 0; p < 8; p++) plan[p].push_back(16'(EGRESS_NEURON + egress_depth(step, p) - 1));
+  endfunction
+
+  // the held depth and the number of events taken before, modulo 4
+  function automatic void hold_egress();
+    int step = tick_now - egress_first_tick - 1;
+    if (step < 0 || step >= EGRESS_STEPS) return;
+    for (int n = 0; n < core_count; n++) begin
+      int depth = egress_depth(step, n);
+      if (step >= EGRESS_SHALLOW && depth != EGRESS_DEEP) continue;
+      stall_until[n] = cycle + EGRESS_HOLD;
+      egress_held[n][8 * (core_taken[n] % 4) + depth - 1] = 1'b1;
+    end
+  endfunction
+
   // all cores, all cores, odd cores, quadrants 0 and 2
   function automatic bit stall_pattern(int round, int core);
     case (round)
@@ -685,6 +737,7 @@ module spike_router_tb;
         end
         MODE_DRAIN: plan_drain();
         MODE_POOL: plan_pool();
+        MODE_EGRESS: plan_egress();
         default: ;
       endcase
     end
@@ -696,6 +749,7 @@ module spike_router_tb;
       if (n == burst_core) stall_until[n] = cycle + 20 + longint'(draw(STREAM_CORE, 80));
       wants_same_cycle_done[n] = int'(draw(STREAM_CORE, 100)) < same_cycle_done_percent;
     end
+    if (traffic_mode == MODE_EGRESS) hold_egress();
     if (traffic_mode == MODE_DRAIN && tick_now >= drain_stall_tick && tick_now < drain_stall_tick + 4) begin
       for (int n = 0; n < core_count; n++) begin
         if (stall_pattern(tick_now - drain_stall_tick, n)) stall_until[n] = cycle + longint'(drain_stall_cycles);
@@ -852,6 +906,20 @@ module spike_router_tb;
         end
       end
 
+      // turns between the cores of a quadrant
+      for (int n = 0; n < core_count; n++) begin
+        for (int k = 0; k < 4; k++) begin
+          int other = 4 * (n / 4) + k;
+          if (!offer_valid[n] || other == n) begin
+            turns_passed[n][k] = 0;
+          end else if (accepted_now[other]) begin
+            turns_passed[n][k]++;
+            if (turns_passed[n][k] > worst_turns) worst_turns = turns_passed[n][k];
+            if (turns_passed[n][k] == TURN_LIMIT + 1) fail($sformatf("core %0d had %0d spikes accepted while a spike of core %0d waited", other, TURN_LIMIT + 1, n));
+          end
+        end
+      end
+
       // events
       for (int n = 0; n < core_count; n++) begin
         if (held_event_valid[n]) begin
@@ -862,6 +930,7 @@ module spike_router_tb;
         if (core_event_valid[n] === 1'b1) begin
           if (ready_level[n]) begin
             deliver_event(n, core_event_data[16 * n +: 16], cycle);
+            core_taken[n]++;
           end else begin
             held_event_valid[n] = 1'b1;
             held_event_data[n] = core_event_data[16 * n +: 16];
@@ -1505,6 +1574,7 @@ module spike_router_tb;
       checked_ticks, best_latency, worst_latency, unchecked_ticks);
     $display("summary: %0d register accesses of %0d to %0d reg_clk cycles; %0d DMA cycles checked; resets core %0d, register %0d, DMA %0d",
       accesses, best_access, worst_access, dma_checks, core_resets, reg_resets, dma_resets);
+    $display("summary: at most %0d spikes of another core of the quadrant accepted while a spike waited", worst_turns);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish(0);
@@ -1722,6 +1792,26 @@ module spike_router_tb;
     if (checked_ticks < 20) fail($sformatf("barrier latency checked in only %0d ticks", checked_ticks));
     check_counters();
     tick_edge_resets();
+    egress_holds();
+  endtask
+
+  task automatic egress_holds();
+    for (int p = 0; p < 8; p++) begin
+      for (int row = 0; row < EGRESS_DEEP; row++) begin
+        write_row(EGRESS_ROW + 8 * p + row, make_row(make_entry(p / 4, p % 4, {13'(draw_word(STREAM_PROGRAM)), 3'(row)}, 1'b1),
+          make_entry(p / 4 + 2, p % 4, {13'(draw_word(STREAM_PROGRAM)), 3'(row)}, 1'b1), 1));
+      end
+      for (int depth = 1; depth <= EGRESS_DEEP; depth++) write_source(p * 64 + EGRESS_NEURON + depth - 1, {6'd0, 10'(depth), 10'(EGRESS_ROW + 8 * p)});
+    end
+    for (int n = 0; n < core_count; n++) egress_held[n] = '0;
+    egress_first_tick = tick_now;
+    start_traffic(MODE_EGRESS, tick_now + EGRESS_STEPS + 1);
+    drain_traffic();
+    for (int n = 0; n < core_count; n++) begin
+      for (int place = 0; place < 4; place++) begin
+        if (egress_held[n][8 * place +: EGRESS_DEEP] != 6'h3F) fail($sformatf("bench fault: core %0d held its event port after %0d mod 4 events with only the depths %b", n, place, egress_held[n][8 * place +: EGRESS_DEEP]));
+      end
+    end
   endtask
 
   // A core reset between two edges in test_mode acts at once, so core_tick

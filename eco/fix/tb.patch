@@ -1,6 +1,6 @@
 diff -ru a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-23 14:10:41.635810327 +0000
-+++ b/tb/README.rst	2026-12-23 14:10:41.646573953 +0000
+--- a/tb/README.rst	2026-12-23 15:10:41.875920082 +0000
++++ b/tb/README.rst	2026-12-23 15:10:47.444703975 +0000
 @@ -36,8 +36,9 @@
         table load and read-back, a row and a source word at address 0 and at
         each single address bit of both macros of each table, all written
@@ -13,10 +13,10 @@ diff -ru a/tb/README.rst b/tb/README.rst
         count 0, range drop, spike drop, counter clears. In the last tick
         with spikes, core 8 sends twenty spikes that each read 24 rows of
         invalid entries and core 12 thirty spikes whose source word has no
-@@ -124,6 +125,18 @@
-        entries of tick 2. ``core_tick``, ``core_spike_ready`` and
-        ``core_event_valid`` must be low just after each pulse falls, and the
-        traffic that follows must be as after a first reset.
+@@ -131,6 +132,18 @@
+        while the others take one. Every core holds each depth after each
+        number of earlier events modulo 4, so that each hold starts at every
+        place of the egress FIFO.
 +   * - ``delay_zero``
 +     - The workload's load of 16 ticks, with the first six of every sixteen
 +       rows at delay 0 (37.5% of the entries) and the others at delays 1 to 3.
@@ -32,7 +32,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
     * - ``drain``
       - Rows of delay 1, 2, 7 and ``SLOT_COUNT`` - 1 give every quadrant 24
         events a tick, for its four cores in turn, over ``SLOT_COUNT`` + 8
-@@ -154,7 +167,8 @@
+@@ -161,7 +174,8 @@
  Checks made in every run:
  
  * every event arrives exactly once, at its core, in the tick given by the
@@ -42,7 +42,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
  * the tick advances only after every core has pulsed ``core_done`` and every
    event of the tick has been taken, with one ``core_tick`` pulse of one cycle
    on all sixteen cores;
-@@ -187,11 +201,14 @@
+@@ -196,11 +210,14 @@
  The directed cases are written by ``tests/cases/generate.py`` from the
  reference model in ``model/``, once for each slot count of 8, 16, 24 and 32 in
  ``tests/cases/slotsN/``, and the bench reads the set that matches ``CONFIG``.
@@ -60,8 +60,8 @@ diff -ru a/tb/README.rst b/tb/README.rst
  Quadrant testbench
  ==================
 diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
---- a/tb/spike_router_tb.sv	2026-12-23 14:10:41.636227538 +0000
-+++ b/tb/spike_router_tb.sv	2026-12-23 14:10:41.647060524 +0000
+--- a/tb/spike_router_tb.sv	2026-12-23 15:10:41.876538129 +0000
++++ b/tb/spike_router_tb.sv	2026-12-23 15:10:41.897888622 +0000
 @@ -27,6 +27,7 @@
    localparam logic [15:0] PERF_SNAPSHOT = 16'h1010;
    localparam logic [15:0] PERF_ENTRIES = 16'h1011;
@@ -82,7 +82,7 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
    logic [31:0] streams [4] = '{32'h1, 32'h2, 32'h3, 32'h4};
  
    function automatic logic [31:0] xorshift(logic [31:0] state);
-@@ -338,6 +344,9 @@
+@@ -346,6 +352,9 @@
  
    function automatic void clear_scoreboard();
      expected_events.delete();
@@ -92,7 +92,7 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
      for (int t = 0; t < MAX_TICKS; t++) begin
        for (int q = 0; q < 4; q++) begin
          tick_pending[t][q] = 0;
-@@ -384,7 +393,7 @@
+@@ -394,7 +403,7 @@
      for (int row = pointer; row < pointer + count; row++) begin
        logic [56:0] row_data;
        if (decode_word(fanout_mirror[row], 57, row_data) == 2) continue;
@@ -101,7 +101,7 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
        if (row_data[20]) load[row_data[19:18]]++;
        if (row_data[41]) load[row_data[40:39]]++;
      end
-@@ -450,11 +459,16 @@
+@@ -460,11 +469,16 @@
        for (int e = 0; e < 2; e++) begin
          logic [20:0] field = e == 0 ? row_data[20:0] : row_data[41:21];
          if (!field[20]) continue;
@@ -122,7 +122,7 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
        end
      end
    endfunction
-@@ -467,6 +481,10 @@
+@@ -477,6 +491,10 @@
        else fail($sformatf("core %0d took event %04h in tick %0d, which the reference model does not give", core, event_data, tick_now));
      end
      if (expected_events.exists(key) && expected_events[key] > 0) begin
@@ -133,7 +133,7 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
        expected_events[key]--;
        if (expected_events[key] == 0) expected_events.delete(key);
        tick_pending[tick_now][core / 4]--;
-@@ -517,6 +535,7 @@
+@@ -527,6 +545,7 @@
    localparam int MODE_WORKLOAD = 3;
    localparam int MODE_BARRIER = 4;
    localparam int MODE_DRAIN = 5;
@@ -141,7 +141,7 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
  
    int traffic_mode = MODE_NONE;
    bit traffic_on = 1'b0;
-@@ -532,6 +551,7 @@
+@@ -542,6 +561,7 @@
    int drain_stall_tick = MAX_TICKS;
    int drain_stall_cycles = 0;
    bit quiet_tick_zero = 1'b0;
@@ -149,7 +149,7 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
  
    logic [5:0] active_neurons [CORES][4];
    int active_count = 0;
-@@ -657,7 +677,7 @@
+@@ -709,7 +729,7 @@
      int late_core = -1;
      int burst_core = -1;
      if (traffic_mode == MODE_BARRIER && generate_spikes && int'(draw(STREAM_CORE, 100)) < late_core_percent) late_core = int'(draw(STREAM_CORE, CORES));
@@ -158,7 +158,7 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
      for (int n = 0; n < core_count; n++) begin
        plan[n].delete();
        stall_until[n] = 0;
-@@ -671,7 +691,7 @@
+@@ -723,7 +743,7 @@
            end
          end
          MODE_RANDOM: plan_random(planned);
@@ -167,7 +167,7 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
            for (int n = 0; n < core_count; n++) begin
              plan[n].push_back(16'd0);
              plan[n].push_back(16'd1);
-@@ -981,7 +1001,7 @@
+@@ -1050,7 +1070,7 @@
        case (core_phase[n])
          CORE_START: begin
            if (core_wait[n] > 0) core_wait[n]--;
@@ -176,7 +176,7 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
          end
          CORE_DONE_WAIT: begin
            if (core_wait[n] > 0) begin
-@@ -1541,8 +1561,8 @@
+@@ -1611,8 +1631,8 @@
      end
    endtask
  
@@ -187,7 +187,7 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
      logic [127:0] records [CASE_RECORDS];
      int kind;
      int ticks = 0;
-@@ -1957,6 +1977,107 @@
+@@ -2047,6 +2067,107 @@
      end
    endtask
  
@@ -295,7 +295,7 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
    // spare words are never read by a lookup, so writes to them may overlap traffic
    task automatic spare_access(input bit rows);
      int pick = int'(draw(STREAM_PROGRAM, 3));
-@@ -2462,7 +2583,7 @@
+@@ -2552,7 +2673,7 @@
      bring_up();
      case (test_name)
        "workload": run_workload();
@@ -304,7 +304,7 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
        "ecc": run_case("ecc");
        "overflow": run_case("overflow");
        "recycle": run_case("recycle");
-@@ -2472,6 +2593,7 @@
+@@ -2562,6 +2683,7 @@
        end
        "barrier": run_barrier();
        "drain": run_drain();
@@ -313,8 +313,8 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
        "reset_reg": run_reset_reg();
        "reset_dma": run_reset_dma();
 diff -ru a/tb/unit/lookup_pipeline_tb.sv b/tb/unit/lookup_pipeline_tb.sv
---- a/tb/unit/lookup_pipeline_tb.sv	2026-12-23 14:10:41.637081206 +0000
-+++ b/tb/unit/lookup_pipeline_tb.sv	2026-12-23 14:10:41.647902020 +0000
+--- a/tb/unit/lookup_pipeline_tb.sv	2026-12-23 15:10:41.877325885 +0000
++++ b/tb/unit/lookup_pipeline_tb.sv	2026-12-23 15:10:41.898582812 +0000
 @@ -233,6 +233,7 @@
    int          expect_fanout_corrected;
    int          expect_fanout_uncorrectable;
@@ -389,8 +389,8 @@ diff -ru a/tb/unit/lookup_pipeline_tb.sv b/tb/unit/lookup_pipeline_tb.sv
        sent_spikes, received_entries, received_markers, tick,
        seen_spike_drops, seen_source_corrected, seen_source_uncorrectable, seen_range_drops,
 diff -ru a/tb/unit/register_port_tb.sv b/tb/unit/register_port_tb.sv
---- a/tb/unit/register_port_tb.sv	2026-12-23 14:10:41.637574110 +0000
-+++ b/tb/unit/register_port_tb.sv	2026-12-23 14:10:41.648223402 +0000
+--- a/tb/unit/register_port_tb.sv	2026-12-23 15:10:41.877930036 +0000
++++ b/tb/unit/register_port_tb.sv	2026-12-23 15:10:41.898991637 +0000
 @@ -3,7 +3,7 @@
    timeunit 1ns;
    timeprecision 1ps;
