@@ -262,3 +262,110 @@ the budgets.
        120 ns, so every asynchronous reset falls once; its checks begin at the
        reset's effect as before.
      - ``gatesim`` item of every configuration; ``bench`` items
+
+Review of release 1.2
+---------------------
+
+Release 1.2 changes neither RTL nor layout. It adds testbench checks and
+proofs against the mutants that further draws left, proves every routed
+netlist equal to its RTL, and measures the block's power at the operating
+points of always-on use. Its plan was read for the ways in which each of
+these could pass without showing what it claims.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R12-1
+     - A check written to answer one survivor can be shaped to that mutant's
+       edit, catching it while missing the real faults of the same logic.
+     - serious
+     - Each check states a behaviour of the Interface chapter and holds it
+       for every instance (every slot and bank, every address bit, every
+       counter, every reset), and the tests were written from seeds 9 to 16
+       alone. Seeds 17 to 24 were then drawn once and recorded as they came.
+     - ``mutants-5`` (answers), ``mutants-6`` (seeds 17 to 24 as drawn)
+   * - R12-2
+     - A proof that a mutant changes no output can hold only under an
+       assumption that the top does not keep, or can cut out the logic that
+       the mutant touches.
+     - serious
+     - Each proof models the mutated logic itself, its environment is the
+       one proved at the quadrant or the top, and each has a bad target that
+       edits the same gate or register so that an output changes, which must
+       fail.
+     - ``make mutant-proofs``, ``make mutant-proofs-bad``
+   * - R12-3
+     - Tests fitted to the draws that are then used to judge the bench give
+       a rate that no new draw would repeat.
+     - serious
+     - The judged draw (seeds 25 to 32) was made once, after every test was
+       in and the bench frozen, and is recorded as drawn with its pooled
+       rate; its survivors stay open.
+     - ``mutants-7``
+   * - R12-4
+     - A sparse workload that overflows the slot store measures a different
+       block, since dropped entries are never walked.
+     - serious
+     - The sparse points are sized to stay under three quarters of the pool
+       at their fullest, and the power bench fails when ``POOL_OVERFLOW``
+       reads other than 0 after the window.
+     - ``make power``
+   * - R12-5
+     - New checks can push the sign-off's testbench past its twelve runs or
+       its 40 seconds, which the netlist simulation and the mutant item
+       repeat many times.
+     - serious
+     - The checks are folded into the existing runs, the workload run's
+       stimulus is unchanged, and the twelve runs are held under a measured
+       ceiling of about 35 seconds.
+     - ``bench`` item of every configuration; ``signoff-5``
+   * - R12-6
+     - An equivalence proof can pass because a black box, a held input or a
+       value that the reference leaves open hides logic.
+     - serious
+     - The quadrant is a black box at the top only, and proved on its own;
+       ``scan_en`` and ``test_mode`` are held at 0, so the scan path is left
+       to the scan-shift check. Every x of the reference is listed and shown
+       unobservable by a second proof in which it is a free input.
+     - ``make layout-equivalence``, ``make layout-equivalence-bad``, ``make
+       scan-shift``
+   * - R12-7
+     - Power figures taken from activity that did not reach every net, or
+       from a window that is not the operating point's, understate the
+       block's power.
+     - serious
+     - The analysis fails when any net of the netlist has no activity or when
+       the window is not the operating point's, and a truncated activity
+       file must fail it.
+     - ``make power``, ``make power-bad``
+   * - R12-8
+     - The equivalence setup lets every x of the reference take any value
+       when the reference's findings name one, and the reference also reads
+       a selection of several items at once and an index past a word's end as
+       x without naming them, so a wrong netlist could pass there, the fixed
+       top's layout proof of release 1.1 among them.
+     - serious
+     - Every place where the reference can hold an x is listed by a script
+       that fails on a word cell it does not know, and a second proof makes
+       each such x a free input that the netlist does not read, with x no
+       longer free; the fixed top's layout proof runs the same way.
+     - ``make layout-equivalence`` (19 places at the top, 102 in the
+       quadrant); ``make layout-equivalence-bad`` (a visible x must fail)
+   * - R12-9
+     - The testbench draws two random words inside one expression in some
+       table writes, and SystemVerilog leaves the order of their evaluation
+       open. Verilator, which the sign-off runs, takes a function's arguments
+       from the last to the first and the simulator from the first to the
+       last, so the two swap the values. The power bench's full-rate run then carries other event data
+       than the sign-off's workload.
+     - minor
+     - Left as it is in this release, since rewriting the draws would change
+       the workload's stimulus in one of the two simulators. The totals agree
+       within 0.6%; the data toggles of the event ports differ.
+     - ``make power`` (full rate against the sign-off's ``power`` item)
