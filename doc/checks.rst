@@ -884,7 +884,9 @@ which the logic reads, and once behind the design's gate. The proof shows
 that the two hold the same value in every step in which the logic reads the
 register. A tail register is read only by walk_last at a walk read of its
 slot, and a downlink FIFO item only with a FIFO pop, so the slot store's
-outputs are those of the design. The pool banks' SRAMs return any word.
+outputs are those of the design. That a tail register and a FIFO item have no
+other reader is a fact of the RTL's structure, read from it and not checked
+by the tool. The pool banks' SRAMs return any word.
 
 The proof holds under two conditions on the environment:
 
@@ -918,3 +920,22 @@ and an item only while it is not in the FIFO. A reset that falls after the
 falling edge leaves the two different, in an empty slot or outside the FIFO.
 The bad cases hold the inverted gate open, so that its register loads at every
 falling edge, and must fail within 30 steps.
+
+Layouts kept from release 1.1
+-----------------------------
+
+Release 1.2 changes neither RTL nor layout, so each DEF that the flow writes
+must equal release 1.1's byte for byte. ``runs/layouts-1.1.sha256`` holds the
+SHA-256 of fifteen DEFs (each level's placed and routed DEF, the stock flow's
+routed results before and after the ECO, the ECO's and the fix's DEFs at each
+of its stages), taken from the build of release 1.1's clean sign-off run.
+``make layouts-kept`` compares the build with that list and fails on a
+changed or missing file. ``make layouts-kept-bad`` alters the first digest
+and must see that file fail.
+
+Power analysis
+--------------
+
+``make power`` and its bad cases (``make power-bad``) are described in the
+Power chapter, with the checks that fail the analysis. They take about 25
+minutes on four threads and are not part of ``make signoff`` or CI.
