@@ -355,7 +355,7 @@ Power by operating point
 
 The block's power at the operating points of the Plan chapter, measured on
 the netlists of the layouts that ship with their parasitics (Power chapter),
-is given below for the whole block at the typical corner. The clocks run at
+is given below for the whole block at the typical corner (run ``power-1``). The clocks run at
 their periods at every point, and a tick lasts 1 ms except at full rate.
 
 .. list-table::

@@ -9,7 +9,7 @@ typical corner (1.20 V, 25 C) and leakage also at the slow corner (1.08 V,
 125 C) and the fast corner (1.32 V, -40 C). ``make power`` makes every figure
 of this chapter and fails on any check below. It takes about 25 minutes on
 four threads and is not part of ``make signoff``. The figures below are those
-of ``make power`` on release 1.1's layouts.
+of run ``power-1``, ``make power`` at release 1.2 on release 1.1's layouts.
 
 Measurement
 -----------
