@@ -20,14 +20,19 @@ north edge and all of its logic, spares and decap in the band below.
 
 ## Status
 
-**Release 1.1** is commit `07b850a`. `make signoff SIGNOFF_ARGS=--record` ran
-from a clean checkout of that commit with an empty build folder (run
-`signoff-4`, 121 minutes): it laid both levels out with spares and decap,
-applied the kit update and the ECO, made the top's metal-only fix, built the
-hand-off views, ran the whole sign-off of the five configurations, the own
-checks and every bad case. Every figure below is from run `signoff-4` unless
-another run is named; the sign-off figures are in `runs/signoff.csv`. The
-commits after `07b850a` hold only documents, records and log excerpts.
+**Release 1.2** is commit `01f0e74`. It changes neither RTL nor layout: every
+DEF of release 1.1 is rebuilt byte for byte (`make layouts-kept`). It adds
+testbench checks and proofs against the mutants that further draws left,
+proves every routed netlist that ships equal to its RTL, and measures the
+block's power at the operating points of always-on use.
+`make signoff SIGNOFF_ARGS=--record` ran from a clean checkout of `01f0e74`
+with an empty build folder (run `signoff-5`, 120 minutes, exit 0): it laid
+both levels out, applied the kit update and the ECO, made the top's
+metal-only fix, built the hand-off views, ran the whole sign-off of the five
+configurations, the own checks and every bad case. Every sign-off figure
+below is from run `signoff-5` unless another run is named, and
+`runs/signoff.csv` is from it. The commits after `01f0e74` hold only
+documents and records.
 
 ```
 SIGNOFF PASS quadrant: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
@@ -39,21 +44,43 @@ SIGNOFF OPEN spike_router_fix (not signed off): 30 passed; open: placement; not 
 
 - **The quadrant is signed off (SIGNOFF PASS) before and after the ECO.**
 - **The top is not signed off**, before or after the ECO, nor the fixed top:
-  every item passes (29, 30 and 30, the lock, DRC, LVS and the frozen items
-  among them) except placement, which is open on a fault of the sign-off
-  command's legality reader (tool row in `signoff/pending`). The router's own
-  legality check stands in and passes on all three layouts (`make
-  legal-spike_router`, `make legal-eco-spike_router`, `make legal-fix`).
-- The fixed top's frozen item shows no cell added, removed, resized or moved,
-  14 nets rerouted, and Metal5, Via4, TopVia1, TopMetal1, TopVia2 and
-  TopMetal2 unchanged; its `equiv` and `rtl` items pass against the changed
-  RTL (the `rtl` item with 75 of 10,835 compare points on random cycles, see
-  below), `make fix-layout-equivalence` proves the fixed layout's netlist
-  equal to the changed RTL, and its bench and netlist simulations run the new
-  checks (the `delay_zero` run among them) and pass.
+  every item passes except placement, which is open on a fault of the
+  sign-off command's legality reader (tool row in `signoff/pending`), tried
+  again in this release with sign-off version 1.6d. The router's own
+  legality check stands in and passes on all three layouts.
+- **Every routed netlist that ships is proved equal to its RTL** by the
+  equivalence checker (`make layout-equivalence`, in `make signoff`): the
+  quadrant and the top before and after the ECO and the fixed top, with scan
+  held in its functional state, the quadrant a black box at the top, every
+  spare output shown to drive only spares and scan data pins and no decap or
+  fill with a signal pin, and every x of the reference listed (19 places at
+  the top, 102 in the quadrant) and shown unobservable by a second proof in
+  which each is a free input. A copy of each netlist with one gate changed is
+  found different at that gate's compare point (`make layout-equivalence-bad`).
+  The sign-off's `rtl` item stays as it prints: the top rests 62 (base) and 75
+  (after the ECO, fixed) of its 10,835 compare points on random cycles.
+- **Mutants.** The default draw, which the sign-off judges, passes at every
+  configuration. Of the 97 survivors of seeds 9 to 24 at both levels, 38 are
+  caught by the testbench, 14 are proved to change no output (each with a bad
+  target that must fail) and one, the tick counter's bit 24, is proved as a
+  property of its unit; **44 are open** (`mutants-5`), a listed miss of this
+  release. The judged draw of seeds 25 to 32, made once with the frozen
+  testbench, passed both bars in all sixteen draws, pooled 95.8% and 96.9% at
+  the quadrant and 94.6% and 94.4% at the fixed top, and its 37 survivors are
+  open work (`mutants-7`).
+- The testbench's twelve runs take 15.1 s at the fixed top and 15.5 s at the
+  quadrant together, one at a time (release 1.1's: 16.8 s and 14.9 s), against
+  the ceiling of about 35 s of this release (the sign-off allows 40); the `workload` run's stimulus is
+  unchanged, and so are the power, IR and rate figures that come from it.
+- The layouts are release 1.1's: all 31 DEFs of the build have the same
+  SHA-256 as in release 1.1's run, so every layout, timing, power and IR
+  figure below is unchanged, and `runs/signoff.csv` came out identical.
 - Every own check of the run passed and every bad case failed its check as
-  expected (`make signoff` exit 0); CI (`make ci`, 40 steps) passes at the
-  release commit in a clean clone with an empty HOME.
+  expected; CI (`make ci`, 43 steps) passes at the release commit in a clean clone with an empty HOME.
+
+**Release 1.1** is commit `07b850a`, signed off by run `signoff-4` with the
+same five verdicts; its figures below stand unchanged in release 1.2, whose
+layouts are the same.
 
 **Release 1.0** was signed off at commit `cde4951` (run `signoff-2`); its
 testbench and Makefile changed in the commits after it. `7d6f727` is the
@@ -127,7 +154,7 @@ Project checks chapter.
 The Power chapter of `doc/` gives the block's power at the operating points
 of the Plan chapter, measured by `make power` on the netlists of the layouts
 that ship (the fixed top with four quadrants after the ECO) with their
-parasitics. It takes about 25 minutes on four threads and is not part of
+parasitics (run `power-1`, at the release commit). It takes about 25 minutes on four threads and is not part of
 `make signoff`. Whole block, typical corner:
 
 | Point | Power | Window |
@@ -171,11 +198,33 @@ Known weaknesses, each in its record:
 - The sign-off's mutant draws of the fixed top (the default and seeds 2 to 16)
   put no mutant on the changed lines; `make fix-bench-parts-bad` undoes each
   part of the change alone and sees the `delay_zero` run fail on each instead.
-- Further draws of the fixed top's mutants (seeds 9 to 16, `mutants-4`, with
-  the testbench before its reset-start change) left survivors that have no
-  test or proof yet, and seed 12 caught 25 of 30, under the bar of 85%. Most
-  lie in the quadrant's slot store and pool bank. The default draw, which the
-  sign-off judges, passes.
+- Mutant survivors: 44 of the 97 survivors of seeds 9 to 24 at both levels
+  have no check, proof or property (`mutants-5`). 19 of them change only what
+  the Interface chapter leaves free (which pool bank an entry takes, the
+  order of a tick's events, a marker or spike a cycle later, a FIFO's room,
+  `reg_rdata` while `reg_ack` is low, a register access's latency after a
+  short test-mode reset), 11 are believed to change no output without a
+  proof, and 14 were not answered. The judged draw's 37 survivors (seeds 25
+  to 32, `mutants-7`) are open too. The two catches of the testbench's second
+  round rest on rebuilt mutants, not on a new draw.
+- Two proofs rest on an environment argued from the RTL rather than proved:
+  the table read-enable proofs on the register port's table timing, and the
+  downlink FIFO gate's proof on the distributor's credits. The inverted-gate
+  proofs also rest on the RTL's structure (a tail register and a FIFO item
+  have no other reader), read from it and not checked by a tool.
+- Testbench checks shaped by the design: the ingress turn bound of 12 spikes
+  is an estimate from the design's FIFO room and turn (the largest seen
+  without a mutant is 5), and the fifth short core reset of `reset_core` sits
+  15 cycles after the last accepted spike, a time read from the lookups'
+  internal timing, so a change of that timing could stop it catching the
+  lookups' unreset registers.
+- The testbench draws two random words inside one expression in some table
+  writes; Verilator and the simulator evaluate them in opposite orders, so the
+  power bench's full-rate run carries other event data than the sign-off's
+  workload (design review R12-9). The totals agree within 0.6%.
+- The power model's increase over idle at the low sparse point is 26% off the
+  simulated one, against a bound of 20% (`power-1`, a listed miss of `make
+  power`), and `make power` is not part of `make signoff` or CI.
 - The fix routes the stored delay bit's multiplexer to the far end of the old
   net's Metal5 trunk, which it keeps unchanged, so that net is longer than a
   direct route (185.7 um on Metal2 to Metal4 and the 167.6 um trunk); its
@@ -188,11 +237,22 @@ Known weaknesses, each in its record:
 - The sign-off's `rtl` item of the top rests 62 of its 10,835 compare points
   before the ECO, and 75 after the ECO and after the fix, on 20,000 random
   cycles rather than a proof (a note of the item, around the fan-out lookup's
-  check word). For the fixed top, `make fix-layout-equivalence` proves the
-  fixed layout's netlist equal to the changed RTL with the equivalence
-  checker; the base top's layout netlists have no such proof of their own.
+  check word). `make layout-equivalence` proves every routed netlist equal to
+  its RTL instead, with scan and test mode held off, so the scan path rests
+  on `make scan-shift` alone and glitches and crossings at the top on the
+  sign-off's crossing check.
 - The sign-off's lock item is not applicable in a clone without the locked
   limits beside it; it passed in the release's clone, which has them.
+
+Findings of the review of release 1.1 and what became of them: the clock
+network, about two thirds of the quadrant's power at full rate, does not stop
+in idle (2.88 mW of tree and 2.99 mW of register clock pins per quadrant at
+idle, against 2.95 and 2.92 mW at full rate, `power-1`); 22% of the top's
+registers and 77% of the quadrant's are behind a clock gate, and the Power
+chapter's recovery list puts gating the registers clocked in every cycle at
+about 28 mW at idle, the DMA pass-through's clock at 2.4 mW and the spare
+flops on the tree at 1.0 mW. The spine link's slack after the ECO, the fixed
+top's detour and the port strips' far spare kinds are unchanged.
 
 Findings of the review of release 1.0 and what became of them: the layout, the
 ECO rounds, the views and the own timing checks now read the kit's Liberty
@@ -205,9 +265,9 @@ passes the Metal1 rules.
 
 | Folder | Content |
 | --- | --- |
-| `doc/` | the specification (Plan chapter), interface, microarchitecture, integration notes, kit-update ECO and metal-only fix, design review, own checks |
+| `doc/` | the specification (Plan chapter), interface, microarchitecture, integration notes, kit-update ECO and metal-only fix, power, design review, own checks |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the top-level and quadrant testbenches and unit testbenches |
+| `tb/` | the top-level, quadrant and power testbenches and unit testbenches |
 | `model/` | the Python reference model |
 | `models/` | Murphi models of the tick barrier and of the store pipeline |
 | `constraints/` | SDC of both levels, for the functional and shift modes |
@@ -228,7 +288,7 @@ the project's sign-off.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: bench, coverage, mutants, unit benches, the changed RTL's benches and synthesis, four-state reset checks, both levels placed and routed to GDS with their floorplan, legality, scan-shift, measurement, spare and flat-timing checks, the kit update, the ECO and its checks, the metal-only fix with its frozen item, each check's bad case, equivalence of the placed quadrant, early sign-off of both levels |
+| `make ci` | the test command: bench, coverage, mutants, unit benches, the changed RTL's benches and synthesis, four-state reset checks, both levels placed and routed to GDS with their floorplan, legality, scan-shift, measurement, spare and flat-timing checks, the kit update, the ECO and its checks, the metal-only fix with its frozen item, the equivalence of every routed netlist, the DEFs against release 1.1's, each check's bad case, equivalence of the placed quadrant, early sign-off of both levels |
 | `make synth` | synthesis of both levels |
 | `make quadrant-place`, `make spike_router-place` | floorplan, placement and spares |
 | `make quadrant-final`, `make spike_router-final` | clock tree, decap, routing, fill and GDS (`build/LEVEL/final.def`, `final.gds`) |
@@ -237,6 +297,9 @@ the project's sign-off.
 | `make spare-check` | the spare check of all five layouts |
 | `make handoff` | the hand-off views before and after the ECO and of the fixed top, with their manifest |
 | `make signoff` | every level to GDS before and after the ECO, the fix, the whole sign-off of the five configurations, the own checks and their bad cases |
+| `make layout-equivalence` | every routed netlist that ships against its RTL, with its spares, decap and the reference's x checked (`make layout-equivalence-bad` for its bad cases) |
+| `make layouts-kept` | every DEF of the build against release 1.1's digests |
+| `make mutant-proofs` | the proofs of mutant survivors (`make mutant-proofs-bad` for their bad copies) |
 | `make power` | the power at each operating point, its breakdown, the clock gating and the recovery list (outside CI) |
 | `make power-bad` | the power analysis's bad cases: a truncated activity file and a window of the wrong length |
 | `make model` | both Murphi models (outside CI) |
