@@ -864,8 +864,12 @@ taken.
 The top's fan-out lookup and entry distributor are compared with a copy whose
 table macro reads during writes, using the kit model's write-through. The
 table port is taken as the register port drives it (request, write and index
-set at one edge, no request within three cycles of the last), which is argued
-from the RTL and not proved. TICK_COUNT is proved from any state to hold or
+set at one edge, no request within three cycles of the last).
+``mutant-proof-table_port`` proves this on the register port alone for both
+table ports, with both clocks free and each reset changing only after a
+rising edge of its own clock, as the table proofs model the reset. Copies that
+load the fan-out index in every cycle and that hold the request while the port
+waits for ``table_done`` fail. TICK_COUNT is proved from any state to hold or
 step by one with tick_advance, and a copy with the carry into bit 24 cut
 fails.
 
@@ -920,6 +924,142 @@ and an item only while it is not in the FIFO. A reset that falls after the
 falling edge leaves the two different, in an empty slot or outside the FIFO.
 The bad cases hold the inverted gate open, so that its register loads at every
 falling edge, and must fail within 30 steps.
+
+The ingress arbiter's FIFO entry gates are proved in the same way, on the
+fixed top's arbiter alone with both clock edges. An entry's register is read
+only by the head word at a pop of its link. The proof holds if each quadrant
+sends only against a credit, that is, if its ingress counts a credit down as
+it sends and up a cycle after ``up_credit``. This is argued from the RTL and
+not proved.
+
+Further pool bank mutants
+.........................
+
+Three more mutants of the pool bank are compared in the miter of the pool bank
+proofs:
+
+- ``return_word`` loaded in every cycle. The register is read only while
+  ``return_valid`` is set, and a waiting word leaves it no later than the
+  cycle after the walk word moves, so the lemma lets the two copies differ
+  only while ``return_valid`` is low.
+- The read enable of a bank's macro held high during writes. The mutant's copy
+  gets the kit model's write-through: a write with ``A_REN`` high drives the
+  written word out, and the output holds until the next access. The capture
+  register may then differ, but not in the cycle that a walk or pop read uses
+  it, because that read needs a read access two cycles before. The slot store
+  never writes a bank while the bank walks (its ``write_enable`` includes
+  ``!walk_busy``), which this proof takes as given.
+- ``pop_read_1`` without its reset. The sign-off's mutant holds the register's
+  reset off, so it loads ``pop`` at every edge, in reset too, and a reset pulse
+  between two clock edges leaves it as it was. The proof's reset lasts at least
+  a cycle, so the mutant's copy takes any value at an edge in reset. The
+  lemma is that the copies' ``pop_read_1`` and ``pop_read_2`` differ only while
+  the free list is empty, no word waits for it, fresh words are left and the
+  recycle FIFO holds at most one word, where no pop can be made.
+
+``'!pop_read_1'`` stuck at 0 in ``pop`` (``spike_router_fix`` 93 of seed 19)
+makes the same change as ``spike_router_fix`` 101 of seed 12 and is answered by
+``mutant-proof-pop_after_pop``.
+
+Decoders, tick parity and what stays open
+.........................................
+
+A SEC-DED decoder that corrects a data bit without a parity error changes the
+data only of a word that it flags uncorrectable. The source lookup drops such
+a word (``range_rows`` low), so its pointer and count reach the output FIFO
+only in an item without rows, which the row sequencer does not store. The
+fan-out lookup drops it with ``check_good`` low, so its entries are not
+valid and the distributor sends neither. Each pair is proved from the core
+reset on with the table macros returning the same words to both copies: the
+source lookup with the row sequencer at every output of both, and the fan-out
+lookup with the distributor at the outputs of the table proofs. The fan-out
+pair is decided by property-directed reachability, because k-induction did
+not end within 600 s.
+
+The distributor's ``tick_parity`` reaches its outputs only as the parity bit
+(bit 23) of a downlink word without an entry (bit 24 low). The distributor
+with either mutant of ``tick_parity`` is proved to give the same outputs as the
+design but for that bit. Two slot stores are then run with both clock edges
+and the environment of the inverted-gate proofs, one of them taking that bit
+from an input of its own, and every output agrees in every step. The bit only
+selects the slot of a FIFO item, and the slot of an item without an entry is
+read only together with its entry valid.
+
+Two survivors are not proved. ``free_head`` loaded while the free list is
+empty (``quadrant`` 92 of seed 13, ``spike_router_fix`` 108 of seed 17) and
+``slot_index`` without its reset (``spike_router_fix`` 5 of seed 22) both write
+a next pointer into the pool SRAM that differs between the design and the
+mutant: the next pointer of a word pushed onto an empty free list, and that of
+the first entry of an empty slot. Neither pointer is followed, because the
+free list ends at ``free_tail`` and a walk ends at the slot's tail. A proof
+needs the fact that a walk never reads a word of the free list or the recycle
+FIFO, which the unit miters cannot state, because they leave out the contents
+of the pool SRAM. Both stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Mutants
+     - Result
+   * - ``mutant-proof-return_word_load``
+     - ``quadrant`` 96 of seeds 14 and 15
+     - proved by k-induction
+   * - ``mutant-proof-read_during_write``
+     - ``spike_router_fix`` 15 of seed 19
+     - proved by k-induction
+   * - ``mutant-proof-pop_read_1_reset``
+     - ``quadrant`` 100 of seed 21, ``spike_router_fix`` 28 of seed 23
+     - proved by k-induction
+   * - ``mutant-proof-pop_after_pop``
+     - ``spike_router_fix`` 93 of seed 19 (and 101 of seed 12)
+     - proved by k-induction
+   * - ``mutant-proof-source_decode``
+     - ``spike_router_fix`` 13 of seed 10
+     - proved by k-induction
+   * - ``mutant-proof-fanout_decode``
+     - ``spike_router_fix`` 17 of seed 23
+     - proved by property-directed reachability
+   * - ``mutant-proof-gate_ingress_link_1_0``
+     - ``spike_router_fix`` 8 of seed 17
+     - proved by k-induction
+   * - ``mutant-proof-distributor_marker_hit_parity``, ``mutant-proof-marker_parity``
+     - ``spike_router_fix`` 97 of seed 19
+     - proved by k-induction
+   * - ``mutant-proof-distributor_parity_hold``, ``mutant-proof-marker_parity``
+     - ``spike_router_fix`` 8 of seed 24
+     - proved by k-induction
+
+The bad cases edit the same register or gate and must fail at an output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad case
+     - Edit
+     - Failure
+   * - ``bad_return_word``
+     - ``return_word`` loaded in every cycle with the word read now
+     - ``write_word``, from 511 fresh words taken
+   * - ``bad_never_read``
+     - ``A_REN`` held low, so that the macro output keeps its first word
+     - ``hold_event``
+   * - ``bad_pop_read_1``
+     - ``pop_read_1`` set at every edge, so that no pop is made
+     - ``write_word``, from 511 fresh words taken
+   * - ``bad_source_decode``, ``bad_fanout_decode``
+     - no data bit corrected
+     - ``range_drop`` and ``delay_drops``
+   * - ``bad_gate_ingress``
+     - the inverted gate held open
+     - the head word read at a pop
+   * - ``bad_distributor_parity``
+     - ``tick_parity`` toggled in every cycle and put into the parity bit of
+       the entry words
+     - a downlink word
+   * - ``bad_marker_parity``
+     - the free parity bit in every downlink word
+     - ``down_credit``
 
 Layouts kept from release 1.1
 -----------------------------

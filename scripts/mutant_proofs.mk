@@ -4,9 +4,11 @@ include $(PROOFS_ROOT)/tools/mutant_proofs_tools.mk
 
 PROOF_SOURCES = $(PROOFS_ROOT)/tests/mutants
 PROOF_MUTANTS = park_load resume head_read_return head_read_resume take_prefetch_fresh pop_after_pop \
-	pop_with_push walk_last_reset
+	pop_with_push walk_last_reset return_word_load
 PROOF_TABLES = table_0_read table_1_read
 PROOF_GATES = tail_1_31 tail_0_8 fifo_6
+PROOF_TOP = read_during_write pop_read_1_reset source_decode fanout_decode gate_ingress_link_1_0
+PROOF_PARITY = marker_hit_parity parity_hold
 PROOF_WALL = 600
 PROOF_FIX_RTL = $(PROOFS_ROOT)/build/fix/rtl
 
@@ -16,10 +18,12 @@ prove = $(PROOF_SOURCES)/prove.sh $(1) $(2) $(3) $(4)
 # a pool bank with each mutant against the design, under the walk start that
 # the quadrant gives, and that start proved in the quadrant under the top's
 # tick barrier; undecided or failed is a failure
-.PHONY: mutant-proofs mutant-proofs-bad $(addprefix mutant-proof-,$(PROOF_MUTANTS) $(PROOF_TABLES)) \
-	$(addprefix mutant-proof-gate_,$(PROOF_GATES)) mutant-proof-contract mutant-proof-tick_count
-mutant-proofs: $(addprefix mutant-proof-,$(PROOF_MUTANTS) $(PROOF_TABLES)) mutant-proof-contract \
-	mutant-proof-tick_count $(addprefix mutant-proof-gate_,$(PROOF_GATES))
+.PHONY: mutant-proofs mutant-proofs-bad $(addprefix mutant-proof-,$(PROOF_MUTANTS) $(PROOF_TABLES) $(PROOF_TOP)) \
+	$(addprefix mutant-proof-gate_,$(PROOF_GATES)) $(addprefix mutant-proof-distributor_,$(PROOF_PARITY)) \
+	mutant-proof-marker_parity mutant-proof-table_port mutant-proof-contract mutant-proof-tick_count
+mutant-proofs: $(addprefix mutant-proof-,$(PROOF_MUTANTS) $(PROOF_TABLES) $(PROOF_TOP)) mutant-proof-contract \
+	mutant-proof-tick_count $(addprefix mutant-proof-gate_,$(PROOF_GATES)) \
+	$(addprefix mutant-proof-distributor_,$(PROOF_PARITY)) mutant-proof-marker_parity mutant-proof-table_port
 
 $(addprefix mutant-proof-,$(PROOF_MUTANTS)): mutant-proof-%:
 	$(call prove,$(PROOFS_BUILD)/$*,bank_miter.sby,pool_bank_copies.py,--mutant $*)
@@ -42,11 +46,48 @@ $(addprefix mutant-proof-gate_,$(PROOF_GATES)): mutant-proof-gate_%:
 $(addprefix mutant-proof-,$(PROOF_TABLES)): mutant-proof-%: fix-rtl
 	PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/$*,fanout_table.sby,fanout_copies.py,--mutant $*)
 
+# a slot store bank's macro that also reads while it writes, with the kit
+# model's write-through; the slot store never writes while the bank walks
+mutant-proof-read_during_write:
+	$(call prove,$(PROOFS_BUILD)/read_during_write,bank_miter_through.sby,pool_bank_copies.py,--mutant read_during_write)
+
+# pop_read_1 without its reset, left as it was by a reset between two edges
+mutant-proof-pop_read_1_reset:
+	$(call prove,$(PROOFS_BUILD)/pop_read_1_reset,bank_miter_async.sby,pool_bank_copies.py,--mutant pop_read_1_reset)
+
+# the decoders' correction without a parity error, at the source lookup with
+# the row sequencer and at the fan-out lookup with the distributor
+mutant-proof-source_decode: fix-rtl
+	PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/source_decode,source_decode.sby,source_copies.py,--mutant decode_parity)
+
+mutant-proof-fanout_decode: fix-rtl
+	PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/fanout_decode,fanout_decode.sby,fanout_copies.py,--mutant decode_parity)
+
+# an ingress arbiter FIFO entry's gate with the inverted clock
+mutant-proof-gate_ingress_link_1_0: fix-rtl
+	PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/gate_ingress_link_1_0,ingress_gate.sby,ingress_copies.py,--gate link_1_0)
+
+# the distributor with the mutants of tick_parity, whose downlink words
+# agree but for the parity bit of a word without an entry
+$(addprefix mutant-proof-distributor_,$(PROOF_PARITY)): mutant-proof-distributor_%: fix-rtl
+	PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/distributor_$*,distributor_parity.sby,tick_parity_copies.py,--mutant $*)
+
+# two slot stores with both clock edges, one of which takes that parity bit
+# from an input of its own
+mutant-proof-marker_parity: fix-rtl
+	PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/marker_parity,marker_parity.sby,tick_parity_copies.py,--mutant marker_hit_parity)
+
+# the register port's table timing, which the table proofs take as given
+PROOF_PORT_MODULES = router_pkg sync_2ff secded_encode_32 secded_encode_64 register_port
+
+mutant-proof-table_port: fix-rtl
+	PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/table_port,table_port.sby,rtl_copies.py,$(PROOF_PORT_MODULES))
+
 # Each bad case edits the gate or register of a proved mutant so that an
-# output changes, and passes only when the proof fails. The prefetch and pop
-# cases start both copies with 511 of the 512 fresh words taken, since those
-# gates act only once the fresh words are used up, and look for a trace at the
-# bank's ports alone. The clock-gate cases hold the inverted gate open and
+# output changes, and passes only when the proof fails. The prefetch, pop and
+# return cases start both copies with 511 of the 512 fresh words taken, since
+# those gates act only once the fresh words are used up. The deep bank cases
+# and the decoder cases look for a trace at the outputs alone. The clock-gate cases hold the inverted gate open and
 # look for a trace of up to 30 steps, each a clock edge or a reset change.
 define expect_failure
 	! ( $(2) )
@@ -68,6 +109,16 @@ mutant-proofs-bad: fix-rtl
 	$(call expect_failure,$(PROOFS_BUILD)/bad_gate_tail_1_31,$(call prove,$(PROOFS_BUILD)/bad_gate_tail_1_31,gate_bad.sby,slot_store_copies.py,--gate tail_1_31 --open),gate_proof.* at slot_store.sv)
 	$(call expect_failure,$(PROOFS_BUILD)/bad_gate_tail_0_8,$(call prove,$(PROOFS_BUILD)/bad_gate_tail_0_8,gate_bad.sby,slot_store_copies.py,--gate tail_0_8 --open),gate_proof.* at slot_store.sv)
 	$(call expect_failure,$(PROOFS_BUILD)/bad_gate_fifo_6,$(call prove,$(PROOFS_BUILD)/bad_gate_fifo_6,gate_bad.sby,slot_store_copies.py,--gate fifo_6 --open),gate_proof.* at slot_store.sv)
+	$(call expect_failure,$(PROOFS_BUILD)/bad_return_word,$(call prove,$(PROOFS_BUILD)/bad_return_word,bank_miter_deep.sby,pool_bank_copies.py,--mutant return_word_read --fresh-used 511),bank_proof)
+	$(call expect_failure,$(PROOFS_BUILD)/bad_never_read,$(call prove,$(PROOFS_BUILD)/bad_never_read,bank_miter_deep.sby,pool_bank_copies.py,--mutant never_read),bank_proof)
+	$(call expect_failure,$(PROOFS_BUILD)/bad_pop_read_1,$(call prove,$(PROOFS_BUILD)/bad_pop_read_1,bank_miter_deep.sby,pool_bank_copies.py,--mutant pop_read_1_stuck --fresh-used 511),bank_proof)
+	$(call expect_failure,$(PROOFS_BUILD)/bad_source_decode,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_source_decode,source_decode_bad.sby,source_copies.py,--mutant decode_no_correction),source_decode_miter)
+	$(call expect_failure,$(PROOFS_BUILD)/bad_fanout_decode,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_fanout_decode,fanout_table_bad.sby,fanout_copies.py,--mutant decode_no_correction),fanout_table_miter)
+	$(call expect_failure,$(PROOFS_BUILD)/bad_gate_ingress,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_gate_ingress,ingress_gate_bad.sby,ingress_copies.py,--gate link_1_0 --open),ingress_gate_proof.* at ingress_arbiter.sv)
+	$(call expect_failure,$(PROOFS_BUILD)/bad_distributor_parity,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_distributor_parity,distributor_parity_bad.sby,tick_parity_copies.py,--mutant parity_in_entries),distributor_parity_miter)
+	$(call expect_failure,$(PROOFS_BUILD)/bad_marker_parity,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_marker_parity,marker_parity_bad.sby,tick_parity_copies.py,--mutant marker_hit_parity),marker_parity_proof)
+	$(call expect_failure,$(PROOFS_BUILD)/bad_table_port_index,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_table_port_index,table_port.sby,rtl_copies.py,--edit fanout_index_every_cycle $(PROOF_PORT_MODULES)),table_port_proof.* at table_port_proof.sv:109)
+	$(call expect_failure,$(PROOFS_BUILD)/bad_table_port_request,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_table_port_request,table_port.sby,rtl_copies.py,--edit fanout_req_held $(PROOF_PORT_MODULES)),table_port_proof.* at table_port_proof.sv:108)
 	@echo "every proof fails on its broken copy as expected"
 
 # a bank-level trace of a mutant that changes an output, for a port test

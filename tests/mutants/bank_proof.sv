@@ -73,6 +73,10 @@ module bank_proof (
   always_comb begin
     if (first) assume (!rst_n);
     if (rst_n && walk_begin) assume (walk_done && !walk_busy && !busy_1 && !busy_2);
+`ifdef WRITE_THROUGH
+    // the slot store's write_enable is low while the bank walks
+    assume (!(write_enable && walk_busy));
+`endif
     if (!first) assert ({busy_1, busy_2} == u_bank.design_control[4:3]);
   end
 

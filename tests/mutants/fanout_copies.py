@@ -1,22 +1,31 @@
 #!/usr/bin/env python3
-"""Copies of the top's fan-out lookup for the table proofs: the design, and a mutant whose table macro reads while it writes."""
+"""Copies of the top's fan-out lookup for the table proofs: the design, and a mutant whose table macro reads while it writes or whose decoder corrects without a parity error."""
 import argparse
 import pathlib
 import sys
 
 MODULES = ["router_pkg", "fanout_lookup", "entry_distributor", "secded_decode_64", "sram_512x64"]
 
-# name: (number at the sign-off, table instance, text of sram_512x64.sv, text of the mutant)
+CORRECT = "assign data[k] = codeword[k] ^ (parity_error && syndrome == 6'(data_position(k)));"
+
+# name: (number at the sign-off, instance, its module, text of the module, text of the mutant)
 MUTANTS = {
     "table_0_read": ("spike_router_fix 19 of --seed 9, 21 of --seed 10 and 19 of --seed 16", "u_table_0",
-                     ".A_REN(~write),", ".A_REN(1'b1),"),
+                     "sram_512x64", ".A_REN(~write),", ".A_REN(1'b1),"),
     "table_1_read": ("spike_router_fix 18 of --seed 11 and 21 of --seed 12", "u_table_1",
-                     ".A_REN(~write),", ".A_REN(1'b1),"),
-    # bad cases: the same pin held low, so that a lookup finds the last word read
+                     "sram_512x64", ".A_REN(~write),", ".A_REN(1'b1),"),
+    "decode_parity": ("spike_router_fix 17 of --seed 23", "u_decode",
+                      "secded_decode_64", CORRECT,
+                      "assign data[k] = codeword[k] ^ (1'b1 && syndrome == 6'(data_position(k)));"),
+    # bad cases: the same pin held low, so that a lookup finds the last word read,
+    # and the same gate held low, so that a single-bit error is kept
     "table_0_no_read": ("table 0 never read", "u_table_0",
-                        ".A_REN(~write),", ".A_REN(1'b0),"),
+                        "sram_512x64", ".A_REN(~write),", ".A_REN(1'b0),"),
     "table_1_no_read": ("table 1 never read", "u_table_1",
-                        ".A_REN(~write),", ".A_REN(1'b0),"),
+                        "sram_512x64", ".A_REN(~write),", ".A_REN(1'b0),"),
+    "decode_no_correction": ("no data bit corrected", "u_decode",
+                             "secded_decode_64", CORRECT,
+                             "assign data[k] = codeword[k] ^ (1'b0 && syndrome == 6'(data_position(k)));"),
 }
 
 
@@ -39,13 +48,15 @@ def main():
     for module in MODULES:
         (out / f"{module}.sv").write_text((rtl / f"{module}.sv").read_text())
 
-    what, instance, old, new = MUTANTS[args.mutant]
-    sram = (rtl / "sram_512x64.sv").read_text()
-    sram = edit(sram, "module sram_512x64 (", "module sram_512x64_mutant (", "sram_512x64.sv")
-    (out / "sram_512x64_mutant.sv").write_text(edit(sram, old, new, "sram_512x64.sv"))
+    what, instance, module, old, new = MUTANTS[args.mutant]
     lookup = (rtl / "fanout_lookup.sv").read_text()
     lookup = edit(lookup, "module fanout_lookup", "module fanout_lookup_mutant", "fanout_lookup.sv")
-    lookup = edit(lookup, f"sram_512x64 {instance} (", f"sram_512x64_mutant {instance} (", "fanout_lookup.sv")
+    for name in ["sram_512x64", "secded_decode_64"]:
+        text = edit((rtl / f"{name}.sv").read_text(), f"module {name} (", f"module {name}_mutant (", f"{name}.sv")
+        if name == module:
+            text = edit(text, old, new, f"{name}.sv")
+            lookup = edit(lookup, f"{name} {instance} (", f"{name}_mutant {instance} (", "fanout_lookup.sv")
+        (out / f"{name}_mutant.sv").write_text(text)
     (out / "fanout_lookup_mutant.sv").write_text(lookup)
     print(f"{args.mutant}: {what}")
 

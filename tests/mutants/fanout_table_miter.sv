@@ -210,6 +210,8 @@ module fanout_table_miter
     end
   end
 
+  // A run that looks for a trace at the outputs alone leaves out the lemmas.
+`ifndef PORTS_ONLY
   // Lemmas for the induction: the macro outputs and the registers behind them
   // may differ only where no read is in flight, and a stored row keeps its
   // entries and delay alike where they are valid.
@@ -261,5 +263,6 @@ module fanout_table_miter
       assert (u_mutant_distributor.link_word == u_design_distributor.link_word);
     end
   end
+`endif
 
 endmodule

@@ -8,6 +8,45 @@ import sys
 QUADRANT = ["router_pkg", "quadrant", "spike_ingress", "slot_store", "event_egress",
             "quadrant_barrier", "tick_barrier"]
 
+SRAM = """  sram_512x32 u_sram (
+    .clk(clk),
+    .enable(sram_enable),
+    .write(sram_write),
+    .address(sram_address),
+    .write_data(sram_write_data),
+    .read_data(sram_read_data)
+  );
+"""
+
+
+# The kit model's write-through: with A_REN high, a write also drives the
+# written word out, and the output holds until the next access.
+THROUGH = """  logic [31:0] proof_read_data_now;
+  logic        through_valid;
+  logic [31:0] through_data;
+
+  always_ff @(posedge clk) begin
+    if (sram_enable) begin
+      through_valid <= sram_write;
+      through_data <= sram_write_data;
+    end
+  end
+
+  assign proof_read_data_now = through_valid ? through_data : proof_read_data;
+
+"""
+
+FROZEN = """  logic [31:0] proof_read_data_now;
+  logic [31:0] frozen_data;
+
+  always_ff @(posedge clk) begin
+    frozen_data <= frozen_data;
+  end
+
+  assign proof_read_data_now = frozen_data;
+
+"""
+
 # number at the sign-off, draw, and the change as a text edit of rtl/pool_bank.sv
 MUTANTS = {
     "park_load": ("quadrant 13, --seed 2",
@@ -28,7 +67,7 @@ MUTANTS = {
     "free_head_empty": ("quadrant 92, --seed 13",
                         "    end else if (pop_read_2 && !free_empty) begin\n      free_head <= capture_next;",
                         "    end else if (pop_read_2) begin\n      free_head <= capture_next;"),
-    "pop_after_pop": ("spike_router_fix 101, --seed 12",
+    "pop_after_pop": ("spike_router_fix 101 of --seed 12 and 93 of --seed 19",
                       "&& !recycle_full && !pop_read_1 && !free_empty;",
                       "&& !recycle_full && !free_empty;"),
     "pop_with_push": ("spike_router_fix 108, --seed 14",
@@ -41,6 +80,12 @@ MUTANTS = {
     "start_pending_reset": ("quadrant 96 of --seed 10 and of --seed 16",
                             "      start_pending <= 1'b0;\n      active <= 1'b0;\n    end else if (walk_begin) begin",
                             "      active <= 1'b0;\n    end else if (walk_begin) begin"),
+    "pop_read_1_reset": ("quadrant 100 of --seed 21 and spike_router_fix 28 of --seed 23",
+                         "      pop_read_1 <= 1'b0;\n      pop_read_2 <= 1'b0;\n    end else begin\n"
+                         "      walk_read_1 <= walk_read;\n      walk_read_2 <= walk_read_1;\n      pop_read_1 <= pop;\n",
+                         "      pop_read_2 <= 1'b0;\n    end else begin\n"
+                         "      walk_read_1 <= walk_read;\n      walk_read_2 <= walk_read_1;\n"),
+    "read_during_write": ("spike_router_fix 15 of --seed 19, A_REN high during writes", SRAM, THROUGH + SRAM),
     # mutants that change an output, for a trace
     "prefetch_clear": ("quadrant 101, --seed 10",
                        "    end else if (take_prefetch) begin\n      prefetch_valid <= 1'b0;",
@@ -64,24 +109,20 @@ MUTANTS = {
     "pop_with_return": ("a pop beside a waiting return",
                         "assign pop = !walk_read && !write_enable && !push && !prefetch_valid && !fresh_left\n               && !recycle_full",
                         "assign pop = !walk_read && !write_enable && !prefetch_valid && !fresh_left\n               "),
+    "return_word_read": ("return_word loaded in every cycle with the word read now, not the word walked",
+                         "    if (freed_to_return) begin\n      return_word <= walk_word;",
+                         "    if (1'b1) begin\n      return_word <= walk_address;"),
     "walk_last_every_cycle": ("walk_last loaded in every cycle, not only with a walk read",
                               "    end else if (walk_read) begin\n      walk_word <= walk_address;\n      walk_last <= walk_address == tail_current;",
                               "    end else begin\n      if (walk_read) walk_word <= walk_address;\n      walk_last <= walk_address == tail_current;"),
+    "pop_read_1_stuck": ("pop_read_1 set at every edge, so that no pop is made",
+                         "      pop_read_1 <= pop;\n", "      pop_read_1 <= 1'b1;\n"),
+    "never_read": ("A_REN held low, so that the macro output keeps its first word", SRAM, FROZEN + SRAM),
     # caught by the testbench
     "chain_read": ("a mutant that loses a walked word",
                    "assign chain_read = walk_read_2 && !hold_valid && !walk_last;",
                    "assign chain_read = walk_read_2 && !walk_last;"),
 }
-
-SRAM = """  sram_512x32 u_sram (
-    .clk(clk),
-    .enable(sram_enable),
-    .write(sram_write),
-    .address(sram_address),
-    .write_data(sram_write_data),
-    .read_data(sram_read_data)
-  );
-"""
 
 SRAM_PORTS = """  assign sram_read_data = proof_read_data;
   assign proof_enable = sram_enable;
@@ -152,9 +193,20 @@ def make_copy(rtl, name, mutant, fresh_used):
         text = edit(text, "fresh_count <= '0;", f"fresh_count <= 10'd{fresh_used};")
     if mutant:
         text = edit(text, MUTANTS[mutant][1], MUTANTS[mutant][2])
+    if mutant == "pop_read_1_reset":
+        # A reset pulse between two clock edges leaves the register as it
+        # was; the proof's reset lasts a cycle, so the register takes any
+        # value at an edge in reset.
+        text = edit(text, "  // walk reads, decided from registers only",
+                    "  (* anyseq *) logic pop_read_1_kept;\n\n"
+                    "  always_ff @(posedge clk) begin\n    pop_read_1 <= rst_n ? pop : pop_read_1_kept;\n  end\n\n"
+                    "  // walk reads, decided from registers only")
     text = edit(text, "module pool_bank (", f"module {name} #(parameter int STATE_BITS = {STATE_BITS}) (")
     text = edit(text, HEADER, PORTS)
-    text = edit(text, SRAM, SRAM_PORTS)
+    if "proof_read_data_now" in text:
+        text = edit(text, SRAM, SRAM_PORTS.replace("= proof_read_data;", "= proof_read_data_now;"))
+    else:
+        text = edit(text, SRAM, SRAM_PORTS)
     text = edit(text, RECYCLE, RECYCLE_ENABLE)
     text = edit(text, "  assign sram_address = use_capture",
                 f"  assign proof_state = {{{REST}, {PARK}}};\n"

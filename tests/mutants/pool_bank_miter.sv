@@ -181,8 +181,11 @@ module pool_bank (
 
   assign {walk_read_1, walk_read_2, park_valid, start_pending_q} = {design_control[4:2], design_control[0]};
 
-  // walk_last is read only two cycles after a walk read loads it
+  // walk_last is read only two cycles after a walk read loads it, and
+  // return_word only while return_valid is set
   localparam int WALK_LAST = STATE_BITS - 113;
+  localparam int RETURN_WORD = STATE_BITS - 63;
+  localparam int POP_READ = STATE_BITS - 103;
 
   logic [STATE_BITS-1:0] may_differ;
 
@@ -190,6 +193,13 @@ module pool_bank (
     may_differ = '0;
     if (!park_valid) may_differ[PARK_BITS-1:0] = '1;
     if (!walk_read_1 && !walk_read_2) may_differ[WALK_LAST] = 1'b1;
+    if (!u_design.return_valid) may_differ[RETURN_WORD +: 9] = '1;
+`ifdef WRITE_THROUGH
+    if (!walk_read_2 && !u_design.pop_read_2) may_differ[STATE_BITS-1 -: 27] = '1;
+`endif
+`ifdef ASYNC_RESET
+    may_differ[POP_READ +: 2] = '1;
+`endif
   end
 
 `ifndef PORTS_ONLY
@@ -197,11 +207,27 @@ module pool_bank (
     if (!first) begin
       assert (((design_state ^ mutant_state) & ~may_differ) == '0);
       assert (design_state[WALK_LAST] == u_design.walk_last);
+      assert (design_state[RETURN_WORD +: 9] == u_design.return_word);
       assert (!(walk_read_1 && walk_read_2));
       assert (!(park_valid && (walk_read_1 || walk_read_2)));
       assert (!(start_pending_q && (walk_read_1 || walk_read_2 || park_valid || hold_valid)));
       assert (!u_design.prefetch_valid || u_design.fresh_count[9]);
       assert (!u_design.return_valid || u_design.recycle_full);
+`ifdef ASYNC_RESET
+      // A reset pulse between two clock edges leaves the mutant's pop_read_1
+      // as it was, and pop_read_2 follows it for one cycle. Both are then
+      // read only where the free list is empty and no pop can be made.
+      assert (u_mutant.pop_read_1 == u_design.pop_read_1
+              || (u_design.free_empty && !u_design.return_valid && !u_design.fresh_count[9] && u_design.recycle_count == '0));
+      assert (u_mutant.pop_read_2 == u_design.pop_read_2
+              || (u_design.free_empty && !u_design.return_valid && !u_design.fresh_count[9] && u_design.recycle_count <= 3'd1));
+      assert (design_state[POP_READ +: 2] == {u_design.pop_read_1, u_design.pop_read_2});
+`endif
+`ifdef WRITE_THROUGH
+      // the mutant's macro output differs only after a write, and a read
+      // kind needs a read in the cycle before
+      assert (!(walk_read_1 || u_design.pop_read_1) || !u_mutant.through_valid);
+`endif
     end
   end
 `endif

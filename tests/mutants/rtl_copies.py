@@ -14,6 +14,14 @@ EDITS = {
                          "tick_barrier.sv",
                          "tick_count <= tick_count + 32'd1;",
                          "tick_count <= {tick_count[31:24], tick_count[23:0] + 24'd1};"),
+    "fanout_index_every_cycle": ("fanout_write and fanout_index loaded in every cycle, request or not",
+                                 "register_port.sv",
+                                 "    end else if (fanout_access) begin\n      fanout_write <= access_write;",
+                                 "    end else begin\n      fanout_write <= access_write;"),
+    "fanout_req_held": ("fanout_req held while the port waits for table_done",
+                        "register_port.sv",
+                        "      fanout_req <= fanout_access;\n",
+                        "      fanout_req <= fanout_access || table_wait;\n"),
 }
 
 
