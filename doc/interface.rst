@@ -157,11 +157,23 @@ not all zero is accepted and then dropped, and the drop is counted in
 
 ``core_spike_ready`` may be high while ``core_spike_valid`` is low, and may fall
 at any edge. A core must not withdraw or change a spike before it is accepted.
-Spikes of one core are looked up in the order in which they were accepted. The
-four cores of a quadrant take turns (round-robin) on one path to the lookups,
-so while a core offers a spike, no other core of its quadrant has more than 12
-spikes accepted before that spike is. The order between cores is otherwise
-free.
+Spikes of one core are looked up in the order in which they were accepted.
+
+The router holds up to four accepted spikes of each core that have not yet left
+for the lookups. ``core_spike_ready`` is high in a cycle when fewer than four
+spikes of the core accepted up to the edge that starts the cycle are waiting,
+where a spike that leaves at that edge still counts as waiting. The four cores
+of a quadrant take turns (round-robin) on one path to the lookups. After a spike
+of core *c* of the quadrant leaves, the next to leave is the oldest waiting
+spike of the first of cores *c* + 1, *c* + 2, *c* + 3 and *c* (modulo 4 within
+the quadrant) that has one, and a core keeps its turn while the path is busy.
+After a tick advance, the spikes of the ended tick leave before those of the new
+tick. So while a core offers a spike, no other core of its quadrant has more
+than 12 spikes accepted before that spike is. While the lookups fall behind, a
+core that offers a spike with four already waiting has one accepted each time
+one of its spikes leaves, and between two spikes accepted from such a core,
+every other core of the quadrant that waits in the same way throughout has
+exactly one accepted. The order between cores is otherwise free.
 
 Core event port
 ---------------
@@ -169,12 +181,16 @@ Core event port
 Each event is the 16-bit event field of a fan-out entry. The router holds
 ``core_event_valid`` and the data stable until ``core_event_ready`` is high at a
 rising edge. A core may hold ``core_event_ready`` low for any time. The router
-delivers every event of tick *T* (the entries whose spike time plus delay is
-*T*, a delay of 0 counting as 1) after ``core_tick`` has announced tick *T* and
-before the tick advances again. The order of the events of one tick at one core
-is free. An event is delivered exactly once, unless its entry was dropped (see
-Errors and drops). From the core reset until a core's first event is offered,
-its ``core_event_data`` lanes are zero.
+keeps up to five events of each core at its port, the one offered and four in
+the core's egress FIFO, and the walk of its quadrant holds a sixth. A core that
+holds ``core_event_ready`` low until the walk has reached six or more of its
+events is offered one in each of the next six cycles in which it is ready. The
+router delivers every event of tick *T* (the entries whose spike time plus delay
+is *T*, a delay of 0 counting as 1) after ``core_tick`` has announced tick *T*
+and before the tick advances again. The order of the events of one tick at one
+core is free. An event is delivered exactly once, unless its entry was dropped
+(see Errors and drops). From the core reset until a core's first event is
+offered, its ``core_event_data`` lanes are zero.
 
 Tick barrier
 ------------

@@ -682,6 +682,33 @@ module spike_router_tb;
     for (int p = 0; p < 8; p++) plan[p].push_back(16'(EGRESS_NEURON + egress_depth(step, p) - 1));
   endfunction
 
+  // A core that holds its port off with six events due finds them in front
+  // of the port once it takes events again: five in the egress and one in the
+  // walk. Until it has taken all six, every cycle in which it is ready must
+  // offer one. The ports alone are sampled.
+  int deep_state [CORES];
+  int deep_taken [CORES];
+  int deep_checks = 0;
+
+  always @(posedge clk) begin
+    for (int n = 0; n < core_count; n++) begin
+      if (rst_n !== 1'b1) begin
+        deep_state[n] = 0;
+      end else if (deep_state[n] == 1 && core_event_ready[n] === 1'b0) begin
+        deep_state[n] = 2;
+        deep_taken[n] = 0;
+      end else if (deep_state[n] == 2 && core_event_ready[n] === 1'b1) begin
+        if (core_event_valid[n] !== 1'b1) begin
+          fail($sformatf("core %0d was ready with %0d of the six events it held off taken, and none was offered", n, deep_taken[n]));
+          deep_state[n] = 0;
+        end else if (++deep_taken[n] == EGRESS_DEEP) begin
+          deep_checks++;
+          deep_state[n] = 0;
+        end
+      end
+    end
+  end
+
   // the held depth and the number of events taken before, modulo 4
   function automatic void hold_egress();
     int step = tick_now - egress_first_tick - 1;
@@ -691,8 +718,103 @@ module spike_router_tb;
       if (step >= EGRESS_SHALLOW && depth != EGRESS_DEEP) continue;
       stall_until[n] = cycle + EGRESS_HOLD;
       egress_held[n][8 * (core_taken[n] % 4) + depth - 1] = 1'b1;
+      if (depth == EGRESS_DEEP) deep_state[n] = 1;
     end
   endfunction
+
+  // Ingress turns. In one tick every core sends TURN_SPIKES spikes that each
+  // read TURN_ROWS rows of invalid entries, after a tick without spikes, so
+  // that the lookups fall behind and every core waits with four spikes in
+  // the router. Each spike then leaves in its core's turn, and the next of
+  // that core is accepted in its place.
+  localparam int MODE_TURNS = 9;
+  localparam int TURN_NEURON = 56;
+  localparam int TURN_ROW = 700;
+  localparam int TURN_ROWS = 8;
+  localparam int TURN_SPIKES = 12;
+
+  int turn_tick = 0;
+  bit turn_watch = 1'b0;
+  int turn_checks = 0;
+
+  function automatic void plan_turns();
+    if (tick_now != turn_tick) return;
+    for (int n = 0; n < core_count; n++) repeat (TURN_SPIKES) plan[n].push_back(16'(TURN_NEURON));
+  endfunction
+
+  // A core waits once it offers a spike that is not accepted, and keeps
+  // waiting while it offers. Between two spikes of a waiting core, every
+  // other core of the quadrant that waited throughout has exactly one
+  // accepted. The ports alone are sampled, so this runs beside the core models.
+  bit turn_waiting [CORES];
+  bit turn_armed [CORES];
+  bit turn_kept [CORES][4];
+  int turn_seen [CORES][4];
+
+  always @(posedge clk) begin
+    logic [15:0] taken;
+    bit restarted [CORES];
+    taken = core_spike_valid & core_spike_ready;
+    if (!turn_watch || rst_n !== 1'b1 || core_tick !== 16'h0) begin
+      for (int n = 0; n < core_count; n++) begin
+        turn_waiting[n] = 1'b0;
+        turn_armed[n] = 1'b0;
+      end
+    end else begin
+      for (int n = 0; n < core_count; n++) begin
+        restarted[n] = 1'b0;
+        if (taken[n] !== 1'b1) continue;
+        if (turn_armed[n] && turn_waiting[n]) begin
+          for (int k = 0; k < 4; k++) begin
+            int other;
+            other = 4 * (n / 4) + k;
+            if (other == n || !turn_kept[n][k]) continue;
+            turn_checks++;
+            if (turn_seen[n][k] != 1) fail($sformatf("core %0d had %0d spikes accepted between two of core %0d, while both waited", other, turn_seen[n][k], n));
+          end
+        end
+        turn_armed[n] = turn_waiting[n];
+        restarted[n] = 1'b1;
+        for (int k = 0; k < 4; k++) begin
+          turn_seen[n][k] = 0;
+          turn_kept[n][k] = turn_waiting[4 * (n / 4) + k];
+        end
+      end
+      for (int n = 0; n < core_count; n++) begin
+        for (int k = 0; k < 4; k++) begin
+          int other;
+          other = 4 * (n / 4) + k;
+          if (!restarted[n] && taken[other] === 1'b1) turn_seen[n][k]++;
+        end
+      end
+      for (int n = 0; n < core_count; n++) begin
+        if (core_spike_valid[n] !== 1'b1) turn_waiting[n] = 1'b0;
+        else if (core_spike_ready[n] !== 1'b1) turn_waiting[n] = 1'b1;
+      end
+      for (int n = 0; n < core_count; n++) begin
+        for (int k = 0; k < 4; k++) if (!turn_waiting[4 * (n / 4) + k]) turn_kept[n][k] = 1'b0;
+      end
+    end
+  end
+
+  task automatic ingress_turns();
+    for (int row = TURN_ROW; row < TURN_ROW + TURN_ROWS; row++) begin
+      write_row(row, make_row(make_entry(int'(draw(STREAM_PROGRAM, 4)), int'(draw(STREAM_PROGRAM, 4)), 16'(draw_word(STREAM_PROGRAM)), 1'b0),
+        make_entry(int'(draw(STREAM_PROGRAM, 4)), int'(draw(STREAM_PROGRAM, 4)), 16'(draw_word(STREAM_PROGRAM)), 1'b0), 1));
+    end
+    for (int n = 0; n < core_count; n++) write_source(n * 64 + TURN_NEURON, {6'd0, 10'(TURN_ROWS), 10'(TURN_ROW)});
+    event_stall_percent = 0;
+    gap_percent = 0;
+    done_delay_max = 2;
+    same_cycle_done_percent = 0;
+    turn_tick = tick_now + 1;
+    turn_watch = 1'b1;
+    start_traffic(MODE_TURNS, turn_tick + 2);
+    drain_traffic();
+    turn_watch = 1'b0;
+    $display("ingress turns: %0d turns checked", turn_checks);
+    if (turn_checks < 16 * 3 * 4) fail($sformatf("bench fault: only %0d turns checked while cores waited", turn_checks));
+  endtask
 
   // all cores, all cores, odd cores, quadrants 0 and 2
   function automatic bit stall_pattern(int round, int core);
@@ -738,6 +860,7 @@ module spike_router_tb;
         MODE_DRAIN: plan_drain();
         MODE_POOL: plan_pool();
         MODE_EGRESS: plan_egress();
+        MODE_TURNS: plan_turns();
         default: ;
       endcase
     end
@@ -909,7 +1032,8 @@ module spike_router_tb;
       // turns between the cores of a quadrant
       for (int n = 0; n < core_count; n++) begin
         for (int k = 0; k < 4; k++) begin
-          int other = 4 * (n / 4) + k;
+          int other;
+          other = 4 * (n / 4) + k;
           if (!offer_valid[n] || other == n) begin
             turns_passed[n][k] = 0;
           end else if (accepted_now[other]) begin
@@ -1812,6 +1936,8 @@ module spike_router_tb;
         if (egress_held[n][8 * place +: EGRESS_DEEP] != 6'h3F) fail($sformatf("bench fault: core %0d held its event port after %0d mod 4 events with only the depths %b", n, place, egress_held[n][8 * place +: EGRESS_DEEP]));
       end
     end
+    $display("egress holds: %0d holds of six events taken without a gap", deep_checks);
+    if (deep_checks < 4 * (EGRESS_STEPS - EGRESS_SHALLOW) / 2) fail($sformatf("bench fault: only %0d holds of six events were timed", deep_checks));
   endtask
 
   // A core reset between two edges in test_mode acts at once, so core_tick
@@ -1861,7 +1987,7 @@ module spike_router_tb;
   // of the fill rows come in the numbers of row order. A last flood of
   // quadrant 0 is cut by a short core reset, after which POOL_OVERFLOW must
   // read 0. Before it, a short core reset comes while the free lists hold
-  // the words of the fill, and four more ticks of up to 928 entries per
+  // the words of the fill, and nineteen more ticks of up to 928 entries per
   // quadrant must run as after a first reset.
   // The run starts with a core reset, so that every slot's toggle points at
   // bank 0. The light ticks turn it to bank 1 in quadrants 0 and 1, where
@@ -1985,7 +2111,11 @@ module spike_router_tb;
     pool_drops_allowed = 1'b0;
     pool_first_tick = 0;
     pool_light_ticks = 0;
-    pool_program = '{0, 1, 2, 3, POOL_CUT_STEP - 1, POOL_CUT_STEP};
+    // Steps 0 and 2 use up every never-used word, and in three rounds of
+    // steps 4 to 8 each walk runs while the next tick's entries arrive. The
+    // core held off at the start of a tick then stops its bank's walk with an
+    // event parked, while the entries take words from the free list.
+    pool_program = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 4, 5, 6, 7, 8, 4, 5, 6, 7, 8, POOL_CUT_STEP - 1, POOL_CUT_STEP};
     traffic_ticks = pool_program.size();
     test_mode = 1'b1;
     @(negedge clk);
@@ -2357,6 +2487,7 @@ module spike_router_tb;
       reg_read_word(FANOUT_BASE + 16'(2 * row + 1), value);
     end
     reg_reset_test_mode();
+    ingress_turns();
   endtask
 
   task automatic run_reset_dma();
