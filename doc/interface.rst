@@ -234,6 +234,9 @@ fall and is ready for the next request, never before the fourth rising edge of
 as soon as ``reg_ack`` is low is therefore taken at the first edge that samples
 it.
 
+``reg_rdata`` changes only at the ``reg_clk`` edge that raises ``reg_ack`` and
+holds its value at every other edge, through every reset.
+
 An access takes between 4 and 8 ``reg_clk`` cycles from ``reg_req`` to
 ``reg_ack`` when ``clk`` runs at its nominal frequency. ``clk`` may also run
 slower, even slower than ``reg_clk``, and an access then takes longer under the
@@ -342,8 +345,9 @@ Addresses are word addresses. Reserved bits read 0.
 
 The counters from 0x1004 to 0x100F are 16 bits wide and stop at 0xFFFF. A write
 of any value clears the counter at its address and no other, and a write to any
-other register clears none. Every counter and snapshot register is cleared by
-the core reset.
+other register clears none. A read changes no register. The snapshot registers
+change only at a write to ``PERF_SNAPSHOT``. Every counter and snapshot register
+is cleared by the core reset.
 
 Source word (26 data bits): row pointer in bits 9 to 0, row count in bits 19 to
 10, spare in bits 25 to 20. The source index of a spike is
@@ -484,6 +488,8 @@ Throughput
 The top issues up to two entries per cycle. The sustained rate is two entries per
 cycle when every fan-out row holds two valid entries for two different
 quadrants, the delays are in range, no pool fills and the cores take every
-event when offered. It is measured with ``PERF_SNAPSHOT``: the number of entries
-over the number of cycles between two snapshots. With ``POOL_OVERFLOW`` zero
-every entry sent is written into a delay-slot store.
+event when offered. A row with one valid entry takes one cycle, whichever of
+its two entries is valid, so rows of one valid entry sustain one entry per
+cycle under the same conditions. The rate is measured with ``PERF_SNAPSHOT``:
+the number of entries over the number of cycles between two snapshots. With
+``POOL_OVERFLOW`` zero every entry sent is written into a delay-slot store.

@@ -694,6 +694,14 @@ module spike_router_tb;
     end
   endfunction
 
+  // counter saturation: every core sends neuron 0 eight times a tick
+  localparam int MODE_SATURATE = 9;
+  localparam int SATURATION_SPIKES = 456;
+
+  function automatic void plan_saturation();
+    for (int n = 0; n < core_count; n++) repeat (SATURATION_SPIKES) plan[n].push_back(16'd0);
+  endfunction
+
   // all cores, all cores, odd cores, quadrants 0 and 2
   function automatic bit stall_pattern(int round, int core);
     case (round)
@@ -738,6 +746,7 @@ module spike_router_tb;
         MODE_DRAIN: plan_drain();
         MODE_POOL: plan_pool();
         MODE_EGRESS: plan_egress();
+        MODE_SATURATE: plan_saturation();
         default: ;
       endcase
     end
@@ -2148,6 +2157,8 @@ module spike_router_tb;
     wait_cycles(15);
     pulse_between_edges();
     drain_traffic();
+    release_under_core_reset();
+    cut_delay_zero_lookups();
     test_mode = 1'b0;
   endtask
 
@@ -2357,6 +2368,7 @@ module spike_router_tb;
       reg_read_word(FANOUT_BASE + 16'(2 * row + 1), value);
     end
     reg_reset_test_mode();
+    single_entry_rate();
   endtask
 
   task automatic run_reset_dma();
@@ -2376,7 +2388,11 @@ module spike_router_tb;
     end
     drain_traffic();
     drop_burst();
+    pool_fill();
+    range_saturation();
+    check_counter_reads();
     check_counter_clears();
+    check_snapshot_kept();
     dma_reset_test_mode();
   endtask
 
@@ -2524,6 +2540,211 @@ module spike_router_tb;
     dma_rst_n = 1'b1;
     wait_edges(2, 6);
     test_mode = 1'b0;
+  endtask
+
+  // reg_rdata holds its value at every reg_clk edge but the one that raises reg_ack
+  logic [31:0] rdata_before = '0;
+  logic ack_before = 1'b0;
+  bit rdata_watch = 1'b0;
+  int rdata_loads = 0;
+
+  always @(posedge reg_clk) begin
+    if (rdata_watch && reg_rdata !== rdata_before) begin
+      if (reg_ack === 1'b1 && ack_before === 1'b0) rdata_loads++;
+      else fail($sformatf("reg_rdata changed from %08h to %08h at a reg_clk edge that did not raise reg_ack", rdata_before, reg_rdata));
+    end
+    rdata_before = reg_rdata;
+    ack_before = reg_ack;
+    if (reg_started && !reg_in_reset) rdata_watch = 1'b1;
+  end
+
+  logic [15:0] counter_addresses [11] = '{SPIKE_DROPS, SOURCE_CORRECTED, SOURCE_UNCORRECTABLE, RANGE_DROPS,
+    FANOUT_CORRECTED, FANOUT_UNCORRECTABLE, DELAY_DROPS, POOL_OVERFLOW, POOL_OVERFLOW + 16'd1,
+    POOL_OVERFLOW + 16'd2, POOL_OVERFLOW + 16'd3};
+
+  // Reads clear no counter. Each counter is read twice, with a source word
+  // and a fan-out half of the same five low address bits read in between.
+  task automatic check_counter_reads();
+    logic [31:0] value;
+    int nonzero = 0;
+    foreach (counter_addresses[i]) begin
+      logic [15:0] address = counter_addresses[i];
+      int expected = counter_model(address);
+      if (expected != 0) nonzero++;
+      expect_register(address, expected, expected, "counter");
+      reg_read_word(16'(address[4:0]), value);
+      reg_read_word(FANOUT_BASE | 16'(address[4:0]), value);
+      expect_register(address, expected, expected, "counter after reads of it and of words with its low address bits");
+    end
+    $display("counter reads: %0d of 11 counters above 0", nonzero);
+  endtask
+
+  // The snapshot registers change only at a write to PERF_SNAPSHOT. Every
+  // other register address is written and read, the snapshot ones included.
+  task automatic check_snapshot_kept();
+    logic [31:0] entries;
+    logic [31:0] cycles;
+    logic [31:0] value;
+    reg_write_word(PERF_SNAPSHOT, draw_word(STREAM_PROGRAM));
+    expect_register(PERF_ENTRIES, 32'(entries_sent), 32'(entries_sent), "PERF_ENTRIES");
+    reg_read_word(PERF_CYCLES, cycles);
+    entries = 32'(entries_sent);
+    for (int address = 16'h1000; address < 16'h1020; address++) begin
+      if (address == PERF_SNAPSHOT) continue;
+      reg_write_word(16'(address), address == INJECT ? 32'h0 : draw_word(STREAM_PROGRAM));
+      reg_read_word(16'(address), value);
+    end
+    expect_register(PERF_ENTRIES, entries, entries, "PERF_ENTRIES after writes to every other register");
+    expect_register(PERF_CYCLES, cycles, cycles, "PERF_CYCLES after writes to every other register");
+  endtask
+
+  // A short core reset just after the host lowers reg_req, while reg_ack is
+  // still high, clears the clk side's done state early. reg_ack must still
+  // fall by the rule of every access.
+  task automatic release_under_core_reset();
+    for (int round = 0; round < 4; round++) begin
+      op_write = round[0];
+      op_addr = round[0] ? INJECT : ID;
+      op_wdata = 32'h0;
+      op_finished = 1'b0;
+      op_valid = 1'b1;
+      wait (host_state == HOST_WAIT_LOW);
+      wait_edges(0, 1 + 2 * (round / 2));
+      pulse_between_edges();
+      wait (op_finished);
+      op_valid = 1'b0;
+      if (op_write && op_completed) mirror_write(op_addr, op_wdata);
+    end
+  endtask
+
+  // Short core resets cut lookups of rows of delay 0, whose entries are
+  // counted in DELAY_DROPS. The rows in flight must be counted nowhere.
+  localparam int ZERO_ROW = 820;
+  localparam int ZERO_ROWS = 24;
+
+  task automatic cut_delay_zero_lookups();
+    for (int row = 0; row < ZERO_ROWS; row++) begin
+      write_row(ZERO_ROW + row, make_row(make_entry(row % 4, (row / 4) % 4, 16'(draw_word(STREAM_PROGRAM)), 1'b1),
+        make_entry((row + 1) % 4, int'(draw(STREAM_PROGRAM, 4)), 16'(draw_word(STREAM_PROGRAM)), 1'b1), 0));
+    end
+    for (int n = 0; n < core_count; n++) begin
+      write_source(n * 64, {6'd0, 10'(ZERO_ROWS), 10'(ZERO_ROW)});
+      write_source(n * 64 + 1, {6'd0, 10'(ZERO_ROWS), 10'(ZERO_ROW)});
+    end
+    start_traffic(MODE_WORKLOAD, 2);
+    wait (accepted_now == 16'hFFFF);
+    wait_cycles(40);
+    pulse_between_edges();
+    wait (accepted_now == 16'hFFFF);
+    wait_cycles(150);
+    pulse_between_edges();
+    drain_traffic();
+    // where delay-0 entries are dropped no event is due, so the drain ends
+    // before the lookups do; the wait covers the rows of both ticks
+    wait_cycles(2 * 2 * CORES * ZERO_ROWS + 200);
+  endtask
+
+  // Rows with a single valid entry, entry 0 in half of them and entry 1 in
+  // the other half, and the other entry's target the same quadrant or not.
+  // The top must issue one entry a cycle.
+  localparam int SINGLE_ROW = 64;
+
+  task automatic single_entry_rate();
+    longint first_entries;
+    longint first_cycles;
+    int first_tick;
+    longint window_entries;
+    longint window_cycles;
+    logic [31:0] value;
+    real rate;
+
+    for (int row = 0; row < 32; row++) begin
+      int quadrant = row % 4;
+      logic [20:0] used = make_entry(quadrant, int'(draw(STREAM_PROGRAM, 4)), 16'(draw_word(STREAM_PROGRAM)), 1'b1);
+      logic [20:0] unused = make_entry(row[3] ? (quadrant + 2) % 4 : quadrant, int'(draw(STREAM_PROGRAM, 4)), 16'(draw_word(STREAM_PROGRAM)), 1'b0);
+      write_row(SINGLE_ROW + row, row[2] ? make_row(unused, used, 1) : make_row(used, unused, 1));
+    end
+    for (int n = 0; n < core_count; n++) begin
+      write_source(n * 64, {6'd0, 10'd16, 10'(SINGLE_ROW)});
+      write_source(n * 64 + 1, {6'd0, 10'd16, 10'(SINGLE_ROW + 16)});
+    end
+    event_stall_percent = 0;
+    gap_percent = 0;
+    done_delay_max = 1;
+    start_traffic(MODE_WORKLOAD, 8);
+
+    wait_tick(2);
+    wait_cycles(50);
+    reg_write_word(PERF_SNAPSHOT, 32'h0);
+    first_tick = op_ack_tick;
+    reg_read_word(PERF_ENTRIES, value);
+    first_entries = value;
+    reg_read_word(PERF_CYCLES, value);
+    first_cycles = value;
+    wait_tick(6);
+    wait_cycles(50);
+    reg_write_word(PERF_SNAPSHOT, 32'h0);
+    reg_read_word(PERF_ENTRIES, value);
+    window_entries = longint'(value) - first_entries;
+    reg_read_word(PERF_CYCLES, value);
+    window_cycles = longint'(value) - first_cycles;
+    rate = window_cycles > 0 ? real'(window_entries) / real'(window_cycles) : 0.0;
+    $display("single entries: %0d entries in %0d cycles from tick %0d to tick %0d, %0.4f per cycle", window_entries, window_cycles, first_tick, op_start_tick, rate);
+    if (window_cycles < 1500) fail($sformatf("the window of single-entry rows is only %0d cycles", window_cycles));
+    if (window_entries < window_cycles) fail($sformatf("rows of one valid entry gave %0.4f entries per cycle, below 1", rate));
+    drain_traffic();
+  endtask
+
+  // Every pool fills before the counter reads. For two ticks every core
+  // sends two spikes of 64 rows of the largest delay, each row with entries
+  // for two quadrants, so that each quadrant gets 2,048 entries and no slot
+  // of them is walked before the end. The last tick's dropped events never
+  // come, so it is closed once its walk has been quiet for 200 cycles.
+  localparam int FULL_ROW = 700;
+  localparam int FULL_TICKS = 2;
+
+  task automatic pool_fill();
+    int quiet = 0;
+    for (int row = 0; row < 64; row++) begin
+      write_row(FULL_ROW + row, make_row(make_entry(row % 4, (row / 4) % 4, 16'(draw_word(STREAM_PROGRAM)), 1'b1),
+        make_entry((row + 1) % 4, (row / 16) % 4, 16'(draw_word(STREAM_PROGRAM)), 1'b1), slot_count - 1));
+    end
+    for (int n = 0; n < core_count; n++) begin
+      write_source(n * 64, {6'd0, 10'd64, 10'(FULL_ROW)});
+      write_source(n * 64 + 1, {6'd0, 10'd64, 10'(FULL_ROW)});
+    end
+    event_stall_percent = 0;
+    gap_percent = 0;
+    done_delay_max = 1;
+    pool_drops_allowed = 1'b1;
+    start_traffic(MODE_WORKLOAD, tick_now + FULL_TICKS);
+    while (!(traffic_on && !participates() && cores_quiet())) @(posedge clk);
+    while (quiet < 200) begin
+      @(posedge clk);
+      quiet = core_event_valid === 16'h0 ? quiet + 1 : 0;
+    end
+    close_tick(tick_now);
+    traffic_on = 1'b0;
+    pool_drops_allowed = 1'b0;
+    $display("pool fill: %0d, %0d, %0d and %0d entries dropped", missing[0], missing[1], missing[2], missing[3]);
+    for (int q = 0; q < 4; q++) if (missing[q] == 0) fail($sformatf("bench fault: the pool of quadrant %0d did not fill", q));
+  endtask
+
+  // Every core sends neuron 0 of its own, whose rows run past row 1,023, so
+  // that each spike is a range drop and RANGE_DROPS passes 0xFFFF on top of
+  // the 8,192 or more of drop_burst. It must stop at 0xFFFF.
+  localparam int SATURATION_TICKS = 8;
+
+  task automatic range_saturation();
+    for (int n = 0; n < core_count; n++) write_source(n * 64, {6'd0, 10'd12, 10'(1016 + n % 8)});
+    event_stall_percent = 0;
+    gap_percent = 0;
+    done_delay_max = 1;
+    start_traffic(MODE_SATURATE, tick_now + SATURATION_TICKS);
+    drain_traffic();
+    $display("range saturation: %0d range drops counted", count_range_drops);
+    if (count_range_drops < 32'hFFFF) fail($sformatf("bench fault: only %0d range drops, fewer than 65,535", count_range_drops));
+    expect_register(RANGE_DROPS, 32'hFFFF, 32'hFFFF, "RANGE_DROPS after more than 65,535 drops");
   endtask
 
   initial begin

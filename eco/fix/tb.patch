@@ -1,6 +1,6 @@
 diff -ru a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-23 15:10:41.875920082 +0000
-+++ b/tb/README.rst	2026-12-23 15:10:47.444703975 +0000
+--- a/tb/README.rst	2026-12-23 21:24:27.333937743 +0000
++++ b/tb/README.rst	2026-12-23 21:24:27.348860699 +0000
 @@ -36,8 +36,9 @@
         table load and read-back, a row and a source word at address 0 and at
         each single address bit of both macros of each table, all written
@@ -13,7 +13,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
         count 0, range drop, spike drop, counter clears. In the last tick
         with spikes, core 8 sends twenty spikes that each read 24 rows of
         invalid entries and core 12 thirty spikes whose source word has no
-@@ -131,6 +132,18 @@
+@@ -154,6 +155,18 @@
         while the others take one. Every core holds each depth after each
         number of earlier events modulo 4, so that each hold starts at every
         place of the egress FIFO.
@@ -32,7 +32,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
     * - ``drain``
       - Rows of delay 1, 2, 7 and ``SLOT_COUNT`` - 1 give every quadrant 24
         events a tick, for its four cores in turn, over ``SLOT_COUNT`` + 8
-@@ -161,7 +174,8 @@
+@@ -184,7 +197,8 @@
  Checks made in every run:
  
  * every event arrives exactly once, at its core, in the tick given by the
@@ -42,7 +42,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
  * the tick advances only after every core has pulsed ``core_done`` and every
    event of the tick has been taken, with one ``core_tick`` pulse of one cycle
    on all sixteen cores;
-@@ -196,11 +210,14 @@
+@@ -220,11 +234,14 @@
  The directed cases are written by ``tests/cases/generate.py`` from the
  reference model in ``model/``, once for each slot count of 8, 16, 24 and 32 in
  ``tests/cases/slotsN/``, and the bench reads the set that matches ``CONFIG``.
@@ -60,8 +60,8 @@ diff -ru a/tb/README.rst b/tb/README.rst
  Quadrant testbench
  ==================
 diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
---- a/tb/spike_router_tb.sv	2026-12-23 15:10:41.876538129 +0000
-+++ b/tb/spike_router_tb.sv	2026-12-23 15:10:41.897888622 +0000
+--- a/tb/spike_router_tb.sv	2026-12-23 21:24:27.334934219 +0000
++++ b/tb/spike_router_tb.sv	2026-12-23 21:24:27.349477534 +0000
 @@ -27,6 +27,7 @@
    localparam logic [15:0] PERF_SNAPSHOT = 16'h1010;
    localparam logic [15:0] PERF_ENTRIES = 16'h1011;
@@ -149,7 +149,7 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
  
    logic [5:0] active_neurons [CORES][4];
    int active_count = 0;
-@@ -709,7 +729,7 @@
+@@ -717,7 +737,7 @@
      int late_core = -1;
      int burst_core = -1;
      if (traffic_mode == MODE_BARRIER && generate_spikes && int'(draw(STREAM_CORE, 100)) < late_core_percent) late_core = int'(draw(STREAM_CORE, CORES));
@@ -158,7 +158,7 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
      for (int n = 0; n < core_count; n++) begin
        plan[n].delete();
        stall_until[n] = 0;
-@@ -723,7 +743,7 @@
+@@ -731,7 +751,7 @@
            end
          end
          MODE_RANDOM: plan_random(planned);
@@ -167,7 +167,7 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
            for (int n = 0; n < core_count; n++) begin
              plan[n].push_back(16'd0);
              plan[n].push_back(16'd1);
-@@ -1050,7 +1070,7 @@
+@@ -1059,7 +1079,7 @@
        case (core_phase[n])
          CORE_START: begin
            if (core_wait[n] > 0) core_wait[n]--;
@@ -176,7 +176,7 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
          end
          CORE_DONE_WAIT: begin
            if (core_wait[n] > 0) begin
-@@ -1611,8 +1631,8 @@
+@@ -1620,8 +1640,8 @@
      end
    endtask
  
@@ -187,7 +187,7 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
      logic [127:0] records [CASE_RECORDS];
      int kind;
      int ticks = 0;
-@@ -2047,6 +2067,107 @@
+@@ -2056,6 +2076,107 @@
      end
    endtask
  
@@ -295,7 +295,7 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
    // spare words are never read by a lookup, so writes to them may overlap traffic
    task automatic spare_access(input bit rows);
      int pick = int'(draw(STREAM_PROGRAM, 3));
-@@ -2552,7 +2673,7 @@
+@@ -2773,7 +2894,7 @@
      bring_up();
      case (test_name)
        "workload": run_workload();
@@ -304,7 +304,7 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
        "ecc": run_case("ecc");
        "overflow": run_case("overflow");
        "recycle": run_case("recycle");
-@@ -2562,6 +2683,7 @@
+@@ -2783,6 +2904,7 @@
        end
        "barrier": run_barrier();
        "drain": run_drain();
@@ -313,8 +313,8 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
        "reset_reg": run_reset_reg();
        "reset_dma": run_reset_dma();
 diff -ru a/tb/unit/lookup_pipeline_tb.sv b/tb/unit/lookup_pipeline_tb.sv
---- a/tb/unit/lookup_pipeline_tb.sv	2026-12-23 15:10:41.877325885 +0000
-+++ b/tb/unit/lookup_pipeline_tb.sv	2026-12-23 15:10:41.898582812 +0000
+--- a/tb/unit/lookup_pipeline_tb.sv	2026-12-23 21:24:27.335934081 +0000
++++ b/tb/unit/lookup_pipeline_tb.sv	2026-12-23 21:24:27.350676489 +0000
 @@ -233,6 +233,7 @@
    int          expect_fanout_corrected;
    int          expect_fanout_uncorrectable;
@@ -389,8 +389,8 @@ diff -ru a/tb/unit/lookup_pipeline_tb.sv b/tb/unit/lookup_pipeline_tb.sv
        sent_spikes, received_entries, received_markers, tick,
        seen_spike_drops, seen_source_corrected, seen_source_uncorrectable, seen_range_drops,
 diff -ru a/tb/unit/register_port_tb.sv b/tb/unit/register_port_tb.sv
---- a/tb/unit/register_port_tb.sv	2026-12-23 15:10:41.877930036 +0000
-+++ b/tb/unit/register_port_tb.sv	2026-12-23 15:10:41.898991637 +0000
+--- a/tb/unit/register_port_tb.sv	2026-12-23 21:24:27.336628181 +0000
++++ b/tb/unit/register_port_tb.sv	2026-12-23 21:24:27.351165625 +0000
 @@ -3,7 +3,7 @@
    timeunit 1ns;
    timeprecision 1ps;
