@@ -896,10 +896,8 @@ The proof holds under two conditions on the environment:
 
 - The slot index moves only after a cycle in which both banks are idle and no
   walk begins. This is proved in the quadrant, with the walk start.
-- The downlink sends only against a credit. The entry distributor counts a
-  credit down no later than the entry reaches the slot store and up a cycle
-  after ``down_credit``, so it never holds more credits than the proof's own
-  count. This is argued from the RTL and not proved.
+- The downlink sends only against a credit. This is proved on the entry
+  distributor by ``mutant-proof-credits`` (see below).
 
 .. list-table::
    :header-rows: 1
@@ -928,9 +926,21 @@ falling edge, and must fail within 30 steps.
 The ingress arbiter's FIFO entry gates are proved in the same way, on the
 fixed top's arbiter alone with both clock edges. An entry's register is read
 only by the head word at a pop of its link. The proof holds if each quadrant
-sends only against a credit, that is, if its ingress counts a credit down as
-it sends and up a cycle after ``up_credit``. This is argued from the RTL and
-not proved.
+sends only against a credit, which ``mutant-proof-credits`` proves on the
+spike ingress.
+
+The sender's side of both links is proved on the entry distributor and the
+spike ingress, each with every input free. The proof keeps the count that the
+inverted-gate proofs take as the sender's (down by one with each valid word,
+up by one with each returned credit) and shows that a word is sent only while
+it is above zero. The receiver is taken to return a credit only for a word it
+holds, which the inverted-gate proofs show for the slot store and the ingress
+arbiter. Each side's proof rests on the other's only up to the cycle before,
+because both ``down_valid`` and ``down_credit`` (and ``up_valid`` and
+``up_credit``) leave registers. The lemma is that the unit's own credits, the
+credit in its return pin register and the word in its output register add up
+to the proof's count. Copies whose alone markers take no credit fail within 11
+cycles.
 
 Further pool bank mutants
 .........................
@@ -961,6 +971,43 @@ proofs:
 makes the same change as ``spike_router_fix`` 101 of seed 12 and is answered by
 ``mutant-proof-pop_after_pop``.
 
+Register port table mutants
+...........................
+
+Two mutants of the register port's fan-out table port are proved on the fixed
+top's register port. The design and the mutant are given the same inputs,
+both clocks are free, and each reset can change at any step, so it can also
+pulse between two clock edges as the test-mode reset can. No register of the
+port reads ``fanout_write`` or ``fanout_req``, so every other output is the same
+as in the design. This was read from the RTL and is not checked by the tool.
+
+- ``fanout_write`` inverted (``spike_router_fix`` 8 of seed 23). The inverted
+  output also drives the register's hold path, so the register toggles in
+  every cycle in which it is not loaded. The proof shows that the mutant's
+  ``fanout_write`` matches the design in the cycle after ``fanout_req``. That is
+  the only cycle in which the fan-out lookup uses ``table_write``, because
+  ``sram_write``, ``table_capture`` and ``table_done`` are all gated by
+  ``table_active``.
+- ``fanout_req`` without its reset (``spike_router_fix`` 29 of seed 14). The
+  sign-off's mutant holds the register's reset off. A reset held over an edge
+  clears the register because ``execute`` is reset, but a pulse between two
+  edges in the cycle after a fan-out execute leaves it set. Each copy drives
+  its own model of the lookup's table port registers. The proof shows that
+  the two models differ only by one read of row 0 of table 0, in the cycle
+  after the first edge that follows a core reset. It also shows that the
+  mutant's ``table_done`` and ``table_rdata`` match the design's wherever the
+  port reads them (``table_done`` while ``table_wait`` is set, and
+  ``table_rdata`` with that ``table_done`` in a read). The extra read holds
+  ``row_ready`` low for one cycle. In that cycle the row sequencer has just
+  been reset with the lookup, so ``row_valid`` is low. A read changes no table
+  word, and the lookup overwrites the macro output and the capture register
+  at the next read it issues. These last points were read from the RTL and
+  are not proved.
+
+The bad cases invert ``fanout_write`` at the output only, with a plain hold,
+and hold ``fanout_req`` high while the port waits for ``table_done``. Both
+fail.
+
 Decoders, tick parity and what stays open
 .........................................
 
@@ -985,16 +1032,39 @@ from an input of its own, and every output agrees in every step. The bit only
 selects the slot of a FIFO item, and the slot of an item without an entry is
 read only together with its entry valid.
 
-Two survivors are not proved. ``free_head`` loaded while the free list is
-empty (``quadrant`` 92 of seed 13, ``spike_router_fix`` 108 of seed 17) and
-``slot_index`` without its reset (``spike_router_fix`` 5 of seed 22) both write
-a next pointer into the pool SRAM that differs between the design and the
-mutant: the next pointer of a word pushed onto an empty free list, and that of
-the first entry of an empty slot. Neither pointer is followed, because the
-free list ends at ``free_tail`` and a walk ends at the slot's tail. A proof
-needs the fact that a walk never reads a word of the free list or the recycle
-FIFO, which the unit miters cannot state, because they leave out the contents
-of the pool SRAM. Both stay open.
+``free_head`` loaded while the free list is empty (``quadrant`` 92 of seed 13,
+``spike_router_fix`` 108 of seed 17) writes another next pointer into the
+word that a push puts onto the empty free list. The pool bank miter for it
+keeps one word of the SRAM, at an address chosen freely at the start, for
+each copy. A read of that word returns each copy's own word, and every other
+read returns any word, the same for both copies, except for the next pointer
+of the free list's tail as a pop reads it, which may differ. The window of
+the word is open from its push onto an empty free list to its next write, and
+every word has one, so the free pop of another tail stands for that word in
+its window. The lemmas are:
+
+- The copies' words differ only in the next pointer, and only in the window,
+  in which the word is the free list's tail, the prefetched word or, after a
+  reset, a fresh word.
+- ``free_head`` differs only while the free list is empty, and the read
+  capture's next pointer only where neither a walk nor a pop of a non-empty
+  list uses it.
+- A pop of the tail empties the list, and no push comes before its read data.
+
+The proof assumes that a walk never reads a word in its window, that is, a
+walk reads only words of a list. This is a fact of the slot store's lists
+(a list word is written with an entry and leaves the list as it is walked),
+which is argued and not proved. It also takes the slot store's
+``write_enable`` as low while the bank walks. The target is not yet part of
+``make mutant-proofs``, because its bad case has not been seen to fail: a
+copy whose ``free_head`` is never loaded from a pop's read gives no
+difference at the outputs or the SRAM port within 16 steps from 511 fresh
+words taken, and the search to 26 steps did not end within 300 s.
+
+``slot_index`` without its reset (``spike_router_fix`` 5 of seed 22) writes
+another next pointer into the first entry of an empty slot, which a walk never
+follows because it ends at the slot's tail. Its proof needs the slot store's
+head and tail registers with the pool banks, and stays open.
 
 .. list-table::
    :header-rows: 1
@@ -1014,6 +1084,20 @@ of the pool SRAM. Both stay open.
    * - ``mutant-proof-pop_after_pop``
      - ``spike_router_fix`` 93 of seed 19 (and 101 of seed 12)
      - proved by k-induction
+   * - ``mutant-proof-free_head_empty``
+     - ``quadrant`` 92 of seed 13, ``spike_router_fix`` 108 of seed 17
+     - proved by k-induction, with a walk reading only list words, and not
+       yet run by ``make mutant-proofs`` (see below)
+   * - ``mutant-proof-credits``
+     - the credits of the downlinks and uplinks
+     - proved by k-induction
+   * - ``mutant-proof-port_write``
+     - ``spike_router_fix`` 8 of seed 23
+     - proved by property-directed reachability, at the register port
+   * - ``mutant-proof-port_request``
+     - ``spike_router_fix`` 29 of seed 14
+     - proved by property-directed reachability, at the register port, the
+       lookup's part read from the RTL
    * - ``mutant-proof-source_decode``
      - ``spike_router_fix`` 13 of seed 10
      - proved by k-induction
@@ -1060,6 +1144,9 @@ The bad cases edit the same register or gate and must fail at an output:
    * - ``bad_marker_parity``
      - the free parity bit in every downlink word
      - ``down_credit``
+   * - ``bad_credits_down``, ``bad_credits_up``
+     - a marker sent alone takes no credit
+     - a word sent without a credit
 
 Layouts kept from release 1.1
 -----------------------------

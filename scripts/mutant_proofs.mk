@@ -20,10 +20,12 @@ prove = $(PROOF_SOURCES)/prove.sh $(1) $(2) $(3) $(4)
 # tick barrier; undecided or failed is a failure
 .PHONY: mutant-proofs mutant-proofs-bad $(addprefix mutant-proof-,$(PROOF_MUTANTS) $(PROOF_TABLES) $(PROOF_TOP)) \
 	$(addprefix mutant-proof-gate_,$(PROOF_GATES)) $(addprefix mutant-proof-distributor_,$(PROOF_PARITY)) \
-	mutant-proof-marker_parity mutant-proof-table_port mutant-proof-contract mutant-proof-tick_count
+	mutant-proof-marker_parity mutant-proof-table_port mutant-proof-contract mutant-proof-tick_count \
+	mutant-proof-credits mutant-proof-free_head_empty mutant-proof-port_write mutant-proof-port_request
 mutant-proofs: $(addprefix mutant-proof-,$(PROOF_MUTANTS) $(PROOF_TABLES) $(PROOF_TOP)) mutant-proof-contract \
 	mutant-proof-tick_count $(addprefix mutant-proof-gate_,$(PROOF_GATES)) \
-	$(addprefix mutant-proof-distributor_,$(PROOF_PARITY)) mutant-proof-marker_parity mutant-proof-table_port
+	$(addprefix mutant-proof-distributor_,$(PROOF_PARITY)) mutant-proof-marker_parity mutant-proof-table_port \
+	mutant-proof-credits mutant-proof-port_write mutant-proof-port_request
 
 $(addprefix mutant-proof-,$(PROOF_MUTANTS)): mutant-proof-%:
 	$(call prove,$(PROOFS_BUILD)/$*,bank_miter.sby,pool_bank_copies.py,--mutant $*)
@@ -83,6 +85,27 @@ PROOF_PORT_MODULES = router_pkg sync_2ff secded_encode_32 secded_encode_64 regis
 mutant-proof-table_port: fix-rtl
 	PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/table_port,table_port.sby,rtl_copies.py,$(PROOF_PORT_MODULES))
 
+# the register port's fan-out table port with the mutants of fanout_write and
+# fanout_req, both clocks free and each reset free to change at any step
+mutant-proof-port_write: fix-rtl
+	PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/port_write,port_write.sby,port_copies.py,--mutant fanout_write_inverted)
+
+mutant-proof-port_request: fix-rtl
+	PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/port_request,port_request.sby,port_copies.py,--mutant fanout_req_reset)
+
+# free_head loaded while the free list is empty, with one word of the SRAM
+# kept for each copy; a walk reads only words of a list. It stays out of
+# mutant-proofs until its bad case, free_head_stale, is seen to fail.
+mutant-proof-free_head_empty:
+	$(call prove,$(PROOFS_BUILD)/free_head_empty,bank_miter_watched.sby,pool_bank_copies.py,--mutant free_head_empty)
+
+# the credits that the inverted-gate proofs take as the senders': the entry
+# distributor and a quadrant's spike ingress send only against one
+PROOF_CREDIT_MODULES = router_pkg entry_distributor spike_ingress
+
+mutant-proof-credits: fix-rtl
+	PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/credits,credit.sby,rtl_copies.py,$(PROOF_CREDIT_MODULES))
+
 # Each bad case edits the gate or register of a proved mutant so that an
 # output changes, and passes only when the proof fails. The prefetch, pop and
 # return cases start both copies with 511 of the 512 fresh words taken, since
@@ -117,8 +140,12 @@ mutant-proofs-bad: fix-rtl
 	$(call expect_failure,$(PROOFS_BUILD)/bad_gate_ingress,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_gate_ingress,ingress_gate_bad.sby,ingress_copies.py,--gate link_1_0 --open),ingress_gate_proof.* at ingress_arbiter.sv)
 	$(call expect_failure,$(PROOFS_BUILD)/bad_distributor_parity,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_distributor_parity,distributor_parity_bad.sby,tick_parity_copies.py,--mutant parity_in_entries),distributor_parity_miter)
 	$(call expect_failure,$(PROOFS_BUILD)/bad_marker_parity,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_marker_parity,marker_parity_bad.sby,tick_parity_copies.py,--mutant marker_hit_parity),marker_parity_proof)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_table_port_index,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_table_port_index,table_port.sby,rtl_copies.py,--edit fanout_index_every_cycle $(PROOF_PORT_MODULES)),table_port_proof.* at table_port_proof.sv:109)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_table_port_request,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_table_port_request,table_port.sby,rtl_copies.py,--edit fanout_req_held $(PROOF_PORT_MODULES)),table_port_proof.* at table_port_proof.sv:108)
+	$(call expect_failure,$(PROOFS_BUILD)/bad_table_port_index,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_table_port_index,table_port.sby,rtl_copies.py,--edit fanout_index_every_cycle $(PROOF_PORT_MODULES)),table_port_proof.fanout_held at)
+	$(call expect_failure,$(PROOFS_BUILD)/bad_table_port_request,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_table_port_request,table_port.sby,rtl_copies.py,--edit fanout_req_held $(PROOF_PORT_MODULES)),table_port_proof.fanout_gap at)
+	$(call expect_failure,$(PROOFS_BUILD)/bad_credits_down,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_credits_down,credit_bad.sby,rtl_copies.py,--edit distributor_marker_free $(PROOF_CREDIT_MODULES)),credit_proof.*down_sent at)
+	$(call expect_failure,$(PROOFS_BUILD)/bad_credits_up,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_credits_up,credit_bad.sby,rtl_copies.py,--edit ingress_marker_free $(PROOF_CREDIT_MODULES)),credit_proof.up_sent at)
+	$(call expect_failure,$(PROOFS_BUILD)/bad_port_write,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_port_write,port_write.sby,port_copies.py,--mutant fanout_write_output),port_write_miter.fanout_write_agrees at)
+	$(call expect_failure,$(PROOFS_BUILD)/bad_port_request,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_port_request,port_request.sby,port_copies.py,--mutant fanout_req_held),port_request_miter.table_active_agrees at)
 	@echo "every proof fails on its broken copy as expected"
 
 # a bank-level trace of a mutant that changes an output, for a port test

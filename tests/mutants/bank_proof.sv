@@ -73,7 +73,7 @@ module bank_proof (
   always_comb begin
     if (first) assume (!rst_n);
     if (rst_n && walk_begin) assume (walk_done && !walk_busy && !busy_1 && !busy_2);
-`ifdef WRITE_THROUGH
+`ifdef WRITE_LOCKED
     // the slot store's write_enable is low while the bank walks
     assume (!(write_enable && walk_busy));
 `endif

@@ -36,6 +36,7 @@ module pool_bank (
   // value in every cycle, the same for both copies. A plain undriven net would
   // give each reader a value of its own.
   logic [31:0] read_data;
+  logic [8:0]  read_spare;
   logic        free_clk;
 
   clock_gate u_read_data_gate (
@@ -47,7 +48,11 @@ module pool_bank (
 
   always_ff @(posedge free_clk) begin
     read_data <= ~read_data;
+    read_spare <= ~read_spare;
   end
+
+  logic [31:0] design_read_data;
+  logic [31:0] mutant_read_data;
 
   logic [STATE_BITS-1:0] design_state;
   logic [STATE_BITS-1:0] mutant_state;
@@ -95,7 +100,7 @@ module pool_bank (
     .write_core(write_core),
     .write_event(write_event),
     .write_word(write_word),
-    .proof_read_data(read_data),
+    .proof_read_data(design_read_data),
     .proof_enable(design_enable),
     .proof_write(design_write),
     .proof_address(design_address),
@@ -127,7 +132,7 @@ module pool_bank (
     .write_core(write_core),
     .write_event(write_event),
     .write_word(mutant_write_word),
-    .proof_read_data(read_data),
+    .proof_read_data(mutant_read_data),
     .proof_enable(mutant_enable),
     .proof_write(mutant_write),
     .proof_address(mutant_address),
@@ -135,6 +140,49 @@ module pool_bank (
     .proof_state(mutant_state),
     .proof_control(mutant_control)
   );
+
+`ifdef WATCHED_WORD
+  // One word of the SRAM, at an address chosen at the start, is kept for each
+  // copy, and a read of it returns that copy's word. Every other read returns
+  // any word, the same for both, but for the next pointer of the free list's
+  // tail as a pop reads it, which may differ. The window is open from a push
+  // of the word onto an empty free list to its next write; every word has
+  // one, so a pop of another tail stands for that word in its window.
+  logic [8:0]  watched;
+  logic [31:0] design_word;
+  logic [31:0] mutant_word;
+  logic [31:0] design_out;
+  logic [31:0] mutant_out;
+  logic        out_watched;
+  logic        out_tail;
+  logic        window;
+  logic        watched_write;
+
+  assign watched_write = design_enable && design_write && design_address == watched;
+
+  always_ff @(posedge clk) begin
+    watched <= watched;
+    if (watched_write) begin
+      design_word <= design_write_data;
+      window <= u_design.push && u_design.free_empty;
+    end
+    if (mutant_enable && mutant_write && mutant_address == watched) begin
+      mutant_word <= mutant_write_data;
+    end
+    if (design_enable && !design_write) begin
+      out_watched <= design_address == watched;
+      out_tail <= u_design.pop && u_design.pop_address == u_design.free_tail;
+      design_out <= design_word;
+      mutant_out <= mutant_word;
+    end
+  end
+
+  assign design_read_data = out_watched ? design_out : read_data;
+  assign mutant_read_data = out_watched ? mutant_out : out_tail ? {read_data[31:9], read_spare} : read_data;
+`else
+  assign design_read_data = read_data;
+  assign mutant_read_data = read_data;
+`endif
 
   // both copies power up alike; registers without a reset may hold anything
   logic first = 1'b1;
@@ -145,6 +193,11 @@ module pool_bank (
 
   always_comb begin
     if (first) assume (design_state == mutant_state);
+`ifdef WATCHED_WORD
+    if (first) assume (design_word == mutant_word && design_out == mutant_out && !window);
+    // a walk reads only words of a list, never one in the window
+    if (u_design.walk_read && u_design.walk_address == watched) assume (!window);
+`endif
   end
 
   // outputs, and the SRAM as far as it acts on them; a run that looks for a
@@ -164,7 +217,13 @@ module pool_bank (
       assert (mutant_enable == design_enable);
       assert (!design_enable || mutant_write == design_write);
       assert (!design_enable || mutant_address == design_address);
-      assert (!design_enable || !design_write || mutant_write_data == design_write_data);
+`ifdef WATCHED_WORD
+      // a push onto an empty free list may write another next pointer
+      write_data: assert (!design_enable || !design_write || mutant_write_data == design_write_data
+              || (u_design.push && u_design.free_empty && ((mutant_write_data ^ design_write_data) & ~32'h1ff) == '0));
+`else
+      write_data: assert (!design_enable || !design_write || mutant_write_data == design_write_data);
+`endif
 `endif
     end
   end
@@ -186,6 +245,8 @@ module pool_bank (
   localparam int WALK_LAST = STATE_BITS - 113;
   localparam int RETURN_WORD = STATE_BITS - 63;
   localparam int POP_READ = STATE_BITS - 103;
+  localparam int CAPTURE_NEXT = STATE_BITS - 27;
+  localparam int FREE_HEAD = STATE_BITS - 36;
 
   logic [STATE_BITS-1:0] may_differ;
 
@@ -200,9 +261,14 @@ module pool_bank (
 `ifdef ASYNC_RESET
     may_differ[POP_READ +: 2] = '1;
 `endif
+`ifdef WATCHED_WORD
+    if (u_design.free_empty) may_differ[FREE_HEAD +: 9] = '1;
+    if (!walk_read_2 && (!u_design.pop_read_2 || u_design.free_empty)) may_differ[CAPTURE_NEXT +: 9] = '1;
+`endif
   end
 
 `ifndef PORTS_ONLY
+`ifndef SRAM_ONLY
   always_comb begin
     if (!first) begin
       assert (((design_state ^ mutant_state) & ~may_differ) == '0);
@@ -223,6 +289,24 @@ module pool_bank (
               || (u_design.free_empty && !u_design.return_valid && !u_design.fresh_count[9] && u_design.recycle_count <= 3'd1));
       assert (design_state[POP_READ +: 2] == {u_design.pop_read_1, u_design.pop_read_2});
 `endif
+`ifdef WATCHED_WORD
+      // The two copies' words differ only in the next pointer, and only in
+      // the window, in which the word is the free list's tail, the prefetched
+      // word or, after a reset, a fresh word. A walk read returns the same word to both, and a
+      // pop read a different one only from the tail, which empties the list.
+      assert (((design_word ^ mutant_word) & ~(window ? 32'h1ff : 32'h0)) == '0);
+      assert (((design_out ^ mutant_out) & ~32'h1ff) == '0);
+      assert (!window || (!u_design.free_empty && u_design.free_tail == watched)
+              || (u_design.prefetch_valid && u_design.prefetch_word == watched)
+              || (!u_design.fresh_count[9] && u_design.fresh_count[8:0] <= watched));
+      assert (!walk_read_1 || !out_watched || design_out == mutant_out);
+      assert (!u_design.pop_read_1 || !out_watched || design_out == mutant_out || u_design.free_empty);
+      assert (!u_design.pop_read_1 || !out_tail || u_design.free_empty);
+      assert (!walk_read_1 || !out_tail);
+      assert (!u_design.push || !u_design.pop_read_1 && !u_design.pop_read_2);
+      assert (design_state[FREE_HEAD +: 9] == u_design.free_head);
+      assert (design_state[CAPTURE_NEXT +: 9] == u_design.capture[8:0]);
+`endif
 `ifdef WRITE_THROUGH
       // the mutant's macro output differs only after a write, and a read
       // kind needs a read in the cycle before
@@ -230,6 +314,7 @@ module pool_bank (
 `endif
     end
   end
+`endif
 `endif
 
 endmodule

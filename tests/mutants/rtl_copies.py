@@ -2,6 +2,7 @@
 """Copies of RTL modules for the unit proofs, each with an optional edit that a bad case or a mutant makes."""
 import argparse
 import pathlib
+import re
 import sys
 
 # name: (what it is, file, text of the RTL, text of the copy)
@@ -18,6 +19,14 @@ EDITS = {
                                  "register_port.sv",
                                  "    end else if (fanout_access) begin\n      fanout_write <= access_write;",
                                  "    end else begin\n      fanout_write <= access_write;"),
+    "ingress_marker_free": ("a marker sent alone takes no uplink credit",
+                            "spike_ingress.sv",
+                            "credits <= credits - CREDIT_BITS'(send) + CREDIT_BITS'(credit_pin);",
+                            "credits <= credits - CREDIT_BITS'(spike_send) + CREDIT_BITS'(credit_pin);"),
+    "distributor_marker_free": ("a marker sent alone takes no downlink credit",
+                                "entry_distributor.sv",
+                                "credits[q] <= credits[q] - CREDIT_BITS'(link_send[q])",
+                                "credits[q] <= credits[q] - CREDIT_BITS'(to_0[q] || to_1[q])"),
     "fanout_req_held": ("fanout_req held while the port waits for table_done",
                         "register_port.sv",
                         "      fanout_req <= fanout_access;\n",
@@ -37,6 +46,8 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     for module in args.modules:
         text = (pathlib.Path(args.rtl) / f"{module}.sv").read_text()
+        # the formal front end takes no concurrent assertions; they are checks, not logic
+        text = re.sub(r"(\w+:\s*)?assert property \(.*?\);\n", "", text, flags=re.S)
         if args.edit and EDITS[args.edit][1] == f"{module}.sv":
             _, _, old, new = EDITS[args.edit]
             if text.count(old) != 1:

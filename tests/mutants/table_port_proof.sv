@@ -105,10 +105,10 @@ module table_port_proof (
 
   always_comb begin
     if (reset_seen && rst_n) begin
-      assert (!fanout_req || fanout_history == 3'b000);
-      assert (fanout_req || (fanout_write == fanout_last_write && fanout_index == fanout_last_index));
-      assert (!source_req || source_history == 3'b000);
-      assert (source_req || (source_write == source_last_write && source_index == source_last_index));
+      fanout_gap: assert (!fanout_req || fanout_history == 3'b000);
+      fanout_held: assert (fanout_req || (fanout_write == fanout_last_write && fanout_index == fanout_last_index));
+      source_gap: assert (!source_req || source_history == 3'b000);
+      source_held: assert (source_req || (source_write == source_last_write && source_index == source_last_index));
     end
   end
 
