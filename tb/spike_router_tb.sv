@@ -2498,8 +2498,8 @@ module spike_router_tb;
       reg_read_word(FANOUT_BASE + 16'(2 * row + 1), value);
     end
     reg_reset_test_mode();
-    ingress_turns();
     single_entry_rate();
+    ingress_turns();
   endtask
 
   task automatic run_reset_dma();

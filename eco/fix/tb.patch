@@ -1,6 +1,6 @@
 diff -ru a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-23 21:36:12.838616123 +0000
-+++ b/tb/README.rst	2026-12-23 21:36:12.852135210 +0000
+--- a/tb/README.rst	2026-12-23 21:41:10.517071850 +0000
++++ b/tb/README.rst	2026-12-23 21:41:10.526376665 +0000
 @@ -36,8 +36,9 @@
         table load and read-back, a row and a source word at address 0 and at
         each single address bit of both macros of each table, all written
@@ -60,8 +60,8 @@ diff -ru a/tb/README.rst b/tb/README.rst
  Quadrant testbench
  ==================
 diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
---- a/tb/spike_router_tb.sv	2026-12-23 21:36:12.838748852 +0000
-+++ b/tb/spike_router_tb.sv	2026-12-23 21:36:12.852863824 +0000
+--- a/tb/spike_router_tb.sv	2026-12-23 21:41:10.517186495 +0000
++++ b/tb/spike_router_tb.sv	2026-12-23 21:41:10.526985956 +0000
 @@ -27,6 +27,7 @@
    localparam logic [15:0] PERF_SNAPSHOT = 16'h1010;
    localparam logic [15:0] PERF_ENTRIES = 16'h1011;
@@ -313,8 +313,8 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
        "reset_reg": run_reset_reg();
        "reset_dma": run_reset_dma();
 diff -ru a/tb/unit/lookup_pipeline_tb.sv b/tb/unit/lookup_pipeline_tb.sv
---- a/tb/unit/lookup_pipeline_tb.sv	2026-12-23 21:36:12.840274539 +0000
-+++ b/tb/unit/lookup_pipeline_tb.sv	2026-12-23 21:36:12.853729936 +0000
+--- a/tb/unit/lookup_pipeline_tb.sv	2026-12-23 21:41:10.517778113 +0000
++++ b/tb/unit/lookup_pipeline_tb.sv	2026-12-23 21:41:10.527828403 +0000
 @@ -233,6 +233,7 @@
    int          expect_fanout_corrected;
    int          expect_fanout_uncorrectable;
@@ -389,8 +389,8 @@ diff -ru a/tb/unit/lookup_pipeline_tb.sv b/tb/unit/lookup_pipeline_tb.sv
        sent_spikes, received_entries, received_markers, tick,
        seen_spike_drops, seen_source_corrected, seen_source_uncorrectable, seen_range_drops,
 diff -ru a/tb/unit/register_port_tb.sv b/tb/unit/register_port_tb.sv
---- a/tb/unit/register_port_tb.sv	2026-12-23 21:36:12.840889310 +0000
-+++ b/tb/unit/register_port_tb.sv	2026-12-23 21:36:12.854150333 +0000
+--- a/tb/unit/register_port_tb.sv	2026-12-23 21:41:10.518252561 +0000
++++ b/tb/unit/register_port_tb.sv	2026-12-23 21:41:10.528264150 +0000
 @@ -3,7 +3,7 @@
    timeunit 1ns;
    timeprecision 1ps;
