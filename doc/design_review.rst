@@ -369,3 +369,62 @@ these could pass without showing what it claims.
        the workload's stimulus in one of the two simulators. The totals agree
        within 0.6%; the data toggles of the event ports differ.
      - ``make power`` (full rate against the sign-off's ``power`` item)
+
+Review of release 1.2.1
+-----------------------
+
+Release 1.2.1 changes neither RTL nor layout. It adds testbench checks and
+proofs for the mutant survivors that release 1.2 left open. Its plan was read
+for the ways in which these could pass without showing what they claim.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R121-1
+     - A check of the testbench can itself be wrong and still pass, and then
+       the catches credited to it are not what they seem. The ingress turn
+       check of release 1.2 took the other core's index from a variable
+       declared with an initializer inside a loop of an ``always`` block,
+       which is static, so it compared core 0 with every waiting core.
+     - serious
+     - The index is assigned in the loop. The survivors credited to the
+       check were rebuilt and run with the corrected check, and each new
+       check was seen to fail on the mutant that it answers.
+     - ``mutants-8`` (rebuilt survivors, first errors)
+   * - R121-2
+     - A statement added to the Interface chapter so that a check can rest on
+       it may describe the design as built rather than a behaviour an
+       integrator needs, and binds later RTL (``reg_rdata`` held outside the
+       edge that raises ``reg_ack``, one entry per cycle for rows of one valid
+       entry, the ingress's ready rule and turn order, the event port's depth).
+     - minor
+     - Each states a behaviour that a host or a core can observe and rely
+       on. The order of a tick's spikes across a tick advance is stated but
+       not yet checked, and its two survivors stay open.
+     - ``mutants-8`` (open list)
+   * - R121-3
+     - A proof can pass on a fact read from the RTL and not checked by a tool
+       (the slot store writes no bank while it walks; the fan-out lookup uses
+       ``table_write`` only with ``table_active``; the extra read of row 0
+       falls where the lookup holds no row; a walk reads only words of a
+       list).
+     - moderate
+     - Each such fact is named in the Project checks chapter beside its
+       proof. The free-list head proof, whose bad case has not been seen to
+       fail, is kept out of ``make mutant-proofs`` and its two survivors stay
+       open.
+     - ``make mutant-proofs``, ``make mutant-proofs-bad``
+   * - R121-4
+     - New checks can push the bench's twelve runs past the sign-off's time,
+       and the netlist simulation and the mutant item repeat every run.
+     - moderate
+     - The counter saturation phase of ``reset_dma`` and the repeated pool
+       part of ``drain`` take most of the added time; the runs were timed one
+       at a time against the ceiling of about 35 s.
+     - ``signoff-6`` (bench, gatesim and mutant items)
