@@ -20,18 +20,18 @@ north edge and all of its logic, spares and decap in the band below.
 
 ## Status
 
-**Release 1.2** is commit `01f0e74`. It changes neither RTL nor layout: every
-DEF of release 1.1 is rebuilt byte for byte (`make layouts-kept`). It adds
-testbench checks and proofs against the mutants that further draws left,
-proves every routed netlist that ships equal to its RTL, and measures the
-block's power at the operating points of always-on use.
-`make signoff SIGNOFF_ARGS=--record` ran from a clean checkout of `01f0e74`
-with an empty build folder (run `signoff-5`, 120 minutes, exit 0): it laid
-both levels out, applied the kit update and the ECO, made the top's
+**Release 1.2.1** is commit `008e5e3`. It changes neither RTL nor layout:
+every DEF of release 1.1 is rebuilt byte for byte (`make layouts-kept`). It
+answers most of the mutant survivors that release 1.2 left open, with
+testbench checks written from the Interface chapter and with proofs, and it
+corrects a testbench check that compared the wrong cores.
+`make signoff SIGNOFF_ARGS=--record` ran from a clean checkout of `008e5e3`
+with an empty build folder (run `signoff-6`, 146 minutes, exit 0): it
+laid both levels out, applied the kit update and the ECO, made the top's
 metal-only fix, built the hand-off views, ran the whole sign-off of the five
 configurations, the own checks and every bad case. Every sign-off figure
-below is from run `signoff-5` unless another run is named, and
-`runs/signoff.csv` is from it. The commits after `01f0e74` hold only
+below is from run `signoff-6` unless another run is named, and
+`runs/signoff.csv` is from it. The commits after `008e5e3` hold only
 documents and records.
 
 ```
@@ -60,27 +60,36 @@ SIGNOFF OPEN spike_router_fix (not signed off): 30 passed; open: placement; not 
   The sign-off's `rtl` item stays as it prints: the top rests 62 (base) and 75
   (after the ECO, fixed) of its 10,835 compare points on random cycles.
 - **Mutants.** The default draw, which the sign-off judges, passes at every
-  configuration. Of the 97 survivors of seeds 9 to 24 at both levels, 38 are
-  caught by the testbench, 14 are proved to change no output (each with a bad
+  configuration. Of the 97 survivors of seeds 9 to 24 at both levels, 52 are
+  caught by the testbench, 27 are proved to change no output (each with a bad
   target that must fail) and one, the tick counter's bit 24, is proved as a
-  property of its unit; **44 are open** (`mutants-5`), a listed miss of this
-  release. The judged draw of seeds 25 to 32, made once with the frozen
-  testbench, passed both bars in all sixteen draws, pooled 95.8% and 96.9% at
-  the quadrant and 94.6% and 94.4% at the fixed top, and its 37 survivors are
-  open work (`mutants-7`).
-- The testbench's twelve runs take 15.1 s at the fixed top and 15.5 s at the
-  quadrant together, one at a time (release 1.1's: 16.8 s and 14.9 s), against
-  the ceiling of about 35 s of this release (the sign-off allows 40); the `workload` run's stimulus is
-  unchanged, and so are the power, IR and rate figures that come from it.
+  property of its unit (`mutants-5`, `mutants-8`). **17 are open**, a listed
+  miss: 12 change only what the Interface chapter leaves free, 2 change the
+  order of spikes across a tick advance, which the chapter now states and no
+  check holds, 2 have a proof whose bad case has not yet been seen to fail,
+  and 1 has no answer. The catches of this release rest on rebuilt mutants,
+  not on a new draw. The judged draw of seeds 25 to 32, made once with
+  release 1.2's frozen testbench, passed both bars in all sixteen draws, and
+  its 37 survivors are open work (`mutants-7`).
+- The testbench's twelve runs take 29.3 s at the fixed top and 28.8 s at the
+  quadrant together, one at a time (release 1.2's: 15.1 s and 15.5 s), against
+  the ceiling of about 35 s (the sign-off allows 40); the `workload` run's
+  stimulus is unchanged, and so are the power, IR and rate figures that come
+  from it.
 - The layouts are release 1.1's: all 31 DEFs of the build have the same
   SHA-256 as in release 1.1's run, so every layout, timing, power and IR
   figure below is unchanged, and `runs/signoff.csv` came out identical.
 - Every own check of the run passed and every bad case failed its check as
-  expected; CI (`make ci`, 43 steps) passes at the release commit in a clean clone with an empty HOME.
+  expected; CI (`make ci`, 43 steps) passes at the release commit in a clean clone
+  with an empty HOME.
+
+**Release 1.2** is commit `01f0e74`, signed off by run `signoff-5` with the
+same five verdicts. Its testbench's turn check compared core 0 with every
+waiting core (`mutants-8`).
 
 **Release 1.1** is commit `07b850a`, signed off by run `signoff-4` with the
-same five verdicts; its figures below stand unchanged in release 1.2, whose
-layouts are the same.
+same five verdicts; its figures below stand unchanged in releases 1.2 and
+1.2.1, whose layouts are the same.
 
 **Release 1.0** was signed off at commit `cde4951` (run `signoff-2`); its
 testbench and Makefile changed in the commits after it. `7d6f727` is the
@@ -118,7 +127,7 @@ counts such rows, and `ID` reads 0x5352_0002 (Plan and Interface chapters of
 | Tick barrier, last flag to `core_tick` | at most 6 cycles | met | met | met | met | met | bench assertion, every run and netlist run |
 | Scan chains | at most 256 flops, every chain shifts in order | longest 227 | longest 227 | longest 227 | longest 227 | the ECO's chains | `make scan-shift`, `make measure` |
 | Antenna ratios across the quadrants' edges (stricter run) | no violation | none | none | none | none | not run | `make antenna-strict` |
-| Bench coverage, lines / branches | 90% | 100.0% / 100.0% | 99.8% / 99.8% | 100.0% / 100.0% | 99.8% / 99.8% | 99.8% / 99.8% | sign-off `coverage` |
+| Bench coverage, lines / branches | 90% | 100.0% / 100.0% | 100.0% / 100.0% | 100.0% / 100.0% | 100.0% / 100.0% | 100.0% / 100.0% | sign-off `coverage` |
 | Mutants caught, all / control | 85% / 70% | 96.7% / 95.0% | 100.0% / 100.0% | 96.7% / 95.0% | 100.0% / 100.0% | 100.0% / 100.0% | sign-off `mutants` |
 | DRC violations | none | 0 | 0 | 0 | 0 | 0 | sign-off `drc` |
 | Frozen: cells added / removed / resized / moved, nets rerouted | fix: no cell changed | - | - | 1,547 / 0 / 4,214 / 2,662 / 9,292 | 1,857 / 0 / 4,719 / 3,032 / 12,039 | 0 / 0 / 0 / 0 / 14 | sign-off `frozen` |
@@ -154,7 +163,7 @@ Project checks chapter.
 The Power chapter of `doc/` gives the block's power at the operating points
 of the Plan chapter, measured by `make power` on the netlists of the layouts
 that ship (the fixed top with four quadrants after the ECO) with their
-parasitics (run `power-1`, at the release commit). It takes about 25 minutes on four threads and is not part of
+parasitics (run `power-1`, at release 1.2's commit `01f0e74`; release 1.2.1 changes neither the power bench, its scripts nor the layouts). It takes about 25 minutes on four threads and is not part of
 `make signoff`. Whole block, typical corner:
 
 | Point | Power | Window |
@@ -198,23 +207,30 @@ Known weaknesses, each in its record:
 - The sign-off's mutant draws of the fixed top (the default and seeds 2 to 16)
   put no mutant on the changed lines; `make fix-bench-parts-bad` undoes each
   part of the change alone and sees the `delay_zero` run fail on each instead.
-- Mutant survivors: 44 of the 97 survivors of seeds 9 to 24 at both levels
-  have no check, proof or property (`mutants-5`). 19 of them change only what
-  the Interface chapter leaves free (which pool bank an entry takes, the
-  order of a tick's events, a marker or spike a cycle later, a FIFO's room,
-  `reg_rdata` while `reg_ack` is low, a register access's latency after a
-  short test-mode reset), 11 are believed to change no output without a
-  proof, and 14 were not answered. The judged draw's 37 survivors (seeds 25
-  to 32, `mutants-7`) are open too. The two catches of the testbench's second
-  round rest on rebuilt mutants, not on a new draw.
-- Two proofs rest on an environment argued from the RTL rather than proved:
-  the table read-enable proofs on the register port's table timing, and the
-  downlink FIFO gate's proof on the distributor's credits. The inverted-gate
-  proofs also rest on the RTL's structure (a tail register and a FIFO item
-  have no other reader), read from it and not checked by a tool.
+- Mutant survivors: 17 of the 97 survivors of seeds 9 to 24 at both levels
+  have no check, proof or property (`mutants-8`). 12 change only what the
+  Interface chapter leaves free (which pool bank an entry takes, which bank's
+  event a core gets first, a walk starting early, events in successive
+  cycles, a spike or row a cycle or a few later); 2 change the order of
+  spikes across a tick advance, which the chapter states and no check holds;
+  the free-list head's proof (2 survivors) rests on a walk reading only words
+  of a list and its bad case has not been seen to fail, so it is kept out of
+  `make mutant-proofs`; and the quadrant barrier's `slot_index` without reset has
+  no answer. The judged draw's 37 survivors (seeds 25 to 32, `mutants-7`) are
+  open too. The catches of releases 1.2 and 1.2.1 after their first draws rest
+  on rebuilt mutants, not on a new draw.
+- Proofs that rest on facts read from the RTL and not checked by a tool: the
+  slot store writes no bank while it walks (a bank's read during writes), the
+  fan-out lookup uses `table_write` only with `table_active` and the extra
+  read of row 0 after a short reset falls where the lookup holds no row (the
+  register port's two table-port mutants), and the inverted-gate proofs' fact
+  that a tail register, a FIFO item and an ingress FIFO entry have no other
+  reader. The register port's table timing and the credits, argued in release
+  1.2, are now proved (`make mutant-proofs`).
 - Testbench checks shaped by the design: the ingress turn bound of 12 spikes
-  is an estimate from the design's FIFO room and turn (the largest seen
-  without a mutant is 5), and the fifth short core reset of `reset_core` sits
+  is an estimate from the design's FIFO room and turn (release 1.2's count of
+  at most 5 without a mutant came from the wrong comparison and was not
+  measured again), and the fifth short core reset of `reset_core` sits
   15 cycles after the last accepted spike, a time read from the lookups'
   internal timing, so a change of that timing could stop it catching the
   lookups' unreset registers.
