@@ -118,7 +118,10 @@ cycle from a spike.
 
 ``spike_ingress`` holds a four-deep FIFO per core. The merge serves the cores
 round robin, but after a tick advance it serves only spikes of the old parity
-until none is left, then sets the marker on the next item.
+until none is left, then sets the marker on the next item. The marker does not
+wait: it is sent in the first cycle with a credit in which no spike of the old
+parity is left in the pin registers or the FIFOs, alone if no spike of the new
+tick is waiting.
 
 Lookup pipeline
 ---------------
@@ -137,7 +140,8 @@ with rows valid 0.
 ``row_sequencer`` holds a four-deep FIFO and issues one row per cycle,
 ``{row[9:0], parity, marker_count[2:0]}``. Markers are counted and added to the
 next row issued. When no row is ready and markers are pending, it issues a
-row-less item that carries only the markers.
+row-less item that carries only the markers. It issues no item that has neither
+a row nor a marker.
 
 ``fanout_lookup`` reads row bit 9's SRAM, captures and decodes like the source
 lookup, checks the delay and passes ``{entry0, entry1, delay, parity,
@@ -193,12 +197,12 @@ empty flag in flops, and a bank toggle bit.
 An entry of tick parity *p* with delay *d* joins slot (*t* + *d*) mod
 ``SLOT_COUNT``, where *t* is the current slot index if *p* is the current parity
 and the index before it otherwise. The slot's toggle bit chooses the bank and
-flips on each entry. An entry is written at the head of the list in one write:
+flips on each entry. Reset points every toggle bit at bank A. An entry is written at the head of the list in one write:
 the new word gets ``next`` = the old head, and becomes the head.
 
 The walk of the current slot starts after the marker of the previous tick has
 arrived (at once for tick 0). It reads bank A and bank B alternately, one read
-per cycle in all. A read word's data is captured in a register that gives the
+per cycle in all, and starts with bank A unless bank A's list is empty. A read word's data is captured in a register that gives the
 bank's next address in the following cycle, so a bank is read at most every
 second cycle. The list of a bank ends at its tail. The events go to
 ``event_egress``; the walk waits while the target core's FIFO is full.
@@ -232,7 +236,8 @@ between the walk and the entries from spilling words to the free list.
 
 No core is given events in two successive cycles, because ``core_room`` does not
 yet count the previous cycle's push. A walk of events for a single core
-therefore runs at half rate. The store holds up to nine items (eight in the
+therefore runs at half rate. When both banks hold an event that may go, the
+banks take turns, and bank A goes first after reset. The store holds up to nine items (eight in the
 downlink FIFO and one in the entry register), and ``down_credit`` pulses when an
 item leaves the FIFO.
 
