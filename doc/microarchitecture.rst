@@ -234,9 +234,10 @@ exhausted and the recycle FIFO is not full, so a return to the free list needs
 no interlock. The recycle FIFO is four words deep, which keeps small phase slips
 between the walk and the entries from spilling words to the free list.
 
-No core is given events in two successive cycles, because ``core_room`` does not
-yet count the previous cycle's push. A walk of events for a single core
-therefore runs at half rate. When both banks hold an event that may go, the
+No core is given events in two successive cycles, so a walk of events for a
+single core runs at half rate. The egress does not need this gap, because
+``core_room`` counts every earlier push and only a freed entry shows two cycles
+late. When both banks hold an event that may go, the
 banks take turns, and bank A goes first after reset. The store holds up to nine items (eight in the
 downlink FIFO and one in the entry register), and ``down_credit`` pulses when an
 item leaves the FIFO.
