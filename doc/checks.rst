@@ -1055,11 +1055,16 @@ The proof assumes that a walk never reads a word in its window, that is, a
 walk reads only words of a list. This is a fact of the slot store's lists
 (a list word is written with an entry and leaves the list as it is walked),
 which is argued and not proved. It also takes the slot store's
-``write_enable`` as low while the bank walks. The target is not yet part of
-``make mutant-proofs``, because its bad case has not been seen to fail: a
-copy whose ``free_head`` is never loaded from a pop's read gives no
-difference at the outputs or the SRAM port within 16 steps from 511 fresh
-words taken, and the search to 26 steps did not end within 300 s.
+``write_enable`` as low while the bank walks.
+
+The bad case is a copy whose ``free_head`` is never loaded from a pop's read,
+so that the next pop reads the old head again. It needs two words on the free
+list and thus a full recycle FIFO, two returns and the FIFO emptied again,
+and the first difference is the SRAM address of the second pop, 22 cycles
+after reset with 511 fresh words taken (``write_word`` follows a cycle
+later). The SMT engine did not reach that depth within 300 s, so this bad
+case is searched by bounded model checking on the AIG engine, which fails the
+miter's ``address`` assertion in about a minute.
 
 ``slot_index`` without its reset (``spike_router_fix`` 5 of seed 22) writes
 another next pointer into the first entry of an empty slot, which a walk never
@@ -1086,8 +1091,7 @@ head and tail registers with the pool banks, and stays open.
      - proved by k-induction
    * - ``mutant-proof-free_head_empty``
      - ``quadrant`` 92 of seed 13, ``spike_router_fix`` 108 of seed 17
-     - proved by k-induction, with a walk reading only list words, and not
-       yet run by ``make mutant-proofs`` (see below)
+     - proved by k-induction, with a walk reading only list words
    * - ``mutant-proof-credits``
      - the credits of the downlinks and uplinks
      - proved by k-induction
@@ -1131,6 +1135,9 @@ The bad cases edit the same register or gate and must fail at an output:
    * - ``bad_pop_read_1``
      - ``pop_read_1`` set at every edge, so that no pop is made
      - ``write_word``, from 511 fresh words taken
+   * - ``bad_free_head``
+     - ``free_head`` never loaded from a pop's read
+     - the SRAM address of the second pop, from 511 fresh words taken
    * - ``bad_source_decode``, ``bad_fanout_decode``
      - no data bit corrected
      - ``range_drop`` and ``delay_drops``

@@ -25,7 +25,7 @@ prove = $(PROOF_SOURCES)/prove.sh $(1) $(2) $(3) $(4)
 mutant-proofs: $(addprefix mutant-proof-,$(PROOF_MUTANTS) $(PROOF_TABLES) $(PROOF_TOP)) mutant-proof-contract \
 	mutant-proof-tick_count $(addprefix mutant-proof-gate_,$(PROOF_GATES)) \
 	$(addprefix mutant-proof-distributor_,$(PROOF_PARITY)) mutant-proof-marker_parity mutant-proof-table_port \
-	mutant-proof-credits mutant-proof-port_write mutant-proof-port_request
+	mutant-proof-credits mutant-proof-port_write mutant-proof-port_request mutant-proof-free_head_empty
 
 $(addprefix mutant-proof-,$(PROOF_MUTANTS)): mutant-proof-%:
 	$(call prove,$(PROOFS_BUILD)/$*,bank_miter.sby,pool_bank_copies.py,--mutant $*)
@@ -94,8 +94,7 @@ mutant-proof-port_request: fix-rtl
 	PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/port_request,port_request.sby,port_copies.py,--mutant fanout_req_reset)
 
 # free_head loaded while the free list is empty, with one word of the SRAM
-# kept for each copy; a walk reads only words of a list. It stays out of
-# mutant-proofs until its bad case, free_head_stale, is seen to fail.
+# kept for each copy; a walk reads only words of a list
 mutant-proof-free_head_empty:
 	$(call prove,$(PROOFS_BUILD)/free_head_empty,bank_miter_watched.sby,pool_bank_copies.py,--mutant free_head_empty)
 
@@ -112,6 +111,9 @@ mutant-proof-credits: fix-rtl
 # those gates act only once the fresh words are used up. The deep bank cases
 # and the decoder cases look for a trace at the outputs alone. The clock-gate cases hold the inverted gate open and
 # look for a trace of up to 30 steps, each a clock edge or a reset change.
+# The stale free_head shows only at a second pop from a list of two words, 22
+# cycles after reset, which the SMT engine did not reach within 300 s, so its
+# search runs on the AIG engine.
 define expect_failure
 	! ( $(2) )
 	grep -q "DONE (FAIL, rc=2)" $(1)/sby.log
@@ -135,6 +137,7 @@ mutant-proofs-bad: fix-rtl
 	$(call expect_failure,$(PROOFS_BUILD)/bad_return_word,$(call prove,$(PROOFS_BUILD)/bad_return_word,bank_miter_deep.sby,pool_bank_copies.py,--mutant return_word_read --fresh-used 511),bank_proof)
 	$(call expect_failure,$(PROOFS_BUILD)/bad_never_read,$(call prove,$(PROOFS_BUILD)/bad_never_read,bank_miter_deep.sby,pool_bank_copies.py,--mutant never_read),bank_proof)
 	$(call expect_failure,$(PROOFS_BUILD)/bad_pop_read_1,$(call prove,$(PROOFS_BUILD)/bad_pop_read_1,bank_miter_deep.sby,pool_bank_copies.py,--mutant pop_read_1_stuck --fresh-used 511),bank_proof)
+	$(call expect_failure,$(PROOFS_BUILD)/bad_free_head,$(call prove,$(PROOFS_BUILD)/bad_free_head,bank_miter_watched_bad.sby,pool_bank_copies.py,--mutant free_head_stale --fresh-used 511),bank_proof.*u_bank.address at pool_bank_miter.sv)
 	$(call expect_failure,$(PROOFS_BUILD)/bad_source_decode,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_source_decode,source_decode_bad.sby,source_copies.py,--mutant decode_no_correction),source_decode_miter)
 	$(call expect_failure,$(PROOFS_BUILD)/bad_fanout_decode,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_fanout_decode,fanout_table_bad.sby,fanout_copies.py,--mutant decode_no_correction),fanout_table_miter)
 	$(call expect_failure,$(PROOFS_BUILD)/bad_gate_ingress,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_gate_ingress,ingress_gate_bad.sby,ingress_copies.py,--gate link_1_0 --open),ingress_gate_proof.* at ingress_arbiter.sv)

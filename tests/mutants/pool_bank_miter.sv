@@ -216,7 +216,7 @@ module pool_bank (
 `ifndef PORTS_ONLY
       assert (mutant_enable == design_enable);
       assert (!design_enable || mutant_write == design_write);
-      assert (!design_enable || mutant_address == design_address);
+      address: assert (!design_enable || mutant_address == design_address);
 `ifdef WATCHED_WORD
       // a push onto an empty free list may write another next pointer
       write_data: assert (!design_enable || !design_write || mutant_write_data == design_write_data
