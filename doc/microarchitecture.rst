@@ -38,7 +38,7 @@ Hierarchy
      - top
      - the table code of :doc:`interface`
 
-The package ``router_pkg`` holds the shared constants: ``SLOT_COUNT`` (16),
+The package ``router_pkg`` holds the shared constants: ``SLOT_COUNT`` (32),
 ``UP_CREDITS`` (8), ``DOWN_CREDITS`` (8), ``TOP_SCAN_CHAINS`` (16) and
 ``QUAD_SCAN_CHAINS`` (12). The quadrant is instantiated with no parameter
 override.
