@@ -45,6 +45,7 @@ include eco/kit.mk eco/eco.mk
 include scripts/placement_case.mk scripts/antenna.mk scripts/handoff.mk scripts/mutant_proofs.mk
 include scripts/layout_equivalence.mk
 include scripts/layouts_kept.mk
+include scripts/unit_properties_top.mk
 include scripts/power.mk
 include $(wildcard scripts/spares.mk) $(sort $(wildcard eco/fix/*.mk))
 
