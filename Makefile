@@ -43,6 +43,7 @@ include scripts/checks.mk
 include scripts/scan_shift.mk scripts/measure.mk scripts/flat_timing.mk
 include eco/kit.mk eco/eco.mk
 include scripts/placement_case.mk scripts/antenna.mk scripts/handoff.mk scripts/mutant_proofs.mk
+include scripts/unit_properties_store.mk
 include scripts/layout_equivalence.mk
 include scripts/layouts_kept.mk
 include scripts/power.mk

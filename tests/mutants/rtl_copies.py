@@ -31,6 +31,45 @@ EDITS = {
                         "register_port.sv",
                         "      fanout_req <= fanout_access;\n",
                         "      fanout_req <= fanout_access || table_wait;\n"),
+    "toggle_without_reset": ("quadrant seed 9 and spike_router_fix seed 11, toggle never reset",
+                             "slot_store.sv",
+                             "    always_ff @(posedge clk or negedge rst_n) begin\n"
+                             "      if (!rst_n) begin\n"
+                             "        toggle[s] <= 1'b0;\n"
+                             "      end else if (entry_slot[s] && write_enable[0]) begin\n",
+                             "    always_ff @(posedge clk) begin\n"
+                             "      if (entry_slot[s] && write_enable[0]) begin\n"),
+    "prefer_b_low": ("quadrant seed 16 and spike_router_fix seed 18, the prefer_b register's output stuck at 0",
+                     "slot_store.sv",
+                     "  assign hold_release[0] = hold_ok[0] && (!hold_ok[1] || !prefer_b);\n"
+                     "  assign hold_release[1] = hold_ok[1] && (!hold_ok[0] || prefer_b);\n",
+                     "  assign hold_release[0] = hold_ok[0] && (!hold_ok[1] || !1'b0);\n"
+                     "  assign hold_release[1] = hold_ok[1] && (!hold_ok[0] || 1'b0);\n"),
+    "prefer_b_inverted": ("quadrant seed 24, prefer_b loaded inverted",
+                          "slot_store.sv",
+                          "prefer_b <= hold_release[0];",
+                          "prefer_b <= !hold_release[0];"),
+    "push_valid_low": ("spike_router_fix seeds 15 and 17, the push_valid register's output stuck at 0",
+                       "slot_store.sv",
+                       "&& !(push_valid && push_core == hold_core[b]);",
+                       "&& !(1'b0 && push_core == hold_core[b]);"),
+    "push_core_match_low": ("spike_router_fix seed 24, push_core == hold_core[b] stuck at 0 in both banks",
+                            "slot_store.sv",
+                            "&& !(push_valid && push_core == hold_core[b]);",
+                            "&& !(push_valid && 1'b0);"),
+    "push_core_match_low_a": ("push_core == hold_core[b] stuck at 0 in bank A only",
+                              "slot_store.sv",
+                              "&& !(push_valid && push_core == hold_core[b]);",
+                              "&& !(push_valid && b == 1 && push_core == hold_core[b]);"),
+    "push_core_match_low_b": ("push_core == hold_core[b] stuck at 0 in bank B only",
+                              "slot_store.sv",
+                              "&& !(push_valid && push_core == hold_core[b]);",
+                              "&& !(push_valid && b == 0 && push_core == hold_core[b]);"),
+    # bank A's start_allowed is tied high, so the edit in both banks acts on bank B alone
+    "start_allowed_high": ("quadrant seed 16, start_allowed stuck at 1 in the head read of bank B",
+                           "pool_bank.sv",
+                           "!walk_read_2 && !resume && start_pending && start_allowed;",
+                           "!walk_read_2 && !resume && start_pending && 1'b1;"),
 }
 
 
