@@ -65,6 +65,10 @@ EDITS = {
                               "slot_store.sv",
                               "&& !(push_valid && push_core == hold_core[b]);",
                               "&& !(push_valid && b == 0 && push_core == hold_core[b]);"),
+    "room_one_over": ("the egress room flag high with one entry too many counted free",
+                      "event_egress.sv",
+                      "room <= count + 3'(push[c]) < 3'(DEPTH);",
+                      "room <= count + 3'(push[c]) <= 3'(DEPTH);"),
     # bank A's start_allowed is tied high, so the edit in both banks acts on bank B alone
     "start_allowed_high": ("quadrant seed 16, start_allowed stuck at 1 in the head read of bank B",
                            "pool_bank.sv",
