@@ -89,7 +89,7 @@ layouts: quadrant-place spike_router-place quadrant-final quadrant-routed-report
 
 own-checks: layouts
 	$(MAKE) --no-print-directory -k legal-spike_router legal-eco-spike_router legal-fix placement-reader-case scan-shift measure flat-timing antenna-strict kit-check eco-own-checks handoff-check \
-		quadrant-bench mutant-proofs spare-check fix-registers fix-equivalence fix-unit fix-bench fix-report \
+		quadrant-bench mutant-proofs unit-properties-ingress unit-properties-store unit-properties-store-free spare-check fix-registers fix-equivalence fix-unit fix-bench fix-report \
 		layouts-kept layout-equivalence
 
 signoff: layouts
