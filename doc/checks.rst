@@ -1008,8 +1008,8 @@ The bad cases invert ``fanout_write`` at the output only, with a plain hold,
 and hold ``fanout_req`` high while the port waits for ``table_done``. Both
 fail.
 
-Decoders, tick parity and what stays open
-.........................................
+Decoders, tick parity and the free list head
+............................................
 
 A SEC-DED decoder that corrects a data bit without a parity error changes the
 data only of a word that it flags uncorrectable. The source lookup drops such
@@ -1066,10 +1066,9 @@ later). The SMT engine did not reach that depth within 300 s, so this bad
 case is searched by bounded model checking on the AIG engine, which fails the
 miter's ``address`` assertion in about a minute.
 
-``slot_index`` without its reset (``spike_router_fix`` 5 of seed 22) writes
-another next pointer into the first entry of an empty slot, which a walk never
-follows because it ends at the slot's tail. Its proof needs the slot store's
-head and tail registers with the pool banks, and stays open.
+``slot_index`` without its reset (``spike_router_fix`` 5 of seed 22) is not
+proved to change no output. It is answered by a property of the quadrant
+barrier (see Unit properties below).
 
 .. list-table::
    :header-rows: 1
@@ -1154,6 +1153,98 @@ The bad cases edit the same register or gate and must fail at an output:
    * - ``bad_credits_down``, ``bad_credits_up``
      - a marker sent alone takes no credit
      - a word sent without a credit
+
+Unit properties
+...............
+
+Some survivors change only an order or a choice inside a unit, or a state
+that every slot treats alike, which the block's ports show later or not at
+all. Each is answered by a property of the unit, written from the rule of the
+Microarchitecture chapter that the mutant breaks, proved from a reset, and
+seen to fail on a copy of the RTL that carries the survivor's edit, at the
+rule's own assertion. The record calls these survivors proved, not caught.
+``make unit-properties-ingress`` and ``make unit-properties-store`` run the
+proofs, and ``make unit-properties-ingress-bad`` and ``make
+unit-properties-store-bad`` the copies.
+
+The spike ingress is checked at its ports against a count, per core and
+parity, of the spikes handed over and not yet seen on ``up_data``, with the
+output register stage and the credit's pin register taken into account. The
+kit's clock-gate cell is kept, each gated register is rewritten to take its
+gate's enable on ``clk``, and ``clk`` is held low, so that one step is one
+cycle. The tick parity flips on the edge that takes the advance, as in the
+quadrant barrier. No advance comes while a marker is owed, because the next
+advance waits for that marker at the stores, and the top returns a credit
+only for an item that it holds. The row sequencer is taken to see at most four
+markers in flight, one for each quadrant. The quadrant barrier has every input
+free. These three prove by k-induction in under 20 s each.
+
+The slot store proofs take the store with both pool banks, run property-directed
+reachability from a core reset with every input free, and take about 2 s
+each. The macros return any word, and every register behind a clock gate
+(list heads and tails, downlink FIFO items, recycle words) is cut to a free
+value, so the rules hold for any list and any downlink item. No edited register
+is behind a gate. The walk proof takes the tick advance only after a cycle in
+which both banks are idle and no walk begins, which ``mutant-proof-contract``
+proves in the quadrant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit and rule
+     - Survivors
+     - Copy fails on
+   * - ``spike_ingress``: only spikes of the old parity while any is left
+     - ``quadrant`` 27 of seed 23
+     - ``old_first``
+   * - ``spike_ingress``: the marker alone only when no spike of the new tick
+       waits
+     - ``quadrant`` 25 of seed 15
+     - ``marker_with_spike``
+   * - ``spike_ingress``: the marker in the first cycle with a credit after the
+       last old spike
+     - ``quadrant`` 10 of seed 18 and 14 of seed 19, with the edit in every
+       core and in core 0 alone
+     - ``marker_prompt``
+   * - ``row_sequencer``: no item without a row or a marker, markers that find
+       no row leave in the next item, none is lost
+     - ``spike_router_fix`` 10 of seed 9
+     - ``item_not_empty``
+   * - ``quadrant_barrier``: tick parity and slot index count the advances
+       since reset
+     - ``spike_router_fix`` 5 of seed 22
+     - ``slot_reset``
+   * - ``slot_store``: each slot's toggle points at bank A after reset and at
+       the bank not written after each entry, and an entry takes the other
+       bank only when its own has no free word
+     - ``quadrant`` 32 of seed 9, ``spike_router_fix`` 3 of seed 11
+     - ``toggle_points_next``
+   * - ``slot_store``: when both banks hold an event that may go, the bank that
+       did not go last goes, bank A first after reset
+     - ``quadrant`` 17 of seed 16 and 101 of seed 24, ``spike_router_fix`` 2
+       of seed 18
+     - ``turns_taken``
+   * - ``slot_store``: one walk read per cycle in both banks together, and none
+       in bank B before bank A's first when bank A's list has words
+     - ``quadrant`` 99 of seed 16
+     - ``one_read_per_cycle``, ``walk_starts_a``
+   * - ``slot_store``: no core is given events in two successive cycles
+     - ``spike_router_fix`` 96 of seed 15, 26 of seed 17 and 97 of seed 24,
+       the last with the edit in both banks and in each alone
+     - ``core_skips_cycle``
+
+With the event egress, the slot store is also proved to push no event into a
+full egress FIFO (``unit-property-store_egress_room``), with every input free,
+the cores' ready included. A copy whose room flag counts one entry too many as
+free fails at step 19. Property-directed reachability does not decide that
+copy within the wall time, so its bad case is a bounded check of the same
+assertion to 30 steps. The same proof passes on the copies of the
+``push_valid`` and core-match survivors (``make unit-properties-store-free``),
+because ``core_room`` already counts the push of the cycle before. The gap
+between two events for one core is therefore not needed to protect the FIFO,
+and these survivors change how fast a core is served, not which events it
+gets. A room flag that misses the push of its own cycle is covered by that
+gap and passes as well.
 
 Layouts kept from release 1.1
 -----------------------------

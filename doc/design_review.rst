@@ -428,3 +428,38 @@ for the ways in which these could pass without showing what they claim.
        part of ``drain`` take most of the added time; the runs were timed one
        at a time against the ceiling of about 35 s.
      - ``signoff-6`` (bench, gatesim and mutant items)
+   * - R122-1
+     - A survivor that changes only an order or a choice inside a unit is
+       answered by a property of the unit, which holds the design to a rule
+       of the Microarchitecture chapter that no port check sees. A rule
+       written for the occasion may describe the design as built and bind
+       later RTL, and an assumption of the proof may hide the mutant.
+     - moderate
+     - Each rule was added to the chapter before its proof, states a
+       behaviour that the unit's neighbours rely on or that fixes the unit's
+       state after reset, and is proved on the design with the unit's own
+       logic in. Each assumption is named beside its proof: the walk
+       assumption is proved by ``mutant-proof-contract``, the ingress's "no
+       advance while a marker is owed" is the RTL's own assertion, checked in
+       every simulation and not proved. Each survivor's edit makes its
+       property fail at the rule's own assertion.
+     - ``make unit-properties-ingress``, ``make unit-properties-store`` and
+       their bad copies
+   * - R122-2
+     - The slot store gives no core events in two successive cycles, which
+       halves the rate of a walk of events for a single core. The chapter
+       gave as its reason that ``core_room`` did not count the previous
+       cycle's push, which the egress does not do.
+     - minor
+     - The slot store with the egress is proved to push no event into a full
+       FIFO, on the design and on the copies without the gap, so the gap
+       is not needed. The RTL keeps the gap in this release, which changes
+       no RTL, and the chapter now gives the correct reason. Removing it is
+       an RTL change for a later release.
+     - ``unit-property-store_egress_room``, ``make unit-properties-store-free``
+   * - R122-3
+     - The Microarchitecture chapter gave ``SLOT_COUNT`` as 16, the planned
+       value, while the package and the layouts use 32.
+     - minor
+     - Corrected to 32. The unit properties take the package's value.
+     - Microarchitecture chapter
