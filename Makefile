@@ -46,7 +46,7 @@ include scripts/placement_case.mk scripts/antenna.mk scripts/handoff.mk scripts/
 include scripts/unit_properties_store.mk
 include scripts/layout_equivalence.mk
 include scripts/layouts_kept.mk
-include scripts/unit_properties_top.mk
+include scripts/unit_properties_tick.mk
 include scripts/power.mk
 include $(wildcard scripts/spares.mk) $(sort $(wildcard eco/fix/*.mk))
 
@@ -89,7 +89,7 @@ layouts: quadrant-place spike_router-place quadrant-final quadrant-routed-report
 
 own-checks: layouts
 	$(MAKE) --no-print-directory -k legal-spike_router legal-eco-spike_router legal-fix placement-reader-case scan-shift measure flat-timing antenna-strict kit-check eco-own-checks handoff-check \
-		quadrant-bench mutant-proofs unit-properties-ingress unit-properties-store unit-properties-store-free spare-check fix-registers fix-equivalence fix-unit fix-bench fix-report \
+		quadrant-bench mutant-proofs unit-properties-tick unit-properties-store unit-properties-store-free spare-check fix-registers fix-equivalence fix-unit fix-bench fix-report \
 		layouts-kept layout-equivalence
 
 signoff: layouts

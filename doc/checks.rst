@@ -1163,8 +1163,8 @@ all. Each is answered by a property of the unit, written from the rule of the
 Microarchitecture chapter that the mutant breaks, proved from a reset, and
 seen to fail on a copy of the RTL that carries the survivor's edit, at the
 rule's own assertion. The record calls these survivors proved, not caught.
-``make unit-properties-ingress`` and ``make unit-properties-store`` run the
-proofs, and ``make unit-properties-ingress-bad`` and ``make
+``make unit-properties-tick`` and ``make unit-properties-store`` run the
+proofs, and ``make unit-properties-tick-bad`` and ``make
 unit-properties-store-bad`` the copies.
 
 The spike ingress is checked at its ports against a count, per core and

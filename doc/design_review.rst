@@ -443,7 +443,7 @@ for the ways in which these could pass without showing what they claim.
        advance while a marker is owed" is the RTL's own assertion, checked in
        every simulation and not proved. Each survivor's edit makes its
        property fail at the rule's own assertion.
-     - ``make unit-properties-ingress``, ``make unit-properties-store`` and
+     - ``make unit-properties-tick``, ``make unit-properties-store`` and
        their bad copies
    * - R122-2
      - The slot store gives no core events in two successive cycles, which

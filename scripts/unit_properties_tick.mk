@@ -5,11 +5,11 @@ INGRESS_MODULES = router_pkg clock_gate spike_ingress
 BARRIER_MODULES = router_pkg quadrant_barrier
 INGRESS_EDITS = ingress_old_left_inverted ingress_old_first_stuck ingress_pin_old_stuck ingress_pin_old_stuck_core_0
 
-.PHONY: unit-properties-ingress unit-properties-ingress-bad unit-property-spike_ingress \
+.PHONY: unit-properties-tick unit-properties-tick-bad unit-property-spike_ingress \
 	unit-property-row_sequencer unit-property-quadrant_barrier $(addprefix unit-property-bad-,$(INGRESS_EDITS)) \
 	unit-property-bad-row_flush_stuck unit-property-bad-slot_index_reset
-unit-properties-ingress: unit-property-spike_ingress unit-property-row_sequencer unit-property-quadrant_barrier
-unit-properties-ingress-bad: $(addprefix unit-property-bad-,$(INGRESS_EDITS)) unit-property-bad-row_flush_stuck \
+unit-properties-tick: unit-property-spike_ingress unit-property-row_sequencer unit-property-quadrant_barrier
+unit-properties-tick-bad: $(addprefix unit-property-bad-,$(INGRESS_EDITS)) unit-property-bad-row_flush_stuck \
 	unit-property-bad-slot_index_reset
 	@echo "every unit property fails on its broken copy as expected"
 
