@@ -2280,13 +2280,8 @@ module spike_router_tb;
       pulse_between_edges();
     end
 
-    // The last pulse comes 15 cycles after every core has had a spike
-    // accepted. The source and the fan-out lookup are then both at work,
-    // with a margin of two cycles either way at the nominal clk.
-    wait (accepted_now == 16'hFFFF);
-    wait_cycles(15);
-    pulse_between_edges();
     drain_traffic();
+    sweep_lookups();
     release_under_core_reset();
     cut_delay_zero_lookups();
     test_mode = 1'b0;
@@ -2302,6 +2297,41 @@ module spike_router_tb;
     rst_n = 1'b1;
     core_pulsed = 1'b1;
     wait_edges(0, 2);
+  endtask
+
+  // One tick of the same spikes per restart, cut by a pulse one cycle later
+  // each time, from the cycle of the first accepted spike until every
+  // quadrant has delivered an event of the next tick. The tick may advance
+  // while the lookups are still at work, but a slot's walk starts only once
+  // all of its entries are stored, so by then every lookup of the tick has
+  // ended. Every stage of both lookups is cut while it holds a word with a
+  // single-bit error, and no lookup counter may count it.
+  int lookup_cuts = 0;
+
+  task automatic sweep_lookups();
+    bit finished = 1'b0;
+    for (int offset = 0; !finished; offset++) begin
+      int first_tick = tick_now;
+      longint first;
+      start_traffic(MODE_WORKLOAD, first_tick + 1);
+      wait (accepted_now != 16'h0);
+      first = cycle;
+      @(negedge clk);
+      while (cycle < first + offset) @(negedge clk);
+      finished = tick_now > first_tick;
+      for (int q = 0; q < 4; q++) if (tick_delivered[first_tick + 1][q] == 0) finished = 1'b0;
+      traffic_ticks = 0;
+      pulse_between_edges();
+      traffic_on = 1'b0;
+      lookup_cuts++;
+      expect_register(SOURCE_CORRECTED, count_source_corrected, count_source_corrected, $sformatf("SOURCE_CORRECTED after a pulse %0d cycles into the lookups", offset));
+      expect_register(FANOUT_CORRECTED, count_fanout_corrected, count_fanout_corrected, $sformatf("FANOUT_CORRECTED after a pulse %0d cycles into the lookups", offset));
+      if (offset > 400) begin
+        fail("bench fault: no event of the next tick in some quadrant 400 cycles after the first spike");
+        break;
+      end
+    end
+    $display("reset_core: %0d short pulses cut the lookups, up to the first events of the next tick", lookup_cuts);
   endtask
 
   task automatic check_row_whole(input int row, input logic [63:0] old_word, input logic [63:0] new_word);

@@ -1,6 +1,6 @@
 diff -ru a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-23 21:41:10.517071850 +0000
-+++ b/tb/README.rst	2026-12-23 21:41:10.526376665 +0000
+--- a/tb/README.rst	2026-12-24 02:15:01.241137675 +0000
++++ b/tb/README.rst	2026-12-24 02:15:01.247274362 +0000
 @@ -36,8 +36,9 @@
         table load and read-back, a row and a source word at address 0 and at
         each single address bit of both macros of each table, all written
@@ -13,7 +13,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
         count 0, range drop, spike drop, counter clears. In the last tick
         with spikes, core 8 sends twenty spikes that each read 24 rows of
         invalid entries and core 12 thirty spikes whose source word has no
-@@ -161,6 +162,18 @@
+@@ -165,6 +166,18 @@
         place of the egress FIFO. Once a core that held six events takes
         events again, it must be offered one in every cycle in which it is
         ready until it has taken all six.
@@ -32,7 +32,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
     * - ``drain``
       - Rows of delay 1, 2, 7 and ``SLOT_COUNT`` - 1 give every quadrant 24
         events a tick, for its four cores in turn, over ``SLOT_COUNT`` + 8
-@@ -195,7 +208,8 @@
+@@ -199,7 +212,8 @@
  Checks made in every run:
  
  * every event arrives exactly once, at its core, in the tick given by the
@@ -42,7 +42,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
  * the tick advances only after every core has pulsed ``core_done`` and every
    event of the tick has been taken, with one ``core_tick`` pulse of one cycle
    on all sixteen cores;
-@@ -231,11 +245,14 @@
+@@ -235,11 +249,14 @@
  The directed cases are written by ``tests/cases/generate.py`` from the
  reference model in ``model/``, once for each slot count of 8, 16, 24 and 32 in
  ``tests/cases/slotsN/``, and the bench reads the set that matches ``CONFIG``.
@@ -60,8 +60,8 @@ diff -ru a/tb/README.rst b/tb/README.rst
  Quadrant testbench
  ==================
 diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
---- a/tb/spike_router_tb.sv	2026-12-23 21:41:10.517186495 +0000
-+++ b/tb/spike_router_tb.sv	2026-12-23 21:41:10.526985956 +0000
+--- a/tb/spike_router_tb.sv	2026-12-24 02:15:01.241495144 +0000
++++ b/tb/spike_router_tb.sv	2026-12-24 02:15:01.247907077 +0000
 @@ -27,6 +27,7 @@
    localparam logic [15:0] PERF_SNAPSHOT = 16'h1010;
    localparam logic [15:0] PERF_ENTRIES = 16'h1011;
@@ -295,7 +295,7 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
    // spare words are never read by a lookup, so writes to them may overlap traffic
    task automatic spare_access(input bit rows);
      int pick = int'(draw(STREAM_PROGRAM, 3));
-@@ -2904,7 +3025,7 @@
+@@ -2934,7 +3055,7 @@
      bring_up();
      case (test_name)
        "workload": run_workload();
@@ -304,7 +304,7 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
        "ecc": run_case("ecc");
        "overflow": run_case("overflow");
        "recycle": run_case("recycle");
-@@ -2914,6 +3035,7 @@
+@@ -2944,6 +3065,7 @@
        end
        "barrier": run_barrier();
        "drain": run_drain();
@@ -313,8 +313,8 @@ diff -ru a/tb/spike_router_tb.sv b/tb/spike_router_tb.sv
        "reset_reg": run_reset_reg();
        "reset_dma": run_reset_dma();
 diff -ru a/tb/unit/lookup_pipeline_tb.sv b/tb/unit/lookup_pipeline_tb.sv
---- a/tb/unit/lookup_pipeline_tb.sv	2026-12-23 21:41:10.517778113 +0000
-+++ b/tb/unit/lookup_pipeline_tb.sv	2026-12-23 21:41:10.527828403 +0000
+--- a/tb/unit/lookup_pipeline_tb.sv	2026-12-24 02:15:01.241886818 +0000
++++ b/tb/unit/lookup_pipeline_tb.sv	2026-12-24 02:15:01.248628970 +0000
 @@ -233,6 +233,7 @@
    int          expect_fanout_corrected;
    int          expect_fanout_uncorrectable;
@@ -389,8 +389,8 @@ diff -ru a/tb/unit/lookup_pipeline_tb.sv b/tb/unit/lookup_pipeline_tb.sv
        sent_spikes, received_entries, received_markers, tick,
        seen_spike_drops, seen_source_corrected, seen_source_uncorrectable, seen_range_drops,
 diff -ru a/tb/unit/register_port_tb.sv b/tb/unit/register_port_tb.sv
---- a/tb/unit/register_port_tb.sv	2026-12-23 21:41:10.518252561 +0000
-+++ b/tb/unit/register_port_tb.sv	2026-12-23 21:41:10.528264150 +0000
+--- a/tb/unit/register_port_tb.sv	2026-12-24 02:15:01.242081483 +0000
++++ b/tb/unit/register_port_tb.sv	2026-12-24 02:15:01.249043547 +0000
 @@ -3,7 +3,7 @@
    timeunit 1ns;
    timeprecision 1ps;
