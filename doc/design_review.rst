@@ -463,3 +463,17 @@ for the ways in which these could pass without showing what they claim.
      - minor
      - Corrected to 32. The unit properties take the package's value.
      - Microarchitecture chapter
+   * - R122-4
+     - A testbench check placed by a design's internal timing stops
+       catching when other phases move the traffic. The single short core
+       reset of ``reset_core``, 15 cycles after every core had a spike
+       accepted, caught two lookup registers without reset in release 1.2
+       and missed both in the draws of release 1.2.1's testbench.
+     - moderate
+     - The pulse is replaced by a sweep that cuts one tick's lookups at every
+       cycle from the first accepted spike until every quadrant has
+       delivered an event of the next tick, an end taken from the slot
+       store's rule that a walk starts only once its entries are stored.
+       Both survivors fail it on their rebuilt mutants, and seeds 9 to 24
+       were drawn again with it.
+     - ``mutants-9``
