@@ -178,6 +178,7 @@ The rates are those of the design's own testbench, which binds at a release.
      - 96.7% (29 of 30)
      - 95.0% (19 of 20)
      - pass
+
 Every draw passed both bars. Pooled over the sixteen seeds, the quadrant
 caught 473 of 480 (98.5%) and 311 of 320 in control logic (97.2%), the fixed
 top 457 of 480 (95.2%) and 312 of 320 (97.5%). The draws drew the same
@@ -273,7 +274,192 @@ random reset:
   cycles into the lookups (1008) reads 1, expected 0``
 
 With no mutant, both rebuilt designs pass. Seeds 9 to 24 drawn again with the
-new testbench are below.
+new testbench are below, and both are caught there as drawn.
+
+Seeds 9 to 24 with release 1.2.2's testbench
+--------------------------------------------
+
+The same draws ran once more at commit ``b76669a``, release 1.2.2, whose
+testbench has the lookup sweep, in folders of their own. The table gives each
+draw as it came.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Seed
+     - All (bar 85%)
+     - Control (bar 70%)
+     - Verdict
+   * - ``quadrant``
+     - 9
+     - 96.7% (29 of 30)
+     - 100.0% (20 of 20)
+     - pass
+   * - ``quadrant``
+     - 10
+     - 100.0% (30 of 30)
+     - 100.0% (20 of 20)
+     - pass
+   * - ``quadrant``
+     - 11
+     - 100.0% (30 of 30)
+     - 95.0% (19 of 20)
+     - pass
+   * - ``quadrant``
+     - 12
+     - 100.0% (30 of 30)
+     - 100.0% (20 of 20)
+     - pass
+   * - ``quadrant``
+     - 13
+     - 100.0% (30 of 30)
+     - 95.0% (19 of 20)
+     - pass
+   * - ``quadrant``
+     - 14
+     - 96.7% (29 of 30)
+     - 95.0% (19 of 20)
+     - pass
+   * - ``quadrant``
+     - 15
+     - 96.7% (29 of 30)
+     - 90.0% (18 of 20)
+     - pass
+   * - ``quadrant``
+     - 16
+     - 96.7% (29 of 30)
+     - 90.0% (18 of 20)
+     - pass
+   * - ``quadrant``
+     - 17
+     - 100.0% (30 of 30)
+     - 100.0% (20 of 20)
+     - pass
+   * - ``quadrant``
+     - 18
+     - 96.7% (29 of 30)
+     - 100.0% (20 of 20)
+     - pass
+   * - ``quadrant``
+     - 19
+     - 96.7% (29 of 30)
+     - 100.0% (20 of 20)
+     - pass
+   * - ``quadrant``
+     - 20
+     - 100.0% (30 of 30)
+     - 100.0% (20 of 20)
+     - pass
+   * - ``quadrant``
+     - 21
+     - 100.0% (30 of 30)
+     - 95.0% (19 of 20)
+     - pass
+   * - ``quadrant``
+     - 22
+     - 100.0% (30 of 30)
+     - 100.0% (20 of 20)
+     - pass
+   * - ``quadrant``
+     - 23
+     - 96.7% (29 of 30)
+     - 100.0% (20 of 20)
+     - pass
+   * - ``quadrant``
+     - 24
+     - 100.0% (30 of 30)
+     - 95.0% (19 of 20)
+     - pass
+   * - ``spike_router_fix``
+     - 9
+     - 90.0% (27 of 30)
+     - 100.0% (20 of 20)
+     - pass
+   * - ``spike_router_fix``
+     - 10
+     - 93.3% (28 of 30)
+     - 95.0% (19 of 20)
+     - pass
+   * - ``spike_router_fix``
+     - 11
+     - 93.3% (28 of 30)
+     - 100.0% (20 of 20)
+     - pass
+   * - ``spike_router_fix``
+     - 12
+     - 93.3% (28 of 30)
+     - 95.0% (19 of 20)
+     - pass
+   * - ``spike_router_fix``
+     - 13
+     - 96.7% (29 of 30)
+     - 100.0% (20 of 20)
+     - pass
+   * - ``spike_router_fix``
+     - 14
+     - 96.7% (29 of 30)
+     - 95.0% (19 of 20)
+     - pass
+   * - ``spike_router_fix``
+     - 15
+     - 100.0% (30 of 30)
+     - 95.0% (19 of 20)
+     - pass
+   * - ``spike_router_fix``
+     - 16
+     - 96.7% (29 of 30)
+     - 100.0% (20 of 20)
+     - pass
+   * - ``spike_router_fix``
+     - 17
+     - 93.3% (28 of 30)
+     - 95.0% (19 of 20)
+     - pass
+   * - ``spike_router_fix``
+     - 18
+     - 96.7% (29 of 30)
+     - 100.0% (20 of 20)
+     - pass
+   * - ``spike_router_fix``
+     - 19
+     - 96.7% (29 of 30)
+     - 90.0% (18 of 20)
+     - pass
+   * - ``spike_router_fix``
+     - 20
+     - 100.0% (30 of 30)
+     - 100.0% (20 of 20)
+     - pass
+   * - ``spike_router_fix``
+     - 21
+     - 100.0% (30 of 30)
+     - 100.0% (20 of 20)
+     - pass
+   * - ``spike_router_fix``
+     - 22
+     - 96.7% (29 of 30)
+     - 100.0% (20 of 20)
+     - pass
+   * - ``spike_router_fix``
+     - 23
+     - 90.0% (27 of 30)
+     - 100.0% (20 of 20)
+     - pass
+   * - ``spike_router_fix``
+     - 24
+     - 96.7% (29 of 30)
+     - 95.0% (19 of 20)
+     - pass
+
+Every draw passed both bars. Pooled, the quadrant caught 473 of 480 (98.5%)
+and 311 of 320 in control logic (97.2%), the fixed top 459 of 480 (95.6%) and
+312 of 320 (97.5%). The quadrant's draws came out as with release 1.2.1's
+testbench. At the fixed top, seed 9 caught ``read_issued`` and seed 15
+``corrected`` as drawn, and no other verdict changed. The 45 survivors are
+those listed above less these two: 16 proved as properties of their units and
+29 proved to change no output, so every survivor of seeds 9 to 24 has an
+answer.
 
 What was not run
 ----------------
