@@ -20,18 +20,20 @@ north edge and all of its logic, spares and decap in the band below.
 
 ## Status
 
-**Release 1.2.1** is commit `008e5e3`. It changes neither RTL nor layout:
+**Release 1.2.2** is commit `b76669a`. It changes neither RTL nor layout:
 every DEF of release 1.1 is rebuilt byte for byte (`make layouts-kept`). It
-answers most of the mutant survivors that release 1.2 left open, with
-testbench checks written from the Interface chapter and with proofs, and it
-corrects a testbench check that compared the wrong cores.
-`make signoff SIGNOFF_ARGS=--record` ran from a clean checkout of `008e5e3`
-with an empty build folder (run `signoff-6`, 146 minutes, exit 0): it
+answers every survivor of seeds 9 to 24 that release 1.2.1 left open, with
+properties of their units proved from the Microarchitecture chapter's rules
+and a proof whose bad case now fails, replaces a testbench check that had
+stopped catching two lookup registers without reset, and corrects three
+statements of the Microarchitecture chapter.
+`make signoff SIGNOFF_ARGS=--record` ran from a clean checkout of `b76669a`
+with an empty build folder (run `signoff-7`, exit 0): it
 laid both levels out, applied the kit update and the ECO, made the top's
 metal-only fix, built the hand-off views, ran the whole sign-off of the five
 configurations, the own checks and every bad case. Every sign-off figure
-below is from run `signoff-6` unless another run is named, and
-`runs/signoff.csv` is from it. The commits after `008e5e3` hold only
+below is from run `signoff-7` unless another run is named, and
+`runs/signoff.csv` is from it. The commits after `b76669a` hold only
 documents and records.
 
 ```
@@ -60,28 +62,36 @@ SIGNOFF OPEN spike_router_fix (not signed off): 30 passed; open: placement; not 
   The sign-off's `rtl` item stays as it prints: the top rests 62 (base) and 75
   (after the ECO, fixed) of its 10,835 compare points on random cycles.
 - **Mutants.** The default draw, which the sign-off judges, passes at every
-  configuration. Of the 97 survivors of seeds 9 to 24 at both levels, 52 are
-  caught by the testbench, 27 are proved to change no output (each with a bad
-  target that must fail) and one, the tick counter's bit 24, is proved as a
-  property of its unit (`mutants-5`, `mutants-8`). **17 are open**, a listed
-  miss: 12 change only what the Interface chapter leaves free, 2 change the
-  order of spikes across a tick advance, which the chapter now states and no
-  check holds, 2 have a proof whose bad case has not yet been seen to fail,
-  and 1 has no answer. The catches of this release rest on rebuilt mutants,
-  not on a new draw. The judged draw of seeds 25 to 32, made once with
-  release 1.2's frozen testbench, passed both bars in all sixteen draws, and
-  its 37 survivors are open work (`mutants-7`).
-- The testbench's twelve runs take 29.3 s at the fixed top and 28.8 s at the
-  quadrant together, one at a time (release 1.2's: 15.1 s and 15.5 s), against
-  the ceiling of about 35 s (the sign-off allows 40); the `workload` run's
-  stimulus is unchanged, and so are the power, IR and rate figures that come
-  from it.
+  configuration. Seeds 9 to 24 were drawn again at both levels, once with
+  release 1.2.1's testbench and once with this release's (`mutants-9`); every
+  draw passed both bars. Every survivor of seeds 9 to 24 has an answer: of the
+  97 survivors of the first draws, 52 are caught by the testbench, 29 are
+  proved to change no output (each with a bad target that must fail) and 16
+  are proved as properties of their units, not caught: the tick counter's
+  bit 24 and 15 mutants that change only an order or a choice inside a unit
+  (the uplink's order across a tick advance and its marker, empty row items,
+  the slot index from reset, the slot store's bank choice, bank turns, walk
+  start and the gap between two events for one core), each property failing
+  on the survivor's edit (`make unit-properties-tick`, `make
+  unit-properties-store`). The judged draw of seeds 25 to 32, made once
+  with release 1.2's frozen testbench, passed both bars in all sixteen
+  draws, and its 37 survivors are open work (`mutants-7`).
+- The testbench's twelve runs take 22.9 s at the fixed top and 22.2 s at the
+  quadrant together, one at a time on this release's machine (release
+  1.2.1's testbench on the same machine: 21.5 s and 22.9 s), against the
+  ceiling of about 35 s (the sign-off allows 40; `signoff-7`); the
+  `workload` run's stimulus is unchanged, and so are the power, IR and rate
+  figures that come from it.
 - The layouts are release 1.1's: all 31 DEFs of the build have the same
   SHA-256 as in release 1.1's run, so every layout, timing, power and IR
   figure below is unchanged, and `runs/signoff.csv` came out identical.
 - Every own check of the run passed and every bad case failed its check as
   expected; CI (`make ci`, 43 steps) passes at the release commit in a clean clone
   with an empty HOME.
+
+**Release 1.2.1** is commit `008e5e3`, signed off by run `signoff-6` with the
+same five verdicts. Its `reset_core` check missed two lookup registers
+without reset that release 1.2's had caught (`mutants-9`).
 
 **Release 1.2** is commit `01f0e74`, signed off by run `signoff-5` with the
 same five verdicts. Its testbench's turn check compared core 0 with every
@@ -163,7 +173,7 @@ Project checks chapter.
 The Power chapter of `doc/` gives the block's power at the operating points
 of the Plan chapter, measured by `make power` on the netlists of the layouts
 that ship (the fixed top with four quadrants after the ECO) with their
-parasitics (run `power-1`, at release 1.2's commit `01f0e74`; release 1.2.1 changes neither the power bench, its scripts nor the layouts). It takes about 25 minutes on four threads and is not part of
+parasitics (run `power-1`, at release 1.2's commit `01f0e74`; releases 1.2.1 and 1.2.2 change neither the power bench, its scripts nor the layouts). It takes about 25 minutes on four threads and is not part of
 `make signoff`. Whole block, typical corner:
 
 | Point | Power | Window |
@@ -207,18 +217,18 @@ Known weaknesses, each in its record:
 - The sign-off's mutant draws of the fixed top (the default and seeds 2 to 16)
   put no mutant on the changed lines; `make fix-bench-parts-bad` undoes each
   part of the change alone and sees the `delay_zero` run fail on each instead.
-- Mutant survivors: 17 of the 97 survivors of seeds 9 to 24 at both levels
-  have no check, proof or property (`mutants-8`). 12 change only what the
-  Interface chapter leaves free (which pool bank an entry takes, which bank's
-  event a core gets first, a walk starting early, events in successive
-  cycles, a spike or row a cycle or a few later); 2 change the order of
-  spikes across a tick advance, which the chapter states and no check holds;
-  the free-list head's proof (2 survivors) rests on a walk reading only words
-  of a list and its bad case has not been seen to fail, so it is kept out of
-  `make mutant-proofs`; and the quadrant barrier's `slot_index` without reset has
-  no answer. The judged draw's 37 survivors (seeds 25 to 32, `mutants-7`) are
-  open too. The catches of releases 1.2 and 1.2.1 after their first draws rest
-  on rebuilt mutants, not on a new draw.
+- Mutant survivors answered by properties of their units (16 of the 97 of
+  seeds 9 to 24) are proved, not caught: no check at the block's ports
+  sees them, and each property holds the design to a rule of the
+  Microarchitecture chapter that was written down for it (design review
+  R122-1). The spike ingress's property assumes no tick advance while a
+  marker is owed, which the RTL's own assertion checks in every simulation
+  and no proof holds. The judged draw's 37 survivors (seeds 25 to 32,
+  `mutants-7`) are open.
+- The slot store gives no core events in two successive cycles, which halves
+  the rate of a walk of events for a single core; the egress does not need
+  the gap (`unit-property-store_egress_room`). The RTL keeps it in this
+  release (design review R122-2).
 - Proofs that rest on facts read from the RTL and not checked by a tool: the
   slot store writes no bank while it walks (a bank's read during writes), the
   fan-out lookup uses `table_write` only with `table_active` and the extra
@@ -227,13 +237,10 @@ Known weaknesses, each in its record:
   that a tail register, a FIFO item and an ingress FIFO entry have no other
   reader. The register port's table timing and the credits, argued in release
   1.2, are now proved (`make mutant-proofs`).
-- Testbench checks shaped by the design: the ingress turn bound of 12 spikes
+- A testbench check shaped by the design: the ingress turn bound of 12 spikes
   is an estimate from the design's FIFO room and turn (release 1.2's count of
   at most 5 without a mutant came from the wrong comparison and was not
-  measured again), and the fifth short core reset of `reset_core` sits
-  15 cycles after the last accepted spike, a time read from the lookups'
-  internal timing, so a change of that timing could stop it catching the
-  lookups' unreset registers.
+  measured again).
 - The testbench draws two random words inside one expression in some table
   writes; Verilator and the simulator evaluate them in opposite orders, so the
   power bench's full-rate run carries other event data than the sign-off's
@@ -316,6 +323,7 @@ the project's sign-off.
 | `make layout-equivalence` | every routed netlist that ships against its RTL, with its spares, decap and the reference's x checked (`make layout-equivalence-bad` for its bad cases) |
 | `make layouts-kept` | every DEF of the build against release 1.1's digests |
 | `make mutant-proofs` | the proofs of mutant survivors (`make mutant-proofs-bad` for their bad copies) |
+| `make unit-properties-tick`, `make unit-properties-store` | the unit properties that answer survivors, and the egress room proof (`-bad` for the survivors' copies) |
 | `make power` | the power at each operating point, its breakdown, the clock gating and the recovery list (outside CI) |
 | `make power-bad` | the power analysis's bad cases: a truncated activity file and a window of the wrong length |
 | `make model` | both Murphi models (outside CI) |
