@@ -23,7 +23,9 @@ top. For release 1.2, ``mutants-5`` answers the survivors of seeds 9 to 24,
 seeds 25 to 32, ``power-1`` the power at the operating points, and
 ``signoff-5`` the whole sign-off of release 1.2 from a clean checkout. For
 release 1.2.1, ``mutants-8`` answers the survivors that release 1.2 left open
-and ``signoff-6`` is the whole sign-off from a clean checkout. From ``rc-corners-1`` on, the flow reads maximum RC at the
+and ``signoff-6`` is the whole sign-off from a clean checkout. For release 1.2.2,
+``mutants-9`` draws seeds 9 to 24 again and answers every survivor, and
+``signoff-7`` is the whole sign-off from a clean checkout. From ``rc-corners-1`` on, the flow reads maximum RC at the
 slow corner and minimum RC at the fast corner. The ECO rows give the flow's
 timing after the second round, with the updated kit's Liberty and
 extraction.

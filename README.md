@@ -28,7 +28,7 @@ and a proof whose bad case now fails, replaces a testbench check that had
 stopped catching two lookup registers without reset, and corrects three
 statements of the Microarchitecture chapter.
 `make signoff SIGNOFF_ARGS=--record` ran from a clean checkout of `b76669a`
-with an empty build folder (run `signoff-7`, exit 0): it
+with an empty build folder (run `signoff-7`, 143 minutes, exit 0): it
 laid both levels out, applied the kit update and the ECO, made the top's
 metal-only fix, built the hand-off views, ran the whole sign-off of the five
 configurations, the own checks and every bad case. Every sign-off figure
@@ -76,12 +76,11 @@ SIGNOFF OPEN spike_router_fix (not signed off): 30 passed; open: placement; not 
   unit-properties-store`). The judged draw of seeds 25 to 32, made once
   with release 1.2's frozen testbench, passed both bars in all sixteen
   draws, and its 37 survivors are open work (`mutants-7`).
-- The testbench's twelve runs take 22.9 s at the fixed top and 22.2 s at the
-  quadrant together, one at a time on this release's machine (release
-  1.2.1's testbench on the same machine: 21.5 s and 22.9 s), against the
-  ceiling of about 35 s (the sign-off allows 40; `signoff-7`); the
-  `workload` run's stimulus is unchanged, and so are the power, IR and rate
-  figures that come from it.
+- The testbench's twelve runs take 22 to 26 s together at the fixed top and
+  at the quadrant, one at a time after the run (`signoff-7`), against the
+  ceiling of about 35 s (the sign-off allows 40); the `workload` run's
+  stimulus is unchanged, and so are the power, IR and rate figures that come
+  from it.
 - The layouts are release 1.1's: all 31 DEFs of the build have the same
   SHA-256 as in release 1.1's run, so every layout, timing, power and IR
   figure below is unchanged, and `runs/signoff.csv` came out identical.
@@ -98,8 +97,8 @@ same five verdicts. Its testbench's turn check compared core 0 with every
 waiting core (`mutants-8`).
 
 **Release 1.1** is commit `07b850a`, signed off by run `signoff-4` with the
-same five verdicts; its figures below stand unchanged in releases 1.2 and
-1.2.1, whose layouts are the same.
+same five verdicts; its figures below stand unchanged in releases 1.2,
+1.2.1 and 1.2.2, whose layouts are the same.
 
 **Release 1.0** was signed off at commit `cde4951` (run `signoff-2`); its
 testbench and Makefile changed in the commits after it. `7d6f727` is the
