@@ -406,7 +406,8 @@ for the ways in which these could pass without showing what they claim.
      - minor
      - Each states a behaviour that a host or a core can observe and rely
        on. The order of a tick's spikes across a tick advance is stated but
-       not yet checked, and its two survivors stay open.
+       not yet checked, and its two survivors stay open (in release 1.2.2
+       a property of the spike ingress holds it, R122-1).
      - ``mutants-8`` (open list)
    * - R121-3
      - A proof can pass on a fact read from the RTL and not checked by a tool
@@ -418,7 +419,7 @@ for the ways in which these could pass without showing what they claim.
      - Each such fact is named in the Project checks chapter beside its
        proof. The free-list head proof, whose bad case has not been seen to
        fail, is kept out of ``make mutant-proofs`` and its two survivors stay
-       open.
+       open (in release 1.2.2 its bad case fails and it is in the group).
      - ``make mutant-proofs``, ``make mutant-proofs-bad``
    * - R121-4
      - New checks can push the bench's twelve runs past the sign-off's time,

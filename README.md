@@ -25,8 +25,9 @@ every DEF of release 1.1 is rebuilt byte for byte (`make layouts-kept`). It
 answers every survivor of seeds 9 to 24 that release 1.2.1 left open, with
 properties of their units proved from the Microarchitecture chapter's rules
 and a proof whose bad case now fails, replaces a testbench check that had
-stopped catching two lookup registers without reset, and corrects three
-statements of the Microarchitecture chapter.
+stopped catching two lookup registers without reset, writes down the rules
+that the properties hold in the Microarchitecture chapter and corrects two of
+its statements.
 `make signoff SIGNOFF_ARGS=--record` ran from a clean checkout of `b76669a`
 with an empty build folder (run `signoff-7`, 143 minutes, exit 0): it
 laid both levels out, applied the kit update and the ECO, made the top's
