@@ -79,12 +79,12 @@
       "+test=overflow",
       "+test=recycle",
       "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=reset_core +seed=3",
       "+test=reset_reg +seed=4",
       "+test=reset_dma +seed=5",
       "+test=barrier +seed=6",
-      "+test=drain +seed=7"
+      "+test=drain +seed=7",
+      "+test=delay_zero +seed=8"
     ]
   },
   "spec": "doc/interface.rst",

@@ -37,7 +37,7 @@ module register_port (
   input  logic [3:0]  pool_overflow
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5352_0001;
+  localparam logic [31:0] ID_VALUE = 32'h5352_0002;
   localparam int COUNTERS = 11;
 
   logic        request;

@@ -27,6 +27,7 @@ module spike_router_tb;
   localparam logic [15:0] PERF_SNAPSHOT = 16'h1010;
   localparam logic [15:0] PERF_ENTRIES = 16'h1011;
   localparam logic [15:0] PERF_CYCLES = 16'h1012;
+  localparam logic [31:0] ID_VALUE = 32'h5352_0002;
 
   localparam int RECORD_END = 0;
   localparam int RECORD_WRITE = 1;
@@ -150,6 +151,11 @@ module spike_router_tb;
   int count_fanout_uncorrectable = 0;
   int count_delay_drops = 0;
   int missing [4];
+
+  // entries of delay-0 rows, by the key of their delivery
+  int zero_keys [bit [39:0]];
+  int zero_entries = 0;
+  int zero_delivered = 0;
 
   logic [31:0] streams [4] = '{32'h1, 32'h2, 32'h3, 32'h4};
 
@@ -346,6 +352,9 @@ module spike_router_tb;
 
   function automatic void clear_scoreboard();
     expected_events.delete();
+    zero_keys.delete();
+    zero_entries = 0;
+    zero_delivered = 0;
     for (int t = 0; t < MAX_TICKS; t++) begin
       for (int q = 0; q < 4; q++) begin
         tick_pending[t][q] = 0;
@@ -394,7 +403,7 @@ module spike_router_tb;
     for (int row = pointer; row < pointer + count; row++) begin
       logic [56:0] row_data;
       if (decode_word(fanout_mirror[row], 57, row_data) == 2) continue;
-      if (row_data[46:42] == 0 || row_data[46:42] >= slot_count) continue;
+      if (row_data[46:42] >= slot_count) continue;
       if (row_data[20]) load[row_data[19:18]]++;
       if (row_data[41]) load[row_data[40:39]]++;
     end
@@ -460,11 +469,16 @@ module spike_router_tb;
       for (int e = 0; e < 2; e++) begin
         logic [20:0] field = e == 0 ? row_data[20:0] : row_data[41:21];
         if (!field[20]) continue;
-        if (delay == 0 || delay >= slot_count) begin
-          count_delay_drops = bump(count_delay_drops);
-          continue;
+        // a delay-0 entry is counted as a drop and yet delivered as one of delay 1
+        if (delay == 0 || delay >= slot_count) count_delay_drops = bump(count_delay_drops);
+        if (delay >= slot_count) continue;
+        if (delay == 0) begin
+          bit [39:0] key = {16'(tick + 1), 8'(field[19:16]), field[15:0]};
+          if (zero_keys.exists(key)) zero_keys[key]++;
+          else zero_keys[key] = 1;
+          zero_entries++;
         end
-        expect_event(int'(field[19:16]), field[15:0], tick + delay);
+        expect_event(int'(field[19:16]), field[15:0], tick + (delay == 0 ? 1 : delay));
       end
     end
   endfunction
@@ -477,6 +491,10 @@ module spike_router_tb;
       else fail($sformatf("core %0d took event %04h in tick %0d, which the reference model does not give", core, event_data, tick_now));
     end
     if (expected_events.exists(key) && expected_events[key] > 0) begin
+      if (zero_keys.exists(key) && zero_keys[key] > 0) begin
+        zero_keys[key]--;
+        zero_delivered++;
+      end
       expected_events[key]--;
       if (expected_events[key] == 0) expected_events.delete(key);
       tick_pending[tick_now][core / 4]--;
@@ -527,6 +545,7 @@ module spike_router_tb;
   localparam int MODE_WORKLOAD = 3;
   localparam int MODE_BARRIER = 4;
   localparam int MODE_DRAIN = 5;
+  localparam int MODE_DELAY_ZERO = 6;
 
   int traffic_mode = MODE_NONE;
   bit traffic_on = 1'b0;
@@ -542,6 +561,7 @@ module spike_router_tb;
   int drain_stall_tick = MAX_TICKS;
   int drain_stall_cycles = 0;
   bit quiet_tick_zero = 1'b0;
+  bit spikes_held = 1'b0;
 
   logic [5:0] active_neurons [CORES][4];
   int active_count = 0;
@@ -839,7 +859,7 @@ module spike_router_tb;
     int late_core = -1;
     int burst_core = -1;
     if (traffic_mode == MODE_BARRIER && generate_spikes && int'(draw(STREAM_CORE, 100)) < late_core_percent) late_core = int'(draw(STREAM_CORE, CORES));
-    if (traffic_mode == MODE_BARRIER && int'(draw(STREAM_CORE, 100)) < burst_stall_percent) burst_core = int'(draw(STREAM_CORE, CORES));
+    if ((traffic_mode == MODE_BARRIER || traffic_mode == MODE_DELAY_ZERO) && int'(draw(STREAM_CORE, 100)) < burst_stall_percent) burst_core = int'(draw(STREAM_CORE, CORES));
     for (int n = 0; n < core_count; n++) begin
       plan[n].delete();
       stall_until[n] = 0;
@@ -853,7 +873,7 @@ module spike_router_tb;
           end
         end
         MODE_RANDOM: plan_random(planned);
-        MODE_WORKLOAD: begin
+        MODE_WORKLOAD, MODE_DELAY_ZERO: begin
           for (int n = 0; n < core_count; n++) begin
             plan[n].push_back(16'd0);
             plan[n].push_back(16'd1);
@@ -1183,7 +1203,7 @@ module spike_router_tb;
       case (core_phase[n])
         CORE_START: begin
           if (core_wait[n] > 0) core_wait[n]--;
-          else core_phase[n] = CORE_SEND;
+          else if (!spikes_held) core_phase[n] = CORE_SEND;
         end
         CORE_DONE_WAIT: begin
           if (core_wait[n] > 0) begin
@@ -1744,8 +1764,8 @@ module spike_router_tb;
     end
   endtask
 
-  task automatic run_case(input string name);
-    string path = $sformatf("%s/slots%0d/%s.hex", case_dir, slot_count, name);
+  task automatic run_case(input string name, input string folder = "");
+    string path = $sformatf("%s/%sslots%0d/%s.hex", case_dir, folder, slot_count, name);
     logic [127:0] records [CASE_RECORDS];
     int kind;
     int ticks = 0;
@@ -2184,6 +2204,107 @@ module spike_router_tb;
     for (int q = 0; q < 4; q++) begin
       if (drain_slots[q] != every_slot) fail($sformatf("the walk rate of quadrant %0d was timed only in slots %h", q, drain_slots[q]));
     end
+  endtask
+
+  // Rows of delay 0 among rows of delays 1 to 3, at the workload's load. The
+  // rate is taken while the cores take every event when offered. DELAY_DROPS
+  // is read once in a tick whose spikes are held until every event due in it
+  // has arrived, since the lookups of the previous tick may still be running
+  // when it starts. The last ticks stall events and spikes at random.
+  task automatic run_delay_zero();
+    int zero_rows = 0;
+    int hold_tick;
+    int waited;
+    int first_tick;
+    longint first_entries;
+    longint first_cycles;
+    longint window_entries;
+    longint window_cycles;
+    longint accepted;
+    logic [31:0] value;
+    real rate;
+    real share;
+
+    reg_read_word(ID, value);
+    if (value !== ID_VALUE) fail($sformatf("ID reads %08h, expected %08h", value, ID_VALUE));
+
+    // Rows alternate between quadrants 0 and 1 and quadrants 2 and 3, the
+    // first six of every sixteen have delay 0, and the low byte of each event
+    // names its row and entry.
+    for (int row = 0; row < workload_rows; row++) begin
+      int base = row[0] ? 2 : 0;
+      int target = (row >> 1) % 4;
+      int delay = 0;
+      logic [7:0] tag0 = 8'(draw(STREAM_PROGRAM, 256));
+      logic [7:0] tag1 = 8'(draw(STREAM_PROGRAM, 256));
+      logic [20:0] entry0 = make_entry(base, target, {tag0, 8'(2 * row)}, 1'b1);
+      logic [20:0] entry1 = make_entry(base + 1, (target + 1) % 4, {tag1, 8'(2 * row + 1)}, 1'b1);
+      if (row % 16 >= 6) delay = 1 + int'(draw(STREAM_PROGRAM, 3));
+      else zero_rows++;
+      write_row(row, make_row(entry0, entry1, delay));
+    end
+    for (int n = 0; n < core_count; n++) begin
+      write_source(n * 64, {6'd0, 10'd16, 10'((2 * n * 16) % 64)});
+      write_source(n * 64 + 1, {6'd0, 10'd16, 10'(((2 * n + 1) * 16) % 64)});
+    end
+    event_stall_percent = 0;
+    gap_percent = 0;
+    done_delay_max = 1;
+    start_traffic(MODE_DELAY_ZERO, 16);
+
+    // sustained rate from tick 3 to tick 9
+    wait_tick(3);
+    wait_cycles(50);
+    reg_write_word(PERF_SNAPSHOT, 32'h0);
+    first_tick = op_ack_tick;
+    reg_read_word(PERF_ENTRIES, value);
+    first_entries = value;
+    reg_read_word(PERF_CYCLES, value);
+    first_cycles = value;
+    wait_tick(9);
+    wait_cycles(50);
+    reg_write_word(PERF_SNAPSHOT, 32'h0);
+    if (op_start_tick - first_tick < 4) fail($sformatf("the window spans only ticks %0d to %0d", first_tick, op_start_tick));
+    reg_read_word(PERF_ENTRIES, value);
+    window_entries = longint'(value) - first_entries;
+    reg_read_word(PERF_CYCLES, value);
+    window_cycles = longint'(value) - first_cycles;
+    if (window_cycles < 2000) fail($sformatf("the window is only %0d cycles", window_cycles));
+    rate = window_cycles > 0 ? real'(window_entries) / real'(window_cycles) : 0.0;
+    $display("delay_zero: %0d entries in %0d cycles from tick %0d to tick %0d, %0.4f per cycle", window_entries, window_cycles, first_tick, op_start_tick, rate);
+    if (window_entries < 2 * window_cycles) fail($sformatf("sustained rate %0.4f entries per cycle, below 2", rate));
+
+    // DELAY_DROPS in the middle of the run
+    spikes_held = 1'b1;
+    hold_tick = tick_now + 1;
+    wait_tick(hold_tick);
+    waited = 0;
+    while (waited < 4000 && tick_pending[hold_tick][0] + tick_pending[hold_tick][1] + tick_pending[hold_tick][2] + tick_pending[hold_tick][3] != 0) begin
+      wait_cycles(10);
+      waited += 10;
+    end
+    wait_cycles(40);
+    accepted = spikes_accepted;
+    reg_read_word(DELAY_DROPS, value);
+    $display("delay_zero: DELAY_DROPS reads %0d in tick %0d, %0d cycles after it started, after %0d entries of delay-0 rows",
+      value, hold_tick, cycle - tick_start_cycle, zero_entries);
+    if (value !== 32'(count_delay_drops)) fail($sformatf("DELAY_DROPS (%04h) reads %0d in tick %0d, expected %0d", DELAY_DROPS, value, hold_tick, count_delay_drops));
+    if (spikes_accepted != accepted || tick_now != hold_tick) fail($sformatf("DELAY_DROPS was read in tick %0d after a spike, not in the held tick %0d", tick_now, hold_tick));
+
+    // random event stalls, spike gaps and one core held off for up to 100 cycles
+    event_stall_percent = 20;
+    gap_percent = 10;
+    done_delay_max = 6;
+    burst_stall_percent = 50;
+    spikes_held = 1'b0;
+    drain_traffic();
+
+    share = entries_sent > 0 ? real'(zero_entries) / real'(entries_sent) : 0.0;
+    $display("delay_zero: %0d of %0d rows with delay 0 gave %0d of %0d entries (%0.3f), %0d of them delivered in the tick after their spike",
+      zero_rows, workload_rows, zero_entries, entries_sent, share, zero_delivered);
+    if (share < 0.25 || share > 0.5) fail($sformatf("entries of delay-0 rows are %0.3f of all, outside a quarter to a half", share));
+    if (zero_delivered != zero_entries) fail($sformatf("%0d of the %0d entries of delay-0 rows arrived in the tick after their spike", zero_delivered, zero_entries));
+    if (count_delay_drops != zero_entries) fail($sformatf("bench fault: %0d delay drops counted for %0d entries of delay-0 rows", count_delay_drops, zero_entries));
   endtask
 
   // spare words are never read by a lookup, so writes to them may overlap traffic
@@ -2934,7 +3055,7 @@ module spike_router_tb;
     bring_up();
     case (test_name)
       "workload": run_workload();
-      "basics": run_case("basics");
+      "basics": run_case("basics", "fix_bench/");
       "ecc": run_case("ecc");
       "overflow": run_case("overflow");
       "recycle": run_case("recycle");
@@ -2944,6 +3065,7 @@ module spike_router_tb;
       end
       "barrier": run_barrier();
       "drain": run_drain();
+      "delay_zero": run_delay_zero();
       "reset_core": run_reset_core();
       "reset_reg": run_reset_reg();
       "reset_dma": run_reset_dma();

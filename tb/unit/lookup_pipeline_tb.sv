@@ -233,6 +233,7 @@ module lookup_pipeline_tb;
   int          expect_fanout_corrected;
   int          expect_fanout_uncorrectable;
   int          expect_delay_drops;
+  int          expect_zero_entries;
   int          seen_spike_drops;
   int          seen_source_corrected;
   int          seen_source_uncorrectable;
@@ -504,11 +505,17 @@ module lookup_pipeline_tb;
         if (!entry[20]) begin
           continue;
         end
+        // a delay-0 entry is counted as a drop and kept with delay 1
         if (delay == 0 || 32'(delay) >= 32'(SLOT_COUNT)) begin
           expect_delay_drops++;
+        end
+        if (32'(delay) >= 32'(SLOT_COUNT)) begin
           continue;
         end
-        key = {entry[19:18], parity, delay, entry[17:0]};
+        if (delay == 0) begin
+          expect_zero_entries++;
+        end
+        key = {entry[19:18], parity, delay == 0 ? 5'd1 : delay, entry[17:0]};
         if (expected.exists(key)) begin
           expected[key] = expected[key] + 1;
         end else begin
@@ -654,6 +661,13 @@ module lookup_pipeline_tb;
       seen_fanout_corrected += int'(fanout_corrected);
       seen_fanout_uncorrectable += int'(fanout_uncorrectable);
       seen_delay_drops += int'(delay_drops);
+    end
+  end
+
+  // no row leaves the lookup with a kept entry and delay 0
+  always @(posedge clk) begin
+    if (rst_n && out_valid && out_ready && (out_entry0_valid || out_entry1_valid) && out_delay == '0) begin
+      fail("a row with a kept entry leaves the fan-out lookup with delay 0");
     end
   end
 
@@ -852,6 +866,18 @@ module lookup_pipeline_tb;
     measure("several rows per spike", 250);
     drain("several rows per spike");
 
+    // delay 0 in every fourth good row, at one row per spike
+    for (int row = 0; row < 1024; row += 4) begin
+      if (good_row(row)) begin
+        fanout_data[row][46:42] = 5'd0;
+        fanout_stored[row] = encode(fanout_data[row], 57, 6);
+        fanout_access(1'b1, row, fanout_stored[row], fanout_word);
+      end
+    end
+    set_modes(MODE_SHORT, 100);
+    measure("one row per spike, a quarter of delay 0", 300);
+    drain("a quarter of delay 0");
+
     check_count("spike drops", seen_spike_drops, expect_spike_drops);
     check_count("source corrected", seen_source_corrected, expect_source_corrected);
     check_count("source uncorrectable", seen_source_uncorrectable, expect_source_uncorrectable);
@@ -866,10 +892,11 @@ module lookup_pipeline_tb;
     end
     if (expect_spike_drops == 0 || expect_source_corrected == 0 || expect_source_uncorrectable == 0
         || expect_range_drops == 0 || expect_fanout_corrected == 0 || expect_fanout_uncorrectable == 0
-        || expect_delay_drops == 0 || alone_markers == 0) begin
+        || expect_delay_drops == 0 || expect_zero_entries == 0 || alone_markers == 0) begin
       fail("a drop, error or marker case never occurred");
     end
 
+    $display("entries of delay-0 rows: %0d kept with delay 1", expect_zero_entries);
     $display("total: %0d spikes, %0d entries, %0d markers, %0d ticks, drops %0d/%0d/%0d/%0d/%0d/%0d/%0d, %0d errors",
       sent_spikes, received_entries, received_markers, tick,
       seen_spike_drops, seen_source_corrected, seen_source_uncorrectable, seen_range_drops,

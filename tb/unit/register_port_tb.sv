@@ -3,7 +3,7 @@ module register_port_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam logic [31:0] ID_VALUE = 32'h5352_0001;
+  localparam logic [31:0] ID_VALUE = 32'h5352_0002;
   localparam logic [15:0] INJECT = 16'h1002;
   localparam logic [15:0] TICK_COUNT = 16'h1003;
   localparam logic [15:0] PERF_SNAPSHOT = 16'h1010;
