@@ -4,7 +4,8 @@ LAYOUT = laypnr
 SIMULATOR = poppy
 
 KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-CELL_SLOW_LIBERTY = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# the updated kit's Liberty (make kit-update), which marks the banned cells dont_use
+CELL_SLOW_LIBERTY = $(BUILD)/kit/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_SLOW_LIBERTY = $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_$(1)_c2_bm_bist_slow_1p08V_125C.lib
 MACRO_LIBERTY_quadrant = $(call SRAM_SLOW_LIBERTY,512x32)
 MACRO_LIBERTY_spike_router = $(call SRAM_SLOW_LIBERTY,512x32) $(call SRAM_SLOW_LIBERTY,512x64)
@@ -15,11 +16,12 @@ BLACKBOX_spike_router = quadrant
 export SYNTH_THREADS = 4
 export SYNTH_EFFORT = high
 export SYNTH_CELL_LIBERTY = $(CELL_SLOW_LIBERTY)
-export SYNTH_LEF = $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-# cells that the flow bars, and the scan flops, latches and delay cells that
-# later steps place
+export SYNTH_LEF = $(BUILD)/kit/sg13g2_tech.lef $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# cells that the flow bars, the scan flops, latches and delay cells that
+# later steps place, and the cells that the kit update banned
 export SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
-	sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn*
+	sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* \
+	$(shell sed '/^\#/d' kit/banned_cells.txt)
 
 # $(call synthesize,level,netlist,report folder,package)
 define synthesize
