@@ -2,6 +2,7 @@ BUILD := $(abspath build)
 RTL := rtl/router_pkg.sv $(filter-out rtl/router_pkg.sv,$(wildcard rtl/*.sv))
 
 include tools/tools.mk
+include kit/kit.mk
 
 .PHONY: synth synth-quadrant synth-spike_router
 synth: synth-quadrant synth-spike_router
@@ -17,8 +18,11 @@ $(BUILD)/stamps/%.sha: always
 	sha256sum $(STAMP_INPUTS_$*) > $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-STAMP_INPUTS_synth-quadrant = $(RTL) constraints/quadrant.sdc tools/synth.tcl tools/tools.mk
-STAMP_INPUTS_synth-spike_router = $(RTL) constraints/spike_router.sdc tools/synth.tcl tools/tools.mk
+# synthesis reads the updated kit's Liberty and technology LEF
+SYNTH_KIT_FILES = $(CELL_SLOW_LIBERTY) $(BUILD)/kit/sg13g2_tech.lef kit/banned_cells.txt
+STAMP_INPUTS_synth-quadrant = $(RTL) constraints/quadrant.sdc tools/synth.tcl tools/tools.mk $(SYNTH_KIT_FILES)
+STAMP_INPUTS_synth-spike_router = $(RTL) constraints/spike_router.sdc tools/synth.tcl tools/tools.mk $(SYNTH_KIT_FILES)
+$(BUILD)/stamps/synth-quadrant.sha $(BUILD)/stamps/synth-spike_router.sha: $(KIT_FILES)
 STAMP_INPUTS_sdc-quadrant = constraints/quadrant.sdc
 STAMP_INPUTS_sdc-spike_router = constraints/spike_router.sdc
 
@@ -41,7 +45,7 @@ synth-slots-%: $(BUILD)/synth/slots-%/router_pkg.sv
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/scan_shift.mk scripts/measure.mk scripts/flat_timing.mk
-include eco/kit.mk eco/eco.mk
+include eco/eco.mk
 include scripts/placement_case.mk scripts/antenna.mk scripts/handoff.mk scripts/mutant_proofs.mk
 include scripts/unit_properties_store.mk
 include scripts/layout_equivalence.mk

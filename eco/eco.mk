@@ -33,7 +33,7 @@ ECO_QUADRANT_VIEWS = $(ECO_BUILD)/quadrant/quadrant.lef $(ECO_BUILD)/quadrant/fi
 ECO_VIEWS_quadrant =
 ECO_VIEWS_spike_router = $(ECO_QUADRANT_VIEWS)
 
-ECO_SCRIPTS = $(ECO_DIR)/eco.mk $(ECO_DIR)/round.tcl $(ECO_DIR)/kit/banned_cells.txt $(ECO_ROOT)/flow/spef_corner.py \
+ECO_SCRIPTS = $(ECO_DIR)/eco.mk $(ECO_DIR)/round.tcl $(ECO_ROOT)/kit/banned_cells.txt $(ECO_ROOT)/flow/spef_corner.py \
 	$(ECO_ROOT)/tools/flow_tools.mk
 
 # $(call eco_round,level,start,result,swap,work)
@@ -42,7 +42,7 @@ mkdir -p $(5) $(dir $(3))
 ECO_LIBS_SLOW="$(call eco_libs_$(1),slow)" ECO_LIBS_FAST="$(call eco_libs_$(1),fast)" \
 ECO_START=$(2) ECO_RESULT=$(3) ECO_SWAP=$(4) ECO_WORK=$(5) ECO_THREADS=$(ECO_THREADS_$(1)) \
 ECO_SET_RC=$(ECO_KIT)/setRC.tcl ECO_RULES=$(ECO_KIT)/IHP_rcx_patterns.rules \
-ECO_BANNED=$(ECO_DIR)/kit/banned_cells.txt ECO_SPEF_CORNER=$(ECO_ROOT)/flow/spef_corner.py \
+ECO_BANNED=$(ECO_ROOT)/kit/banned_cells.txt ECO_SPEF_CORNER=$(ECO_ROOT)/flow/spef_corner.py \
 ECO_SDC=$(ECO_ROOT)/constraints/$(1).sdc ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_HOLD_MARGIN=0.1 \
 ECO_FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
 	$(PNR_EXE) -exit -no_init -no_splash -threads $(ECO_THREADS_$(1)) $(ECO_DIR)/round.tcl > $(5)/round.log 2>&1 \
@@ -120,9 +120,6 @@ $(ECO_BUILD)/quadrant/quadrant.lef: $(call eco_results,quadrant)/6_final.odb
 quadrant-eco-views: $(ECO_QUADRANT_VIEWS)
 eco: eco-quadrant quadrant-eco-views eco-spike_router
 
-# the updated kit, written when its script changes
-$(ECO_KIT_FILES) &: $(ECO_DIR)/kit/kit_update.py
-	$(MAKE) --no-print-directory kit-update
 
 # own checks of the ECO's databases: no banned cell in the netlist or the
 # database, and every macro where the start had it
@@ -131,7 +128,7 @@ ECO_MACROS_spike_router = quadrant RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P
 
 # $(call eco_check,level,netlist,def,start def,report)
 define eco_check
-python3 $(ECO_DIR)/check.py --banned $(ECO_DIR)/kit/banned_cells.txt --netlist $(2) --def $(3) \
+python3 $(ECO_DIR)/check.py --banned $(ECO_ROOT)/kit/banned_cells.txt --netlist $(2) --def $(3) \
 	--start-def $(4) --macros $(ECO_MACROS_$(1)) > $(5); status=$$?; cat $(5); exit $$status
 endef
 

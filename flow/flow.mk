@@ -5,9 +5,15 @@ include $(FLOW_ROOT)/tools/flow_tools.mk
 
 export NUM_CORES ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
-PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-CELL_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+
+# every stage reads the updated kit: its Liberty, and a run-time copy of the
+# flow's platform with the updated routing RC, technology LEF and extraction
+# rules (make kit-update)
+CELL_LIB_DIR = $(FLOW_BUILD)/kit
+PLATFORM_DIR = $(FLOW_BUILD)/kit/ihp-sg13g2
+FLOW_KIT_FILES = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(CELL_LIB_DIR)/sg13g2_stdcell_$(corner).lib) \
+	$(CELL_LIB_DIR)/setRC.tcl $(CELL_LIB_DIR)/IHP_rcx_patterns.rules $(CELL_LIB_DIR)/sg13g2_tech.lef
 
 QUADRANT_NETLIST ?= $(FLOW_BUILD)/quadrant/synth.v
 QUADRANT_SDC ?= $(FLOW_BUILD)/quadrant/synth.sdc
@@ -15,8 +21,13 @@ TOP_NETLIST ?= $(FLOW_BUILD)/spike_router/synth.v
 TOP_SDC ?= $(FLOW_BUILD)/spike_router/synth.sdc
 
 # outline: utilizations, aspect, channel, port strips, halos, the SRAM row's
-# central gap and the routing channel between the row and the north quadrants
+# central gap and the routing channel between the row and the north quadrants.
+# The outline is frozen at the one that these gave on the kit before its
+# update (release 1.1), and the script reports the utilization that the
+# updated kit's netlists give inside it.
+OUTLINE_FROZEN = 1320.000 570.780 2669.760 1670.760
 OUTLINE_ARGS = \
+	--frozen $(OUTLINE_FROZEN) \
 	--quadrant-utilization 0.53 \
 	--top-utilization 0.52 \
 	--aspect 1.6 \
@@ -29,7 +40,7 @@ OUTLINE_ARGS = \
 	--top-margin 4.8 3.78
 
 $(FLOW_BUILD)/quadrant/outline.mk $(FLOW_BUILD)/spike_router/outline.mk &: \
-		$(QUADRANT_NETLIST) $(TOP_NETLIST) $(FLOW_DIR)/outline.py $(FLOW_DIR)/flow.mk
+		$(QUADRANT_NETLIST) $(TOP_NETLIST) $(FLOW_DIR)/outline.py $(FLOW_DIR)/flow.mk $(FLOW_KIT_FILES)
 	python3 $(FLOW_DIR)/outline.py $(OUTLINE_ARGS) \
 		--quadrant-netlist $(QUADRANT_NETLIST) \
 		--top-netlist $(TOP_NETLIST) \
@@ -75,7 +86,9 @@ $(1)_ORFS = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
 	WORK_HOME=$$(FLOW_BUILD)/$(1)/orfs \
 	FLOW_BUILD=$$(FLOW_BUILD) \
 	SYNTH_NETLIST_FILES=$(2) \
-	SDC_FILE=$(3)
+	SDC_FILE=$(3) \
+	PLATFORM_DIR=$$(PLATFORM_DIR) \
+	RCX_RULES=$$(CELL_LIB_DIR)/IHP_rcx_patterns.rules
 $(1)_RESULTS = $$(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 $(1)_SCRIPTS = $$(FLOW_DIR)/$(1)/config.mk $$(addprefix $$(FLOW_DIR)/$(1)/,macros.tcl pins.tcl pdn.tcl) \
 	$$(addprefix $$(FLOW_DIR)/common/,$$(PLACE_SCRIPTS))
@@ -84,7 +97,7 @@ $(1)_SCRIPTS = $$(FLOW_DIR)/$(1)/config.mk $$(addprefix $$(FLOW_DIR)/$(1)/,macro
 # stamp rule dates anew only when that content changes, so that a fresh
 # checkout or an unchanged netlist redoes nothing.
 STAMP_INPUTS_flow-$(1)-synth = $(2) $(3) $(4)
-STAMP_INPUTS_flow-$(1)-floorplan = $$(FLOW_BUILD)/$(1)/outline.mk $$($(1)_SCRIPTS)
+STAMP_INPUTS_flow-$(1)-floorplan = $$(FLOW_BUILD)/$(1)/outline.mk $$($(1)_SCRIPTS) $$(FLOW_KIT_FILES)
 STAMP_INPUTS_flow-$(1)-cts = $$(FLOW_DIR)/common/cts_repair.tcl $$(FLOW_ROOT)/tools/flow_tools.mk
 STAMP_INPUTS_flow-$(1)-grt = $$(FLOW_DIR)/common/route_layers.tcl $$(FLOW_DIR)/common/grt_repair.tcl $$(wildcard $$(FLOW_DIR)/$(1)/global_route.tcl)
 STAMP_INPUTS_flow-$(1)-route = $$(FLOW_DIR)/common/decap.tcl $$(FLOW_DIR)/common/route_repair.tcl $$(FLOW_DIR)/spef_corner.py

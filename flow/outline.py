@@ -133,6 +133,8 @@ def main():
     parser.add_argument("--top-margin", type=float, nargs=2, required=True)
     parser.add_argument("--quadrant-out", required=True)
     parser.add_argument("--top-out", required=True)
+    parser.add_argument("--frozen", type=float, nargs=4, metavar=("QUADRANT_WIDTH", "QUADRANT_HEIGHT", "DIE_WIDTH", "DIE_HEIGHT"),
+                        help="keep this outline and report the utilization that it gives")
     args = parser.parse_args()
 
     areas = liberty_areas(args.liberty)
@@ -184,6 +186,15 @@ def main():
     else:
         die_height = (top_free_area + 4 * quadrant_width * quadrant_height) / (die_width - 2 * edge) + 2 * edge_y
     die_height = snap(die_height - 2 * edge_y, ROW_HEIGHT, math.ceil) + 2 * edge_y
+    sized = {"sized_quadrant_die": f"{quadrant_width:.3f} {quadrant_height:.3f}",
+             "sized_top_die": f"{die_width:.3f} {die_height:.3f}"}
+    if args.frozen:
+        quadrant_width, quadrant_height, die_width, die_height = args.frozen
+        core_width = quadrant_width - 2 * margin_x
+        core_height = quadrant_height - 2 * margin_y
+        if abs(die_width - (2 * quadrant_width + channel + 2 * edge)) > 1e-3:
+            raise SystemExit(f"outline: a die of {die_width:.3f} um does not hold two quadrants of {quadrant_width:.3f} um and the channel")
+        row_bound = die_width > args.aspect * high + 1e-6
     spine_height = die_height - 2 * args.strip - 2 * quadrant_height
     free = (die_width - 2 * edge) * (die_height - 2 * edge_y) - 4 * quadrant_width * quadrant_height
 
@@ -205,6 +216,9 @@ def main():
         "top_utilization": (top["cells"] + top["macros"]) / free,
         "aspect": die_width / die_height, "row_bound": int(row_bound), "spine_height": spine_height,
     }
+    if args.frozen:
+        figures["frozen"] = 1
+        figures.update(sized)
 
     quadrant_lines = [
         f"export DIE_AREA = 0 0 {quadrant_width:.3f} {quadrant_height:.3f}",

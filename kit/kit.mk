@@ -1,13 +1,22 @@
 KIT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 KIT_BUILD ?= $(KIT_ROOT)/build/kit
 KIT_BAD = $(KIT_BUILD)_bad
-KIT_SCRIPTS = $(KIT_ROOT)/eco/kit
+KIT_SCRIPTS = $(KIT_ROOT)/kit
 KIT_CASES = $(KIT_ROOT)/tests/cases/kit
 
 .PHONY: kit-update kit-lists kit-check kit-check-bad
 
-# updated Liberty, routing RC, technology LEF and extraction rules
+# updated Liberty, routing RC, technology LEF and extraction rules, and a
+# run-time copy of the flow's platform that reads them
+KIT_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+KIT_FILES = $(foreach corner,$(KIT_CORNERS),$(KIT_BUILD)/sg13g2_stdcell_$(corner).lib $(KIT_BUILD)/platform/sg13g2_stdcell_$(corner).lib) \
+	$(KIT_BUILD)/setRC.tcl $(KIT_BUILD)/IHP_rcx_patterns.rules $(KIT_BUILD)/sg13g2_tech.lef $(KIT_BUILD)/ihp-sg13g2/config.mk
+KIT_PLATFORM = $(KIT_BUILD)/ihp-sg13g2
+
 kit-update:
+	python3 $(KIT_SCRIPTS)/kit_update.py views --out $(KIT_BUILD)
+
+$(KIT_FILES) &: $(KIT_SCRIPTS)/kit_update.py
 	python3 $(KIT_SCRIPTS)/kit_update.py views --out $(KIT_BUILD)
 
 # the committed banned list and replacement table, derived anew

@@ -42,7 +42,7 @@ RULE_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "T
 
 DONT_USE_LINE = "    dont_use : true ;"
 
-GENERATOR = "eco/kit/kit_update.py"
+GENERATOR = "kit/kit_update.py"
 
 
 class KitError(Exception):
@@ -646,6 +646,35 @@ def update_views(out):
     print(f"{out / 'sg13g2_tech.lef'}: {count} capacitances scaled")
     count = update_rules(PLATFORM / "IHP_rcx_patterns.rules", out / "IHP_rcx_patterns.rules")
     print(f"{out / 'IHP_rcx_patterns.rules'}: {count} capacitances scaled")
+    write_platform(out)
+
+
+# a run-time platform for the flow: the stock one, with the updated Liberty,
+# routing RC, technology LEF and extraction rules in place of its own
+def write_platform(out):
+    platform = out / "ihp-sg13g2"
+    if platform.exists():
+        for path in sorted(platform.rglob("*"), reverse=True):
+            path.rmdir() if path.is_dir() and not path.is_symlink() else path.unlink()
+        platform.rmdir()
+    replaced = {
+        Path("setRC.tcl"): out / "setRC.tcl",
+        Path("IHP_rcx_patterns.rules"): out / "IHP_rcx_patterns.rules",
+        Path("rcx_patterns.rules"): out / "IHP_rcx_patterns.rules",
+        Path("lef/sg13g2_tech.lef"): out / "sg13g2_tech.lef",
+    }
+    for corner in CORNERS:
+        name = f"sg13g2_stdcell_{corner}.lib"
+        replaced[Path("lib") / name] = out / LIBERTY_SOURCES["platform"][1] / name
+    for folder in ("", "lef", "lib"):
+        (platform / folder).mkdir(parents=True, exist_ok=True)
+        for entry in sorted((PLATFORM / folder).iterdir()):
+            relative = entry.relative_to(PLATFORM)
+            if folder == "" and relative.name in ("lef", "lib"):
+                continue
+            target = replaced.get(relative, entry)
+            (platform / relative).symlink_to(target.resolve())
+    print(f"{platform}: stock platform with {len(replaced)} updated files")
 
 
 def main():

@@ -195,9 +195,9 @@ $$(HANDOFF_WORK)/ports_$(1).txt: $(foreach stage,$(HANDOFF_STAGES_$(1)),$(call H
 	mv $$@.tmp $$@
 
 $$(HANDOFF_WORK)/cells_$(1).txt: $(foreach stage,$(HANDOFF_STAGES_$(1)),$$(HANDOFF)/$(stage)/$(1)/$(1).v) \
-		$$(HANDOFF_ROOT)/eco/kit/banned_cells.txt $$(HANDOFF_SCRIPT)
+		$$(HANDOFF_ROOT)/kit/banned_cells.txt $$(HANDOFF_SCRIPT)
 	mkdir -p $$(@D)
-	python3 $$(HANDOFF_SCRIPT) cells --banned $$(HANDOFF_ROOT)/eco/kit/banned_cells.txt $$(filter %.v,$$^) > $$@.tmp
+	python3 $$(HANDOFF_SCRIPT) cells --banned $$(HANDOFF_ROOT)/kit/banned_cells.txt $$(filter %.v,$$^) > $$@.tmp
 	mv $$@.tmp $$@
 
 HANDOFF_REPORTS += $$(HANDOFF_WORK)/ports_$(1).txt $$(HANDOFF_WORK)/cells_$(1).txt

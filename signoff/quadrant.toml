@@ -5,3 +5,19 @@ design = "designs/quadrant.json"
 synth = "build/quadrant/synth.v"
 def = "build/quadrant/final.def"
 gds = "build/quadrant/final.gds"
+
+# the updated kit's Liberty and extraction rules at each corner
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "build/kit/sg13g2_stdcell_slow_1p08V_125C.lib"
+rcx = "build/kit/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "build/kit/sg13g2_stdcell_typ_1p20V_25C.lib"
+rcx = "build/kit/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "build/kit/sg13g2_stdcell_fast_1p32V_m40C.lib"
+rcx = "build/kit/IHP_rcx_patterns.rules"

@@ -6,6 +6,22 @@ synth = "build/spike_router/synth.v"
 def = "build/spike_router/final.def"
 gds = "build/spike_router/final.gds"
 
+# the updated kit's Liberty and extraction rules at each corner
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "build/kit/sg13g2_stdcell_slow_1p08V_125C.lib"
+rcx = "build/kit/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "build/kit/sg13g2_stdcell_typ_1p20V_25C.lib"
+rcx = "build/kit/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "build/kit/sg13g2_stdcell_fast_1p32V_m40C.lib"
+rcx = "build/kit/IHP_rcx_patterns.rules"
+
 [[macro]]
 name = "quadrant"
 lef = "build/quadrant/quadrant.lef"

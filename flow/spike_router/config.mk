@@ -27,9 +27,9 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ
 	$(VIEWS)/quadrant_typ.lib
 export CORNERS = slow fast
 
-# standard cells from the kit's own Liberty (revision 0.1.4), which synthesis
-# and sign-off read too
-KIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
+# standard cells from the updated copy of the kit's own Liberty (revision
+# 0.1.4), which synthesis and sign-off read too
+KIT_CELLS = $(FLOW_BUILD)/kit/sg13g2_stdcell
 export SLOW_LIB_FILES = $(KIT_CELLS)_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 export FAST_LIB_FILES = $(KIT_CELLS)_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 export TYP_LIB_FILES = $(KIT_CELLS)_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
