@@ -45,6 +45,11 @@ if {![info exists ::env(SDC_SKIP_DRIVERS)]} {
 }
 set_load 0.020 [all_outputs]
 
+# The links and scan outputs drive the spine's wires, which reached 305 fF at
+# the slow corner on the updated kit, past a 300 fF drive-1 buffer's limit,
+# and the top's repair cannot buffer a net that a partition pin drives.
+set_load 0.150 [get_ports {up_valid up_data* down_credit quad_ready quad_phase pool_overflow scan_out*}]
+
 set outside [at_mean_arrival clk]
 
 # core ports on the outer edge

@@ -259,6 +259,25 @@ set enable [$block findNet $::env(SCAN_ENABLE_PORT)]
 if {$clock eq "NULL" || $enable eq "NULL"} {
   error "spares: no net $::env(SPARE_CLOCK) or $::env(SCAN_ENABLE_PORT)"
 }
+# The spare flops hang on a branch of their own behind one gate, closed by a
+# tie cell, so that they take no clock edge until a fix ties the gate open.
+# The gate's test input opens it while the chains shift.
+set spare_gate [odb::dbInst_create $block [$db findMaster sg13g2_slgcp_1] spare_clock_gate]
+set spare_tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] spare_clock_gate_tie]
+set spare_enable [odb::dbNet_create $block spare_clock_enable]
+set spare_clock [odb::dbNet_create $block spare_clock]
+[$spare_gate findITerm CLK] connect $clock
+[$spare_gate findITerm SCE] connect $enable
+[$spare_gate findITerm GATE] connect $spare_enable
+[$spare_gate findITerm GCLK] connect $spare_clock
+[$spare_tie findITerm L_LO] connect $spare_enable
+foreach inst [list $spare_gate $spare_tie] {
+  $inst setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]
+  $inst setPlacementStatus PLACED
+}
+$spare_tie setDoNotTouch 1
+$spare_enable setDoNotTouch 1
+
 set shifts {}
 foreach group $placed {
   lassign $group tag x y orients distance region_group layout
@@ -284,7 +303,7 @@ foreach group $placed {
         tielo { [$inst findITerm L_LO] connect $low }
         tiehi { [$inst findITerm L_HI] connect $high }
         flop {
-          [$inst findITerm CLK] connect $clock
+          [$inst findITerm CLK] connect $spare_clock
           [$inst findITerm D] connect $low
           [$inst findITerm RESET_B] connect $high
           [$inst findITerm SCE] connect $enable
@@ -320,6 +339,8 @@ foreach row $spare_layout {
 }
 set strip_groups [llength [lsearch -all -index 6 -not -exact $placed {}]]
 set grid_groups [expr {[llength $placed] - $strip_groups}]
+puts [format "spares: the spare flops' clock gate and its tie, %.0f um2" \
+  [expr {[flow_area [$spare_gate getMaster]] + [flow_area [$spare_tie getMaster]]}]]
 puts [format "spares: %d groups of %d cells on a grid of %d by %d squares of %.2f by %.2f um, %.0f um2" \
   $grid_groups $cells $columns $grid_rows $pitch_x $pitch_y [expr {$grid_groups * $group_area}]]
 if {$strip_groups} {
