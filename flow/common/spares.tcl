@@ -259,24 +259,38 @@ set enable [$block findNet $::env(SCAN_ENABLE_PORT)]
 if {$clock eq "NULL" || $enable eq "NULL"} {
   error "spares: no net $::env(SPARE_CLOCK) or $::env(SCAN_ENABLE_PORT)"
 }
-# The spare flops hang on a branch of their own behind one gate, closed by a
-# tie cell, so that they take no clock edge until a fix ties the gate open.
-# The gate's test input opens it while the chains shift.
+# The spare flops hang on a branch of their own behind one gate, so that
+# they take no clock edge until a fix ties the gate open. Its enable is a flop
+# that loads a tied 0 in every cycle, not a tie cell, because timing would
+# take a tied enable as a stopped clock and leave the spares' scan paths
+# untimed; after power-up it may open the gate for one edge. The gate's test
+# input opens it while the chains shift.
 set spare_gate [odb::dbInst_create $block [$db findMaster sg13g2_slgcp_1] spare_clock_gate]
-set spare_tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] spare_clock_gate_tie]
+set spare_hold [odb::dbInst_create $block [$db findMaster sg13g2_sdfrbpq_2] spare_clock_enable_reg]
+set spare_tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] spare_clock_enable_tie]
+set spare_high_tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] spare_clock_enable_high_tie]
+set spare_high [odb::dbNet_create $block spare_clock_enable_high]
 set spare_enable [odb::dbNet_create $block spare_clock_enable]
+set spare_data [odb::dbNet_create $block spare_clock_enable_data]
 set spare_clock [odb::dbNet_create $block spare_clock]
 [$spare_gate findITerm CLK] connect $clock
 [$spare_gate findITerm SCE] connect $enable
 [$spare_gate findITerm GATE] connect $spare_enable
 [$spare_gate findITerm GCLK] connect $spare_clock
-[$spare_tie findITerm L_LO] connect $spare_enable
-foreach inst [list $spare_gate $spare_tie] {
+[$spare_hold findITerm CLK] connect $clock
+[$spare_hold findITerm D] connect $spare_data
+[$spare_hold findITerm RESET_B] connect $spare_high
+[$spare_high_tie findITerm L_HI] connect $spare_high
+[$spare_hold findITerm SCE] connect $enable
+[$spare_hold findITerm Q] connect $spare_enable
+[$spare_tie findITerm L_LO] connect $spare_data
+foreach inst [list $spare_gate $spare_hold $spare_tie $spare_high_tie] {
   $inst setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]
   $inst setPlacementStatus PLACED
 }
-$spare_tie setDoNotTouch 1
-$spare_enable setDoNotTouch 1
+foreach item [list $spare_tie $spare_high_tie $spare_data $spare_high] {
+  $item setDoNotTouch 1
+}
 
 set shifts {}
 foreach group $placed {
@@ -339,8 +353,9 @@ foreach row $spare_layout {
 }
 set strip_groups [llength [lsearch -all -index 6 -not -exact $placed {}]]
 set grid_groups [expr {[llength $placed] - $strip_groups}]
-puts [format "spares: the spare flops' clock gate and its tie, %.0f um2" \
-  [expr {[flow_area [$spare_gate getMaster]] + [flow_area [$spare_tie getMaster]]}]]
+puts [format "spares: the spare flops' clock gate, its enable flop and ties, %.0f um2" \
+  [expr {[flow_area [$spare_gate getMaster]] + [flow_area [$spare_hold getMaster]] + [flow_area [$spare_tie getMaster]]
+         + [flow_area [$spare_high_tie getMaster]]}]]
 puts [format "spares: %d groups of %d cells on a grid of %d by %d squares of %.2f by %.2f um, %.0f um2" \
   $grid_groups $cells $columns $grid_rows $pitch_x $pitch_y [expr {$grid_groups * $group_area}]]
 if {$strip_groups} {
