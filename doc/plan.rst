@@ -406,6 +406,119 @@ quadrant after it. The idle and DMA points take one tick of warm-up and one
 tick of window. Energy per tick is taken from one more point, idle with a
 tick of 1,150 cycles (10 us) and a window of 20 ticks.
 
+Power targets
+~~~~~~~~~~~~~
+
+Release 1.2 drew 41.79 mW at idle against 85.87 mW at full rate (record
+``power-1``), because its clock network never stops: at idle the top's tree
+and always-clocked register clock pins drew 16.5 mW and each quadrant's clock
+network 6.2 mW. The block's modules spend most of their life idle, so release
+1.3 adds the targets below to those of the mission, which all stand. The
+function, the ports, the register map and the port timing do not change, and
+the testbench is locked before the change.
+
+.. list-table:: Targets of release 1.3 (typical corner, 1 ms tick)
+   :header-rows: 1
+   :widths: 44 22 34
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Idle power, whole block
+     - 41.79 mW
+     - at most 12 mW
+   * - Sparse points, low and high
+     - 41.47 and 41.36 mW
+     - at most 12 mW each
+   * - DMA alone
+     - 47.27 mW
+     - at most 21 mW
+   * - Full-rate window
+     - 85.87 mW
+     - no higher
+   * - Sign-off ``power_mw`` on the workload (top with its quadrants; quadrant)
+     - 64.04 and 9.38 mW
+     - no higher
+   * - Register clock pins behind a clock gate
+     - top 22%, quadrant 77%
+     - at least 95% at each level, every other register listed with its reason
+   * - Cell area, fill and decap left out (quadrant; top)
+     - 268,983 and 343,221 um2
+     - no larger
+   * - Banned cells of the kit update
+     - 0 after the ECO
+     - 0, from synthesis on
+   * - Spare area, the spare branch's gate included
+     - 
+     - within 3% of release 1.2's cell area: 8,069 and 10,297 um2
+
+The idle target leaves the block about a quarter of its release 1.2 figure.
+The DMA target is the idle target plus the 5.5 mW that the DMA bus's random
+words drew over idle in release 1.2 (47.27 less 41.79 mW) and a margin of
+3.5 mW for the pass-through's clock, which must run while the bus changes.
+
+Idle budget by gate level
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A leaf gate stops its registers' clock pins and the tree below it, but not the
+tree between the clock port and the gate. Record ``power-1`` puts the top's
+tree at 5.68 mW and each quadrant's at 2.88 mW at idle, about a quarter of
+the 27.9 mW that its recovery list gives the registers clocked in every
+cycle. Leaf gates alone would therefore leave about 7 mW of tree running at
+idle, with the gates' own clock pins and the always-on registers on top, and
+the 12 mW target needs gates at the branch of each unit or quadrant that stop
+the tree above the leaves. The budget below is set before the change, from
+the per-register and per-sink figures of ``power-1`` (a register's clock pin
+about 4.6 uW and a tree sink about 1.9 uW at 115 MHz).
+
+.. list-table:: Idle budget, whole block, typical corner (mW)
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Part
+     - Release 1.2
+     - Budget
+   * - Top: tree from the ports to the branch gates, quadrant pins and SRAMs
+     - 5.68 (whole tree)
+     - 1.5
+   * - Top: registers that must count or synchronize (tick timer, cycle
+       counter, reset and crossing synchronizers, look-ahead flops), with
+       their tree share
+     - 10.79 (every ungated register)
+     - 1.5
+   * - Top: clock gates' own clock pins
+     - 0.06
+     - 0.3
+   * - Top: DMA pass-through with a quiet bus
+     - 2.44 (in the lines above)
+     - 0.2
+   * - Quadrants: tree to each quadrant's branch gates, four quadrants
+     - 11.52
+     - 2.0
+   * - Quadrants: registers left clocked, with their tree share
+     - 11.96
+     - 1.0
+   * - Quadrants: clock gates' own clock pins
+     - 1.28
+     - 0.8
+   * - SRAM clock pins, gated with their accesses
+     - 0.44
+     - 0.1
+   * - Spare flops, on a gated branch of their own
+     - 0.98 (in the lines above)
+     - 0.1
+   * - Logic, other register power and leakage
+     - 0.06
+     - 0.5
+   * - Total
+     - 41.79
+     - 8.0
+
+The margin of about 4 mW to the target covers the enable logic, the registers
+that a branch gate opens for in a tick's few busy cycles, and the tree
+buffers that the clock tree builder adds between a branch gate and its
+leaves.
+
 Verification
 ------------
 
