@@ -21,3 +21,13 @@ rcx = "build/kit/IHP_rcx_patterns.rules"
 name = "fast_1p32V_m40C"
 lib = "build/kit/sg13g2_stdcell_fast_1p32V_m40C.lib"
 rcx = "build/kit/IHP_rcx_patterns.rules"
+
+# release 1.3: no more power on the workload and no more cell area than
+# release 1.2 after the kit-update ECO
+[[goal]]
+figure = "power_mw"
+max = 9.38
+
+[[goal]]
+figure = "cell_area_um2"
+max = 268983

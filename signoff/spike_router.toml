@@ -27,3 +27,13 @@ name = "quadrant"
 lef = "build/quadrant/quadrant.lef"
 gds = "build/quadrant/final.gds"
 lib = { slow = "build/quadrant/quadrant_slow.lib", typical = "build/quadrant/quadrant_typ.lib", fast = "build/quadrant/quadrant_fast.lib" }
+
+# release 1.3: no more power on the workload and no more cell area than
+# release 1.2 after the kit-update ECO
+[[goal]]
+figure = "power_mw"
+max = 64.04
+
+[[goal]]
+figure = "cell_area_um2"
+max = 343221
