@@ -41,7 +41,10 @@ proc flow_clock_port {iterm} {
   return ""
 }
 
-# the first stage of a synchronizer takes its data from a port or from another clock
+# the first stage of a synchronizer takes its data from another clock; every
+# data port of both levels is timed on its clock, so a flop that a port feeds
+# directly (a register without a hold multiplexer, behind a clock gate) is no
+# synchronizer
 proc flow_data_source {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -78,9 +81,7 @@ foreach inst [$block getInsts] {
 set first_stage {}
 foreach inst $flops {
   lassign [flow_data_source [$inst findITerm D]] kind source
-  if {$kind eq "port" && ![dict exists $clock_of_port $source]} {
-    dict set first_stage $inst 1
-  } elseif {$kind eq "inst" && [dict exists $clock_of $source] && [dict get $clock_of $source] ne [dict get $clock_of $inst]} {
+  if {$kind eq "inst" && [dict exists $clock_of $source] && [dict get $clock_of $source] ne [dict get $clock_of $inst]} {
     dict set first_stage $inst 1
   }
 }
