@@ -45,14 +45,12 @@ synth-slots-%: $(BUILD)/synth/slots-%/router_pkg.sv
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/scan_shift.mk scripts/measure.mk scripts/flat_timing.mk
-include eco/eco.mk
 include scripts/placement_case.mk scripts/antenna.mk scripts/handoff.mk scripts/mutant_proofs.mk
 include scripts/unit_properties_store.mk
 include scripts/layout_equivalence.mk
-include scripts/layouts_kept.mk
 include scripts/unit_properties_tick.mk
 include scripts/power.mk
-include $(wildcard scripts/spares.mk) $(sort $(wildcard eco/fix/*.mk))
+include scripts/spares.mk
 
 # protocol models, run outside CI
 MODEL_BUILD = $(BUILD)/model
@@ -79,22 +77,21 @@ model-slot_store: models/slot_store.m
 ci:
 	scripts/ci.sh
 
-# every level from its netlist to GDS, its views, the kit-update ECO of each,
-# the hand-off views before and after it,
-# the whole sign-off of each level in both modes before and after the ECO,
-# quadrant first, and the project's own layout checks with their bad cases;
-# each sign-off run keeps its reports in a folder of its own
+# every level from its netlist to GDS on the updated kit, with its views and
+# hand-off, the whole sign-off of each level in both modes, quadrant first,
+# and the project's own layout checks with their bad cases; each sign-off run
+# keeps its reports in a folder of its own
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
-SIGNOFF_CONFIGS = quadrant spike_router quadrant_eco spike_router_eco spike_router_fix
+SIGNOFF_CONFIGS = quadrant spike_router
 .PHONY: signoff layouts own-checks
 layouts: quadrant-place spike_router-place quadrant-final quadrant-routed-report quadrant-views spike_router-final spike_router-routed-report \
-	spike_router-routed-picture eco fix-synth fix-tb fix handoff
+	spike_router-routed-picture handoff
 
 own-checks: layouts
-	$(MAKE) --no-print-directory -k legal-spike_router legal-eco-spike_router legal-fix placement-reader-case scan-shift measure flat-timing antenna-strict kit-check eco-own-checks handoff-check \
-		quadrant-bench mutant-proofs unit-properties-tick unit-properties-store unit-properties-store-free spare-check fix-registers fix-equivalence fix-unit fix-bench fix-report \
-		layouts-kept layout-equivalence
+	$(MAKE) --no-print-directory -k legal-spike_router placement-reader-case scan-shift measure flat-timing antenna-strict kit-check handoff-check \
+		quadrant-bench mutant-proofs unit-properties-tick unit-properties-store unit-properties-store-free spare-check \
+		layout-equivalence
 
 signoff: layouts
 	status=0; \

@@ -2,7 +2,8 @@ CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_BUILD ?= $(CHECKS_ROOT)/build/checks
 include $(CHECKS_ROOT)/tools/checks_tools.mk
 
-CHECK_PLATFORM = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
+# the flow's run-time platform, with the updated kit's technology LEF (make kit-update)
+CHECK_PLATFORM = $(CHECKS_ROOT)/build/kit/ihp-sg13g2
 CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef
 CHECK_CASES = $(CHECKS_ROOT)/tests/cases/floorplan
 
@@ -80,10 +81,9 @@ xcheck-bad: $(addprefix $(CHECKS_ROOT)/,$(XCHECK_RTL)) $(XCHECK_BENCH) $(CHECK_C
 	@echo "x-check fails on the RTL without the reg_ack reset as expected"
 
 .PHONY: checks-bad
-checks-bad: floorplan-check-bad xcheck-bad legal-bad scan-shift-bad measure-bad flat-timing-bad eco-check-bad kit-check-bad placement-reader-case-bad antenna-strict-bad \
-	handoff-check-bad handoff-readback-bad quadrant-bench-bad mutant-proofs-bad unit-properties-tick-bad unit-properties-store-bad spare-check-bad fix-rtl-bad fix-registers-bad fix-tb-bad \
-	fix-bench-bad fix-bench-parts-bad fix-splice-bad handoff-ports-bad layouts-kept-bad \
-	layout-equivalence-bad
+checks-bad: floorplan-check-bad xcheck-bad legal-bad scan-shift-bad measure-bad flat-timing-bad kit-check-bad placement-reader-case-bad \
+	antenna-strict-bad handoff-check-bad handoff-readback-bad handoff-ports-bad quadrant-bench-bad mutant-proofs-bad \
+	unit-properties-tick-bad unit-properties-store-bad spare-check-bad layout-equivalence-bad
 
 # Placement legality of a routed level's DEF, read by the router. This stands
 # in for the sign-off placement check at the top, whose reader stops on rows
@@ -100,19 +100,10 @@ LEGAL_LEFS="$(LEGAL_LEFS)" LEGAL_DEF=$(1) $(CHECK_LAYOUT) $(CHECK_LAYOUT_ARGS) $
 	grep -q "^LEGAL PASS" $(2) && exit $$status || exit 1
 endef
 
-.PHONY: legal-spike_router legal-eco-spike_router legal-fix legal-bad
+.PHONY: legal-spike_router legal-bad
 legal-spike_router:
 	mkdir -p $(CHECKS_BUILD)/legal
 	$(call legal_check,$(CHECKS_ROOT)/build/spike_router/final.def,$(CHECKS_BUILD)/legal/spike_router.log)
-
-# the same after the kit-update ECO and after the metal-only fix
-legal-eco-spike_router:
-	mkdir -p $(CHECKS_BUILD)/legal
-	$(call legal_check,$(CHECKS_ROOT)/build/eco/spike_router/final.def,$(CHECKS_BUILD)/legal/spike_router_eco.log)
-
-legal-fix:
-	mkdir -p $(CHECKS_BUILD)/legal
-	$(call legal_check,$(CHECKS_ROOT)/build/fix/spike_router/final.def,$(CHECKS_BUILD)/legal/spike_router_fix.log)
 
 # the top's DEF with one cell moved half a row up; passes when the check fails
 legal-bad:

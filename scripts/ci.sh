@@ -27,10 +27,6 @@ step() {
 step function-quadrant signoff run signoff/quadrant.toml --only lock,design,bench,coverage,mutants --out build/ci/function-quadrant -j 8
 step function-spike_router signoff run signoff/spike_router.toml --only lock,design,bench,coverage,mutants --out build/ci/function-spike_router -j 8
 step unit-benches make unit
-step fix-rtl make fix-rtl fix-rtl-bad fix-tb fix-tb-bad
-step fix-unit make fix-unit fix-bench
-step fix-bench-bad make fix-bench-bad
-step fix-synth make fix-synth fix-registers fix-registers-bad fix-equivalence
 step xcheck-rtl make xcheck-rtl
 step xcheck-bad make xcheck-bad
 step place-quadrant make quadrant-place
@@ -56,26 +52,15 @@ step measure-bad make measure-bad
 step flat-timing make flat-timing
 step flat-timing-bad make flat-timing-bad
 
-# the kit update, the ECO of both levels and its own checks
+# the kit update and the spares of both levels
 step kit-check make kit-check
 step kit-check-bad make kit-check-bad
-step eco make eco
-step eco-checks make -k eco-check eco-measure eco-flat-timing eco-scan-shift
-step eco-check-bad make eco-check-bad
-step spare-check make -k spare-check-quadrant spare-check-spike_router spare-check-eco-quadrant spare-check-eco-spike_router
+step spare-check make spare-check
 step spare-check-bad make spare-check-bad
 
-# the metal-only fix of the top on its spares, and its own checks
-# (the fixed top's sign-off reads the updated kit's Liberty)
-step fix-function signoff run signoff/spike_router_fix.toml --only lock,design,bench --out build/ci/function-spike_router_fix -j 8
-step fix make fix fix-timing
-step fix-checks make -k spare-check-fix fix-layout-equivalence fix-splice-bad
-step fix-frozen signoff run signoff/spike_router_fix.toml --only frozen --out build/ci/fix-frozen
-
-# every routed netlist against its RTL, and every DEF against release 1.1's
+# every routed netlist against its RTL
 step layout-equivalence make layout-equivalence
 step layout-equivalence-bad make layout-equivalence-bad
-step layouts-kept make spike_router-place layouts-kept layouts-kept-bad
 
 echo
 if [ "$failed" -gt 0 ]; then

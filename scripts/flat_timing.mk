@@ -2,16 +2,17 @@ FLAT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(FLAT_ROOT)/tools/flat_timing_tools.mk
 
 FLAT_BUILD ?= $(FLAT_ROOT)/build/flat_timing
-FLAT_PLATFORM = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
+FLAT_PLATFORM = $(FLAT_ROOT)/build/kit/ihp-sg13g2
 FLAT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 flat_results = $(FLAT_ROOT)/build/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 
-# the routed databases, their parasitics of each corner and the quadrant's
-# views; another layout (an ECO's) is timed by giving these and FLAT_BUILD
+# the routed databases, their parasitics of each corner, the quadrant's views
+# and the updated kit's cells (make kit-update); another layout is timed by
+# giving these and FLAT_BUILD
 FLAT_SOURCE_quadrant ?= $(call flat_results,quadrant)
 FLAT_SOURCE_spike_router ?= $(call flat_results,spike_router)
 FLAT_QUADRANT_VIEWS ?= $(FLAT_ROOT)/build/quadrant
-FLAT_CELL_LIBS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+FLAT_CELL_LIBS ?= $(FLAT_ROOT)/build/kit
 
 FLAT_QUADRANTS = u_quadrant_sw u_quadrant_se u_quadrant_nw u_quadrant_ne
 FLAT_VIEWS = flat top quadrant

@@ -4,6 +4,7 @@ HANDOFF = $(HANDOFF_ROOT)/build/handoff
 HANDOFF_WORK = $(HANDOFF_ROOT)/build/handoff_work
 HANDOFF_SCRIPT = $(HANDOFF_ROOT)/scripts/handoff.py
 HANDOFF_TCL = $(HANDOFF_ROOT)/flow/common/handoff.tcl
+HANDOFF_CASES = $(HANDOFF_ROOT)/tests/cases/handoff
 
 # one thread a session; the sessions are short and mostly serial
 HANDOFF_THREADS = 1
@@ -13,32 +14,21 @@ HANDOFF_LEVELS = quadrant spike_router
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
 
-# stages laid out at each level; the metal-only fix leaves the quadrant as the
-# ECO made it
-HANDOFF_STAGES_quadrant = pre_eco eco
-HANDOFF_STAGES_spike_router = pre_eco eco fix
+# one stage, the base layout of each level on the updated kit
+HANDOFF_STAGES_quadrant = base
+HANDOFF_STAGES_spike_router = base
 
-# where each stage's views come from
-HANDOFF_DB_pre_eco = $(HANDOFF_ROOT)/build/$(1)/orfs/results/ihp-sg13g2/$(1)/base
-HANDOFF_DB_eco = $(HANDOFF_ROOT)/build/$(1)/orfs/results/ihp-sg13g2/$(1)/eco
-HANDOFF_DB_fix = $(HANDOFF_ROOT)/build/fix/$(1)/orfs/results/ihp-sg13g2/$(1)/fix
-HANDOFF_GDS_pre_eco = $(HANDOFF_ROOT)/build/$(1)/final.gds
-HANDOFF_GDS_eco = $(HANDOFF_ROOT)/build/eco/$(1)/final.gds
-HANDOFF_GDS_fix = $(HANDOFF_ROOT)/build/fix/$(1)/final.gds
-HANDOFF_DEF_pre_eco = $(HANDOFF_ROOT)/build/$(1)/final.def
-HANDOFF_DEF_eco = $(HANDOFF_ROOT)/build/eco/$(1)/final.def
-HANDOFF_DEF_fix = $(HANDOFF_ROOT)/build/fix/$(1)/final.def
-HANDOFF_VIEWS_pre_eco = $(HANDOFF_ROOT)/build/quadrant
-HANDOFF_VIEWS_eco = $(HANDOFF_ROOT)/build/eco/quadrant
+# where the views come from
+HANDOFF_DB_base = $(HANDOFF_ROOT)/build/$(1)/orfs/results/ihp-sg13g2/$(1)/base
+HANDOFF_GDS_base = $(HANDOFF_ROOT)/build/$(1)/final.gds
+HANDOFF_DEF_base = $(HANDOFF_ROOT)/build/$(1)/final.def
+HANDOFF_VIEWS_base = $(HANDOFF_ROOT)/build/quadrant
 
 # the slow corner's cells and SRAMs, in which every SDC is written and read
-# back: the kit's cells before the ECO, and the updated kit's in the ECO and
-# the fix, as the layouts of each stage read them
+# back: the updated kit's cells, as the layouts read them
 HANDOFF_SRAMS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
 	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-HANDOFF_CELLS_pre_eco = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-HANDOFF_CELLS_eco = $(HANDOFF_ROOT)/build/kit/sg13g2_stdcell_slow_1p08V_125C.lib
-HANDOFF_CELLS_fix = $(HANDOFF_CELLS_eco)
+HANDOFF_CELLS_base = $(HANDOFF_ROOT)/build/kit/sg13g2_stdcell_slow_1p08V_125C.lib
 HANDOFF_BLOCKS_quadrant =
 HANDOFF_BLOCKS_spike_router = $(HANDOFF)/$(1)/quadrant/quadrant_slow.lib
 
@@ -128,74 +118,45 @@ endef
 
 $(foreach stage,$(HANDOFF_STAGES_spike_router),$(eval $(call HANDOFF_TOP_LEF,$(stage))))
 
-# Parasitics of each corner. The flow leaves no typical file before the ECO,
-# so that one is scaled here from the nominal extraction by the flow's own
-# script, and the flow's results stay as they are.
+# Parasitics of each corner. The flow leaves no typical file, so that one is
+# scaled here from the nominal extraction by the flow's own script, and the
+# flow's results stay as they are.
 define HANDOFF_SPEF
-$$(HANDOFF)/$(1)/$(2)/$(2)_%.spef: $$(call HANDOFF_DB_$(1),$(2))/6_final_%.spef
+$$(HANDOFF)/$(1)/$(2)/$(2)_typ.spef: $$(call HANDOFF_DB_$(1),$(2))/6_final.odb $$(HANDOFF_ROOT)/flow/spef_corner.py
+	mkdir -p $$(@D)
+	python3 $$(HANDOFF_ROOT)/flow/spef_corner.py $$(call HANDOFF_DB_$(1),$(2))/6_final.spef nom $$@.tmp
+	test -s $$@.tmp
+	mv $$@.tmp $$@
+
+$$(HANDOFF)/$(1)/$(2)/$(2)_slow.spef $$(HANDOFF)/$(1)/$(2)/$(2)_fast.spef: $$(HANDOFF)/$(1)/$(2)/$(2)_%.spef: \
+		$$(call HANDOFF_DB_$(1),$(2))/6_final_%.spef
 	mkdir -p $$(@D)
 	cp $$< $$@.tmp
 	test -s $$@.tmp
 	mv $$@.tmp $$@
 
-HANDOFF_ENTRIES += $$(foreach corner,$$(HANDOFF_CORNERS),$(1)|$(2)|spef|$$(corner)|$$(call HANDOFF_DB_$(1),$(2))/6_final_$$(corner).spef)
+HANDOFF_ENTRIES += $(1)|$(2)|spef|slow|$$(call HANDOFF_DB_$(1),$(2))/6_final_slow.spef \
+	$(1)|$(2)|spef|typ|$$(call HANDOFF_DB_$(1),$(2))/6_final.spef \
+	$(1)|$(2)|spef|fast|$$(call HANDOFF_DB_$(1),$(2))/6_final_fast.spef
 endef
 
-$(foreach level,$(HANDOFF_LEVELS),$(foreach stage,$(filter-out pre_eco,$(HANDOFF_STAGES_$(level))),\
-	$(eval $(call HANDOFF_SPEF,$(stage),$(level)))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach stage,$(HANDOFF_STAGES_$(level)),$(eval $(call HANDOFF_SPEF,$(stage),$(level)))))
 
-define HANDOFF_SPEF_PRE
-$$(HANDOFF)/pre_eco/$(1)/$(1)_typ.spef: $$(call HANDOFF_DB_pre_eco,$(1))/6_final.odb $$(HANDOFF_ROOT)/flow/spef_corner.py
-	mkdir -p $$(@D)
-	python3 $$(HANDOFF_ROOT)/flow/spef_corner.py $$(call HANDOFF_DB_pre_eco,$(1))/6_final.spef nom $$@.tmp
-	test -s $$@.tmp
-	mv $$@.tmp $$@
+# Ports by edge and layer from the DEF, every pin and the outline of the
+# delivered abstract against release 1.2's, and the banned cells in the
+# netlist. The pin table was written from release 1.2.2's hand-off abstracts,
+# whose three stages gave the same pins (make handoff-pin-table).
+HANDOFF_PIN_TABLE = $(HANDOFF_CASES)/pins-1.2.tsv
+HANDOFF_PINS = $(HANDOFF_ROOT)/scripts/pin_table.py
 
-$$(HANDOFF)/pre_eco/$(1)/$(1)_slow.spef $$(HANDOFF)/pre_eco/$(1)/$(1)_fast.spef: $$(HANDOFF)/pre_eco/$(1)/$(1)_%.spef: \
-		$$(call HANDOFF_DB_pre_eco,$(1))/6_final_%.spef
-	mkdir -p $$(@D)
-	cp $$< $$@.tmp
-	test -s $$@.tmp
-	mv $$@.tmp $$@
-
-HANDOFF_ENTRIES += pre_eco|$(1)|spef|slow|$$(call HANDOFF_DB_pre_eco,$(1))/6_final_slow.spef \
-	pre_eco|$(1)|spef|typ|$$(call HANDOFF_DB_pre_eco,$(1))/6_final.spef \
-	pre_eco|$(1)|spef|fast|$$(call HANDOFF_DB_pre_eco,$(1))/6_final_fast.spef
-endef
-
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call HANDOFF_SPEF_PRE,$(level))))
-
-# The fix leaves the quadrant as the ECO made it, so the quadrant's views of
-# that stage are copies of the ECO's delivered files. The fixed top's folder
-# then holds every view that the chip reads with it, and the manifest shows
-# the same hashes as the ECO's rows. Their SDC was read back in the ECO's stage.
-HANDOFF_FIX_QUADRANT = quadrant.gds quadrant.lef quadrant.v \
-	$(foreach corner,$(HANDOFF_CORNERS),quadrant_$(corner).spef quadrant_$(corner).lib) \
-	$(foreach mode,$(HANDOFF_MODES),quadrant_$(mode).sdc)
-
-$(addprefix $(HANDOFF)/fix/quadrant/,$(HANDOFF_FIX_QUADRANT)): $(HANDOFF)/fix/quadrant/%: $(HANDOFF)/eco/quadrant/%
-	mkdir -p $(@D)
-	cp $< $@.tmp
-	test -s $@.tmp
-	mv $@.tmp $@
-
-HANDOFF_FILES += $(addprefix $(HANDOFF)/fix/quadrant/,$(HANDOFF_FIX_QUADRANT))
-HANDOFF_ENTRIES += fix|quadrant|gds|-|$(HANDOFF)/eco/quadrant/quadrant.gds fix|quadrant|lef|-|$(HANDOFF)/eco/quadrant/quadrant.lef \
-	fix|quadrant|netlist|-|$(HANDOFF)/eco/quadrant/quadrant.v \
-	$(foreach corner,$(HANDOFF_CORNERS),fix|quadrant|spef|$(corner)|$(HANDOFF)/eco/quadrant/quadrant_$(corner).spef \
-		fix|quadrant|liberty|$(corner)|$(HANDOFF)/eco/quadrant/quadrant_$(corner).lib) \
-	$(foreach mode,$(HANDOFF_MODES),fix|quadrant|sdc|$(mode)|$(HANDOFF)/eco/quadrant/quadrant_$(mode).sdc)
-
-# ports by edge and layer from every stage's DEF, each stage's pins against
-# the stage before, and the banned cells in every stage's netlist
 define HANDOFF_REPORT
-$$(HANDOFF_WORK)/ports_$(1).txt: $(foreach stage,$(HANDOFF_STAGES_$(1)),$(call HANDOFF_DEF_$(stage),$(1))) $$(HANDOFF_SCRIPT)
+$$(HANDOFF_WORK)/ports_$(1).txt: $(call HANDOFF_DEF_base,$(1)) $$(HANDOFF)/base/$(1)/$(1).lef $$(HANDOFF_PIN_TABLE) $$(HANDOFF_SCRIPT) $$(HANDOFF_PINS)
 	mkdir -p $$(@D)
-	python3 $$(HANDOFF_SCRIPT) ports $$(filter %.def,$$^) > $$@.tmp || { cat $$@.tmp; exit 1; }
+	python3 $$(HANDOFF_SCRIPT) ports $(call HANDOFF_DEF_base,$(1)) > $$@.tmp || { cat $$@.tmp; exit 1; }
+	python3 $$(HANDOFF_PINS) compare --table $$(HANDOFF_PIN_TABLE) $$(HANDOFF)/base/$(1)/$(1).lef >> $$@.tmp || { cat $$@.tmp; exit 1; }
 	mv $$@.tmp $$@
 
-$$(HANDOFF_WORK)/cells_$(1).txt: $(foreach stage,$(HANDOFF_STAGES_$(1)),$$(HANDOFF)/$(stage)/$(1)/$(1).v) \
-		$$(HANDOFF_ROOT)/kit/banned_cells.txt $$(HANDOFF_SCRIPT)
+$$(HANDOFF_WORK)/cells_$(1).txt: $$(HANDOFF)/base/$(1)/$(1).v $$(HANDOFF_ROOT)/kit/banned_cells.txt $$(HANDOFF_SCRIPT)
 	mkdir -p $$(@D)
 	python3 $$(HANDOFF_SCRIPT) cells --banned $$(HANDOFF_ROOT)/kit/banned_cells.txt $$(filter %.v,$$^) > $$@.tmp
 	mv $$@.tmp $$@
@@ -221,7 +182,6 @@ handoff-check:
 
 # one view taken out of a linked copy of the folder; passes when the check
 # fails on exactly that view
-HANDOFF_CASES = $(HANDOFF_ROOT)/tests/cases/handoff
 HANDOFF_BAD = $(HANDOFF_WORK)/bad
 handoff-check-bad:
 	rm -rf $(HANDOFF_BAD)
@@ -236,25 +196,33 @@ HANDOFF_READBACK_BAD = $(HANDOFF_WORK)/readback_bad
 
 # the quadrant's written SDC with a port and a pin that the netlist lacks;
 # passes when the readback fails on exactly those two names
-handoff-readback-bad: $(pre_eco_quadrant_OUT)/quadrant_func.sdc $(pre_eco_quadrant_OUT)/quadrant.v \
-		$(pre_eco_quadrant_OUT)/quadrant_slow.spef
+handoff-readback-bad: $(base_quadrant_OUT)/quadrant_func.sdc $(base_quadrant_OUT)/quadrant.v \
+		$(base_quadrant_OUT)/quadrant_slow.spef
 	mkdir -p $(HANDOFF_READBACK_BAD)
 	cat $< $(HANDOFF_CASES)/unmatched.sdc > $(HANDOFF_READBACK_BAD)/quadrant_func.sdc
-	HANDOFF_TASK=readback HANDOFF_LIBS="$(pre_eco_quadrant_LIBS)" HANDOFF_NETLIST=$(pre_eco_quadrant_OUT)/quadrant.v \
-		HANDOFF_TOP=quadrant HANDOFF_SPEF=$(pre_eco_quadrant_OUT)/quadrant_slow.spef HANDOFF_SDC=$(HANDOFF_READBACK_BAD)/quadrant_func.sdc \
+	HANDOFF_TASK=readback HANDOFF_LIBS="$(base_quadrant_LIBS)" HANDOFF_NETLIST=$(base_quadrant_OUT)/quadrant.v \
+		HANDOFF_TOP=quadrant HANDOFF_SPEF=$(base_quadrant_OUT)/quadrant_slow.spef HANDOFF_SDC=$(HANDOFF_READBACK_BAD)/quadrant_func.sdc \
 		$(HANDOFF_SESSION) $(HANDOFF_TCL) > $(HANDOFF_READBACK_BAD)/readback.log 2>&1 || true
 	! python3 $(HANDOFF_SCRIPT) readback --allow $(HANDOFF_ALLOWED_WARNINGS) -- $(HANDOFF_READBACK_BAD)/readback.log > $(HANDOFF_READBACK_BAD)/readback.txt
 	grep "^FAIL unmatched" $(HANDOFF_READBACK_BAD)/readback.txt | diff - $(HANDOFF_CASES)/expected_readback.txt
 	@echo "readback fails on the two unmatched names, as expected"
 
-# the fixed top's DEF with one pin moved along its edge and another put on
-# another layer; passes when the port report fails on exactly those two pins
+# the top's delivered abstract with one pin moved along its edge and another
+# put on another layer; passes when the pin check fails on exactly those two
 HANDOFF_PORTS_BAD = $(HANDOFF_WORK)/ports_bad
-.PHONY: handoff-ports-bad
+.PHONY: handoff-ports-bad handoff-pin-table
 handoff-ports-bad:
 	mkdir -p $(HANDOFF_PORTS_BAD)
-	python3 $(HANDOFF_CASES)/move_pins.py $(call HANDOFF_DEF_fix,spike_router) $(HANDOFF_PORTS_BAD)/spike_router.def
-	! python3 $(HANDOFF_SCRIPT) ports $(call HANDOFF_DEF_eco,spike_router) $(HANDOFF_PORTS_BAD)/spike_router.def \
-		> $(HANDOFF_PORTS_BAD)/ports.txt
+	python3 $(HANDOFF_CASES)/move_pins.py $(HANDOFF)/base/spike_router/spike_router.lef $(HANDOFF_PORTS_BAD)/spike_router.lef
+	! python3 $(HANDOFF_PINS) compare --table $(HANDOFF_PIN_TABLE) $(HANDOFF_PORTS_BAD)/spike_router.lef > $(HANDOFF_PORTS_BAD)/ports.txt
 	grep "^FAIL" $(HANDOFF_PORTS_BAD)/ports.txt | cut -d' ' -f1-3 | diff - $(HANDOFF_CASES)/expected_ports.txt
-	@echo "port report fails on the moved pin and the pin on another layer, as expected"
+	@echo "pin check fails on the moved pin and the pin on another layer, as expected"
+
+# the pin table anew from the abstracts of a hand-off folder of release 1.2,
+# given as HANDOFF_REFERENCE
+HANDOFF_REFERENCE ?=
+handoff-pin-table:
+	test -d "$(HANDOFF_REFERENCE)"
+	python3 $(HANDOFF_PINS) write --out $(HANDOFF_PIN_TABLE) \
+		--source "pins and outline of release 1.2.2's hand-off abstracts (commit b76669a), the same in its stages pre_eco, eco and fix" \
+		$(foreach level,$(HANDOFF_LEVELS),$(foreach stage,pre_eco eco fix,$(HANDOFF_REFERENCE)/$(stage)/$(level)/$(level).lef))

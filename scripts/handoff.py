@@ -7,7 +7,7 @@ import re
 import subprocess
 import sys
 
-STAGES = ["pre_eco", "eco", "fix"]
+STAGES = ["base"]
 LEVELS = ["quadrant", "spike_router"]
 CORNERS = ["slow", "typ", "fast"]
 MODES = ["func", "shift"]
@@ -43,7 +43,7 @@ def sha256(path):
 def checkout(repo):
     head = subprocess.run(["git", "-C", repo, "rev-parse", "--short", "HEAD"],
                           capture_output=True, text=True, check=True).stdout.strip()
-    status = subprocess.run(["git", "-C", repo, "status", "--porcelain", "--", "flow", "eco", "constraints", "rtl"],
+    status = subprocess.run(["git", "-C", repo, "status", "--porcelain", "--", "flow", "kit", "constraints", "rtl"],
                             capture_output=True, text=True, check=True).stdout.strip()
     return head + ("+modified" if status else "")
 
@@ -222,8 +222,8 @@ def edge_of(die, x, y):
 
 
 def ports(args):
-    die, pins = def_pins(args.defs[0])
-    print(f"{args.defs[0]}: die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {len(pins)} pins")
+    die, pins = def_pins(args.def_file)
+    print(f"{args.def_file}: die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {len(pins)} pins")
     groups = collections.OrderedDict()
     for pin in pins:
         if pin["use"] in ("POWER", "GROUND"):
@@ -250,23 +250,7 @@ def ports(args):
               f"{' '.join(f'{layer}:{count}' for layer, count in sorted(layers.items()))}\t"
               f"{min(where):.2f}\t{max(where):.2f}")
 
-    # the outline and pins of every DEF against the one before it
-    status = 0
-    previous, previous_die, previous_pins = args.defs[0], die, pins
-    for other in args.defs[1:]:
-        other_die, other_pins = def_pins(other)
-        first = {(pin["name"], tuple(pin["layers"]), tuple(pin["places"])) for pin in previous_pins}
-        second = {(pin["name"], tuple(pin["layers"]), tuple(pin["places"])) for pin in other_pins}
-        names = sorted({name for name, _, _ in first ^ second})
-        if other_die != previous_die:
-            print(f"FAIL outline of {other} differs from {previous}")
-        for name in names:
-            print(f"FAIL pin {name} of {other} differs from {previous}")
-        same = not names and other_die == previous_die
-        print(f"{other}: outline and pins {'equal to' if same else 'differ from'} {previous}, {len(names)} pins differ")
-        status |= 0 if same else 1
-        previous, previous_die, previous_pins = other, other_die, other_pins
-    return status
+    return 0
 
 
 # cells of the banned list in each netlist, by cell
@@ -297,7 +281,7 @@ def main():
     command.add_argument("--allow", nargs="*", default=[])
     command.add_argument("log")
     command = commands.add_parser("ports")
-    command.add_argument("defs", nargs="+")
+    command.add_argument("def_file")
     command = commands.add_parser("cells")
     command.add_argument("--banned", required=True)
     command.add_argument("netlists", nargs="+")

@@ -2,7 +2,7 @@ LAYOUT_EQUIVALENCE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(LAYOUT_EQUIVALENCE_ROOT)/tools/layout_equivalence_tools.mk
 
 LEQ_BUILD = $(LAYOUT_EQUIVALENCE_ROOT)/build/equivalence
-LEQ_NETLISTS = quadrant_base spike_router_base quadrant_eco spike_router_eco spike_router_fix
+LEQ_NETLISTS = quadrant_base spike_router_base
 LEQ_RESULTS = $(LAYOUT_EQUIVALENCE_ROOT)/build/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 LEQ_PLATFORM = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
 LEQ_CELL_LEF = $(LEQ_PLATFORM)/lef/sg13g2_stdcell.lef
@@ -10,9 +10,9 @@ LEQ_SRAM_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_51
 	$(LEQ_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
 # each netlist: its level, layout, cell and macro Liberty, RTL, synthesis
-# stages for hints, the views of the macros that it places, and the spares
-# that a fix took
-leq_level = $(subst _base,,$(subst _eco,,$(subst _fix,,$(1))))
+# stages for hints and the views of the macros that it places; the cells are
+# the updated kit's
+leq_level = $(subst _base,,$(1))
 
 LEQ_NETLIST_quadrant_base = $(call LEQ_RESULTS,quadrant)/6_final.v
 LEQ_DEF_quadrant_base = $(LAYOUT_EQUIVALENCE_ROOT)/build/quadrant/final.def
@@ -29,33 +29,6 @@ LEQ_MACROS_spike_router_base = $(MACRO_LIBERTY_spike_router)
 LEQ_RTL_spike_router_base = $(RTL)
 LEQ_STAGES_spike_router_base = $(BUILD)/synth/spike_router/stages
 LEQ_VIEWS_spike_router_base = $(LEQ_SRAM_LEFS) $(LAYOUT_EQUIVALENCE_ROOT)/build/quadrant/quadrant.lef
-
-# after the kit update the cells are the updated kit's
-LEQ_NETLIST_quadrant_eco = $(ECO_BUILD)/quadrant/final.v
-LEQ_DEF_quadrant_eco = $(ECO_BUILD)/quadrant/final.def
-LEQ_CELLS_quadrant_eco = $(ECO_CELLS_slow)
-LEQ_MACROS_quadrant_eco = $(ECO_BANK_slow)
-LEQ_RTL_quadrant_eco = $(RTL)
-LEQ_STAGES_quadrant_eco = $(LEQ_STAGES_quadrant_base)
-LEQ_VIEWS_quadrant_eco = $(LEQ_SRAM_LEFS)
-
-LEQ_NETLIST_spike_router_eco = $(ECO_BUILD)/spike_router/final.v
-LEQ_DEF_spike_router_eco = $(ECO_BUILD)/spike_router/final.def
-LEQ_CELLS_spike_router_eco = $(ECO_CELLS_slow)
-LEQ_MACROS_spike_router_eco = $(ECO_BANK_slow) $(ECO_TABLE_slow)
-LEQ_RTL_spike_router_eco = $(RTL)
-LEQ_STAGES_spike_router_eco = $(LEQ_STAGES_spike_router_base)
-LEQ_VIEWS_spike_router_eco = $(LEQ_SRAM_LEFS) $(ECO_BUILD)/quadrant/quadrant.lef
-
-# the fixed top against the changed RTL
-LEQ_NETLIST_spike_router_fix = $(FIX_LAYOUT)/final.v
-LEQ_DEF_spike_router_fix = $(FIX_LAYOUT)/final.def
-LEQ_CELLS_spike_router_fix = $(ECO_CELLS_slow)
-LEQ_MACROS_spike_router_fix = $(ECO_BANK_slow) $(ECO_TABLE_slow)
-LEQ_RTL_spike_router_fix = $(FIX_RTL)
-LEQ_STAGES_spike_router_fix = $(FIX_SYNTH)/stages
-LEQ_VIEWS_spike_router_fix = $(LEQ_SRAM_LEFS) $(FIX_QUADRANT)/quadrant.lef
-LEQ_USED_spike_router_fix = --used $(FIX_LAYOUT)/used_spares.txt
 
 # $(call leq_prove,netlist name,netlist,work): the proof against the RTL in
 # work/rtl and the proof against the reference with each x resolved on a
@@ -88,7 +61,7 @@ $(addprefix layout-equivalence-,$(LEQ_NETLISTS)): layout-equivalence-%:
 	rm -rf $(LEQ_BUILD)/$*
 	mkdir -p $(LEQ_BUILD)/$*
 	python3 $(LAYOUT_EQUIVALENCE_ROOT)/scripts/layout_cells.py --netlist $(LEQ_NETLIST_$*) --def $(LEQ_DEF_$*) \
-		--lef $(LEQ_CELL_LEF) $(LEQ_VIEWS_$*) $(LEQ_USED_$*) > $(LEQ_BUILD)/$*/cells.txt || { cat $(LEQ_BUILD)/$*/cells.txt; exit 1; }
+		--lef $(LEQ_CELL_LEF) $(LEQ_VIEWS_$*) > $(LEQ_BUILD)/$*/cells.txt || { cat $(LEQ_BUILD)/$*/cells.txt; exit 1; }
 	$(call leq_prove,$*,$(LEQ_NETLIST_$*),$(LEQ_BUILD)/$*)
 	{ cat $(LEQ_BUILD)/$*/cells.txt; sed 's/^/proof: /' $(LEQ_BUILD)/$*/rtl.txt; cat $(LEQ_BUILD)/$*/x.txt; \
 		sed 's/^/resolved proof: /' $(LEQ_BUILD)/$*/resolved.txt; } > $(LEQ_BUILD)/$*/summary.txt
@@ -99,7 +72,7 @@ $(addprefix layout-equivalence-,$(LEQ_NETLISTS)): layout-equivalence-%:
 		|| { echo "$*: an x of the reference was not shown unobservable"; tail -n 5 $(LEQ_BUILD)/$*/resolved.log; exit 1; }
 	@echo "$*: the routed netlist is equal to the RTL, and no x of the reference reaches a compare point"
 
-# the quadrant before the ECO with a spare's output on a logic net, which the
+# the quadrant with a spare's output on a logic net, which the
 # cell check must refuse, with one gate before a compare point changed in
 # function, which the proof must find at that compare point, and its resolved
 # reference with one x made visible, which the second proof must refuse
@@ -139,7 +112,7 @@ layout-equivalence-bad: $(addprefix layout-equivalence-bad-gate-,$(filter-out qu
 	grep -q "^verdict different exit 1 " $(LEQ_BAD)/exposed.txt || { echo "the visible x was not found"; exit 1; }
 	@echo "the cell check refuses the loaded spare, and the proofs find the changed gate and the visible x, as expected"
 
-# the same changed gate in each of the other netlists, proved with that
+# the same changed gate in the top's netlist, proved with that
 # netlist's own settings
 $(addprefix layout-equivalence-bad-gate-,$(LEQ_NETLISTS)): layout-equivalence-bad-gate-%:
 	rm -rf $(LEQ_BUILD)/bad_gate/$*

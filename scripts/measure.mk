@@ -2,15 +2,16 @@ MEASURE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 MEASURE_BUILD ?= $(MEASURE_ROOT)/build/measure
 include $(MEASURE_ROOT)/tools/measure_tools.mk
 
-MEASURE_PLATFORM = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
+MEASURE_PLATFORM = $(MEASURE_ROOT)/build/kit/ihp-sg13g2
 MEASURE_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MEASURE_CASES = $(MEASURE_ROOT)/tests/cases/measure
 measure_base = $(MEASURE_ROOT)/build/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 
-# another layout of the same floorplan and chains (the ECO's) is measured by
-# giving its flow variant, its cell libraries and the quadrant views it uses
+# the updated kit's cells, as the flow reads them (make kit-update); another
+# layout of the same floorplan and chains is measured by giving its flow
+# variant, its cell libraries and the quadrant views it uses
 MEASURE_VARIANT ?= base
-MEASURE_CELL_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+MEASURE_CELL_DIR ?= $(MEASURE_ROOT)/build/kit
 MEASURE_QUADRANT_VIEWS ?= $(MEASURE_ROOT)/build/quadrant
 MEASURE_DEF_DIR ?= $(MEASURE_ROOT)/build
 measure_results = $(MEASURE_ROOT)/build/$(1)/orfs/results/ihp-sg13g2/$(1)/$(MEASURE_VARIANT)

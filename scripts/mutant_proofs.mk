@@ -10,7 +10,6 @@ PROOF_GATES = tail_1_31 tail_0_8 fifo_6
 PROOF_TOP = read_during_write pop_read_1_reset source_decode fanout_decode gate_ingress_link_1_0
 PROOF_PARITY = marker_hit_parity parity_hold
 PROOF_WALL = 600
-PROOF_FIX_RTL = $(PROOFS_ROOT)/build/fix/rtl
 
 export PROOF_WALL
 prove = $(PROOF_SOURCES)/prove.sh $(1) $(2) $(3) $(4)
@@ -43,10 +42,10 @@ mutant-proof-tick_count:
 $(addprefix mutant-proof-gate_,$(PROOF_GATES)): mutant-proof-gate_%:
 	$(call prove,$(PROOFS_BUILD)/gate_$*,gate.sby,slot_store_copies.py,--gate $*)
 
-# the fan-out lookup of the fixed top and its entry distributor, with a table
+# the fan-out lookup and its entry distributor, with a table
 # macro that also reads while it writes
-$(addprefix mutant-proof-,$(PROOF_TABLES)): mutant-proof-%: fix-rtl
-	PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/$*,fanout_table.sby,fanout_copies.py,--mutant $*)
+$(addprefix mutant-proof-,$(PROOF_TABLES)): mutant-proof-%:
+	$(call prove,$(PROOFS_BUILD)/$*,fanout_table.sby,fanout_copies.py,--mutant $*)
 
 # a slot store bank's macro that also reads while it writes, with the kit
 # model's write-through; the slot store never writes while the bank walks
@@ -59,39 +58,39 @@ mutant-proof-pop_read_1_reset:
 
 # the decoders' correction without a parity error, at the source lookup with
 # the row sequencer and at the fan-out lookup with the distributor
-mutant-proof-source_decode: fix-rtl
-	PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/source_decode,source_decode.sby,source_copies.py,--mutant decode_parity)
+mutant-proof-source_decode:
+	$(call prove,$(PROOFS_BUILD)/source_decode,source_decode.sby,source_copies.py,--mutant decode_parity)
 
-mutant-proof-fanout_decode: fix-rtl
-	PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/fanout_decode,fanout_decode.sby,fanout_copies.py,--mutant decode_parity)
+mutant-proof-fanout_decode:
+	$(call prove,$(PROOFS_BUILD)/fanout_decode,fanout_decode.sby,fanout_copies.py,--mutant decode_parity)
 
 # an ingress arbiter FIFO entry's gate with the inverted clock
-mutant-proof-gate_ingress_link_1_0: fix-rtl
-	PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/gate_ingress_link_1_0,ingress_gate.sby,ingress_copies.py,--gate link_1_0)
+mutant-proof-gate_ingress_link_1_0:
+	$(call prove,$(PROOFS_BUILD)/gate_ingress_link_1_0,ingress_gate.sby,ingress_copies.py,--gate link_1_0)
 
 # the distributor with the mutants of tick_parity, whose downlink words
 # agree but for the parity bit of a word without an entry
-$(addprefix mutant-proof-distributor_,$(PROOF_PARITY)): mutant-proof-distributor_%: fix-rtl
-	PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/distributor_$*,distributor_parity.sby,tick_parity_copies.py,--mutant $*)
+$(addprefix mutant-proof-distributor_,$(PROOF_PARITY)): mutant-proof-distributor_%:
+	$(call prove,$(PROOFS_BUILD)/distributor_$*,distributor_parity.sby,tick_parity_copies.py,--mutant $*)
 
 # two slot stores with both clock edges, one of which takes that parity bit
 # from an input of its own
-mutant-proof-marker_parity: fix-rtl
-	PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/marker_parity,marker_parity.sby,tick_parity_copies.py,--mutant marker_hit_parity)
+mutant-proof-marker_parity:
+	$(call prove,$(PROOFS_BUILD)/marker_parity,marker_parity.sby,tick_parity_copies.py,--mutant marker_hit_parity)
 
 # the register port's table timing, which the table proofs take as given
 PROOF_PORT_MODULES = router_pkg sync_2ff secded_encode_32 secded_encode_64 register_port
 
-mutant-proof-table_port: fix-rtl
-	PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/table_port,table_port.sby,rtl_copies.py,$(PROOF_PORT_MODULES))
+mutant-proof-table_port:
+	$(call prove,$(PROOFS_BUILD)/table_port,table_port.sby,rtl_copies.py,$(PROOF_PORT_MODULES))
 
 # the register port's fan-out table port with the mutants of fanout_write and
 # fanout_req, both clocks free and each reset free to change at any step
-mutant-proof-port_write: fix-rtl
-	PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/port_write,port_write.sby,port_copies.py,--mutant fanout_write_inverted)
+mutant-proof-port_write:
+	$(call prove,$(PROOFS_BUILD)/port_write,port_write.sby,port_copies.py,--mutant fanout_write_inverted)
 
-mutant-proof-port_request: fix-rtl
-	PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/port_request,port_request.sby,port_copies.py,--mutant fanout_req_reset)
+mutant-proof-port_request:
+	$(call prove,$(PROOFS_BUILD)/port_request,port_request.sby,port_copies.py,--mutant fanout_req_reset)
 
 # free_head loaded while the free list is empty, with one word of the SRAM
 # kept for each copy; a walk reads only words of a list
@@ -102,8 +101,8 @@ mutant-proof-free_head_empty:
 # distributor and a quadrant's spike ingress send only against one
 PROOF_CREDIT_MODULES = router_pkg entry_distributor spike_ingress
 
-mutant-proof-credits: fix-rtl
-	PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/credits,credit.sby,rtl_copies.py,$(PROOF_CREDIT_MODULES))
+mutant-proof-credits:
+	$(call prove,$(PROOFS_BUILD)/credits,credit.sby,rtl_copies.py,$(PROOF_CREDIT_MODULES))
 
 # Each bad case edits the gate or register of a proved mutant so that an
 # output changes, and passes only when the proof fails. The prefetch, pop and
@@ -120,7 +119,7 @@ define expect_failure
 	grep -q "summary:   failed assertion $(3)" $(1)/sby.log
 endef
 
-mutant-proofs-bad: fix-rtl
+mutant-proofs-bad:
 	$(call expect_failure,$(PROOFS_BUILD)/bad_chain_read,$(call prove,$(PROOFS_BUILD)/bad_chain_read,bank_miter.sby,pool_bank_copies.py,--mutant chain_read),bank_proof)
 	$(call expect_failure,$(PROOFS_BUILD)/bad_contract,$(call prove,$(PROOFS_BUILD)/bad_contract,bank_contract.sby,pool_bank_copies.py,--break-barrier),quadrant_proof)
 	$(call expect_failure,$(PROOFS_BUILD)/bad_take_prefetch,$(call prove,$(PROOFS_BUILD)/bad_take_prefetch,bank_miter_deep.sby,pool_bank_copies.py,--mutant take_prefetch_recycle --fresh-used 511),bank_proof)
@@ -129,8 +128,8 @@ mutant-proofs-bad: fix-rtl
 	$(call expect_failure,$(PROOFS_BUILD)/bad_walk_last,$(call prove,$(PROOFS_BUILD)/bad_walk_last,bank_miter.sby,pool_bank_copies.py,--mutant walk_last_every_cycle),bank_proof)
 	$(call expect_failure,$(PROOFS_BUILD)/bad_tick_count_carry,$(call prove,$(PROOFS_BUILD)/bad_tick_count_carry,tick_count.sby,rtl_copies.py,--edit tick_count_carry tick_barrier),tick_count_proof.* at tick_count_proof.sv)
 	$(call expect_failure,$(PROOFS_BUILD)/bad_tick_count_bit_24,$(call prove,$(PROOFS_BUILD)/bad_tick_count_bit_24,tick_count.sby,rtl_copies.py,--edit tick_count_bit_24 tick_barrier),tick_count_proof.* at tick_count_proof.sv)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_table_0,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_table_0,fanout_table.sby,fanout_copies.py,--mutant table_0_no_read),fanout_table_miter)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_table_1,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_table_1,fanout_table.sby,fanout_copies.py,--mutant table_1_no_read),fanout_table_miter)
+	$(call expect_failure,$(PROOFS_BUILD)/bad_table_0,$(call prove,$(PROOFS_BUILD)/bad_table_0,fanout_table.sby,fanout_copies.py,--mutant table_0_no_read),fanout_table_miter)
+	$(call expect_failure,$(PROOFS_BUILD)/bad_table_1,$(call prove,$(PROOFS_BUILD)/bad_table_1,fanout_table.sby,fanout_copies.py,--mutant table_1_no_read),fanout_table_miter)
 	$(call expect_failure,$(PROOFS_BUILD)/bad_gate_tail_1_31,$(call prove,$(PROOFS_BUILD)/bad_gate_tail_1_31,gate_bad.sby,slot_store_copies.py,--gate tail_1_31 --open),gate_proof.* at slot_store.sv)
 	$(call expect_failure,$(PROOFS_BUILD)/bad_gate_tail_0_8,$(call prove,$(PROOFS_BUILD)/bad_gate_tail_0_8,gate_bad.sby,slot_store_copies.py,--gate tail_0_8 --open),gate_proof.* at slot_store.sv)
 	$(call expect_failure,$(PROOFS_BUILD)/bad_gate_fifo_6,$(call prove,$(PROOFS_BUILD)/bad_gate_fifo_6,gate_bad.sby,slot_store_copies.py,--gate fifo_6 --open),gate_proof.* at slot_store.sv)
@@ -138,17 +137,17 @@ mutant-proofs-bad: fix-rtl
 	$(call expect_failure,$(PROOFS_BUILD)/bad_never_read,$(call prove,$(PROOFS_BUILD)/bad_never_read,bank_miter_deep.sby,pool_bank_copies.py,--mutant never_read),bank_proof)
 	$(call expect_failure,$(PROOFS_BUILD)/bad_pop_read_1,$(call prove,$(PROOFS_BUILD)/bad_pop_read_1,bank_miter_deep.sby,pool_bank_copies.py,--mutant pop_read_1_stuck --fresh-used 511),bank_proof)
 	$(call expect_failure,$(PROOFS_BUILD)/bad_free_head,$(call prove,$(PROOFS_BUILD)/bad_free_head,bank_miter_watched_bad.sby,pool_bank_copies.py,--mutant free_head_stale --fresh-used 511),bank_proof.*u_bank.address at pool_bank_miter.sv)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_source_decode,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_source_decode,source_decode_bad.sby,source_copies.py,--mutant decode_no_correction),source_decode_miter)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_fanout_decode,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_fanout_decode,fanout_table_bad.sby,fanout_copies.py,--mutant decode_no_correction),fanout_table_miter)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_gate_ingress,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_gate_ingress,ingress_gate_bad.sby,ingress_copies.py,--gate link_1_0 --open),ingress_gate_proof.* at ingress_arbiter.sv)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_distributor_parity,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_distributor_parity,distributor_parity_bad.sby,tick_parity_copies.py,--mutant parity_in_entries),distributor_parity_miter)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_marker_parity,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_marker_parity,marker_parity_bad.sby,tick_parity_copies.py,--mutant marker_hit_parity),marker_parity_proof)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_table_port_index,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_table_port_index,table_port.sby,rtl_copies.py,--edit fanout_index_every_cycle $(PROOF_PORT_MODULES)),table_port_proof.fanout_held at)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_table_port_request,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_table_port_request,table_port.sby,rtl_copies.py,--edit fanout_req_held $(PROOF_PORT_MODULES)),table_port_proof.fanout_gap at)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_credits_down,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_credits_down,credit_bad.sby,rtl_copies.py,--edit distributor_marker_free $(PROOF_CREDIT_MODULES)),credit_proof.*down_sent at)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_credits_up,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_credits_up,credit_bad.sby,rtl_copies.py,--edit ingress_marker_free $(PROOF_CREDIT_MODULES)),credit_proof.up_sent at)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_port_write,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_port_write,port_write.sby,port_copies.py,--mutant fanout_write_output),port_write_miter.fanout_write_agrees at)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_port_request,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(PROOFS_BUILD)/bad_port_request,port_request.sby,port_copies.py,--mutant fanout_req_held),port_request_miter.table_active_agrees at)
+	$(call expect_failure,$(PROOFS_BUILD)/bad_source_decode,$(call prove,$(PROOFS_BUILD)/bad_source_decode,source_decode_bad.sby,source_copies.py,--mutant decode_no_correction),source_decode_miter)
+	$(call expect_failure,$(PROOFS_BUILD)/bad_fanout_decode,$(call prove,$(PROOFS_BUILD)/bad_fanout_decode,fanout_table_bad.sby,fanout_copies.py,--mutant decode_no_correction),fanout_table_miter)
+	$(call expect_failure,$(PROOFS_BUILD)/bad_gate_ingress,$(call prove,$(PROOFS_BUILD)/bad_gate_ingress,ingress_gate_bad.sby,ingress_copies.py,--gate link_1_0 --open),ingress_gate_proof.* at ingress_arbiter.sv)
+	$(call expect_failure,$(PROOFS_BUILD)/bad_distributor_parity,$(call prove,$(PROOFS_BUILD)/bad_distributor_parity,distributor_parity_bad.sby,tick_parity_copies.py,--mutant parity_in_entries),distributor_parity_miter)
+	$(call expect_failure,$(PROOFS_BUILD)/bad_marker_parity,$(call prove,$(PROOFS_BUILD)/bad_marker_parity,marker_parity_bad.sby,tick_parity_copies.py,--mutant marker_hit_parity),marker_parity_proof)
+	$(call expect_failure,$(PROOFS_BUILD)/bad_table_port_index,$(call prove,$(PROOFS_BUILD)/bad_table_port_index,table_port.sby,rtl_copies.py,--edit fanout_index_every_cycle $(PROOF_PORT_MODULES)),table_port_proof.fanout_held at)
+	$(call expect_failure,$(PROOFS_BUILD)/bad_table_port_request,$(call prove,$(PROOFS_BUILD)/bad_table_port_request,table_port.sby,rtl_copies.py,--edit fanout_req_held $(PROOF_PORT_MODULES)),table_port_proof.fanout_gap at)
+	$(call expect_failure,$(PROOFS_BUILD)/bad_credits_down,$(call prove,$(PROOFS_BUILD)/bad_credits_down,credit_bad.sby,rtl_copies.py,--edit distributor_marker_free $(PROOF_CREDIT_MODULES)),credit_proof.*down_sent at)
+	$(call expect_failure,$(PROOFS_BUILD)/bad_credits_up,$(call prove,$(PROOFS_BUILD)/bad_credits_up,credit_bad.sby,rtl_copies.py,--edit ingress_marker_free $(PROOF_CREDIT_MODULES)),credit_proof.up_sent at)
+	$(call expect_failure,$(PROOFS_BUILD)/bad_port_write,$(call prove,$(PROOFS_BUILD)/bad_port_write,port_write.sby,port_copies.py,--mutant fanout_write_output),port_write_miter.fanout_write_agrees at)
+	$(call expect_failure,$(PROOFS_BUILD)/bad_port_request,$(call prove,$(PROOFS_BUILD)/bad_port_request,port_request.sby,port_copies.py,--mutant fanout_req_held),port_request_miter.table_active_agrees at)
 	@echo "every proof fails on its broken copy as expected"
 
 # a bank-level trace of a mutant that changes an output, for a port test

@@ -13,33 +13,17 @@ spare_ports = --clock $(call spare_setting,$(1),SPARE_CLOCK) --scan-enable $(cal
 	$(if $(call spare_setting,$(1),SPARE_STRIPS),--strip-rows $(wordlist 1,$(words $(call spare_setting,$(1),SPARE_STRIPS)),90 91 92 93) \
 	--strip-kinds $(call spare_setting,$(1),SPARE_STRIP_KINDS))
 
-# the spares that a fix has taken, one instance name a line; give
-# SPARE_USED_LEVEL on the command line, checked after the ECO only
-SPARE_USED_quadrant ?=
-SPARE_USED_spike_router ?=
-
-# $(call spare_check,level,def,netlist,report,more options)
+# $(call spare_check,level,def,netlist,report)
 define spare_check
 mkdir -p $(dir $(4)) && python3 $(SPARE_ROOT)/scripts/spare_check.py --def $(2) --netlist $(3) --lef $(SPARE_LEF) \
-	--macros $(SPARE_MACROS_$(1)) $(call spare_ports,$(1)) --limit $(SPARE_LIMIT) $(5) > $(4); status=$$?; cat $(4); exit $$status
+	--macros $(SPARE_MACROS_$(1)) $(call spare_ports,$(1)) --limit $(SPARE_LIMIT) > $(4); status=$$?; cat $(4); exit $$status
 endef
 
-.PHONY: spare-check spare-check-quadrant spare-check-spike_router spare-check-eco-quadrant spare-check-eco-spike_router spare-check-fix spare-check-bad
-spare-check: spare-check-quadrant spare-check-spike_router spare-check-eco-quadrant spare-check-eco-spike_router spare-check-fix
+.PHONY: spare-check spare-check-quadrant spare-check-spike_router spare-check-bad
+spare-check: spare-check-quadrant spare-check-spike_router
 
 spare-check-quadrant spare-check-spike_router: spare-check-%:
 	$(call spare_check,$*,$(SPARE_ROOT)/build/$*/final.def,$(call spare_results,$*)/6_final.v,$(SPARE_BUILD)/$*.txt)
-
-spare-check-eco-quadrant spare-check-eco-spike_router: spare-check-eco-%:
-	$(call spare_check,$*,$(SPARE_ROOT)/build/eco/$*/final.def,$(SPARE_ROOT)/build/eco/$*/final.v,$(SPARE_BUILD)/$*_eco.txt,\
-		$(if $(SPARE_USED_$*),--used $(SPARE_USED_$*) --reference-def $(SPARE_ROOT)/build/$*/final.def))
-
-# the fixed top: the spares that the patch took, at their places in the base
-# after the ECO
-spare-check-fix:
-	$(call spare_check,spike_router,$(SPARE_ROOT)/build/fix/spike_router/final.def,$(SPARE_ROOT)/build/fix/spike_router/final.v,\
-		$(SPARE_BUILD)/spike_router_fix.txt,--used $(SPARE_ROOT)/build/fix/spike_router/used_spares.txt \
-		--reference-def $(SPARE_ROOT)/build/eco/spike_router/final.def)
 
 # the quadrant with one spare input on a logic net, one spare output loaded,
 # one group removed and one flop's D left open; passes when the check fails

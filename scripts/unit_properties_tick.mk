@@ -18,12 +18,12 @@ unit-properties-tick-bad: $(addprefix unit-property-bad-,$(INGRESS_EDITS)) unit-
 unit-property-spike_ingress:
 	$(call prove,$(UNIT_BUILD)/spike_ingress,spike_ingress.sby,rtl_copies.py,$(INGRESS_MODULES))
 
-# the row sequencer and the tick state as in the fixed top
-unit-property-row_sequencer: fix-rtl
-	PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(UNIT_BUILD)/row_sequencer,row_sequencer.sby,rtl_copies.py,row_sequencer)
+# the row sequencer and the tick state
+unit-property-row_sequencer:
+	$(call prove,$(UNIT_BUILD)/row_sequencer,row_sequencer.sby,rtl_copies.py,row_sequencer)
 
-unit-property-quadrant_barrier: fix-rtl
-	PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(UNIT_BUILD)/quadrant_barrier,quadrant_barrier.sby,rtl_copies.py,$(BARRIER_MODULES))
+unit-property-quadrant_barrier:
+	$(call prove,$(UNIT_BUILD)/quadrant_barrier,quadrant_barrier.sby,rtl_copies.py,$(BARRIER_MODULES))
 
 # each bad case carries a survivor's edit and passes only when the proof
 # fails on the assertion of the rule that the edit breaks
@@ -35,8 +35,8 @@ INGRESS_LABEL_ingress_pin_old_stuck_core_0 = marker_prompt
 $(addprefix unit-property-bad-,$(INGRESS_EDITS)): unit-property-bad-%:
 	$(call expect_failure,$(UNIT_BUILD)/bad_$*,$(call prove,$(UNIT_BUILD)/bad_$*,spike_ingress.sby,rtl_copies.py,--edit $* $(INGRESS_MODULES)),spike_ingress_property.$(INGRESS_LABEL_$*) at)
 
-unit-property-bad-row_flush_stuck: fix-rtl
-	$(call expect_failure,$(UNIT_BUILD)/bad_row_flush_stuck,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(UNIT_BUILD)/bad_row_flush_stuck,row_sequencer.sby,rtl_copies.py,--edit row_flush_stuck row_sequencer),row_sequencer_property.item_not_empty at)
+unit-property-bad-row_flush_stuck:
+	$(call expect_failure,$(UNIT_BUILD)/bad_row_flush_stuck,$(call prove,$(UNIT_BUILD)/bad_row_flush_stuck,row_sequencer.sby,rtl_copies.py,--edit row_flush_stuck row_sequencer),row_sequencer_property.item_not_empty at)
 
-unit-property-bad-slot_index_reset: fix-rtl
-	$(call expect_failure,$(UNIT_BUILD)/bad_slot_index_reset,PROOF_RTL=$(PROOF_FIX_RTL) $(call prove,$(UNIT_BUILD)/bad_slot_index_reset,quadrant_barrier.sby,rtl_copies.py,--edit slot_index_reset $(BARRIER_MODULES)),quadrant_barrier_property.slot_reset at)
+unit-property-bad-slot_index_reset:
+	$(call expect_failure,$(UNIT_BUILD)/bad_slot_index_reset,$(call prove,$(UNIT_BUILD)/bad_slot_index_reset,quadrant_barrier.sby,rtl_copies.py,--edit slot_index_reset $(BARRIER_MODULES)),quadrant_barrier_property.slot_reset at)

@@ -1,29 +1,0 @@
-include = ["signoff/quadrant.limits.toml", "signoff/quadrant.common.toml"]
-design = "designs/quadrant.json"
-
-# the layout after the kit-update ECO
-[files]
-synth = "build/quadrant/synth.v"
-def = "build/eco/quadrant/final.def"
-gds = "build/eco/quadrant/final.gds"
-
-# the updated kit's Liberty and extraction rules at each corner
-[[corner]]
-name = "slow_1p08V_125C"
-lib = "build/kit/sg13g2_stdcell_slow_1p08V_125C.lib"
-rcx = "build/kit/IHP_rcx_patterns.rules"
-
-[[corner]]
-name = "typ_1p20V_25C"
-lib = "build/kit/sg13g2_stdcell_typ_1p20V_25C.lib"
-rcx = "build/kit/IHP_rcx_patterns.rules"
-
-[[corner]]
-name = "fast_1p32V_m40C"
-lib = "build/kit/sg13g2_stdcell_fast_1p32V_m40C.lib"
-rcx = "build/kit/IHP_rcx_patterns.rules"
-
-[frozen]
-start = "build/quadrant/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the ECO swaps the banned cells and repairs timing on the signed-off layout, and the chip keeps its outline and pins"

@@ -1,35 +1,0 @@
-include = ["signoff/spike_router.limits.toml", "signoff/spike_router.common.toml"]
-design = "designs/spike_router.json"
-
-# the layout after the kit-update ECO
-[files]
-synth = "build/spike_router/synth.v"
-def = "build/eco/spike_router/final.def"
-gds = "build/eco/spike_router/final.gds"
-
-# the updated kit's Liberty and extraction rules at each corner
-[[corner]]
-name = "slow_1p08V_125C"
-lib = "build/kit/sg13g2_stdcell_slow_1p08V_125C.lib"
-rcx = "build/kit/IHP_rcx_patterns.rules"
-
-[[corner]]
-name = "typ_1p20V_25C"
-lib = "build/kit/sg13g2_stdcell_typ_1p20V_25C.lib"
-rcx = "build/kit/IHP_rcx_patterns.rules"
-
-[[corner]]
-name = "fast_1p32V_m40C"
-lib = "build/kit/sg13g2_stdcell_fast_1p32V_m40C.lib"
-rcx = "build/kit/IHP_rcx_patterns.rules"
-
-[frozen]
-start = "build/spike_router/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the ECO swaps the banned cells and repairs timing on the signed-off layout, and the chip keeps its outline and pins"
-
-[[macro]]
-name = "quadrant"
-lef = "build/eco/quadrant/quadrant.lef"
-gds = "build/eco/quadrant/final.gds"
-lib = { slow = "build/eco/quadrant/quadrant_slow.lib", typical = "build/eco/quadrant/quadrant_typ.lib", fast = "build/eco/quadrant/quadrant_fast.lib" }

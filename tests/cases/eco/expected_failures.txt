@@ -1,3 +1,0 @@
-banned_netlist
-banned_database
-macros
