@@ -50,7 +50,7 @@ include scripts/unit_properties_store.mk
 include scripts/layout_equivalence.mk
 include scripts/unit_properties_tick.mk
 include scripts/power.mk
-include scripts/spares.mk
+include scripts/spares.mk scripts/bench_parts.mk
 
 # protocol models, run outside CI
 MODEL_BUILD = $(BUILD)/model
