@@ -211,7 +211,7 @@ scan-shift`` for both) read the routed netlists and chain lists in
 the top together with the quadrant's netlist for its four instances, and never
 start the flow. They use the kit's cell and SRAM models without their timing
 blocks. The bench, log and report are written to ``build/scan_shift/LEVEL/``.
-Each run takes one to three seconds. Other netlists, such as those of an ECO,
+Each run takes one to three seconds. Other netlists
 are given on the command line:
 
 .. list-table::
@@ -360,11 +360,6 @@ target passes only when the check fails as expected.
      - the top's constraints with ``clk`` at 6 ns, as described under flat
        timing below.
 
-   * - ``eco-check-bad``
-     - The top before the ECO, whose netlist and database hold the banned
-       cells, against a start DEF in which ``move_macro.py`` has moved one SRAM
-       4.8 um east. The failing items must be exactly those in
-       ``tests/cases/eco/expected_failures.txt``.
    * - ``kit-check-bad``
      - ``tests/cases/kit/break_kit.py`` writes a copy of the updated kit with
        one Metal3 coupling value scaled by 1.10 and ``sg13g2_buf_1`` marked
@@ -375,6 +370,14 @@ target passes only when the check fails as expected.
        fail.
    * - ``antenna-strict-bad``
      - The top's GDS without its edge diodes, as described above.
+   * - ``handoff-ports-bad``
+     - ``tests/cases/handoff/move_pins.py`` writes a copy of the top's
+       delivered abstract with ``reg_ack`` 0.42 um further up its edge and
+       ``scan_out[0]`` on Metal3. The pin check must fail on exactly those two
+       pins (``expected_ports.txt``).
+   * - ``bench-parts-bad``
+     - Each part of the delay-0 change undone alone in a copy of ``rtl/``, as
+       described in the section Retired checks.
 
 ``make checks-bad`` runs every one of them.
 
@@ -466,9 +469,8 @@ exactly those in ``tests/cases/flat_timing/expected_failures.txt``: setup on
 Equivalence of the routed netlists
 ----------------------------------
 
-Every routed netlist that the release ships is proved equal to its RTL by the
-equivalence checker, in the way that the fixed top's layout proof has always
-run. The reference is written from the RTL by synthesis's reference writer,
+Both routed netlists are proved equal to the RTL by the equivalence
+checker. The reference is written from the RTL by synthesis's reference writer,
 and the scan outputs are removed from both the reference and a copy of the
 netlist. ``scan_en`` and ``test_mode`` are held at 0, so the scan path is not
 compared (the scan-shift check covers it). Registers are matched by behaviour
@@ -488,34 +490,20 @@ Fill, decap and antenna cells are left out of the comparison.
      - Wall (s)
    * - ``quadrant_base``
      - ``build/quadrant/orfs/results/ihp-sg13g2/quadrant/base/6_final.v``
-     - kit, ``rtl/``
+     - updated kit, ``rtl/``
      - 969
-     - 2.5
+     - 2.7
    * - ``spike_router_base``
      - ``build/spike_router/orfs/results/ihp-sg13g2/spike_router/base/6_final.v``
-     - kit, ``rtl/``
-     - 1,997
-     - 4.2
-   * - ``quadrant_eco``
-     - ``build/eco/quadrant/final.v``
-     - updated kit, ``rtl/``
-     - 969
-     - 2.1
-   * - ``spike_router_eco``
-     - ``build/eco/spike_router/final.v``
      - updated kit, ``rtl/``
      - 1,997
-     - 3.4
-   * - ``spike_router_fix``
-     - ``build/fix/spike_router/final.v``
-     - updated kit, ``build/fix/rtl``
-     - 1,997
-     - 3.4
+     - 2.2
 
 The compare points are the output ports, the register inputs and the pins of
 the boxes. The quadrant has 102 outputs, 555 register inputs and 312 SRAM pins.
-The updated kit's cell Liberty is ``build/kit/sg13g2_stdcell_slow_1p08V_125C.lib``,
-and its macros are those that the ECO's timing reads.
+The cell Liberty is the updated kit's
+``build/kit/sg13g2_stdcell_slow_1p08V_125C.lib``, as synthesis reads it, and
+the SRAMs' Liberty is the kit's own.
 
 Spares and decap
 ~~~~~~~~~~~~~~~~
@@ -528,9 +516,7 @@ an input of another spare, a flop's scan data pin (``SCD``) or the scan
 output, looking through the hold buffers that the flow puts on the scan chain.
 The spare flops sit on the scan chains, so their ``Q`` reaches scan data pins
 alone. Decap and fill cells must have no signal pin in the cell views and no
-instance in the netlist, and antenna diodes must have input pins alone. At the
-fixed top the six spares that the patch took (``used_spares.txt``) are part of
-the logic and are compared by the proof.
+instance in the netlist, and antenna diodes must have input pins alone.
 
 .. list-table::
    :header-rows: 1
@@ -544,28 +530,13 @@ the logic and are compared by the proof.
    * - ``quadrant_base``
      - 476 in 34 groups
      - 28 scan data pins
-     - 27,957
+     - 27,106
      - 154
    * - ``spike_router_base``
      - 776 in 64 groups
-     - 28 scan data pins
-     - 42,385
-     - 1,114
-   * - ``quadrant_eco``
-     - 476 in 34 groups
-     - 28 scan data pins
-     - 28,282
-     - 154
-   * - ``spike_router_eco``
-     - 776 in 64 groups
-     - 28 scan data pins
-     - 42,320
-     - 1,119
-   * - ``spike_router_fix``
-     - 776 in 64 groups, 6 used
-     - 28 scan data pins
-     - 42,320
-     - 1,119
+     - 30 scan data pins
+     - 41,282
+     - 1,105
 
 The remaining spare outputs drive other spares' inputs (the ties) or nothing.
 
@@ -607,9 +578,7 @@ does not know to be free of x. There are three kinds:
      - past the end
      - ``storage[grant][read_pointer[grant]]``
 
-These are the 19 places of the top before the ECO. The top after the ECO has
-the same places, and the fixed top the same under other cell numbers. The
-quadrant has 102: the default and several-items x of ``u_slot_store.toggle``
+These are the 19 places of the top. The quadrant has 102: the default and several-items x of ``u_slot_store.toggle``
 (one for each of the 32 slots) and of ``hold_core``, ``hold_event``,
 ``park_valid`` and ``prefetch_valid`` in each of the two pool banks, the
 several-items x of the two banks' ``walk_word`` and of four further selections,
@@ -630,7 +599,7 @@ held inputs. Both proofs pass on every netlist.
 Running the check
 ~~~~~~~~~~~~~~~~~
 
-``make layout-equivalence`` runs every netlist in turn, and
+``make layout-equivalence`` runs both netlists in turn, and
 ``make layout-equivalence-NAME`` one of them, with 4 threads each. The whole run
 takes under a minute. Each netlist works in ``build/equivalence/NAME/``:
 ``rtl/`` and ``resolved/`` hold the two proofs, and ``summary.txt`` the cell
@@ -642,14 +611,15 @@ check all fail. The targets read the netlists as they are and never start the
 flow.
 
 ``make layout-equivalence-bad`` first puts the output of an unloaded spare NAND
-gate on a logic net in a copy of the quadrant's netlist before the ECO
+gate on a logic net in a copy of the quadrant's netlist
 (``tests/cases/layout_equivalence/load_spare.py``), and the cell check must
 fail on that spare. It then copies the same netlist with one gate changed in
 function (``tests/cases/layout_equivalence/change_gate.py``
 takes the first gate, by compare point, that reaches an output port or SRAM
 pin through buffers alone, and swaps it for its dual, such as ``o21ai`` for
 ``a21oi``). The proof must end not equal and name that compare point as
-different. Last, the quadrant's resolved reference is copied with one
+different, and the same changed gate in a copy of the top's netlist must be
+found at its compare point. Last, the quadrant's resolved reference is copied with one
 selection's x default made visible (``expose_x.py``, the multiplexer after it always takes
 the selection), and the second proof must end not equal. The run of this
 release gave:
@@ -667,10 +637,7 @@ release gave:
 
 Not covered: the scan path and test mode (held off), glitches and clock
 crossings at the top (left to the crossing check), and the start state, since
-the reference may power up in whatever state serves. ``make
-fix-layout-equivalence`` proves the fixed top with the kit's Liberty from
-before the update, and ``layout-equivalence-spike_router_fix`` with the
-updated kit's. Both pass.
+the reference may power up in whatever state serves.
 
 Placement legality
 ------------------
@@ -742,35 +709,32 @@ quadrant's edge, or on a net that held one of the removed diodes. At the top
 a net across the edge is one that reaches a quadrant instance, and inside a
 quadrant a net of one of its ports. A net of a removed diode that is not
 across the edge is one where a repair buffer came between the edge and the
-diode's gate after the diodes were placed; on the base of release 1.1, 8 of
-226 markers lie on such a net. The target first runs two smaller
+diode's gate after the diodes were placed; on the layout of release 1.1, 8 of
+226 markers lay on such a net. The target first runs two smaller
 cases. ``alter_deck.py`` changes each edited text of the kit's deck in turn,
 and the deck must not be written from any of the copies. ``break_report.py``
 writes a truncated copy of the quadrant's clean report, one without the rule
 Ant.b_Metal3 and one with a single violation, and the parser must fail on each
 of them and on a missing report.
 
-Checks of the kit-update ECO
-----------------------------
+Checks of the kit update
+------------------------
 
-``make eco-check`` reads each level's netlist and DEF after the ECO
-(``eco/check.py``). It fails when either holds an instance of a cell in
-``eco/kit/banned_cells.txt``, and when any macro (SRAM or quadrant) differs in
-name, master, place or orientation from the signed-off DEF that the ECO started
-from. ``make eco-own-checks`` runs that check and then the layout measurements,
-the flat timing, the scan-shift check and the stricter antenna run on the ECO's
-databases, with the updated kit's libraries, the quadrant's ECO views and the
-ECO's parasitics of each corner. The tick barrier after the ECO is covered by
-the sign-off's netlist simulations of the testbench, which asserts it in every
-run. ``make kit-check`` compares the updated kit with the installed one, as the
-Kit-update ECO chapter describes.
+``make kit-check`` compares the updated kit with the installed one, as the
+Kit-update ECO chapter describes in its section on the kit update. The
+layouts read the updated kit, and so do the layout checks above: the layout
+measurements, the flat timing and the hand-off sessions read its cell Liberty
+of each corner from ``build/kit/``, and the floorplan and legality checks the
+technology LEF of the flow's run-time platform in ``build/kit/ihp-sg13g2/``.
+The scan-shift and four-state simulations read the kit's own Verilog models,
+which the update leaves as they are, and the stricter antenna run the kit's own
+rule deck.
 
 Spare cells
 -----------
 
-``make spare-check`` runs ``scripts/spare_check.py`` on five layouts: each
-level before and after the kit-update ECO, and the top after its metal-only
-fix. It reads the level's DEF, its netlist and the cells' LEF, and prints one
+``make spare-check`` runs ``scripts/spare_check.py`` on the routed layout of
+each level. It reads the level's DEF, its netlist and the cells' LEF, and prints one
 ``PASS`` or ``FAIL`` row per item:
 
 - ``names``, ``spares_KIND`` and ``groups``: every instance named
@@ -794,11 +758,7 @@ fix. It reads the level's DEF, its netlist and the cells' LEF, and prints one
   kind, by Manhattan distance between cell centres, at most 150 um. A cell
   whose nearest group is one of the port strips' smaller groups is judged only
   for the kinds that those groups hold, and the farthest distance of the
-  others is printed beside the item;
-- ``used``, after the fix: each spare that the patch took is at its place and
-  of its cell in the layout that the fix started from. Its inputs and output
-  are left out of the tie and load items, and the distance items also give
-  the figure without the used spares.
+  others is printed beside the item.
 
 A DEF or netlist that cannot be read, or a line of it that is not understood,
 stops the check with a failure. ``make spare-check-bad`` breaks a copy of the
@@ -807,44 +767,80 @@ input on a logic net, one spare output with a load, one whole group removed
 and one flop's data input left open. It passes only when the check fails on
 exactly the items in ``tests/cases/spares/expected_failures.txt``.
 
-Checks of the metal-only fix
-----------------------------
+Retired checks
+--------------
 
-The fix's own checks, each in ``make signoff``:
+Releases 1.0 to 1.2.2 signed off the layouts after the kit-update ECO and the
+top after its metal-only fix, and ran checks of their own on those stages.
+From release 1.3 the fix is part of the RTL and both levels are laid out on
+the updated kit directly, so those checks left the project with the stages
+(the Kit-update ECO chapter gives the commits that rebuild them). The table
+gives what covers their ground now.
 
-- ``make fix-registers``: the register, latch and clock-gate names of the base
-  top's synthesized netlist and the changed one are the same, since the
-  equivalence items pair registers by name. ``make fix-registers-bad`` renames
-  one register in a copy and must fail.
-- ``make fix-equivalence`` and ``make fix-layout-equivalence``: the changed
-  RTL's synthesized netlist, and the fixed layout's netlist, each proved equal
-  to the changed RTL by the equivalence checker.
-- ``make fix-unit`` and ``make fix-bench``: the changed unit benches of the
-  fan-out lookup and register port, the lookup again with 16 slots, and the
-  top testbench's ``delay_zero`` run and basic runs on the changed RTL.
-  ``make fix-bench-bad`` runs the changed benches on the base RTL, where each
-  must fail on the change, and ``make fix-bench-parts-bad`` undoes each part
-  of the change alone (the keep terms, the stored delay, the count condition,
-  the ``ID``) on a copy of the changed RTL, where the ``delay_zero`` run must
-  fail on each.
-- ``make fix-rtl-bad`` and ``make fix-tb-bad``: the RTL and testbench patches
-  must apply exactly, and a hunk moved by three lines must fail.
-- ``make fix-report``: the patch table, the rerouted nets by layer and the
-  timing before and after the fix (see the Kit-update ECO chapter).
-- ``make legal-fix``: the router's legality check of the fixed top's DEF, which
-  stands in for the sign-off's placement item.
-- ``make fix-splice-bad``: the splice of the fix's route must refuse a changed
-  net routed on Metal5, a held net with wiring, a kept wire above Metal4 that
-  the route lost, and a changed net without wiring.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
 
-The sign-off's mutant items draw their mutants from the whole RTL. In the
-default draw and in the draws of seeds 2 to 16 of the fixed top's
-configuration (record ``mutants-4``), none fell on the changed lines; those lines are covered by
-``make fix-bench-parts-bad`` instead, which undoes each part of the change
-and sees the ``delay_zero`` run fail.
+   * - Retired check
+     - Now
+   * - ``eco-check``: no banned cell after the ECO, every macro where the
+       signed-off DEF had it
+     - Synthesis takes the banned cells as ``dont_use`` and the layouts read
+       the updated kit, whose Liberty marks them so. The hand-off's cell report
+       (``build/handoff_work/cells_LEVEL.txt``) counts them in each delivered
+       netlist but does not fail on them. No check compares the macros'
+       places with an earlier release.
+   * - ``eco-own-checks``: measurements, flat timing, scan shift and the
+       stricter antenna run on the ECO's databases
+     - The same checks on the base layouts, which now read the updated kit.
+   * - ``legal-eco-spike_router``, ``legal-fix``
+     - ``legal-spike_router`` on the top's DEF.
+   * - ``spare-check`` of the ECO's layouts and of the fixed top, with the
+       spares that the patch took
+     - ``spare-check`` of both levels' base layouts.
+   * - ``fix-registers``: register names of the fixed top against the base
+     - The sign-off's equivalence items of each level against ``rtl/``.
+   * - ``fix-equivalence``, ``fix-layout-equivalence``
+     - ``make equivalence-spike_router`` and ``make layout-equivalence``
+       against ``rtl/``, which holds the fix.
+   * - ``fix-unit``, ``fix-bench``, ``fix-bench-bad``
+     - ``make unit`` runs the changed unit benches, which are now the
+       project's own, and the sign-off's bench item runs the top testbench's
+       ``delay_zero`` run. The lookup's unit bench is no longer run with 16
+       slots.
+   * - ``fix-bench-parts-bad``
+     - ``make bench-parts-bad``, the same four edits on a copy of ``rtl/``.
+   * - ``fix-rtl-bad``, ``fix-tb-bad``, ``fix-splice-bad``, ``fix-report``
+     - Nothing: no patch, splice or patch table is left to check.
+   * - ``layouts-kept``: every DEF equal to release 1.1's
+     - The hand-off's pin check (below), which compares the outline and every
+       pin of both delivered abstracts with release 1.2's.
+
+``make bench-parts-bad`` undoes each part of the delay-0 change alone (the
+keep terms, the stored delay, the count condition, the ``ID``) in a copy of
+``rtl/`` and runs the top testbench's ``delay_zero`` run on it, which must fail
+on each with the part's own error. The sign-off's mutant items draw their
+mutants from the whole RTL. In the default draw and in the draws of seeds 2 to
+16 of the fixed top's configuration (record ``mutants-4``), none fell on the
+changed lines, so these edits stand in for mutants there.
+
+Hand-off pins
+-------------
+
+The outline and every pin of the delivered abstracts must be as in release
+1.2, whose three hand-off stages (before the ECO, after it and after the fix)
+gave the same pins. ``tests/cases/handoff/pins-1.2.tsv`` holds each level's
+outline and every pin shape (name, direction, use, layer and rectangle) of
+release 1.2.2's hand-off abstracts, written by ``scripts/pin_table.py write``
+(``make handoff-pin-table HANDOFF_REFERENCE=FOLDER`` on a hand-off folder
+built at commit ``b76669a``). ``make handoff`` compares each level's delivered
+abstract with the table by ``scripts/pin_table.py compare`` and fails on a
+different outline or on any pin with a shape, layer or direction that differs,
+is missing or is new, naming each such pin. ``make handoff-ports-bad`` must
+see the check fail on exactly the two pins that it moves.
 
 Proofs of mutant survivors
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+--------------------------
 
 A survivor that changes no output of its unit is answered by a proof in
 ``tests/mutants/``, which ``make mutant-proofs`` runs and ``make
@@ -1245,18 +1241,6 @@ between two events for one core is therefore not needed to protect the FIFO,
 and these survivors change how fast a core is served, not which events it
 gets. A room flag that misses the push of its own cycle is covered by that
 gap and passes as well.
-
-Layouts kept from release 1.1
------------------------------
-
-Release 1.2 changes neither RTL nor layout, so each DEF that the flow writes
-must equal release 1.1's byte for byte. ``runs/layouts-1.1.sha256`` holds the
-SHA-256 of fifteen DEFs (each level's placed and routed DEF, the stock flow's
-routed results before and after the ECO, the ECO's and the fix's DEFs at each
-of its stages), taken from the build of release 1.1's clean sign-off run.
-``make layouts-kept`` compares the build with that list and fails on a
-changed or missing file. ``make layouts-kept-bad`` alters the first digest
-and must see that file fail.
 
 Power analysis
 --------------

@@ -1,6 +1,15 @@
 Kit-update ECO
 ==============
 
+From release 1.3 both levels are synthesized, placed and routed on the updated
+kit directly, and the kit update described in the first section is the only
+part of this chapter that the build still runs (``make kit-update``). The ECO
+of the signed-off layouts and the metal-only fix of the top belong to releases
+1.0 to 1.2.2. Those releases and their ECO are rebuilt from their commits,
+``07b850a`` for release 1.1 and ``b76669a`` for release 1.2.2, and the scripts,
+make targets and sign-off configurations named in the later sections are those
+of the commits.
+
 The kit update
 --------------
 
@@ -9,7 +18,7 @@ flip-flop that has a drive-2 variant, every delay cell and the four-input
 AND-OR-invert cells. It also raises the wire capacitance per unit length by 15%
 on Metal1 to Metal5 and by 10% on TopMetal1 and TopMetal2, in the routing RC
 and in the extraction rules alike. The installed kit is not changed. The
-update is applied by ``eco/kit/kit_update.py``, which reads the installed views
+update is applied by ``kit/kit_update.py``, which reads the installed views
 and writes updated copies to ``build/kit/``, so that the flow and the sign-off
 can be pointed at them.
 
@@ -92,7 +101,7 @@ spread to them.
      - LEF, extraction rules
 
 The banned cells are derived from the Liberty by rule, not listed by hand.
-``make kit-lists`` writes them to ``eco/kit/banned_cells.txt``. Every corner of
+``make kit-lists`` writes them to ``kit/banned_cells.txt``. Every corner of
 both sources must give the same list, or the script stops.
 
 .. list-table::
@@ -124,7 +133,7 @@ variant. The rule on AND-OR-invert cells leaves out ``sg13g2_a221oi_1`` (five
 inputs), ``sg13g2_a21oi_*`` (three), ``sg13g2_nand4_1`` (one product) and
 ``sg13g2_nor4_*`` (no product of two inputs).
 
-``eco/kit/replacements.txt`` gives an allowed replacement of the same function
+``kit/replacements.txt`` gives an allowed replacement of the same function
 for every banned cell. Its first line names its generator, and each further
 line gives a banned cell and then each replacement cell with its pins, written
 as ``pin=net``. A net in upper case is the banned cell's pin, and ``net0`` is a
@@ -162,8 +171,13 @@ must be repaired again where a delay cell is replaced. Note that
 ``sg13g2_dfrbp_2``, which the kit allows, is on the flow platform's own list of
 cells not to use and on the synthesis list.
 
-``make kit-update`` writes the views, and ``make kit-check`` compares them with
-the installed kit line by line. It passes when every changed number equals the
+``make kit-update`` writes the views and ``build/kit/ihp-sg13g2/``, a run-time
+copy of the flow's platform that links the updated files in place of the stock
+ones and every other file to the stock platform. Synthesis, every flow stage
+and the project's layout checks read these. The update's report
+(``build/kit/update.txt``) dates the views for make, because the platform copy
+holds only links. ``make kit-check`` compares the views with the installed kit
+line by line. It passes when every changed number equals the
 kit's value times the factor of its layer, every other line is unchanged,
 exactly the banned cells are newly marked in each of the six Liberty files, the
 committed lists equal what the rules give now, and every replacement has the

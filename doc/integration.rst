@@ -461,12 +461,10 @@ high.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels, before and after the ECO,
-and of the top after its metal-only fix, to ``build/handoff/STAGE/LEVEL/``,
-where ``STAGE`` is ``pre_eco``, ``eco`` or ``fix``. The fix leaves the
-quadrant as the ECO made it, so ``build/handoff/fix/quadrant/`` holds copies
-of the ECO's quadrant views, and the manifest lists them with the ECO's
-files as their source.
+``make handoff`` writes the views of both levels, laid out on the updated
+kit, to ``build/handoff/base/LEVEL/``. Releases 1.0 to 1.2.2 delivered views
+before and after the kit-update ECO and of the fixed top, in the stages
+``pre_eco``, ``eco`` and ``fix``, which are rebuilt from their commits.
 It depends on the routed layouts that ``make layouts`` builds and redoes
 none that is current. A view that is missing or empty stops the run.
 
@@ -498,25 +496,29 @@ none that is current. A view that is missing or empty stops the run.
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - a timing session on the routed database with the slow corner's
        libraries and parasitics, in which the project's constraints are
-       sourced in the mode and written as plain SDC; before the ECO the
-       session reads the kit's standard-cell Liberty, and after the ECO and
-       the fix the updated kit's, as the layouts of each stage do
+       sourced in the mode and written as plain SDC; the session reads the
+       updated kit's standard-cell Liberty, as the layouts do
 
 The hand-off holds no timing model of the top. The chip times the block from
 its netlist, parasitics and SDC, with the quadrant's Liberty views for the
-four quadrant instances. Each SDC names registers of its own stage's netlist,
-so it must be read with that netlist. Every SDC is read back in a fresh
+four quadrant instances. Each SDC names registers of its own netlist, so it
+must be read with that netlist. Every SDC is read back in a fresh
 session with the delivered netlist and slow-corner parasitics, and the run
 fails on any name that is not found.
 
 ``build/handoff/manifest.txt`` lists every view with its stage, level, kind,
 corner or mode, path, size and SHA-256, the file or database it came from,
-and the commit of the checkout (``+modified`` where ``flow/``, ``eco/``,
-``constraints/`` or ``rtl/`` differ from it). The run at commit ``cb280ee``
-listed 38 views, 19 per stage; that of release 1.1 (run ``signoff-4``) lists
-57, 19 for each of the three stages. ``make handoff-check`` reads the manifest back
-and fails on a missing file, a size or hash that differs, or a view of the
-expected set that is not listed.
+and the commit of the checkout (``+modified`` where ``flow/``, ``kit/``,
+``constraints/`` or ``rtl/`` differ from it), 19 views in all. The run at
+commit ``cb280ee`` listed 38 views, 19 per stage, and that of release 1.1 (run
+``signoff-4``) 57, 19 for each of the three stages. ``make handoff-check``
+reads the manifest back and fails on a missing file, a size or hash that
+differs, or a view of the expected set that is not listed.
+
+The run also compares the outline and every pin of both delivered abstracts
+with those of release 1.2's (Project checks chapter, section Hand-off pins),
+so the port and strap figures above hold for the views of
+release 1.3.
 
 After the kit-update ECO
 ------------------------
