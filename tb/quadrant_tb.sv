@@ -11,7 +11,7 @@ module quadrant_tb;
   // ports
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
@@ -476,7 +476,11 @@ module quadrant_tb;
       spikes_seen[n] = 0;
     end
     clear_state();
-    #(20.0);
+    // The reset falls after the start, because a flop behind a closed clock
+    // gate is reset only by the edge of its asynchronous reset.
+    #(1.0);
+    rst_n = 1'b0;
+    #(19.0);
     running = 1'b1;
     reset_prompt = 1'b0;
     reset_hold = 2;
