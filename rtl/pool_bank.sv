@@ -23,7 +23,9 @@ module pool_bank (
   input  logic [8:0]  write_next,
   input  logic [1:0]  write_core,
   input  logic [15:0] write_event,
-  output logic [8:0]  write_word
+  output logic [8:0]  write_word,
+
+  output logic        idle
 );
 
   localparam int RECYCLE_DEPTH = 4;
@@ -102,9 +104,21 @@ module pool_bank (
   );
 
   // The macro holds its output until the next read, so the capture register
-  // loads every cycle with nothing in front of it. The read kinds below say
-  // what it holds.
-  always_ff @(posedge clk) begin
+  // loads in the cycle after each read, and is used only in the cycle after
+  // that, when walk_read_2 or pop_read_2 is set.
+  logic capture_load;
+  logic capture_clk;
+
+  assign capture_load = walk_read_1 || pop_read_1;
+
+  clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(capture_load),
+    .scan_en(scan_en),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     capture <= sram_read_data[26:0];
   end
 
@@ -142,11 +156,23 @@ module pool_bank (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic walk_load;
+  logic walk_clk;
+
+  assign walk_load = walk_read;
+
+  clock_gate u_walk_gate (
+    .clk(clk),
+    .enable(walk_load),
+    .scan_en(scan_en),
+    .gated_clk(walk_clk)
+  );
+
+  always_ff @(posedge walk_clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_word <= '0;
       walk_last <= 1'b0;
-    end else if (walk_read) begin
+    end else begin
       walk_word <= walk_address;
       walk_last <= walk_address == tail_current;
     end
@@ -170,21 +196,38 @@ module pool_bank (
   end
 
   // hold and park registers
+  logic hold_load;
+  logic hold_clk;
+
+  assign hold_load = (walk_read_2 && !hold_valid) || resume;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
-      hold_core <= '0;
-      hold_event <= '0;
-    end else if (walk_read_2 && !hold_valid) begin
+    end else if (hold_load) begin
       hold_valid <= 1'b1;
-      hold_core <= capture[10:9];
-      hold_event <= capture[26:11];
-    end else if (resume) begin
-      hold_valid <= 1'b1;
-      hold_core <= park_core;
-      hold_event <= park_event;
     end else if (hold_release) begin
       hold_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(hold_load),
+    .scan_en(scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_core <= '0;
+      hold_event <= '0;
+    end else if (walk_read_2) begin
+      hold_core <= capture[10:9];
+      hold_event <= capture[26:11];
+    end else begin
+      hold_core <= park_core;
+      hold_event <= park_event;
     end
   end
 
@@ -201,13 +244,23 @@ module pool_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (walk_read_2 && hold_valid) begin
-      park_core <= capture[10:9];
-      park_event <= capture[26:11];
-      park_next <= capture_next;
-      park_last <= walk_last;
-    end
+  logic park_load;
+  logic park_clk;
+
+  assign park_load = walk_read_2 && hold_valid;
+
+  clock_gate u_park_gate (
+    .clk(clk),
+    .enable(park_load),
+    .scan_en(scan_en),
+    .gated_clk(park_clk)
+  );
+
+  always_ff @(posedge park_clk) begin
+    park_core <= capture[10:9];
+    park_event <= capture[26:11];
+    park_next <= capture_next;
+    park_last <= walk_last;
   end
 
   assign walk_done = !start_pending && !active && !hold_valid && !park_valid;
@@ -233,10 +286,22 @@ module pool_bank (
   assign take_fresh = write_enable && !recycle_filled && fresh_left;
   assign take_prefetch = write_enable && !recycle_filled && !fresh_left;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic fresh_load;
+  logic fresh_clk;
+
+  assign fresh_load = take_fresh;
+
+  clock_gate u_fresh_gate (
+    .clk(clk),
+    .enable(fresh_load),
+    .scan_en(scan_en),
+    .gated_clk(fresh_clk)
+  );
+
+  always_ff @(posedge fresh_clk or negedge rst_n) begin
     if (!rst_n) begin
       fresh_count <= '0;
-    end else if (take_fresh) begin
+    end else begin
       fresh_count <= fresh_count + 10'd1;
     end
   end
@@ -261,15 +326,34 @@ module pool_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      free_head <= return_word;
-    end else if (pop_read_2 && !free_empty) begin
-      free_head <= capture_next;
-    end
-    if (push && free_empty) begin
-      free_tail <= return_word;
-    end
+  logic free_head_load;
+  logic free_head_clk;
+  logic free_tail_load;
+  logic free_tail_clk;
+
+  assign free_head_load = push || (pop_read_2 && !free_empty);
+  assign free_tail_load = push && free_empty;
+
+  clock_gate u_free_head_gate (
+    .clk(clk),
+    .enable(free_head_load),
+    .scan_en(scan_en),
+    .gated_clk(free_head_clk)
+  );
+
+  clock_gate u_free_tail_gate (
+    .clk(clk),
+    .enable(free_tail_load),
+    .scan_en(scan_en),
+    .gated_clk(free_tail_clk)
+  );
+
+  always_ff @(posedge free_head_clk) begin
+    free_head <= push ? return_word : capture_next;
+  end
+
+  always_ff @(posedge free_tail_clk) begin
+    free_tail <= return_word;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -282,10 +366,20 @@ module pool_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      prefetch_word <= pop_address;
-    end
+  logic prefetch_load;
+  logic prefetch_clk;
+
+  assign prefetch_load = pop;
+
+  clock_gate u_prefetch_gate (
+    .clk(clk),
+    .enable(prefetch_load),
+    .scan_en(scan_en),
+    .gated_clk(prefetch_clk)
+  );
+
+  always_ff @(posedge prefetch_clk) begin
+    prefetch_word <= pop_address;
   end
 
   // recycle FIFO and return register
@@ -305,13 +399,35 @@ module pool_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (freed_to_return) begin
-      return_word <= walk_word;
-    end
+  logic return_load;
+  logic return_clk;
+
+  assign return_load = freed_to_return;
+
+  clock_gate u_return_gate (
+    .clk(clk),
+    .enable(return_load),
+    .scan_en(scan_en),
+    .gated_clk(return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
+    return_word <= walk_word;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic recycle_pointer_load;
+  logic recycle_pointer_clk;
+
+  assign recycle_pointer_load = take_recycle || recycle_put;
+
+  clock_gate u_recycle_pointer_gate (
+    .clk(clk),
+    .enable(recycle_pointer_load),
+    .scan_en(scan_en),
+    .gated_clk(recycle_pointer_clk)
+  );
+
+  always_ff @(posedge recycle_pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       recycle_read_pointer <= '0;
       recycle_write_pointer <= '0;
@@ -367,6 +483,12 @@ module pool_bank (
 
   assign sram_address = use_capture ? capture_next : other_address;
   assign sram_write_data = {5'b00000, write_event, write_core, write_enable ? write_next : free_head};
+
+  // No read, walk step or free-list move can start from this state, so no
+  // register here loads until the store starts a walk or writes an entry.
+  assign idle = !walk_read_1 && !walk_read_2 && !pop_read_1 && !pop_read_2
+                && !start_pending && !hold_valid && !park_valid && !return_valid
+                && (prefetch_valid || fresh_left || recycle_full || free_empty);
 
   // checks, from the first reset on, because the state before it is random
   logic reset_seen = 1'b0;

@@ -82,9 +82,49 @@ module slot_store
   logic [8:0]            write_word [2];
   logic [8:0]            head_current [2];
   logic [8:0]            tail_current [2];
+  logic [1:0]            bank_idle;
+
+  logic                  store_busy;
+  logic                  store_active;
+  logic                  store_clk;
+
+  // store branch
+  // The store sleeps from the second cycle in which it is quiet: no downlink
+  // item and no walk or bank work left, and no advance or item coming in. The
+  // extra cycle lets the registers that follow others every cycle (down_credit,
+  // pool_overflow, slot_drained, the read capture) take their last value.
+  assign store_active = down_valid || tick_advance_now || store_busy;
+
+  clock_gate u_store_gate (
+    .clk(clk),
+    .enable(store_active),
+    .scan_en(scan_en),
+    .gated_clk(store_clk)
+  );
+
+  always_ff @(posedge store_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_busy <= 1'b1;
+    end else begin
+      store_busy <= down_valid || tick_advance_now || down_valid_q || fifo_count != '0
+                    || entry_valid || walk_begin || push_valid || !(&bank_idle);
+    end
+  end
 
   // pin registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic down_data_load;
+  logic down_data_clk;
+
+  assign down_data_load = down_valid;
+
+  clock_gate u_down_data_gate (
+    .clk(store_clk),
+    .enable(down_data_load),
+    .scan_en(scan_en),
+    .gated_clk(down_data_clk)
+  );
+
+  always_ff @(posedge store_clk or negedge rst_n) begin
     if (!rst_n) begin
       down_valid_q <= 1'b0;
     end else begin
@@ -92,11 +132,11 @@ module slot_store
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge down_data_clk) begin
     down_data_q <= down_data[25:0];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge store_clk or negedge rst_n) begin
     if (!rst_n) begin
       down_credit <= 1'b0;
       pool_overflow <= 1'b0;
@@ -124,7 +164,7 @@ module slot_store
     logic [ITEM_BITS-1:0] item_q;
 
     clock_gate u_gate (
-      .clk(clk),
+      .clk(store_clk),
       .enable(fifo_push && fifo_write_pointer == i),
       .scan_en(scan_en),
       .gated_clk(fifo_gated_clk[i])
@@ -137,7 +177,19 @@ module slot_store
     assign fifo_item[i] = item_q;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic fifo_pointer_load;
+  logic fifo_pointer_clk;
+
+  assign fifo_pointer_load = fifo_push || fifo_pop;
+
+  clock_gate u_fifo_pointer_gate (
+    .clk(store_clk),
+    .enable(fifo_pointer_load),
+    .scan_en(scan_en),
+    .gated_clk(fifo_pointer_clk)
+  );
+
+  always_ff @(posedge fifo_pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_read_pointer <= '0;
       fifo_write_pointer <= '0;
@@ -154,22 +206,32 @@ module slot_store
   end
 
   // entry register with a one-hot slot
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic entry_load;
+  logic entry_clk;
+
+  assign entry_load = fifo_pop;
+
+  always_ff @(posedge store_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= 1'b0;
-    end else if (fifo_pop) begin
+    end else if (entry_load) begin
       entry_valid <= fifo_read_item[ITEM_BITS-2];
     end else if (entry_retire) begin
       entry_valid <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fifo_pop) begin
-      entry_slot <= SLOT_COUNT'(1) << fifo_read_item[SLOT_BITS+17:18];
-      entry_core <= fifo_read_item[17:16];
-      entry_event <= fifo_read_item[15:0];
-    end
+  clock_gate u_entry_gate (
+    .clk(store_clk),
+    .enable(entry_load),
+    .scan_en(scan_en),
+    .gated_clk(entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry_slot <= SLOT_COUNT'(1) << fifo_read_item[SLOT_BITS+17:18];
+    entry_core <= fifo_read_item[17:16];
+    entry_event <= fifo_read_item[15:0];
   end
 
   // Bank choice. The entry waits one cycle for its own bank rather than take
@@ -198,7 +260,19 @@ module slot_store
   assign current_slot = SLOT_COUNT'(1) << slot_index;
   assign walk_begin = walk_open && !walk_started;
 
+  logic [1:0] empty_load;
+  logic [1:0] empty_clk;
+
   for (genvar b = 0; b < 2; b++) begin : g_bank_table
+    assign empty_load[b] = write_enable[b] || walk_begin;
+
+    clock_gate u_empty_gate (
+      .clk(store_clk),
+      .enable(empty_load[b]),
+      .scan_en(scan_en),
+      .gated_clk(empty_clk[b])
+    );
+
     for (genvar s = 0; s < SLOT_COUNT; s++) begin : g_slot
       logic       head_clk;
       logic       tail_clk;
@@ -206,14 +280,14 @@ module slot_store
       logic [8:0] tail_q;
 
       clock_gate u_head_gate (
-        .clk(clk),
+        .clk(store_clk),
         .enable(write_enable[b] && entry_slot[s]),
         .scan_en(scan_en),
         .gated_clk(head_clk)
       );
 
       clock_gate u_tail_gate (
-        .clk(clk),
+        .clk(store_clk),
         .enable(write_enable[b] && entry_slot[s] && empty[b][s]),
         .scan_en(scan_en),
         .gated_clk(tail_clk)
@@ -230,7 +304,7 @@ module slot_store
       assign head[b][s] = head_q;
       assign tail[b][s] = tail_q;
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge empty_clk[b] or negedge rst_n) begin
         if (!rst_n) begin
           empty[b][s] <= 1'b1;
         end else if (write_enable[b] && entry_slot[s]) begin
@@ -245,8 +319,20 @@ module slot_store
     assign tail_current[b] = tail[b][slot_index];
   end
 
+  logic toggle_load;
+  logic toggle_clk;
+
+  assign toggle_load = write_enable[0] || write_enable[1];
+
+  clock_gate u_toggle_gate (
+    .clk(store_clk),
+    .enable(toggle_load),
+    .scan_en(scan_en),
+    .gated_clk(toggle_clk)
+  );
+
   for (genvar s = 0; s < SLOT_COUNT; s++) begin : g_toggle
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge toggle_clk or negedge rst_n) begin
       if (!rst_n) begin
         toggle[s] <= 1'b0;
       end else if (entry_slot[s] && write_enable[0]) begin
@@ -259,7 +345,7 @@ module slot_store
 
   // A marker opens the walk as it leaves the FIFO. It wins over a tick advance
   // in the same cycle, because any marker from that cycle on is the new tick's.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge store_clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_open <= 1'b1;
       walk_started <= 1'b0;
@@ -279,7 +365,7 @@ module slot_store
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     pool_bank u_bank (
-      .clk(clk),
+      .clk(store_clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
       .walk_begin(walk_begin),
@@ -300,7 +386,8 @@ module slot_store
       .write_next(write_next[b]),
       .write_core(entry_core),
       .write_event(entry_event),
-      .write_word(write_word[b])
+      .write_word(write_word[b]),
+      .idle(bank_idle[b])
     );
   end
 
@@ -318,7 +405,7 @@ module slot_store
   assign walk_core = hold_release[1] ? hold_core[1] : hold_core[0];
   assign walk_event = hold_release[1] ? hold_event[1] : hold_event[0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge store_clk or negedge rst_n) begin
     if (!rst_n) begin
       push_valid <= 1'b0;
       push_core <= '0;
@@ -335,7 +422,7 @@ module slot_store
   // slot drained
   assign walk_finished = walk_started && walk_done[0] && walk_done[1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge store_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_drained <= 1'b0;
     end else begin
