@@ -20,6 +20,9 @@ module event_egress (
   logic [3:0] push;
   logic [3:0] pop;
   logic [3:0] fifo_empty;
+  logic       egress_busy;
+  logic       egress_active;
+  logic       egress_clk;
 
   // checks, from the first reset on, because the state before it is random
   logic reset_seen = 1'b0;
@@ -28,6 +31,25 @@ module event_egress (
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end
+  end
+
+  // egress branch
+  // The egress sleeps from the second cycle without an event in its FIFOs or
+  // output registers and with no push, which lets room take its last value.
+  assign egress_active = walk_valid || egress_busy;
+
+  clock_gate u_egress_gate (
+    .clk(clk),
+    .enable(egress_active),
+    .scan_en(scan_en),
+    .gated_clk(egress_clk)
+  );
+
+  always_ff @(posedge egress_clk or negedge rst_n) begin
+    if (!rst_n)
+      egress_busy <= 1'b1;
+    else
+      egress_busy <= walk_valid || !egress_empty;
   end
 
   for (genvar c = 0; c < 4; c++) begin : g_core
@@ -40,13 +62,15 @@ module event_egress (
     logic                   event_valid;
     logic [15:0]            event_data;
     logic                   data_clk;
+    logic                   control_load;
+    logic                   control_clk;
 
     assign push[c] = walk_valid && walk_core == 2'(c);
 
     // fifo storage
     for (genvar e = 0; e < DEPTH; e++) begin : g_entry
       clock_gate u_entry_gate (
-        .clk(clk),
+        .clk(egress_clk),
         .enable(push[c] && write_pointer == 2'(e)),
         .scan_en(scan_en),
         .gated_clk(entry_clk[e])
@@ -67,7 +91,16 @@ module event_egress (
     // fifo control
     assign fifo_empty[c] = count == 3'd0;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign control_load = push[c] || pop[c];
+
+    clock_gate u_control_gate (
+      .clk(egress_clk),
+      .enable(control_load),
+      .scan_en(scan_en),
+      .gated_clk(control_clk)
+    );
+
+    always_ff @(posedge control_clk or negedge rst_n) begin
       if (!rst_n) begin
         write_pointer <= '0;
         read_pointer <= '0;
@@ -84,7 +117,7 @@ module event_egress (
     // When core_room is high in a cycle, a push in that cycle finds a free
     // entry. It counts every push of the cycles before, but an entry freed in
     // cycle n shows only from cycle n+2, to keep core_event_ready off this path.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge egress_clk or negedge rst_n) begin
       if (!rst_n)
         room <= 1'b0;
       else
@@ -101,7 +134,7 @@ module event_egress (
     // edge is replaced at that edge and never offered twice.
     assign pop[c] = ~fifo_empty[c] & (~event_valid | core_event_ready[c]);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge egress_clk or negedge rst_n) begin
       if (!rst_n)
         event_valid <= 1'b0;
       else
@@ -109,7 +142,7 @@ module event_egress (
     end
 
     clock_gate u_data_gate (
-      .clk(clk),
+      .clk(egress_clk),
       .enable(pop[c]),
       .scan_en(scan_en),
       .gated_clk(data_clk)
