@@ -25,6 +25,7 @@ module spike_ingress
   logic [3:0]             head_valid;
   logic [3:0]             head_old;
   logic [3:0]             pin_old;
+  logic [3:0]             pin_held;
   logic [3:0]             eligible;
   logic [3:0]             pop;
   logic                   old_left;
@@ -38,6 +39,32 @@ module spike_ingress
   logic                   credit_pin;
   logic [CREDIT_BITS-1:0] credits;
   logic                   up_clk;
+  logic                   ingress_busy;
+  logic                   ingress_active;
+  logic                   ingress_clk;
+  logic                   credit_load;
+  logic                   credit_clk;
+
+  // ingress branch
+  // The ingress sleeps from the second cycle with no spike held or offered, no
+  // marker owed and no credit coming in or returned, which lets ready and
+  // up_valid take their last value.
+  assign ingress_active = |core_spike_valid || up_credit || tick_advance_now || ingress_busy;
+
+  clock_gate u_ingress_gate (
+    .clk(clk),
+    .enable(ingress_active),
+    .scan_en(scan_en),
+    .gated_clk(ingress_clk)
+  );
+
+  always_ff @(posedge ingress_clk or negedge rst_n) begin
+    if (!rst_n)
+      ingress_busy <= 1'b1;
+    else
+      ingress_busy <= |core_spike_valid || up_credit || tick_advance_now
+                      || |pin_held || |head_valid || marker_owed || credit_pin;
+  end
 
   // pin registers and per-core fifos
   for (genvar c = 0; c < 4; c++) begin : g_core
@@ -51,13 +78,15 @@ module spike_ingress
     logic                   pin_parity;
     logic [15:0]            pin_spike;
     logic                   pin_clk;
+    logic                   control_load;
+    logic                   control_clk;
 
     assign transfer[c] = core_spike_valid[c] & ready;
     assign core_spike_ready[c] = ready;
 
     // the spike takes the parity of the tick current at its transfer
     clock_gate u_pin_gate (
-      .clk(clk),
+      .clk(ingress_clk),
       .enable(transfer[c]),
       .scan_en(scan_en),
       .gated_clk(pin_clk)
@@ -73,17 +102,19 @@ module spike_ingress
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge ingress_clk or negedge rst_n) begin
       if (!rst_n)
         pin_valid <= 1'b0;
       else
         pin_valid <= transfer[c];
     end
 
+    assign pin_held[c] = pin_valid;
+
     // fifo storage
     for (genvar e = 0; e < DEPTH; e++) begin : g_entry
       clock_gate u_entry_gate (
-        .clk(clk),
+        .clk(ingress_clk),
         .enable(pin_valid && write_pointer == 2'(e)),
         .scan_en(scan_en),
         .gated_clk(entry_clk[e])
@@ -102,7 +133,16 @@ module spike_ingress
     end
 
     // fifo control
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign control_load = pin_valid || pop[c];
+
+    clock_gate u_control_gate (
+      .clk(ingress_clk),
+      .enable(control_load),
+      .scan_en(scan_en),
+      .gated_clk(control_clk)
+    );
+
+    always_ff @(posedge control_clk or negedge rst_n) begin
       if (!rst_n) begin
         write_pointer <= '0;
         read_pointer <= '0;
@@ -121,7 +161,7 @@ module spike_ingress
 
     // Ready leaves room for the spike in the pin register and one more in
     // flight. The pop of this cycle is left out to keep the merge off this path.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge ingress_clk or negedge rst_n) begin
       if (!rst_n)
         ready <= 1'b0;
       else
@@ -161,14 +201,14 @@ module spike_ingress
     pop[pick] = spike_send;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge ingress_clk or negedge rst_n) begin
     if (!rst_n)
       last_core <= '0;
     else if (spike_send)
       last_core <= pick;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge ingress_clk or negedge rst_n) begin
     if (!rst_n)
       marker_owed <= 1'b0;
     else if (tick_advance_now)
@@ -192,7 +232,7 @@ module spike_ingress
 
   // uplink output registers
   clock_gate u_up_gate (
-    .clk(clk),
+    .clk(ingress_clk),
     .enable(send),
     .scan_en(scan_en),
     .gated_clk(up_clk)
@@ -207,7 +247,7 @@ module spike_ingress
       up_data <= {marker_now, 1'b1, head[pick][16], pick, head[pick][15:0]};
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge ingress_clk or negedge rst_n) begin
     if (!rst_n)
       up_valid <= 1'b0;
     else
@@ -215,14 +255,27 @@ module spike_ingress
   end
 
   // credits
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge ingress_clk or negedge rst_n) begin
+    if (!rst_n)
       credit_pin <= 1'b0;
-      credits <= CREDIT_BITS'(UP_CREDITS);
-    end else begin
+    else
       credit_pin <= up_credit;
+  end
+
+  assign credit_load = send || credit_pin;
+
+  clock_gate u_credit_gate (
+    .clk(ingress_clk),
+    .enable(credit_load),
+    .scan_en(scan_en),
+    .gated_clk(credit_clk)
+  );
+
+  always_ff @(posedge credit_clk or negedge rst_n) begin
+    if (!rst_n)
+      credits <= CREDIT_BITS'(UP_CREDITS);
+    else
       credits <= credits - CREDIT_BITS'(send) + CREDIT_BITS'(credit_pin);
-    end
   end
 
 endmodule
