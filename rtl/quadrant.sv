@@ -95,6 +95,7 @@ module quadrant
   quadrant_barrier u_quadrant_barrier (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .core_done(core_done),
     .core_tick(core_tick),
     .tick_advance(tick_advance),

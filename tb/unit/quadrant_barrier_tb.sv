@@ -63,6 +63,7 @@ module quadrant_barrier_tb;
     quadrant_barrier u_quadrant_barrier (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(1'b0),
       .core_done(core_done[4*q +: 4]),
       .core_tick(core_tick[4*q +: 4]),
       .tick_advance(tick_advance[q]),
