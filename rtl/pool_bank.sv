@@ -94,8 +94,21 @@ module pool_bank (
   logic [8:0]  other_address;
 
   // macro and read capture
-  sram_512x32 u_sram (
+  // The macro's clock runs only in the cycles of an access.
+  logic sram_load;
+  logic sram_clk;
+
+  assign sram_load = sram_enable;
+
+  clock_gate u_sram_gate (
     .clk(clk),
+    .enable(sram_load),
+    .scan_en(scan_en),
+    .gated_clk(sram_clk)
+  );
+
+  sram_512x32 u_sram (
+    .clk(sram_clk),
     .enable(sram_enable),
     .write(sram_write),
     .address(sram_address),
