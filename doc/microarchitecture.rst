@@ -246,6 +246,55 @@ The slot has drained when the walk has read both lists, the egress FIFOs are
 empty and every event has been accepted. ``slot_drained`` rises two cycles after
 the last event leaves the store.
 
+Quadrant clock gates
+--------------------
+
+Each unit of the quadrant takes ``clk`` through a branch gate of its own, and
+its register groups sit behind leaf gates below that branch. A branch is open
+while an input of the unit can start work or while the unit still has work,
+and the latter is a registered flag (``<unit>_busy``) that is set from the
+cycle after a wake input or a busy state until one cycle after the unit falls
+quiet. That cycle lets a register that follows others in every cycle (such as
+``down_credit``, ``slot_drained`` or ``room``) take its last value before the
+clock stops. The busy flags are set in reset, so every branch is open for at
+least one cycle after reset.
+
+.. list-table:: Branch gates
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Unit
+     - Wake inputs
+     - Busy while
+   * - ``slot_store``
+     - ``down_valid``, ``tick_advance_now``
+     - an item is in the pin register or FIFO, the entry register is full,
+       a walk is to begin, an event was pushed in the cycle before, or a bank
+       is not idle
+   * - ``spike_ingress``
+     - ``core_spike_valid``, ``up_credit``, ``tick_advance_now``
+     - a spike is in a pin register or FIFO, a marker is owed or a credit
+       came back
+   * - ``event_egress``
+     - ``walk_valid``
+     - an event is in a FIFO or an output register
+   * - ``quadrant_barrier``
+     - ``tick_advance``, ``core_done``
+     - the advance register is set
+
+A pool bank is idle when no walk read, free-list pop or return is in flight,
+no walk is pending, its hold and park registers are empty and no prefetch can
+start. The read capture of a bank loads only in the cycle after a read, and
+the downlink data register only with ``down_valid``, because their values are
+used only in the cycle after those loads. Every other leaf gate opens exactly
+in the cycles in which its group loaded before the gates were added, and the
+macro of each bank is clocked only in the cycles of its own access.
+
+``quad_ready`` is the only register on the free clock, because it follows
+``slot_drained`` and ``egress_empty`` of two other units in every cycle. A flop
+behind a closed gate is reset only by the edge of ``rst_n``, so a simulation
+that starts from a random state must assert the reset after the start.
+
 Resets and clocks
 -----------------
 
