@@ -300,6 +300,7 @@ module spike_router
   dma_passthrough u_dma_passthrough (
     .dma_clk(dma_clk),
     .dma_rst_n(dma_sync_rst_n),
+    .scan_en(scan_en),
     .eastbound_in(dma_eastbound_in),
     .eastbound_out(dma_eastbound_out),
     .westbound_in(dma_westbound_in),

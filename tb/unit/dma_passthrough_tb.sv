@@ -28,6 +28,7 @@ module dma_passthrough_tb;
   dma_passthrough dut (
     .dma_clk(dma_clk),
     .dma_rst_n(dma_sync_rst_n),
+    .scan_en(1'b0),
     .eastbound_in(eastbound_in),
     .eastbound_out(eastbound_out),
     .westbound_in(westbound_in),
