@@ -254,6 +254,7 @@ module spike_router
   tick_barrier u_tick_barrier (
     .clk(clk),
     .rst_n(core_sync_rst_n),
+    .scan_en(scan_en),
     .quad_ready(quad_ready),
     .quad_phase(quad_phase),
     .tick_advance(tick_advance),

@@ -1,6 +1,7 @@
 module tick_barrier (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [3:0]  quad_ready,
   input  logic [3:0]  quad_phase,
@@ -14,8 +15,41 @@ module tick_barrier (
   logic       phase;
   logic       advance;
 
+  // gates
+  logic input_load;
+  logic pulse_load;
+  logic count_load;
+  logic input_clk;
+  logic pulse_clk;
+  logic count_clk;
+
+  assign input_load = quad_ready != ready_in || quad_phase != phase_in;
+  assign pulse_load = advance || tick_advance[0];
+  assign count_load = advance;
+
+  clock_gate u_input_gate (
+    .clk(clk),
+    .enable(input_load),
+    .scan_en(scan_en),
+    .gated_clk(input_clk)
+  );
+
+  clock_gate u_pulse_gate (
+    .clk(clk),
+    .enable(pulse_load),
+    .scan_en(scan_en),
+    .gated_clk(pulse_clk)
+  );
+
+  clock_gate u_count_gate (
+    .clk(clk),
+    .enable(count_load),
+    .scan_en(scan_en),
+    .gated_clk(count_clk)
+  );
+
   // input registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge input_clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_in <= '0;
       phase_in <= '0;
@@ -29,16 +63,21 @@ module tick_barrier (
   assign advance = &(ready_in & ~(phase_in ^ {4{phase}}));
 
   // advance, phase and count
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pulse_clk or negedge rst_n) begin
     if (!rst_n) begin
       tick_advance <= '0;
+    end else begin
+      tick_advance <= {4{advance}};
+    end
+  end
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
       phase <= 1'b0;
       tick_count <= '0;
     end else begin
-      tick_advance <= {4{advance}};
-      phase <= phase ^ advance;
-      if (advance)
-        tick_count <= tick_count + 32'd1;
+      phase <= !phase;
+      tick_count <= tick_count + 32'd1;
     end
   end
 

@@ -53,6 +53,7 @@ module quadrant_barrier_tb;
   tick_barrier u_tick_barrier (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .quad_ready(quad_ready),
     .quad_phase(quad_phase),
     .tick_advance(tick_advance),
