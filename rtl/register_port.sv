@@ -10,6 +10,7 @@ module register_port (
 
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   output logic        source_req,
   output logic        source_write,
@@ -58,10 +59,43 @@ module register_port (
   // reg_clk side
   assign release_request = request & reg_ack & ~reg_req;
 
+  // host side gates
+  logic control_load;
+  logic held_load;
+  logic rdata_load;
+  logic control_clk;
+  logic held_clk;
+  logic rdata_clk;
+
+  assign control_load = reg_req | request | reg_ack | (|settle);
+  assign held_load = accept;
+  assign rdata_load = request & done_sync & ~reg_ack;
+
+  clock_gate u_control_gate (
+    .clk(reg_clk),
+    .enable(control_load),
+    .scan_en(scan_en),
+    .gated_clk(control_clk)
+  );
+
+  clock_gate u_held_gate (
+    .clk(reg_clk),
+    .enable(held_load),
+    .scan_en(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  clock_gate u_rdata_gate (
+    .clk(reg_clk),
+    .enable(rdata_load),
+    .scan_en(scan_en),
+    .gated_clk(rdata_clk)
+  );
+
   // Just after the request falls the state crossing may still show an idle
   // clk side that has yet to see the request, so the port ignores it for two
   // edges.
-  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+  always_ff @(posedge control_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       settle <= 2'b00;
     end else if (release_request) begin
@@ -74,7 +108,7 @@ module register_port (
   assign idle = ~settle[1] & ~busy_sync & ~done_sync;
   assign accept = reg_req & ~request & ~reg_ack & idle;
 
-  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+  always_ff @(posedge control_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       request <= 1'b0;
     end else if (accept) begin
@@ -84,7 +118,7 @@ module register_port (
     end
   end
 
-  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+  always_ff @(posedge control_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       reg_ack <= 1'b0;
     end else if (request && done_sync) begin
@@ -95,18 +129,14 @@ module register_port (
   end
 
   // held for the clk side, so never reset
-  always_ff @(posedge reg_clk) begin
-    if (accept) begin
-      held_write <= reg_write;
-      held_addr <= reg_addr;
-      held_wdata <= reg_wdata;
-    end
+  always_ff @(posedge held_clk) begin
+    held_write <= reg_write;
+    held_addr <= reg_addr;
+    held_wdata <= reg_wdata;
   end
 
-  always_ff @(posedge reg_clk) begin
-    if (request && done_sync && !reg_ack) begin
-      reg_rdata <= read_data;
-    end
+  always_ff @(posedge rdata_clk) begin
+    reg_rdata <= read_data;
   end
 
   // crossings
@@ -142,26 +172,73 @@ module register_port (
 
   logic [2:0]  restart_delay;
 
+  logic [11:0] status_pulse;
+  logic [7:0]  lookup_pulse;
+  logic [3:0]  pool_pulse;
+
+  assign status_pulse = {pool_pulse, lookup_pulse};
+
+  // core side branch
+  // The branch opens on registered state alone: every leaf below it loads
+  // only in a cycle in which one of these flags is set.
+  logic port_active;
+  logic port_clk;
+  logic sequence_load;
+
+  assign sequence_load = request_sync | access_busy | access_done | execute | table_wait;
+  assign port_active = sequence_load | source_req | fanout_req | (restart_delay != 3'd0) | (|status_pulse);
+
+  clock_gate u_port_gate (
+    .clk(clk),
+    .enable(port_active),
+    .scan_en(scan_en),
+    .gated_clk(port_clk)
+  );
+
+  logic restart_load;
+  logic restart_clk;
+
+  assign restart_load = restart_delay != 3'd0;
+
+  clock_gate u_restart_gate (
+    .clk(port_clk),
+    .enable(restart_load),
+    .scan_en(scan_en),
+    .gated_clk(restart_clk)
+  );
+
   // After a core reset the port waits 7 cycles before it takes the request
   // again. With the reset and the access this is more than two reg_clk periods,
   // so read data that reg_clk may still be sampling from the access before the
   // reset is not replaced under it.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge restart_clk or negedge rst_n) begin
     if (!rst_n) begin
       restart_delay <= 3'd7;
-    end else if (restart_delay != 3'd0) begin
+    end else begin
       restart_delay <= restart_delay - 3'd1;
     end
   end
 
   assign start = request_sync & ~access_busy & ~access_done & (restart_delay == 3'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic access_load;
+  logic access_clk;
+
+  assign access_load = start;
+
+  clock_gate u_access_gate (
+    .clk(port_clk),
+    .enable(access_load),
+    .scan_en(scan_en),
+    .gated_clk(access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       access_write <= 1'b0;
       access_addr <= '0;
       access_wdata <= '0;
-    end else if (start) begin
+    end else begin
       access_write <= held_write;
       access_addr <= held_addr;
       access_wdata <= held_wdata;
@@ -193,9 +270,18 @@ module register_port (
   assign table_write = (source_access | fanout_access) & access_write;
 
   // access sequence
+  logic sequence_clk;
+
+  clock_gate u_sequence_gate (
+    .clk(port_clk),
+    .enable(sequence_load),
+    .scan_en(scan_en),
+    .gated_clk(sequence_clk)
+  );
+
   assign finish = (execute & ~source_access & ~fanout_access) | (table_wait & (source_done | fanout_done));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       execute <= 1'b0;
       table_wait <= 1'b0;
@@ -205,7 +291,7 @@ module register_port (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       access_busy <= 1'b0;
     end else if (start) begin
@@ -215,7 +301,7 @@ module register_port (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       access_done <= 1'b0;
     end else if (finish) begin
@@ -232,7 +318,19 @@ module register_port (
   logic [5:0]  inject_b_index;
   logic [63:0] inject_mask;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic inject_load;
+  logic inject_clk;
+
+  assign inject_load = (register_write && register_index == 5'h02) || table_write;
+
+  clock_gate u_inject_gate (
+    .clk(port_clk),
+    .enable(inject_load),
+    .scan_en(scan_en),
+    .gated_clk(inject_clk)
+  );
+
+  always_ff @(posedge inject_clk or negedge rst_n) begin
     if (!rst_n) begin
       inject_a_enable <= 1'b0;
       inject_a_index <= '0;
@@ -243,7 +341,7 @@ module register_port (
       inject_a_index <= access_wdata[5:0];
       inject_b_enable <= access_wdata[14];
       inject_b_index <= access_wdata[13:8];
-    end else if (table_write) begin
+    end else begin
       inject_a_enable <= 1'b0;
       inject_a_index <= '0;
       inject_b_enable <= 1'b0;
@@ -256,11 +354,20 @@ module register_port (
   // The staged low word is kept through a core reset, so that an odd write
   // carried out again after that reset still finds the word the host staged.
   logic [31:0] staged_low;
+  logic        stage_load;
+  logic        stage_clk;
 
-  always_ff @(posedge clk) begin
-    if (stage_write) begin
-      staged_low <= access_wdata;
-    end
+  assign stage_load = stage_write;
+
+  clock_gate u_stage_gate (
+    .clk(port_clk),
+    .enable(stage_load),
+    .scan_en(scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    staged_low <= access_wdata;
   end
 
   // table ports
@@ -277,7 +384,39 @@ module register_port (
     .codeword(fanout_encoded)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic request_load;
+  logic source_load;
+  logic fanout_load;
+  logic request_clk;
+  logic source_clk;
+  logic fanout_clk;
+
+  assign request_load = execute | source_req | fanout_req;
+  assign source_load = source_access;
+  assign fanout_load = fanout_access;
+
+  clock_gate u_request_gate (
+    .clk(port_clk),
+    .enable(request_load),
+    .scan_en(scan_en),
+    .gated_clk(request_clk)
+  );
+
+  clock_gate u_source_gate (
+    .clk(port_clk),
+    .enable(source_load),
+    .scan_en(scan_en),
+    .gated_clk(source_clk)
+  );
+
+  clock_gate u_fanout_gate (
+    .clk(port_clk),
+    .enable(fanout_load),
+    .scan_en(scan_en),
+    .gated_clk(fanout_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
       source_req <= 1'b0;
       fanout_req <= 1'b0;
@@ -287,24 +426,24 @@ module register_port (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge source_clk or negedge rst_n) begin
     if (!rst_n) begin
       source_write <= 1'b0;
       source_index <= '0;
       source_wdata <= '0;
-    end else if (source_access) begin
+    end else begin
       source_write <= access_write;
       source_index <= access_addr[9:0];
       source_wdata <= source_encoded ^ inject_mask[31:0];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge fanout_clk or negedge rst_n) begin
     if (!rst_n) begin
       fanout_write <= 1'b0;
       fanout_index <= '0;
       fanout_wdata <= '0;
-    end else if (fanout_access) begin
+    end else begin
       fanout_write <= access_write;
       fanout_index <= access_addr[10:1];
       fanout_wdata <= fanout_encoded ^ inject_mask;
@@ -312,13 +451,36 @@ module register_port (
   end
 
   // status pulses, registered where they arrive
-  logic [11:0] status_pulse;
+  // The pool overflow pulses come from the quadrants across the spine and are
+  // sampled at every edge, because an enable made from them in the same cycle
+  // would not meet timing at a gate.
+  logic [7:0] lookup_status;
+  logic       status_load;
+  logic       status_clk;
+
+  assign lookup_status = {delay_drops, fanout_uncorrectable, fanout_corrected, range_drop, source_uncorrectable, source_corrected, spike_drop};
+  assign status_load = (|lookup_status) | (|lookup_pulse);
+
+  clock_gate u_status_gate (
+    .clk(clk),
+    .enable(status_load),
+    .scan_en(scan_en),
+    .gated_clk(status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_pulse <= '0;
+    end else begin
+      lookup_pulse <= lookup_status;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_pulse <= '0;
+      pool_pulse <= '0;
     end else begin
-      status_pulse <= {pool_overflow, delay_drops, fanout_uncorrectable, fanout_corrected, range_drop, source_uncorrectable, source_corrected, spike_drop};
+      pool_pulse <= pool_overflow;
     end
   end
 
@@ -342,10 +504,20 @@ module register_port (
     localparam logic [4:0] ADDRESS = (i < 7) ? 5'(4 + i) : 5'(5 + i);
 
     logic [16:0] sum;
+    logic        counter_load;
+    logic        counter_clk;
 
     assign sum = {1'b0, counter[i]} + {15'd0, counter_step[i]};
+    assign counter_load = counter_step[i] != 2'd0 || (register_write && register_index == ADDRESS);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_counter_gate (
+      .clk(port_clk),
+      .enable(counter_load),
+      .scan_en(scan_en),
+      .gated_clk(counter_clk)
+    );
+
+    always_ff @(posedge counter_clk or negedge rst_n) begin
       if (!rst_n) begin
         counter[i] <= '0;
       end else if (register_write && register_index == ADDRESS) begin
@@ -371,11 +543,23 @@ module register_port (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic perf_load;
+  logic perf_clk;
+
+  assign perf_load = register_write && register_index == 5'h10;
+
+  clock_gate u_perf_gate (
+    .clk(port_clk),
+    .enable(perf_load),
+    .scan_en(scan_en),
+    .gated_clk(perf_clk)
+  );
+
+  always_ff @(posedge perf_clk or negedge rst_n) begin
     if (!rst_n) begin
       perf_entries <= '0;
       perf_cycles <= '0;
-    end else if (register_write && register_index == 5'h10) begin
+    end else begin
       perf_entries <= entry_count;
       perf_cycles <= cycle_count;
     end
@@ -409,17 +593,27 @@ module register_port (
   end
 
   // kept through a core reset, so that reg_clk can still sample it
-  always_ff @(posedge clk) begin
-    if (finish) begin
-      if (access_write) begin
-        read_data <= '0;
-      end else if (execute) begin
-        read_data <= register_hit ? register_value : '0;
-      end else if (source_done) begin
-        read_data <= source_rdata;
-      end else begin
-        read_data <= fanout_high ? fanout_rdata[63:32] : fanout_rdata[31:0];
-      end
+  logic read_load;
+  logic read_clk;
+
+  assign read_load = finish;
+
+  clock_gate u_read_gate (
+    .clk(port_clk),
+    .enable(read_load),
+    .scan_en(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (access_write) begin
+      read_data <= '0;
+    end else if (execute) begin
+      read_data <= register_hit ? register_value : '0;
+    end else if (source_done) begin
+      read_data <= source_rdata;
+    end else begin
+      read_data <= fanout_high ? fanout_rdata[63:32] : fanout_rdata[31:0];
     end
   end
 

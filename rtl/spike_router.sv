@@ -273,6 +273,7 @@ module spike_router
     .reg_rdata(reg_rdata),
     .clk(clk),
     .rst_n(core_sync_rst_n),
+    .scan_en(scan_en),
     .source_req(source_table_req),
     .source_write(source_table_write),
     .source_index(source_table_index),

@@ -89,6 +89,7 @@ module register_port_tb;
     .reg_rdata(reg_rdata),
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(1'b0),
     .source_req(source_req),
     .source_write(source_write),
     .source_index(source_index),
