@@ -1,6 +1,7 @@
 module source_lookup (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        item_valid,
   output logic        item_ready,
@@ -90,8 +91,50 @@ module source_lookup (
   logic        pop;
   logic [22:0] head;
 
+  logic        capture_0_load;
+  logic        capture_1_load;
+
+  // unit branch
+  // The branch opens on registered state alone: an item or a table request
+  // offered, or anything of the pipeline in flight.
+  logic unit_active;
+  logic unit_clk;
+
+  assign unit_active = item_valid | table_req | table_active | table_capture | table_return | table_done |
+                       capture_0_load | capture_1_load | read_valid | decode_valid | range_valid | range_drop |
+                       credit_back | (fill != '0);
+
+  clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(unit_active),
+    .scan_en(scan_en),
+    .gated_clk(unit_clk)
+  );
+
   // table port
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic table_load;
+  logic rdata_load;
+  logic table_clk;
+  logic rdata_clk;
+
+  assign table_load = table_req | table_active | table_capture | table_return | table_done;
+  assign rdata_load = table_return;
+
+  clock_gate u_table_gate (
+    .clk(unit_clk),
+    .enable(table_load),
+    .scan_en(scan_en),
+    .gated_clk(table_clk)
+  );
+
+  clock_gate u_rdata_gate (
+    .clk(unit_clk),
+    .enable(rdata_load),
+    .scan_en(scan_en),
+    .gated_clk(rdata_clk)
+  );
+
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       table_active <= 1'b0;
       table_capture <= 1'b0;
@@ -105,10 +148,8 @@ module source_lookup (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (table_return) begin
-      table_rdata <= table_index[9] ? capture_1 : capture_0;
-    end
+  always_ff @(posedge rdata_clk) begin
+    table_rdata <= table_index[9] ? capture_1 : capture_0;
   end
 
   // lookup issue
@@ -123,8 +164,33 @@ module source_lookup (
   assign sram_enable_0 = table_active ? !table_index[9] : lookup_read && !lookup_index[9];
   assign sram_enable_1 = table_active ? table_index[9] : lookup_read && lookup_index[9];
 
+  // table clocks
+  // Each macro is clocked only when it is enabled. Its output holds between
+  // accesses, so the capture registers load only in the cycle after a read.
+  logic table_0_load;
+  logic table_1_load;
+  logic table_0_clk;
+  logic table_1_clk;
+
+  assign table_0_load = sram_enable_0;
+  assign table_1_load = sram_enable_1;
+
+  clock_gate u_table_0_gate (
+    .clk(unit_clk),
+    .enable(table_0_load),
+    .scan_en(scan_en),
+    .gated_clk(table_0_clk)
+  );
+
+  clock_gate u_table_1_gate (
+    .clk(unit_clk),
+    .enable(table_1_load),
+    .scan_en(scan_en),
+    .gated_clk(table_1_clk)
+  );
+
   sram_512x32 u_table_0 (
-    .clk(clk),
+    .clk(table_0_clk),
     .enable(sram_enable_0),
     .write(sram_write),
     .address(sram_address),
@@ -133,7 +199,7 @@ module source_lookup (
   );
 
   sram_512x32 u_table_1 (
-    .clk(clk),
+    .clk(table_1_clk),
     .enable(sram_enable_1),
     .write(sram_write),
     .address(sram_address),
@@ -142,13 +208,52 @@ module source_lookup (
   );
 
   // read data enters flops at the macro pins with nothing in front
-  always_ff @(posedge clk) begin
+  // The read flags have no reset, so that a read in the cycle before a core
+  // reset is still captured at the next edge, as without the gate.
+  logic capture_0_clk;
+  logic capture_1_clk;
+
+  always_ff @(posedge unit_clk) begin
+    capture_0_load <= sram_enable_0 && !sram_write;
+    capture_1_load <= sram_enable_1 && !sram_write;
+  end
+
+  clock_gate u_capture_0_gate (
+    .clk(unit_clk),
+    .enable(capture_0_load),
+    .scan_en(scan_en),
+    .gated_clk(capture_0_clk)
+  );
+
+  clock_gate u_capture_1_gate (
+    .clk(unit_clk),
+    .enable(capture_1_load),
+    .scan_en(scan_en),
+    .gated_clk(capture_1_clk)
+  );
+
+  always_ff @(posedge capture_0_clk) begin
     capture_0 <= read_data_0;
+  end
+
+  always_ff @(posedge capture_1_clk) begin
     capture_1 <= read_data_1;
   end
 
   // read stage
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_load;
+  logic read_clk;
+
+  assign read_load = accept | read_valid;
+
+  clock_gate u_read_gate (
+    .clk(unit_clk),
+    .enable(read_load),
+    .scan_en(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
       read_issued <= 1'b0;
@@ -167,7 +272,19 @@ module source_lookup (
   end
 
   // decode stage
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic decode_load;
+  logic decode_clk;
+
+  assign decode_load = read_valid | decode_valid;
+
+  clock_gate u_decode_gate (
+    .clk(unit_clk),
+    .enable(decode_load),
+    .scan_en(scan_en),
+    .gated_clk(decode_clk)
+  );
+
+  always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
       decode_valid <= 1'b0;
       decode_issued <= 1'b0;
@@ -190,7 +307,19 @@ module source_lookup (
     .uncorrectable(word_uncorrectable)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic range_load;
+  logic range_clk;
+
+  assign range_load = decode_valid | range_valid | range_drop;
+
+  clock_gate u_range_gate (
+    .clk(unit_clk),
+    .enable(range_load),
+    .scan_en(scan_en),
+    .gated_clk(range_clk)
+  );
+
+  always_ff @(posedge range_clk or negedge rst_n) begin
     if (!rst_n) begin
       range_valid <= 1'b0;
       range_rows <= 1'b0;
@@ -208,7 +337,7 @@ module source_lookup (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge range_clk) begin
     range_pointer <= word[9:0];
     range_count <= word[19:10];
   end
@@ -220,7 +349,7 @@ module source_lookup (
   assign push = range_valid && (range_marker || rows_valid);
   assign release_credit = range_valid && !push;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge range_clk or negedge rst_n) begin
     if (!rst_n) begin
       range_drop <= 1'b0;
     end else begin
@@ -229,11 +358,21 @@ module source_lookup (
   end
 
   // output fifo, credited from the issue side so the pipeline never stalls
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (push && write_select[i]) begin
-        storage[i] <= {range_marker, rows_valid, range_parity, range_pointer, range_count};
-      end
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = push && write_select[i];
+
+    clock_gate u_entry_gate (
+      .clk(unit_clk),
+      .enable(entry_load),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      storage[i] <= {range_marker, rows_valid, range_parity, range_pointer, range_count};
     end
   end
 
@@ -254,7 +393,19 @@ module source_lookup (
   assign source_pointer = head[19:10];
   assign source_count = head[9:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic fifo_load;
+  logic fifo_clk;
+
+  assign fifo_load = range_valid | pop | credit_back | accept;
+
+  clock_gate u_fifo_gate (
+    .clk(unit_clk),
+    .enable(fifo_load),
+    .scan_en(scan_en),
+    .gated_clk(fifo_clk)
+  );
+
+  always_ff @(posedge fifo_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_select <= DEPTH'(1);
       read_select <= DEPTH'(1);

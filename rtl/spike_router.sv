@@ -126,6 +126,7 @@ module spike_router
   source_lookup u_source_lookup (
     .clk(clk),
     .rst_n(core_sync_rst_n),
+    .scan_en(scan_en),
     .item_valid(item_valid),
     .item_ready(item_ready),
     .item_marker(item_marker),

@@ -99,6 +99,7 @@ module lookup_pipeline_tb;
   source_lookup u_source_lookup (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .item_valid(item_valid),
     .item_ready(item_ready),
     .item_marker(item_marker),
