@@ -3,6 +3,7 @@ module fanout_lookup
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  row_valid,
   output logic                  row_ready,
@@ -92,8 +93,50 @@ module fanout_lookup
   logic        pop;
   logic [ENTRY_BITS-1:0] head;
 
+  logic        capture_0_load;
+  logic        capture_1_load;
+
+  // unit branch
+  // The branch opens on registered state alone: a row or a table request
+  // offered, or anything of the pipeline in flight.
+  logic unit_active;
+  logic unit_clk;
+
+  assign unit_active = row_valid | table_req | table_active | table_capture | table_return | table_done |
+                       capture_0_load | capture_1_load | read_valid | decode_valid | check_valid |
+                       (delay_drops != '0) | credit_back | (fill != '0);
+
+  clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(unit_active),
+    .scan_en(scan_en),
+    .gated_clk(unit_clk)
+  );
+
   // table port
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic table_load;
+  logic rdata_load;
+  logic table_clk;
+  logic rdata_clk;
+
+  assign table_load = table_req | table_active | table_capture | table_return | table_done;
+  assign rdata_load = table_return;
+
+  clock_gate u_table_gate (
+    .clk(unit_clk),
+    .enable(table_load),
+    .scan_en(scan_en),
+    .gated_clk(table_clk)
+  );
+
+  clock_gate u_rdata_gate (
+    .clk(unit_clk),
+    .enable(rdata_load),
+    .scan_en(scan_en),
+    .gated_clk(rdata_clk)
+  );
+
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       table_active <= 1'b0;
       table_capture <= 1'b0;
@@ -107,10 +150,8 @@ module fanout_lookup
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (table_return) begin
-      table_rdata <= table_index[9] ? capture_1 : capture_0;
-    end
+  always_ff @(posedge rdata_clk) begin
+    table_rdata <= table_index[9] ? capture_1 : capture_0;
   end
 
   // lookup issue
@@ -123,8 +164,33 @@ module fanout_lookup
   assign sram_enable_0 = table_active ? !table_index[9] : lookup_read && !row_index[9];
   assign sram_enable_1 = table_active ? table_index[9] : lookup_read && row_index[9];
 
+  // table clocks
+  // Each macro is clocked only when it is enabled. Its output holds between
+  // accesses, so the capture registers load only in the cycle after a read.
+  logic table_0_load;
+  logic table_1_load;
+  logic table_0_clk;
+  logic table_1_clk;
+
+  assign table_0_load = sram_enable_0;
+  assign table_1_load = sram_enable_1;
+
+  clock_gate u_table_0_gate (
+    .clk(unit_clk),
+    .enable(table_0_load),
+    .scan_en(scan_en),
+    .gated_clk(table_0_clk)
+  );
+
+  clock_gate u_table_1_gate (
+    .clk(unit_clk),
+    .enable(table_1_load),
+    .scan_en(scan_en),
+    .gated_clk(table_1_clk)
+  );
+
   sram_512x64 u_table_0 (
-    .clk(clk),
+    .clk(table_0_clk),
     .enable(sram_enable_0),
     .write(sram_write),
     .address(sram_address),
@@ -133,7 +199,7 @@ module fanout_lookup
   );
 
   sram_512x64 u_table_1 (
-    .clk(clk),
+    .clk(table_1_clk),
     .enable(sram_enable_1),
     .write(sram_write),
     .address(sram_address),
@@ -142,13 +208,52 @@ module fanout_lookup
   );
 
   // read data enters flops at the macro pins with nothing in front
-  always_ff @(posedge clk) begin
+  // The read flags have no reset, so that a read in the cycle before a core
+  // reset is still captured at the next edge, as without the gate.
+  logic capture_0_clk;
+  logic capture_1_clk;
+
+  always_ff @(posedge unit_clk) begin
+    capture_0_load <= sram_enable_0 && !sram_write;
+    capture_1_load <= sram_enable_1 && !sram_write;
+  end
+
+  clock_gate u_capture_0_gate (
+    .clk(unit_clk),
+    .enable(capture_0_load),
+    .scan_en(scan_en),
+    .gated_clk(capture_0_clk)
+  );
+
+  clock_gate u_capture_1_gate (
+    .clk(unit_clk),
+    .enable(capture_1_load),
+    .scan_en(scan_en),
+    .gated_clk(capture_1_clk)
+  );
+
+  always_ff @(posedge capture_0_clk) begin
     capture_0 <= read_data_0;
+  end
+
+  always_ff @(posedge capture_1_clk) begin
     capture_1 <= read_data_1;
   end
 
   // read stage
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_load;
+  logic read_clk;
+
+  assign read_load = accept | read_valid;
+
+  clock_gate u_read_gate (
+    .clk(unit_clk),
+    .enable(read_load),
+    .scan_en(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
       read_issued <= 1'b0;
@@ -165,7 +270,19 @@ module fanout_lookup
   end
 
   // decode stage
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic decode_load;
+  logic decode_clk;
+
+  assign decode_load = read_valid | decode_valid;
+
+  clock_gate u_decode_gate (
+    .clk(unit_clk),
+    .enable(decode_load),
+    .scan_en(scan_en),
+    .gated_clk(decode_clk)
+  );
+
+  always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
       decode_valid <= 1'b0;
       decode_issued <= 1'b0;
@@ -188,7 +305,19 @@ module fanout_lookup
     .uncorrectable(word_uncorrectable)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic check_load;
+  logic check_clk;
+
+  assign check_load = decode_valid | check_valid | (delay_drops != '0);
+
+  clock_gate u_check_gate (
+    .clk(unit_clk),
+    .enable(check_load),
+    .scan_en(scan_en),
+    .gated_clk(check_clk)
+  );
+
+  always_ff @(posedge check_clk or negedge rst_n) begin
     if (!rst_n) begin
       check_valid <= 1'b0;
       check_good <= 1'b0;
@@ -206,7 +335,7 @@ module fanout_lookup
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge check_clk) begin
     check_word <= word[46:0];
   end
 
@@ -220,7 +349,7 @@ module fanout_lookup
   assign push = check_valid && (keep_0 || keep_1 || check_markers != '0);
   assign release_credit = check_valid && !push;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge check_clk or negedge rst_n) begin
     if (!rst_n) begin
       delay_drops <= '0;
     end else if (check_good && (delay_zero || !delay_in_range)) begin
@@ -231,11 +360,21 @@ module fanout_lookup
   end
 
   // output fifo, credited from the issue side so the pipeline never stalls
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (push && write_select[i]) begin
-        storage[i] <= {check_markers, check_parity, stored_delay, keep_1, check_word[40:21], keep_0, check_word[19:0]};
-      end
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = push && write_select[i];
+
+    clock_gate u_entry_gate (
+      .clk(unit_clk),
+      .enable(entry_load),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      storage[i] <= {check_markers, check_parity, stored_delay, keep_1, check_word[40:21], keep_0, check_word[19:0]};
     end
   end
 
@@ -258,7 +397,19 @@ module fanout_lookup
   assign out_entry0_valid = head[20];
   assign out_entry0 = head[19:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic fifo_load;
+  logic fifo_clk;
+
+  assign fifo_load = check_valid | pop | credit_back | accept;
+
+  clock_gate u_fifo_gate (
+    .clk(unit_clk),
+    .enable(fifo_load),
+    .scan_en(scan_en),
+    .gated_clk(fifo_clk)
+  );
+
+  always_ff @(posedge fifo_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_select <= DEPTH'(1);
       read_select <= DEPTH'(1);

@@ -203,6 +203,7 @@ module spike_router
   fanout_lookup u_fanout_lookup (
     .clk(clk),
     .rst_n(core_sync_rst_n),
+    .scan_en(scan_en),
     .row_valid(row_valid),
     .row_ready(row_ready),
     .row_read(row_read),

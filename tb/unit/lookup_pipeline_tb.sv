@@ -148,6 +148,7 @@ module lookup_pipeline_tb;
   fanout_lookup u_fanout_lookup (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .row_valid(row_valid),
     .row_ready(row_ready),
     .row_read(row_read),
