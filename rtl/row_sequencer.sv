@@ -1,6 +1,7 @@
 module row_sequencer (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   input  logic       source_valid,
   output logic       source_ready,
@@ -61,9 +62,36 @@ module row_sequencer (
   assign push = take_rows;
   assign carry_kept = flush && advance ? '0 : carry;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      storage[write_pointer] <= {carry_kept + 3'(source_marker), source_parity, source_pointer, source_count};
+  // unit branch
+  // The branch opens on registered state alone: an item offered, a row or
+  // markers held, or a row on the output.
+  logic unit_active;
+  logic unit_clk;
+
+  assign unit_active = source_valid | (fill != '0) | current_valid | (carry != '0) | row_valid;
+
+  clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(unit_active),
+    .scan_en(scan_en),
+    .gated_clk(unit_clk)
+  );
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = push && write_pointer == 2'(i);
+
+    clock_gate u_entry_gate (
+      .clk(unit_clk),
+      .enable(entry_load),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      storage[i] <= {carry_kept + 3'(source_marker), source_parity, source_pointer, source_count};
     end
   end
 
@@ -83,7 +111,19 @@ module row_sequencer (
   assign base_left = current_valid ? current_left : head_count;
   assign base_parity = current_valid ? current_parity : head_parity;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic queue_load;
+  logic queue_clk;
+
+  assign queue_load = source_valid | pop | (carry != '0);
+
+  clock_gate u_queue_gate (
+    .clk(unit_clk),
+    .enable(queue_load),
+    .scan_en(scan_en),
+    .gated_clk(queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
@@ -105,13 +145,25 @@ module row_sequencer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic current_load;
+  logic current_clk;
+
+  assign current_load = issue_row;
+
+  clock_gate u_current_gate (
+    .clk(unit_clk),
+    .enable(current_load),
+    .scan_en(scan_en),
+    .gated_clk(current_clk)
+  );
+
+  always_ff @(posedge current_clk or negedge rst_n) begin
     if (!rst_n) begin
       current_valid <= 1'b0;
       current_row <= '0;
       current_left <= '0;
       current_parity <= 1'b0;
-    end else if (issue_row) begin
+    end else begin
       current_valid <= base_left != 10'd1;
       current_row <= base_row + 1'b1;
       current_left <= base_left - 1'b1;
@@ -120,14 +172,28 @@ module row_sequencer (
   end
 
   // output register
-  always_ff @(posedge clk or negedge rst_n) begin
+  // With no row held and none to issue the register would only reload the
+  // head of an empty queue, which no stage reads.
+  logic output_load;
+  logic output_clk;
+
+  assign output_load = advance && (issue_row || flush || row_valid);
+
+  clock_gate u_output_gate (
+    .clk(unit_clk),
+    .enable(output_load),
+    .scan_en(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       row_valid <= 1'b0;
       row_read <= 1'b0;
       row_index <= '0;
       row_parity <= 1'b0;
       row_markers <= '0;
-    end else if (advance) begin
+    end else begin
       row_valid <= issue_row || flush;
       row_read <= issue_row;
       row_index <= base_row;

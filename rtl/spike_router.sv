@@ -164,6 +164,7 @@ module spike_router
   row_sequencer u_row_sequencer (
     .clk(clk),
     .rst_n(core_sync_rst_n),
+    .scan_en(scan_en),
     .source_valid(source_valid),
     .source_ready(source_ready),
     .source_marker(source_marker),

@@ -130,6 +130,7 @@ module lookup_pipeline_tb;
   row_sequencer u_row_sequencer (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .source_valid(source_valid),
     .source_ready(source_ready),
     .source_marker(source_marker),
