@@ -3,6 +3,7 @@ module entry_distributor
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   input  logic                    row_valid,
   output logic                    row_ready,
@@ -53,6 +54,8 @@ module entry_distributor
   logic [25:0]            link_word [4];
 
   // credit return pin registers
+  // These sample the quadrants' credits at every edge, because an enable made
+  // from the credits in the same cycle would not meet timing at a gate.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credit_return <= '0;
@@ -60,6 +63,21 @@ module entry_distributor
       credit_return <= down_credit;
     end
   end
+
+  // unit branch
+  // The branch opens on registered state alone: a row offered, a marker
+  // pending, a credit returned or a link word on its way.
+  logic unit_active;
+  logic unit_clk;
+
+  assign unit_active = row_valid | (|marker_pending) | (|credit_return) | (|down_valid);
+
+  clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(unit_active),
+    .scan_en(scan_en),
+    .gated_clk(unit_clk)
+  );
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
@@ -93,7 +111,19 @@ module entry_distributor
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic flow_load;
+  logic flow_clk;
+
+  assign flow_load = go | (|marker_pending) | (|credit_return);
+
+  clock_gate u_flow_gate (
+    .clk(unit_clk),
+    .enable(flow_load),
+    .scan_en(scan_en),
+    .gated_clk(flow_clk)
+  );
+
+  always_ff @(posedge flow_clk or negedge rst_n) begin
     if (!rst_n) begin
       second <= 1'b0;
       marker_total <= '0;
@@ -120,7 +150,19 @@ module entry_distributor
   end
 
   // downlink output registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic pulse_load;
+  logic pulse_clk;
+
+  assign pulse_load = go | (|marker_pending) | (|down_valid);
+
+  clock_gate u_pulse_gate (
+    .clk(unit_clk),
+    .enable(pulse_load),
+    .scan_en(scan_en),
+    .gated_clk(pulse_clk)
+  );
+
+  always_ff @(posedge pulse_clk or negedge rst_n) begin
     if (!rst_n) begin
       down_valid <= '0;
       entries_sent <= '0;
@@ -130,13 +172,25 @@ module entry_distributor
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < 4; q++) begin
+  for (genvar q = 0; q < 4; q++) begin : g_link
+    logic link_load;
+    logic link_clk;
+
+    assign link_load = link_send[q];
+
+    clock_gate u_link_gate (
+      .clk(unit_clk),
+      .enable(link_load),
+      .scan_en(scan_en),
+      .gated_clk(link_clk)
+    );
+
+    always_ff @(posedge link_clk) begin
       if (to_0[q]) begin
         link_word[q] <= {marker_due[q], 1'b1, parity, delay, entry0[17:0]};
       end else if (to_1[q]) begin
         link_word[q] <= {marker_due[q], 1'b1, parity, delay, entry1[17:0]};
-      end else if (alone[q]) begin
+      end else begin
         link_word[q] <= {1'b1, 1'b0, alone_parity, 23'b0};
       end
     end
@@ -149,7 +203,19 @@ module entry_distributor
   end
 
   // entries are counted as the quadrants take them
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic count_load;
+  logic count_clk;
+
+  assign count_load = entries_sent != '0;
+
+  clock_gate u_count_gate (
+    .clk(unit_clk),
+    .enable(count_load),
+    .scan_en(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_count <= '0;
     end else begin

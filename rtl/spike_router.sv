@@ -236,6 +236,7 @@ module spike_router
   entry_distributor u_entry_distributor (
     .clk(clk),
     .rst_n(core_sync_rst_n),
+    .scan_en(scan_en),
     .row_valid(lookup_valid),
     .row_ready(lookup_ready),
     .entry0_valid(lookup_entry0_valid),

@@ -179,6 +179,7 @@ module lookup_pipeline_tb;
   entry_distributor u_entry_distributor (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .row_valid(out_valid),
     .row_ready(out_ready),
     .entry0_valid(out_entry0_valid),
