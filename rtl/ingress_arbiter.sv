@@ -46,13 +46,38 @@ module ingress_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < 4; q++) begin
-      if (up_valid[q]) begin
-        link_data[q] <= up_data[q*UP_WIDTH +: UP_WIDTH];
-      end
+  for (genvar q = 0; q < 4; q++) begin : g_pin
+    logic data_load;
+    logic data_clk;
+
+    assign data_load = up_valid[q];
+
+    clock_gate u_data_gate (
+      .clk(clk),
+      .enable(data_load),
+      .scan_en(scan_en),
+      .gated_clk(data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      link_data[q] <= up_data[q*UP_WIDTH +: UP_WIDTH];
     end
   end
+
+  // unit branch
+  // The branch opens on registered state alone: a word at a pin register, a
+  // FIFO not empty, an item on the output or a credit on its way back.
+  logic unit_active;
+  logic unit_clk;
+
+  assign unit_active = (|link_valid) | (|occupied) | item_valid | (|up_credit);
+
+  clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(unit_active),
+    .scan_en(scan_en),
+    .gated_clk(unit_clk)
+  );
 
   // input fifos, kept from overflow by the uplink credits
   for (genvar q = 0; q < 4; q++) begin : g_link
@@ -60,7 +85,7 @@ module ingress_arbiter
       logic entry_clock;
 
       clock_gate u_gate (
-        .clk(clk),
+        .clk(unit_clk),
         .enable(link_valid[q] && write_pointer[q] == POINTER_BITS'(entry)),
         .scan_en(scan_en),
         .gated_clk(entry_clock)
@@ -76,7 +101,7 @@ module ingress_arbiter
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int q = 0; q < 4; q++) begin
         write_pointer[q] <= '0;
@@ -119,34 +144,48 @@ module ingress_arbiter
   end
 
   // output register and credit return
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       item_valid <= 1'b0;
-      item_marker <= 1'b0;
-      item_spike_valid <= 1'b0;
-      item_parity <= 1'b0;
-      last_grant <= '0;
       up_credit <= '0;
     end else begin
       if (!item_valid || item_ready) begin
         item_valid <= |occupied;
       end
-      if (load) begin
-        item_marker <= head[20];
-        item_spike_valid <= head[19];
-        item_parity <= head[18];
-        last_grant <= grant;
-      end
       up_credit <= pop;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      item_quadrant <= grant;
-      item_core <= head[17:16];
-      item_spike <= head[15:0];
+  logic item_load;
+  logic item_clk;
+
+  assign item_load = load;
+
+  clock_gate u_item_gate (
+    .clk(unit_clk),
+    .enable(item_load),
+    .scan_en(scan_en),
+    .gated_clk(item_clk)
+  );
+
+  always_ff @(posedge item_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      item_marker <= 1'b0;
+      item_spike_valid <= 1'b0;
+      item_parity <= 1'b0;
+      last_grant <= '0;
+    end else begin
+      item_marker <= head[20];
+      item_spike_valid <= head[19];
+      item_parity <= head[18];
+      last_grant <= grant;
     end
+  end
+
+  always_ff @(posedge item_clk) begin
+    item_quadrant <= grant;
+    item_core <= head[17:16];
+    item_spike <= head[15:0];
   end
 
 endmodule
