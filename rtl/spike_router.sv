@@ -126,6 +126,7 @@ module spike_router
   source_lookup u_source_lookup (
     .clk(clk),
     .rst_n(core_sync_rst_n),
+    .scan_en(scan_en),
     .item_valid(item_valid),
     .item_ready(item_ready),
     .item_marker(item_marker),
@@ -163,6 +164,7 @@ module spike_router
   row_sequencer u_row_sequencer (
     .clk(clk),
     .rst_n(core_sync_rst_n),
+    .scan_en(scan_en),
     .source_valid(source_valid),
     .source_ready(source_ready),
     .source_marker(source_marker),
@@ -202,6 +204,7 @@ module spike_router
   fanout_lookup u_fanout_lookup (
     .clk(clk),
     .rst_n(core_sync_rst_n),
+    .scan_en(scan_en),
     .row_valid(row_valid),
     .row_ready(row_ready),
     .row_read(row_read),
@@ -233,6 +236,7 @@ module spike_router
   entry_distributor u_entry_distributor (
     .clk(clk),
     .rst_n(core_sync_rst_n),
+    .scan_en(scan_en),
     .row_valid(lookup_valid),
     .row_ready(lookup_ready),
     .entry0_valid(lookup_entry0_valid),
@@ -254,6 +258,7 @@ module spike_router
   tick_barrier u_tick_barrier (
     .clk(clk),
     .rst_n(core_sync_rst_n),
+    .scan_en(scan_en),
     .quad_ready(quad_ready),
     .quad_phase(quad_phase),
     .tick_advance(tick_advance),
@@ -272,6 +277,7 @@ module spike_router
     .reg_rdata(reg_rdata),
     .clk(clk),
     .rst_n(core_sync_rst_n),
+    .scan_en(scan_en),
     .source_req(source_table_req),
     .source_write(source_table_write),
     .source_index(source_table_index),
@@ -300,6 +306,7 @@ module spike_router
   dma_passthrough u_dma_passthrough (
     .dma_clk(dma_clk),
     .dma_rst_n(dma_sync_rst_n),
+    .scan_en(scan_en),
     .eastbound_in(dma_eastbound_in),
     .eastbound_out(dma_eastbound_out),
     .westbound_in(dma_westbound_in),

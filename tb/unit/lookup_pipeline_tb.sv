@@ -99,6 +99,7 @@ module lookup_pipeline_tb;
   source_lookup u_source_lookup (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .item_valid(item_valid),
     .item_ready(item_ready),
     .item_marker(item_marker),
@@ -129,6 +130,7 @@ module lookup_pipeline_tb;
   row_sequencer u_row_sequencer (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .source_valid(source_valid),
     .source_ready(source_ready),
     .source_marker(source_marker),
@@ -147,6 +149,7 @@ module lookup_pipeline_tb;
   fanout_lookup u_fanout_lookup (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .row_valid(row_valid),
     .row_ready(row_ready),
     .row_read(row_read),
@@ -176,6 +179,7 @@ module lookup_pipeline_tb;
   entry_distributor u_entry_distributor (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .row_valid(out_valid),
     .row_ready(out_ready),
     .entry0_valid(out_entry0_valid),
