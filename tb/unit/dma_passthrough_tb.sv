@@ -44,7 +44,7 @@ module dma_passthrough_tb;
   task automatic miss(input string text);
     misses++;
     if (misses <= 20) begin
-      $error("%s", text);
+      $error("miss: %s", text);
     end
   endtask
 
