@@ -375,6 +375,15 @@ target passes only when the check fails as expected.
        fail.
    * - ``antenna-strict-bad``
      - The top's GDS without its edge diodes, as described above.
+   * - ``unit-dma-bad``
+     - ``scripts/dma_bad_copies.py`` makes nine copies of the gated DMA
+       pass-through, each by one exact edit: the entry gate's enable of either
+       bus taken from a register, the eastbound exit gate's enable registered
+       once more, and the quiet-bus compare without bit 0, 67 or 135 of the
+       eastbound bus or bit 0, 19 or 39 of the westbound bus. The DMA unit
+       bench must fail on each, and its first miss must lie in the case named
+       in ``scripts/dma_bench.mk``. The same harness must pass on an unedited
+       copy. An edit that does not apply exactly once fails the target.
 
 ``make checks-bad`` runs every one of them.
 

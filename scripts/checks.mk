@@ -83,7 +83,7 @@ xcheck-bad: $(addprefix $(CHECKS_ROOT)/,$(XCHECK_RTL)) $(XCHECK_BENCH) $(CHECK_C
 checks-bad: floorplan-check-bad xcheck-bad legal-bad scan-shift-bad measure-bad flat-timing-bad eco-check-bad kit-check-bad placement-reader-case-bad antenna-strict-bad \
 	handoff-check-bad handoff-readback-bad quadrant-bench-bad mutant-proofs-bad unit-properties-tick-bad unit-properties-store-bad spare-check-bad fix-rtl-bad fix-registers-bad fix-tb-bad \
 	fix-bench-bad fix-bench-parts-bad fix-splice-bad handoff-ports-bad layouts-kept-bad \
-	layout-equivalence-bad
+	layout-equivalence-bad unit-dma-bad
 
 # Placement legality of a routed level's DEF, read by the router. This stands
 # in for the sign-off placement check at the top, whose reader stops on rows

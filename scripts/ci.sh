@@ -27,6 +27,7 @@ step() {
 step function-quadrant signoff run signoff/quadrant.toml --only lock,design,bench,coverage,mutants --out build/ci/function-quadrant -j 8
 step function-spike_router signoff run signoff/spike_router.toml --only lock,design,bench,coverage,mutants --out build/ci/function-spike_router -j 8
 step unit-benches make unit
+step unit-dma-bad make unit-dma-bad
 step fix-rtl make fix-rtl fix-rtl-bad fix-tb fix-tb-bad
 step fix-unit make fix-unit fix-bench
 step fix-bench-bad make fix-bench-bad

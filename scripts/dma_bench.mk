@@ -2,13 +2,19 @@
 # Each copy runs through the unit rule of tools/tools.mk, in a folder of its
 # own whose tb/unit/ holds a file list with the copy in place of the RTL.
 DMA_BAD_BUILD = $(BUILD)/unit_dma_bad
-DMA_BAD_CASES = enable_late compare_bit_0 compare_bit_67 compare_bit_135
+DMA_BAD_CASES = eastbound_entry_late westbound_entry_late eastbound_exit_late \
+	eastbound_compare_0 eastbound_compare_67 eastbound_compare_135 westbound_compare_0 westbound_compare_19 westbound_compare_39
 
-# the first miss that each copy must give
-DMA_BAD_MISS_enable_late = case random words: eastbound_out
-DMA_BAD_MISS_compare_bit_0 = case walking one east bit 0: eastbound_out
-DMA_BAD_MISS_compare_bit_67 = case walking one east bit 67: eastbound_out
-DMA_BAD_MISS_compare_bit_135 = case walking one east bit 135: eastbound_out
+# the first miss that each copy must give, and for the late enables a miss
+# after a quiet spell as well, far from any reset
+DMA_BAD_MISS_eastbound_entry_late = case power-up reset parked at nonzero: eastbound_out
+DMA_BAD_MISS_westbound_entry_late = case power-up reset parked at nonzero: westbound_out
+DMA_BAD_MISS_eastbound_exit_late = case power-up reset parked at nonzero: eastbound_out
+DMA_BAD_QUIET_eastbound_entry_late = case parked at nonzero for 3 edges, then EAST_ONLY data: eastbound_out
+DMA_BAD_QUIET_westbound_entry_late = case parked at nonzero for 3 edges, then WEST_ONLY data: westbound_out
+DMA_BAD_QUIET_eastbound_exit_late = case parked at nonzero for 3 edges, then EAST_ONLY data: eastbound_out
+$(foreach bit,0 67 135,$(eval DMA_BAD_MISS_eastbound_compare_$(bit) = case walking one east bit $(bit): eastbound_out))
+$(foreach bit,0 19 39,$(eval DMA_BAD_MISS_westbound_compare_$(bit) = case walking one west bit $(bit): westbound_out))
 
 # $(call dma_bench_list,run folder,rtl copy)
 dma_bench_list = rm -rf $(1)/tb $(1)/unit && mkdir -p $(1)/tb/unit \
@@ -37,3 +43,4 @@ $(addprefix unit-dma-bad-,$(DMA_BAD_CASES)): unit-dma-bad-%:
 	grep -q "^BENCH FAIL" $(DMA_BAD_BUILD)/$*/unit/dma_passthrough_tb.log
 	! grep -q "^BENCH PASS" $(DMA_BAD_BUILD)/$*/unit/dma_passthrough_tb.log
 	grep -m 1 "miss: " $(DMA_BAD_BUILD)/$*/unit/dma_passthrough_tb.log | grep -F "$(DMA_BAD_MISS_$*)"
+	$(if $(DMA_BAD_QUIET_$*),grep -m 1 -F "$(DMA_BAD_QUIET_$*)" $(DMA_BAD_BUILD)/$*/unit/dma_passthrough_tb.log)

@@ -7,6 +7,7 @@ module dma_passthrough_tb;
   logic dma_rst_pin_n = 1'b0;
   logic dma_sync_rst_n;
   logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
 
   initial begin
     forever begin
@@ -29,7 +30,7 @@ module dma_passthrough_tb;
   dma_passthrough dut (
     .dma_clk(dma_clk),
     .dma_rst_n(dma_sync_rst_n),
-    .scan_en(1'b0),
+    .scan_en(scan_en),
     .eastbound_in(eastbound_in),
     .eastbound_out(eastbound_out),
     .westbound_in(westbound_in),
@@ -42,11 +43,15 @@ module dma_passthrough_tb;
   int reset_cycles = 0;
   int data_cycles = 0;
 
-  task automatic miss(input string text);
+  // the first twenty misses, then the first of each further case
+  string last_case = "";
+
+  task automatic miss(input string case_label, input string text);
     misses++;
-    if (misses <= 20) begin
+    if (misses <= 20 || (case_label != last_case && misses <= 2000)) begin
       $error("miss: %s", text);
     end
+    last_case = case_label;
   endtask
 
   function automatic int first_wrong_bit(input logic [135:0] actual, input logic [135:0] expected, input int width);
@@ -109,18 +114,20 @@ module dma_passthrough_tb;
     end
   end
 
+  string mode = "func";
+
   task automatic check_outputs(input string moment);
     int wrong;
     compared++;
     if (eastbound_out !== east_exit) begin
       wrong = first_wrong_bit(eastbound_out, east_exit, 136);
-      miss($sformatf("%s, case %s: eastbound_out %h, expected %h, first wrong bit %0d",
-        moment, exit_label, eastbound_out, east_exit, wrong));
+      miss(exit_label, $sformatf("%s in %s, case %s: eastbound_out %h, expected %h, first wrong bit %0d",
+        moment, mode, exit_label, eastbound_out, east_exit, wrong));
     end
     if (westbound_out !== west_exit) begin
       wrong = first_wrong_bit(136'(westbound_out), 136'(west_exit), 40);
-      miss($sformatf("%s, case %s: westbound_out %h, expected %h, first wrong bit %0d",
-        moment, exit_label, westbound_out, west_exit, wrong));
+      miss(exit_label, $sformatf("%s in %s, case %s: westbound_out %h, expected %h, first wrong bit %0d",
+        moment, mode, exit_label, westbound_out, west_exit, wrong));
     end
   endtask
 
@@ -154,7 +161,7 @@ module dma_passthrough_tb;
 
   always @(eastbound_out or westbound_out) begin
     if (known && $realtime != last_edge && $realtime != last_clear) begin
-      miss($sformatf("output moved at %0.3f ns, between dma_clk edges", $realtime));
+      miss(exit_label, $sformatf("output moved at %0.3f ns in %s, between dma_clk edges, case %s", $realtime, mode, exit_label));
     end
   end
 
@@ -399,10 +406,17 @@ module dma_passthrough_tb;
 
     traffic();
 
-    // test mode, entered and left with the reset released
+    // test mode, then shift mode's settings, where scan_en opens the gates;
+    // each is entered and left with the reset released
     test_mode = 1'b1;
+    mode = "test_mode";
     traffic();
+    scan_en = 1'b1;
+    mode = "test_mode with scan_en";
+    traffic();
+    scan_en = 1'b0;
     test_mode = 1'b0;
+    mode = "func";
     label = "random words after test mode";
     burst(20, BOTH);
 

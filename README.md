@@ -328,6 +328,7 @@ the project's sign-off.
 | `make power-bad` | the power analysis's bad cases: a truncated activity file and a window of the wrong length |
 | `make model` | both Murphi models (outside CI) |
 | `make unit` | the unit testbenches |
+| `make unit-dma-bad` | the DMA unit bench on bad copies of the gated pass-through, each of which it must fail |
 
 `build/` is the only output folder; every result is rebuilt from the committed
 files.
