@@ -51,6 +51,7 @@ include scripts/layout_equivalence.mk
 include scripts/unit_properties_tick.mk
 include scripts/power.mk
 include scripts/spares.mk scripts/bench_parts.mk
+include scripts/dma_bench.mk
 
 # protocol models, run outside CI
 MODEL_BUILD = $(BUILD)/model
