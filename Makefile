@@ -48,6 +48,7 @@ include scripts/layout_equivalence.mk
 include scripts/layouts_kept.mk
 include scripts/unit_properties_tick.mk
 include scripts/power.mk
+include scripts/gating_proofs.mk
 include $(wildcard scripts/spares.mk) $(sort $(wildcard eco/fix/*.mk))
 
 # protocol models, run outside CI

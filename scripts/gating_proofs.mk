@@ -1,0 +1,46 @@
+# Clock-gating proofs. tests/gating/reference holds the ungated RTL of
+# release 1.2.2 with the fix, every file of rtl/ as it was at commit 69c8e84
+# (written with git show), so that the proofs run from a clean checkout.
+# tests/gating/miter.py renames its modules in the build folder and puts it
+# beside the unit of rtl/ in a miter with both clock edges, the gate cell as
+# a latch and each macro as one free word for both copies.
+GATING_BUILD = $(BUILD)/gating
+GATING_PROVE = tests/gating/prove.sh
+GATING_WALL ?= 1800
+export GATING_WALL
+
+# smallest first; dma_path is the DMA pass-through with its reset synchronizer
+GATING_UNITS = dma_path tick_barrier quadrant_barrier row_sequencer event_egress entry_distributor \
+	spike_ingress ingress_arbiter pool_bank source_lookup fanout_lookup slot_store register_port
+
+GATING_ENGINE = abc pdr
+
+.PHONY: gating-proofs gating-proofs-bad $(addprefix gating-proof-,$(GATING_UNITS))
+gating-proofs: $(addprefix gating-proof-,$(GATING_UNITS))
+
+$(addprefix gating-proof-,$(GATING_UNITS)): gating-proof-%:
+	$(GATING_PROVE) $(GATING_BUILD)/$* --unit $* --engine "$(or $(GATING_ENGINE_$*),$(GATING_ENGINE))"
+
+# Bad copies: one gate's enable edited in the build folder. A late copy drops
+# the first cycle of every run of the enable (for a single-cycle enable, the
+# load), an early copy the last cycle of every run, told by a free guess that
+# the next edge confirms. Each passes only when the proof fails at the named
+# assertion.
+# name = unit file instance edit assertion
+GATING_BAD_event_egress_entry_late = event_egress event_egress.sv u_entry_gate late register_g_core_._g_entry_._value
+GATING_BAD_event_egress_data_early = event_egress event_egress.sv u_data_gate early register_g_core_._event_data
+
+GATING_BAD = $(patsubst GATING_BAD_%,%,$(filter GATING_BAD_%,$(.VARIABLES)))
+
+.PHONY: $(addprefix gating-proof-bad-,$(GATING_BAD))
+gating-proofs-bad: $(addprefix gating-proof-bad-,$(GATING_BAD))
+	@echo "every gating bad copy fails as expected"
+
+gating_bad_word = $(word $(2),$(GATING_BAD_$(1)))
+
+$(addprefix gating-proof-bad-,$(GATING_BAD)): gating-proof-bad-%:
+	! $(GATING_PROVE) $(GATING_BUILD)/bad_$* --unit $(call gating_bad_word,$*,1) \
+		--edit $(call gating_bad_word,$*,2):$(call gating_bad_word,$*,3):$(call gating_bad_word,$*,4) \
+		--engine "$(or $(GATING_ENGINE_BAD_$*),$(GATING_ENGINE))"
+	grep -q "DONE (FAIL, rc=2)" $(GATING_BUILD)/bad_$*/sby.log
+	grep -Eq "failed assertion gating_miter\.$(call gating_bad_word,$*,5) at" $(GATING_BUILD)/bad_$*/sby.log
