@@ -254,6 +254,7 @@ module spike_router
   tick_barrier u_tick_barrier (
     .clk(clk),
     .rst_n(core_sync_rst_n),
+    .scan_en(scan_en),
     .quad_ready(quad_ready),
     .quad_phase(quad_phase),
     .tick_advance(tick_advance),
@@ -272,6 +273,7 @@ module spike_router
     .reg_rdata(reg_rdata),
     .clk(clk),
     .rst_n(core_sync_rst_n),
+    .scan_en(scan_en),
     .source_req(source_table_req),
     .source_write(source_table_write),
     .source_index(source_table_index),
@@ -300,6 +302,7 @@ module spike_router
   dma_passthrough u_dma_passthrough (
     .dma_clk(dma_clk),
     .dma_rst_n(dma_sync_rst_n),
+    .scan_en(scan_en),
     .eastbound_in(dma_eastbound_in),
     .eastbound_out(dma_eastbound_out),
     .westbound_in(dma_westbound_in),
