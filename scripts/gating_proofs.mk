@@ -15,11 +15,16 @@ GATING_UNITS = dma_path tick_barrier quadrant_barrier row_sequencer event_egress
 
 GATING_ENGINE = abc pdr
 
+# every register equal to the ungated one's, those loaded in every cycle
+# included, since their gates open whenever the value changes
+GATING_OPTIONS_dma_path = --every-register
+GATING_OPTIONS_tick_barrier = --every-register
+
 .PHONY: gating-proofs gating-proofs-bad $(addprefix gating-proof-,$(GATING_UNITS))
 gating-proofs: $(addprefix gating-proof-,$(GATING_UNITS))
 
 $(addprefix gating-proof-,$(GATING_UNITS)): gating-proof-%:
-	$(GATING_PROVE) $(GATING_BUILD)/$* --unit $* --engine "$(or $(GATING_ENGINE_$*),$(GATING_ENGINE))"
+	$(GATING_PROVE) $(GATING_BUILD)/$* --unit $* $(GATING_OPTIONS_$*) --engine "$(or $(GATING_ENGINE_$*),$(GATING_ENGINE))"
 
 # Bad copies: one gate's enable edited in the build folder. A late copy drops
 # the first cycle of every run of the enable (for a single-cycle enable, the
@@ -27,6 +32,12 @@ $(addprefix gating-proof-,$(GATING_UNITS)): gating-proof-%:
 # the next edge confirms. Each passes only when the proof fails at the named
 # assertion.
 # name = unit file instance edit assertion
+GATING_BAD_dma_entry_late = dma_path dma_passthrough.sv u_eastbound_entry_gate late register_u_dma_passthrough_eastbound_entry_stage
+GATING_BAD_dma_exit_early = dma_path dma_passthrough.sv u_westbound_exit_gate early output_westbound_out
+GATING_BAD_tick_input_late = tick_barrier tick_barrier.sv u_input_gate late register_(ready|phase)_in
+GATING_BAD_tick_count_early = tick_barrier tick_barrier.sv u_count_gate early (register|output)_tick_count
+GATING_BAD_bank_park_late = pool_bank pool_bank.sv u_park_gate late register_park_.*
+GATING_BAD_bank_free_head_early = pool_bank pool_bank.sv u_free_head_gate early (register_free_head|macro_u_sram_u_macro_access_.*)
 GATING_BAD_event_egress_entry_late = event_egress event_egress.sv u_entry_gate late register_g_core_._g_entry_._value
 GATING_BAD_event_egress_data_early = event_egress event_egress.sv u_data_gate early register_g_core_._event_data
 
@@ -39,7 +50,7 @@ gating-proofs-bad: $(addprefix gating-proof-bad-,$(GATING_BAD))
 gating_bad_word = $(word $(2),$(GATING_BAD_$(1)))
 
 $(addprefix gating-proof-bad-,$(GATING_BAD)): gating-proof-bad-%:
-	! $(GATING_PROVE) $(GATING_BUILD)/bad_$* --unit $(call gating_bad_word,$*,1) \
+	! $(GATING_PROVE) $(GATING_BUILD)/bad_$* --unit $(call gating_bad_word,$*,1) $(GATING_OPTIONS_$(call gating_bad_word,$*,1)) \
 		--edit $(call gating_bad_word,$*,2):$(call gating_bad_word,$*,3):$(call gating_bad_word,$*,4) \
 		--engine "$(or $(GATING_ENGINE_BAD_$*),$(GATING_ENGINE))"
 	grep -q "DONE (FAIL, rc=2)" $(GATING_BUILD)/bad_$*/sby.log

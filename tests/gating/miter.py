@@ -64,6 +64,13 @@ endmodule
 }
 
 
+# registers of a wrapper that hold their reset value in the first step, so
+# that a synchronized reset is already asserted there
+WRAPPER_RESET = {
+    "dma_path": ["u_dma_reset_sync.capture", "u_dma_reset_sync.hold"],
+}
+
+
 def source_files(folder):
     files = sorted(folder.glob("*.sv"))
     package = [f for f in files if f.name == "router_pkg.sv"]
@@ -225,6 +232,10 @@ def main():
     parser.add_argument("--engine", default="abc pdr")
     parser.add_argument("--depth", type=int, default=20)
     parser.add_argument("--edit", help="FILE:INSTANCE:late|early, a bad copy with one gate's enable changed")
+    parser.add_argument("--every-register", action="store_true",
+                        help="assert every register of the reference that the gated unit keeps")
+    parser.add_argument("--except", dest="excepted", default=None,
+                        help="with --every-register, registers (a regular expression) left to the outputs")
     parser.add_argument("--outputs-only", action="store_true",
                         help="assert the outputs alone, not the held registers")
     args = parser.parse_args()
@@ -302,6 +313,9 @@ def main():
                                          ("gated", unit, gated["ports"])):
         connections = []
         for name in own_ports:
+            if name not in ports:
+                connections.append(f"    .{name}()")
+                continue
             direction = ports[name][0]
             connections.append(f"    .{name}({copy}_{name})" if direction == "output" else f"    .{name}({name})")
         lines.append(f"  {module_name} u_{copy} (")
@@ -341,7 +355,8 @@ def main():
             report.append(f"register {name} of the reference has no register of its name in the gated unit")
             continue
         width = info["width"]
-        held = mask(info["flags"], {"held"})
+        every = args.every_register and not (args.excepted and re.search(args.excepted, name))
+        held = mask(info["flags"], {"held", "always"} if every else {"held"})
         both = mask(info["flags"], {"held", "always"}) & mask(other["flags"], {"held", "always"})
         tag = label(name)
         lines.append(f"  logic [{width - 1}:0] reference_q_{tag};")
@@ -379,6 +394,8 @@ def main():
     for name, (direction, width) in ports.items():
         if direction == "input" and re.search(r"rst_n$", name):
             lines.append(f"      assume (!{name});")
+    for register in WRAPPER_RESET.get(unit, []):
+        lines.append(f"      assume (!u_reference.{register} && !u_gated.{register});")
     lines.append("    end")
     lines.append("  end")
     lines.append("")
