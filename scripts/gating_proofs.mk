@@ -19,6 +19,21 @@ GATING_ENGINE = abc pdr
 # included, since their gates open whenever the value changes
 GATING_OPTIONS_dma_path = --every-register
 GATING_OPTIONS_tick_barrier = --every-register
+GATING_OPTIONS_quadrant_barrier = --every-register
+GATING_OPTIONS_event_egress = --every-register
+
+# With a free clock a trace may hold the clock for any number of steps, so
+# k-induction never reaches past one cycle. These units take their clock from
+# a source that toggles in every step, which loses no trace of a single-clock
+# unit: its inputs still change in both phases and its resets at any step.
+# The depth counts steps, two to a cycle.
+GATING_INDUCTION = --clock-steps --depth 12
+GATING_OPTIONS_spike_ingress = --every-register $(GATING_INDUCTION)
+GATING_ENGINE_spike_ingress = smtbmc yices
+GATING_OPTIONS_entry_distributor = --every-register $(GATING_INDUCTION)
+GATING_ENGINE_entry_distributor = smtbmc yices
+GATING_OPTIONS_register_port = --every-register $(GATING_INDUCTION)
+GATING_ENGINE_register_port = smtbmc yices
 
 .PHONY: gating-proofs gating-proofs-bad $(addprefix gating-proof-,$(GATING_UNITS))
 gating-proofs: $(addprefix gating-proof-,$(GATING_UNITS))
@@ -38,8 +53,24 @@ GATING_BAD_tick_input_late = tick_barrier tick_barrier.sv u_input_gate late regi
 GATING_BAD_tick_count_early = tick_barrier tick_barrier.sv u_count_gate early (register|output)_tick_count
 GATING_BAD_bank_park_late = pool_bank pool_bank.sv u_park_gate late register_park_.*
 GATING_BAD_bank_free_head_early = pool_bank pool_bank.sv u_free_head_gate early (register_free_head|macro_u_sram_u_macro_access_.*)
+GATING_BAD_barrier_branch_early = quadrant_barrier quadrant_barrier.sv u_barrier_gate early (output|register)_(core_tick|slot_index|tick_parity)
+GATING_BAD_barrier_done_late = quadrant_barrier quadrant_barrier.sv u_done_gate late register_done_seen
+GATING_BAD_egress_branch_early = event_egress event_egress.sv u_egress_gate early (register_g_core_._(read|write)_pointer|output_core_event_valid|output_egress_empty)
+GATING_BAD_egress_control_late = event_egress event_egress.sv u_control_gate late register_g_core_._write_pointer
+GATING_BAD_ingress_branch_early = spike_ingress spike_ingress.sv u_ingress_gate early output_up_(valid|data)
+GATING_BAD_ingress_pin_late = spike_ingress spike_ingress.sv u_pin_gate late register_g_core_._pin_.*
+GATING_BAD_ingress_credit_late = spike_ingress spike_ingress.sv u_credit_gate late register_credits
+GATING_BAD_port_branch_early = register_port register_port.sv u_port_gate early register_(done_sync|read_data|u_state_sync_.*)
+GATING_BAD_port_held_late = register_port register_port.sv u_held_gate late register_held_.*
+GATING_BAD_distributor_branch_early = entry_distributor entry_distributor.sv u_unit_gate early (output_down_data|register_link_word)
+GATING_BAD_distributor_link_late = entry_distributor entry_distributor.sv u_link_gate late (output_down_data|register_link_word)
 GATING_BAD_event_egress_entry_late = event_egress event_egress.sv u_entry_gate late register_g_core_._g_entry_._value
 GATING_BAD_event_egress_data_early = event_egress event_egress.sv u_data_gate early register_g_core_._event_data
+
+# the register port's branch closes early only after an access has crossed
+# both synchronizers, deeper than its induction's base case
+GATING_ENGINE_BAD_port_branch_early = bmc:smtbmc yices
+GATING_DEPTH_BAD_port_branch_early = --depth 40
 
 GATING_BAD = $(patsubst GATING_BAD_%,%,$(filter GATING_BAD_%,$(.VARIABLES)))
 
@@ -52,6 +83,6 @@ gating_bad_word = $(word $(2),$(GATING_BAD_$(1)))
 $(addprefix gating-proof-bad-,$(GATING_BAD)): gating-proof-bad-%:
 	! $(GATING_PROVE) $(GATING_BUILD)/bad_$* --unit $(call gating_bad_word,$*,1) $(GATING_OPTIONS_$(call gating_bad_word,$*,1)) \
 		--edit $(call gating_bad_word,$*,2):$(call gating_bad_word,$*,3):$(call gating_bad_word,$*,4) \
-		--engine "$(or $(GATING_ENGINE_BAD_$*),$(GATING_ENGINE))"
+		--engine "$(or $(GATING_ENGINE_BAD_$*),$(GATING_ENGINE_$(call gating_bad_word,$*,1)),$(GATING_ENGINE))" $(GATING_DEPTH_BAD_$*)
 	grep -q "DONE (FAIL, rc=2)" $(GATING_BUILD)/bad_$*/sby.log
 	grep -Eq "failed assertion gating_miter\.$(call gating_bad_word,$*,5) at" $(GATING_BUILD)/bad_$*/sby.log

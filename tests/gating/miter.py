@@ -236,6 +236,13 @@ def main():
                         help="assert every register of the reference that the gated unit keeps")
     parser.add_argument("--except", dest="excepted", default=None,
                         help="with --every-register, registers (a regular expression) left to the outputs")
+    parser.add_argument("--start-equal", action="append", default=[],
+                        help="GATED=REFERENCE, two registers of different names at the same power-on value")
+    parser.add_argument("--lemma", action="append", default=[],
+                        help="an invariant of the gated unit, its names prefixed G., asserted in every step "
+                             "and so proved with the rest")
+    parser.add_argument("--clock-steps", action="store_true",
+                        help="drive the clocks so that every step is an edge of one of them")
     parser.add_argument("--outputs-only", action="store_true",
                         help="assert the outputs alone, not the held registers")
     args = parser.parse_args()
@@ -295,14 +302,25 @@ def main():
     if sorted(reference_macros) != sorted(gated_macros):
         raise SystemExit(f"macros differ: {reference_macros} against {gated_macros}")
 
+    clocks = [name for name, (direction, width) in ports.items()
+              if direction == "input" and width == 1 and re.search(r"(^|_)clk$", name)] if args.clock_steps else []
     lines = ["module gating_miter", "  import router_pkg::*;", "("]
     port_lines = []
     for name, (direction, width) in ports.items():
-        if direction == "input":
+        if direction == "input" and name not in clocks:
             port_lines.append(f"  input  logic [{width - 1}:0] {name}")
     lines.append(",\n".join(port_lines))
     lines.append(");")
     lines.append("")
+    if clocks:
+        lines.append("  // clocks, an edge in every step")
+        for name in clocks:
+            lines.append(f"  logic {name};")
+        lines.append("")
+        lines.append(f"  formal_clocks #(.COUNT({len(clocks)})) u_clocks (")
+        lines.append("    .clocks({" + ", ".join(clocks) + "})")
+        lines.append("  );")
+        lines.append("")
 
     for copy in ("reference", "gated"):
         for name, (direction, width) in ports.items():
@@ -394,6 +412,9 @@ def main():
     for name, (direction, width) in ports.items():
         if direction == "input" and re.search(r"rst_n$", name):
             lines.append(f"      assume (!{name});")
+    for pair in args.start_equal:
+        gated_name, reference_name = pair.split("=")
+        lines.append(f"      assume (u_gated.{path(gated_name)} == u_reference.{path(reference_name)});")
     for register in WRAPPER_RESET.get(unit, []):
         lines.append(f"      assume (!u_reference.{register} && !u_gated.{register});")
     lines.append("    end")
@@ -442,6 +463,17 @@ def main():
         for tag, width, held in compared:
             lines.append(f"      register_{tag}: assert ((reference_q_{tag} & {width}'h{held:x}) == "
                          f"(gated_q_{tag} & {width}'h{held:x}));")
+        lines.append("    end")
+        lines.append("  end")
+        lines.append("")
+
+    if args.lemma:
+        lines.append("  // invariants of the gated unit that the induction needs")
+        lines.append("  always_comb begin")
+        lines.append("    if (counted) begin")
+        for index, lemma in enumerate(args.lemma):
+            expression = re.sub(r"\bG\.", "u_gated.", lemma)
+            lines.append(f"      lemma_{index}: assert ({expression});")
         lines.append("    end")
         lines.append("  end")
         lines.append("")

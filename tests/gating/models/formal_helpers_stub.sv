@@ -12,3 +12,11 @@ module free_word #(
   output logic [WIDTH-1:0] value
 );
 endmodule
+
+(* blackbox *)
+module formal_clocks #(
+  parameter int COUNT = 1
+) (
+  output logic [COUNT-1:0] clocks
+);
+endmodule

@@ -1,5 +1,6 @@
-// The macro without its array. Every access (a rising A_CLK with A_MEN high)
-// loads A_DOUT with a free word, and the miter ties that word to the other
+// The macro without its array. A read (a rising A_CLK with A_MEN and A_REN
+// high) loads A_DOUT with a free word, which holds through writes as the
+// kit's model does with A_REN low, and the miter ties that word to the other
 // copy's macro and asserts that both copies access it in the same step with
 // the same controls, address and written data.
 module RM_IHPSG13_1P_512x64_c2_bm_bist (
@@ -39,7 +40,9 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
 
   always_ff @(posedge A_CLK) begin
     if (A_MEN) begin
-      A_DOUT <= fresh;
+      if (A_REN) begin
+        A_DOUT <= fresh;
+      end
       access_toggle <= !access_toggle;
       access_write <= A_WEN;
       access_read <= A_REN;
