@@ -33,7 +33,34 @@ GATING_ENGINE_spike_ingress = smtbmc yices
 GATING_OPTIONS_entry_distributor = --every-register $(GATING_INDUCTION)
 GATING_ENGINE_entry_distributor = smtbmc yices
 GATING_OPTIONS_register_port = --every-register $(GATING_INDUCTION)
+GATING_OPTIONS_ingress_arbiter = --every-register $(GATING_INDUCTION)
+GATING_ENGINE_ingress_arbiter = smtbmc yices
+GATING_OPTIONS_row_sequencer = --every-register $(GATING_INDUCTION)
+GATING_ENGINE_row_sequencer = smtbmc yices
+
+# The lookups' capture registers take the macro output only after a read.
+# Without the gate they take it in every cycle, reset included, so at reset
+# release each holds the macro's power-on output, the state both copies start
+# from. The stage payloads load in every cycle without the gates.
+GATING_LOOKUP_START = --start-equal capture_0=u_table_0.u_macro.A_DOUT --start-equal capture_1=u_table_1.u_macro.A_DOUT
+GATING_OPTIONS_source_lookup = --every-register \
+	--except '^capture_|^(read|decode|range)_(bank|issued|marker|parity|count|pointer|rows|end)$$' \
+	$(GATING_LOOKUP_START) $(GATING_INDUCTION)
+GATING_ENGINE_source_lookup = smtbmc yices
+GATING_OPTIONS_fanout_lookup = --every-register \
+	--except '^capture_|^(read|decode|check)_(bank|issued|markers|parity|word|good)$$|^delay$$' \
+	$(GATING_LOOKUP_START) $(GATING_INDUCTION)
+GATING_ENGINE_fanout_lookup = smtbmc yices
 GATING_ENGINE_register_port = smtbmc yices
+
+# The store's branch opens while store_busy is set, and the induction needs
+# the rule that sets it: nothing is left in the store while it is clear. The
+# downlink data, the FIFO's write item, each bank's read capture and the push
+# core load in every cycle without the gate and are compared at the outputs.
+GATING_STORE_LEMMA = G.store_busy || !(G.down_valid_q || G.fifo_count != 0 || G.entry_valid || G.push_valid || !(&G.bank_idle))
+GATING_OPTIONS_slot_store = --every-register --except 'down_data_q|fifo_write_item|capture|push_core' \
+	--lemma '$(GATING_STORE_LEMMA)' $(GATING_INDUCTION)
+GATING_ENGINE_slot_store = smtbmc yices
 
 .PHONY: gating-proofs gating-proofs-bad $(addprefix gating-proof-,$(GATING_UNITS))
 gating-proofs: $(addprefix gating-proof-,$(GATING_UNITS))
@@ -60,10 +87,15 @@ GATING_BAD_egress_control_late = event_egress event_egress.sv u_control_gate lat
 GATING_BAD_ingress_branch_early = spike_ingress spike_ingress.sv u_ingress_gate early output_up_(valid|data)
 GATING_BAD_ingress_pin_late = spike_ingress spike_ingress.sv u_pin_gate late register_g_core_._pin_.*
 GATING_BAD_ingress_credit_late = spike_ingress spike_ingress.sv u_credit_gate late register_credits
-GATING_BAD_port_branch_early = register_port register_port.sv u_port_gate early register_(done_sync|read_data|u_state_sync_.*)
+GATING_BAD_port_branch_early = register_port register_port.sv u_port_gate early register_(access_.*|done_sync|read_data|u_state_sync_.*)
 GATING_BAD_port_held_late = register_port register_port.sv u_held_gate late register_held_.*
 GATING_BAD_distributor_branch_early = entry_distributor entry_distributor.sv u_unit_gate early (output_down_data|register_link_word)
 GATING_BAD_distributor_link_late = entry_distributor entry_distributor.sv u_link_gate late (output_down_data|register_link_word)
+GATING_BAD_store_branch_early = slot_store slot_store.sv u_store_gate early (output_slot_drained|register_walk_(open|started)|register_fifo_(count|write_pointer))
+GATING_BAD_store_fifo_pointer_late = slot_store slot_store.sv u_fifo_pointer_gate late register_fifo_(count|write_pointer)
+GATING_BAD_arbiter_branch_early = ingress_arbiter ingress_arbiter.sv u_unit_gate early register_(storage|g_link_._g_entry_._value)
+GATING_BAD_arbiter_data_late = ingress_arbiter ingress_arbiter.sv u_data_gate late register_link_data
+GATING_BAD_arbiter_item_late = ingress_arbiter ingress_arbiter.sv u_item_gate late (register_last_grant|output_item_.*)
 GATING_BAD_event_egress_entry_late = event_egress event_egress.sv u_entry_gate late register_g_core_._g_entry_._value
 GATING_BAD_event_egress_data_early = event_egress event_egress.sv u_data_gate early register_g_core_._event_data
 
