@@ -25,6 +25,13 @@ UNITS_QUADRANT = {
     "u_spike_ingress": "ingress", "u_slot_store": "slot store", "u_event_egress": "egress",
     "u_quadrant_barrier": "barrier",
 }
+# the units that record power-1 gives one by one; the rest of a level's power
+# is its other units together
+NAMED_UNITS = {
+    "top": ("lookups", "distributor", "register port", "DMA pass-through", "ingress arbiter", "tick barrier", "spares"),
+    "quadrant": ("ingress", "slot store", "egress", "barrier", "spares"),
+}
+LEVEL_ORDER = {"block": 0, "top": 1, "quadrant": 2}
 CATEGORIES = ("clock tree", "clock gates", "register clock pins", "other register power", "logic", "SRAM macros")
 LEAKAGE_CLASSES = ("logic", "spares", "decap", "SRAM macros")
 
@@ -38,6 +45,7 @@ class Netlist:
                 body = match.group(2)
         if body is None:
             raise ValueError(f"{path} has no module {module}")
+        self.ports = set(re.findall(r"^\s*input\s+(?:\[[^\]]*\]\s*)?\\?(\S+?)\s*;", body, re.M))
         self.cells = {}
         self.loads = defaultdict(list)
         self.drivers = {}
@@ -60,11 +68,11 @@ OUTPUT_PINS = {"sg13g2_tiehi": ("L_HI",), "sg13g2_tielo": ("L_LO",)}
 
 
 def is_flop(cell):
-    return bool(re.match(r"sg13g2_s?dfr", cell))
+    return bool(re.match(r"sg13g2_s?df", cell))
 
 
 def is_gate(cell):
-    return cell.startswith("sg13g2_slgcp")
+    return cell in ("sg13g2_slgcp_1", "sg13g2_lgcp_1")
 
 
 def is_macro(cell):
@@ -76,7 +84,9 @@ def is_buffer(cell):
 
 
 def clock_network(netlist):
-    tree, gates, behind, above = set(), set(), {}, {}
+    # each clock pin traced up through buffers, inverters and gates; a
+    # register counts as gated only when the trace reaches a port
+    tree, gates, behind, above, roots = set(), set(), {}, {}, {}
     sinks = []
     for name, (cell, pins) in netlist.cells.items():
         for pin in ("CLK", "A_CLK", "clk"):
@@ -87,29 +97,33 @@ def clock_network(netlist):
     def walk(net):
         if net in seen:
             return seen[net]
-        seen[net] = (None, [])
+        seen[net] = (None, [], None)
         driver = netlist.drivers.get(net)
-        result = (None, [])
+        result = (None, [], net if driver is None else None)
         if driver:
             name, _ = driver
             cell, pins = netlist.cells[name]
             if is_gate(cell):
                 gates.add(name)
-                result = (name, walk(pins["CLK"])[1])
+                _, cells, root = walk(pins["CLK"])
+                result = (name, cells, root)
             elif is_buffer(cell):
                 tree.add(name)
-                gate, cells = walk(pins["A"])
-                result = (gate, [name] + cells)
+                gate, cells, root = walk(pins["A"])
+                result = (gate, [name] + cells, root)
+            else:
+                result = (None, [], None)
         seen[net] = result
         return result
 
     for name, net in sinks:
-        gate, cells = walk(net)
+        gate, cells, root = walk(net)
         if is_flop(netlist.cells[name][0]):
-            behind[name] = gate
+            behind[name] = gate if root is not None and root in netlist.ports else None
+            roots[name] = root
         if not is_gate(netlist.cells[name][0]):
             above[name] = cells
-    return tree, gates, behind, above
+    return tree, gates, behind, above, roots
 
 
 def unit_names(netlist, table):
@@ -151,6 +165,45 @@ def unit_names(netlist, table):
     for name in netlist.cells:
         vote(name)
     return units
+
+
+def figure_order(figure):
+    order = ("total", "category/", "leakage", "hold buffers", "clock pins/", "unit/", "recovery/", "model/", "coverage", "registers")
+    return next((index for index, head in enumerate(order) if figure.startswith(head)), len(order))
+
+
+def read_figures(path):
+    label = None
+    figures = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or line.startswith("source\t") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 6:
+                raise ValueError(f"{path}: unread line '{line.strip()}'")
+            source, point, level, figure, value, unit = fields
+            if label not in (None, source):
+                raise ValueError(f"{path}: figures of {label} and {source}")
+            label = source
+            figures[point, level, figure] = (float(value), unit)
+    if label is None:
+        raise ValueError(f"{path}: no figures")
+    return label, figures
+
+
+def read_ungated(path):
+    # level, pattern with * for any text, reason
+    entries = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split(None, 2)
+        if len(fields) < 3 or fields[0] not in ("top", "quadrant"):
+            raise ValueError(f"{path}:{number}: not 'level pattern reason'")
+        regex = re.compile(".*".join(re.escape(part) for part in fields[1].split("*")))
+        entries.append((fields[0], fields[1], regex, fields[2].strip()))
+    return entries
 
 
 def read_instances(path):
@@ -203,7 +256,7 @@ class Level:
     def __init__(self, netlist, units):
         self.netlist = netlist
         self.units = units
-        self.tree, self.gates, self.behind, self.above = clock_network(netlist)
+        self.tree, self.gates, self.behind, self.above, self.roots = clock_network(netlist)
         self.sinks_below = defaultdict(int)
         for cells in self.above.values():
             for cell in cells:
@@ -221,14 +274,24 @@ def main():
     parser.add_argument("--tick-cycles", type=int, required=True)
     parser.add_argument("--signoff", type=Path)
     parser.add_argument("--what-if", type=Path)
-    parser.add_argument("--changes", nargs="*")
     parser.add_argument("--hold", type=Path, nargs="*")
     parser.add_argument("--slack", type=Path)
     parser.add_argument("--size-slack", type=float, default=1.0)
     parser.add_argument("--liberty", type=Path)
+    parser.add_argument("--targets", nargs="*", default=[], help="point=mW, the highest whole-block power")
+    parser.add_argument("--coverage", type=float, help="lowest share of register clock pins behind a gate, %%")
+    parser.add_argument("--ungated", type=Path, help="registers left ungated, with their reasons")
+    parser.add_argument("--misses", type=Path, help="checks that are listed misses, with their reasons")
+    parser.add_argument("--compare", type=Path, nargs="*", default=[], help="figures of earlier runs")
+    parser.add_argument("--label", default="this run")
+    parser.add_argument("--write", type=Path, help="folder for this run's figures and lists")
     args = parser.parse_args()
 
     results = []
+    coverage = {}
+    every_cycle = {}
+    own_figures = []
+    model_figures = []
 
     def judge(name, passed, text):
         results.append((name, passed, text))
@@ -312,8 +375,6 @@ def main():
                 category = "logic"
             if local.startswith("hold"):
                 sums[scope, "hold buffers"] += dynamic + leakage
-            if local.startswith("eco_and_"):
-                sums[scope, "eco splits"] += dynamic + leakage
             leakage_class = ("SRAM macros" if is_macro(cell) else "decap" if cell.startswith("sg13g2_decap")
                              else "spares" if local.startswith("spare_") else "logic")
             sums[scope, "category", category] += dynamic
@@ -405,7 +466,7 @@ def main():
         table(f"By unit, {scope_name}, typical corner (mW; cells the flow added go to the unit they drive)",
               ["point", *names], rows)
 
-    # clock gating
+    # clock gating: coverage by level and unit, traced in the netlists
     rows = []
     for scope_name, level in (("top", top), ("quadrant", quadrant)):
         per_unit = defaultdict(lambda: [0, 0])
@@ -415,50 +476,127 @@ def main():
             per_unit[unit][1] += gate is not None
         flops = sum(count for count, _ in per_unit.values())
         gated = sum(gated for _, gated in per_unit.values())
-        rows.append([scope_name, "all", flops, gated, f"{100 * gated / flops:.1f}%", len(level.gates)])
+        share = 100 * gated / flops if flops else 0.0
+        coverage[scope_name] = (flops, gated, share)
+        rows.append([scope_name, "all", flops, gated, f"{share:.1f}%", len(level.gates)])
         for unit in sorted(per_unit):
             count, gated_count = per_unit[unit]
             rows.append([scope_name, unit, count, gated_count, f"{100 * gated_count / count:.1f}%", ""])
-    table("Clock-gating coverage: register clock pins behind a gate", ["level", "unit", "registers", "behind a gate",
-                                                                       "share", "gates"], rows)
+        if args.coverage is not None:
+            judge(f"coverage/{scope_name}", share >= args.coverage,
+                  f"{gated} of {flops} register clock pins behind a gate ({share:.1f}%), at least {args.coverage:g}%")
+    table("Clock-gating coverage: register clock pins with a gate between them and the clock port through buffers "
+          "and inverters only", ["level", "unit", "registers", "behind a gate", "share", "gates"], rows)
+
+    # registers left ungated, each with a listed reason
+    if args.ungated:
+        try:
+            entries = read_ungated(args.ungated)
+        except (OSError, ValueError) as error:
+            entries = None
+            judge("coverage/reasons", False, str(error))
+        if entries is not None:
+            rows = []
+            lines = ["level\tregister\tpattern\tclock root"]
+            for scope_name, level in (("top", top), ("quadrant", quadrant)):
+                listed = [entry for entry in entries if entry[0] == scope_name]
+                matched = defaultdict(int)
+                unlisted = []
+                for flop, gate in sorted(level.behind.items()):
+                    if gate is not None:
+                        continue
+                    entry = next((entry for entry in listed if entry[2].fullmatch(flop)), None)
+                    if entry is None:
+                        unlisted.append(flop)
+                    else:
+                        matched[entry[1]] += 1
+                    lines.append(f"{scope_name}\t{flop}\t{entry[1] if entry else '-'}\t{level.roots.get(flop) or 'not a port'}")
+                unused = [entry[1] for entry in listed if not matched[entry[1]]]
+                for _, pattern, _, reason in listed:
+                    rows.append([scope_name, pattern, matched[pattern], reason])
+                untraced = sum(1 for flop in level.behind if level.roots.get(flop) not in level.netlist.ports)
+                problems = []
+                if unlisted:
+                    problems.append(f"{len(unlisted)} ungated registers without a reason (first {unlisted[0]})")
+                if unused:
+                    problems.append(f"{len(unused)} listed patterns match no ungated register (first {unused[0]})")
+                judge(f"coverage/{scope_name}/reasons", not problems,
+                      "; ".join(problems) if problems else
+                      f"every ungated register has a reason, every listed pattern matches one "
+                      f"({untraced} clock pins not traced to a port)")
+            table(f"Registers left ungated, by listed pattern ({args.ungated.name}; each register in ungated.tsv)",
+                  ["level", "pattern", "registers", "reason"], rows)
+            if args.write:
+                (args.write / "ungated.tsv").write_text("\n".join(lines) + "\n")
 
     def gate_group(name):
-        return re.sub(r"\[\d+\]", "[*]", name)
+        return re.sub(r"\[\d+\]", "[*]", name).replace(".u_cell", "")
+
+    def open_share(data, pin_prefix):
+        # rising edges out of the gate over rising edges into it
+        clock = data["pins"].get(f"{pin_prefix}/CLK", (None,))[0]
+        gated_clock = data["pins"].get(f"{pin_prefix}/GCLK", (None,))[0]
+        if clock is None or gated_clock is None or not clock:
+            return None
+        return gated_clock / clock
 
     # every gate of every quadrant copy, one line each
-    gate_lines = ["gate\tregisters\t" + "\t".join(points)]
+    gate_lines = ["gate\tunit\tregisters\t" + "\t".join(points)]
     for level, scopes in ((top, [""]), (quadrant, [f"{name}/" for name in args.quadrants])):
         for scope in scopes:
             for gate in sorted(level.gates):
                 registers = sum(1 for flop, behind in level.behind.items() if behind == gate)
-                shares = []
-                for point, data in points.items():
-                    cycles = float(data["header"].get("window_ns", 0)) / CLOCK_PERIOD_NS
-                    toggles = data["pins"].get(f"{scope}{gate}/GCLK", (None,))[0]
-                    shares.append("-" if toggles is None or not cycles else f"{toggles / 2 / cycles:.6f}")
-                gate_lines.append(f"{scope}{gate}\t{registers}\t" + "\t".join(shares))
-    (args.folder / "gates.tsv").write_text("\n".join(gate_lines) + "\n")
+                shares = [open_share(data, f"{scope}{gate}") for data in points.values()]
+                gate_lines.append(f"{scope}{gate}\t{level.units.get(gate, 'other')}\t{registers}\t" +
+                                  "\t".join("-" if share is None else f"{share:.6f}" for share in shares))
+    if args.write:
+        (args.write / "gates.tsv").write_text("\n".join(gate_lines) + "\n")
 
     open_rows = []
-    for scope_name, level, scope in (("top", top, ""), ("quadrant", quadrant, args.quadrants[0] + "/")):
+    for scope_name, level, scopes in (("top", top, [""]), ("quadrant", quadrant, [f"{name}/" for name in args.quadrants])):
         groups = defaultdict(list)
         for gate in level.gates:
-            groups[gate_group(gate)].append(gate)
-        for group, members in sorted(groups.items()):
+            groups[level.units.get(gate, "other"), gate_group(gate)].append(gate)
+        for (unit, group), members in sorted(groups.items()):
             registers = sum(1 for flop, gate in level.behind.items() if gate in members)
-            row = [scope_name, group.replace(".u_cell", ""), len(members), registers]
+            row = [scope_name, unit, group, len(members), registers]
             for point, data in points.items():
-                cycles = float(data["header"].get("window_ns", 0)) / CLOCK_PERIOD_NS
-                shares = []
-                for gate in members:
-                    toggles = data["pins"].get(f"{scope}{gate}/GCLK", (None,))[0]
-                    if toggles is not None and cycles:
-                        shares.append(toggles / 2 / cycles)
-                row.append(f"{100 * sum(shares) / len(shares):.2f}%" if shares else "-")
+                shares = [open_share(data, f"{scope}{gate}") for scope in scopes for gate in members]
+                shares = [share for share in shares if share is not None]
+                mean = 100 * sum(shares) / len(shares) if shares else None
+                row.append("-" if mean is None else f"{mean:.2f}%")
+                if mean is not None:
+                    own_figures.append((point, scope_name, f"open/{group}", mean, "%"))
             open_rows.append(row)
-    table(f"Share of cycles each group of gates is open (mean over the group; quadrant {args.quadrants[0]}; "
-          f"every gate in {args.folder / 'gates.tsv'})",
-          ["level", "gates", "count", "registers", *points], open_rows)
+    table("Share of clock edges that each group of gates passes, by unit (mean over the group and, for the "
+          "quadrant, over its four copies; every gate in gates.tsv)",
+          ["level", "unit", "gates", "count", "registers", *points], open_rows)
+
+    # registers that take every clock edge at idle
+    if "idle" in points:
+        data = points["idle"]
+        rows = []
+        lines = ["register\tunit\tclock pin toggles\tport toggles"]
+        for scope_name, level, scopes in (("top", top, [""]), ("quadrant", quadrant, [f"{name}/" for name in args.quadrants])):
+            per_unit = defaultdict(lambda: [0] * len(scopes))
+            for flop in sorted(level.behind):
+                root = level.roots.get(flop)
+                for index, scope in enumerate(scopes):
+                    toggles = data["pins"].get(f"{scope}{flop}/CLK", (0,))[0]
+                    port = data["pins"].get(f"{scope}{root}", (None,))[0] if root else None
+                    # a window may cut an edge at either end
+                    if port and toggles >= port - 2:
+                        per_unit[level.units.get(flop, "other")][index] += 1
+                        lines.append(f"{scope}{flop}\t{level.units.get(flop, 'other')}\t{toggles}\t{port}")
+            counts = [sum(values[index] for values in per_unit.values()) for index in range(len(scopes))]
+            rows.append([scope_name, "all", " / ".join(str(count) for count in counts)])
+            every_cycle[scope_name] = max(counts) if counts else 0
+            for unit, values in sorted(per_unit.items()):
+                rows.append([scope_name, unit, " / ".join(str(value) for value in values)])
+        table("Registers that take a clock edge in every cycle at idle (quadrant: each of "
+              f"{', '.join(args.quadrants)}; each register in every_cycle.tsv)", ["level", "unit", "registers"], rows)
+        if args.write:
+            (args.write / "every_cycle.tsv").write_text("\n".join(lines) + "\n")
 
     # registers clocked every cycle: how often their content changes
     rows = []
@@ -521,6 +659,15 @@ def main():
                 ["sparse_low: increment over idle, model / simulated", f"{uw(model_increment)} / {uw(simulated_increment)} uW"],
                 ["sparse_low: whole block, model / simulated",
                  f"{mw(model + clock_pins)} / {mw(total(summaries['sparse_low']))} mW"]]
+        model_figures.extend([
+            ("-", "block", "model/clock pins at idle", clock_pins * 1e3, "mW"),
+            ("-", "block", "model/P0", still_power * 1e3, "mW"),
+            ("-", "block", "model/E_tick", tick_energy * 1e9, "nJ"),
+            ("-", "block", "model/E_entry", entry_energy * 1e12, "pJ"),
+            ("-", "block", "model/sparse_low increment, model", model_increment * 1e6, "uW"),
+            ("-", "block", "model/sparse_low increment, simulated", simulated_increment * 1e6, "uW"),
+            ("-", "block", "model/sparse_low total, model", (model + clock_pins) * 1e3, "mW"),
+        ])
         table("Power model P = P_clock_pins + P0 + E_tick f_tick + E_entry r (typical corner, whole block)",
               ["term", "value"], rows)
         judge("model/sparse_low/total", abs(model + clock_pins - total(summaries["sparse_low"])) <= 0.01 * total(summaries["sparse_low"]),
@@ -540,21 +687,26 @@ def main():
         except (OSError, KeyError, ValueError) as error:
             judge("signoff", False, f"{args.signoff}: {error}")
         sums = summaries[args.reference]
-        rows = [["fixed top with its quadrants", mw(total(sums)), f"{reference.get('spike_router_fix', 0):.3f}"],
-                ["quadrant after the ECO (mean)", mw(quadrant_mean(sums, "total")), f"{reference.get('quadrant_eco', 0):.3f}"]]
+        rows = [["top with its quadrants", mw(total(sums)), f"{reference.get('spike_router', 0):.3f}"],
+                ["quadrant (mean of the four)", mw(quadrant_mean(sums, "total")), f"{reference.get('quadrant', 0):.3f}"]]
         if "full_rate" in summaries:
-            rows.append(["full-rate window, fixed top", mw(total(summaries["full_rate"])), "-"])
+            rows.append(["full-rate window, top with its quadrants", mw(total(summaries["full_rate"])),
+                         f"{reference.get('spike_router', 0):.3f}"])
         table("Whole workload run against the sign-off's power item (mW)", ["figure", "this analysis", "sign-off"], rows)
-        for name, mine, theirs in (("spike_router_fix", total(sums), reference.get("spike_router_fix")),
-                                   ("quadrant_eco", quadrant_mean(sums, "total"), reference.get("quadrant_eco"))):
-            if theirs:
+        for name, mine, theirs in (("spike_router", total(sums), reference.get("spike_router")),
+                                   ("quadrant", quadrant_mean(sums, "total"), reference.get("quadrant"))):
+            if theirs is None:
+                judge(f"signoff/{name}", False, f"{args.signoff} has no power_mw of {name}")
+            else:
                 judge(f"signoff/{name}", abs(mine * 1e3 - theirs) <= 0.05 * theirs,
                       f"{mine * 1e3:.3f} mW over the whole run against {theirs:.3f} mW, limit 5%")
 
     # recovery list: each item's saving at each point, from the measurements
     clock_cap = None
     if args.liberty:
-        match = re.search(r"cell \(sg13g2_sdfrbpq_2\).*?pin \(CLK\)\s*\{[^}]*?capacitance\s*:\s*([0-9.eE+-]+)",
+        spare_cell = next((cell for name, (cell, _) in sorted(top.netlist.cells.items())
+                           if name.startswith("spare_") and is_flop(cell)), "sg13g2_sdfrbpq_2")
+        match = re.search(r"cell \(" + spare_cell + r"\).*?pin \(CLK\)\s*\{[^}]*?capacitance\s*:\s*([0-9.eE+-]+)",
                           args.liberty.read_text(), re.S)
         clock_cap = float(match.group(1)) * 1e-12 if match else None
         judge("liberty", clock_cap is not None, f"clock pin of the spare flop: {clock_cap} F")
@@ -659,20 +811,18 @@ def main():
             saving += power * removable / count if count else 0.0
         savings["hold buffers beyond the margin"][point] = saving
 
-    # the netlists changed as proposed
-    labels = {"flops": "the ECO's drive-2 flops at drive 1", "splits": "the ECO's AOI22 splits joined",
-              "downsize": "larger cells with slack to spare at drive 1"}
-    for change in args.changes or []:
+    # the same netlists with the larger cells at drive 1
+    if args.what_if:
         for point in [point for point in args.points if point in summaries]:
-            path = args.what_if / change / point / "instances.tsv"
             try:
-                changed = read_instances(path)
-                missing = (args.what_if / change / point / "missing.txt").read_text().split()
+                changed = read_instances(args.what_if / point / "instances.tsv")
+                missing = (args.what_if / point / "missing.txt").read_text().split()
                 if missing:
                     raise ValueError(f"{len(missing)} pins without activity (first {missing[0]})")
-                savings[labels[change]][point] = total(summaries[point]) - sum(sum(values[1:]) for values in changed.values())
+                savings["larger cells with slack to spare at drive 1"][point] = \
+                    total(summaries[point]) - sum(sum(values[1:]) for values in changed.values())
             except (OSError, ValueError) as error:
-                judge(f"what-if/{change}/{point}", False, str(error))
+                judge(f"what-if/downsize/{point}", False, str(error))
     if args.slack:
         rows = args.slack.read_text().splitlines()
         candidates = sum(1 for row in rows[:-1] if float(row.split("\t")[2]) >= args.size_slack)
@@ -697,13 +847,122 @@ def main():
     for level_name, (removable, count, endpoints) in hold_removable.items():
         print(f"hold buffers, {level_name}: {count} in the layout, {endpoints} endpoints, about {removable:.0f} removable\n")
 
+    # targets of the release, whole block at the typical corner
+    for target in args.targets:
+        point, _, bound = target.partition("=")
+        if point not in summaries:
+            judge(f"target/{point}", False, "the point has no power")
+            continue
+        value = total(summaries[point]) * 1e3
+        judge(f"target/{point}", value <= float(bound), f"{value:.3f} mW, at most {float(bound):g} mW")
+
+    # this run's figures, for a later run to compare against
+    for point, sums in summaries.items():
+        for level_name, pick in (("block", lambda key: total(sums, key)), ("top", lambda key: sums["top", key]),
+                                 ("quadrant", lambda key: quadrant_mean(sums, key))):
+            own_figures.append((point, level_name, "total", pick("total") * 1e3, "mW"))
+            own_figures.append((point, level_name, "leakage", pick("leakage") * 1e3, "mW"))
+            own_figures.append((point, level_name, "hold buffers", pick("hold buffers") * 1e3, "mW"))
+        for level_name, pick in (("block", lambda *key: sums[("top",) + key] + sum(sums[(scope,) + key] for scope in args.quadrants)),
+                                 ("top", lambda *key: sums[("top",) + key]), ("quadrant", lambda *key: quadrant_mean(sums, *key))):
+            for category in CATEGORIES:
+                own_figures.append((point, level_name, f"category/{category}", pick("category", category) * 1e3, "mW"))
+            for kind in ("behind a gate", "clocked always"):
+                own_figures.append((point, level_name, f"clock pins/{kind}", pick("clock pins", kind) * 1e3, "mW"))
+        for scope in args.quadrants:
+            own_figures.append((point, scope, "total", sums[scope, "total"] * 1e3, "mW"))
+        for level_name, pick, scopes in (("top", lambda *key: sums[("top",) + key], ["top"]),
+                                         ("quadrant", lambda *key: quadrant_mean(sums, *key), args.quadrants)):
+            names = NAMED_UNITS[level_name]
+            units = sorted({key[2] for key in sums if len(key) == 3 and key[1] == "unit" and key[0] in scopes})
+            for unit in units:
+                own_figures.append((point, level_name, f"unit/{unit}", pick("unit", unit) * 1e3, "mW"))
+            rest = pick("total") - sum(pick("unit", name) for name in names)
+            own_figures.append((point, level_name, "unit/rest", rest * 1e3, "mW"))
+    if "idle" in points:
+        for corner in args.corners:
+            if corner not in points["idle"]["corners"]:
+                continue
+            sums = breakdown("idle", corner)
+            for level_name, scopes in (("top", ["top"]), ("quadrant", args.quadrants[:1])):
+                for leakage_class in LEAKAGE_CLASSES:
+                    own_figures.append(("idle", level_name, f"leakage/{corner}/{leakage_class}",
+                                        sum(sums[scope, "leakage", leakage_class] for scope in scopes) * 1e6, "uW"))
+                own_figures.append(("idle", level_name, f"leakage/{corner}",
+                                    sum(sums[scope, "leakage"] for scope in scopes) * 1e6, "uW"))
+    for scope_name, (flops, gated, share) in coverage.items():
+        own_figures.append(("-", scope_name, "coverage", share, "%"))
+        own_figures.append(("-", scope_name, "registers", flops, "count"))
+        own_figures.append(("-", scope_name, "behind a gate", gated, "count"))
+    for scope_name, count in every_cycle.items():
+        own_figures.append(("idle", scope_name, "registers clocked in every cycle", count, "count"))
+    for item, values in savings.items():
+        for point, value in values.items():
+            own_figures.append((point, "block", f"recovery/{item}", value * 1e6, "uW"))
+    own_figures.extend(model_figures)
+    if args.write:
+        lines = ["# written by scripts/power.py (make power)", "source\tpoint\tlevel\tfigure\tvalue\tunit"]
+        lines += [f"{args.label}\t{point}\t{level}\t{figure}\t{value:.6g}\t{unit}"
+                  for point, level, figure, value, unit in own_figures]
+        (args.write / "figures.tsv").write_text("\n".join(lines) + "\n")
+
+    # each point against the earlier runs' figures
+    if args.compare:
+        earlier = []
+        for path in args.compare:
+            try:
+                earlier.append(read_figures(path))
+            except (OSError, ValueError) as error:
+                judge(f"compare/{path.name}", False, str(error))
+        mine = {(point, level, figure): (value, unit) for point, level, figure, value, unit in own_figures}
+        labels = [label for label, _ in earlier]
+        for point in list(summaries) + ["-"]:
+            keys = []
+            for key in list(mine) + [key for _, figures in earlier for key in figures]:
+                if key[0] == point and key not in keys and not key[2].startswith("open/"):
+                    keys.append(key)
+            if not keys:
+                continue
+            rows = []
+            for key in sorted(keys, key=lambda key: (LEVEL_ORDER.get(key[1], 9), figure_order(key[2]), key)):
+                values = [figures.get(key) for _, figures in earlier] + [mine.get(key)]
+                unit = next(value[1] for value in values if value)
+                first = next((value[0] for value in values[:-1] if value), None)
+                change = "-" if first is None or values[-1] is None else f"{values[-1][0] - first:+.3f}"
+                rows.append([key[1], key[2], unit] + ["-" if value is None else f"{value[0]:.3f}" for value in values] + [change])
+            title = ("Figures without a point" if point == "-" else f"Point {point}")
+            table(f"{title}: against {', '.join(labels)} (typical corner unless the figure names one; change against "
+                  f"the first that has the figure)", ["level", "figure", "unit", *labels, args.label, "change"], rows)
+
+    # listed misses stay visible with their figures without failing the run
+    listed = {}
+    if args.misses:
+        try:
+            for line in args.misses.read_text().splitlines():
+                if line.strip() and not line.startswith("#"):
+                    name, _, reason = line.partition(" ")
+                    if not reason.strip():
+                        raise ValueError(f"{args.misses}: {name} has no reason")
+                    listed[name] = reason.strip()
+        except (OSError, ValueError) as error:
+            judge("misses", False, str(error))
+    names = {name for name, _, _ in results}
+    for name in listed:
+        if name not in names:
+            judge(f"misses/{name}", False, "listed as a miss, but no such item ran")
     failed = 0
     for name, passed, text in results:
-        failed += not passed
-        print(f"{'PASS' if passed else 'FAIL'} {name}: {text}")
-    print(f"{len(results) - failed} of {len(results)} items pass")
+        if name in listed and passed:
+            print(f"FAIL {name}: {text} (listed as a miss, but passes: take it off the list)")
+            failed += 1
+        elif name in listed:
+            print(f"MISS {name}: {text} (listed: {listed[name]})")
+        else:
+            failed += not passed
+            print(f"{'PASS' if passed else 'FAIL'} {name}: {text}")
+    missed = sum(1 for name, passed, _ in results if name in listed and not passed)
+    print(f"{len(results) - failed - missed} of {len(results)} items pass, {missed} listed misses, {failed} fail")
     return 1 if failed else 0
-
 
 if __name__ == "__main__":
     sys.exit(main())
