@@ -227,7 +227,7 @@ POWER_COVERAGE = 95
 # and the figures of earlier runs that each point is compared with
 POWER_UNGATED = $(POWER_CASES)/ungated.txt
 POWER_MISSES = $(POWER_CASES)/misses.txt
-POWER_COMPARE = $(POWER_ROOT)/runs/power-1.tsv
+POWER_COMPARE = $(POWER_ROOT)/runs/power-1.tsv $(POWER_ROOT)/runs/power-2.tsv
 POWER_LABEL = this run
 
 POWER_REPORT_ARGS = --points $(POWER_POINTS) --reference full_run --corners $(POWER_CORNERS) \
