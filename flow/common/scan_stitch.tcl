@@ -41,10 +41,9 @@ proc flow_clock_port {iterm} {
   return ""
 }
 
-# the first stage of a synchronizer takes its data from another clock; every
-# data port of both levels is timed on its clock, so a flop that a port feeds
-# directly (a register without a hold multiplexer, behind a clock gate) is no
-# synchronizer
+# the first stage of a synchronizer takes its data from an asynchronous input
+# or from another clock; a flop that a timed port feeds directly (a register
+# without a hold multiplexer, behind a clock gate) is no synchronizer
 proc flow_data_source {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -81,7 +80,9 @@ foreach inst [$block getInsts] {
 set first_stage {}
 foreach inst $flops {
   lassign [flow_data_source [$inst findITerm D]] kind source
-  if {$kind eq "inst" && [dict exists $clock_of $source] && [dict get $clock_of $source] ne [dict get $clock_of $inst]} {
+  if {$kind eq "port" && $source in $::env(SCAN_ASYNC_INPUTS)} {
+    dict set first_stage $inst 1
+  } elseif {$kind eq "inst" && [dict exists $clock_of $source] && [dict get $clock_of $source] ne [dict get $clock_of $inst]} {
     dict set first_stage $inst 1
   }
 }

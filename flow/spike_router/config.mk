@@ -57,6 +57,7 @@ export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
 export SCAN_CHAINS = clk 0 11 dma_clk 12 13 reg_clk 14 15
 export SCAN_MAX_LENGTH = 256
+export SCAN_ASYNC_INPUTS = rst_n dma_rst_n reg_rst_n
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/first_place.tcl
 
 # placement
