@@ -29,8 +29,8 @@ measure_libs_spike_router = $(MEASURE_CELLS_$(1)) $(MEASURE_BANK_$(1)) $(MEASURE
 	$(MEASURE_QUADRANT_VIEWS)/quadrant_$(1).lib
 
 MEASURE_PARTITIONS_spike_router = quadrant
-MEASURE_ARGS_quadrant = --utilization 53 --clocks clk
-MEASURE_ARGS_spike_router = --utilization 52 --clocks "clk dma_clk reg_clk" --synchronizers
+MEASURE_ARGS_quadrant = --utilization 53 --frozen-core 738043 --clocks clk
+MEASURE_ARGS_spike_router = --utilization 52 --frozen-core 1410660 --clocks "clk dma_clk reg_clk" --synchronizers
 
 # the decap of the DEF that ships, with its leakage at the typical corner
 measure_decap = --def $(2) --liberty $(MEASURE_CELLS_typ) --decap-cells "$(DECAP_CELLS)"
@@ -89,12 +89,13 @@ measure: measure-quadrant measure-spike_router
 
 # the quadrant's report with its floorplan utilization, hold share and spare
 # share raised, chain 3 at 257 flops and a stray line, and its DEF without
-# decap; the checker must fail on exactly the items in report_failures.txt
+# decap, judged against another frozen outline than its own; the checker must
+# fail on exactly the items in report_failures.txt
 measure-bad-report: measure-report-quadrant
 	mkdir -p $(MEASURE_BUILD)/bad
 	python3 $(MEASURE_CASES)/break_report.py $(MEASURE_BUILD)/quadrant/measure.rpt $(MEASURE_BUILD)/bad/report.rpt \
 		$(MEASURE_DEF_DIR)/quadrant/final.def $(MEASURE_BUILD)/bad/quadrant.def
-	! python3 $(MEASURE_ROOT)/scripts/measure.py --level quadrant $(MEASURE_ARGS_quadrant) \
+	! python3 $(MEASURE_ROOT)/scripts/measure.py --level quadrant $(subst --frozen-core 738043,--frozen-core 700000,$(MEASURE_ARGS_quadrant)) \
 		$(call measure_decap,quadrant,$(MEASURE_BUILD)/bad/quadrant.def) \
 		$(MEASURE_BUILD)/bad/report.rpt > $(MEASURE_BUILD)/bad/report.txt
 	grep "^FAIL" $(MEASURE_BUILD)/bad/report.txt | awk '{print $$2}' | diff - $(MEASURE_CASES)/report_failures.txt

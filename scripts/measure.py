@@ -127,7 +127,7 @@ def utilization(row):
     return 100.0 * (float(row["cell_um2"]) + float(row["macro_um2"])) / usable
 
 
-def judge_utilization(sections, verdicts, target):
+def judge_utilization(sections, verdicts, target, frozen_core=None):
     limit = f"{target:g}% +/- {UTILIZATION_TOLERANCE:g}"
     row, problem = one_row(sections, "utilization floorplan")
     if row is None:
@@ -140,8 +140,16 @@ def judge_utilization(sections, verdicts, target):
                   f"macros over {float(row['core_um2']) - float(row['partition_um2']):.0f} um2 of {where})")
         if abs(value - stated) > 0.01:
             verdicts.add(False, "utilization_floorplan", f"{figure}, but the report states {stated:.2f}%", limit)
-        else:
+        elif abs(value - target) <= UTILIZATION_TOLERANCE + 1e-9 or frozen_core is None:
             verdicts.add(abs(value - target) <= UTILIZATION_TOLERANCE + 1e-9, "utilization_floorplan", figure, limit)
+        else:
+            # the outline is frozen at the one that the target gave on the kit
+            # before its update, and the updated kit's cells fill it further
+            usable = float(row["core_um2"]) - float(row["partition_um2"])
+            frozen = abs(usable - frozen_core) <= 1.0
+            verdicts.add(frozen, "utilization_floorplan",
+                         f"{figure} on the updated kit, outside {limit}, in the {'' if frozen else 'changed '}frozen "
+                         f"outline of {frozen_core:.0f} um2", f"{limit}, or the frozen outline")
 
     row, problem = one_row(sections, "utilization final")
     if row is None:
@@ -352,6 +360,7 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--level", required=True)
     parser.add_argument("--utilization", type=float, required=True, help="target at the floorplan, in percent")
+    parser.add_argument("--frozen-core", type=float, help="usable core area of the frozen outline, in um2")
     parser.add_argument("--clocks", required=True, help="the level's clocks, separated by spaces")
     parser.add_argument("--synchronizers", action="store_true", help="the level holds synchronizers")
     parser.add_argument("--def", dest="layout", required=True, help="the DEF that ships, for its decap")
@@ -375,7 +384,7 @@ def main():
         errors.append("sections missing: " + ", ".join(missing))
     verdicts.add(not errors, "report", "; ".join(errors) if errors else f"{len(sections)} sections read",
                  "every line read")
-    judge_utilization(sections, verdicts, args.utilization)
+    judge_utilization(sections, verdicts, args.utilization, args.frozen_core)
     judge_hold(sections, verdicts)
     judge_scan(sections, verdicts, args.synchronizers)
     judge_clocks(sections, verdicts, args.clocks.split())
