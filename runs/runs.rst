@@ -25,7 +25,10 @@ seeds 25 to 32, ``power-1`` the power at the operating points, and
 release 1.2.1, ``mutants-8`` answers the survivors that release 1.2 left open
 and ``signoff-6`` is the whole sign-off from a clean checkout. For release 1.2.2,
 ``mutants-9`` draws seeds 9 to 24 again and answers every survivor, and
-``signoff-7`` is the whole sign-off from a clean checkout. From ``rc-corners-1`` on, the flow reads maximum RC at the
+``signoff-7`` is the whole sign-off from a clean checkout. For release 1.3,
+in progress, ``power-2`` measures the direct base on the updated kit and
+``gating-1`` gives the layouts and partial sign-off runs of the direct base
+and the clock-gated design. From ``rc-corners-1`` on, the flow reads maximum RC at the
 slow corner and minimum RC at the fast corner. The ECO rows give the flow's
 timing after the second round, with the updated kit's Liberty and
 extraction.

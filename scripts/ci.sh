@@ -23,6 +23,9 @@ step() {
   fi
 }
 
+# the updated kit, which the sign-off configurations read
+step kit-update make kit-update
+
 # sign-off runs pass on SIGNOFF PASS, OPEN or PARTIAL, and exit 1 on FAIL
 step function-quadrant signoff run signoff/quadrant.toml --only lock,design,bench,coverage,mutants --out build/ci/function-quadrant -j 8
 step function-spike_router signoff run signoff/spike_router.toml --only lock,design,bench,coverage,mutants --out build/ci/function-spike_router -j 8

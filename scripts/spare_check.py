@@ -13,6 +13,11 @@ KINDS = {
 }
 TIES = {"tielo": ("L_LO", "low"), "tiehi": ("L_HI", "high")}
 SPARE = re.compile(r"spare_(\d\d)_(\d\d)_(\w+)$")
+# the spare flops' clock branch: its gate, the flop that holds its enable at
+# 0, and that flop's ties
+BRANCH_GATE = "spare_clock_gate"
+BRANCH_CELLS = {BRANCH_GATE: "sg13g2_slgcp_1", "spare_clock_enable_reg": "sg13g2_sdfrbpq_2",
+                "spare_clock_enable_tie": "sg13g2_tielo", "spare_clock_enable_high_tie": "sg13g2_tiehi"}
 PORT = "PIN"
 BUFFER = {"A": "INPUT", "X": "OUTPUT"}
 INVERTER = {"A": "INPUT", "Y": "OUTPUT"}
@@ -186,7 +191,7 @@ for name, (master, place) in components.items():
     if match and match.group(3) in KINDS:
         spares[name] = match.group(3)
         groups[match.group(1), match.group(2)][match.group(3)] = name
-    elif name.startswith("spare_"):
+    elif name.startswith("spare_") and BRANCH_CELLS.get(name) != master:
         strays.append(name)
 report(spares and not strays, "names", f"{len(spares)} spares in {len(groups)} groups"
        + (f", {len(strays)} names not read ({listing(strays)})" if strays else ""))
@@ -267,8 +272,9 @@ def others(loads, net, inst, pin):
     return [(other, other_pin) for other, other_pin in loads.get(net, []) if (other, other_pin) != (inst, pin)]
 
 
-def driven_from(source, pins_of, loads, net, port):
-    # back to the port through buffers and inverters
+def driven_from(source, pins_of, loads, net, port, through_gate=False):
+    # back to the port through buffers and inverters, and for a spare flop's
+    # clock through the spare branch's gate
     seen = set()
     inverted = False
     while net is not None and net not in seen:
@@ -277,6 +283,9 @@ def driven_from(source, pins_of, loads, net, port):
             return not inverted
         drivers = [other for other, other_pin in loads.get(net, []) if direction(source, other, other_pin) == "OUTPUT"]
         master = master_of(source, drivers[0]) if len(drivers) == 1 else None
+        if through_gate and drivers == [BRANCH_GATE] and master == "sg13g2_slgcp_1":
+            net = pins_of[BRANCH_GATE].get("CLK")
+            continue
         if master not in cells or cells[master][3] not in (BUFFER, INVERTER):
             return False
         inverted ^= cells[master][3] == INVERTER
@@ -312,6 +321,30 @@ def scan_load(source, pins_of, loads, net, name):
 # a chain, and the tie nets inside their group, in the netlist and the layout
 for source in ("netlist", "database"):
     pins_of, loads = connections(source)
+
+    # the spare flops' clock branch: the gate on clk and scan_en, its enable
+    # from a flop that loads a tied 0
+    branch = []
+    gate_pins = pins_of.get(BRANCH_GATE, {})
+    hold_pins = pins_of.get("spare_clock_enable_reg", {})
+    if not gate_pins or not hold_pins:
+        branch.append("the gate or its enable flop is missing")
+    else:
+        if not driven_from(source, pins_of, loads, gate_pins.get("CLK"), args.clock):
+            branch.append(f"gate CLK not driven from {args.clock}")
+        if not driven_from(source, pins_of, loads, gate_pins.get("SCE"), args.scan_enable):
+            branch.append(f"gate SCE not driven from {args.scan_enable}")
+        if ("spare_clock_enable_reg", "Q") not in loads.get(gate_pins.get("GATE"), []):
+            branch.append("gate GATE not on the enable flop's Q")
+        if ("spare_clock_enable_tie", "L_LO") not in loads.get(hold_pins.get("D"), []):
+            branch.append("enable flop D not on its tie-low cell")
+        if ("spare_clock_enable_high_tie", "L_HI") not in loads.get(hold_pins.get("RESET_B"), []):
+            branch.append("enable flop RESET_B not on its tie-high cell")
+        if not driven_from(source, pins_of, loads, hold_pins.get("CLK"), args.clock):
+            branch.append(f"enable flop CLK not driven from {args.clock}")
+    report(not branch, f"clock_branch_{source}",
+           "the spare flops' clock gate on clk and scan_en, closed by a flop that loads a tied 0"
+           if not branch else "; ".join(branch))
     present = [name for name in spares if source == "database" or name in instances]
     tied, open_outputs, flops, tie_nets = [], [], [], []
     counted = defaultdict(int)
@@ -331,7 +364,7 @@ for source in ("netlist", "database"):
             if net["RESET_B"] != f"{group}_high":
                 flops.append(f"{name} RESET_B on {net['RESET_B'] or 'no net'}")
             for pin, port in (("CLK", args.clock), ("SCE", args.scan_enable)):
-                if not driven_from(source, pins_of, loads, net[pin], port):
+                if not driven_from(source, pins_of, loads, net[pin], port, through_gate=pin == "CLK"):
                     flops.append(f"{name} {pin} on {net[pin] or 'no net'}, not driven from {port} "
                                  "through buffers and pairs of inverters")
             drivers = [(inst, pin) for inst, pin in others(loads, net["SCD"], name, "SCD")

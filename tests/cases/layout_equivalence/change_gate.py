@@ -4,8 +4,8 @@ import sys
 from collections import Counter, defaultdict
 
 # copy a netlist with the function of one gate changed: the first gate, by
-# output port or macro input, that reaches it through buffers alone and
-# drives nothing else
+# output port, macro input or register, that reaches it through buffers alone
+# and drives nothing else
 SWAP = {"sg13g2_nand2_1": "sg13g2_nor2_1", "sg13g2_nor2_1": "sg13g2_nand2_1",
         "sg13g2_and2_1": "sg13g2_or2_1", "sg13g2_or2_1": "sg13g2_and2_1",
         "sg13g2_nand3_1": "sg13g2_nor3_1", "sg13g2_nor3_1": "sg13g2_nand3_1",
@@ -40,12 +40,16 @@ for statement in module.group(2).split(";"):
         for pin, net in pins.items():
             on_net[net].append((name, pin))
 
-# compare points: output ports, and macro pins that are not read data
+# compare points: output ports, macro pins that are not read data, and then
+# the registers' data pins
 points = [(port, port, True) for port in sorted(outputs)]
 for name, (master, pins) in sorted(instances.items()):
     if master.startswith("RM_"):
         points += [(f"{name.lstrip(chr(92))}.{pin}", net, False) for pin, net in sorted(pins.items())
                    if not pin.startswith("A_DOUT")]
+for name, (master, pins) in sorted(instances.items()):
+    if master.startswith("sg13g2_sdfrbp") and "D" in pins:
+        points.append((name.lstrip(chr(92)).split("$")[0], pins["D"], False))
 stopped = Counter()
 for point, net, is_port in points:
     start_net = net

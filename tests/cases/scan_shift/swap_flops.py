@@ -25,7 +25,7 @@ text = Path(source).read_text()
 
 
 def scan_input(name):
-    cell = re.search(rf"^\s*\w+\s+\\{re.escape(name)}\s+\(.*?\);", text, re.M | re.S)
+    cell = re.search(rf"^\s*\w+\s+\\?{re.escape(name)}\s+\(.*?\);", text, re.M | re.S)
     if cell is None:
         sys.exit(f"{source}: no instance {name}")
     pin = re.search(rf"\.{SCAN_DATA_PIN}\((.*?)\)(?=\s*[,)])", cell.group(0), re.S)
