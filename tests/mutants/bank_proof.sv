@@ -80,4 +80,11 @@ module bank_proof (
     if (!first) assert ({busy_1, busy_2} == u_bank.design_control[4:3]);
   end
 
+
+  // One step is one cycle. clk stays low, so that the latch of each clock
+  // gate passes the enable of the cycle to the register behind it.
+  always_comb begin
+    assume (!clk);
+  end
+
 endmodule

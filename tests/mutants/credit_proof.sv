@@ -39,6 +39,7 @@ module credit_proof
 
   entry_distributor u_entry_distributor (
     .clk(clk),
+    .scan_en(1'b0),
     .rst_n(rst_n),
     .row_valid(row_valid),
     .row_ready(row_ready),
@@ -125,6 +126,13 @@ module credit_proof
                        == 32'(up_count));
 `endif
     end
+  end
+
+
+  // One step is one cycle. clk stays low, so that the latch of each clock
+  // gate passes the enable of the cycle to the register behind it.
+  always_comb begin
+    assume (!clk);
   end
 
 endmodule

@@ -29,6 +29,7 @@ module distributor_parity_miter
 
   entry_distributor u_design (
     .clk(clk),
+    .scan_en(1'b0),
     .rst_n(rst_n),
     .row_valid(row_valid),
     .row_ready(design_row_ready),
@@ -47,6 +48,7 @@ module distributor_parity_miter
 
   entry_distributor_mutant u_mutant (
     .clk(clk),
+    .scan_en(1'b0),
     .rst_n(rst_n),
     .row_valid(row_valid),
     .row_ready(mutant_row_ready),
@@ -112,5 +114,12 @@ module distributor_parity_miter
     end
   end
 `endif
+
+
+  // One step is one cycle. clk stays low, so that the latch of each clock
+  // gate passes the enable of the cycle to the register behind it.
+  always_comb begin
+    assume (!clk);
+  end
 
 endmodule

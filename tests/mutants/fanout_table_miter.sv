@@ -62,6 +62,7 @@ module fanout_table_miter
 
   fanout_lookup u_design (
     .clk(clk),
+    .scan_en(1'b0),
     .rst_n(rst_n),
     .row_valid(row_valid),
     .row_ready(design_row_ready),
@@ -91,6 +92,7 @@ module fanout_table_miter
 
   entry_distributor u_design_distributor (
     .clk(clk),
+    .scan_en(1'b0),
     .rst_n(rst_n),
     .row_valid(design_out_valid),
     .row_ready(design_out_ready),
@@ -109,6 +111,7 @@ module fanout_table_miter
 
   fanout_lookup_mutant u_mutant (
     .clk(clk),
+    .scan_en(1'b0),
     .rst_n(rst_n),
     .row_valid(row_valid),
     .row_ready(mutant_row_ready),
@@ -138,6 +141,7 @@ module fanout_table_miter
 
   entry_distributor u_mutant_distributor (
     .clk(clk),
+    .scan_en(1'b0),
     .rst_n(rst_n),
     .row_valid(mutant_out_valid),
     .row_ready(mutant_out_ready),
@@ -264,5 +268,12 @@ module fanout_table_miter
     end
   end
 `endif
+
+
+  // One step is one cycle. clk stays low, so that the latch of each clock
+  // gate passes the enable of the cycle to the register behind it.
+  always_comb begin
+    assume (!clk);
+  end
 
 endmodule

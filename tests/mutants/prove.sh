@@ -15,6 +15,7 @@ rm -rf "$folder"
 mkdir -p "$folder"
 python3 "$sources/$copier" --rtl "${PROOF_RTL:-$root/rtl}" --out "$folder" "$@" || exit 1
 cp "$sources"/*.sv "$sources/$sby_file" "$folder/"
+[ -e "$folder/clock_gate.sv" ] || cp "${PROOF_RTL:-$root/rtl}/clock_gate.sv" "$folder/"
 
 cd "$folder"
 timeout "${PROOF_WALL:-600}" sby -f "$sby_file" > sby.log 2>&1

@@ -22,6 +22,7 @@ module quadrant_barrier_property
 
   quadrant_barrier u_quadrant_barrier (
     .clk(clk),
+    .scan_en(1'b0),
     .rst_n(rst_n),
     .core_done(core_done),
     .core_tick(core_tick),
@@ -75,6 +76,13 @@ module quadrant_barrier_property
       slot_count: assert (slot_index == count_slot);
       advance_pin: assert (tick_advance_now == advance_seen);
     end
+  end
+
+
+  // One step is one cycle. clk stays low, so that the latch of each clock
+  // gate passes the enable of the cycle to the register behind it.
+  always_comb begin
+    assume (!clk);
   end
 
 endmodule

@@ -57,6 +57,7 @@ module quadrant_proof (
 
   tick_barrier u_tick_barrier (
     .clk(clk),
+    .scan_en(1'b0),
     .rst_n(rst_n),
     .quad_ready({other_ready, quad_ready}),
     .quad_phase({other_phase, quad_phase}),
@@ -96,6 +97,13 @@ module quadrant_proof (
     if (!first && rst_n) begin
       assert (u_quadrant.slot_index == last_slot || last_idle);
     end
+  end
+
+
+  // One step is one cycle. clk stays low, so that the latch of each clock
+  // gate passes the enable of the cycle to the register behind it.
+  always_comb begin
+    assume (!clk);
   end
 
 endmodule

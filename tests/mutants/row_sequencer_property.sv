@@ -23,6 +23,7 @@ module row_sequencer_property (
 
   row_sequencer u_row_sequencer (
     .clk(clk),
+    .scan_en(1'b0),
     .rst_n(rst_n),
     .source_valid(source_valid),
     .source_ready(source_ready),
@@ -138,5 +139,12 @@ module row_sequencer_property (
     end
     return total;
   endfunction
+
+
+  // One step is one cycle. clk stays low, so that the latch of each clock
+  // gate passes the enable of the cycle to the register behind it.
+  always_comb begin
+    assume (!clk);
+  end
 
 endmodule

@@ -61,6 +61,7 @@ module source_decode_miter (
 
   source_lookup u_design (
     .clk(clk),
+    .scan_en(1'b0),
     .rst_n(rst_n),
     .item_valid(item_valid),
     .item_ready(design_item_ready),
@@ -91,6 +92,7 @@ module source_decode_miter (
 
   row_sequencer u_design_sequencer (
     .clk(clk),
+    .scan_en(1'b0),
     .rst_n(rst_n),
     .source_valid(design_source_valid),
     .source_ready(design_source_ready),
@@ -109,6 +111,7 @@ module source_decode_miter (
 
   source_lookup_mutant u_mutant (
     .clk(clk),
+    .scan_en(1'b0),
     .rst_n(rst_n),
     .item_valid(item_valid),
     .item_ready(mutant_item_ready),
@@ -139,6 +142,7 @@ module source_decode_miter (
 
   row_sequencer u_mutant_sequencer (
     .clk(clk),
+    .scan_en(1'b0),
     .rst_n(rst_n),
     .source_valid(mutant_source_valid),
     .source_ready(mutant_source_ready),
@@ -233,5 +237,12 @@ module source_decode_miter (
     end
   end
 `endif
+
+
+  // One step is one cycle. clk stays low, so that the latch of each clock
+  // gate passes the enable of the cycle to the register behind it.
+  always_comb begin
+    assume (!clk);
+  end
 
 endmodule

@@ -59,6 +59,7 @@ module table_port_proof (
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
     .clk(clk),
+    .scan_en(1'b0),
     .rst_n(rst_n),
     .source_req(source_req),
     .source_write(source_write),

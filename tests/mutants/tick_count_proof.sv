@@ -12,6 +12,7 @@ module tick_count_proof (
 
   tick_barrier u_tick_barrier (
     .clk(clk),
+    .scan_en(1'b0),
     .rst_n(rst_n),
     .quad_ready(quad_ready),
     .quad_phase(quad_phase),
@@ -36,6 +37,13 @@ module tick_count_proof (
       assert (tick_advance == 4'b0000 || tick_advance == 4'b1111);
       assert (tick_count == last_count + {31'd0, tick_advance[0]});
     end
+  end
+
+
+  // One step is one cycle. clk stays low, so that the latch of each clock
+  // gate passes the enable of the cycle to the register behind it.
+  always_comb begin
+    assume (!clk);
   end
 
 endmodule
