@@ -73,10 +73,19 @@ What is open in release 1.3 (none of it is signed off):
   `row_index` and `row_parity` while `row_valid` is low where the ungated one
   loads, a real difference at the unit's outputs (masked at the block's
   ports), and the source and fan-out lookups' proofs are undecided. Release
-  1.2's mutant proofs and unit properties (`make mutant-proofs`, `make
-  unit-properties-tick`, `make unit-properties-store`) fail on the gated RTL
-  until their harnesses model the gates; `make unit-properties-store-free`
-  passes.
+  1.2's mutant proofs and unit properties now model each gate as its latch
+  with both clock edges, or move gated registers onto the clock with their
+  gates' enables and fail if any other clock or latch is left (commit
+  `679d7df`). The slot store's five properties, its two gap-free copies, the
+  credits, both distributor parity proofs, the ingress and barrier
+  properties prove again (the store's with a 300 s wall in that run); the
+  pool bank's mutants and contract, the slot store's and ingress's gate
+  proofs and the table-port bad case wait on copy scripts whose edits no
+  longer match the gated text, the tick count and both decode proofs fail at
+  the first step, the table reads, row sequencer and marker parity are
+  undecided, and the register port's three proofs fail; no bad case of these
+  targets has been run on the new harnesses. `make mutant-proofs`, `make
+  unit-properties-tick` and `make unit-properties-store` therefore fail.
 - The quadrant's floorplan utilization is 54.2% on the updated kit in the
   frozen outline, against 53.07% before the kit update: the floorplan check
   and `make measure` hold the frozen outline and report both figures.
