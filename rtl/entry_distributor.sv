@@ -51,7 +51,7 @@ module entry_distributor
   logic [3:0]             alone;
   logic [3:0]             link_send;
   logic [1:0]             entries_sent;
-  logic [25:0]            link_word [4];
+  logic [3:0][25:0]       link_word;
 
   // credit return pin registers
   // These sample the quadrants' credits at every edge, because an enable made

@@ -86,7 +86,7 @@ module fanout_lookup
   logic        release_credit;
   logic        credit_back;
 
-  logic [ENTRY_BITS-1:0] storage [DEPTH];
+  logic [DEPTH-1:0][ENTRY_BITS-1:0] storage;
   logic [DEPTH-1:0] write_select;
   logic [DEPTH-1:0] read_select;
   logic [2:0]  fill;

@@ -23,7 +23,7 @@ module ingress_arbiter
   localparam int FILL_BITS = $clog2(UP_CREDITS + 1);
 
   logic [3:0]              link_valid;
-  logic [UP_WIDTH-1:0]     link_data [4];
+  logic [3:0][UP_WIDTH-1:0] link_data;
 
   logic [UP_WIDTH-1:0]     storage [4][UP_CREDITS];
   logic [POINTER_BITS-1:0] write_pointer [4];

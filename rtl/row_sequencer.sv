@@ -21,7 +21,7 @@ module row_sequencer (
 
   localparam int DEPTH = 4;
 
-  logic [23:0] storage [DEPTH];
+  logic [DEPTH-1:0][23:0] storage;
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
   logic [2:0]  fill;

@@ -84,7 +84,7 @@ module source_lookup (
   logic        release_credit;
   logic        credit_back;
 
-  logic [22:0] storage [DEPTH];
+  logic [DEPTH-1:0][22:0] storage;
   logic [DEPTH-1:0] write_select;
   logic [DEPTH-1:0] read_select;
   logic [2:0]  fill;
