@@ -46,28 +46,28 @@ module dma_passthrough (
 
   clock_gate u_eastbound_entry_gate (
     .clk(dma_clk),
-    .enable(eastbound_entry_load),
+    .enable(eastbound_entry_load || !dma_rst_n),
     .scan_en(scan_en),
     .gated_clk(eastbound_entry_clk)
   );
 
   clock_gate u_eastbound_exit_gate (
     .clk(dma_clk),
-    .enable(eastbound_exit_load),
+    .enable(eastbound_exit_load || !dma_rst_n),
     .scan_en(scan_en),
     .gated_clk(eastbound_exit_clk)
   );
 
   clock_gate u_westbound_entry_gate (
     .clk(dma_clk),
-    .enable(westbound_entry_load),
+    .enable(westbound_entry_load || !dma_rst_n),
     .scan_en(scan_en),
     .gated_clk(westbound_entry_clk)
   );
 
   clock_gate u_westbound_exit_gate (
     .clk(dma_clk),
-    .enable(westbound_exit_load),
+    .enable(westbound_exit_load || !dma_rst_n),
     .scan_en(scan_en),
     .gated_clk(westbound_exit_clk)
   );

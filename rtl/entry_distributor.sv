@@ -74,7 +74,7 @@ module entry_distributor
 
   clock_gate u_unit_gate (
     .clk(clk),
-    .enable(unit_active),
+    .enable(unit_active || !rst_n),
     .scan_en(scan_en),
     .gated_clk(unit_clk)
   );
@@ -118,7 +118,7 @@ module entry_distributor
 
   clock_gate u_flow_gate (
     .clk(unit_clk),
-    .enable(flow_load),
+    .enable(flow_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(flow_clk)
   );
@@ -157,7 +157,7 @@ module entry_distributor
 
   clock_gate u_pulse_gate (
     .clk(unit_clk),
-    .enable(pulse_load),
+    .enable(pulse_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(pulse_clk)
   );
@@ -210,7 +210,7 @@ module entry_distributor
 
   clock_gate u_count_gate (
     .clk(unit_clk),
-    .enable(count_load),
+    .enable(count_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(count_clk)
   );

@@ -40,7 +40,7 @@ module event_egress (
 
   clock_gate u_egress_gate (
     .clk(clk),
-    .enable(egress_active),
+    .enable(egress_active || !rst_n),
     .scan_en(scan_en),
     .gated_clk(egress_clk)
   );
@@ -71,7 +71,7 @@ module event_egress (
     for (genvar e = 0; e < DEPTH; e++) begin : g_entry
       clock_gate u_entry_gate (
         .clk(egress_clk),
-        .enable(push[c] && write_pointer == 2'(e)),
+        .enable((push[c] && write_pointer == 2'(e)) || !rst_n),
         .scan_en(scan_en),
         .gated_clk(entry_clk[e])
       );
@@ -95,7 +95,7 @@ module event_egress (
 
     clock_gate u_control_gate (
       .clk(egress_clk),
-      .enable(control_load),
+      .enable(control_load || !rst_n),
       .scan_en(scan_en),
       .gated_clk(control_clk)
     );
@@ -143,7 +143,7 @@ module event_egress (
 
     clock_gate u_data_gate (
       .clk(egress_clk),
-      .enable(pop[c]),
+      .enable(pop[c] || !rst_n),
       .scan_en(scan_en),
       .gated_clk(data_clk)
     );

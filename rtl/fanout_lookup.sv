@@ -108,7 +108,7 @@ module fanout_lookup
 
   clock_gate u_unit_gate (
     .clk(clk),
-    .enable(unit_active),
+    .enable(unit_active || !rst_n),
     .scan_en(scan_en),
     .gated_clk(unit_clk)
   );
@@ -124,7 +124,7 @@ module fanout_lookup
 
   clock_gate u_table_gate (
     .clk(unit_clk),
-    .enable(table_load),
+    .enable(table_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(table_clk)
   );
@@ -177,14 +177,14 @@ module fanout_lookup
 
   clock_gate u_table_0_gate (
     .clk(unit_clk),
-    .enable(table_0_load),
+    .enable(table_0_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(table_0_clk)
   );
 
   clock_gate u_table_1_gate (
     .clk(unit_clk),
-    .enable(table_1_load),
+    .enable(table_1_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(table_1_clk)
   );
@@ -220,14 +220,14 @@ module fanout_lookup
 
   clock_gate u_capture_0_gate (
     .clk(unit_clk),
-    .enable(capture_0_load),
+    .enable(capture_0_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(capture_0_clk)
   );
 
   clock_gate u_capture_1_gate (
     .clk(unit_clk),
-    .enable(capture_1_load),
+    .enable(capture_1_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(capture_1_clk)
   );
@@ -248,7 +248,7 @@ module fanout_lookup
 
   clock_gate u_read_gate (
     .clk(unit_clk),
-    .enable(read_load),
+    .enable(read_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(read_clk)
   );
@@ -277,7 +277,7 @@ module fanout_lookup
 
   clock_gate u_decode_gate (
     .clk(unit_clk),
-    .enable(decode_load),
+    .enable(decode_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(decode_clk)
   );
@@ -312,7 +312,7 @@ module fanout_lookup
 
   clock_gate u_check_gate (
     .clk(unit_clk),
-    .enable(check_load),
+    .enable(check_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(check_clk)
   );
@@ -404,7 +404,7 @@ module fanout_lookup
 
   clock_gate u_fifo_gate (
     .clk(unit_clk),
-    .enable(fifo_load),
+    .enable(fifo_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(fifo_clk)
   );

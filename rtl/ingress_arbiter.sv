@@ -74,7 +74,7 @@ module ingress_arbiter
 
   clock_gate u_unit_gate (
     .clk(clk),
-    .enable(unit_active),
+    .enable(unit_active || !rst_n),
     .scan_en(scan_en),
     .gated_clk(unit_clk)
   );

@@ -102,7 +102,7 @@ module pool_bank (
 
   clock_gate u_sram_gate (
     .clk(clk),
-    .enable(sram_load),
+    .enable(sram_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(sram_clk)
   );
@@ -126,7 +126,7 @@ module pool_bank (
 
   clock_gate u_capture_gate (
     .clk(clk),
-    .enable(capture_load),
+    .enable(capture_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(capture_clk)
   );
@@ -176,7 +176,7 @@ module pool_bank (
 
   clock_gate u_walk_gate (
     .clk(clk),
-    .enable(walk_load),
+    .enable(walk_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(walk_clk)
   );
@@ -226,7 +226,7 @@ module pool_bank (
 
   clock_gate u_hold_gate (
     .clk(clk),
-    .enable(hold_load),
+    .enable(hold_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(hold_clk)
   );
@@ -306,7 +306,7 @@ module pool_bank (
 
   clock_gate u_fresh_gate (
     .clk(clk),
-    .enable(fresh_load),
+    .enable(fresh_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(fresh_clk)
   );
@@ -435,7 +435,7 @@ module pool_bank (
 
   clock_gate u_recycle_pointer_gate (
     .clk(clk),
-    .enable(recycle_pointer_load),
+    .enable(recycle_pointer_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(recycle_pointer_clk)
   );

@@ -38,7 +38,7 @@ module quadrant_barrier
 
   clock_gate u_barrier_gate (
     .clk(clk),
-    .enable(barrier_active),
+    .enable(barrier_active || !rst_n),
     .scan_en(scan_en),
     .gated_clk(barrier_clk)
   );
@@ -57,7 +57,7 @@ module quadrant_barrier
 
   clock_gate u_done_gate (
     .clk(barrier_clk),
-    .enable(done_load),
+    .enable(done_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(done_clk)
   );
@@ -106,7 +106,7 @@ module quadrant_barrier
 
   clock_gate u_tick_gate (
     .clk(barrier_clk),
-    .enable(tick_load),
+    .enable(tick_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(tick_clk)
   );

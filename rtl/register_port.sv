@@ -73,7 +73,7 @@ module register_port (
 
   clock_gate u_control_gate (
     .clk(reg_clk),
-    .enable(control_load),
+    .enable(control_load || !reg_rst_n),
     .scan_en(scan_en),
     .gated_clk(control_clk)
   );
@@ -190,7 +190,7 @@ module register_port (
 
   clock_gate u_port_gate (
     .clk(clk),
-    .enable(port_active),
+    .enable(port_active || !rst_n),
     .scan_en(scan_en),
     .gated_clk(port_clk)
   );
@@ -202,7 +202,7 @@ module register_port (
 
   clock_gate u_restart_gate (
     .clk(port_clk),
-    .enable(restart_load),
+    .enable(restart_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(restart_clk)
   );
@@ -228,7 +228,7 @@ module register_port (
 
   clock_gate u_access_gate (
     .clk(port_clk),
-    .enable(access_load),
+    .enable(access_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(access_clk)
   );
@@ -274,7 +274,7 @@ module register_port (
 
   clock_gate u_sequence_gate (
     .clk(port_clk),
-    .enable(sequence_load),
+    .enable(sequence_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(sequence_clk)
   );
@@ -325,7 +325,7 @@ module register_port (
 
   clock_gate u_inject_gate (
     .clk(port_clk),
-    .enable(inject_load),
+    .enable(inject_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(inject_clk)
   );
@@ -397,21 +397,21 @@ module register_port (
 
   clock_gate u_request_gate (
     .clk(port_clk),
-    .enable(request_load),
+    .enable(request_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(request_clk)
   );
 
   clock_gate u_source_gate (
     .clk(port_clk),
-    .enable(source_load),
+    .enable(source_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(source_clk)
   );
 
   clock_gate u_fanout_gate (
     .clk(port_clk),
-    .enable(fanout_load),
+    .enable(fanout_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(fanout_clk)
   );
@@ -463,7 +463,7 @@ module register_port (
 
   clock_gate u_status_gate (
     .clk(clk),
-    .enable(status_load),
+    .enable(status_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(status_clk)
   );
@@ -512,7 +512,7 @@ module register_port (
 
     clock_gate u_counter_gate (
       .clk(port_clk),
-      .enable(counter_load),
+      .enable(counter_load || !rst_n),
       .scan_en(scan_en),
       .gated_clk(counter_clk)
     );
@@ -550,7 +550,7 @@ module register_port (
 
   clock_gate u_perf_gate (
     .clk(port_clk),
-    .enable(perf_load),
+    .enable(perf_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(perf_clk)
   );

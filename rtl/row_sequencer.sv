@@ -72,7 +72,7 @@ module row_sequencer (
 
   clock_gate u_unit_gate (
     .clk(clk),
-    .enable(unit_active),
+    .enable(unit_active || !rst_n),
     .scan_en(scan_en),
     .gated_clk(unit_clk)
   );
@@ -118,7 +118,7 @@ module row_sequencer (
 
   clock_gate u_queue_gate (
     .clk(unit_clk),
-    .enable(queue_load),
+    .enable(queue_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(queue_clk)
   );
@@ -152,7 +152,7 @@ module row_sequencer (
 
   clock_gate u_current_gate (
     .clk(unit_clk),
-    .enable(current_load),
+    .enable(current_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(current_clk)
   );
@@ -172,16 +172,14 @@ module row_sequencer (
   end
 
   // output register
-  // With no row held and none to issue the register would only reload the
-  // head of an empty queue, which no stage reads.
   logic output_load;
   logic output_clk;
 
-  assign output_load = advance && (issue_row || flush || row_valid);
+  assign output_load = advance;
 
   clock_gate u_output_gate (
     .clk(unit_clk),
-    .enable(output_load),
+    .enable(output_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(output_clk)
   );

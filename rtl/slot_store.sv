@@ -97,7 +97,7 @@ module slot_store
 
   clock_gate u_store_gate (
     .clk(clk),
-    .enable(store_active),
+    .enable(store_active || !rst_n),
     .scan_en(scan_en),
     .gated_clk(store_clk)
   );
@@ -119,7 +119,7 @@ module slot_store
 
   clock_gate u_down_data_gate (
     .clk(store_clk),
-    .enable(down_data_load),
+    .enable(down_data_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(down_data_clk)
   );
@@ -184,7 +184,7 @@ module slot_store
 
   clock_gate u_fifo_pointer_gate (
     .clk(store_clk),
-    .enable(fifo_pointer_load),
+    .enable(fifo_pointer_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(fifo_pointer_clk)
   );
@@ -268,7 +268,7 @@ module slot_store
 
     clock_gate u_empty_gate (
       .clk(store_clk),
-      .enable(empty_load[b]),
+      .enable(empty_load[b] || !rst_n),
       .scan_en(scan_en),
       .gated_clk(empty_clk[b])
     );
@@ -326,7 +326,7 @@ module slot_store
 
   clock_gate u_toggle_gate (
     .clk(store_clk),
-    .enable(toggle_load),
+    .enable(toggle_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(toggle_clk)
   );

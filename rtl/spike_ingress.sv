@@ -53,7 +53,7 @@ module spike_ingress
 
   clock_gate u_ingress_gate (
     .clk(clk),
-    .enable(ingress_active),
+    .enable(ingress_active || !rst_n),
     .scan_en(scan_en),
     .gated_clk(ingress_clk)
   );
@@ -87,7 +87,7 @@ module spike_ingress
     // the spike takes the parity of the tick current at its transfer
     clock_gate u_pin_gate (
       .clk(ingress_clk),
-      .enable(transfer[c]),
+      .enable(transfer[c] || !rst_n),
       .scan_en(scan_en),
       .gated_clk(pin_clk)
     );
@@ -115,7 +115,7 @@ module spike_ingress
     for (genvar e = 0; e < DEPTH; e++) begin : g_entry
       clock_gate u_entry_gate (
         .clk(ingress_clk),
-        .enable(pin_valid && write_pointer == 2'(e)),
+        .enable((pin_valid && write_pointer == 2'(e)) || !rst_n),
         .scan_en(scan_en),
         .gated_clk(entry_clk[e])
       );
@@ -137,7 +137,7 @@ module spike_ingress
 
     clock_gate u_control_gate (
       .clk(ingress_clk),
-      .enable(control_load),
+      .enable(control_load || !rst_n),
       .scan_en(scan_en),
       .gated_clk(control_clk)
     );
@@ -233,7 +233,7 @@ module spike_ingress
   // uplink output registers
   clock_gate u_up_gate (
     .clk(ingress_clk),
-    .enable(send),
+    .enable(send || !rst_n),
     .scan_en(scan_en),
     .gated_clk(up_clk)
   );
@@ -266,7 +266,7 @@ module spike_ingress
 
   clock_gate u_credit_gate (
     .clk(ingress_clk),
-    .enable(credit_load),
+    .enable(credit_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(credit_clk)
   );

@@ -29,21 +29,21 @@ module tick_barrier (
 
   clock_gate u_input_gate (
     .clk(clk),
-    .enable(input_load),
+    .enable(input_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(input_clk)
   );
 
   clock_gate u_pulse_gate (
     .clk(clk),
-    .enable(pulse_load),
+    .enable(pulse_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(pulse_clk)
   );
 
   clock_gate u_count_gate (
     .clk(clk),
-    .enable(count_load),
+    .enable(count_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(count_clk)
   );

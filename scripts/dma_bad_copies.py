@@ -37,8 +37,8 @@ EDITS = {
                              ("      eastbound_exit_load <= eastbound_entry_load;\n",
                               "      eastbound_exit_load <= eastbound_entry_load;\n"
                               "      eastbound_exit_load_late <= eastbound_exit_load;\n"),
-                             ("    .enable(eastbound_exit_load),\n",
-                              "    .enable(eastbound_exit_load_late),\n")]),
+                             ("    .enable(eastbound_exit_load || !dma_rst_n),\n",
+                              "    .enable(eastbound_exit_load_late || !dma_rst_n),\n")]),
 }
 for direction, width, bits in (("eastbound", 136, (0, 67, 135)), ("westbound", 40, (0, 19, 39))):
     for bit in bits:

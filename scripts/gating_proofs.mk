@@ -35,7 +35,11 @@ GATING_ENGINE_entry_distributor = smtbmc yices
 GATING_OPTIONS_register_port = --every-register $(GATING_INDUCTION)
 GATING_OPTIONS_ingress_arbiter = --every-register $(GATING_INDUCTION)
 GATING_ENGINE_ingress_arbiter = smtbmc yices
-GATING_OPTIONS_row_sequencer = --every-register $(GATING_INDUCTION)
+# Without the gate the output register reloads the head of an empty queue
+# into the row index and parity in every idle cycle. Both are payload of
+# row_valid, which the fan-out lookup reads only with an accepted row, so the
+# outputs and their registers are compared while row_valid is set.
+GATING_OPTIONS_row_sequencer = --every-register --qualify row_valid=row_index,row_parity $(GATING_INDUCTION)
 GATING_ENGINE_row_sequencer = smtbmc yices
 
 # The lookups' capture registers take the macro output only after a read.

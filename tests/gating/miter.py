@@ -243,6 +243,8 @@ def main():
                              "and so proved with the rest")
     parser.add_argument("--clock-steps", action="store_true",
                         help="drive the clocks so that every step is an edge of one of them")
+    parser.add_argument("--qualify", action="append", default=[],
+                        help="VALID=OUTPUT[,OUTPUT...]: outputs compared only while both copies' VALID output is set")
     parser.add_argument("--outputs-only", action="store_true",
                         help="assert the outputs alone, not the held registers")
     args = parser.parse_args()
@@ -392,14 +394,22 @@ def main():
     for name, memory in reference.get("memories", {}).items():
         width = memory["width"] * memory["size"]
         other = gated.get("memories", {}).get(name)
-        if other is None or other["width"] * other["size"] != width:
+        packed = gated_registers.get(name)
+        if other is not None and other["width"] * other["size"] == width:
+            gated_value = f"{{>>{{u_gated.{path(name)}}}}}"
+        elif other is None and packed is not None and packed["width"] == width:
+            # a packed array in the gated unit, element 0 first as in the memory
+            elements = ", ".join(f"u_gated.{path(name)}[{index}]" for index in range(memory["size"]))
+            gated_value = f"{{{elements}}}"
+            report.append(f"memory {name} of the reference paired with the packed array {name} of the gated unit")
+        else:
             report.append(f"memory {name} of the reference has no memory of its name in the gated unit")
             continue
         tag = label(name)
         lines.append(f"  logic [{width - 1}:0] reference_q_{tag};")
         lines.append(f"  logic [{width - 1}:0] gated_q_{tag};")
         lines.append(f"  assign reference_q_{tag} = {{>>{{u_reference.{path(name)}}}}};")
-        lines.append(f"  assign gated_q_{tag} = {{>>{{u_gated.{path(name)}}}}};")
+        lines.append(f"  assign gated_q_{tag} = {gated_value};")
         full = (1 << width) - 1
         started.append((tag, width, full))
         if not args.outputs_only:
@@ -446,12 +456,22 @@ def main():
         lines.append("  end")
         lines.append("")
 
+    qualified = {}
+    for rule in args.qualify:
+        valid, names = rule.split("=")
+        for name in names.split(","):
+            if name not in ports or valid not in ports:
+                raise SystemExit(f"--qualify names an unknown output: {rule}")
+            qualified[name] = valid
+            report.append(f"output {name} and its register compared only while {valid} is set")
     lines.append("  // outputs")
     lines.append("  always_comb begin")
     lines.append("    if (counted) begin")
     for name, (direction, width) in ports.items():
         if direction == "output" and name in gated_ports:
-            lines.append(f"      output_{label(name)}: assert (reference_{name} == gated_{name});")
+            valid = qualified.get(name)
+            condition = f"!reference_{valid} || " if valid else ""
+            lines.append(f"      output_{label(name)}: assert ({condition}reference_{name} == gated_{name});")
     lines.append("    end")
     lines.append("  end")
     lines.append("")
@@ -461,7 +481,9 @@ def main():
         lines.append("  always_comb begin")
         lines.append("    if (counted) begin")
         for tag, width, held in compared:
-            lines.append(f"      register_{tag}: assert ((reference_q_{tag} & {width}'h{held:x}) == "
+            valid = qualified.get(tag)
+            condition = f"!reference_{valid} || " if valid else ""
+            lines.append(f"      register_{tag}: assert ({condition}(reference_q_{tag} & {width}'h{held:x}) == "
                          f"(gated_q_{tag} & {width}'h{held:x}));")
         lines.append("    end")
         lines.append("  end")
