@@ -72,10 +72,19 @@ $(addprefix layout-equivalence-,$(LEQ_NETLISTS)): layout-equivalence-%:
 		|| { echo "$*: an x of the reference was not shown unobservable"; tail -n 5 $(LEQ_BUILD)/$*/resolved.log; exit 1; }
 	@echo "$*: the routed netlist is equal to the RTL, and no x of the reference reaches a compare point"
 
+# $(call leq_named,change,summary,prefix): the changed gate's compare point
+# is the one point that the proof found different, since the gate drives
+# nothing else
+define leq_named
+test "$$(grep '^differs ' $(2))" = "differs $$(sed -n 's/^changed .* before //p' $(1))" \
+	|| { echo "$(3)the proof did not name the changed gate's compare point alone"; exit 1; }
+endef
+
 # the quadrant with a spare's output on a logic net, which the
-# cell check must refuse, with one gate before a compare point changed in
-# function, which the proof must find at that compare point, and its resolved
-# reference with one x made visible, which the second proof must refuse
+# cell check must refuse, with one gate before a compare point (an output or
+# a macro pin) replaced by its complement, which the proof must find at that
+# compare point, and its resolved reference with one x made visible, which
+# the second proof must refuse
 LEQ_BAD = $(LEQ_BUILD)/bad
 layout-equivalence-bad: $(addprefix layout-equivalence-bad-gate-,$(filter-out quadrant_base,$(LEQ_NETLISTS)))
 	rm -rf $(LEQ_BAD)
@@ -96,8 +105,7 @@ layout-equivalence-bad: $(addprefix layout-equivalence-bad-gate-,$(filter-out qu
 		{ echo "exit status $$status"; $(EQUIVALENCE_SUMMARY) $(LEQ_BAD)/rtl/report.json; } > $(LEQ_BAD)/rtl.txt
 	cat $(LEQ_BAD)/rtl.txt
 	grep -q "^verdict different exit 1 " $(LEQ_BAD)/rtl.txt || { echo "the changed gate was not found different"; exit 1; }
-	grep -qxF "differs $$(sed -n 's/^changed .* before //p' $(LEQ_BAD)/change.txt)" $(LEQ_BAD)/rtl.txt \
-		|| { echo "the proof did not name the changed gate's compare point"; exit 1; }
+	$(call leq_named,$(LEQ_BAD)/change.txt,$(LEQ_BAD)/rtl.txt,)
 	$(MAKE) --no-print-directory layout-equivalence-quadrant_base LEQ_BUILD=$(LEQ_BAD)/good > $(LEQ_BAD)/good.log 2>&1 \
 		|| { tail -n 20 $(LEQ_BAD)/good.log; exit 1; }
 	python3 $(LAYOUT_EQUIVALENCE_ROOT)/tests/cases/layout_equivalence/expose_x.py $(LEQ_BAD)/good/quadrant_base/resolved.v \
@@ -127,6 +135,5 @@ $(addprefix layout-equivalence-bad-gate-,$(LEQ_NETLISTS)): layout-equivalence-ba
 		> $(LEQ_BUILD)/bad_gate/$*/rtl.txt
 	cat $(LEQ_BUILD)/bad_gate/$*/rtl.txt
 	grep -q "^verdict different exit 1 " $(LEQ_BUILD)/bad_gate/$*/rtl.txt || { echo "$*: the changed gate was not found different"; exit 1; }
-	grep -qxF "differs $$(sed -n 's/^changed .* before //p' $(LEQ_BUILD)/bad_gate/$*/change.txt)" $(LEQ_BUILD)/bad_gate/$*/rtl.txt \
-		|| { echo "$*: the proof did not name the changed gate's compare point"; exit 1; }
+	$(call leq_named,$(LEQ_BUILD)/bad_gate/$*/change.txt,$(LEQ_BUILD)/bad_gate/$*/rtl.txt,$*: )
 	@echo "$*: the proof finds the changed gate at its compare point, as expected"
