@@ -291,9 +291,21 @@ in the cycles in which its group loaded before the gates were added, and the
 macro of each bank is clocked only in the cycles of its own access.
 
 ``quad_ready`` is the only register on the free clock, because it follows
-``slot_drained`` and ``egress_empty`` of two other units in every cycle. A flop
-behind a closed gate is reset only by the edge of ``rst_n``, so a simulation
-that starts from a random state must assert the reset after the start.
+``slot_drained`` and ``egress_empty`` of two other units in every cycle.
+
+Every gate is also open while its domain's reset is asserted, when each
+register behind it has that reset or loaded in every cycle before the gates
+were added. Its registers then take the reset at a clock edge too, as without
+the gate, so a reset that is low from power-up, without a falling edge, still
+clears them, and the gate latches settle before the reset ends. Gates of
+registers that held a value under an enable and have no reset stay closed in
+reset, so that these registers keep their contents through a reset of one
+domain as before. At the top these are the register port's held request,
+stage, read data and ``reg_rdata`` registers, the table read data and queue
+entries of both lookups and the row sequencer, the distributor's link words
+and the ingress arbiter's link, entry and item registers. In the quadrant they
+are the pool bank's park, free-list, prefetch, return and recycle registers
+and the slot store's FIFO, entry, head and tail registers.
 
 Resets and clocks
 -----------------
