@@ -242,7 +242,7 @@ POWER_CHECK_ARGS = --targets $(POWER_TARGETS) --coverage $(POWER_COVERAGE)
 POWER_JOBS = 4
 
 .PHONY: power power-report power-bad power-bad-activity power-bad-window power-bad-target power-bad-ungated \
-	power-sims power-runs power-reference
+	power-bad-gate power-bad-gate-quadrant power-bad-gate-spike_router power-sims power-runs power-reference
 power-sims: $(foreach point,$(POWER_ALL_POINTS),$(POWER_POINT_DIR)/$(point)/activity.txt)
 
 # every simulation and session of the report
@@ -265,12 +265,13 @@ POWER_RECORD_COMMIT = dcc392c
 power-reference:
 	cd $(POWER_ROOT) && python3 scripts/power_reference.py --commit $(POWER_RECORD_COMMIT) --output runs/power-1.tsv
 
-# the full-rate activity cut short: the analysis must fail on the pins that
-# it leaves without activity
 POWER_BAD = $(POWER_BUILD)/bad
 power-bad:
-	$(MAKE) --no-print-directory -j$(POWER_JOBS) power-bad-activity power-bad-window power-bad-target power-bad-ungated
+	$(MAKE) --no-print-directory -j$(POWER_JOBS) power-bad-activity power-bad-window power-bad-target power-bad-ungated \
+		power-bad-gate
 
+# the full-rate activity cut short: the analysis must fail on the pins that
+# it leaves without activity
 power-bad-activity: $(POWER_POINT_DIR)/full_rate/activity.txt $(POWER_NETLISTS) $(POWER_SPEFS)
 	rm -rf $(POWER_BAD)/full_rate
 	mkdir -p $(POWER_BAD)/full_rate/typ
@@ -336,3 +337,27 @@ power-bad-ungated: $(POWER_BAD)/loose/power.txt $(POWER_UNGATED)
 	$(call power_one_more,$(POWER_BAD)/ungated/power.txt,coverage/$$level/reasons) && \
 	grep -q "^FAIL coverage/$$level/reasons: [0-9]* ungated registers without a reason" $(POWER_BAD)/ungated/power.txt
 	@echo "the coverage check fails on the registers of the dropped entry as expected"
+
+# one gated register of each level clocked from above its highest gate, in a
+# copy of that level's netlist: the coverage check must fail on that register
+# alone, in a unit that keeps other registers ungated with their reasons
+POWER_UNGATE_quadrant = u_quadrant_barrier.*
+POWER_UNGATE_spike_router = u_ingress_arbiter.*
+POWER_LEVEL_quadrant = quadrant
+POWER_LEVEL_spike_router = top
+power_gate_netlists = $(if $(filter quadrant,$(1)),$(2) $(lastword $(POWER_NETLISTS)),$(firstword $(POWER_NETLISTS)) $(2))
+power-bad-gate: power-bad-gate-quadrant power-bad-gate-spike_router
+
+power-bad-gate-quadrant power-bad-gate-spike_router: power-bad-gate-%: $(POWER_BAD)/loose/power.txt $(POWER_NETLISTS)
+	rm -rf $(POWER_BAD)/gate-$*
+	mkdir -p $(POWER_BAD)/gate-$*
+	python3 $(POWER_CASES)/ungate.py $(POWER_BUILD)/netlists/$*.v $* '$(POWER_UNGATE_$*)' $(POWER_BAD)/gate-$*/$*.v \
+		> $(POWER_BAD)/gate-$*/ungate.log
+	! python3 $(POWER_ROOT)/scripts/power.py --folder $(POWER_POINT_DIR) $(POWER_REPORT_ARGS) $(POWER_LOOSE) \
+		--netlists $(call power_gate_netlists,$*,$(POWER_BAD)/gate-$*/$*.v) \
+		--ungated $(POWER_UNGATED) > $(POWER_BAD)/gate-$*/power.txt
+	$(call power_one_more,$(POWER_BAD)/gate-$*/power.txt,coverage/$(POWER_LEVEL_$*)/reasons)
+	register=$$(cut -d" " -f2 $(POWER_BAD)/gate-$*/ungate.log); \
+	grep -qF "FAIL coverage/$(POWER_LEVEL_$*)/reasons: 1 ungated registers without a reason (first $$register)" \
+		$(POWER_BAD)/gate-$*/power.txt
+	@echo "the coverage check fails on the $(POWER_LEVEL_$*)'s register taken from behind its gate as expected"
