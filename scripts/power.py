@@ -120,7 +120,7 @@ def clock_network(netlist):
         gate, cells, root = walk(net)
         if is_flop(netlist.cells[name][0]):
             behind[name] = gate if root is not None and root in netlist.ports else None
-            roots[name] = root
+        roots[name] = root
         if not is_gate(netlist.cells[name][0]):
             above[name] = cells
     return tree, gates, behind, above, roots
@@ -540,6 +540,23 @@ def main():
             return None
         return gated_clock / clock
 
+    def passed_share(data, level, scope, gate):
+        # rising edges out of the gate over those at the clock port
+        root = level.roots.get(gate)
+        port = data["pins"].get(f"{scope}{root}", (None,))[0] if root in level.netlist.ports else None
+        gated_clock = data["pins"].get(f"{scope}{gate}/GCLK", (None,))[0]
+        if not port or gated_clock is None:
+            return None
+        return gated_clock / port
+
+    def enable_share(data, pin_prefix):
+        # time the enable is high over the window
+        high_ns = data["pins"].get(f"{pin_prefix}/GATE", (None, None))[1]
+        window_ns = float(data["header"].get("window_ns", 0))
+        if high_ns is None or not window_ns:
+            return None
+        return high_ns / window_ns
+
     # every gate of every quadrant copy, one line each
     gate_lines = ["gate\tunit\tregisters\t" + "\t".join(points)]
     for level, scopes in ((top, [""]), (quadrant, [f"{name}/" for name in args.quadrants])):
@@ -564,12 +581,21 @@ def main():
                 shares = [open_share(data, f"{scope}{gate}") for scope in scopes for gate in members]
                 shares = [share for share in shares if share is not None]
                 mean = 100 * sum(shares) / len(shares) if shares else None
-                row.append("-" if mean is None else f"{mean:.2f}%")
-                if mean is not None:
-                    own_figures.append((point, scope_name, f"open/{group}", mean, "%"))
+                passed = [passed_share(data, level, scope, gate) for scope in scopes for gate in members]
+                passed = [share for share in passed if share is not None]
+                passed = 100 * sum(passed) / len(passed) if passed else None
+                enables = [enable_share(data, f"{scope}{gate}") for scope in scopes for gate in members]
+                enables = [share for share in enables if share is not None]
+                enable = 100 * sum(enables) / len(enables) if enables else None
+                row.append(" / ".join("-" if share is None else f"{share:.2f}%" for share in (mean, passed)) +
+                           ("" if enable is None else f" ({enable:.2f}%)"))
+                for kind, share in (("open", mean), ("passed", passed), ("enable", enable)):
+                    if share is not None:
+                        own_figures.append((point, scope_name, f"{kind}/{group}", share, "%"))
             open_rows.append(row)
-    table("Share of clock edges that each group of gates passes, by unit (mean over the group and, for the "
-          "quadrant, over its four copies; every gate in gates.tsv)",
+    table("Share of clock edges that each group of gates passes, of those at its input and of those at the clock "
+          "port, and in parentheses the share of the window in which its enable is high, by unit (mean over the "
+          "group and, for the quadrant, over its four copies; every gate in gates.tsv)",
           ["level", "unit", "gates", "count", "registers", *points], open_rows)
 
     # registers that take every clock edge at idle
@@ -919,7 +945,7 @@ def main():
         for point in list(summaries) + ["-"]:
             keys = []
             for key in list(mine) + [key for _, figures in earlier for key in figures]:
-                if key[0] == point and key not in keys and not key[2].startswith("open/"):
+                if key[0] == point and key not in keys and not key[2].startswith(("open/", "passed/", "enable/")):
                     keys.append(key)
             if not keys:
                 continue
