@@ -93,7 +93,7 @@ layouts: quadrant-place spike_router-place quadrant-final quadrant-routed-report
 own-checks: layouts
 	$(MAKE) --no-print-directory -k legal-spike_router placement-reader-case scan-shift measure flat-timing antenna-strict kit-check handoff-check \
 		quadrant-bench mutant-proofs unit-properties-tick unit-properties-store unit-properties-store-free spare-check \
-		layout-equivalence
+		layout-equivalence power
 
 signoff: layouts
 	status=0; \

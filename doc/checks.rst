@@ -1255,5 +1255,6 @@ Power analysis
 --------------
 
 ``make power`` and its bad cases (``make power-bad``) are described in the
-Power chapter, with the checks that fail the analysis. They take about 25
-minutes on four threads and are not part of ``make signoff`` or CI.
+Power chapter, with the checks that fail the analysis. They take about 30
+minutes on four threads, run in ``make signoff`` (``make power`` among the own
+checks and ``make power-bad`` among the bad cases) and are not part of CI.

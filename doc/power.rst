@@ -7,8 +7,9 @@ and four copies of the quadrant after the kit-update ECO, each with its
 extracted parasitics, on the updated kit's Liberty. Dynamic power is given at the
 typical corner (1.20 V, 25 C) and leakage also at the slow corner (1.08 V,
 125 C) and the fast corner (1.32 V, -40 C). ``make power`` makes every figure
-of this chapter and fails on any check below. It takes about 25 minutes on
-four threads and is not part of ``make signoff``. The figures below are those
+of this chapter and fails on any check below. It takes about 30 minutes on
+four threads and runs in ``make signoff`` after the layouts, with its bad
+cases. The figures below are those
 of run ``power-1``, ``make power`` at release 1.2 on release 1.1's layouts.
 
 Measurement
@@ -71,11 +72,18 @@ figures, and for each net its toggles and its time high in the window.
      - a point's session does not give the power of every instance of the
        netlists (107,540)
 
-``make power-bad`` runs two bad cases. In the first the full-rate activity file
+``make power-bad`` runs five bad cases. In the first the full-rate activity file
 is cut in half inside a line, and the analysis must fail on the file's end and
-on the 106,071 pins without activity, and on nothing else. In the second the idle
+on the pins without activity, and on nothing else. In the second the idle
 point's counts are offered for a window of two ticks, and the activity script
-must refuse them as another point's.
+must refuse them as another point's. The other three run the report with every
+target out of reach and no coverage bound, and each must add exactly one
+failure to it: the idle target tightened to 1 mW, the list of ungated
+registers without its first entry, and at each level a copy of the netlist in
+which one gated register takes its clock from above its highest gate. That
+register is taken from the top's ingress arbiter and the quadrant's barrier,
+whose other registers include ones that stay ungated with a reason, so the
+list must name those registers and not their units.
 
 Power sessions
 ~~~~~~~~~~~~~~
