@@ -361,3 +361,14 @@ power-bad-gate-quadrant power-bad-gate-spike_router: power-bad-gate-%: $(POWER_B
 	grep -qF "FAIL coverage/$(POWER_LEVEL_$*)/reasons: 1 ungated registers without a reason (first $$register)" \
 		$(POWER_BAD)/gate-$*/power.txt
 	@echo "the coverage check fails on the $(POWER_LEVEL_$*)'s register taken from behind its gate as expected"
+
+# record power-3 from this run's report and figures, beside release 1.2's and
+# the direct base's, and the gated design's sign-off figures of gating-1;
+# POWER_RECORD_ARGS may add --wall and --note
+POWER_RECORD_ARGS ?=
+.PHONY: power-record
+power-record:
+	cd $(POWER_ROOT) && python3 scripts/power_record.py --earlier $(POWER_COMPARE) --figures $(POWER_BUILD)/figures.tsv \
+		--report $(POWER_BUILD)/power.txt --ungated $(POWER_BUILD)/ungated.tsv --reasons $(POWER_UNGATED) \
+		--gating runs/gating-1.rst --targets $(POWER_TARGETS) --coverage $(POWER_COVERAGE) \
+		--commit $$(git rev-parse --short HEAD) $(POWER_RECORD_ARGS) --tsv runs/power-3.tsv --rst runs/power-3.rst
