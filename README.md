@@ -60,6 +60,13 @@ What is done at HEAD:
   quadrant's workload power falls from 9.38 to 3.14 mW and its cell area from
   268,983 to 262,990 um2, with every item that was run passing; the top's own
   cells fall from 26.27 to 14.16 mW and 333,300 to 327,930 um2.
+- `make power` on the gated layouts (record `power-3`, working copy at
+  `7206ae3`) passes every target: idle 2.54 mW, the sparse points 2.57 and
+  2.86 mW, DMA alone 10.83 mW and full rate 58.37 mW, with 98.1% of the top's
+  and 99.9% of the quadrant's register clock pins behind a gate. Every
+  ungated register is listed by name with its reason, and `make power-bad`
+  fails as expected on a register taken from behind its gate. Both now run in
+  `make signoff`.
 
 What is open in release 1.3 (none of it is signed off):
 
@@ -89,10 +96,11 @@ What is open in release 1.3 (none of it is signed off):
 - The quadrant's floorplan utilization is 54.2% on the updated kit in the
   frozen outline, against 53.07% before the kit update: the floorplan check
   and `make measure` hold the frozen outline and report both figures.
-- `make power` has not run on the gated design, is not yet in `make
-  signoff`, and fails on the direct base as expected (coverage 23.6% at the
-  top and 78.5% in the quadrant, idle 38.84 mW against 12 mW). Its model
-  check at the low sparse point stays a listed miss (26%, bound 20%).
+- `make power` compares the whole workload run with `runs/signoff.csv`,
+  which still holds release 1.1's figures, so both comparisons are listed
+  misses until the gated sign-off is recorded (26.79 mW against 26.72 mW and
+  3.11 against 3.14 mW from `gating-1`'s figures). Its model check at the low
+  sparse point stays a listed miss (27%, bound 20%).
 - Two checks of `make ci` fail on the gated design and stay in as misses:
   `xcheck-netlist`, the four-state simulation of the top's netlist, whose
   outputs stay unknown (the clock gates' latches start unknown and the
@@ -101,8 +109,8 @@ What is open in release 1.3 (none of it is signed off):
   fan-in) is found different, but at an output one stage later, not at the
   point that the bad case names. The spare check's new clock-branch item has
   not yet been seen to fail on a bad input.
-- The release's mutant draw of seeds 33 to 40, the records `power-3` and
-  its sign-off run, and the Power and Integration chapters' figures for 1.3
+- The release's mutant draw of seeds 33 to 40, the records `power-3` on the
+  release layouts and its sign-off run, and the Power and Integration chapters' figures for 1.3
   are not done.
 
 The only open row of `tb/pending` is the top's placement item, a tool row:
@@ -172,8 +180,9 @@ The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in
 | `make layout-equivalence` | both routed netlists against the RTL (`-bad` for its bad cases) |
 | `make gating-proofs` | each gated unit against release 1.2.2's RTL (`make gating-proofs-bad` for the late and early gates) |
 | `make mutant-proofs`, `make unit-properties-tick`, `make unit-properties-store` | the proofs and unit properties that answer mutant survivors (`-bad` for their bad copies) |
-| `make power` | the power at each operating point against release 1.3's targets, clock-gating coverage and each gate's open share (outside CI and `make signoff` for now) |
+| `make power` | the power at each operating point against release 1.3's targets, clock-gating coverage and each gate's open share (in `make signoff`, outside CI) |
 | `make power-bad` | the power analysis's bad cases |
+| `make power-record` | record `power-3` from the last `make power` |
 | `make unit`, `make unit-dma-bad` | the unit testbenches, and the DMA bench on bad copies of the gated pass-through |
 | `make model` | both Murphi models (outside CI) |
 
