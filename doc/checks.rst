@@ -500,16 +500,18 @@ Fill, decap and antenna cells are left out of the comparison.
    * - ``quadrant_base``
      - ``build/quadrant/orfs/results/ihp-sg13g2/quadrant/base/6_final.v``
      - updated kit, ``rtl/``
-     - 969
-     - 2.7
+     - 1,098
+     - 1.7
    * - ``spike_router_base``
      - ``build/spike_router/orfs/results/ihp-sg13g2/spike_router/base/6_final.v``
      - updated kit, ``rtl/``
-     - 1,997
-     - 2.2
+     - 2,258
+     - 2.7
 
-The compare points are the output ports, the register inputs and the pins of
-the boxes. The quadrant has 102 outputs, 555 register inputs and 312 SRAM pins.
+The compare points are the output ports, the pins of the boxes and the three
+pins of each clock gate, and registers are matched by the proof, not compared.
+The quadrant has 102 outputs, 312 SRAM pins and 228 gates (684 pins), the top
+513 outputs, 1,388 pins of SRAMs and quadrants and 119 gates (357 pins).
 The cell Liberty is the updated kit's
 ``build/kit/sg13g2_stdcell_slow_1p08V_125C.lib``, as synthesis reads it, and
 the SRAMs' Liberty is the kit's own.
@@ -624,25 +626,31 @@ gate on a logic net in a copy of the quadrant's netlist
 (``tests/cases/layout_equivalence/load_spare.py``), and the cell check must
 fail on that spare. It then copies the same netlist with one gate changed in
 function (``tests/cases/layout_equivalence/change_gate.py``
-takes the first gate, by compare point, that reaches an output port or SRAM
-pin through buffers alone, and swaps it for its dual, such as ``o21ai`` for
-``a21oi``). The proof must end not equal and name that compare point as
-different, and the same changed gate in a copy of the top's netlist must be
-found at its compare point. Last, the quadrant's resolved reference is copied with one
+takes the first gate that reaches an output port or a pin of an SRAM or a
+quadrant through buffers alone, scan and clock pins left out, and replaces it
+by its complement, such as an inverter for a buffer or ``a21o`` for
+``a21oi``, which differs under every input). Registers are no compare points
+of this proof, so a gate in front of a register would show only cycles later
+at another output. The proof must end not equal and name that compare point
+as the only difference, and the same holds for a changed gate in a copy of the
+top's netlist. Last, the quadrant's resolved reference is copied with one
 selection's x default made visible (``expose_x.py``, the multiplexer after it always takes
 the selection), and the second proof must end not equal. The run of this
 release gave:
 
 .. code-block:: text
 
-   spare_00_00_nand2 drives _04697_/A
-   FAIL  spare outputs: 6 loads on other pins: spare_00_00_nand2 to \u_slot_store.g_bank[0].u_bank.fresh_count[9]$_DFFE_PN0P_/Q, spare_00_00_nand2 to _04697_/A, ...
-   changed _06260_ from sg13g2_o21ai_1 to sg13g2_a21oi_1 before u_slot_store.g_bank[0].u_bank.u_sram.u_macro.A_ADDR[8]
-   verdict different exit 1 points 969 one_sided 0 open 0 broken 0 wall 9.6
-   differs u_slot_store.g_bank[0].u_bank.u_sram.u_macro.A_ADDR[8]
-   the x default of _2176_ reaches _2177_
-   verdict different exit 1 points 969 one_sided 0 open 0 broken 0 wall 6.1
+   spare_00_00_nand2 drives _04448_/A
+   FAIL  spare outputs: 5 loads on other pins: spare_00_00_nand2 to \u_slot_store.g_bank[1].u_bank.park_valid$_DFFE_PN0P_/Q, spare_00_00_nand2 to _04448_/A, ...
+   changed _05988_ from sg13g2_inv_1 to sg13g2_buf_1 before u_slot_store.g_bank[0].u_bank.u_sram.u_macro.A_DIN[0]
+   verdict different exit 1 points 1098 one_sided 0 open 0 broken 0 wall 8.0
+   differs u_slot_store.g_bank[0].u_bank.u_sram.u_macro.A_DIN[0]
+   the x default of _2421_ reaches _2422_
+   verdict different exit 1 points 1098 one_sided 0 open 0 broken 0 wall 5.1
    differs u_slot_store.g_bank[0].u_bank.u_sram.u_macro.A_WEN
+   changed rebuffer5000 from sg13g2_inv_2 to sg13g2_buf_2 before u_fanout_lookup.u_table_0.u_macro.A_ADDR[0]
+   verdict different exit 1 points 2258 one_sided 0 open 0 broken 0 wall 8.5
+   differs u_fanout_lookup.u_table_0.u_macro.A_ADDR[0]
 
 Not covered: the scan path and test mode (held off), glitches and clock
 crossings at the top (left to the crossing check), and the start state, since
@@ -847,6 +855,79 @@ abstract with the table by ``scripts/pin_table.py compare`` and fails on a
 different outline or on any pin with a shape, layer or direction that differs,
 is missing or is new, naming each such pin. ``make handoff-ports-bad`` must
 see the check fail on exactly the two pins that it moves.
+
+Clock-gating proofs
+-------------------
+
+``make gating-proofs`` proves each gated unit equal to its form before the
+gates, release 1.2.2's RTL with its fix, which ``tests/gating/reference`` holds
+as it was at commit ``69c8e84`` so that the proofs run from a clean checkout.
+``tests/gating/miter.py`` renames the reference's modules in the build folder
+and puts both copies side by side on the same inputs, in a miter that models
+both clock edges, each ``sg13g2_slgcp_1`` as its latch and AND gate, and each
+SRAM as one free read word shared by both copies. In the first step every
+reset port is asserted and every register of one copy starts at the other's
+value; ``scan_en`` is held low throughout. From then on every output of the
+unit must be equal in every step, and so must every register that the
+reference holds under an enable or loads in every cycle, except the payload
+registers named beside the unit, which are compared at the outputs.
+``tests/gating/prove.sh`` passes only on a proof: a failure, an undecided
+result, an error or a time-out (30 minutes) fails.
+
+.. list-table:: Gated units and their proofs
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Unit
+     - Engine
+     - Compared beyond the outputs
+   * - ``dma_path`` (pass-through with its reset synchronizer)
+     - PDR
+     - every register
+   * - ``tick_barrier``, ``quadrant_barrier``, ``event_egress``
+     - PDR
+     - every register
+   * - ``spike_ingress``, ``entry_distributor``, ``ingress_arbiter``,
+       ``register_port``
+     - k-induction, depth 12 steps
+     - every register
+   * - ``row_sequencer``
+     - k-induction, depth 12 steps
+     - every register; ``row_index`` and ``row_parity`` only while
+       ``row_valid`` is set
+   * - ``pool_bank``
+     - PDR
+     - every register held under an enable
+   * - ``slot_store``
+     - k-induction, depth 12 steps, with the lemma that nothing is left in
+       the store while ``store_busy`` is clear
+     - every register but the downlink data, the FIFO's write item, each
+       bank's read capture and the push core
+   * - ``source_lookup``, ``fanout_lookup``
+     - PDR
+     - every register but the read captures and the stage payloads, which
+       load in every cycle without the gates
+
+The k-induction units take their clock from a source that toggles in every
+step. A trace of a single-clock unit then still changes its inputs in both
+phases and its resets at any step, and the depth counts two steps a cycle.
+
+Three facts are read from the RTL and not proved. The lookups' read captures
+take the SRAM's output in every cycle without the gates, so at reset release
+each holds the macro's power-on output, which both copies start from. Without
+the gate the row sequencer's output register reloads the head of an empty
+queue into ``row_index`` and ``row_parity`` in every idle cycle, and the
+fan-out lookup reads both only with an accepted row (``row_valid`` and
+``row_ready``). The proofs assume equal power-on values and ``scan_en`` low, so
+neither a gate's behaviour from an unequal start nor the shift path is
+covered here; the netlist simulations from random starts and the scan-shift
+check cover those.
+
+``make gating-proofs-bad`` edits one gate's enable in a copy in the build
+folder, for 24 gates across the units. A late copy drops the first cycle of
+every run of the enable, so a single-cycle load is lost. An early copy drops
+the last cycle of every run, told by a free guess that the gate's next edge
+confirms. Each passes only when the proof fails at the assertion named for it.
 
 Proofs of mutant survivors
 --------------------------

@@ -5,7 +5,7 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and again, by reading, once the specification was
 drafted. Each finding below was shown with a failing case. The specification
 carries every fix. The last column names the test, model or run that covers the
-finding as the project stands with the layouts of the kit-update ECO.
+finding as the project stands with release 1.3's layouts on the updated kit.
 
 First review
 ------------
@@ -478,3 +478,161 @@ for the ways in which these could pass without showing what they claim.
        Both survivors fail it on their rebuilt mutants, and seeds 9 to 24
        were drawn again with it.
      - ``mutants-9``
+
+Review of release 1.3
+---------------------
+
+Release 1.3 lays both levels out on the updated kit from synthesis on and
+clocks almost every register through a gate, with the function and the
+locked testbench of release 1.2.2's fixed top. Its plan was read for the ways
+in which a gate can lose a write, a reset or a path without a port check
+seeing it, and the review of release 1.2.2 added the findings R13-7 to R13-11.
+The rows from R13-12 on were found while the release was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R13-1
+     - A gate takes its clock earlier than its registers, so its enable has
+       less time than their data, and the top's spine links were the worst
+       paths after the ECO (+0.541 ns).
+     - serious
+     - Each branch gate's enable comes from registered look-ahead of its
+       leaves' enables or of the ports' valid inputs, never from an OR of
+       leaf enables in the same cycle. Gating checks are timed with the
+       registers at the slow corner with OCV and uncertainty.
+     - ``slack`` item of both configurations (gating checks included);
+       ``make flat-timing``
+   * - R13-2
+     - A reset or mode change while a gate is closed: a domain's reset alone
+       in mid-traffic, the first cycle after it, shift and capture, and gate
+       latches from random starts in the netlist simulations.
+     - serious
+     - Gates open on ``scan_en`` and, where every register behind them is
+       reset or loaded in every cycle before the gates, while their domain's
+       reset is asserted (Microarchitecture chapter, "Quadrant clock
+       gates"). Busy flags are set in reset.
+     - locked testbench's reset runs; register port and DMA unit benches;
+       ``gatesim`` item; ``make xcheck-netlist``; ``make scan-shift``
+   * - R13-3
+     - A gate that opens one cycle late or closes one cycle early loses a
+       write that the ports may not show. The locked benches cannot see a
+       late or narrow gate in the DMA pass-through at all.
+     - serious
+     - Each gated unit is proved equal to release 1.2.2's RTL with each gate
+       modelled as a latch, and a late and an early copy of a gate must
+       fail. The DMA unit bench drives quiet spells, single-bit changes and
+       resets with the bus parked.
+     - ``make gating-proofs``, ``make gating-proofs-bad``,
+       ``make unit-dma-bad``
+   * - R13-4
+     - On the updated kit the direct base fills the frozen outline further,
+       and an unchanged spare set takes a larger share of a smaller cell
+       area.
+     - moderate
+     - The floorplan check holds release 1.1's outline and reports the
+       utilization on the updated kit beside it (Plan chapter, "Power
+       targets"). The spare area, the spare branch's gate included, is
+       checked against 3% of release 1.2's cell area at each level.
+     - floorplan check, ``make measure``, ``make spare-check``
+   * - R13-5
+     - A power figure can improve because a point's activity changed rather
+       than the design.
+     - moderate
+     - The locked power bench runs release 1.2's points, plusargs, seeds
+       and windows, and every pin must show activity in every window.
+     - ``make power`` (record ``power-3``)
+   * - R13-6
+     - Gates and enable logic add cells and area against the locked cell
+       count and this release's area targets.
+     - minor
+     - The gates replace the hold multiplexers of the registers behind them.
+       Cell area is a goal of each configuration.
+     - ``size`` and ``goals`` items
+   * - R13-7
+     - The clean sign-off of ``b76669a`` (147 minutes, exit 0) confirmed
+       release 1.2.2.
+     - none
+     - The README names ``b76669a`` as release 1.2.2.
+     - record ``signoff-7``
+   * - R13-8
+     - The README said that all 31 DEFs were compared with release 1.1's,
+       where the check compared fifteen.
+     - minor
+     - The check retired with the ECO, and the README no longer makes the
+       claim.
+     - README
+   * - R13-9
+     - The power model's check at the low sparse point misses its 20% bound.
+     - minor
+     - It stays a listed miss of ``make power`` with its figure until the
+       model is corrected for a stated cause. The bound stays.
+     - ``make power`` (listed miss)
+   * - R13-10
+     - The judged draw's 37 survivors (seeds 25 to 32) cannot be answered by
+       the locked testbench.
+     - moderate
+     - They stay open and listed through this release.
+     - README, record ``mutants-7``
+   * - R13-11
+     - The slot store's gap between two events for one core (R122-2).
+     - minor
+     - A functional change, left out of this power and area release.
+     - R122-2
+   * - R13-12
+     - A register behind a closed gate misses a reset that is low from
+       power-up without a falling edge, and a register without reset that
+       feeds a gate's enable keeps the gate's latch unknown in four-state
+       simulation. The netlist simulations from random starts and the
+       four-state reset check failed on the first gated layouts.
+     - serious
+     - The gates open while their domain's reset is asserted, as R13-2
+       gives. Gates of registers that held under an enable and have no reset
+       stay closed, so that these keep their values through a reset of one
+       domain, which the register port's unit bench checks.
+     - ``gatesim`` item, ``make xcheck-netlist``, register port unit bench
+   * - R13-13
+     - Per-entry gated clocks on an unpacked register array make synthesis
+       of the RTL infer a memory that no library maps, and the ``rtl`` item
+       could not read the design.
+     - moderate
+     - Such arrays are packed.
+     - ``rtl`` item of both configurations
+   * - R13-14
+     - Without the gate, the row sequencer's output register reloads the
+       head of an empty queue into the row index and parity in every idle
+       cycle, so the gated unit's outputs differ while ``row_valid`` is low.
+     - minor
+     - Both are payload of ``row_valid``, which the fan-out lookup reads
+       only with an accepted row. The proof compares them while
+       ``row_valid`` is set, a fact read from the RTL and named in the
+       Project checks chapter.
+     - ``gating-proof-row_sequencer``
+   * - R13-15
+     - The layout equivalence bad case changed a gate in front of a register
+       and expected the proof to name the register, but registers are no
+       compare points in that proof, so the difference appeared cycles
+       later at another output.
+     - minor
+     - The case changes a gate in front of an output or a macro or quadrant
+       pin, complements it, and requires that exactly that point differs.
+     - ``make layout-equivalence-bad``
+   * - R13-16
+     - A tied enable on the spare flops' gate made timing treat their branch
+       as stopped, and 31 quadrant and 32 top scan paths went unconstrained.
+     - moderate
+     - The enable is a flop that loads a tied 0.
+     - ``constrained`` item; ``make spare-check``
+   * - R13-17
+     - Two north-quadrant uplink nets loaded their drive-1 buffers with up to
+       305 fF against a 300 fF limit, and the top cannot buffer a net that a
+       partition pin drives.
+     - moderate
+     - The quadrant's link and scan outputs are sized for 150 fF.
+     - ``electrical`` item of the top
