@@ -387,6 +387,11 @@ target passes only when the check fails as expected.
        bench must fail on each, and its first miss must lie in the case named
        in ``scripts/dma_bench.mk``. The same harness must pass on an unedited
        copy. An edit that does not apply exactly once fails the target.
+   * - ``quadrant-route-hold-bad``
+     - The route stage of the quadrant on a copy of its global route whose
+       constraints end in ``tests/cases/route_hold/hold_uncertainty.sdc`` (a
+       hold uncertainty of 1 ns), with no round of repair. The stage must stop
+       on its hold guard (section Hold on the extracted route).
 
 ``make checks-bad`` runs every one of them.
 
@@ -664,6 +669,21 @@ both and runs the router's legality check on each. Until the reader is mended,
 quadrant LEFs, into the router and runs its ``check_placement``. It passes when
 every instance stands on a row site and none overlaps, and prints
 ``LEGAL PASS`` with the number of instances or ``LEGAL FAIL`` with the reason.
+
+Hold on the extracted route
+---------------------------
+
+Hold is repaired after the clock tree on placement estimates, and again on the
+extracted route of each level (``flow/common/route_repair.tcl``). The
+route's repair times a resized driver on the wire that it had and a new buffer
+on an estimate, but every net of a cell that it adds, resizes or moves is then
+routed anew, and the new wire can differ. The route is therefore extracted
+again after each round of repair, and another round follows while the worst
+hold slack at either corner is under ``ROUTE_HOLD_FLOOR`` (0.05 ns, half the
+hold margin), for at most ``ROUTE_HOLD_ROUNDS`` (3) rounds. The stage fails
+when the last extraction still misses hold, so that a layout whose own
+extraction misses hold never reaches the sign-off. Its bad case is
+``quadrant-route-hold-bad`` (section Bad inputs).
 
 Antenna ratios across the quadrants' edges
 ------------------------------------------

@@ -259,6 +259,22 @@ quadrant-checks-bad: $(quadrant_RESULTS)/3_place.odb
 	grep "^FAIL" $(BAD_WORK)/checks.txt | cut -d' ' -f2 | tr -d : | diff - $(BAD_CASES)/expected_failures.txt
 	@echo "placement checks fail on the broken quadrant as expected"
 
+# the route stage's hold guard on a copy of the quadrant's global route whose
+# constraints end in a hold uncertainty of 1 ns, with no round of repair;
+# passes when the stage stops on the guard
+ROUTE_HOLD_CASE = $(FLOW_ROOT)/tests/cases/route_hold
+ROUTE_HOLD_WORK = $(FLOW_BUILD)/flow/route_hold_bad
+ROUTE_HOLD_RESULTS = $(ROUTE_HOLD_WORK)/results/ihp-sg13g2/quadrant/base
+.PHONY: quadrant-route-hold-bad
+quadrant-route-hold-bad: $(quadrant_RESULTS)/5_1_grt.odb
+	rm -rf $(ROUTE_HOLD_WORK)
+	mkdir -p $(ROUTE_HOLD_RESULTS)
+	cp $(quadrant_RESULTS)/5_1_grt.odb $(ROUTE_HOLD_RESULTS)/
+	cat $(quadrant_RESULTS)/5_1_grt.sdc $(ROUTE_HOLD_CASE)/hold_uncertainty.sdc > $(ROUTE_HOLD_RESULTS)/5_1_grt.sdc
+	! $(quadrant_ORFS) WORK_HOME=$(ROUTE_HOLD_WORK) ROUTE_HOLD_ROUNDS=0 do-5_2_route > $(ROUTE_HOLD_WORK)/route.log 2>&1
+	grep "hold misses by .* on the extracted route after 0 rounds" $(ROUTE_HOLD_WORK)/route.log
+	@echo "the route stage stops on the missed hold as expected"
+
 # the netlist of a placed level, for the equivalence check
 define PLACED_NETLIST
 $$(FLOW_BUILD)/$(1)/placed.v: $$($(1)_RESULTS)/3_place.odb $$(FLOW_DIR)/write_netlist.tcl

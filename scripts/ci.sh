@@ -46,6 +46,7 @@ step early-spike_router signoff run signoff/spike_router.toml --early build/spik
 
 # both levels to GDS, and the own checks of the routed layouts
 step route-quadrant make quadrant-final quadrant-routed-report quadrant-views
+step route-hold-bad make quadrant-route-hold-bad
 step route-spike_router make spike_router-final spike_router-routed-report
 step legal-spike_router make legal-spike_router
 step legal-bad make legal-bad

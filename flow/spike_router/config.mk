@@ -107,6 +107,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/grt_repair.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/common/decap.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/common/route_repair.tcl
+# another round of repair on a fresh extraction while hold is under half the
+# margin
+export ROUTE_HOLD_FLOOR = 0.05
+export ROUTE_HOLD_ROUNDS = 3
 
 # finishing: the rows left after decap take plain fill cells
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
