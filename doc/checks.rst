@@ -685,6 +685,13 @@ when the last extraction still misses hold, so that a layout whose own
 extraction misses hold never reaches the sign-off. Its bad case is
 ``quadrant-route-hold-bad`` (section Bad inputs).
 
+Both this extraction and the final one, from which the routed reports, the
+hold report and the quadrant's views are taken, give each cut layer the
+resistance of the kit's technology LEF, as the sign-off's extraction does
+(``flow/common/cut_resistance.tcl``). The flow's platform sets a tenth of it
+for every stage's estimates, and with that value the clock arrivals behind the
+top's gates came out 60 to 100 ps early at the fast corner.
+
 Antenna ratios across the quadrants' edges
 ------------------------------------------
 

@@ -100,7 +100,8 @@ STAMP_INPUTS_flow-$(1)-synth = $(2) $(3) $(4)
 STAMP_INPUTS_flow-$(1)-floorplan = $$(FLOW_BUILD)/$(1)/outline.mk $$($(1)_SCRIPTS) $$(FLOW_KIT_FILES)
 STAMP_INPUTS_flow-$(1)-cts = $$(FLOW_DIR)/common/cts_repair.tcl $$(FLOW_ROOT)/tools/flow_tools.mk
 STAMP_INPUTS_flow-$(1)-grt = $$(FLOW_DIR)/common/route_layers.tcl $$(FLOW_DIR)/common/grt_repair.tcl $$(wildcard $$(FLOW_DIR)/$(1)/global_route.tcl)
-STAMP_INPUTS_flow-$(1)-route = $$(FLOW_DIR)/common/decap.tcl $$(FLOW_DIR)/common/route_repair.tcl $$(FLOW_DIR)/spef_corner.py
+STAMP_INPUTS_flow-$(1)-route = $$(FLOW_DIR)/common/decap.tcl $$(FLOW_DIR)/common/route_repair.tcl $$(FLOW_DIR)/common/cut_resistance.tcl \
+	$$(FLOW_DIR)/spef_corner.py
 $$(FLOW_BUILD)/stamps/flow-$(1)-synth.sha: $(2) $(3) $(4)
 $$(FLOW_BUILD)/stamps/flow-$(1)-floorplan.sha: $$(FLOW_BUILD)/$(1)/outline.mk
 

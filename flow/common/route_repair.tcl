@@ -7,6 +7,7 @@
 # ROUTE_HOLD_FLOOR, and the stage fails if hold still misses after
 # ROUTE_HOLD_ROUNDS rounds.
 set block [ord::get_db_block]
+source $::env(FLOW_DIR)/common/cut_resistance.tcl
 define_process_corner -ext_model_index 0 X
 
 proc route_extract {} {

@@ -112,5 +112,7 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/common/route_repair.tcl
 export ROUTE_HOLD_FLOOR = 0.05
 export ROUTE_HOLD_ROUNDS = 3
 
-# finishing: the rows left after decap take plain fill cells
+# finishing: the final extraction takes the kit's cut resistance, and the rows
+# left after decap take plain fill cells
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/common/cut_resistance.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
