@@ -28,7 +28,8 @@ and ``signoff-6`` is the whole sign-off from a clean checkout. For release 1.2.2
 ``signoff-7`` is the whole sign-off from a clean checkout. For release 1.3,
 in progress, ``power-2`` measures the direct base on the updated kit and
 ``gating-1`` gives the layouts and partial sign-off runs of the direct base
-and the clock-gated design. From ``rc-corners-1`` on, the flow reads maximum RC at the
+and the clock-gated design, and ``hold-2`` the gated top's hold miss into a
+table SRAM and its fix in the route stage. From ``rc-corners-1`` on, the flow reads maximum RC at the
 slow corner and minimum RC at the fast corner. The ECO rows give the flow's
 timing after the second round, with the updated kit's Liberty and
 extraction.
