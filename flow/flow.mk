@@ -100,7 +100,8 @@ STAMP_INPUTS_flow-$(1)-synth = $(2) $(3) $(4)
 STAMP_INPUTS_flow-$(1)-floorplan = $$(FLOW_BUILD)/$(1)/outline.mk $$($(1)_SCRIPTS) $$(FLOW_KIT_FILES)
 STAMP_INPUTS_flow-$(1)-cts = $$(FLOW_DIR)/common/cts_repair.tcl $$(FLOW_ROOT)/tools/flow_tools.mk
 STAMP_INPUTS_flow-$(1)-grt = $$(FLOW_DIR)/common/route_layers.tcl $$(FLOW_DIR)/common/grt_repair.tcl $$(wildcard $$(FLOW_DIR)/$(1)/global_route.tcl)
-STAMP_INPUTS_flow-$(1)-route = $$(FLOW_DIR)/common/decap.tcl $$(FLOW_DIR)/common/route_repair.tcl $$(FLOW_DIR)/spef_corner.py
+STAMP_INPUTS_flow-$(1)-route = $$(FLOW_DIR)/common/decap.tcl $$(FLOW_DIR)/common/route_repair.tcl $$(FLOW_DIR)/common/cut_resistance.tcl \
+	$$(FLOW_DIR)/spef_corner.py
 $$(FLOW_BUILD)/stamps/flow-$(1)-synth.sha: $(2) $(3) $(4)
 $$(FLOW_BUILD)/stamps/flow-$(1)-floorplan.sha: $$(FLOW_BUILD)/$(1)/outline.mk
 
@@ -258,6 +259,22 @@ quadrant-checks-bad: $(quadrant_RESULTS)/3_place.odb
 	! python3 $(FLOW_DIR)/place_checks.py $(BAD_WORK)/checks.log > $(BAD_WORK)/checks.txt
 	grep "^FAIL" $(BAD_WORK)/checks.txt | cut -d' ' -f2 | tr -d : | diff - $(BAD_CASES)/expected_failures.txt
 	@echo "placement checks fail on the broken quadrant as expected"
+
+# the route stage's hold guard on a copy of the quadrant's global route whose
+# constraints end in a hold uncertainty of 1 ns, with no round of repair;
+# passes when the stage stops on the guard
+ROUTE_HOLD_CASE = $(FLOW_ROOT)/tests/cases/route_hold
+ROUTE_HOLD_WORK = $(FLOW_BUILD)/flow/route_hold_bad
+ROUTE_HOLD_RESULTS = $(ROUTE_HOLD_WORK)/results/ihp-sg13g2/quadrant/base
+.PHONY: quadrant-route-hold-bad
+quadrant-route-hold-bad: $(quadrant_RESULTS)/5_1_grt.odb
+	rm -rf $(ROUTE_HOLD_WORK)
+	mkdir -p $(ROUTE_HOLD_RESULTS)
+	cp $(quadrant_RESULTS)/5_1_grt.odb $(ROUTE_HOLD_RESULTS)/
+	cat $(quadrant_RESULTS)/5_1_grt.sdc $(ROUTE_HOLD_CASE)/hold_uncertainty.sdc > $(ROUTE_HOLD_RESULTS)/5_1_grt.sdc
+	! $(quadrant_ORFS) WORK_HOME=$(ROUTE_HOLD_WORK) ROUTE_HOLD_ROUNDS=0 do-5_2_route > $(ROUTE_HOLD_WORK)/route.log 2>&1
+	grep "hold misses by .* on the extracted route after 0 rounds" $(ROUTE_HOLD_WORK)/route.log
+	@echo "the route stage stops on the missed hold as expected"
 
 # the netlist of a placed level, for the equivalence check
 define PLACED_NETLIST
