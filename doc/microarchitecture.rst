@@ -307,6 +307,153 @@ and the ingress arbiter's link, entry and item registers. In the quadrant they
 are the pool bank's park, free-list, prefetch, return and recycle registers
 and the slot store's FIFO, entry, head and tail registers.
 
+Top clock gates
+---------------
+
+Each unit of the top's ``clk`` domain, the tick barrier aside, takes ``clk``
+through a branch gate of its own (``u_unit_gate``, or ``u_port_gate`` in the
+register port), and its register groups sit behind leaf gates below that
+branch. A top branch has no busy flag. Its enable is made from registers alone
+(the valid flags offered by the unit before it, the register port's requests
+and the unit's own valid, fill and credit flags), so the branch passes the
+edge that ends every cycle in which one of them is set.
+
+.. list-table:: Branch gates
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Open while
+   * - ``ingress_arbiter``
+     - a link's pin register holds a word (``link_valid``), a FIFO is not
+       empty, ``item_valid`` is set or a credit is on its way back
+       (``up_credit``)
+   * - ``source_lookup``
+     - ``item_valid`` or ``table_req`` is offered, a table access is under way
+       (``table_active``, ``table_capture``, ``table_return``,
+       ``table_done``), a capture flag is set, the read, decode or range stage
+       holds an item, ``range_drop`` or ``credit_back`` is set, or the FIFO is
+       not empty
+   * - ``row_sequencer``
+     - ``source_valid`` is offered, the queue is not empty, a row is current,
+       markers are carried or ``row_valid`` is set
+   * - ``fanout_lookup``
+     - as the source lookup, with ``row_valid`` offered, the check stage in
+       place of the range stage and ``delay_drops`` in place of
+       ``range_drop``
+   * - ``entry_distributor``
+     - ``row_valid`` is offered, a marker is pending, a credit has returned
+       (``credit_return``) or a ``down_valid`` is set
+   * - ``register_port``, ``clk`` side
+     - the synchronized request is set, an access is under way
+       (``access_busy``, ``access_done``, ``execute``, ``table_wait``), a
+       table request is held, the restart delay is running, or a status pulse
+       is held (``lookup_pulse``, ``pool_pulse``)
+
+The tick barrier, the register port's ``reg_clk`` side and the DMA
+pass-through have no branch, and their leaf gates take the clock port
+directly. Two groups of leaves also sit on ``clk`` beside their unit's
+branch, because their enables come from inputs that the branch sees only a
+cycle later: the ingress arbiter's link data pin registers and the register
+port's lookup status pulses.
+
+The leaves of each unit open as follows.
+
+Ingress arbiter
+  Each link's data pin register (``g_pin[q].u_data_gate``) loads with the
+  link's ``up_valid``. Each FIFO entry (``g_link[q].g_entry[e].u_gate``)
+  loads when ``link_valid`` of its link is set with the write pointer at the
+  entry, and the output item with the last grant (``u_item_gate``) when an
+  item is taken from a FIFO. The pointers, fills, ``item_valid`` and
+  ``up_credit`` are on the branch itself.
+
+Source and fan-out lookups
+  Both lookups have the same leaves. The table port's flags
+  (``u_table_gate``) load while ``table_req`` is offered or an access is
+  under way, and the table read data (``u_rdata_gate``) in the cycle of
+  ``table_return``. Each macro's clock (``u_table_0_gate``,
+  ``u_table_1_gate``) opens with that macro's enable, for a lookup read or a
+  table access. Each capture register (``u_capture_0_gate``,
+  ``u_capture_1_gate``) loads in the cycle after a read of its macro, from a
+  flag on the branch (``capture_0_load``, ``capture_1_load``). The flags have
+  no reset, so that a read in the cycle before a core reset is still
+  captured. The read stage (``u_read_gate``) loads when an item is accepted
+  or the stage holds one, the decode stage (``u_decode_gate``) while the read
+  or decode stage holds one, and the last stage (``u_range_gate`` of the
+  source lookup, ``u_check_gate`` of the fan-out lookup) while the decode
+  stage or itself holds one or its drop output is set. Each of the five FIFO
+  entries (``g_entry[i].u_entry_gate``) loads at its push, and the FIFO's
+  selects, fill and credits (``u_fifo_gate``) when the last stage holds an
+  item, an item is popped, a credit returns or an item is accepted.
+
+Row sequencer
+  Each of the four queue entries (``g_entry[i].u_entry_gate``) loads at its
+  push, an item with rows. The queue's pointers, fill and carried markers
+  (``u_queue_gate``) load while ``source_valid`` is offered, an item is
+  popped or markers are carried, the current row (``u_current_gate``) at each
+  row issued, and the output register (``u_output_gate``) whenever the output
+  advances, which is when it is empty or its row is taken.
+
+Entry distributor
+  The credits, marker count, tick parity and pending markers
+  (``u_flow_gate``) load when a row goes, a marker is pending or a credit has
+  returned. The ``down_valid`` pulses and the count of entries sent
+  (``u_pulse_gate``) load when a row goes, a marker is pending or a
+  ``down_valid`` is to be cleared. Each link word (``g_link[q].u_link_gate``)
+  loads when its downlink sends, and the entry count (``u_count_gate``) in
+  the cycle after entries were sent.
+
+Tick barrier
+  The input registers of ``quad_ready`` and ``quad_phase``
+  (``u_input_gate``) load when a quadrant's pin differs from the value held.
+  The ``tick_advance`` outputs (``u_pulse_gate``) load in the cycle of an
+  advance and the cycle after it, and the phase and ``TICK_COUNT``
+  (``u_count_gate``) at each advance.
+
+Register port
+  On the ``reg_clk`` side, ``request``, ``reg_ack`` and the settle delay
+  (``u_control_gate``) load while ``reg_req``, ``request`` or ``reg_ack`` is
+  set or the delay runs, the held address, data and write flag
+  (``u_held_gate``) when a request is accepted, and ``reg_rdata``
+  (``u_rdata_gate``) when the done level arrives for a request not yet
+  acknowledged. Below the ``clk`` branch, the restart delay
+  (``u_restart_gate``) loads while it is not 0, the access registers
+  (``u_access_gate``) when an access starts, and the sequence flags
+  (``u_sequence_gate``) while the synchronized request or a sequence flag is
+  set. ``INJECT`` (``u_inject_gate``) loads at a write to it or a table
+  write, which clears it, and the staged low word (``u_stage_gate``) at a
+  write to an even ``FANOUT`` address. The table requests
+  (``u_request_gate``) load while an access executes or a request is held,
+  and the source and fan-out write registers (``u_source_gate``,
+  ``u_fanout_gate``) at an access of their table. Each counter
+  (``g_counter[i].u_counter_gate``) loads when it counts or its address is
+  written, the snapshot registers (``u_perf_gate``) at a write to
+  ``PERF_SNAPSHOT``, and the read data (``u_read_gate``) at the end of an
+  access. The lookup status pulses (``u_status_gate``, beside the branch)
+  load while a lookup's status flag or a held pulse is set.
+
+DMA pass-through
+  Each entry stage's gate opens while its bus differs from the stage
+  (``eastbound_in != eastbound_entry_stage``), and each exit stage's gate on
+  a flop that copies that compare at every edge (``eastbound_exit_load``),
+  and likewise westbound.
+
+The spare flops that placement adds at each level hang on a branch of their
+own, ``spare_clock_gate`` on ``clk`` with ``scan_en`` on its test input. Its
+enable is the flop ``spare_clock_enable_reg`` on the free clock, whose data
+input is a tie-low cell and whose reset is tied inactive, so the branch stays
+closed, except that it may pass one edge after power-up. The enable is a flop
+rather than a tie, because timing takes a tied enable as a stopped clock and
+would leave the spare flops' scan paths untimed. A fix that puts a spare flop
+to use ties the branch open in metal alone, for example by moving the enable
+flop's data input to the tie-high cell beside it
+(``spare_clock_enable_high_tie``).
+
+The registers that stay on the free clocks, 58 at the top, are listed with
+their reasons in :doc:`plan` (section Clock-gating structure). Which gates are
+open while their domain's reset is asserted is given for both levels in the
+section Quadrant clock gates.
+
 Resets and clocks
 -----------------
 

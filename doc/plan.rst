@@ -519,6 +519,877 @@ that a branch gate opens for in a tick's few busy cycles, and the tree
 buffers that the clock tree builder adds between a branch gate and its
 leaves.
 
+Clock-gating structure
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 clocks every register of both levels through a clock gate
+(``clock_gate``, the kit's ``sg13g2_slgcp_1``), apart from the few listed at
+the end of this section. In each unit a branch gate stops the unit's part of
+the tree, and leaf gates below it stop its register groups. A branch opens on
+look-ahead, the valid flags that reach the unit and the unit's own busy, valid
+and fill flags, and a leaf opens in the cycles in which its group loads.
+The tick barrier, the register port's ``reg_clk`` side and the DMA pass-through
+have leaf gates on their clock and no branch. The ingress arbiter's link data
+registers and the register port's status pulses have leaf gates on ``clk``
+beside their unit's branch, because their enables come from inputs that the
+branch sees only a cycle later. The test input of every gate is ``scan_en``,
+which opens it while the chains shift. The enables are given in full in
+:doc:`microarchitecture` (sections Quadrant clock gates and Top clock gates),
+with the rule that decides which gates are open while their domain's reset is
+asserted.
+
+The synthesized netlists at 32 slots hold 119 gates at the top, with 2,934 of
+its 2,992 registers behind a gate (98.1%), and 228 gates in the quadrant, with
+2,693 of its 2,694 registers behind a gate (99.96%). The clock pin of every
+SRAM, four at the top and two in each quadrant, is behind a gate of its own.
+The spare flops' branch gate is added with the spare cells during placement
+and is not in these counts.
+
+In the table, gate names are relative to the unit's instance, like instances
+share a row, and a register count such as 4 x 21 gives the gates and the flops
+behind each. A branch gate's count is the flops on the branch itself, without
+those of its leaves.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+   :widths: 8 11 17 20 24 7 6 7
+
+   * - Level
+     - Unit
+     - Gate
+     - Registers
+     - Enable
+     - Test enable
+     - Open in reset
+     - Open at idle / full rate
+   * - top
+     - ``u_ingress_arbiter``
+     - ``g_pin[0:3].u_data_gate``, on ``clk``
+     - 4 x 21, link data pin registers
+     - the link's ``up_valid``
+     - ``scan_en``
+     - no
+     - power-3
+   * - top
+     - ``u_ingress_arbiter``
+     - ``u_unit_gate``, branch
+     - 45, FIFO pointers and fills (40), ``item_valid``, ``up_credit`` (4)
+     - a word in a link pin register, a FIFO not empty, an item on the output
+       or a credit being returned
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_ingress_arbiter``
+     - ``g_link[0:3].g_entry[0:7].u_gate``
+     - 32 x 21, FIFO entries
+     - a word in the link's pin register with the write pointer at the entry
+     - ``scan_en``
+     - no
+     - power-3
+   * - top
+     - ``u_ingress_arbiter``
+     - ``u_item_gate``
+     - 25, output item (23) and last grant (2)
+     - an item taken from a FIFO
+     - ``scan_en``
+     - no
+     - power-3
+   * - top
+     - ``u_source_lookup``
+     - ``u_unit_gate``, branch
+     - 2, capture flags
+     - an item or a table request offered, or an item, table access, read
+       capture or returned credit in the pipeline
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_source_lookup``
+     - ``u_table_gate``
+     - 4, table port flags
+     - a table request offered or a table access under way
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_source_lookup``
+     - ``u_rdata_gate``
+     - 32, table read data
+     - the cycle in which read data return to the register port
+     - ``scan_en``
+     - no
+     - power-3
+   * - top
+     - ``u_source_lookup``
+     - ``u_table_0_gate``, ``u_table_1_gate``
+     - SRAM clock pin
+     - the macro's enable, for a lookup read or a table access
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_source_lookup``
+     - ``u_capture_0_gate``, ``u_capture_1_gate``
+     - 2 x 32, read capture
+     - the cycle after a read of the macro
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_source_lookup``
+     - ``u_read_gate``
+     - 6, read stage
+     - an item accepted or held in the stage
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_source_lookup``
+     - ``u_decode_gate``
+     - 5, decode stage
+     - an item in the read or decode stage
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_source_lookup``
+     - ``u_range_gate``
+     - 27, range stage with its word (20) and error flags
+     - an item in the decode or range stage, or a range drop
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_source_lookup``
+     - ``g_entry[0:4].u_entry_gate``
+     - 5 x 23, FIFO entries
+     - a push into the entry
+     - ``scan_en``
+     - no
+     - power-3
+   * - top
+     - ``u_source_lookup``
+     - ``u_fifo_gate``
+     - 17, FIFO selects, fill and credits
+     - an item in the range stage, a pop, a returned credit or an item
+       accepted
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_row_sequencer``
+     - ``u_unit_gate``, branch
+     - none
+     - an item offered, an item in the queue, a current row, carried markers
+       or a row on the output
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_row_sequencer``
+     - ``g_entry[0:3].u_entry_gate``
+     - 4 x 24, queue entries
+     - a push of an item with rows into the entry
+     - ``scan_en``
+     - no
+     - power-3
+   * - top
+     - ``u_row_sequencer``
+     - ``u_queue_gate``
+     - 10, queue pointers, fill and carried markers
+     - an item offered, a pop or carried markers
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_row_sequencer``
+     - ``u_current_gate``
+     - 22, current row, rows left, parity and valid
+     - a row issued
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_row_sequencer``
+     - ``u_output_gate``
+     - 16, output register
+     - the output advances (empty or taken)
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_fanout_lookup``
+     - ``u_unit_gate``, branch
+     - 2, capture flags
+     - a row or a table request offered, or a row, table access, read capture
+       or returned credit in the pipeline
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_fanout_lookup``
+     - ``u_table_gate``
+     - 4, table port flags
+     - a table request offered or a table access under way
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_fanout_lookup``
+     - ``u_rdata_gate``
+     - 64, table read data
+     - the cycle in which read data return to the register port
+     - ``scan_en``
+     - no
+     - power-3
+   * - top
+     - ``u_fanout_lookup``
+     - ``u_table_0_gate``, ``u_table_1_gate``
+     - SRAM clock pin
+     - the macro's enable, for a lookup read or a table access
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_fanout_lookup``
+     - ``u_capture_0_gate``, ``u_capture_1_gate``
+     - 2 x 64, read capture
+     - the cycle after a read of the macro
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_fanout_lookup``
+     - ``u_read_gate``
+     - 7, read stage
+     - a row accepted or held in the stage
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_fanout_lookup``
+     - ``u_decode_gate``
+     - 7, decode stage
+     - a row in the read or decode stage
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_fanout_lookup``
+     - ``u_check_gate``
+     - 57, check stage with its word (47), error flags and delay drops
+     - a row in the decode or check stage, or a delay drop
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_fanout_lookup``
+     - ``g_entry[0:4].u_entry_gate``
+     - 5 x 51, FIFO entries
+     - a push into the entry
+     - ``scan_en``
+     - no
+     - power-3
+   * - top
+     - ``u_fanout_lookup``
+     - ``u_fifo_gate``
+     - 17, FIFO selects, fill and credits
+     - a row in the check stage, a pop, a returned credit or a row accepted
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_entry_distributor``
+     - ``u_unit_gate``, branch
+     - none
+     - a row offered, a marker pending, a credit returned or a downlink valid
+       set
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_entry_distributor``
+     - ``u_flow_gate``
+     - 25, downlink credits (16), pending markers, marker count, tick parity
+     - a row sent, a marker pending or a credit returned
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_entry_distributor``
+     - ``u_pulse_gate``
+     - 6, ``down_valid`` (4) and entries sent (2)
+     - a row sent, a marker pending or a downlink valid to clear
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_entry_distributor``
+     - ``g_link[0:3].u_link_gate``
+     - 4 x 26, link words
+     - a word sent on the downlink
+     - ``scan_en``
+     - no
+     - power-3
+   * - top
+     - ``u_entry_distributor``
+     - ``u_count_gate``
+     - 32, entry count
+     - entries sent in the cycle before
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_tick_barrier``
+     - ``u_input_gate``, on ``clk``
+     - 8, ready and phase input registers
+     - a quadrant's ``quad_ready`` or ``quad_phase`` differs from the value held
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_tick_barrier``
+     - ``u_pulse_gate``, on ``clk``
+     - 4, ``tick_advance``
+     - an advance, and the cycle after it
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_tick_barrier``
+     - ``u_count_gate``, on ``clk``
+     - 33, tick count and phase
+     - an advance
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_register_port``
+     - ``u_control_gate``, on ``reg_clk``
+     - 4, ``request``, ``reg_ack`` and the settle delay
+     - ``reg_req``, a request or acknowledge held, or the settle delay running
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_register_port``
+     - ``u_held_gate``, on ``reg_clk``
+     - 49, held address, write data and write flag
+     - a request accepted
+     - ``scan_en``
+     - no
+     - power-3
+   * - top
+     - ``u_register_port``
+     - ``u_rdata_gate``, on ``reg_clk``
+     - 32, ``reg_rdata``
+     - the done level arrives for a request not yet acknowledged
+     - ``scan_en``
+     - no
+     - power-3
+   * - top
+     - ``u_register_port``
+     - ``u_port_gate``, branch on ``clk``
+     - none
+     - the synchronized request, an access or table request under way, the
+       restart delay running or a status pulse held
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_register_port``
+     - ``u_restart_gate``
+     - 3, restart delay
+     - the delay not yet at 0
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_register_port``
+     - ``u_access_gate``
+     - 49, access address, write data and write flag
+     - an access starts
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_register_port``
+     - ``u_sequence_gate``
+     - 4, access sequence flags
+     - the synchronized request or a sequence flag set
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_register_port``
+     - ``u_inject_gate``
+     - 14, ``INJECT``
+     - a write to ``INJECT`` or a table write
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_register_port``
+     - ``u_stage_gate``
+     - 32, staged low word
+     - a write to an even ``FANOUT`` address
+     - ``scan_en``
+     - no
+     - power-3
+   * - top
+     - ``u_register_port``
+     - ``u_request_gate``
+     - 2, table requests
+     - an access executed or a table request held
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_register_port``
+     - ``u_source_gate``
+     - 43, source table index, codeword and write flag
+     - a source table access
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_register_port``
+     - ``u_fanout_gate``
+     - 75, fan-out table index, codeword and write flag
+     - a fan-out table access
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_register_port``
+     - ``g_counter[0:10].u_counter_gate``
+     - 11 x 16, error and overflow counters
+     - a count for the counter or a write to its address
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_register_port``
+     - ``u_perf_gate``
+     - 64, ``PERF_ENTRIES`` and ``PERF_CYCLES``
+     - a write to ``PERF_SNAPSHOT``
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_register_port``
+     - ``u_read_gate``
+     - 32, read data for ``reg_clk``
+     - the end of an access
+     - ``scan_en``
+     - no
+     - power-3
+   * - top
+     - ``u_register_port``
+     - ``u_status_gate``, on ``clk``
+     - 8, lookup status pulses
+     - a status flag from a lookup, or a pulse held
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_dma_passthrough``
+     - ``u_eastbound_entry_gate``, ``u_westbound_entry_gate``, on ``dma_clk``
+     - 136 and 40, entry stages
+     - the bus differs from the entry stage
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - ``u_dma_passthrough``
+     - ``u_eastbound_exit_gate``, ``u_westbound_exit_gate``, on ``dma_clk``
+     - 136 and 40, exit stages
+     - the entry stage loaded at the edge before
+     - ``scan_en``
+     - yes
+     - power-3
+   * - top
+     - spare cells
+     - ``spare_clock_gate``, branch on ``clk``
+     - the spare flops, one in each spare group of the grid
+     - ``spare_clock_enable_reg``, which loads 0 in every cycle
+     - ``scan_en``
+     - no
+     - power-3
+   * - quadrant
+     - ``u_spike_ingress``
+     - ``u_ingress_gate``, branch
+     - 14, ``ingress_busy``, pin valids, readies, credit pin, last core,
+       marker owed, ``up_valid``
+     - a ``core_spike_valid``, ``up_credit`` or ``tick_advance_now``, or
+       ``ingress_busy``
+     - ``scan_en``
+     - yes
+     - power-3
+   * - quadrant
+     - ``u_spike_ingress``
+     - ``g_core[0:3].u_pin_gate``
+     - 4 x 17, spike pin registers with parity
+     - a spike accepted from the core
+     - ``scan_en``
+     - yes
+     - power-3
+   * - quadrant
+     - ``u_spike_ingress``
+     - ``g_core[0:3].g_entry[0:3].u_entry_gate``
+     - 16 x 17, FIFO entries
+     - a spike in the core's pin register with the write pointer at the entry
+     - ``scan_en``
+     - yes
+     - power-3
+   * - quadrant
+     - ``u_spike_ingress``
+     - ``g_core[0:3].u_control_gate``
+     - 4 x 7, FIFO pointers and count
+     - a spike in the pin register or a pop
+     - ``scan_en``
+     - yes
+     - power-3
+   * - quadrant
+     - ``u_spike_ingress``
+     - ``u_up_gate``
+     - 21, uplink data
+     - an item sent
+     - ``scan_en``
+     - yes
+     - power-3
+   * - quadrant
+     - ``u_spike_ingress``
+     - ``u_credit_gate``
+     - 4, uplink credits
+     - an item sent or a credit returned
+     - ``scan_en``
+     - yes
+     - power-3
+   * - quadrant
+     - ``u_slot_store``
+     - ``u_store_gate``, branch
+     - 34, ``store_busy``, downlink valid and credit, entry valid, walk, push
+       and bank preference state, ``slot_drained``, ``pool_overflow``, bank
+       flags (22)
+     - ``down_valid``, ``tick_advance_now`` or ``store_busy``
+     - ``scan_en``
+     - yes
+     - power-3
+   * - quadrant
+     - ``u_slot_store``
+     - ``u_down_data_gate``
+     - 26, downlink data pin register
+     - ``down_valid``
+     - ``scan_en``
+     - yes
+     - power-3
+   * - quadrant
+     - ``u_slot_store``
+     - ``g_fifo[0:7].u_gate``
+     - 8 x 25, downlink FIFO items
+     - a push into the item
+     - ``scan_en``
+     - no
+     - power-3
+   * - quadrant
+     - ``u_slot_store``
+     - ``u_fifo_pointer_gate``
+     - 10, FIFO pointers and count
+     - a push or a pop
+     - ``scan_en``
+     - yes
+     - power-3
+   * - quadrant
+     - ``u_slot_store``
+     - ``u_entry_gate``
+     - 50, entry slot (32, one-hot), core and event
+     - a pop from the FIFO
+     - ``scan_en``
+     - no
+     - power-3
+   * - quadrant
+     - ``u_slot_store``
+     - ``g_bank_table[0:1].u_empty_gate``
+     - 2 x 32, empty flags
+     - an entry written to the bank or a walk begun
+     - ``scan_en``
+     - yes
+     - power-3
+   * - quadrant
+     - ``u_slot_store``
+     - ``g_bank_table[0:1].g_slot[0:31].u_head_gate``
+     - 64 x 9, list heads
+     - an entry written to the bank and slot
+     - ``scan_en``
+     - no
+     - power-3
+   * - quadrant
+     - ``u_slot_store``
+     - ``g_bank_table[0:1].g_slot[0:31].u_tail_gate``
+     - 64 x 9, list tails
+     - an entry written to the bank and slot while its list is empty
+     - ``scan_en``
+     - no
+     - power-3
+   * - quadrant
+     - ``u_slot_store``
+     - ``u_toggle_gate``
+     - 32, bank toggles
+     - an entry written
+     - ``scan_en``
+     - yes
+     - power-3
+   * - quadrant
+     - ``u_slot_store``
+     - ``g_bank[0:1].u_bank.u_sram_gate``
+     - SRAM clock pin
+     - a read or write of the bank
+     - ``scan_en``
+     - yes
+     - power-3
+   * - quadrant
+     - ``u_slot_store``
+     - ``g_bank[0:1].u_bank.u_capture_gate``
+     - 2 x 27, read capture
+     - the cycle after a walk read or a free-list read
+     - ``scan_en``
+     - yes
+     - power-3
+   * - quadrant
+     - ``u_slot_store``
+     - ``g_bank[0:1].u_bank.u_walk_gate``
+     - 2 x 10, walk address and last flag
+     - a walk read
+     - ``scan_en``
+     - yes
+     - power-3
+   * - quadrant
+     - ``u_slot_store``
+     - ``g_bank[0:1].u_bank.u_hold_gate``
+     - 2 x 18, hold register
+     - a read word or the parked word enters the hold register
+     - ``scan_en``
+     - yes
+     - power-3
+   * - quadrant
+     - ``u_slot_store``
+     - ``g_bank[0:1].u_bank.u_park_gate``
+     - 2 x 28, park register
+     - a read word finds the hold register full
+     - ``scan_en``
+     - no
+     - power-3
+   * - quadrant
+     - ``u_slot_store``
+     - ``g_bank[0:1].u_bank.u_fresh_gate``
+     - 2 x 10, never-used counter
+     - an entry takes a never-used word
+     - ``scan_en``
+     - yes
+     - power-3
+   * - quadrant
+     - ``u_slot_store``
+     - ``g_bank[0:1].u_bank.u_free_head_gate``
+     - 2 x 9, free-list head
+     - a return to the free list, or a free-list read's data
+     - ``scan_en``
+     - no
+     - power-3
+   * - quadrant
+     - ``u_slot_store``
+     - ``g_bank[0:1].u_bank.u_free_tail_gate``
+     - 2 x 9, free-list tail
+     - a return to an empty free list
+     - ``scan_en``
+     - no
+     - power-3
+   * - quadrant
+     - ``u_slot_store``
+     - ``g_bank[0:1].u_bank.u_prefetch_gate``
+     - 2 x 9, prefetched word
+     - a free-list read
+     - ``scan_en``
+     - no
+     - power-3
+   * - quadrant
+     - ``u_slot_store``
+     - ``g_bank[0:1].u_bank.u_return_gate``
+     - 2 x 9, returned word
+     - a walked word bound for the free list
+     - ``scan_en``
+     - no
+     - power-3
+   * - quadrant
+     - ``u_slot_store``
+     - ``g_bank[0:1].u_bank.u_recycle_pointer_gate``
+     - 2 x 7, recycle FIFO pointers and count
+     - a word put into or taken from the recycle FIFO
+     - ``scan_en``
+     - yes
+     - power-3
+   * - quadrant
+     - ``u_slot_store``
+     - ``g_bank[0:1].u_bank.g_recycle[0:3].u_gate``
+     - 8 x 9, recycle FIFO entries
+     - a word put into the entry
+     - ``scan_en``
+     - no
+     - power-3
+   * - quadrant
+     - ``u_event_egress``
+     - ``u_egress_gate``, branch
+     - 9, ``egress_busy``, event valids and room flags
+     - ``walk_valid`` or ``egress_busy``
+     - ``scan_en``
+     - yes
+     - power-3
+   * - quadrant
+     - ``u_event_egress``
+     - ``g_core[0:3].g_entry[0:3].u_entry_gate``
+     - 16 x 16, FIFO entries
+     - an event for the core with the write pointer at the entry
+     - ``scan_en``
+     - yes
+     - power-3
+   * - quadrant
+     - ``u_event_egress``
+     - ``g_core[0:3].u_control_gate``
+     - 4 x 7, FIFO pointers and count
+     - a push or a pop
+     - ``scan_en``
+     - yes
+     - power-3
+   * - quadrant
+     - ``u_event_egress``
+     - ``g_core[0:3].u_data_gate``
+     - 4 x 16, event output data
+     - a pop into the output register
+     - ``scan_en``
+     - yes
+     - power-3
+   * - quadrant
+     - ``u_quadrant_barrier``
+     - ``u_barrier_gate``, branch
+     - 7, ``barrier_busy``, advance pin, ``core_tick``, ``quad_phase``
+     - ``tick_advance``, a ``core_done`` or ``barrier_busy``
+     - ``scan_en``
+     - yes
+     - power-3
+   * - quadrant
+     - ``u_quadrant_barrier``
+     - ``u_done_gate``
+     - 4, done flags
+     - the advance pin, or a ``core_done`` outside the cycle of ``core_tick``
+     - ``scan_en``
+     - yes
+     - power-3
+   * - quadrant
+     - ``u_quadrant_barrier``
+     - ``u_tick_gate``
+     - 6, tick parity and slot index
+     - the advance pin
+     - ``scan_en``
+     - yes
+     - power-3
+   * - quadrant
+     - spare cells
+     - ``spare_clock_gate``, branch on ``clk``
+     - the spare flops, one in each spare group
+     - ``spare_clock_enable_reg``, which loads 0 in every cycle
+     - ``scan_en``
+     - no
+     - power-3
+
+The DMA pass-through has no valid signal, so it finds a quiet bus by
+comparing each bus with its entry stage. The enable of
+``u_eastbound_entry_gate`` is ``eastbound_in != eastbound_entry_stage``,
+and that of ``u_westbound_entry_gate`` is
+``westbound_in != westbound_entry_stage``, so an entry stage loads only a word
+that differs from the one it holds. The enable of each exit gate is a flop on
+the free ``dma_clk`` (``eastbound_exit_load``, ``westbound_exit_load``) that
+takes the entry stage's compare at every edge, so an exit stage loads in the
+cycle after its entry stage took a new word. A stage that is not clocked
+already holds the word that it would load, so both outputs follow their inputs
+two cycles later, as before the gates. A bus that holds its value clocks neither
+stage. The compare is one XOR per bit and an OR tree, and the entry stage sits
+at the input pins with it, because the bus arrives late in the cycle (5.0 ns
+input budget).
+
+.. list-table:: Registers on the free clock
+   :header-rows: 1
+   :widths: 10 30 7 11 42
+
+   * - Level
+     - Registers
+     - Flops
+     - Clock
+     - Reason
+   * - top
+     - ``u_core_reset_sync``, ``u_dma_reset_sync``, ``u_reg_reset_sync``
+     - 6
+     - each its own
+     - A reset synchronizer must sample its port at every edge, and its output
+       opens the gates while the reset is asserted.
+   * - top
+     - ``u_register_port.u_request_sync``
+     - 2
+     - ``clk``
+     - Synchronizer of the request level from ``reg_clk``, which samples at
+       every edge.
+   * - top
+     - ``u_register_port.u_state_sync``
+     - 4
+     - ``reg_clk``
+     - Synchronizer of the busy and done levels from ``clk``, which samples at
+       every edge.
+   * - top
+     - ``u_register_port.cycle_count``
+     - 32
+     - ``clk``
+     - Counts every cycle for ``PERF_CYCLES``.
+   * - top
+     - ``u_register_port.pool_pulse``
+     - 4
+     - ``clk``
+     - Pin registers of the quadrants' ``pool_overflow``. A gate enable made
+       from these inputs in the same cycle would not meet timing.
+   * - top
+     - ``u_entry_distributor.credit_return``
+     - 4
+     - ``clk``
+     - Pin registers of the quadrants' ``down_credit``, for the same reason.
+   * - top
+     - ``u_ingress_arbiter.link_valid``
+     - 4
+     - ``clk``
+     - Pin registers of the quadrants' ``up_valid``, which are the arbiter
+       branch's look-ahead.
+   * - top
+     - ``u_dma_passthrough.eastbound_exit_load``, ``westbound_exit_load``
+     - 2
+     - ``dma_clk``
+     - The exit gates' enables, which copy the entry stages' compares at every
+       edge.
+   * - quadrant
+     - ``u_quadrant_barrier.quad_ready``
+     - 1
+     - ``clk``
+     - Follows ``slot_drained`` of the slot store and ``egress_empty`` of the
+       egress in every cycle.
+   * - both
+     - ``spare_clock_enable_reg``, added with the spare cells
+     - 1
+     - ``clk``
+     - The spare branch's enable. It loads a tie-low cell in every cycle, so
+       that timing sees a switching enable and keeps the spare flops' scan
+       paths timed.
+
+The synthesized netlists keep 58 registers of the top and one of the quadrant
+on the free clocks. Placement adds the spare branch's enable flop at each
+level.
+
 Verification
 ------------
 
