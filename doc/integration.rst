@@ -570,9 +570,13 @@ kinds that a patch of a few gates needs, with a diode because a metal-only fix
 cannot add one. Groups stand at the centre of every square of a grid of about
 140 um that holds rows, so that each logic cell has each kind within about
 150 um. Every spare is named ``spare_COLUMN_ROW_KIND``, its inputs are on its
-group's tie nets and its output is open. The spare flop is clocked from the
-tree of ``clk`` with its data input tied low and stands in a scan chain, so
-full scan holds and a later use is a change of data connections alone. The
+group's tie nets and its output is open. The spare flop has its data input
+tied low and stands in a scan chain, so full scan holds. From release 1.3 the
+spare flops of a level are clocked from ``clk`` through one gate,
+``spare_clock_gate``, whose enable comes from the flop
+``spare_clock_enable_reg`` (data input tied low, opened by ``scan_en`` in
+shift). A metal-only fix that uses a spare flop therefore also ties that
+flop's data input to the tie-high cell beside it, which opens the branch. The
 top's north and south port strips, rows along the die's edges that hold only
 the core ports' buffers, carry smaller groups of nine kinds (the tie cells,
 the diode, NAND2, NOR2, one inverter, the buffer, AOI21 and OAI21) every 270

@@ -475,7 +475,8 @@ port drives the reset directly, for ``rst_n``, ``reg_rst_n`` and ``dma_rst_n``
 alike, so that each reset acts as its port falls and ends as it rises.
 
 ``rst_n`` alone
-  Every ``clk`` flop of the top and the quadrants is reset at the same edge. From
+  Every ``clk`` flop of the top and the quadrants that holds state is reset at
+  the same edge. From
   that edge, ``core_spike_ready``, ``core_event_valid`` and ``core_tick`` are low;
   spikes and entries in flight and stored events are discarded; the tick is 0.
   A table lookup under way is dropped with its spike and counted in no

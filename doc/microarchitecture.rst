@@ -460,9 +460,11 @@ Resets and clocks
 ``reset_sync`` samples its reset port with two flops of its own clock, which
 have no reset of their own, so assertion and release both follow the clock. In
 ``test_mode`` it passes the port through. The synchronized core reset drives the
-asynchronous reset of every ``clk`` flop of the top and the quadrants directly,
-so every flop enters and leaves reset on one edge, timed by recovery and
-removal.
+asynchronous reset of every ``clk`` flop of the top and the quadrants that has
+one, so every such flop enters and leaves reset on one edge, timed by recovery
+and removal. Flops without a reset hold data whose valid flag is reset, such as
+queue entries and stage payloads, or follow the SRAM's output in every cycle,
+such as the lookups' read flags (``capture_0_load``, ``capture_1_load``).
 
 The register port keeps ``reg_req`` through ``sync_2ff`` into ``clk``; the
 ``clk`` side performs the access and raises a done level that returns through

@@ -481,7 +481,7 @@ about 4.6 uW and a tree sink about 1.9 uW at 115 MHz).
    * - Top: tree from the ports to the branch gates, quadrant pins and SRAMs
      - 5.68 (whole tree)
      - 1.5
-   * - Top: registers that must count or synchronize (tick timer, cycle
+   * - Top: registers that must count or synchronize (cycle
        counter, reset and crossing synchronizers, look-ahead flops), with
        their tree share
      - 10.79 (every ungated register)
