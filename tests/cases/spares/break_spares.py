@@ -92,6 +92,13 @@ move_pin(load.group(1), "A", output)
 # one flop's D off its tie net
 move_pin(f"{untied}_flop", "D", None)
 
+# the spare branch's enable flop loading the tie-high net, as a fix that
+# opens the branch would leave it
+high = net_of("spare_clock_enable_high_tie", "L_HI")
+if high is None:
+    sys.exit(f"{source_def}: no net on spare_clock_enable_high_tie")
+move_pin("spare_clock_enable_reg", "D", high)
+
 # one group taken out of the components, the nets and the netlist, its
 # flop's chain closed around it
 chain_in, chain_out = net_of(f"{removed}_flop", "SCD"), net_of(f"{removed}_flop", "Q")
@@ -113,4 +120,5 @@ for section in ("COMPONENTS", "NETS"):
 
 open(target_def, "w").write(layout)
 open(target_netlist, "w").write(netlist)
-print(f"{tied}_nand2 A on {logic.group(2)}, {load.group(1)} A on {output}, {untied}_flop D open, {removed} removed")
+print(f"{tied}_nand2 A on {logic.group(2)}, {load.group(1)} A on {output}, {untied}_flop D open, "
+      f"spare_clock_enable_reg D on {high}, {removed} removed")
