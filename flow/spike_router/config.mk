@@ -94,10 +94,14 @@ export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
 
 # repair after the tree
-# Hold is padded to 0.1 ns, as in the quadrant, for the SRAMs' input checks.
-# Delay cells are kept out, so hold is repaired with buffers.
+# Hold is padded to 0.1 ns after the tree, as in the quadrant, because the
+# placed estimate reads the SRAMs' input checks looser than the routed wires.
+# On the extracted route, whose via resistance is the kit's as at sign-off,
+# 0.05 ns is kept: the gated branches' later clocks made the full margin take
+# 755 more buffers there and the hold buffers 8.08% of the cell area, over the
+# 8% share. Delay cells are kept out, so hold is repaired with buffers.
 export HOLD_SLACK_MARGIN = 0.1
-export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export ROUTE_HOLD_MARGIN = 0.05
 export DONT_USE_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 
 # global and detailed route
