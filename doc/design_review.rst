@@ -636,3 +636,17 @@ The rows from R13-12 on were found while the release was built.
      - moderate
      - The quadrant's link and scan outputs are sized for 150 fF.
      - ``electrical`` item of the top
+   * - R13-18
+     - The flow repaired hold after routing on an extraction whose vias had
+       2 ohm against the kit's 20 ohm, and rerouted the cells it changed
+       without timing them again, so a downsized buffer before a table SRAM's
+       data pin left the top 26 ps short of hold at the fast corner.
+     - serious
+     - The route stage's extraction and the final report take the LEF's via
+       resistance, and hold is repaired in rounds on a fresh extraction until
+       it holds, failing the stage if it does not. With the gated branches'
+       later clocks read correctly, a 0.1 ns margin on the routed wires took
+       the top's hold buffers over their 8% share, so the route stage keeps
+       0.05 ns at the top (6.71%).
+     - record ``hold-2``; ``make quadrant-route-hold-bad``; ``slack`` item;
+       ``make measure``
