@@ -50,10 +50,27 @@ GATING_LOOKUP_START = --start-equal capture_0=u_table_0.u_macro.A_DOUT --start-e
 GATING_OPTIONS_source_lookup = --every-register \
 	--except '^capture_|^(read|decode|range)_(bank|issued|marker|parity|count|pointer|rows|end)$$' \
 	$(GATING_LOOKUP_START) $(GATING_INDUCTION)
-GATING_ENGINE_source_lookup = smtbmc yices
+
+# A capture of the gated copy may hold a word other than its macro's for as
+# long as no read comes, so the fan-out lookup's miter is inductive at no
+# depth by itself. The lemmas (R. the reference, G. the gated unit) tie the
+# macro outputs, the captures and each valid stage's payload between the
+# copies, and keep the stage flags inside valid stages. With them one step is
+# inductive, so six steps are enough and keep the base case short.
+GATING_DOUT_0 = u_table_0.u_macro.A_DOUT
+GATING_DOUT_1 = u_table_1.u_macro.A_DOUT
+GATING_FANOUT_LEMMAS = \
+	--lemma 'R.$(GATING_DOUT_0) == G.$(GATING_DOUT_0) && R.$(GATING_DOUT_1) == G.$(GATING_DOUT_1)' \
+	--lemma 'R.capture_0 == G.capture_0 && R.capture_1 == G.capture_1' \
+	--lemma '(G.capture_0_load || G.capture_0 == G.$(GATING_DOUT_0)) && (G.capture_1_load || G.capture_1 == G.$(GATING_DOUT_1))' \
+	--lemma '!R.read_valid || (R.read_issued == G.read_issued && R.read_parity == G.read_parity && R.read_bank == G.read_bank && R.read_markers == G.read_markers)' \
+	--lemma '!R.decode_valid || (R.decode_issued == G.decode_issued && R.decode_parity == G.decode_parity && R.decode_bank == G.decode_bank && R.decode_markers == G.decode_markers)' \
+	--lemma '!R.check_valid || (R.check_good == G.check_good && R.check_parity == G.check_parity && R.check_markers == G.check_markers && R.check_word == G.check_word)' \
+	--lemma '(R.read_valid || !R.read_issued) && (R.decode_valid || !R.decode_issued) && (R.check_valid || !(R.check_good || R.corrected || R.uncorrectable))' \
+	--lemma '(G.read_valid || !G.read_issued) && (G.decode_valid || !G.decode_issued) && (G.check_valid || !(G.check_good || G.corrected || G.uncorrectable))'
 GATING_OPTIONS_fanout_lookup = --every-register \
 	--except '^capture_|^(read|decode|check)_(bank|issued|markers|parity|word|good)$$|^delay$$' \
-	$(GATING_LOOKUP_START) $(GATING_INDUCTION)
+	$(GATING_LOOKUP_START) $(GATING_FANOUT_LEMMAS) --clock-steps --depth 6
 GATING_ENGINE_fanout_lookup = smtbmc yices
 GATING_ENGINE_register_port = smtbmc yices
 
@@ -102,6 +119,10 @@ GATING_BAD_arbiter_data_late = ingress_arbiter ingress_arbiter.sv u_data_gate la
 GATING_BAD_arbiter_item_late = ingress_arbiter ingress_arbiter.sv u_item_gate late (register_last_grant|output_item_.*)
 GATING_BAD_event_egress_entry_late = event_egress event_egress.sv u_entry_gate late register_g_core_._g_entry_._value
 GATING_BAD_event_egress_data_early = event_egress event_egress.sv u_data_gate early register_g_core_._event_data
+GATING_BAD_source_fifo_late = source_lookup source_lookup.sv u_fifo_gate late register_(credits|credit_back|fill|write_select|read_select)
+GATING_BAD_source_decode_early = source_lookup source_lookup.sv u_decode_gate early (register_(decode|range)_valid|output_(corrected|uncorrectable))
+GATING_BAD_fanout_table_late = fanout_lookup fanout_lookup.sv u_table_gate late register_table_active
+GATING_BAD_fanout_read_early = fanout_lookup fanout_lookup.sv u_read_gate early register_(read|decode)_valid
 
 # the register port's branch closes early only after an access has crossed
 # both synchronizers, deeper than its induction's base case

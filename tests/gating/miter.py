@@ -239,8 +239,8 @@ def main():
     parser.add_argument("--start-equal", action="append", default=[],
                         help="GATED=REFERENCE, two registers of different names at the same power-on value")
     parser.add_argument("--lemma", action="append", default=[],
-                        help="an invariant of the gated unit, its names prefixed G., asserted in every step "
-                             "and so proved with the rest")
+                        help="an invariant of the miter, the gated unit's names prefixed G. and the "
+                             "reference's R., asserted in every step and so proved with the rest")
     parser.add_argument("--clock-steps", action="store_true",
                         help="drive the clocks so that every step is an edge of one of them")
     parser.add_argument("--qualify", action="append", default=[],
@@ -490,11 +490,11 @@ def main():
         lines.append("")
 
     if args.lemma:
-        lines.append("  // invariants of the gated unit that the induction needs")
+        lines.append("  // invariants that the induction needs")
         lines.append("  always_comb begin")
         lines.append("    if (counted) begin")
         for index, lemma in enumerate(args.lemma):
-            expression = re.sub(r"\bG\.", "u_gated.", lemma)
+            expression = re.sub(r"\bR\.", "u_reference.", re.sub(r"\bG\.", "u_gated.", lemma))
             lines.append(f"      lemma_{index}: assert ({expression});")
         lines.append("    end")
         lines.append("  end")
