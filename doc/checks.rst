@@ -930,14 +930,36 @@ result, an error or a time-out (30 minutes) fails.
        the store while ``store_busy`` is clear
      - every register but the downlink data, the FIFO's write item, each
        bank's read capture and the push core
-   * - ``source_lookup``, ``fanout_lookup``
+   * - ``source_lookup``
      - PDR
      - every register but the read captures and the stage payloads, which
        load in every cycle without the gates
+   * - ``fanout_lookup``
+     - k-induction, depth 6 steps, with the lemmas below
+     - every register but the read captures and the stage payloads, which
+       the lemmas compare
 
 The k-induction units take their clock from a source that toggles in every
 step. A trace of a single-clock unit then still changes its inputs in both
 phases and its resets at any step, and the depth counts two steps a cycle.
+
+The fan-out lookup's miter is not inductive at any depth without help,
+because a capture of the gated copy may hold a word other than its macro's
+for as long as no read comes, and the 64-bit SECDED decoders of both copies
+lie between the captures and the outputs. PDR decides it unaided, but took
+26 minutes, too close to the time-out. Eight lemmas are asserted with the
+rest and so are proved in the same run. With them the miter is inductive in
+one step, and a base case of six steps is enough (under two minutes):
+
+* both macros' read words are equal in the two copies, and so are both
+  captures;
+* in the gated copy, a capture differs from its macro's read word only in
+  the cycle after a read (``capture_0_load``, ``capture_1_load``);
+* while ``read_valid``, ``decode_valid`` or ``check_valid`` is set, that
+  stage's payload is equal in the two copies (bank, issue flag, parity and
+  markers, and in the check stage ``check_good`` and the decoded word);
+* in each copy, no issue flag, ``check_good``, ``corrected`` or
+  ``uncorrectable`` is set in a stage that is not valid.
 
 Three facts are read from the RTL and not proved. The lookups' read captures
 take the SRAM's output in every cycle without the gates, so at reset release
@@ -951,7 +973,7 @@ covered here; the netlist simulations from random starts and the scan-shift
 check cover those.
 
 ``make gating-proofs-bad`` edits one gate's enable in a copy in the build
-folder, for 24 gates across the units. A late copy drops the first cycle of
+folder, for 28 gates across the units. A late copy drops the first cycle of
 every run of the enable, so a single-cycle load is lost. An early copy drops
 the last cycle of every run, told by a free guess that the gate's next edge
 confirms. Each passes only when the proof fails at the assertion named for it.
