@@ -370,5 +370,5 @@ POWER_RECORD_ARGS ?=
 power-record:
 	cd $(POWER_ROOT) && python3 scripts/power_record.py --earlier $(POWER_COMPARE) --figures $(POWER_BUILD)/figures.tsv \
 		--report $(POWER_BUILD)/power.txt --ungated $(POWER_BUILD)/ungated.tsv --reasons $(POWER_UNGATED) \
-		--gating runs/gating-1.rst --targets $(POWER_TARGETS) --coverage $(POWER_COVERAGE) \
+		--signoff runs/signoff.csv --targets $(POWER_TARGETS) --coverage $(POWER_COVERAGE) \
 		--commit $$(git rev-parse --short HEAD) $(POWER_RECORD_ARGS) --tsv runs/power-3.tsv --rst runs/power-3.rst

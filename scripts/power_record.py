@@ -56,7 +56,7 @@ def main():
     parser.add_argument("--report", type=Path, required=True, help="this run's report")
     parser.add_argument("--ungated", type=Path, required=True, help="this run's ungated registers")
     parser.add_argument("--reasons", type=Path, required=True, help="the listed reasons")
-    parser.add_argument("--gating", type=Path, required=True, help="the record with the gated design's sign-off figures")
+    parser.add_argument("--signoff", type=Path, required=True, help="the sign-off's recorded figures (runs/signoff.csv)")
     parser.add_argument("--targets", nargs="+", required=True)
     parser.add_argument("--coverage", type=float, required=True)
     parser.add_argument("--commit", required=True)
@@ -229,23 +229,23 @@ def main():
 
     # against the sign-off
     out.append(heading("Against the sign-off's power item"))
-    header, rows = list_table(args.gating.read_text(), "Sign-off figures")
-    power_row = next(row for row in rows if row[0].startswith("``power_mw``"))
-    signoff = dict(zip(header, power_row))
-    quadrant_signoff = number(signoff["Quadrant, gated"])
-    top_signoff = number(signoff["Top, gated"])
+    recorded = {}
+    for line in args.signoff.read_text().splitlines()[1:]:
+        name, figure, number_text = line.split(",")
+        recorded[(name, figure)] = float(number_text)
+    if ("quadrant", "power_mw") not in recorded or ("spike_router", "power_mw") not in recorded:
+        raise SystemExit(f"{args.signoff}: no power_mw of quadrant and spike_router")
+    quadrant_signoff = recorded[("quadrant", "power_mw")]
+    block_signoff = recorded[("spike_router", "power_mw")]
     rows = [["Whole workload run, one quadrant", value(mine, ("full_run", "quadrant", "total"), 2), f"{quadrant_signoff:.2f}"],
-            ["Whole workload run, the top's own cells", value(mine, ("full_run", "top", "total"), 2), f"{top_signoff:.2f}"],
-            ["Whole workload run, top with its quadrants", value(mine, ("full_run", "block", "total"), 2),
-             f"{top_signoff + 4 * quadrant_signoff:.2f} (sum)"],
+            ["Whole workload run, top with its quadrants", value(mine, ("full_run", "block", "total"), 2), f"{block_signoff:.2f}"],
             ["Full-rate window, top with its quadrants", value(mine, ("full_rate", "block", "total"), 2),
-             f"{top_signoff + 4 * quadrant_signoff:.2f} (sum, whole run)"]]
-    out.append(list_table_text(f"This analysis against the sign-off's ``power_mw`` on the gated layouts "
-                               f"(record ``{args.gating.stem}``, mW)", ["Figure", "This analysis", "Sign-off"], rows))
-    out.append(paragraph(f"The sign-off's top figure in ``{args.gating.stem}`` is the top's own cells, because that "
-                         f"run left out the ``levels`` item, so the sum with four quadrants is given beside the whole "
-                         f"block. The sign-off's figures come from another build of the gated design than this "
-                         f"run's layouts."))
+             f"{block_signoff:.2f} (whole run)"]]
+    out.append(list_table_text(f"This analysis against the sign-off's ``power_mw`` as recorded in "
+                               f"``{args.signoff}`` (mW)", ["Figure", "This analysis", "Sign-off"], rows))
+    out.append(paragraph("The sign-off's top figure is the top with each quadrant counted at the power of "
+                         "the quadrant's own run, as its levels item reads it. Both come from the sign-off "
+                         "runs of the same layouts as this analysis."))
     out.append("")
 
     out.append(heading("What was not checked"))
