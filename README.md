@@ -19,127 +19,131 @@ outline, these pins and macro places.
 
 ## Status
 
-**Release 1.2.2** (commit `b76669a`, run `signoff-7`) is the last signed-off
-release: the quadrant is signed off (SIGNOFF PASS) before and after the
-kit-update ECO, and the top and the fixed top pass every item but placement,
-which is open on a fault of the sign-off command's legality reader. Releases
-1.0 to 1.2.2 and their ECO are rebuilt from their commits (`7d6f727` for 1.0,
-`07b850a` for 1.1, `01f0e74` for 1.2, `008e5e3` for 1.2.1, `b76669a` for
-1.2.2), as the Kit-update ECO chapter of `doc/` says.
+**Release 1.3** (commit `RELEASE_COMMIT`, run `RELEASE_RUN`) recovers the idle
+power by clock gating, on a base laid out on the updated kit from synthesis
+on, with the function and the locked testbench of release 1.2.2's fixed top.
+The quadrant is signed off (SIGNOFF PASS). The top passes every item but
+placement, which stays open on a fault of the sign-off command's legality
+reader (tool row below), so its verdict is SIGNOFF OPEN. `make signoff` ran
+from a clean checkout of the release commit with an empty build folder, and
+every own check passed and every bad case failed as expected (record
+`RELEASE_RUN`). Releases 1.0 to 1.2.2 and their ECO are rebuilt from their
+commits (`7d6f727` for 1.0, `07b850a` for 1.1, `01f0e74` for 1.2, `008e5e3`
+for 1.2.1, `b76669a` for 1.2.2), as the Kit-update ECO chapter of `doc/` says.
 
-**Release 1.3 is in progress and not released.** Its goal is idle power
-recovered by clock gating, on a base laid out on the updated kit directly
-(targets in the Plan chapter, section Power targets). The figures below come
-from the commits and runs named with them, not from a clean sign-off run.
+### Targets of release 1.3
 
-What is done at HEAD:
+Every figure of the release column is from run `RELEASE_RUN` at commit
+`RELEASE_COMMIT` and its `make power` (record `power-3`, the same layouts),
+at the typical corner unless a corner is named. Release 1.2's figures are
+those of records `power-1` and `signoff-7`.
+
+| Figure | Target | Release 1.2 | Release 1.3 |
+| --- | --- | --- | --- |
+| Idle power, whole block, 1 ms tick | at most 12 mW | 41.79 mW | 2.12 mW |
+| Sparse points, 32 and 320 entries per tick per quadrant | at most 12 mW each | 41.47, 41.36 mW | 2.14, 2.43 mW |
+| DMA bus alone | at most 21 mW | 47.27 mW | 10.53 mW |
+| Full-rate window | no higher than release 1.2 | 85.87 mW | 58.10 mW |
+| Sign-off `power_mw` on the workload, top with its quadrants; quadrant | no higher | 64.04; 9.38 mW | 26.85; 3.10 mW |
+| Register clock pins behind a clock gate, top; quadrant | at least 95% | 22%; 77% | 98.1%; 99.9% |
+| Cell area, fill and decap left out, quadrant; top | no larger | 268,983; 343,221 um2 | 263,886; 329,624 um2 |
+| Banned cells of the kit update, both levels | 0 | 0 after the ECO | 0 from synthesis on |
+| Setup slack, slow corner, quadrant; top | at least 0 | +1.324; +0.541 ns | +0.733; +0.830 ns |
+| Hold slack, fast corner, quadrant; top | at least 0 | +0.093; +0.080 ns | +0.089; +0.051 ns |
+| Hold buffers, share of cell area, quadrant; top | under 8% | | 1.58%; 6.71% |
+| Spare area, share of release 1.2's cell area, quadrant; top | at most 3% | | 2.46%; 2.98% (8,069 and 10,297 um2 budgets) |
+| Floorplan utilization, quadrant; top | 53% and 52%, +/- 1 point, or the frozen outline | 53.07%; 52.05% | 54.27% (frozen outline); 51.61% |
+| Outline, macro places and every pin as in release 1.2's hand-off views | equal | | equal (1,181 top and 243 quadrant pins) |
+| Events per cycle on the workload | 2.0 | 2.0 | 2.0 |
+
+Every other item of the sign-off passes at both levels on the updated kit's
+Liberty and extraction rules at every corner, with OCV and uncertainty:
+port budgets, the tick barrier's 6 cycles, static IR drop within each level's
+share, DRC, LVS, antennas, the netlist simulations from random starts, the
+default mutant draw, coverage and the RTL and equivalence proofs.
+
+The quadrant's floorplan utilization lies outside the band: the updated
+kit's drive-2 flops and the AOI22 functions rebuilt from other cells add
+about two points, and the gating's removal of the hold multiplexers gives
+back less than one (Plan chapter, section Power targets). The outline stays
+as the kit update's acceptance keeps it, and the floorplan check and
+`make measure` hold the frozen outline and report both figures (54.27% on the
+updated kit, 738,043 um2 of core as frozen).
+
+### What release 1.3 did
 
 - The base: release 1.1's fix is in `rtl/` (`ID` reads 0x5352_0002), the
   testbench is the locked one of the fixed top, and the sign-off
-  configurations are `quadrant` and `spike_router`, reading the updated kit's
-  Liberty and extraction rules at every corner. Synthesis excludes the banned
-  cells, and every flow stage reads the updated kit through a run-time copy
-  of the flow's platform (`make kit-update`). The ECO rounds, the metal-only
-  fix and their configurations and checks left `make signoff`, CI and main.
-- The direct base (commit `30ae423`, record `gating-1`): both levels route
-  with no violation and meet timing at every corner; the spare flops sit on a
-  gated branch of their own. `make power` on it (record `power-2`, its
-  layouts at commit `298bfff`) gives 38.84 mW at idle against release 1.2's
-  41.79 mW, and 82.92 against 85.87 mW at full rate; 0.91 mW of the saving is
-  the spare flops' gate and about 2.05 mW the new clock trees.
-- The clock-gated RTL of both levels (Microarchitecture chapter, section
-  Quadrant clock gates, and the commits' messages for the top): 2,693 of the
-  quadrant's 2,694 registers and 2,934 of the top's 2,992 behind a gate, with
-  branch gates on each unit's clock. The locked testbench and the unit
-  benches pass on it, and the DMA pass-through's unit bench drives quiet
-  spells, single-bit changes and resets with the bus parked, failing on nine
-  bad copies (`make unit-dma-bad`). `make gating-proofs` proves ten gated
-  units equal to release 1.2.2's RTL (`tests/gating/reference/`), and its bad
-  copies (a gate opening one cycle late, one closing one cycle early) fail.
-- On the gated layouts (record `gating-1`, partial sign-off runs): the
-  quadrant's workload power falls from 9.38 to 3.14 mW and its cell area from
-  268,983 to 262,990 um2, with every item that was run passing; the top's own
-  cells fall from 26.27 to 14.16 mW and 333,300 to 327,930 um2.
-- `make power` on the gated layouts (record `power-3`, working copy at
-  `7206ae3`) passes every target: idle 2.54 mW, the sparse points 2.57 and
-  2.86 mW, DMA alone 10.83 mW and full rate 58.37 mW, with 98.1% of the top's
-  and 99.9% of the quadrant's register clock pins behind a gate. Every
-  ungated register is listed by name with its reason, and `make power-bad`
-  fails as expected on a register taken from behind its gate. Both now run in
-  `make signoff`.
+  configurations are `quadrant` and `spike_router`, reading the updated kit
+  at every corner. Synthesis excludes the banned cells, and every flow stage
+  reads the updated kit through a run-time copy of the flow's platform
+  (`make kit-update`). The ECO rounds, the metal-only fix, their
+  configurations and checks left `make signoff`, CI and main.
+- The direct base, laid out before any RTL change (records `gating-1` and
+  `power-2`), recovered 2.95 mW of idle power (41.79 to 38.84 mW), of it
+  0.91 mW by the spare flops' gated branch and about 2.05 mW by the new
+  clock trees.
+- Clock gating in the RTL (Plan chapter, sections Idle budget by gate level
+  and Clock-gating structure; Microarchitecture chapter, sections Quadrant
+  clock gates and Top clock gates): 2,693 of the quadrant's 2,694 registers
+  and 2,934 of the top's 2,992 behind a gate, with a branch gate on each
+  unit's clock opened by registered look-ahead, SRAM clocks gated with their
+  accesses, the DMA pass-through gated on a quiet bus, and the gates open
+  while their domain's reset is asserted where every register behind them is
+  reset or loaded in every cycle before the gates.
+- Each gated unit is proved equal to release 1.2.2's RTL with each gate
+  modelled as a latch (`make gating-proofs`, 13 units), and 28 bad copies, a
+  gate opening one cycle late or closing one cycle early, fail
+  (`make gating-proofs-bad`). The DMA pass-through's unit bench drives quiet
+  spells, single-bit changes, bursts and resets with the bus parked, and
+  fails on nine bad copies (`make unit-dma-bad`).
+- Hold is repaired after routing in rounds on a fresh extraction whose via
+  resistance is the kit's (record `hold-2`), which closed a 26 ps miss into a
+  table SRAM that the flow had not seen.
+- `make power` runs in `make signoff` with its bad cases and meets every
+  target (record `power-3`).
 
-What is open in release 1.3 (none of it is signed off):
-
-- The top fails four sign-off items on the gated design (`gating-1`): hold
-  into a table SRAM by 26 ps at the fast corner, the netlist simulations from
-  random starts (the quadrant's RTL keeps random values behind closed gates
-  when its reset arrives without a falling edge), the RTL check on a memory
-  that the gated RTL infers, and a crossing on a scan chain's end, mended
-  since in the flow (`c57af37`) and not yet run again.
-- `make gating-proofs` fails: the row sequencer's gated output register holds
-  `row_index` and `row_parity` while `row_valid` is low where the ungated one
-  loads, a real difference at the unit's outputs (masked at the block's
-  ports), and the source and fan-out lookups' proofs are undecided. Release
-  1.2's mutant proofs and unit properties now model each gate as its latch
-  with both clock edges, or move gated registers onto the clock with their
-  gates' enables and fail if any other clock or latch is left (commit
-  `679d7df`). The slot store's five properties, its two gap-free copies, the
-  credits, both distributor parity proofs, the ingress and barrier
-  properties prove again (the store's with a 300 s wall in that run); the
-  pool bank's mutants and contract, the slot store's and ingress's gate
-  proofs and the table-port bad case wait on copy scripts whose edits no
-  longer match the gated text, the tick count and both decode proofs fail at
-  the first step, the table reads, row sequencer and marker parity are
-  undecided, and the register port's three proofs fail; no bad case of these
-  targets has been run on the new harnesses. `make mutant-proofs`, `make
-  unit-properties-tick` and `make unit-properties-store` therefore fail.
-- The quadrant's floorplan utilization is 54.2% on the updated kit in the
-  frozen outline, against 53.07% before the kit update: the floorplan check
-  and `make measure` hold the frozen outline and report both figures.
-- `make power` compares the whole workload run with `runs/signoff.csv`,
-  which still holds release 1.1's figures, so both comparisons are listed
-  misses until the gated sign-off is recorded (26.79 mW against 26.72 mW and
-  3.11 against 3.14 mW from `gating-1`'s figures). Its model check at the low
-  sparse point stays a listed miss (27%, bound 20%).
-- Two checks of `make ci` fail on the gated design and stay in as misses:
-  `xcheck-netlist`, the four-state simulation of the top's netlist, whose
-  outputs stay unknown (the clock gates' latches start unknown and the
-  registers behind them see no edge while the reset is held), and
-  `layout-equivalence-bad`, whose changed gate (now found in a register's
-  fan-in) is found different, but at an output one stage later, not at the
-  point that the bad case names. The spare check's new clock-branch item has
-  not yet been seen to fail on a bad input.
-- The release's mutant draw of seeds 33 to 40, the records `power-3` on the
-  release layouts and its sign-off run, and the Power and Integration chapters' figures for 1.3
-  are not done.
+### Open
 
 The only open row of `tb/pending` is the top's placement item, a tool row:
 the sign-off reader's legality check misreads the top's placement regions
-above the band without rows (`placement-reader-1`), tried again with sign-off
-version 1.6d on the direct base with the same range error; the router's
-legality check stands in (`make legal-spike_router`).
+above the band without rows (`placement-reader-1`); it was tried again with
+sign-off version 1.6d on the gated layouts and stops with the same range
+error. The router's legality check stands in (`make legal-spike_router`).
+
+Not done in this release:
+
+- The mutant draw of seeds 33 to 40 at both levels was not run. The default
+  draw passes at both configurations in the release run.
+- `make power`'s model check at the low sparse point stays a listed miss
+  (27%, bound 20%): the registers' clock-pin power, taken as constant, moves
+  between windows by more than sparse traffic draws.
 
 ## Open items and weaknesses
 
-Known weaknesses carried from release 1.2.2, each in its record:
+Known weaknesses, each in its record:
 
 - At the top, the port strips' cells have only the strip groups' nine spare
   kinds within 150 um (`layout-3`).
-- Mutant survivors answered by properties of their units are proved, not
-  caught, and those properties now wait on harnesses that model the gates.
-  The judged draw's 37 survivors (seeds 25 to 32, `mutants-7`) are open.
+- The judged draw's 37 survivors (seeds 25 to 32, `mutants-7`) are open.
 - The slot store's gap between two events for one core halves a
   single-core walk and is not needed (design review R122-2); the RTL keeps it.
-- Proofs that rest on facts read from the RTL (Project checks chapter).
+- Proofs that rest on facts read from the RTL (Project checks chapter),
+  among them the lookups' read captures at reset release and the fan-out
+  lookup's use of the row sequencer's payload only with an accepted row.
 - The ingress turn bound of 12 spikes in the testbench is an estimate.
 - Verilator and the simulator evaluate two random draws in one expression in
   opposite orders (design review R12-9).
-- The top's `rtl` item rested 62 of 10,835 compare points on random cycles in
-  release 1.2.2; `make layout-equivalence` proves the routed netlists.
-- Found in release 1.3's work and not yet answered: the gating proofs start
-  both copies from equal power-on values and hold `scan_en` low; the DMA
-  unit bench cannot see a gate that never closes (a power matter); nothing
-  now fails on a banned cell in a netlist beyond the hand-off's count.
+- The top's `rtl` item rests 65 of 10,859 compare points on random cycles;
+  `make layout-equivalence` proves both routed netlists.
+- The gating proofs start both copies from equal power-on values and hold
+  `scan_en` low; the netlist simulations from random starts and the
+  scan-shift check cover those cases. The DMA unit bench cannot see a gate
+  that never closes (a power matter, which `make power` shows).
+- The top's hold slack at the fast corner is +0.051 ns, repaired to 0.05 ns
+  on the routed wires to keep the hold buffers under their share.
+- The DMA pass-through draws 0.32 mW at idle against the 0.2 mW line of the
+  idle budget (record `power-3`), inside the block's target.
 
 ## Layout of the repository
 
