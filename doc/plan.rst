@@ -548,7 +548,11 @@ and is not in these counts.
 In the table, gate names are relative to the unit's instance, like instances
 share a row, and a register count such as 4 x 21 gives the gates and the flops
 behind each. A branch gate's count is the flops on the branch itself, without
-those of its leaves.
+those of its leaves. The last column gives the share of the clock's edges that
+the row's gates pass in the idle and full-rate windows of record power-3 (Power
+chapter, Clock gating section), averaged over the row's gates and, in the
+quadrant, over its four copies. A row that names two gates with different
+shares gives each in the order named.
 
 .. list-table:: Clock gates
    :header-rows: 1
@@ -561,7 +565,7 @@ those of its leaves.
      - Enable
      - Test enable
      - Open in reset
-     - Open at idle / full rate
+     - Open at idle / full rate (power-3)
    * - top
      - ``u_ingress_arbiter``
      - ``g_pin[0:3].u_data_gate``, on ``clk``
@@ -569,7 +573,7 @@ those of its leaves.
      - the link's ``up_valid``
      - ``scan_en``
      - no
-     - power-3
+     - 0.001% / 1.8%
    * - top
      - ``u_ingress_arbiter``
      - ``u_unit_gate``, branch
@@ -578,7 +582,7 @@ those of its leaves.
        or a credit being returned
      - ``scan_en``
      - yes
-     - power-3
+     - 0.005% / 100%
    * - top
      - ``u_ingress_arbiter``
      - ``g_link[0:3].g_entry[0:7].u_gate``
@@ -586,7 +590,7 @@ those of its leaves.
      - a word in the link's pin register with the write pointer at the entry
      - ``scan_en``
      - no
-     - power-3
+     - below 0.001% / 0.22%
    * - top
      - ``u_ingress_arbiter``
      - ``u_item_gate``
@@ -594,7 +598,7 @@ those of its leaves.
      - an item taken from a FIFO
      - ``scan_en``
      - no
-     - power-3
+     - 0.003% / 7.0%
    * - top
      - ``u_source_lookup``
      - ``u_unit_gate``, branch
@@ -603,7 +607,7 @@ those of its leaves.
        capture or returned credit in the pipeline
      - ``scan_en``
      - yes
-     - power-3
+     - 0.007% / 100%
    * - top
      - ``u_source_lookup``
      - ``u_table_gate``
@@ -611,7 +615,7 @@ those of its leaves.
      - a table request offered or a table access under way
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 0
    * - top
      - ``u_source_lookup``
      - ``u_rdata_gate``
@@ -619,7 +623,7 @@ those of its leaves.
      - the cycle in which read data return to the register port
      - ``scan_en``
      - no
-     - power-3
+     - 0 / 0
    * - top
      - ``u_source_lookup``
      - ``u_table_0_gate``, ``u_table_1_gate``
@@ -627,7 +631,7 @@ those of its leaves.
      - the macro's enable, for a lookup read or a table access
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 3.1%
    * - top
      - ``u_source_lookup``
      - ``u_capture_0_gate``, ``u_capture_1_gate``
@@ -635,7 +639,7 @@ those of its leaves.
      - the cycle after a read of the macro
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 3.1%
    * - top
      - ``u_source_lookup``
      - ``u_read_gate``
@@ -643,7 +647,7 @@ those of its leaves.
      - an item accepted or held in the stage
      - ``scan_en``
      - yes
-     - power-3
+     - 0.004% / 13.3%
    * - top
      - ``u_source_lookup``
      - ``u_decode_gate``
@@ -651,7 +655,7 @@ those of its leaves.
      - an item in the read or decode stage
      - ``scan_en``
      - yes
-     - power-3
+     - 0.004% / 13.3%
    * - top
      - ``u_source_lookup``
      - ``u_range_gate``
@@ -659,7 +663,7 @@ those of its leaves.
      - an item in the decode or range stage, or a range drop
      - ``scan_en``
      - yes
-     - power-3
+     - 0.004% / 13.3%
    * - top
      - ``u_source_lookup``
      - ``g_entry[0:4].u_entry_gate``
@@ -667,7 +671,7 @@ those of its leaves.
      - a push into the entry
      - ``scan_en``
      - no
-     - power-3
+     - 0.001% / 1.4%
    * - top
      - ``u_source_lookup``
      - ``u_fifo_gate``
@@ -676,7 +680,7 @@ those of its leaves.
        accepted
      - ``scan_en``
      - yes
-     - power-3
+     - 0.007% / 19.9%
    * - top
      - ``u_row_sequencer``
      - ``u_unit_gate``, branch
@@ -685,7 +689,7 @@ those of its leaves.
        or a row on the output
      - ``scan_en``
      - yes
-     - power-3
+     - 0.005% / 100%
    * - top
      - ``u_row_sequencer``
      - ``g_entry[0:3].u_entry_gate``
@@ -693,7 +697,7 @@ those of its leaves.
      - a push of an item with rows into the entry
      - ``scan_en``
      - no
-     - power-3
+     - 0 / 1.6%
    * - top
      - ``u_row_sequencer``
      - ``u_queue_gate``
@@ -701,7 +705,7 @@ those of its leaves.
      - an item offered, a pop or carried markers
      - ``scan_en``
      - yes
-     - power-3
+     - 0.004% / 100%
    * - top
      - ``u_row_sequencer``
      - ``u_current_gate``
@@ -709,7 +713,7 @@ those of its leaves.
      - a row issued
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 100%
    * - top
      - ``u_row_sequencer``
      - ``u_output_gate``
@@ -717,7 +721,7 @@ those of its leaves.
      - the output advances (empty or taken)
      - ``scan_en``
      - yes
-     - power-3
+     - 0.005% / 100%
    * - top
      - ``u_fanout_lookup``
      - ``u_unit_gate``, branch
@@ -726,7 +730,7 @@ those of its leaves.
        or returned credit in the pipeline
      - ``scan_en``
      - yes
-     - power-3
+     - 0.007% / 100%
    * - top
      - ``u_fanout_lookup``
      - ``u_table_gate``
@@ -734,7 +738,7 @@ those of its leaves.
      - a table request offered or a table access under way
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 0
    * - top
      - ``u_fanout_lookup``
      - ``u_rdata_gate``
@@ -742,7 +746,7 @@ those of its leaves.
      - the cycle in which read data return to the register port
      - ``scan_en``
      - no
-     - power-3
+     - 0 / 0
    * - top
      - ``u_fanout_lookup``
      - ``u_table_0_gate``, ``u_table_1_gate``
@@ -750,7 +754,7 @@ those of its leaves.
      - the macro's enable, for a lookup read or a table access
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 100% and 0 / 0
    * - top
      - ``u_fanout_lookup``
      - ``u_capture_0_gate``, ``u_capture_1_gate``
@@ -758,7 +762,7 @@ those of its leaves.
      - the cycle after a read of the macro
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 100% and 0 / 0
    * - top
      - ``u_fanout_lookup``
      - ``u_read_gate``
@@ -766,7 +770,7 @@ those of its leaves.
      - a row accepted or held in the stage
      - ``scan_en``
      - yes
-     - power-3
+     - 0.004% / 100%
    * - top
      - ``u_fanout_lookup``
      - ``u_decode_gate``
@@ -774,7 +778,7 @@ those of its leaves.
      - a row in the read or decode stage
      - ``scan_en``
      - yes
-     - power-3
+     - 0.004% / 100%
    * - top
      - ``u_fanout_lookup``
      - ``u_check_gate``
@@ -782,7 +786,7 @@ those of its leaves.
      - a row in the decode or check stage, or a delay drop
      - ``scan_en``
      - yes
-     - power-3
+     - 0.004% / 100%
    * - top
      - ``u_fanout_lookup``
      - ``g_entry[0:4].u_entry_gate``
@@ -790,7 +794,7 @@ those of its leaves.
      - a push into the entry
      - ``scan_en``
      - no
-     - power-3
+     - 0.001% / 20.0%
    * - top
      - ``u_fanout_lookup``
      - ``u_fifo_gate``
@@ -798,7 +802,7 @@ those of its leaves.
      - a row in the check stage, a pop, a returned credit or a row accepted
      - ``scan_en``
      - yes
-     - power-3
+     - 0.007% / 100%
    * - top
      - ``u_entry_distributor``
      - ``u_unit_gate``, branch
@@ -807,7 +811,7 @@ those of its leaves.
        set
      - ``scan_en``
      - yes
-     - power-3
+     - 0.005% / 100%
    * - top
      - ``u_entry_distributor``
      - ``u_flow_gate``
@@ -815,7 +819,7 @@ those of its leaves.
      - a row sent, a marker pending or a credit returned
      - ``scan_en``
      - yes
-     - power-3
+     - 0.004% / 100%
    * - top
      - ``u_entry_distributor``
      - ``u_pulse_gate``
@@ -823,7 +827,7 @@ those of its leaves.
      - a row sent, a marker pending or a downlink valid to clear
      - ``scan_en``
      - yes
-     - power-3
+     - 0.004% / 100%
    * - top
      - ``u_entry_distributor``
      - ``g_link[0:3].u_link_gate``
@@ -831,7 +835,7 @@ those of its leaves.
      - a word sent on the downlink
      - ``scan_en``
      - no
-     - power-3
+     - 0.001% / 50.1%
    * - top
      - ``u_entry_distributor``
      - ``u_count_gate``
@@ -839,7 +843,7 @@ those of its leaves.
      - entries sent in the cycle before
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 100%
    * - top
      - ``u_tick_barrier``
      - ``u_input_gate``, on ``clk``
@@ -847,7 +851,7 @@ those of its leaves.
      - a quadrant's ``quad_ready`` or ``quad_phase`` differs from the value held
      - ``scan_en``
      - yes
-     - power-3
+     - 0.003% / 0.59%
    * - top
      - ``u_tick_barrier``
      - ``u_pulse_gate``, on ``clk``
@@ -855,7 +859,7 @@ those of its leaves.
      - an advance, and the cycle after it
      - ``scan_en``
      - yes
-     - power-3
+     - 0.002% / 0.39%
    * - top
      - ``u_tick_barrier``
      - ``u_count_gate``, on ``clk``
@@ -863,7 +867,7 @@ those of its leaves.
      - an advance
      - ``scan_en``
      - yes
-     - power-3
+     - 0.001% / 0.20%
    * - top
      - ``u_register_port``
      - ``u_control_gate``, on ``reg_clk``
@@ -871,7 +875,7 @@ those of its leaves.
      - ``reg_req``, a request or acknowledge held, or the settle delay running
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 4.0%
    * - top
      - ``u_register_port``
      - ``u_held_gate``, on ``reg_clk``
@@ -879,7 +883,7 @@ those of its leaves.
      - a request accepted
      - ``scan_en``
      - no
-     - power-3
+     - 0 / 0.45%
    * - top
      - ``u_register_port``
      - ``u_rdata_gate``, on ``reg_clk``
@@ -887,7 +891,7 @@ those of its leaves.
      - the done level arrives for a request not yet acknowledged
      - ``scan_en``
      - no
-     - power-3
+     - 0 / 0.45%
    * - top
      - ``u_register_port``
      - ``u_port_gate``, branch on ``clk``
@@ -896,7 +900,7 @@ those of its leaves.
        restart delay running or a status pulse held
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 2.4%
    * - top
      - ``u_register_port``
      - ``u_restart_gate``
@@ -904,7 +908,7 @@ those of its leaves.
      - the delay not yet at 0
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 0
    * - top
      - ``u_register_port``
      - ``u_access_gate``
@@ -912,7 +916,7 @@ those of its leaves.
      - an access starts
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 0.10%
    * - top
      - ``u_register_port``
      - ``u_sequence_gate``
@@ -920,7 +924,7 @@ those of its leaves.
      - the synchronized request or a sequence flag set
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 2.4%
    * - top
      - ``u_register_port``
      - ``u_inject_gate``
@@ -928,7 +932,7 @@ those of its leaves.
      - a write to ``INJECT`` or a table write
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 0
    * - top
      - ``u_register_port``
      - ``u_stage_gate``
@@ -936,7 +940,7 @@ those of its leaves.
      - a write to an even ``FANOUT`` address
      - ``scan_en``
      - no
-     - power-3
+     - 0 / 0
    * - top
      - ``u_register_port``
      - ``u_request_gate``
@@ -944,7 +948,7 @@ those of its leaves.
      - an access executed or a table request held
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 0.10%
    * - top
      - ``u_register_port``
      - ``u_source_gate``
@@ -952,7 +956,7 @@ those of its leaves.
      - a source table access
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 0
    * - top
      - ``u_register_port``
      - ``u_fanout_gate``
@@ -960,7 +964,7 @@ those of its leaves.
      - a fan-out table access
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 0
    * - top
      - ``u_register_port``
      - ``g_counter[0:10].u_counter_gate``
@@ -968,7 +972,7 @@ those of its leaves.
      - a count for the counter or a write to its address
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 0
    * - top
      - ``u_register_port``
      - ``u_perf_gate``
@@ -976,7 +980,7 @@ those of its leaves.
      - a write to ``PERF_SNAPSHOT``
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 0.03%
    * - top
      - ``u_register_port``
      - ``u_read_gate``
@@ -984,7 +988,7 @@ those of its leaves.
      - the end of an access
      - ``scan_en``
      - no
-     - power-3
+     - 0 / 0.10%
    * - top
      - ``u_register_port``
      - ``u_status_gate``, on ``clk``
@@ -992,7 +996,7 @@ those of its leaves.
      - a status flag from a lookup, or a pulse held
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 0
    * - top
      - ``u_dma_passthrough``
      - ``u_eastbound_entry_gate``, ``u_westbound_entry_gate``, on ``dma_clk``
@@ -1000,7 +1004,7 @@ those of its leaves.
      - the bus differs from the entry stage
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 100%
    * - top
      - ``u_dma_passthrough``
      - ``u_eastbound_exit_gate``, ``u_westbound_exit_gate``, on ``dma_clk``
@@ -1008,7 +1012,7 @@ those of its leaves.
      - the entry stage loaded at the edge before
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 100%
    * - top
      - spare cells
      - ``spare_clock_gate``, branch on ``clk``
@@ -1016,7 +1020,7 @@ those of its leaves.
      - ``spare_clock_enable_reg``, which loads 0 in every cycle
      - ``scan_en``
      - no
-     - power-3
+     - 0 / 0
    * - quadrant
      - ``u_spike_ingress``
      - ``u_ingress_gate``, branch
@@ -1026,7 +1030,7 @@ those of its leaves.
        ``ingress_busy``
      - ``scan_en``
      - yes
-     - power-3
+     - 0.005% / 25.0%
    * - quadrant
      - ``u_spike_ingress``
      - ``g_core[0:3].u_pin_gate``
@@ -1034,7 +1038,7 @@ those of its leaves.
      - a spike accepted from the core
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 0.39%
    * - quadrant
      - ``u_spike_ingress``
      - ``g_core[0:3].g_entry[0:3].u_entry_gate``
@@ -1042,7 +1046,7 @@ those of its leaves.
      - a spike in the core's pin register with the write pointer at the entry
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 0.10%
    * - quadrant
      - ``u_spike_ingress``
      - ``g_core[0:3].u_control_gate``
@@ -1050,7 +1054,7 @@ those of its leaves.
      - a spike in the pin register or a pop
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 0.73%
    * - quadrant
      - ``u_spike_ingress``
      - ``u_up_gate``
@@ -1058,7 +1062,7 @@ those of its leaves.
      - an item sent
      - ``scan_en``
      - yes
-     - power-3
+     - 0.001% / 1.8%
    * - quadrant
      - ``u_spike_ingress``
      - ``u_credit_gate``
@@ -1066,7 +1070,7 @@ those of its leaves.
      - an item sent or a credit returned
      - ``scan_en``
      - yes
-     - power-3
+     - 0.002% / 3.5%
    * - quadrant
      - ``u_slot_store``
      - ``u_store_gate``, branch
@@ -1076,7 +1080,7 @@ those of its leaves.
      - ``down_valid``, ``tick_advance_now`` or ``store_busy``
      - ``scan_en``
      - yes
-     - power-3
+     - 0.006% / 100%
    * - quadrant
      - ``u_slot_store``
      - ``u_down_data_gate``
@@ -1084,7 +1088,7 @@ those of its leaves.
      - ``down_valid``
      - ``scan_en``
      - yes
-     - power-3
+     - 0.001% / 50.1%
    * - quadrant
      - ``u_slot_store``
      - ``g_fifo[0:7].u_gate``
@@ -1092,7 +1096,7 @@ those of its leaves.
      - a push into the item
      - ``scan_en``
      - no
-     - power-3
+     - below 0.001% / 6.3%
    * - quadrant
      - ``u_slot_store``
      - ``u_fifo_pointer_gate``
@@ -1100,7 +1104,7 @@ those of its leaves.
      - a push or a pop
      - ``scan_en``
      - yes
-     - power-3
+     - 0.002% / 100%
    * - quadrant
      - ``u_slot_store``
      - ``u_entry_gate``
@@ -1108,7 +1112,7 @@ those of its leaves.
      - a pop from the FIFO
      - ``scan_en``
      - no
-     - power-3
+     - 0.001% / 50.1%
    * - quadrant
      - ``u_slot_store``
      - ``g_bank_table[0:1].u_empty_gate``
@@ -1116,7 +1120,7 @@ those of its leaves.
      - an entry written to the bank or a walk begun
      - ``scan_en``
      - yes
-     - power-3
+     - 0.001% / 25.1%
    * - quadrant
      - ``u_slot_store``
      - ``g_bank_table[0:1].g_slot[0:31].u_head_gate``
@@ -1124,7 +1128,7 @@ those of its leaves.
      - an entry written to the bank and slot
      - ``scan_en``
      - no
-     - power-3
+     - 0 / 0.78%
    * - quadrant
      - ``u_slot_store``
      - ``g_bank_table[0:1].g_slot[0:31].u_tail_gate``
@@ -1132,7 +1136,7 @@ those of its leaves.
      - an entry written to the bank and slot while its list is empty
      - ``scan_en``
      - no
-     - power-3
+     - 0 / 0.006%
    * - quadrant
      - ``u_slot_store``
      - ``u_toggle_gate``
@@ -1140,7 +1144,7 @@ those of its leaves.
      - an entry written
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 50.0%
    * - quadrant
      - ``u_slot_store``
      - ``g_bank[0:1].u_bank.u_sram_gate``
@@ -1148,7 +1152,7 @@ those of its leaves.
      - a read or write of the bank
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 65.6%
    * - quadrant
      - ``u_slot_store``
      - ``g_bank[0:1].u_bank.u_capture_gate``
@@ -1156,7 +1160,7 @@ those of its leaves.
      - the cycle after a walk read or a free-list read
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 28.9%
    * - quadrant
      - ``u_slot_store``
      - ``g_bank[0:1].u_bank.u_walk_gate``
@@ -1164,7 +1168,7 @@ those of its leaves.
      - a walk read
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 25.0%
    * - quadrant
      - ``u_slot_store``
      - ``g_bank[0:1].u_bank.u_hold_gate``
@@ -1172,7 +1176,7 @@ those of its leaves.
      - a read word or the parked word enters the hold register
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 25.0%
    * - quadrant
      - ``u_slot_store``
      - ``g_bank[0:1].u_bank.u_park_gate``
@@ -1180,7 +1184,7 @@ those of its leaves.
      - a read word finds the hold register full
      - ``scan_en``
      - no
-     - power-3
+     - 0 / 0
    * - quadrant
      - ``u_slot_store``
      - ``g_bank[0:1].u_bank.u_fresh_gate``
@@ -1188,7 +1192,7 @@ those of its leaves.
      - an entry takes a never-used word
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 7.8%
    * - quadrant
      - ``u_slot_store``
      - ``g_bank[0:1].u_bank.u_free_head_gate``
@@ -1196,7 +1200,7 @@ those of its leaves.
      - a return to the free list, or a free-list read's data
      - ``scan_en``
      - no
-     - power-3
+     - 0 / 15.6%
    * - quadrant
      - ``u_slot_store``
      - ``g_bank[0:1].u_bank.u_free_tail_gate``
@@ -1204,7 +1208,7 @@ those of its leaves.
      - a return to an empty free list
      - ``scan_en``
      - no
-     - power-3
+     - 0 / 0
    * - quadrant
      - ``u_slot_store``
      - ``g_bank[0:1].u_bank.u_prefetch_gate``
@@ -1212,7 +1216,7 @@ those of its leaves.
      - a free-list read
      - ``scan_en``
      - no
-     - power-3
+     - 0 / 3.9%
    * - quadrant
      - ``u_slot_store``
      - ``g_bank[0:1].u_bank.u_return_gate``
@@ -1220,7 +1224,7 @@ those of its leaves.
      - a walked word bound for the free list
      - ``scan_en``
      - no
-     - power-3
+     - 0 / 23.5%
    * - quadrant
      - ``u_slot_store``
      - ``g_bank[0:1].u_bank.u_recycle_pointer_gate``
@@ -1228,7 +1232,7 @@ those of its leaves.
      - a word put into or taken from the recycle FIFO
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 14.7%
    * - quadrant
      - ``u_slot_store``
      - ``g_bank[0:1].u_bank.g_recycle[0:3].u_gate``
@@ -1236,7 +1240,7 @@ those of its leaves.
      - a word put into the entry
      - ``scan_en``
      - no
-     - power-3
+     - 0 / 3.3%
    * - quadrant
      - ``u_event_egress``
      - ``u_egress_gate``, branch
@@ -1244,7 +1248,7 @@ those of its leaves.
      - ``walk_valid`` or ``egress_busy``
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 50.6%
    * - quadrant
      - ``u_event_egress``
      - ``g_core[0:3].g_entry[0:3].u_entry_gate``
@@ -1252,7 +1256,7 @@ those of its leaves.
      - an event for the core with the write pointer at the entry
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 3.1%
    * - quadrant
      - ``u_event_egress``
      - ``g_core[0:3].u_control_gate``
@@ -1260,7 +1264,7 @@ those of its leaves.
      - a push or a pop
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 25.0%
    * - quadrant
      - ``u_event_egress``
      - ``g_core[0:3].u_data_gate``
@@ -1268,7 +1272,7 @@ those of its leaves.
      - a pop into the output register
      - ``scan_en``
      - yes
-     - power-3
+     - 0 / 12.5%
    * - quadrant
      - ``u_quadrant_barrier``
      - ``u_barrier_gate``, branch
@@ -1276,7 +1280,7 @@ those of its leaves.
      - ``tick_advance``, a ``core_done`` or ``barrier_busy``
      - ``scan_en``
      - yes
-     - power-3
+     - 0.004% / 1.3%
    * - quadrant
      - ``u_quadrant_barrier``
      - ``u_done_gate``
@@ -1284,7 +1288,7 @@ those of its leaves.
      - the advance pin, or a ``core_done`` outside the cycle of ``core_tick``
      - ``scan_en``
      - yes
-     - power-3
+     - 0.002% / 0.68%
    * - quadrant
      - ``u_quadrant_barrier``
      - ``u_tick_gate``
@@ -1292,7 +1296,7 @@ those of its leaves.
      - the advance pin
      - ``scan_en``
      - yes
-     - power-3
+     - 0.001% / 0.20%
    * - quadrant
      - spare cells
      - ``spare_clock_gate``, branch on ``clk``
@@ -1300,7 +1304,7 @@ those of its leaves.
      - ``spare_clock_enable_reg``, which loads 0 in every cycle
      - ``scan_en``
      - no
-     - power-3
+     - 0 / 0
 
 The DMA pass-through has no valid signal, so it finds a quiet bus by
 comparing each bus with its entry stage. The enable of
