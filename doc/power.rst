@@ -2,15 +2,21 @@ Power
 =====
 
 The block's power is measured at the operating points of the Plan chapter
-(Operating points section) on the layouts that ship, which are the fixed top
-and four copies of the quadrant after the kit-update ECO, each with its
-extracted parasitics, on the updated kit's Liberty. Dynamic power is given at the
-typical corner (1.20 V, 25 C) and leakage also at the slow corner (1.08 V,
-125 C) and the fast corner (1.32 V, -40 C). ``make power`` makes every figure
-of this chapter and fails on any check below. It takes about 30 minutes on
-four threads and runs in ``make signoff`` after the layouts, with its bad
-cases. The figures below are those
-of run ``power-1``, ``make power`` at release 1.2 on release 1.1's layouts.
+(Operating points section) on the clock-gated layouts of release 1.3, the top
+and four copies of the quadrant as laid out at commit ``dac6e30``, each with
+its extracted parasitics, on the updated kit's Liberty. Dynamic power is given
+at the typical corner (1.20 V, 25 C) and leakage also at the slow corner
+(1.08 V, 125 C) and the fast corner (1.32 V, -40 C). ``make power`` makes every
+figure of this chapter and fails on any check below. It takes about 30
+minutes on four threads and runs in ``make signoff`` after the layouts, with
+its bad cases.
+
+The figures of release 1.3 are those of record power-3, ``make power`` on
+those layouts. A table cell that holds three figures gives release 1.2
+(record power-1, on release 1.1's layouts), the direct base (record power-2,
+release 1.2's RTL laid out on the updated kit without the ECO) and release
+1.3, in that order. The direct base separates what the kit and the flow
+recovered from what the clock gating recovered.
 
 Measurement
 -----------
@@ -28,7 +34,7 @@ from a random start, and the bench asserts every reset once, 120 ns after the
 start, so that every flop with an asynchronous reset is reset even where its
 clock gate stays closed.
 
-The full-rate point is the testbench's ``workload`` run of the fixed top,
+The full-rate point is the testbench's ``workload`` run of the top,
 compiled unchanged with a small module (``tb/power_window.sv``) bound into it
 that starts the toggle counts at a given time. The other points run in the
 power bench ``tb/power_tb.sv``, whose plusargs set the tick length, the warm-up
@@ -70,7 +76,7 @@ figures, and for each net its toggles and its time high in the window.
      - a pin of a cell of the netlist has no count from the simulation
    * - Sessions
      - a point's session does not give the power of every instance of the
-       netlists (107,540)
+       netlists (115,170)
 
 ``make power-bad`` runs five bad cases. In the first the full-rate activity file
 is cut in half inside a line, and the analysis must fail on the file's end and
@@ -103,14 +109,17 @@ registers' clock pins.
 
 The sessions run in OpenROAD, as the sign-off's power item does. The router's
 power engine gives a flop's clock pin about a quarter less internal power for
-the same inputs, and 53.1 mW for the whole workload run against OpenROAD's
-63.6 mW.
+the same inputs (53.1 mW for the whole workload run of release 1.2 against
+OpenROAD's 63.6 mW, record power-1).
 
 A flop's clock pin draws a different internal power for each value that the
 flop holds (the kit's Liberty gives it for each state of ``D`` and ``Q``), so
-the registers' clock-pin power moves by up to 0.8 mW between two windows of
-the same traffic, as the registers hold other values. This is more than the
-sparse traffic itself draws.
+the registers' clock-pin power moves between two windows of the same traffic
+as the registers hold other values. In release 1.2, where most registers took
+every edge, it moved by up to 0.8 mW (record power-1). With the gates closed
+it is 0.29 mW in all at idle (record power-3), but its change between two
+windows can still exceed the 21.5 uW that the low sparse traffic draws
+(Energy per tick and per entry below).
 
 Categories and units
 ~~~~~~~~~~~~~~~~~~~~
@@ -149,240 +158,328 @@ unit of the registers below it.
 Power by operating point
 ------------------------
 
-.. list-table:: Windows
+The windows are release 1.2's (record power-1): 3,073 cycles of the full-rate
+run, one tick of 1 ms at the other points and 20 ticks of 10 us at the point
+so named. ``POOL_OVERFLOW`` read 0 in every quadrant after every window.
+
+.. list-table:: Targets, whole block, typical corner (mW; record power-3)
    :header-rows: 1
 
-   * - Point
-     - Window (ns)
-     - Cycles
-     - Ticks
-     - Entries delivered
-   * - Full rate
-     - 91,768 to 118,488
-     - 3,073
-     - 6 of 512 cycles (ticks 4 to 10)
-     - 6,144 sent
+   * - Figure
+     - Target
+     - Release 1.2
+     - Direct base
+     - Release 1.3
+     - Result
    * - Idle
-     - 1,079,840 to 2,079,880
-     - 115,000
-     - 1 (tick 2)
-     - 0
-   * - Sparse, low
-     - 5,080,000 to 6,080,040
-     - 115,000
-     - 1 (tick 6)
-     - 136
-   * - Sparse, high
-     - 5,080,000 to 6,080,040
-     - 115,000
-     - 1 (tick 6)
-     - 1,280
-   * - DMA alone
-     - 1,079,840 to 2,079,880
-     - 115,000
-     - 1 (tick 2)
-     - 0
-   * - Idle, ticks of 10 us
-     - 89,801 to 289,809
-     - 23,000
-     - 20 of 1,150 cycles
-     - 0
-
-``POOL_OVERFLOW`` read 0 in all four quadrants after every window.
-
-.. list-table:: Power at the typical corner (mW)
-   :header-rows: 1
-
-   * - Point
-     - Block
-     - Top's own cells
-     - Each quadrant (mean)
-     - Quadrants, lowest to highest
-   * - Full rate
-     - 85.87
-     - 32.80
-     - 13.27
-     - 13.25 to 13.28
-   * - Idle
+     - at most 12 mW
      - 41.79
-     - 16.71
-     - 6.27
-     - 6.26 to 6.28
+     - 38.84
+     - 2.12
+     - PASS
    * - Sparse, low
+     - at most 12 mW
      - 41.47
-     - 16.57
-     - 6.23
-     - 6.21 to 6.24
+     - 38.51
+     - 2.14
+     - PASS
    * - Sparse, high
-     - 41.36
-     - 16.40
-     - 6.24
-     - 6.24 to 6.24
+     - at most 12 mW
+     - 41.35
+     - 38.40
+     - 2.43
+     - PASS
    * - DMA alone
+     - at most 21 mW
      - 47.27
-     - 22.18
-     - 6.27
-     - 6.26 to 6.28
+     - 44.41
+     - 10.53
+     - PASS
+   * - Full rate
+     - at most 85.87 mW
+     - 85.87
+     - 82.92
+     - 58.10
+     - PASS
+   * - Clock-gating coverage, top
+     - at least 95%
+     - 22.2%
+     - 23.6%
+     - 98.1%
+     - PASS
+   * - Clock-gating coverage, quadrant
+     - at least 95%
+     - 77.3%
+     - 78.5%
+     - 99.9%
+     - PASS
+
+Every target of release 1.3 is met. Idle power falls from 41.79 mW to 2.12 mW
+and full rate from 85.87 mW to 58.10 mW. The direct base alone recovered about
+3 mW at every point, which the kit's cells and the flow gave without a change
+of the design.
+
+.. list-table:: Total power by level, typical corner (mW; power-1 / power-2 / power-3)
+   :header-rows: 1
+
+   * - Point
+     - Whole block
+     - Top's own cells
+     - One quadrant (mean of the four)
+   * - Full rate
+     - 85.870 / 82.920 / 58.101
+     - 32.802 / 32.489 / 24.616
+     - 13.267 / 12.608 / 8.371
+   * - Idle
+     - 41.793 / 38.837 / 2.118
+     - 16.707 / 16.353 / 1.559
+     - 6.272 / 5.621 / 0.140
+   * - Sparse, low
+     - 41.468 / 38.511 / 2.144
+     - 16.565 / 16.211 / 1.564
+     - 6.226 / 5.575 / 0.145
+   * - Sparse, high
+     - 41.355 / 38.397 / 2.432
+     - 16.402 / 16.047 / 1.623
+     - 6.238 / 5.588 / 0.202
+   * - DMA alone
+     - 47.270 / 44.413 / 10.527
+     - 22.183 / 21.929 / 9.968
+     - 6.272 / 5.621 / 0.140
    * - Idle, ticks of 10 us
-     - 41.56
-     - 16.56
-     - 6.25
-     - 6.24 to 6.26
+     - 41.560 / 38.604 / 2.201
+     - 16.555 / 16.201 / 1.588
+     - 6.251 / 5.601 / 0.153
 
-Idle power is half of the full-rate power. The sparse points come out below
-idle, because their registers hold other values (Power sessions above). The
-traffic of the high point draws about 0.3 mW, while the registers' clock pins
-draw 0.8 mW less than at idle.
+The four quadrants of release 1.3 lie between 8.35 and 8.39 mW at full rate
+and within 0.01 mW of each other at idle.
 
-.. list-table:: By category, top's own cells, typical corner (mW)
+By category
+~~~~~~~~~~~
+
+.. list-table:: By category, whole block, typical corner (mW; power-1 / power-2 / power-3)
    :header-rows: 1
 
    * - Point
      - Clock tree
      - Clock gates
      - Register clock pins
-     - Other register
+     - Other register power
      - Logic
-     - SRAM
-     - Leakage (uW)
+     - SRAM macros
+     - Leakage
    * - Full rate
-     - 5.68
-     - 0.06
-     - 10.20
-     - 3.11
-     - 5.45
-     - 8.30
-     - 11.8
+     - 17.48 / 15.36 / 9.46
+     - 1.46 / 1.44 / 2.04
+     - 21.88 / 21.01 / 7.28
+     - 8.31 / 9.46 / 10.15
+     - 8.89 / 7.75 / 8.14
+     - 27.86 / 27.85 / 20.97
+     - 0.0486 / 0.0561 / 0.0601
    * - Idle
-     - 5.68
-     - 0.06
-     - 10.79
-     - 0.02
-     - 0.01
-     - 0.16
-     - 11.8
+     - 17.20 / 15.08 / 1.67
+     - 1.34 / 1.34 / 0.07
+     - 22.75 / 21.89 / 0.29
+     - 0.02 / 0.02 / 0.03
+     - 0.01 / 0.00 / 0.01
+     - 0.44 / 0.45 / 0.00
+     - 0.0482 / 0.0559 / 0.0599
    * - Sparse, low
-     - 5.68
-     - 0.06
-     - 10.64
-     - 0.02
-     - 0.01
-     - 0.16
-     - 11.8
+     - 17.20 / 15.08 / 1.68
+     - 1.34 / 1.34 / 0.07
+     - 22.40 / 21.53 / 0.29
+     - 0.02 / 0.02 / 0.03
+     - 0.01 / 0.01 / 0.01
+     - 0.48 / 0.47 / 0.00
+     - 0.0486 / 0.0561 / 0.0601
    * - Sparse, high
-     - 5.68
-     - 0.06
-     - 10.40
-     - 0.03
-     - 0.02
-     - 0.21
-     - 11.8
+     - 17.20 / 15.08 / 1.80
+     - 1.34 / 1.34 / 0.11
+     - 22.00 / 21.13 / 0.35
+     - 0.07 / 0.06 / 0.08
+     - 0.06 / 0.04 / 0.04
+     - 0.69 / 0.69 / 0.01
+     - 0.0486 / 0.0561 / 0.0601
    * - DMA alone
-     - 5.68
-     - 0.06
-     - 10.56
-     - 1.78
-     - 3.94
-     - 0.16
-     - 11.8
+     - 17.20 / 15.08 / 2.32
+     - 1.34 / 1.34 / 0.10
+     - 22.52 / 21.66 / 1.56
+     - 1.78 / 3.00 / 2.66
+     - 3.94 / 2.82 / 3.82
+     - 0.44 / 0.45 / 0.00
+     - 0.0482 / 0.0559 / 0.0599
+   * - Idle, ticks of 10 us
+     - - / 15.08 / 1.71
+     - - / 1.34 / 0.08
+     - - / 21.64 / 0.31
+     - - / 0.02 / 0.03
+     - - / 0.01 / 0.01
+     - - / 0.45 / 0.00
+     - - / 0.0559 / 0.0599
 
-.. list-table:: By category, one quadrant (mean of the four), typical corner (mW)
+.. list-table:: By category, top's own cells, typical corner (mW; power-1 / power-2 / power-3)
    :header-rows: 1
 
    * - Point
      - Clock tree
      - Clock gates
      - Register clock pins
-     - Other register
+     - Other register power
      - Logic
-     - SRAM
-     - Leakage (uW)
+     - SRAM macros
+     - Leakage
    * - Full rate
-     - 2.95
-     - 0.35
-     - 2.92
-     - 1.30
-     - 0.86
-     - 4.89
-     - 9.2
+     - 5.68 / 5.52 / 3.54
+     - 0.06 / 0.06 / 0.28
+     - 10.20 / 9.99 / 3.47
+     - 3.11 / 4.22 / 4.50
+     - 5.45 / 4.39 / 4.88
+     - 8.30 / 8.30 / 7.93
+     - 0.0118 / 0.0120 / 0.0138
    * - Idle
-     - 2.88
-     - 0.32
-     - 2.99
-     - 0.00
-     - 0.00
-     - 0.07
-     - 9.1
+     - 5.68 / 5.52 / 1.23
+     - 0.06 / 0.06 / 0.03
+     - 10.79 / 10.59 / 0.25
+     - 0.02 / 0.02 / 0.03
+     - 0.01 / 0.00 / 0.01
+     - 0.16 / 0.16 / 0.00
+     - 0.0118 / 0.0120 / 0.0139
    * - Sparse, low
-     - 2.88
-     - 0.32
-     - 2.94
-     - 0.00
-     - 0.00
-     - 0.08
-     - 9.2
+     - 5.68 / 5.52 / 1.23
+     - 0.06 / 0.06 / 0.03
+     - 10.64 / 10.44 / 0.25
+     - 0.02 / 0.02 / 0.03
+     - 0.01 / 0.00 / 0.01
+     - 0.16 / 0.16 / 0.00
+     - 0.0118 / 0.0120 / 0.0138
    * - Sparse, high
-     - 2.88
-     - 0.32
-     - 2.90
-     - 0.01
-     - 0.01
-     - 0.12
-     - 9.2
+     - 5.68 / 5.52 / 1.25
+     - 0.06 / 0.06 / 0.04
+     - 10.40 / 10.20 / 0.26
+     - 0.03 / 0.03 / 0.04
+     - 0.02 / 0.02 / 0.02
+     - 0.21 / 0.21 / 0.00
+     - 0.0118 / 0.0120 / 0.0138
    * - DMA alone
-     - 2.88
-     - 0.32
-     - 2.99
-     - 0.00
-     - 0.00
-     - 0.07
-     - 9.1
+     - 5.68 / 5.52 / 1.88
+     - 0.06 / 0.06 / 0.06
+     - 10.56 / 10.36 / 1.52
+     - 1.78 / 3.00 / 2.66
+     - 3.94 / 2.82 / 3.82
+     - 0.16 / 0.16 / 0.00
+     - 0.0118 / 0.0121 / 0.0139
+   * - Idle, ticks of 10 us
+     - - / 5.52 / 1.24
+     - - / 0.06 / 0.03
+     - - / 10.43 / 0.26
+     - - / 0.02 / 0.03
+     - - / 0.01 / 0.01
+     - - / 0.16 / 0.00
+     - - / 0.0120 / 0.0138
 
-The clock network does not stop in idle. Its tree and gates run on, and the
-registers that no gate serves take every edge. Only the clock pins of the
-registers behind a gate stop, and these drew little at full rate too, because
-their gates were rarely open.
-
-.. list-table:: Clock network at full rate and idle (mW)
+.. list-table:: By category, one quadrant (mean of the four), typical corner (mW; power-1 / power-2 / power-3)
    :header-rows: 1
 
-   * - Scope
+   * - Point
+     - Clock tree
+     - Clock gates
+     - Register clock pins
+     - Other register power
+     - Logic
+     - SRAM macros
+     - Leakage
+   * - Full rate
+     - 2.95 / 2.46 / 1.48
+     - 0.35 / 0.35 / 0.44
+     - 2.92 / 2.75 / 0.95
+     - 1.30 / 1.31 / 1.41
+     - 0.86 / 0.84 / 0.82
+     - 4.89 / 4.89 / 3.26
+     - 0.0092 / 0.0110 / 0.0116
+   * - Idle
+     - 2.88 / 2.39 / 0.11
+     - 0.32 / 0.32 / 0.01
+     - 2.99 / 2.83 / 0.01
+     - 0.00 / 0.00 / 0.00
+     - 0.00 / 0.00 / 0.00
+     - 0.07 / 0.07 / 0.00
+     - 0.0091 / 0.0110 / 0.0115
+   * - Sparse, low
+     - 2.88 / 2.39 / 0.11
+     - 0.32 / 0.32 / 0.01
+     - 2.94 / 2.77 / 0.01
+     - 0.00 / 0.00 / 0.00
+     - 0.00 / 0.00 / 0.00
+     - 0.08 / 0.08 / 0.00
+     - 0.0092 / 0.0110 / 0.0116
+   * - Sparse, high
+     - 2.88 / 2.39 / 0.14
+     - 0.32 / 0.32 / 0.02
+     - 2.90 / 2.73 / 0.02
+     - 0.01 / 0.01 / 0.01
+     - 0.01 / 0.01 / 0.01
+     - 0.12 / 0.12 / 0.00
+     - 0.0092 / 0.0110 / 0.0116
+   * - DMA alone
+     - 2.88 / 2.39 / 0.11
+     - 0.32 / 0.32 / 0.01
+     - 2.99 / 2.83 / 0.01
+     - 0.00 / 0.00 / 0.00
+     - 0.00 / 0.00 / 0.00
+     - 0.07 / 0.07 / 0.00
+     - 0.0091 / 0.0110 / 0.0115
+   * - Idle, ticks of 10 us
+     - - / 2.39 / 0.12
+     - - / 0.32 / 0.01
+     - - / 2.80 / 0.01
+     - - / 0.00 / 0.00
+     - - / 0.00 / 0.00
+     - - / 0.07 / 0.00
+     - - / 0.0110 / 0.0115
+
+At idle the clock tree above the gates draws 1.67 of the block's 2.12 mW.
+The tree's buffers between the clock ports and the branch gates still take
+every edge, while every register clock pin behind a closed gate stops. The
+clock gates themselves draw more at full rate than in release 1.2 (2.04
+against 1.46 mW), because there are 119 at the top and 228 in each quadrant,
+against 32 and 185.
+
+.. list-table:: Registers' clock pins behind a gate and clocked always, typical corner (mW; power-1 / power-2 / power-3)
+   :header-rows: 1
+
+   * - Level
      - Point
-     - Tree
-     - Gates
-     - Clock pins behind a gate
-     - Clock pins clocked always
-     - Total
-   * - Top
+     - Behind a gate
+     - Clocked always
+   * - Whole block
      - Full rate
-     - 5.68
-     - 0.06
-     - 0.01
-     - 10.19
-     - 15.93
-   * - Top
+     - - / 0.62 / 6.99
+     - - / 20.40 / 0.29
+   * - Whole block
      - Idle
-     - 5.68
-     - 0.06
-     - 0.00
-     - 10.79
-     - 16.52
-   * - Quadrant
+     - - / 0.00 / 0.00
+     - - / 21.89 / 0.29
+   * - Top's own cells
      - Full rate
-     - 2.95
-     - 0.35
-     - 0.15
-     - 2.77
-     - 6.22
-   * - Quadrant
+     - 0.01 / 0.01 / 3.21
+     - 10.19 / 9.99 / 0.25
+   * - Top's own cells
      - Idle
-     - 2.88
-     - 0.32
-     - 0.00
-     - 2.99
-     - 6.19
+     - 0.00 / 0.00 / 0.00
+     - 10.79 / 10.59 / 0.25
+   * - One quadrant (mean of the four)
+     - Full rate
+     - 0.15 / 0.15 / 0.94
+     - 2.77 / 2.60 / 0.01
+   * - One quadrant (mean of the four)
+     - Idle
+     - 0.00 / 0.00 / 0.00
+     - 2.99 / 2.83 / 0.01
 
-.. list-table:: By unit, top, typical corner (mW)
+By unit
+~~~~~~~
+
+.. list-table:: By unit, top's own cells, typical corner (mW; power-1 / power-2 / power-3)
    :header-rows: 1
 
    * - Point
@@ -395,56 +492,68 @@ their gates were rarely open.
      - Spares
      - Rest
    * - Full rate
-     - 16.16
-     - 2.43
-     - 3.95
-     - 7.48
-     - 1.39
-     - 0.26
-     - 0.24
-     - 0.90
+     - 16.16 / 16.25 / 12.15
+     - 2.43 / 2.24 / 2.25
+     - 3.95 / 3.88 / 0.51
+     - 7.48 / 7.56 / 8.05
+     - 1.39 / 1.48 / 0.79
+     - 0.26 / 0.24 / 0.03
+     - 0.24 / 0.01 / 0.01
+     - 0.90 / 0.82 / 0.81
    * - Idle
-     - 6.70
-     - 1.45
-     - 3.92
-     - 2.44
-     - 1.38
-     - 0.27
-     - 0.24
-     - 0.31
+     - 6.70 / 6.81 / 0.07
+     - 1.45 / 1.33 / 0.30
+     - 3.92 / 3.87 / 0.47
+     - 2.44 / 2.42 / 0.30
+     - 1.38 / 1.48 / 0.18
+     - 0.27 / 0.25 / 0.03
+     - 0.24 / 0.00 / 0.01
+     - 0.31 / 0.19 / 0.19
    * - Sparse, low
-     - 6.64
-     - 1.40
-     - 3.92
-     - 2.44
-     - 1.36
-     - 0.27
-     - 0.24
-     - 0.31
+     - 6.64 / 6.75 / 0.08
+     - 1.40 / 1.28 / 0.30
+     - 3.92 / 3.87 / 0.47
+     - 2.44 / 2.42 / 0.30
+     - 1.36 / 1.45 / 0.19
+     - 0.27 / 0.25 / 0.03
+     - 0.24 / 0.00 / 0.01
+     - 0.31 / 0.19 / 0.19
    * - Sparse, high
-     - 6.52
-     - 1.36
-     - 3.92
-     - 2.44
-     - 1.35
-     - 0.27
-     - 0.24
-     - 0.31
+     - 6.52 / 6.62 / 0.12
+     - 1.36 / 1.24 / 0.31
+     - 3.92 / 3.87 / 0.47
+     - 2.44 / 2.42 / 0.30
+     - 1.35 / 1.45 / 0.19
+     - 0.27 / 0.25 / 0.03
+     - 0.24 / 0.00 / 0.01
+     - 0.31 / 0.20 / 0.19
    * - DMA alone
-     - 6.70
-     - 1.45
-     - 3.92
-     - 7.47
-     - 1.38
-     - 0.27
-     - 0.24
-     - 0.75
+     - 6.70 / 6.81 / 0.07
+     - 1.45 / 1.33 / 0.30
+     - 3.92 / 3.87 / 0.47
+     - 7.47 / 7.55 / 8.28
+     - 1.38 / 1.48 / 0.18
+     - 0.27 / 0.25 / 0.03
+     - 0.24 / 0.00 / 0.01
+     - 0.75 / 0.64 / 0.63
+   * - Idle, ticks of 10 us
+     - - / 6.70 / 0.09
+     - - / 1.32 / 0.30
+     - - / 3.87 / 0.48
+     - - / 2.42 / 0.30
+     - - / 1.44 / 0.19
+     - - / 0.24 / 0.03
+     - - / 0.00 / 0.01
+     - - / 0.20 / 0.19
 
 The lookups hold the source and fan-out lookups with their SRAMs and the row
-sequencer. The rest is the links to the quadrants, the port buffers, the
-reset synchronizers, decap and diodes.
+sequencer. At idle the top's largest shares are the register port (0.47 mW,
+its free-running cycle counter and synchronizers), the distributor and the DMA
+pass-through (0.30 mW each). The DMA pass-through draws more at full rate
+than in release 1.2 (8.05 against 7.48 mW), because its gates pass every
+``dma_clk`` edge while the bus carries data.
 
-.. list-table:: By unit, one quadrant (mean of the four), typical corner (mW)
+.. list-table:: By unit, one quadrant (mean of the four), typical corner (mW; power-1 / power-2 / power-3)
    :header-rows: 1
 
    * - Point
@@ -453,125 +562,167 @@ reset synchronizers, decap and diodes.
      - Egress
      - Barrier
      - Spares
+     - Rest
    * - Full rate
-     - 0.74
-     - 11.03
-     - 1.21
-     - 0.11
-     - 0.17
+     - 0.74 / 0.63 / 0.09
+     - 11.03 / 10.66 / 7.33
+     - 1.21 / 1.22 / 0.82
+     - 0.11 / 0.08 / 0.09
+     - 0.17 / 0.00 / 0.01
+     - 0.01 / 0.02 / 0.02
    * - Idle
-     - 0.75
-     - 4.65
-     - 0.59
-     - 0.11
-     - 0.17
+     - 0.75 / 0.63 / 0.02
+     - 4.65 / 4.31 / 0.00
+     - 0.59 / 0.59 / 0.01
+     - 0.11 / 0.08 / 0.09
+     - 0.17 / 0.00 / 0.01
+     - 0.00 / 0.01 / 0.01
    * - Sparse, low
-     - 0.73
-     - 4.62
-     - 0.59
-     - 0.11
-     - 0.17
+     - 0.73 / 0.61 / 0.02
+     - 4.62 / 4.28 / 0.01
+     - 0.59 / 0.59 / 0.02
+     - 0.11 / 0.08 / 0.09
+     - 0.17 / 0.00 / 0.01
+     - 0.01 / 0.01 / 0.01
    * - Sparse, high
-     - 0.73
-     - 4.63
-     - 0.59
-     - 0.11
-     - 0.17
+     - 0.73 / 0.61 / 0.02
+     - 4.63 / 4.29 / 0.06
+     - 0.59 / 0.59 / 0.02
+     - 0.11 / 0.08 / 0.09
+     - 0.17 / 0.00 / 0.01
+     - 0.01 / 0.01 / 0.01
    * - DMA alone
-     - 0.75
-     - 4.65
-     - 0.59
-     - 0.11
-     - 0.17
+     - 0.75 / 0.63 / 0.02
+     - 4.65 / 4.31 / 0.00
+     - 0.59 / 0.59 / 0.01
+     - 0.11 / 0.08 / 0.09
+     - 0.17 / 0.00 / 0.01
+     - 0.00 / 0.01 / 0.01
+   * - Idle, ticks of 10 us
+     - - / 0.63 / 0.02
+     - - / 4.29 / 0.02
+     - - / 0.59 / 0.01
+     - - / 0.08 / 0.09
+     - - / 0.00 / 0.01
+     - - / 0.01 / 0.01
 
-The slot store holds the pool banks and three quarters of the quadrant's
-registers.
+.. list-table:: The top's rest, typical corner (mW; power-3)
+   :header-rows: 1
+
+   * - Point
+     - Decap and diodes
+     - Links to the quadrants
+     - Other
+     - Ports
+     - Reset synchronizers
+   * - Full rate
+     - 0.026
+     - 0.151
+     - 0.000
+     - 0.602
+     - 0.032
+   * - Idle
+     - 0.009
+     - 0.149
+     - 0.000
+     - 0.002
+     - 0.031
+   * - Sparse, low
+     - 0.009
+     - 0.149
+     - 0.000
+     - 0.002
+     - 0.031
+   * - Sparse, high
+     - 0.009
+     - 0.149
+     - 0.000
+     - 0.002
+     - 0.031
+   * - DMA alone
+     - 0.009
+     - 0.149
+     - 0.000
+     - 0.436
+     - 0.032
+   * - Idle, ticks of 10 us
+     - 0.009
+     - 0.149
+     - 0.000
+     - 0.002
+     - 0.031
 
 Leakage
 ~~~~~~~
 
-Leakage moves by less than 1.3 uW for the whole block from point to point, with
-the values that the cells hold. The figures are those of the idle point.
+Leakage moves by less than 0.2 uW for the whole block from point to point.
+The figures are those of the idle point.
 
-.. list-table:: Leakage by cell class (uW)
+.. list-table:: Leakage at idle, the top (uW; power-1 / power-2 / power-3)
    :header-rows: 1
 
    * - Corner
-     - Scope
      - Logic
      - Spares
      - Decap
-     - SRAM
+     - SRAM macros
      - Total
-   * - Typical, 1.20 V, 25 C
-     - top
-     - 4.2
-     - 0.1
-     - 6.3
-     - 1.2
-     - 11.8
-   * - Typical
-     - quadrant
-     - 3.3
-     - 0.1
-     - 5.3
-     - 0.4
-     - 9.1
-   * - Typical
-     - block
-     - 17.6
-     - 0.4
-     - 27.6
-     - 2.8
-     - 48.4
-   * - Slow, 1.08 V, 125 C
-     - top
-     - 19.1
-     - 0.4
-     - 1.6
-     - 7.8
-     - 28.8
-   * - Slow
-     - quadrant
-     - 15.0
-     - 0.3
-     - 1.3
-     - 2.6
-     - 19.2
-   * - Slow
-     - block
-     - 79.3
-     - 1.4
-     - 6.9
-     - 18.3
-     - 105.9
-   * - Fast, 1.32 V, -40 C
-     - top
-     - 9.2
-     - 0.2
-     - 23.4
-     - 2.8
-     - 35.6
-   * - Fast
-     - quadrant
-     - 7.2
-     - 0.2
-     - 19.7
-     - 0.9
-     - 28.0
-   * - Fast
-     - block
-     - 37.9
-     - 0.9
-     - 102.4
-     - 6.6
-     - 147.7
+   * - typ
+     - 4.2 / 4.1 / 4.1
+     - 0.1 / 0.1 / 0.1
+     - 6.3 / 6.7 / 8.4
+     - 1.2 / 1.2 / 1.2
+     - 11.8 / 12.0 / 13.9
+   * - slow
+     - 19.1 / 18.3 / 18.8
+     - 0.4 / 0.4 / 0.4
+     - 1.6 / 1.7 / 2.1
+     - 7.8 / 7.8 / 7.8
+     - 28.8 / 28.2 / 29.1
+   * - fast
+     - 9.2 / 8.9 / 8.8
+     - 0.2 / 0.2 / 0.2
+     - 23.4 / 24.7 / 31.4
+     - 2.8 / 2.8 / 2.8
+     - 35.6 / 36.7 / 43.2
 
-The kit gives the decap cells a leakage that grows with the supply and falls
-with temperature, so the fast corner, not the hot one, leaks most, and there
-decap is two thirds of the leakage. The kit's SRAM Liberty at the fast corner
-is for -55 C, the coldest that it gives. Leakage is about 0.1% of the typical
-corner's idle power, and the fast corner's leakage 0.35% of it.
+.. list-table:: Leakage at idle, one quadrant (uW; power-1 / power-2 / power-3)
+   :header-rows: 1
+
+   * - Corner
+     - Logic
+     - Spares
+     - Decap
+     - SRAM macros
+     - Total
+   * - typ
+     - 3.3 / 3.3 / 3.3
+     - 0.1 / 0.1 / 0.1
+     - 5.3 / 7.2 / 7.8
+     - 0.4 / 0.4 / 0.4
+     - 9.1 / 11.0 / 11.5
+   * - slow
+     - 15.0 / 14.8 / 14.9
+     - 0.3 / 0.3 / 0.3
+     - 1.3 / 1.8 / 1.9
+     - 2.6 / 2.6 / 2.6
+     - 19.2 / 19.4 / 19.7
+   * - fast
+     - 7.2 / 7.1 / 7.0
+     - 0.2 / 0.2 / 0.2
+     - 19.7 / 26.7 / 28.8
+     - 0.9 / 0.9 / 0.9
+     - 28.0 / 34.9 / 37.0
+
+For the whole block, the top and four quadrants, release 1.3 leaks 59.9 uW at
+the typical corner, 107.8 uW at the slow corner and 191.1 uW at the fast
+corner, against 48.4, 105.9 and 147.7 uW in release 1.2. The growth is the
+decap's, which the layouts of release 1.3 placed more of. The kit gives the
+decap cells a leakage that grows with the supply and falls with temperature,
+so the fast corner, not the hot one, leaks most, and there decap is 147 uW,
+three quarters of the leakage. The kit's SRAM Liberty at the fast corner is
+for -55 C, the coldest that it gives. Leakage is 2.8% of the typical corner's
+idle power, and the fast corner's leakage 9% of it.
 
 Energy per tick and per entry
 -----------------------------
@@ -583,26 +734,58 @@ is at idle. E_tick is taken from idle at ticks of 1 ms and of 10 us, and
 E_entry from idle and the high sparse point, both on the power without the
 registers' clock pins.
 
-.. list-table:: Model, whole block, typical corner
+.. list-table:: Model, whole block, typical corner (power-1 / power-2 / power-3)
    :header-rows: 1
 
    * - Term
-     - Value
-   * - P_pins, registers' clock pins at idle
-     - 22.75 mW (21.98 to 22.75 mW over the four points)
-   * - P0, the rest with the clocks running, no tick, no entry
-     - 19.05 mW
-   * - E_tick, energy per tick
-     - 0.14 nJ
-   * - E_entry, energy per entry delivered
-     - 252 pJ
+     - Unit
+     - Release 1.2
+     - Direct base
+     - Release 1.3
+   * - Registers' clock pins at idle
+     - mW
+     - 22.745
+     - 21.888
+     - 0.287
+   * - P0
+     - mW
+     - 19.048
+     - 16.949
+     - 1.831
+   * - Energy per tick
+     - nJ
+     - 0.142
+     - 0.140
+     - 0.613
+   * - Energy per entry delivered
+     - pJ
+     - 252.100
+     - 251.286
+     - 199.745
+   * - Low sparse point, increment over idle, model
+     - uW
+     - 34.300
+     - 34.174
+     - 27.164
+   * - Low sparse point, increment over idle, simulated
+     - uW
+     - 27.300
+     - 27.229
+     - 21.506
+   * - Low sparse point, whole block, model
+     - mW
+     - 41.828
+     - 38.871
+     - 2.145
 
-At a 1 ms tick the ticks themselves cost 0.14 uW, and each 1,000 entries per
-tick add 0.25 mW. The full-rate point's 230 M entries per second would give
-58 mW by this figure, against the 44 mW that it draws over idle with the DMA
-bus's 5.5 mW in it, so the entries of a busy pipeline cost less each.
+At a 1 ms tick the ticks themselves cost 0.61 uW, and each 1,000 entries per
+tick add 0.20 mW. A tick costs four times as much as in release 1.2, and an entry a
+fifth less. The full-rate
+point's 230 M entries per second would give 46 mW by this figure, against the
+56 mW that it draws over idle with the DMA bus in it (8.4 mW over idle at the
+DMA point).
 
-.. list-table:: Check against the low sparse point's 1 ms window
+.. list-table:: Check against the low sparse point's 1 ms window (power-3)
    :header-rows: 1
 
    * - Figure
@@ -611,439 +794,768 @@ bus's 5.5 mW in it, so the entries of a busy pipeline cost less each.
      - Limit
      - Result
    * - Whole block
-     - 41.83 mW
-     - 41.47 mW
+     - 2.145 mW
+     - 2.144 mW
      - 1%
-     - pass (0.9%)
+     - pass (0.05%)
    * - Increase over idle without the clock pins
-     - 34.3 uW
-     - 27.3 uW
+     - 27.2 uW
+     - 21.5 uW
      - 20%
-     - fail (26%)
+     - listed miss (26%)
 
 The model's total holds. Its increase over idle misses the simulated one by
-26%, above the limit of 20%, so the check fails and stays a listed miss. The
-entries of the low point cost less each than those of the high point, and
-within one window of each the traffic's increase (27 and 322 uW) is small
-against the change of the registers' clock-pin power with the values that
-they hold (up to 0.8 mW).
+26%, as in releases 1.2 (27% in power-1) and the direct base, so the check
+stays a listed miss in ``make power``. The record gives its cause as the
+registers' clock-pin power, which the model takes as constant and which moves
+between windows by more than the low point's traffic draws.
 
 Clock gating
 ------------
 
-.. list-table:: Registers behind a clock gate
+.. list-table:: Register clock pins with a gate between them and the clock port (power-1 / power-2 / power-3)
    :header-rows: 1
 
    * - Level
-     - Unit
-     - Registers
-     - Behind a gate
-     - Share
+     - Release 1.2
+     - Direct base
+     - Release 1.3
    * - Top
-     - all (32 gates)
-     - 3,030
-     - 672
-     - 22.2%
-   * - Top
-     - ingress arbiter
-     - 830
-     - 672
-     - 81.0%
-   * - Top
-     - lookups
-     - 953
-     - 0
-     - 0%
-   * - Top
-     - register port
-     - 629
-     - 0
-     - 0%
-   * - Top
-     - DMA pass-through
-     - 352
-     - 0
-     - 0%
-   * - Top
-     - distributor
-     - 171
-     - 0
-     - 0%
-   * - Top
-     - tick barrier, reset synchronizers, spares
-     - 95
-     - 0
-     - 0%
+     - 672 of 3,030 (22.2%)
+     - 716 of 3,030 (23.6%)
+     - 2,978 of 3,037 (98.1%)
    * - Quadrant
-     - all (185 gates)
-     - 2,724
-     - 2,105
-     - 77.3%
-   * - Quadrant
-     - slot store
-     - 1,911
-     - 1,424
-     - 74.5%
-   * - Quadrant
-     - ingress
-     - 406
-     - 361
-     - 88.9%
-   * - Quadrant
-     - egress
-     - 356
-     - 320
-     - 89.9%
-   * - Quadrant
-     - barrier, spares
-     - 51
-     - 0
-     - 0%
+     - 2,105 of 2,724 (77.3%)
+     - 2,139 of 2,724 (78.5%)
+     - 2,727 of 2,729 (99.9%)
 
-.. list-table:: Share of cycles that a gate is open (mean over each group)
+The coverage bound is 95% at each level. The registers that stay ungated, 59
+at the top and 2 in the quadrant, are the reset and crossing synchronizers,
+the register port's cycle counter and the samplers of the quadrants'
+``pool_overflow`` and credits, the ingress arbiter's link valid flags, the DMA
+exit stages' load flags, the quadrant barrier's ``quad_ready`` and each level's
+``spare_clock_enable_reg``. Each has a listed reason (Plan chapter,
+Clock-gating structure section), and the analysis fails on an ungated register
+that no listed pattern matches or a pattern that matches none.
+
+The tables below give each gate group's share of the clock port's edges that
+its gates pass in each window, in percent, averaged over the group's gates and,
+in the quadrant, over the four copies (record power-3). The share of the
+window in which each gate's enable is high, and the share of the edges at each
+gate's own input, are in the record. A gate is modelled as a latch that is
+open while the clock is low.
+
+.. list-table:: Open share of the top's gate groups, typical corner (% of the clock's edges; power-3)
    :header-rows: 1
 
-   * - Gates
-     - Count
-     - Registers
-     - Full rate
-     - Idle
-     - Sparse, low
-     - Sparse, high
-   * - top, ingress arbiter entries
-     - 32
-     - 672
-     - 0.22%
-     - 0
-     - 0.00%
-     - 0.01%
-   * - egress entries
-     - 16
-     - 256
-     - 3.12%
-     - 0
-     - 0.00%
-     - 0.02%
-   * - egress data
-     - 4
-     - 64
-     - 12.50%
-     - 0
-     - 0.01%
-     - 0.07%
-   * - slot store recycle FIFOs
-     - 8
-     - 72
-     - 3.32%
-     - 0
-     - 0.00%
-     - 0.00%
-   * - slot store heads
-     - 64
-     - 576
-     - 0.78%
-     - 0
-     - 0.00%
-     - 0.00%
-   * - slot store tails
-     - 64
-     - 576
-     - 0.01%
-     - 0
-     - 0.00%
-     - 0.00%
-   * - slot store downlink FIFO
-     - 8
-     - 200
-     - 6.25%
-     - 0
-     - 0.00%
-     - 0.03%
-   * - ingress entries
-     - 16
-     - 272
-     - 0.10%
-     - 0
-     - 0.00%
-     - 0.00%
-   * - ingress pin registers
-     - 4
-     - 68
-     - 0.39%
-     - 0
-     - 0.00%
-     - 0.02%
-   * - ingress uplink
-     - 1
-     - 21
-     - 1.76%
-     - 0
-     - 0.01%
-     - 0.07%
-
-The quadrant's gates are those of ``u_quadrant_sw``. No gate opened in the
-idle window.
-
-The registers that no gate serves change in few cycles, so most of them could
-be gated. The table gives the mean share of cycles in which one of them
-changes, and how many change at all in the window.
-
-.. list-table:: Registers clocked in every cycle: share of cycles with a change
-   :header-rows: 1
-
-   * - Level
-     - Unit
-     - Registers
-     - Full rate
-     - Idle
-     - Sparse, high
-   * - Top
-     - lookups
-     - 953
-     - 8.3% (420 change)
-     - 0 (91 hold a new value once)
-     - 0.06% (440)
-   * - Top
-     - register port
-     - 629
-     - 0.33% (53)
-     - 0.32% (17)
-     - 0.32% (17)
-   * - Top
-     - DMA pass-through
-     - 352
-     - 43.5% (352)
-     - 0
-     - 0
-   * - Top
-     - distributor
-     - 171
-     - 22.0% (113)
-     - 0
-     - 0.16% (133)
-   * - Top
-     - ingress arbiter, not gated
-     - 158
-     - 0.76% (82)
-     - 0
-     - 0.03% (86)
-   * - Top
-     - tick barrier
-     - 45
-     - 0.10% (16)
-     - 0
-     - 0
-   * - Quadrant
-     - slot store, not gated
-     - 487
-     - 7.6% (292)
-     - 0
-     - 0.05% (324)
-   * - Quadrant
-     - ingress, not gated
-     - 45
-     - 0.50% (35)
-     - 0
-     - 0.03% (33)
-   * - Quadrant
-     - egress, not gated
-     - 36
-     - 9.7% (24)
-     - 0
-     - 0.05% (24)
-   * - Quadrant
-     - barrier
-     - 17
-     - 0.27% (15)
-     - 0.00%
-     - 0.00%
-
-At idle the register port's 17 changing registers are its cycle counter,
-which counts every cycle.
-
-Against the sign-off
---------------------
-
-The sign-off's power item counts the whole ``workload`` run, 146.8 us, of
-which the full-rate window is 26.7 us; the rest loads the tables and starts
-and ends the traffic. The same analysis over the whole run gives the
-sign-off's figure.
-
-.. list-table:: Whole workload run (mW)
-   :header-rows: 1
-
-   * - Figure
-     - This analysis
-     - Sign-off ``power``
-     - Difference
-   * - Fixed top with its quadrants
-     - 63.65
-     - 64.04
-     - -0.6%
-   * - Quadrant after the ECO
-     - 9.37
-     - 9.38
-     - -0.1%
-
-The full-rate window draws 85.87 mW, a third more than the whole run, because
-the pipeline is full in all of it. The item passes within the analysis's
-limit of 5%. The quadrant's sign-off figure comes from the quadrant's own run
-of the same workload, and here from the four copies in the fixed top's run.
-
-Recovery
---------
-
-This list is the plan of the next release, which changes nothing of release
-1.1. Each saving is an estimate for the whole block at the typical corner, from
-the measurements above, and stands at each point.
-
-.. list-table:: Estimated saving (uW)
-   :header-rows: 1
-   :widths: 30 10 10 10 10 10 20
-
-   * - Item
+   * - Group
      - Full rate
      - Idle
      - Sparse, low
      - Sparse, high
      - DMA alone
-     - Evidence
+   * - ``spare_clock_gate``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``u_dma_passthrough.u_eastbound_entry_gate``
+     - 100
+     - 0
+     - 0
+     - 0
+     - 100
+   * - ``u_dma_passthrough.u_eastbound_exit_gate``
+     - 100
+     - 0
+     - 0
+     - 0
+     - 100
+   * - ``u_dma_passthrough.u_westbound_entry_gate``
+     - 100
+     - 0
+     - 0
+     - 0
+     - 100
+   * - ``u_dma_passthrough.u_westbound_exit_gate``
+     - 100
+     - 0
+     - 0
+     - 0
+     - 100
+   * - ``u_entry_distributor.g_link[*].u_link_gate``
+     - 50.1
+     - 0.001
+     - 0.03
+     - 0.28
+     - 0.001
+   * - ``u_entry_distributor.u_count_gate``
+     - 100
+     - 0
+     - 0.06
+     - 0.56
+     - 0
+   * - ``u_entry_distributor.u_flow_gate``
+     - 100
+     - 0.004
+     - 0.12
+     - 1.1
+     - 0.004
+   * - ``u_entry_distributor.u_pulse_gate``
+     - 100
+     - 0.004
+     - 0.09
+     - 0.84
+     - 0.004
+   * - ``u_entry_distributor.u_unit_gate``
+     - 100
+     - 0.005
+     - 0.14
+     - 1.4
+     - 0.005
+   * - ``u_fanout_lookup.g_entry[*].u_entry_gate``
+     - 20.0
+     - 0.001
+     - 0.01
+     - 0.11
+     - 0.001
+   * - ``u_fanout_lookup.u_capture_0_gate``
+     - 100
+     - 0
+     - 0.06
+     - 0.56
+     - 0
+   * - ``u_fanout_lookup.u_capture_1_gate``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``u_fanout_lookup.u_check_gate``
+     - 100
+     - 0.004
+     - 0.09
+     - 0.84
+     - 0.004
+   * - ``u_fanout_lookup.u_decode_gate``
+     - 100
+     - 0.004
+     - 0.09
+     - 0.84
+     - 0.004
+   * - ``u_fanout_lookup.u_fifo_gate``
+     - 100
+     - 0.007
+     - 0.15
+     - 1.4
+     - 0.007
+   * - ``u_fanout_lookup.u_rdata_gate``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``u_fanout_lookup.u_read_gate``
+     - 100
+     - 0.004
+     - 0.09
+     - 0.84
+     - 0.004
+   * - ``u_fanout_lookup.u_table_0_gate``
+     - 100
+     - 0
+     - 0.06
+     - 0.56
+     - 0
+   * - ``u_fanout_lookup.u_table_1_gate``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``u_fanout_lookup.u_table_gate``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``u_fanout_lookup.u_unit_gate``
+     - 100
+     - 0.007
+     - 0.17
+     - 1.7
+     - 0.007
+   * - ``u_ingress_arbiter.g_link[*].g_entry[*].u_gate``
+     - 0.22
+     - below 0.001
+     - 0.001
+     - 0.009
+     - below 0.001
+   * - ``u_ingress_arbiter.g_pin[*].u_data_gate``
+     - 1.8
+     - 0.001
+     - 0.008
+     - 0.07
+     - 0.001
+   * - ``u_ingress_arbiter.u_item_gate``
+     - 7.0
+     - 0.003
+     - 0.03
+     - 0.28
+     - 0.003
+   * - ``u_ingress_arbiter.u_unit_gate``
+     - 100
+     - 0.005
+     - 0.09
+     - 0.84
+     - 0.005
+   * - ``u_register_port.g_counter[*].u_counter_gate``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``u_register_port.u_access_gate``
+     - 0.10
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``u_register_port.u_control_gate``
+     - 4.0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``u_register_port.u_fanout_gate``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``u_register_port.u_held_gate``
+     - 0.45
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``u_register_port.u_inject_gate``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``u_register_port.u_perf_gate``
+     - 0.03
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``u_register_port.u_port_gate``
+     - 2.4
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``u_register_port.u_rdata_gate``
+     - 0.45
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``u_register_port.u_read_gate``
+     - 0.10
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``u_register_port.u_request_gate``
+     - 0.10
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``u_register_port.u_restart_gate``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``u_register_port.u_sequence_gate``
+     - 2.4
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``u_register_port.u_source_gate``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``u_register_port.u_stage_gate``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``u_register_port.u_status_gate``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``u_row_sequencer.g_entry[*].u_entry_gate``
+     - 1.6
+     - 0
+     - 0.007
+     - 0.07
+     - 0
+   * - ``u_row_sequencer.u_current_gate``
+     - 100
+     - 0
+     - 0.06
+     - 0.56
+     - 0
+   * - ``u_row_sequencer.u_output_gate``
+     - 100
+     - 0.005
+     - 0.12
+     - 1.1
+     - 0.005
+   * - ``u_row_sequencer.u_queue_gate``
+     - 100
+     - 0.004
+     - 0.06
+     - 0.56
+     - 0.004
+   * - ``u_row_sequencer.u_unit_gate``
+     - 100
+     - 0.005
+     - 0.12
+     - 1.1
+     - 0.005
+   * - ``u_source_lookup.g_entry[*].u_entry_gate``
+     - 1.4
+     - 0.001
+     - 0.006
+     - 0.06
+     - 0.001
+   * - ``u_source_lookup.u_capture_0_gate``
+     - 3.1
+     - 0
+     - 0.01
+     - 0.14
+     - 0
+   * - ``u_source_lookup.u_capture_1_gate``
+     - 3.1
+     - 0
+     - 0.01
+     - 0.14
+     - 0
+   * - ``u_source_lookup.u_decode_gate``
+     - 13.3
+     - 0.004
+     - 0.06
+     - 0.56
+     - 0.004
+   * - ``u_source_lookup.u_fifo_gate``
+     - 19.9
+     - 0.007
+     - 0.09
+     - 0.84
+     - 0.007
+   * - ``u_source_lookup.u_range_gate``
+     - 13.3
+     - 0.004
+     - 0.06
+     - 0.56
+     - 0.004
+   * - ``u_source_lookup.u_rdata_gate``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``u_source_lookup.u_read_gate``
+     - 13.3
+     - 0.004
+     - 0.06
+     - 0.56
+     - 0.004
+   * - ``u_source_lookup.u_table_0_gate``
+     - 3.1
+     - 0
+     - 0.01
+     - 0.14
+     - 0
+   * - ``u_source_lookup.u_table_1_gate``
+     - 3.1
+     - 0
+     - 0.01
+     - 0.14
+     - 0
+   * - ``u_source_lookup.u_table_gate``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``u_source_lookup.u_unit_gate``
+     - 100
+     - 0.007
+     - 0.15
+     - 1.4
+     - 0.007
+   * - ``u_tick_barrier.u_count_gate``
+     - 0.20
+     - 0.001
+     - 0.001
+     - 0.001
+     - 0.001
+   * - ``u_tick_barrier.u_input_gate``
+     - 0.59
+     - 0.003
+     - 0.003
+     - 0.003
+     - 0.003
+   * - ``u_tick_barrier.u_pulse_gate``
+     - 0.39
+     - 0.002
+     - 0.002
+     - 0.002
+     - 0.002
+
+.. list-table:: Open share of the quadrant's gate groups, typical corner (% of the clock's edges; power-3)
+   :header-rows: 1
+
+   * - Group
+     - Full rate
+     - Idle
+     - Sparse, low
+     - Sparse, high
+     - DMA alone
+   * - ``spare_clock_gate``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``u_event_egress.g_core[*].g_entry[*].u_entry_gate``
+     - 3.1
+     - 0
+     - 0.002
+     - 0.02
+     - 0
+   * - ``u_event_egress.g_core[*].u_control_gate``
+     - 25.0
+     - 0
+     - 0.01
+     - 0.14
+     - 0
+   * - ``u_event_egress.g_core[*].u_data_gate``
+     - 12.5
+     - 0
+     - 0.007
+     - 0.07
+     - 0
+   * - ``u_event_egress.u_egress_gate``
+     - 50.6
+     - 0
+     - 0.04
+     - 0.36
+     - 0
+   * - ``u_quadrant_barrier.u_barrier_gate``
+     - 1.3
+     - 0.004
+     - 0.004
+     - 0.004
+     - 0.004
+   * - ``u_quadrant_barrier.u_done_gate``
+     - 0.68
+     - 0.002
+     - 0.002
+     - 0.002
+     - 0.002
+   * - ``u_quadrant_barrier.u_tick_gate``
+     - 0.20
+     - 0.001
+     - 0.001
+     - 0.001
+     - 0.001
+   * - ``u_slot_store.g_bank[*].u_bank.g_recycle[*].u_gate``
+     - 3.3
+     - 0
+     - 0.001
+     - 0.002
+     - 0
+   * - ``u_slot_store.g_bank[*].u_bank.u_capture_gate``
+     - 28.9
+     - 0
+     - 0.01
+     - 0.27
+     - 0
+   * - ``u_slot_store.g_bank[*].u_bank.u_free_head_gate``
+     - 15.6
+     - 0
+     - 0.01
+     - 0.27
+     - 0
+   * - ``u_slot_store.g_bank[*].u_bank.u_free_tail_gate``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``u_slot_store.g_bank[*].u_bank.u_fresh_gate``
+     - 7.8
+     - 0
+     - 0.01
+     - 0
+     - 0
+   * - ``u_slot_store.g_bank[*].u_bank.u_hold_gate``
+     - 25.0
+     - 0
+     - 0.01
+     - 0.14
+     - 0
+   * - ``u_slot_store.g_bank[*].u_bank.u_park_gate``
+     - 0
+     - 0
+     - 0.005
+     - 0.06
+     - 0
+   * - ``u_slot_store.g_bank[*].u_bank.u_prefetch_gate``
+     - 3.9
+     - 0
+     - 0
+     - 0.13
+     - 0
+   * - ``u_slot_store.g_bank[*].u_bank.u_recycle_pointer_gate``
+     - 14.7
+     - 0
+     - 0.007
+     - 0.010
+     - 0
+   * - ``u_slot_store.g_bank[*].u_bank.u_return_gate``
+     - 23.5
+     - 0
+     - 0.01
+     - 0.14
+     - 0
+   * - ``u_slot_store.g_bank[*].u_bank.u_sram_gate``
+     - 65.6
+     - 0
+     - 0.04
+     - 0.54
+     - 0
+   * - ``u_slot_store.g_bank[*].u_bank.u_walk_gate``
+     - 25.0
+     - 0
+     - 0.01
+     - 0.14
+     - 0
+   * - ``u_slot_store.g_bank_table[*].g_slot[*].u_head_gate``
+     - 0.78
+     - 0
+     - below 0.001
+     - 0.004
+     - 0
+   * - ``u_slot_store.g_bank_table[*].g_slot[*].u_tail_gate``
+     - 0.006
+     - 0
+     - below 0.001
+     - below 0.001
+     - 0
+   * - ``u_slot_store.g_bank_table[*].u_empty_gate``
+     - 25.1
+     - 0.001
+     - 0.01
+     - 0.14
+     - 0.001
+   * - ``u_slot_store.g_fifo[*].u_gate``
+     - 6.3
+     - below 0.001
+     - 0.004
+     - 0.03
+     - below 0.001
+   * - ``u_slot_store.u_down_data_gate``
+     - 50.1
+     - 0.001
+     - 0.03
+     - 0.28
+     - 0.001
+   * - ``u_slot_store.u_entry_gate``
+     - 50.1
+     - 0.001
+     - 0.03
+     - 0.28
+     - 0.001
+   * - ``u_slot_store.u_fifo_pointer_gate``
+     - 100
+     - 0.002
+     - 0.06
+     - 0.56
+     - 0.002
+   * - ``u_slot_store.u_store_gate``
+     - 100
+     - 0.006
+     - 0.19
+     - 2.5
+     - 0.006
+   * - ``u_slot_store.u_toggle_gate``
+     - 50.0
+     - 0
+     - 0.03
+     - 0.28
+     - 0
+   * - ``u_spike_ingress.g_core[*].g_entry[*].u_entry_gate``
+     - 0.10
+     - 0
+     - below 0.001
+     - 0.004
+     - 0
+   * - ``u_spike_ingress.g_core[*].u_control_gate``
+     - 0.73
+     - 0
+     - 0.003
+     - 0.03
+     - 0
+   * - ``u_spike_ingress.g_core[*].u_pin_gate``
+     - 0.39
+     - 0
+     - 0.002
+     - 0.02
+     - 0
+   * - ``u_spike_ingress.u_credit_gate``
+     - 3.5
+     - 0.002
+     - 0.02
+     - 0.14
+     - 0.002
+   * - ``u_spike_ingress.u_ingress_gate``
+     - 25.0
+     - 0.005
+     - 0.05
+     - 0.49
+     - 0.005
+   * - ``u_spike_ingress.u_up_gate``
+     - 1.8
+     - 0.001
+     - 0.008
+     - 0.07
+     - 0.001
+
+The DMA entry gates pass every ``dma_clk`` edge at the DMA point with their
+enable high for only half of the window, because the enable is made in the
+same cycle from the bus's compare. The spare flops' gate stays closed at every
+point, and ``u_fanout_lookup.u_capture_1_gate`` and the table and read-data
+gates open only while the tables load, which no window holds.
+
+Against the sign-off's power item
+---------------------------------
+
+The sign-off's power item counts the whole ``workload`` run, 146.8 us, of
+which the full-rate window is 26.7 us. The rest loads the tables and starts
+and ends the traffic. The sign-off figures are those of the working copy at
+commit dac6e30, on the same layouts as record power-3.
+
+.. list-table:: Against the sign-off's ``power_mw`` (mW; power-3 and the working copy at commit dac6e30)
+   :header-rows: 1
+
+   * - Figure
+     - This analysis
+     - Sign-off
+     - Difference
+   * - Whole workload run, quadrant
+     - 3.06
+     - 3.10
+     - -1.0%
+   * - Whole workload run, top with its quadrants
+     - 26.55
+     - 26.85
+     - -1.1%
+   * - Full-rate window, top with its quadrants
+     - 58.10
+     - 26.85 (whole run)
+     -
+
+The whole run agrees within the analysis's limit of 5%. The full-rate window
+draws more than twice the whole run's power, because the pipeline is full in
+all of it. The sign-off's top figure
+counts each quadrant at the power of the quadrant's own run, as its levels
+item reads it, and this analysis counts the four copies in the top's run.
+
+Recovered power
+---------------
+
+Release 1.2 listed the savings below as the plan of the next release, each an
+estimate for the whole block at the typical corner. The table gives what each
+item still left in each design, so the drop from release 1.2 is what was
+recovered. The direct base has no ECO, so the ECO's items are gone from it.
+
+.. list-table:: Saving left by item, whole block, typical corner (uW; power-1 / power-2 / power-3)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Full rate
+     - Idle
    * - Registers clocked in every cycle
-     - 22,950
-     - 27,880
-     - 27,530
-     - 27,100
-     - 27,880
-     - clock-pin power and tree share of the registers that no gate serves
+     - 22,952 / 22,314 / 116
+     - 27,875 / 27,156 / 183
    * - DMA pass-through's clock while the bus is quiet
-     - 0
-     - 2,430
-     - 2,430
-     - 2,430
-     - 0
-     - the unit's power at the points with a quiet bus
+     - 0 / 0 / 0
+     - 2,434 / 2,421 / 304
    * - Spare flops on the clock tree
-     - 980
-     - 980
-     - 980
-     - 980
-     - 980
-     - the 180 spare flops' power and their clock pins' load
+     - 982 / 8 / 48
+     - 975 / 0 / 27
    * - The ECO's AOI22 splits
-     - 450
-     - 1
-     - 2
-     - 5
-     - 1
-     - the same netlists with each split joined again
-   * - SRAM clocks while not selected
-     - 210
-     - 450
-     - 450
-     - 450
-     - 450
-     - each macro's idle cycle cost times its cycles without access
+     - 448 / none / none
+     - 1 / none / none
    * - The ECO's drive-2 flops
-     - 280
-     - 11
-     - 11
-     - 12
-     - 93
-     - the same netlists with every flop at drive 1
+     - 284 / none / none
+     - 11 / none / none
+   * - SRAM clocks while not selected
+     - 215 / 215 / 0
+     - 453 / 453 / 0
    * - Hold buffers beyond the margin
-     - 270
-     - 0
-     - 0
-     - 1
-     - 160
-     - hold report of release 1.1's layouts
+     - 269 / 388 / 206
+     - 0 / 0 / 0
    * - Cells sized above what timing needs
-     - 96
-     - 0
-     - 0
-     - 1
-     - 45
-     - the same netlists with the cells of 1 ns slack at drive 1
+     - 96 / 152 / 119
+     - 0 / 1 / 0
    * - Decap leakage
-     - 28
-     - 28
-     - 28
-     - 28
-     - 28
-     - decap leakage, typical corner; 6.9 uW slow, 102 uW fast
+     - 28 / 35 / 40
+     - 28 / 35 / 40
 
-Registers clocked in every cycle
-  Each register that no gate serves takes its clock-pin power and an equal
-  share of each tree buffer above it. A gate on each register word of four
-  bits or more that opens in the cycles in which the word's busiest bit
-  changes would save that power in the other cycles, less one gate's power
-  a word. The largest groups are the quadrant slot store's 487 ungated
-  registers (12.9 mW at idle for the four quadrants), the top's lookups (6.0
-  mW), the register port (3.6 mW), the distributor and the ingress
-  arbiter's 158 ungated registers (1.2 and 1.1 mW) and each quadrant's
-  ingress, egress and barrier (1.3, 1.1 and 0.4 mW for four). The tree
-  share assumes that a gate stops the buffers below it in proportion to the
-  registers that it serves, and the saving counts no enable logic.
+The clock gates recovered the first, second and SRAM items almost whole. The
+registers still clocked in every cycle are the 61 listed above, and the DMA
+pass-through still draws 0.30 mW on a quiet bus. The spare flops sit behind
+their own gate, which stays closed. Building on the updated
+kit directly removed the ECO's split AND-OR-invert cells and drive-2 flops.
 
-DMA pass-through's clock
-  The 352 registers of the pass-through take every ``dma_clk`` edge with a
-  quiet bus, 2.4 mW with their tree. A gate that opens while the bus carries
-  data would save it at every point but full rate and DMA alone.
-
-Spare flops
-  The 44 spare flops of the top and 34 of each quadrant sit on the ``clk``
-  tree with their data tied, so that a fix needs no new clock wiring. They
-  draw 980 uW at every point, 5.4 uW each. A gate on each spare group, or
-  spare flops on a tree branch of their own, would stop them until a fix
-  uses them.
-
-The ECO's AOI22 splits and drive-2 flops
-  The kit update replaced every ``sg13g2_a22oi_1`` by an AND2 and an AOI21
-  (1,715 at the top, 1,520 of 1,523 in each quadrant joined back here) and
-  every flop by ``sg13g2_sdfrbpq_2``. A layout made on the updated kit
-  directly would have neither. The kit bans ``sg13g2_sdfrbpq_1`` and
-  ``sg13g2_a22oi_1``, and such a layout would use other cells, so these
-  figures are those of the cells that the ECO added or enlarged, costed with
-  the kit's own Liberty of the banned cells. Both matter at full rate only.
-
-SRAM clocks while not selected
-  Each SRAM clock pin takes every edge, and a cycle without an access costs
-  what a cycle of the idle point costs. Gating each macro's clock with its
-  enable would save that in every cycle without an access.
-
-Hold buffers beyond the margin
-  The flow's hold report of the layouts that ship (the fixed top and the
-  quadrant after the ECO, fast corner, minimum RC) gives the top 1,664 hold
-  buffers serving 611 endpoints and the quadrant 523 serving 241. Where an
-  endpoint's hold slack exceeds the flow's margin of 0.1 ns, its buffers'
-  share of that excess could go, about 894 of the top's and 203 of each
-  quadrant's. Release 1.1's repair pads only ends that miss the margin, so
-  these are the pads of the global-route estimate that record hold-1 found
-  on release 1.0, which the route then overtook. The saving is their share
-  of the hold buffers' power.
-
-Cells sized above what timing needs
-  Of the 5,369 logic cells above drive 1 outside the clock network and the
-  hold buffers, 5,208 have at least 1 ns of setup slack at the slow corner.
-  The figure is the saving with these at drive 1, costed on the same
-  activity, with their timing not checked again.
-
-Decap leakage
-  The decap's leakage is the whole saving if it went. The decap fills about
-  ten times the capacitance that the clock network switches at an edge (the
-  Integration chapter), so any cut needs a noise analysis that this release
-  did not make.
+Three items were not recovered. The top's layout of release 1.3 has 2,782 hold
+buffers (21,103 um2, 6.71% of its cells outside the spares) and the quadrant
+550 (``make measure`` on the layouts of commit ``dac6e30``). The hold repair
+keeps its full margin on the routed wires, and ``make power`` finds about 1,022
+of the top's 1,023 repaired endpoints above the flow's margin of 0.1 ns. Cells
+sized above what timing needs draw about as much as before. Decap leakage
+grew with the decap that the layouts placed, and any cut needs a noise
+analysis that this release did not make.
 
 What was not checked
 --------------------
 
-- The tree share and the gate-per-word saving of the first item, and the
-  downsized cells' timing, are estimates; no changed layout was made.
-- Glitches count where the simulation makes them: the cell models have no
-  delay, so a net changes at most once a step, as in the sign-off's count.
-- The sparse points' register contents differ from idle's, and the registers'
-  clock-pin power with them (up to 0.8 mW), so the small traffic of a sparse
-  point is not seen in its total.
+- Only seed 1 of each point was run, and the netlist simulation has zero
+  delay, so glitches count only where the simulation makes them.
+- The gate groups' shares come from the power bench's windows and the
+  workload's full-rate window, with each gate cell modelled as a latch that is
+  open while the clock is low.
+- The savings left are estimates on the same activity. No changed layout was
+  made, and the downsized cells' timing was not checked again.
+- The figures of release 1.2 and the direct base are those of their records,
+  on their own layouts.
 - The low sparse point's model check of the increase over idle fails (26%
   against 20%), and stays in ``make power`` as a listed miss.
-- Only seed 1 of each point was run.
