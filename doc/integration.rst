@@ -261,6 +261,116 @@ The register port's crossings are bounded by one ``clk`` period of maximum
 delay, with clock latency ignored and hold cut. The request and done levels
 pass two-flop synchronizers, while the address and data stay stable.
 
+Clock insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock gates of release 1.3 lengthen the top's trees. The table gives the
+mean arrival from each clock port and the spread between the earliest and the
+latest arrival, from ``make measure`` on the layouts of commit ``dac6e30`` in
+the working copy, against release 1.2.2's (run signoff-7's build). The
+quadrant's figures are from its own port, and the top's quadrant clock pins
+are the four partitions' ``clk`` pins.
+
+.. list-table:: Clock insertion delay and skew (ns; release 1.2.2 / working copy at commit dac6e30)
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Clock
+     - Pins
+     - Insertion delay
+     - Skew
+   * - quadrant
+     - slow
+     - ``clk``
+     - registers
+     - 1.996 / 1.909
+     - 0.181 / 0.235
+   * - quadrant
+     - slow
+     - ``clk``
+     - SRAM clock pins
+     - 1.575 / 1.397
+     - 0.165 / 0.299
+   * - quadrant
+     - fast
+     - ``clk``
+     - registers
+     - 0.810 / 0.779
+     - 0.065 / 0.102
+   * - quadrant
+     - fast
+     - ``clk``
+     - SRAM clock pins
+     - 0.638 / 0.569
+     - 0.072 / 0.118
+   * - top
+     - slow
+     - ``clk``
+     - registers
+     - 3.330 / 3.605
+     - 0.343 / 0.375
+   * - top
+     - slow
+     - ``clk``
+     - SRAM clock pins
+     - 2.913 / 3.401
+     - 0.847 / 0.835
+   * - top
+     - slow
+     - ``clk``
+     - quadrant clock pins
+     - 1.162 / 1.490
+     - 0.087 / 0.043
+   * - top
+     - slow
+     - ``dma_clk``
+     - registers
+     - 1.553 / 2.142
+     - 0.044 / 0.071
+   * - top
+     - slow
+     - ``reg_clk``
+     - registers
+     - 0.565 / 0.836
+     - 0.026 / 0.053
+   * - top
+     - fast
+     - ``clk``
+     - registers
+     - 1.333 / 1.496
+     - 0.082 / 0.127
+   * - top
+     - fast
+     - ``clk``
+     - SRAM clock pins
+     - 1.149 / 1.370
+     - 0.299 / 0.292
+   * - top
+     - fast
+     - ``clk``
+     - quadrant clock pins
+     - 0.496 / 0.660
+     - 0.061 / 0.067
+   * - top
+     - fast
+     - ``dma_clk``
+     - registers
+     - 0.662 / 0.899
+     - 0.023 / 0.060
+   * - top
+     - fast
+     - ``reg_clk``
+     - registers
+     - 0.229 / 0.348
+     - 0.009 / 0.023
+
+The top's ``clk`` reaches its registers 0.28 ns later at the slow corner than
+in release 1.2.2 and its quadrants 0.33 ns later. Each delay of the port
+budgets counts from the mean arrival, so the chip's tree must deliver the
+later arrival. The whole block's ``clk`` arrival at a quadrant register is the
+partition pin's arrival plus the quadrant's own.
+
 Resets
 ------
 
@@ -320,87 +430,94 @@ supply pins.
 
 The static IR-drop limit of 3% of the supply per rail is split 1.5% to each
 level, quadrant and top, because the drops add (the Specification chapter,
-Floorplan section). Both levels' sign-off limits hold this 1.5%. The drops
-below come from the sign-off's ``ir`` item alone, run on each level's
-configuration before and after the ECO at commit ``cb280ee``. The quadrant is
-fed over all of its TopMetal1 pin shapes, and the top at the 112 feed points
-above.
+Floorplan section). Both levels' sign-off limits hold this 1.5%. The drops below come from the
+sign-off's ``ir`` item of each level, run with ``--record`` in the working copy
+at commit dac6e30 on the layouts of that commit. The quadrant is fed over its
+33 TopMetal1 pin shapes of each net, and the top at the 56 feed points of each
+net above.
 
-.. list-table:: Static IR drop, share of the supply (sign-off ``ir``, commit ``cb280ee``)
+.. list-table:: Static IR drop, share of the supply (sign-off ``ir``, working copy at commit dac6e30)
    :header-rows: 1
 
    * - Level
-     - Stage
      - ``VDD``
      - ``VSS``
+     - Limit
    * - quadrant
-     - before the ECO
-     - 0.015%
-     - 0.014%
-   * - quadrant
-     - after the ECO
-     - 0.0135%
-     - 0.0134%
+     - 0.0087% (0.104 mV)
+     - 0.0069% (0.083 mV)
+     - 1.5%
    * - top
-     - before the ECO
-     - 0.136%
-     - 0.1365%
-   * - top
-     - after the ECO
-     - 0.1425%
-     - 0.1423%
+     - 0.0833% (0.999 mV)
+     - 0.0722% (0.866 mV)
+     - 1.5%
 
 Power by operating point
 ------------------------
 
 The block's power at the operating points of the Plan chapter, measured on
-the netlists of the layouts that ship with their parasitics (Power chapter),
-is given below for the whole block at the typical corner (run ``power-1``). The clocks run at
-their periods at every point, and a tick lasts 1 ms except at full rate.
+the netlists of the layouts of commit ``dac6e30`` with their parasitics (Power
+chapter), is given below for the whole block at the typical corner (record
+power-3). The clocks run at their periods at every point, and a tick lasts
+1 ms except at full rate. The last column is release 1.2's block figure
+(record power-1).
 
-.. list-table::
+.. list-table:: Power by operating point, typical corner (power-3)
    :header-rows: 1
 
    * - Point
+     - Budget
      - Power
      - Of it, the four quadrants
+     - Release 1.2
    * - Idle (no spike, ticks advancing, DMA bus and register port quiet)
+     - 12 mW
+     - 2.12 mW
+     - 0.56 mW
      - 41.8 mW
-     - 25.1 mW
    * - Sparse, 32 entries per tick per quadrant
+     - 12 mW
+     - 2.14 mW
+     - 0.58 mW
      - 41.5 mW
-     - 24.9 mW
    * - Sparse, 320 entries per tick per quadrant
+     - 12 mW
+     - 2.43 mW
+     - 0.81 mW
      - 41.4 mW
-     - 25.0 mW
    * - DMA bus alone, random data in every ``dma_clk`` cycle
+     - 21 mW
+     - 10.53 mW
+     - 0.56 mW
      - 47.3 mW
-     - 25.1 mW
    * - Full rate (two entries per cycle, the sign-off's workload)
+     - 85.87 mW
+     - 58.10 mW
+     - 33.48 mW
      - 85.9 mW
-     - 53.1 mW
 
-A chip that runs the block at other rates can scale from idle with the
-figures below, at the typical corner. Within the idle figure, the registers'
-clock pins draw 22.0 to 22.8 mW depending on the values that the registers
-hold, which is more than sparse traffic adds.
+The chip's supply and thermal budgets should take the full-rate figure, and
+its always-on budget the idle one. A chip that runs the block at other rates
+can scale from idle with the figures below, at the typical corner.
 
-.. list-table::
+.. list-table:: Scaling figures, typical corner (power-3)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Idle power, 1 ms tick
-     - 41.8 mW
+     - 2.12 mW
+   * - Of it, the registers' clock pins
+     - 0.29 mW
    * - Energy per tick
-     - 0.14 nJ
+     - 0.61 nJ
    * - Energy per entry delivered
-     - 252 pJ
+     - 200 pJ
    * - DMA bus with random data in every cycle, over idle
-     - 5.5 mW
+     - 8.4 mW
 
-Leakage is 48 uW at the typical corner, 106 uW at the slow corner (125 C) and
-148 uW at the fast corner (-40 C), where the decap's leakage, 102 uW, is the
+Leakage is 60 uW at the typical corner, 108 uW at the slow corner (125 C) and
+191 uW at the fast corner (-40 C), where the decap's leakage, 147 uW, is the
 largest part. The always-on budget should take the fast corner's figure, not
 the hot one's.
 
@@ -509,9 +626,12 @@ fails on any name that is not found.
 ``build/handoff/manifest.txt`` lists every view with its stage, level, kind,
 corner or mode, path, size and SHA-256, the file or database it came from,
 and the commit of the checkout (``+modified`` where ``flow/``, ``kit/``,
-``constraints/`` or ``rtl/`` differ from it), 19 views in all. The run at
-commit ``cb280ee`` listed 38 views, 19 per stage, and that of release 1.1 (run
-``signoff-4``) 57, 19 for each of the three stages. ``make handoff-check``
+``constraints/`` or ``rtl/`` differ from it), 19 views in all. In the working
+copy at commit dac6e30 the manifest lists 19 views written at commit
+``328516f``, and ``make handoff-check`` passes on all 19. The top's views there
+are older than the top's layout of commit ``dac6e30``, whose GDS has another
+hash, so the release run writes them again. Release 1.1 (run signoff-4)
+listed 57 views, 19 for each of its three stages. ``make handoff-check``
 reads the manifest back and fails on a missing file, a size or hash that
 differs, or a view of the expected set that is not listed.
 
