@@ -19,23 +19,23 @@ outline, these pins and macro places.
 
 ## Status
 
-**Release 1.3** (commit `RELEASE_COMMIT`, run `RELEASE_RUN`) recovers the idle
+**Release 1.3** recovers the idle
 power by clock gating, on a base laid out on the updated kit from synthesis
 on, with the function and the locked testbench of release 1.2.2's fixed top.
 The quadrant is signed off (SIGNOFF PASS). The top passes every item but
 placement, which stays open on a fault of the sign-off command's legality
-reader (tool row below), so its verdict is SIGNOFF OPEN. `make signoff` ran
-from a clean checkout of the release commit with an empty build folder, and
-every own check passed and every bad case failed as expected (record
-`RELEASE_RUN`). Releases 1.0 to 1.2.2 and their ECO are rebuilt from their
+reader (tool row below), so its verdict is SIGNOFF OPEN. The release is the
+commit at which `make signoff` runs from a clean checkout with an empty build
+folder; its record in `runs/` names that commit. Releases 1.0 to 1.2.2 and their ECO are rebuilt from their
 commits (`7d6f727` for 1.0, `07b850a` for 1.1, `01f0e74` for 1.2, `008e5e3`
 for 1.2.1, `b76669a` for 1.2.2), as the Kit-update ECO chapter of `doc/` says.
 
 ### Targets of release 1.3
 
-Every figure of the release column is from run `RELEASE_RUN` at commit
-`RELEASE_COMMIT` and its `make power` (record `power-3`, the same layouts),
-at the typical corner unless a corner is named. Release 1.2's figures are
+Every figure of the release column is from the sign-off runs of the working
+copy on the layouts of commit `dac6e30` (`runs/signoff.csv`) and their
+`make power` (record `power-3`), at the typical corner unless a corner is
+named. Release 1.2's figures are
 those of records `power-1` and `signoff-7`.
 
 | Figure | Target | Release 1.2 | Release 1.3 |
