@@ -119,36 +119,75 @@ define expect_failure
 	grep -q "summary:   failed assertion $(3)" $(1)/sby.log
 endef
 
-mutant-proofs-bad:
-	$(call expect_failure,$(PROOFS_BUILD)/bad_chain_read,$(call prove,$(PROOFS_BUILD)/bad_chain_read,bank_miter.sby,pool_bank_copies.py,--mutant chain_read),bank_proof)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_contract,$(call prove,$(PROOFS_BUILD)/bad_contract,bank_contract.sby,pool_bank_copies.py,--break-barrier),quadrant_proof)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_take_prefetch,$(call prove,$(PROOFS_BUILD)/bad_take_prefetch,bank_miter_deep.sby,pool_bank_copies.py,--mutant take_prefetch_recycle --fresh-used 511),bank_proof)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_pop_after_pop,$(call prove,$(PROOFS_BUILD)/bad_pop_after_pop,bank_miter_deep.sby,pool_bank_copies.py,--mutant pop_unguarded --fresh-used 511),bank_proof)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_pop_with_push,$(call prove,$(PROOFS_BUILD)/bad_pop_with_push,bank_miter_deep.sby,pool_bank_copies.py,--mutant pop_with_return --fresh-used 511),bank_proof)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_walk_last,$(call prove,$(PROOFS_BUILD)/bad_walk_last,bank_miter.sby,pool_bank_copies.py,--mutant walk_last_every_cycle),bank_proof)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_tick_count_carry,$(call prove,$(PROOFS_BUILD)/bad_tick_count_carry,tick_count.sby,rtl_copies.py,--edit tick_count_carry tick_barrier),tick_count_proof.* at tick_count_proof.sv)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_tick_count_bit_24,$(call prove,$(PROOFS_BUILD)/bad_tick_count_bit_24,tick_count.sby,rtl_copies.py,--edit tick_count_bit_24 tick_barrier),tick_count_proof.* at tick_count_proof.sv)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_table_0,$(call prove,$(PROOFS_BUILD)/bad_table_0,fanout_table.sby,fanout_copies.py,--mutant table_0_no_read),fanout_table_miter)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_table_1,$(call prove,$(PROOFS_BUILD)/bad_table_1,fanout_table.sby,fanout_copies.py,--mutant table_1_no_read),fanout_table_miter)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_gate_tail_1_31,$(call prove,$(PROOFS_BUILD)/bad_gate_tail_1_31,gate_bad.sby,slot_store_copies.py,--gate tail_1_31 --open),gate_proof.* at slot_store.sv)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_gate_tail_0_8,$(call prove,$(PROOFS_BUILD)/bad_gate_tail_0_8,gate_bad.sby,slot_store_copies.py,--gate tail_0_8 --open),gate_proof.* at slot_store.sv)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_gate_fifo_6,$(call prove,$(PROOFS_BUILD)/bad_gate_fifo_6,gate_bad.sby,slot_store_copies.py,--gate fifo_6 --open),gate_proof.* at slot_store.sv)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_return_word,$(call prove,$(PROOFS_BUILD)/bad_return_word,bank_miter_deep.sby,pool_bank_copies.py,--mutant return_word_read --fresh-used 511),bank_proof)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_never_read,$(call prove,$(PROOFS_BUILD)/bad_never_read,bank_miter_deep.sby,pool_bank_copies.py,--mutant never_read),bank_proof)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_pop_read_1,$(call prove,$(PROOFS_BUILD)/bad_pop_read_1,bank_miter_deep.sby,pool_bank_copies.py,--mutant pop_read_1_stuck --fresh-used 511),bank_proof)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_free_head,$(call prove,$(PROOFS_BUILD)/bad_free_head,bank_miter_watched_bad.sby,pool_bank_copies.py,--mutant free_head_stale --fresh-used 511),bank_proof.*u_bank.address at pool_bank_miter.sv)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_source_decode,$(call prove,$(PROOFS_BUILD)/bad_source_decode,source_decode_bad.sby,source_copies.py,--mutant decode_no_correction),source_decode_miter)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_fanout_decode,$(call prove,$(PROOFS_BUILD)/bad_fanout_decode,fanout_table_bad.sby,fanout_copies.py,--mutant decode_no_correction),fanout_table_miter)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_gate_ingress,$(call prove,$(PROOFS_BUILD)/bad_gate_ingress,ingress_gate_bad.sby,ingress_copies.py,--gate link_1_0 --open),ingress_gate_proof.* at ingress_arbiter.sv)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_distributor_parity,$(call prove,$(PROOFS_BUILD)/bad_distributor_parity,distributor_parity_bad.sby,tick_parity_copies.py,--mutant parity_in_entries),distributor_parity_miter)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_marker_parity,$(call prove,$(PROOFS_BUILD)/bad_marker_parity,marker_parity_bad.sby,tick_parity_copies.py,--mutant marker_hit_parity),marker_parity_proof)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_table_port_index,$(call prove,$(PROOFS_BUILD)/bad_table_port_index,table_port.sby,rtl_copies.py,--edit fanout_index_every_cycle $(PROOF_PORT_MODULES)),table_port_proof.fanout_held at)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_table_port_request,$(call prove,$(PROOFS_BUILD)/bad_table_port_request,table_port.sby,rtl_copies.py,--edit fanout_req_held $(PROOF_PORT_MODULES)),table_port_proof.fanout_gap at)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_credits_down,$(call prove,$(PROOFS_BUILD)/bad_credits_down,credit_bad.sby,rtl_copies.py,--edit distributor_marker_free $(PROOF_CREDIT_MODULES)),credit_proof.*down_sent at)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_credits_up,$(call prove,$(PROOFS_BUILD)/bad_credits_up,credit_bad.sby,rtl_copies.py,--edit ingress_marker_free $(PROOF_CREDIT_MODULES)),credit_proof.up_sent at)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_port_write,$(call prove,$(PROOFS_BUILD)/bad_port_write,port_write.sby,port_copies.py,--mutant fanout_write_output),port_write_miter.fanout_write_agrees at)
-	$(call expect_failure,$(PROOFS_BUILD)/bad_port_request,$(call prove,$(PROOFS_BUILD)/bad_port_request,port_request.sby,port_copies.py,--mutant fanout_req_held),port_request_miter.table_active_agrees at)
+PROOF_BAD_CASES = chain_read contract take_prefetch pop_after_pop pop_with_push walk_last \
+	tick_count_carry tick_count_bit_24 table_0 table_1 gate_tail_1_31 gate_tail_0_8 \
+	gate_fifo_6 return_word never_read pop_read_1 free_head source_decode \
+	fanout_decode gate_ingress distributor_parity marker_parity table_port_index table_port_request \
+	credits_down credits_up port_write port_request
+
+PROOF_BAD_chain_read = bank_miter.sby pool_bank_copies.py --mutant chain_read
+PROOF_BAD_MATCH_chain_read = bank_proof
+PROOF_BAD_contract = bank_contract.sby pool_bank_copies.py --break-barrier
+PROOF_BAD_MATCH_contract = quadrant_proof
+PROOF_BAD_take_prefetch = bank_miter_deep.sby pool_bank_copies.py --mutant take_prefetch_recycle --fresh-used 511
+PROOF_BAD_MATCH_take_prefetch = bank_proof
+PROOF_BAD_pop_after_pop = bank_miter_deep.sby pool_bank_copies.py --mutant pop_unguarded --fresh-used 511
+PROOF_BAD_MATCH_pop_after_pop = bank_proof
+PROOF_BAD_pop_with_push = bank_miter_deep.sby pool_bank_copies.py --mutant pop_with_return --fresh-used 511
+PROOF_BAD_MATCH_pop_with_push = bank_proof
+PROOF_BAD_walk_last = bank_miter.sby pool_bank_copies.py --mutant walk_last_every_cycle
+PROOF_BAD_MATCH_walk_last = bank_proof
+PROOF_BAD_tick_count_carry = tick_count.sby rtl_copies.py --edit tick_count_carry tick_barrier
+PROOF_BAD_MATCH_tick_count_carry = tick_count_proof.* at tick_count_proof.sv
+PROOF_BAD_tick_count_bit_24 = tick_count.sby rtl_copies.py --edit tick_count_bit_24 tick_barrier
+PROOF_BAD_MATCH_tick_count_bit_24 = tick_count_proof.* at tick_count_proof.sv
+PROOF_BAD_table_0 = fanout_table.sby fanout_copies.py --mutant table_0_no_read
+PROOF_BAD_MATCH_table_0 = fanout_table_miter
+PROOF_BAD_table_1 = fanout_table.sby fanout_copies.py --mutant table_1_no_read
+PROOF_BAD_MATCH_table_1 = fanout_table_miter
+PROOF_BAD_gate_tail_1_31 = gate_bad.sby slot_store_copies.py --gate tail_1_31 --open
+PROOF_BAD_MATCH_gate_tail_1_31 = gate_proof.* at slot_store.sv
+PROOF_BAD_gate_tail_0_8 = gate_bad.sby slot_store_copies.py --gate tail_0_8 --open
+PROOF_BAD_MATCH_gate_tail_0_8 = gate_proof.* at slot_store.sv
+PROOF_BAD_gate_fifo_6 = gate_bad.sby slot_store_copies.py --gate fifo_6 --open
+PROOF_BAD_MATCH_gate_fifo_6 = gate_proof.* at slot_store.sv
+PROOF_BAD_return_word = bank_miter_deep.sby pool_bank_copies.py --mutant return_word_read --fresh-used 511
+PROOF_BAD_MATCH_return_word = bank_proof
+PROOF_BAD_never_read = bank_miter_deep.sby pool_bank_copies.py --mutant never_read
+PROOF_BAD_MATCH_never_read = bank_proof
+PROOF_BAD_pop_read_1 = bank_miter_deep.sby pool_bank_copies.py --mutant pop_read_1_stuck --fresh-used 511
+PROOF_BAD_MATCH_pop_read_1 = bank_proof
+PROOF_BAD_free_head = bank_miter_watched_bad.sby pool_bank_copies.py --mutant free_head_stale --fresh-used 511
+PROOF_BAD_MATCH_free_head = bank_proof.*u_bank.address at pool_bank_miter.sv
+PROOF_BAD_source_decode = source_decode_bad.sby source_copies.py --mutant decode_no_correction
+PROOF_BAD_MATCH_source_decode = source_decode_miter
+PROOF_BAD_fanout_decode = fanout_table_bad.sby fanout_copies.py --mutant decode_no_correction
+PROOF_BAD_MATCH_fanout_decode = fanout_table_miter
+PROOF_BAD_gate_ingress = ingress_gate_bad.sby ingress_copies.py --gate link_1_0 --open
+PROOF_BAD_MATCH_gate_ingress = ingress_gate_proof.* at ingress_arbiter.sv
+PROOF_BAD_distributor_parity = distributor_parity_bad.sby tick_parity_copies.py --mutant parity_in_entries
+PROOF_BAD_MATCH_distributor_parity = distributor_parity_miter
+PROOF_BAD_marker_parity = marker_parity_bad.sby tick_parity_copies.py --mutant marker_hit_parity
+PROOF_BAD_MATCH_marker_parity = marker_parity_proof
+PROOF_BAD_table_port_index = table_port.sby rtl_copies.py --edit fanout_index_every_cycle $(PROOF_PORT_MODULES)
+PROOF_BAD_MATCH_table_port_index = table_port_proof.fanout_held at
+PROOF_BAD_table_port_request = table_port.sby rtl_copies.py --edit fanout_req_held $(PROOF_PORT_MODULES)
+PROOF_BAD_MATCH_table_port_request = table_port_proof.fanout_gap at
+PROOF_BAD_credits_down = credit_bad.sby rtl_copies.py --edit distributor_marker_free $(PROOF_CREDIT_MODULES)
+PROOF_BAD_MATCH_credits_down = credit_proof.*down_sent at
+PROOF_BAD_credits_up = credit_bad.sby rtl_copies.py --edit ingress_marker_free $(PROOF_CREDIT_MODULES)
+PROOF_BAD_MATCH_credits_up = credit_proof.up_sent at
+PROOF_BAD_port_write = port_write.sby port_copies.py --mutant fanout_write_output
+PROOF_BAD_MATCH_port_write = port_write_miter.fanout_write_agrees at
+PROOF_BAD_port_request = port_request.sby port_copies.py --mutant fanout_req_held
+PROOF_BAD_MATCH_port_request = port_request_miter.table_active_agrees at
+
+.PHONY: $(addprefix mutant-proof-bad-,$(PROOF_BAD_CASES))
+mutant-proofs-bad: $(addprefix mutant-proof-bad-,$(PROOF_BAD_CASES))
 	@echo "every proof fails on its broken copy as expected"
+
+$(addprefix mutant-proof-bad-,$(PROOF_BAD_CASES)): mutant-proof-bad-%:
+	$(call expect_failure,$(PROOFS_BUILD)/bad_$*,$(call prove,$(PROOFS_BUILD)/bad_$*,$(word 1,$(PROOF_BAD_$*)),$(word 2,$(PROOF_BAD_$*)),$(wordlist 3,99,$(PROOF_BAD_$*))),$(PROOF_BAD_MATCH_$*))
 
 # a bank-level trace of a mutant that changes an output, for a port test
 PROOF_FRESH_USED ?= 511

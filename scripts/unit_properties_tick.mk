@@ -26,14 +26,16 @@ unit-property-quadrant_barrier:
 	$(call prove,$(UNIT_BUILD)/quadrant_barrier,quadrant_barrier.sby,rtl_copies.py,$(BARRIER_MODULES))
 
 # each bad case carries a survivor's edit and passes only when the proof
-# fails on the assertion of the rule that the edit breaks
+# fails on the assertion of the rule that the edit breaks; the merge's cases
+# search with every assertion kept after its first failure, because old_left
+# inverted breaks the old-parity rule in the same cycle as its own
 INGRESS_LABEL_ingress_old_left_inverted = marker_with_spike
 INGRESS_LABEL_ingress_old_first_stuck = old_first
 INGRESS_LABEL_ingress_pin_old_stuck = marker_prompt
 INGRESS_LABEL_ingress_pin_old_stuck_core_0 = marker_prompt
 
 $(addprefix unit-property-bad-,$(INGRESS_EDITS)): unit-property-bad-%:
-	$(call expect_failure,$(UNIT_BUILD)/bad_$*,$(call prove,$(UNIT_BUILD)/bad_$*,spike_ingress.sby,rtl_copies.py,--edit $* $(INGRESS_MODULES)),spike_ingress_property.$(INGRESS_LABEL_$*) at)
+	$(call expect_failure,$(UNIT_BUILD)/bad_$*,$(call prove,$(UNIT_BUILD)/bad_$*,spike_ingress_bad.sby,rtl_copies.py,--edit $* $(INGRESS_MODULES)),spike_ingress_property.$(INGRESS_LABEL_$*) at)
 
 unit-property-bad-row_flush_stuck:
 	$(call expect_failure,$(UNIT_BUILD)/bad_row_flush_stuck,$(call prove,$(UNIT_BUILD)/bad_row_flush_stuck,row_sequencer.sby,rtl_copies.py,--edit row_flush_stuck row_sequencer),row_sequencer_property.item_not_empty at)

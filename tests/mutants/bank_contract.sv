@@ -26,7 +26,9 @@ module pool_bank (
   input  logic [8:0]  write_next,
   input  logic [1:0]  write_core,
   input  logic [15:0] write_event,
-  output logic [8:0]  write_word
+  output logic [8:0]  write_word,
+
+  output logic        idle
 );
 
   // see pool_bank_miter.sv
@@ -73,6 +75,7 @@ module pool_bank (
     .write_core(write_core),
     .write_event(write_event),
     .write_word(write_word),
+    .idle(idle),
     .proof_read_data(read_data),
     .proof_enable(sram_enable),
     .proof_write(sram_write),

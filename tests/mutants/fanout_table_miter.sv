@@ -183,6 +183,7 @@ module fanout_table_miter
     if (first) begin
       assume (!rst_n);
       assume (u_design.capture_0 == u_mutant.capture_0 && u_design.capture_1 == u_mutant.capture_1);
+      assume (u_design.capture_0_load == u_mutant.capture_0_load && u_design.capture_1_load == u_mutant.capture_1_load);
       assume (u_design.read_data_0 == u_mutant.read_data_0 && u_design.read_data_1 == u_mutant.read_data_1);
       assume (u_design.check_word == u_mutant.check_word && u_design.table_rdata == u_mutant.table_rdata);
       assume (u_design.storage == u_mutant.storage);
@@ -233,6 +234,11 @@ module fanout_table_miter
     if (!first) begin
       assert ({u_mutant.table_active, u_mutant.table_capture, u_mutant.table_return}
               == {u_design.table_active, u_design.table_capture, u_design.table_return});
+      assert ({u_mutant.capture_0_load, u_mutant.capture_1_load} == {u_design.capture_0_load, u_design.capture_1_load});
+      // a stage's flags are reloaded as it empties, so none is left set
+      assert (!u_design.read_issued || u_design.read_valid);
+      assert (!u_design.decode_issued || u_design.decode_valid);
+      assert (!u_design.check_good || u_design.check_valid);
       assert ({u_mutant.read_valid, u_mutant.read_issued, u_mutant.read_parity, u_mutant.read_bank, u_mutant.read_markers}
               == {u_design.read_valid, u_design.read_issued, u_design.read_parity, u_design.read_bank, u_design.read_markers});
       assert ({u_mutant.decode_valid, u_mutant.decode_issued, u_mutant.decode_parity, u_mutant.decode_bank, u_mutant.decode_markers}

@@ -96,4 +96,20 @@ module gate_proof
     end
   end
 
+  // Lemmas: the store branch closes only on an empty store with both banks
+  // idle, and stays closed over a high clock, so that every leaf gate that
+  // opens finds its branch open.
+  logic store_quiet;
+
+  assign store_quiet = !u_slot_store.down_valid_q && !u_slot_store.down_credit
+                       && u_slot_store.fifo_count == '0 && !u_slot_store.entry_valid
+                       && !u_slot_store.push_valid && &u_slot_store.bank_idle;
+
+  always_comb begin
+    if (u_slot_store.proof_reset_seen) begin
+      assert (u_slot_store.store_busy || store_quiet);
+      assert (!clk || u_slot_store.store_clk || store_quiet);
+    end
+  end
+
 endmodule

@@ -2,6 +2,7 @@
 """Copies of the top's ingress arbiter for the clock-gate proof: one FIFO entry's register is kept twice, once behind the gate with the mutant's inverted clock, which the logic reads, and once behind the design's gate, which the proof compares at every read."""
 import argparse
 import pathlib
+import re
 import sys
 
 MODULES = ["router_pkg"]
@@ -11,19 +12,11 @@ GATES = {
     "link_1_0": ("spike_router_fix 8 of --seed 17", 1, 0),
 }
 
-ENTRY = """      clock_gate u_gate (
-        .clk(clk),
-        .enable(link_valid[q] && write_pointer[q] == POINTER_BITS'(entry)),
-        .scan_en(scan_en),
-        .gated_clk(entry_clock)
-      );
-
-      logic [UP_WIDTH-1:0] value;
-
-      always_ff @(posedge entry_clock) begin
-        value <= link_data[q];
-      end
-"""
+# an entry's gate, whatever its clock and enable, and its register
+ENTRY = re.compile(r"( *)clock_gate u_gate \(\n\s*\.clk\((?P<clock>\w+)\),\n\s*\.enable\((?P<enable>[^\n]*)\),\n"
+                   r"\s*\.scan_en\(scan_en\),\n\s*\.gated_clk\(entry_clock\)\n\s*\);\n\n"
+                   r"\s*logic \[UP_WIDTH-1:0\] value;\n\n"
+                   r"\s*always_ff @\(posedge entry_clock\) begin\n\s*value <= link_data\[q\];\n\s*end\n")
 
 ENTRY_PROOF = """      logic [UP_WIDTH-1:0] value;
 
@@ -32,15 +25,15 @@ ENTRY_PROOF = """      logic [UP_WIDTH-1:0] value;
         logic [UP_WIDTH-1:0] design_value;
 
         clock_gate_inverted u_gate (
-          .clk(clk),
-          .enable({enable}),
+          .clk({clock}),
+          .enable({mutant_enable}),
           .scan_en(scan_en),
           .gated_clk(entry_clock)
         );
 
         clock_gate u_design_gate (
-          .clk(clk),
-          .enable(link_valid[q] && write_pointer[q] == POINTER_BITS'(entry)),
+          .clk({clock}),
+          .enable({enable}),
           .scan_en(scan_en),
           .gated_clk(design_clock)
         );
@@ -80,8 +73,8 @@ ENTRY_PROOF = """      logic [UP_WIDTH-1:0] value;
         end
       end else begin : g_plain
         clock_gate u_gate (
-          .clk(clk),
-          .enable(link_valid[q] && write_pointer[q] == POINTER_BITS'(entry)),
+          .clk({clock}),
+          .enable({enable}),
           .scan_en(scan_en),
           .gated_clk(entry_clock)
         );
@@ -109,6 +102,11 @@ POINTERS = "  localparam int FILL_BITS = $clog2(UP_CREDITS + 1);\n"
 
 
 def edit(text, old, new, where):
+    if isinstance(old, re.Pattern):
+        found = len(old.findall(text))
+        if found != 1:
+            sys.exit(f"ingress_copies: expected one match of '{old.pattern[:60]}' in {where}, found {found}")
+        return old.sub(lambda match: new, text)
     if text.count(old) != 1:
         sys.exit(f"ingress_copies: expected one '{old.strip()[:60]}' in {where}, found {text.count(old)}")
     return text.replace(old, new)
@@ -135,9 +133,14 @@ def main():
     (out / "clock_gate_inverted.sv").write_text(edit(gate, ".CLK(clk),", ".CLK(~clk),", "clock_gate.sv"))
 
     what, link, entry = GATES[args.gate]
-    enable = "1'b1" if args.open else "link_valid[q] && write_pointer[q] == POINTER_BITS'(entry)"
     text = (rtl / "ingress_arbiter.sv").read_text()
-    text = edit(text, ENTRY, ENTRY_PROOF.format(link=link, entry=entry, enable=enable), "ingress_arbiter.sv")
+    gate = ENTRY.search(text)
+    if not gate:
+        sys.exit("ingress_copies: no entry gate in ingress_arbiter.sv")
+    enable = gate.group("enable")
+    proof = ENTRY_PROOF.format(link=link, entry=entry, clock=gate.group("clock"), enable=enable,
+                               mutant_enable="1'b1" if args.open else enable)
+    text = edit(text, ENTRY, proof, "ingress_arbiter.sv")
     text = edit(text, POINTERS, POINTERS + RESET_SEEN, "ingress_arbiter.sv")
     (out / "ingress_arbiter.sv").write_text(text)
     print(f"{args.gate}{' held open' if args.open else ''}: {what}")

@@ -186,6 +186,11 @@ module marker_parity_proof
   // item or an entry without an entry valid, and in the parity bit of the
   // word behind it; every other register and latch agrees.
 `ifndef PORTS_ONLY
+  // The formal flow turns each gate's latch and AND into a flop that samples
+  // the enable at the rising edge, apart from the latch that open_q names, so
+  // the gated clocks themselves are compared.
+  `define SAME_GATE(GATE) assert (u_design.GATE.gated_clk == u_mutant.GATE.gated_clk);
+
   for (genvar b = 0; b < 2; b++) begin : g_bank_lemma
     always_comb begin
       if (!first) begin
@@ -223,11 +228,27 @@ module marker_parity_proof
       end
     end
 
+    always_comb begin
+      if (!first) begin
+        `SAME_GATE(g_bank[b].u_bank.u_sram_gate)
+        `SAME_GATE(g_bank[b].u_bank.u_capture_gate)
+        `SAME_GATE(g_bank[b].u_bank.u_walk_gate)
+        `SAME_GATE(g_bank[b].u_bank.u_hold_gate)
+        `SAME_GATE(g_bank[b].u_bank.u_park_gate)
+        `SAME_GATE(g_bank[b].u_bank.u_fresh_gate)
+        `SAME_GATE(g_bank[b].u_bank.u_free_head_gate)
+        `SAME_GATE(g_bank[b].u_bank.u_free_tail_gate)
+        `SAME_GATE(g_bank[b].u_bank.u_prefetch_gate)
+        `SAME_GATE(g_bank[b].u_bank.u_return_gate)
+        `SAME_GATE(g_bank[b].u_bank.u_recycle_pointer_gate)
+        `SAME_GATE(g_bank_table[b].u_empty_gate)
+      end
+    end
+
     for (genvar i = 0; i < 4; i++) begin : g_recycle
       always_comb begin
         if (!first) begin
-          assert (u_design.g_bank[b].u_bank.g_recycle[i].u_gate.u_cell.open_q
-                  == u_mutant.g_bank[b].u_bank.g_recycle[i].u_gate.u_cell.open_q);
+          `SAME_GATE(g_bank[b].u_bank.g_recycle[i].u_gate)
         end
       end
     end
@@ -237,10 +258,8 @@ module marker_parity_proof
         if (!first) begin
           assert (u_design.g_bank_table[b].g_slot[s].head_q == u_mutant.g_bank_table[b].g_slot[s].head_q);
           assert (u_design.g_bank_table[b].g_slot[s].tail_q == u_mutant.g_bank_table[b].g_slot[s].tail_q);
-          assert (u_design.g_bank_table[b].g_slot[s].u_head_gate.u_cell.open_q
-                  == u_mutant.g_bank_table[b].g_slot[s].u_head_gate.u_cell.open_q);
-          assert (u_design.g_bank_table[b].g_slot[s].u_tail_gate.u_cell.open_q
-                  == u_mutant.g_bank_table[b].g_slot[s].u_tail_gate.u_cell.open_q);
+          `SAME_GATE(g_bank_table[b].g_slot[s].u_head_gate)
+          `SAME_GATE(g_bank_table[b].g_slot[s].u_tail_gate)
         end
       end
     end
@@ -255,13 +274,19 @@ module marker_parity_proof
         assert (u_design.g_fifo[i].item_q[17:0] == u_mutant.g_fifo[i].item_q[17:0]);
         assert (!u_design.g_fifo[i].item_q[ITEM_BITS-2]
                 || u_design.g_fifo[i].item_q[18 +: SLOT_BITS] == u_mutant.g_fifo[i].item_q[18 +: SLOT_BITS]);
-        assert (u_design.g_fifo[i].u_gate.u_cell.open_q == u_mutant.g_fifo[i].u_gate.u_cell.open_q);
+        `SAME_GATE(g_fifo[i].u_gate)
       end
     end
   end
 
   always_comb begin
     if (!first) begin
+      assert (u_design.store_busy == u_mutant.store_busy);
+      `SAME_GATE(u_store_gate)
+      `SAME_GATE(u_down_data_gate)
+      `SAME_GATE(u_fifo_pointer_gate)
+      `SAME_GATE(u_entry_gate)
+      `SAME_GATE(u_toggle_gate)
       assert (u_design.down_valid_q == u_mutant.down_valid_q);
       assert ({u_design.down_data_q[25:24], u_design.down_data_q[22:0]}
               == {u_mutant.down_data_q[25:24], u_mutant.down_data_q[22:0]});

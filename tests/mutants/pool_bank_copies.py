@@ -8,15 +8,8 @@ import sys
 QUADRANT = ["router_pkg", "quadrant", "spike_ingress", "slot_store", "event_egress",
             "quadrant_barrier", "tick_barrier"]
 
-SRAM = """  sram_512x32 u_sram (
-    .clk(clk),
-    .enable(sram_enable),
-    .write(sram_write),
-    .address(sram_address),
-    .write_data(sram_write_data),
-    .read_data(sram_read_data)
-  );
-"""
+# the macro instance, whatever its clock
+SRAM = re.compile(r"  sram_512x32 u_sram \(\n.*?\n  \);\n", re.S)
 
 
 # The kit model's write-through: with A_REN high, a write also drives the
@@ -47,88 +40,93 @@ FROZEN = """  logic [31:0] proof_read_data_now;
 
 """
 
-# number at the sign-off, draw, and the change as a text edit of rtl/pool_bank.sv
+# number at the sign-off, draw, and the change as text edits of rtl/pool_bank.sv;
+# an edit of a gate's enable leaves whatever follows the expression in place
 MUTANTS = {
     "park_load": ("quadrant 13, --seed 2",
-                  "    if (walk_read_2 && hold_valid) begin\n      park_core",
-                  "    if (walk_read_2) begin\n      park_core"),
+                  [("assign park_load = walk_read_2 && hold_valid", "assign park_load = walk_read_2")]),
     "resume": ("quadrant 104, --seed 2",
-               "assign resume = !walk_read_2 && park_valid && !hold_valid;",
-               "assign resume = park_valid && !hold_valid;"),
+               [("assign resume = !walk_read_2 && park_valid && !hold_valid;",
+                 "assign resume = park_valid && !hold_valid;")]),
     "head_read_return": ("quadrant 25, default draw",
-                         "assign head_read = !walk_read_2 && !resume && start_pending && start_allowed;",
-                         "assign head_read = !resume && start_pending && start_allowed;"),
+                         [("assign head_read = !walk_read_2 && !resume && start_pending && start_allowed;",
+                           "assign head_read = !resume && start_pending && start_allowed;")]),
     "head_read_resume": ("quadrant 100, default draw",
-                         "assign head_read = !walk_read_2 && !resume && start_pending && start_allowed;",
-                         "assign head_read = !walk_read_2 && start_pending && start_allowed;"),
+                         [("assign head_read = !walk_read_2 && !resume && start_pending && start_allowed;",
+                           "assign head_read = !walk_read_2 && start_pending && start_allowed;")]),
     "take_prefetch_fresh": ("spike_router_fix 101, --seed 10",
-                            "assign take_prefetch = write_enable && !recycle_filled && !fresh_left;",
-                            "assign take_prefetch = write_enable && !recycle_filled;"),
+                            [("assign take_prefetch = write_enable && !recycle_filled && !fresh_left;",
+                              "assign take_prefetch = write_enable && !recycle_filled;")]),
     "free_head_empty": ("quadrant 92 of --seed 13 and spike_router_fix 108 of --seed 17",
-                        "    end else if (pop_read_2 && !free_empty) begin\n      free_head <= capture_next;",
-                        "    end else if (pop_read_2) begin\n      free_head <= capture_next;"),
+                        [("assign free_head_load = push || (pop_read_2 && !free_empty)",
+                          "assign free_head_load = push || pop_read_2")]),
     "pop_after_pop": ("spike_router_fix 101 of --seed 12 and 93 of --seed 19",
-                      "&& !recycle_full && !pop_read_1 && !free_empty;",
-                      "&& !recycle_full && !free_empty;"),
+                      [("&& !recycle_full && !pop_read_1 && !free_empty;", "&& !recycle_full && !free_empty;")]),
     "pop_with_push": ("spike_router_fix 108, --seed 14",
-                      "assign pop = !walk_read && !write_enable && !push && !prefetch_valid",
-                      "assign pop = !walk_read && !write_enable && !prefetch_valid"),
+                      [("assign pop = !walk_read && !write_enable && !push && !prefetch_valid",
+                        "assign pop = !walk_read && !write_enable && !prefetch_valid")]),
     "walk_last_reset": ("quadrant 107, --seed 16",
-                        "      walk_last <= 1'b0;\n    end else if (walk_read) begin\n      walk_word <= walk_address;\n      walk_last <= walk_address == tail_current;\n    end\n  end\n",
-                        "    end else if (walk_read) begin\n      walk_word <= walk_address;\n    end\n  end\n\n"
-                        "  always_ff @(posedge clk) begin\n    if (rst_n && walk_read) begin\n      walk_last <= walk_address == tail_current;\n    end\n  end\n"),
+                        [("      walk_last <= 1'b0;\n", ""),
+                         ("      walk_last <= walk_address == tail_current;\n    end\n  end\n",
+                          "    end\n  end\n\n"
+                          "  always_ff @(posedge walk_clk) begin\n    if (rst_n) begin\n"
+                          "      walk_last <= walk_address == tail_current;\n    end\n  end\n")]),
     "start_pending_reset": ("quadrant 96 of --seed 10 and of --seed 16",
-                            "      start_pending <= 1'b0;\n      active <= 1'b0;\n    end else if (walk_begin) begin",
-                            "      active <= 1'b0;\n    end else if (walk_begin) begin"),
+                            [("      start_pending <= 1'b0;\n      active <= 1'b0;\n    end else if (walk_begin) begin",
+                              "      active <= 1'b0;\n    end else if (walk_begin) begin")]),
     "pop_read_1_reset": ("quadrant 100 of --seed 21 and spike_router_fix 28 of --seed 23",
-                         "      pop_read_1 <= 1'b0;\n      pop_read_2 <= 1'b0;\n    end else begin\n"
-                         "      walk_read_1 <= walk_read;\n      walk_read_2 <= walk_read_1;\n      pop_read_1 <= pop;\n",
-                         "      pop_read_2 <= 1'b0;\n    end else begin\n"
-                         "      walk_read_1 <= walk_read;\n      walk_read_2 <= walk_read_1;\n"),
-    "read_during_write": ("spike_router_fix 15 of --seed 19, A_REN high during writes", SRAM, THROUGH + SRAM),
+                         [("      pop_read_1 <= 1'b0;\n      pop_read_2 <= 1'b0;\n    end else begin\n"
+                           "      walk_read_1 <= walk_read;\n      walk_read_2 <= walk_read_1;\n      pop_read_1 <= pop;\n",
+                           "      pop_read_2 <= 1'b0;\n    end else begin\n"
+                           "      walk_read_1 <= walk_read;\n      walk_read_2 <= walk_read_1;\n")]),
+    "read_during_write": ("spike_router_fix 15 of --seed 19, A_REN high during writes", []),
     # mutants that change an output, for a trace
     "prefetch_clear": ("quadrant 101, --seed 10",
-                       "    end else if (take_prefetch) begin\n      prefetch_valid <= 1'b0;",
-                       "    end else begin\n      prefetch_valid <= 1'b0;"),
+                       [("    end else if (take_prefetch) begin\n      prefetch_valid <= 1'b0;",
+                         "    end else begin\n      prefetch_valid <= 1'b0;")]),
     "word_exists_free": ("quadrant 97, --seed 9",
-                         "assign word_exists = word_ready || !free_empty;",
-                         "assign word_exists = word_ready;"),
+                         [("assign word_exists = word_ready || !free_empty;", "assign word_exists = word_ready;")]),
     "pop_empty": ("spike_router_fix 95, --seed 12",
-                  "&& !recycle_full && !pop_read_1 && !free_empty;",
-                  "&& !recycle_full && !pop_read_1;"),
+                  [("&& !recycle_full && !pop_read_1 && !free_empty;", "&& !recycle_full && !pop_read_1;")]),
     "return_word_load": ("quadrant 96 of --seed 14 and of --seed 15",
-                         "    if (freed_to_return) begin\n      return_word <= walk_word;",
-                         "    if (1'b1) begin\n      return_word <= walk_word;"),
+                         [("assign return_load = freed_to_return", "assign return_load = 1'b1")]),
     # bad cases, which the proof must fail on
     "take_prefetch_recycle": ("a take of a recycled word that drops the prefetched word",
-                              "assign take_prefetch = write_enable && !recycle_filled && !fresh_left;",
-                              "assign take_prefetch = write_enable && !fresh_left;"),
+                              [("assign take_prefetch = write_enable && !recycle_filled && !fresh_left;",
+                                "assign take_prefetch = write_enable && !fresh_left;")]),
     "pop_unguarded": ("a pop in every free cycle, prefetched word or not",
-                      "!push && !prefetch_valid && !fresh_left\n               && !recycle_full && !pop_read_1 && !free_empty;",
-                      "!push && !fresh_left\n               && !recycle_full && !free_empty;"),
+                      [("!push && !prefetch_valid && !fresh_left\n               && !recycle_full && !pop_read_1 && !free_empty;",
+                        "!push && !fresh_left\n               && !recycle_full && !free_empty;")]),
     "pop_with_return": ("a pop beside a waiting return",
-                        "assign pop = !walk_read && !write_enable && !push && !prefetch_valid && !fresh_left\n               && !recycle_full",
-                        "assign pop = !walk_read && !write_enable && !prefetch_valid && !fresh_left\n               "),
+                        [("assign pop = !walk_read && !write_enable && !push && !prefetch_valid && !fresh_left\n               && !recycle_full",
+                          "assign pop = !walk_read && !write_enable && !prefetch_valid && !fresh_left\n               ")]),
     "return_word_read": ("return_word loaded in every cycle with the word read now, not the word walked",
-                         "    if (freed_to_return) begin\n      return_word <= walk_word;",
-                         "    if (1'b1) begin\n      return_word <= walk_address;"),
+                         [("assign return_load = freed_to_return", "assign return_load = 1'b1"),
+                          ("return_word <= walk_word;", "return_word <= walk_address;")]),
     "walk_last_every_cycle": ("walk_last loaded in every cycle, not only with a walk read",
-                              "    end else if (walk_read) begin\n      walk_word <= walk_address;\n      walk_last <= walk_address == tail_current;",
-                              "    end else begin\n      if (walk_read) walk_word <= walk_address;\n      walk_last <= walk_address == tail_current;"),
+                              [("      walk_last <= 1'b0;\n", ""),
+                               ("      walk_last <= walk_address == tail_current;\n    end\n  end\n",
+                                "    end\n  end\n\n"
+                                "  always_ff @(posedge clk or negedge rst_n) begin\n    if (!rst_n) begin\n"
+                                "      walk_last <= 1'b0;\n    end else begin\n"
+                                "      walk_last <= walk_address == tail_current;\n    end\n  end\n")]),
     "free_head_every_cycle": ("free_head loaded from the read capture in every cycle without a push",
-                              "    end else if (pop_read_2 && !free_empty) begin\n      free_head <= capture_next;",
-                              "    end else begin\n      free_head <= capture_next;"),
+                              [("assign free_head_load = push || (pop_read_2 && !free_empty)",
+                                "assign free_head_load = 1'b1")]),
     "free_head_stale": ("free_head never loaded from a pop's read, so that the head is popped again",
-                        "    end else if (pop_read_2 && !free_empty) begin\n      free_head <= capture_next;",
-                        "    end else if (1'b0) begin\n      free_head <= capture_next;"),
+                        [("assign free_head_load = push || (pop_read_2 && !free_empty)",
+                          "assign free_head_load = push")]),
     "pop_read_1_stuck": ("pop_read_1 set at every edge, so that no pop is made",
-                         "      pop_read_1 <= pop;\n", "      pop_read_1 <= 1'b1;\n"),
-    "never_read": ("A_REN held low, so that the macro output keeps its first word", SRAM, FROZEN + SRAM),
+                         [("      pop_read_1 <= pop;\n", "      pop_read_1 <= 1'b1;\n")]),
+    "never_read": ("A_REN held low, so that the macro output keeps its first word", []),
     # caught by the testbench
     "chain_read": ("a mutant that loses a walked word",
-                   "assign chain_read = walk_read_2 && !hold_valid && !walk_last;",
-                   "assign chain_read = walk_read_2 && !walk_last;"),
+                   [("assign chain_read = walk_read_2 && !hold_valid && !walk_last;",
+                     "assign chain_read = walk_read_2 && !walk_last;")]),
 }
+
+# a macro model that stands in front of the proof's read data
+MACRO_MODELS = {"read_during_write": THROUGH, "never_read": FROZEN}
 
 SRAM_PORTS = """  assign sram_read_data = proof_read_data;
   assign proof_enable = sram_enable;
@@ -137,9 +135,7 @@ SRAM_PORTS = """  assign sram_read_data = proof_read_data;
   assign proof_write_data = sram_write_data;
 """
 
-HEADER = "  output logic [8:0]  write_word\n);"
-
-PORTS = """  output logic [8:0]  write_word,
+PORTS = """,
 
   input  logic [31:0] proof_read_data,
   output logic        proof_enable,
@@ -147,28 +143,7 @@ PORTS = """  output logic [8:0]  write_word,
   output logic [8:0]  proof_address,
   output logic [31:0] proof_write_data,
   output logic [STATE_BITS-1:0] proof_state,
-  output logic [4:0]  proof_control
-);"""
-
-RECYCLE = """    clock_gate u_gate (
-      .clk(clk),
-      .enable(recycle_put && recycle_write_pointer == i),
-      .scan_en(scan_en),
-      .gated_clk(recycle_gated_clk[i])
-    );
-
-    always_ff @(posedge recycle_gated_clk[i]) begin
-      word_q <= recycle_put_word;
-    end
-"""
-
-RECYCLE_ENABLE = """    // scan_en is held low in the proof
-    always_ff @(posedge clk) begin
-      if (recycle_put && recycle_write_pointer == i) begin
-        word_q <= recycle_put_word;
-      end
-    end
-"""
+  output logic [4:0]  proof_control"""
 
 # every register, the park words last; proof_control picks out the walk's state
 REST = ("capture, free_head, free_tail, prefetch_word, return_word, recycle, walk_read_1, walk_read_2, "
@@ -182,9 +157,21 @@ STATE_BITS = REST_BITS + 2 + 16 + 9 + 1
 
 
 def edit(text, old, new):
+    if isinstance(old, re.Pattern):
+        found = len(old.findall(text))
+        if found != 1:
+            sys.exit(f"pool_bank_copies: expected one match of '{old.pattern[:60]}' in the RTL, found {found}")
+        return old.sub(lambda match: new, text)
     if text.count(old) != 1:
         sys.exit(f"pool_bank_copies: expected one '{old.strip()[:60]}' in the RTL, found {text.count(old)}")
     return text.replace(old, new)
+
+
+def add_ports(text):
+    # the proof's ports follow the last port of the module header
+    start = text.index("module pool_bank (")
+    end = text.index("\n);", start)
+    return text[:end] + PORTS + text[end:]
 
 
 def drop_assertions(text):
@@ -198,7 +185,8 @@ def make_copy(rtl, name, mutant, fresh_used):
     if fresh_used:
         text = edit(text, "fresh_count <= '0;", f"fresh_count <= 10'd{fresh_used};")
     if mutant:
-        text = edit(text, MUTANTS[mutant][1], MUTANTS[mutant][2])
+        for old, new in MUTANTS[mutant][1]:
+            text = edit(text, old, new)
     if mutant == "pop_read_1_reset":
         # A reset pulse between two clock edges leaves the register as it
         # was; the proof's reset lasts a cycle, so the register takes any
@@ -207,13 +195,12 @@ def make_copy(rtl, name, mutant, fresh_used):
                     "  (* anyseq *) logic pop_read_1_kept;\n\n"
                     "  always_ff @(posedge clk) begin\n    pop_read_1 <= rst_n ? pop : pop_read_1_kept;\n  end\n\n"
                     "  // walk reads, decided from registers only")
+    text = add_ports(text)
     text = edit(text, "module pool_bank (", f"module {name} #(parameter int STATE_BITS = {STATE_BITS}) (")
-    text = edit(text, HEADER, PORTS)
-    if "proof_read_data_now" in text:
-        text = edit(text, SRAM, SRAM_PORTS.replace("= proof_read_data;", "= proof_read_data_now;"))
+    if mutant in MACRO_MODELS:
+        text = edit(text, SRAM, MACRO_MODELS[mutant] + SRAM_PORTS.replace("= proof_read_data;", "= proof_read_data_now;"))
     else:
         text = edit(text, SRAM, SRAM_PORTS)
-    text = edit(text, RECYCLE, RECYCLE_ENABLE)
     text = edit(text, "  assign sram_address = use_capture",
                 f"  assign proof_state = {{{REST}, {PARK}}};\n"
                 f"  assign proof_control = {{{CONTROL}}};\n\n  assign sram_address = use_capture")

@@ -26,7 +26,9 @@ module pool_bank (
   input  logic [8:0]  write_next,
   input  logic [1:0]  write_core,
   input  logic [15:0] write_event,
-  output logic [8:0]  write_word
+  output logic [8:0]  write_word,
+
+  output logic        idle
 );
 
   localparam int STATE_BITS = 183;
@@ -76,6 +78,7 @@ module pool_bank (
   logic        mutant_word_ready;
   logic        mutant_word_exists;
   logic [8:0]  mutant_write_word;
+  logic        mutant_idle;
 
   pool_bank_design u_design (
     .clk(clk),
@@ -100,6 +103,7 @@ module pool_bank (
     .write_core(write_core),
     .write_event(write_event),
     .write_word(write_word),
+    .idle(idle),
     .proof_read_data(design_read_data),
     .proof_enable(design_enable),
     .proof_write(design_write),
@@ -132,6 +136,7 @@ module pool_bank (
     .write_core(write_core),
     .write_event(write_event),
     .write_word(mutant_write_word),
+    .idle(mutant_idle),
     .proof_read_data(mutant_read_data),
     .proof_enable(mutant_enable),
     .proof_write(mutant_write),
@@ -213,6 +218,7 @@ module pool_bank (
       assert (mutant_word_ready == word_ready);
       assert (mutant_word_exists == word_exists);
       assert (mutant_write_word == write_word);
+      assert (mutant_idle == idle);
 `ifndef PORTS_ONLY
       assert (mutant_enable == design_enable);
       assert (!design_enable || mutant_write == design_write);

@@ -2,6 +2,7 @@
 """Copies of the fixed top's register port for the port proofs: the design, and a copy with a mutant of its fan-out table port."""
 import argparse
 import pathlib
+import re
 import sys
 
 MODULES = ["router_pkg", "sync_2ff", "secded_encode_32", "secded_encode_64", "register_port"]
@@ -20,7 +21,7 @@ MUTANTS = {
         (WRITE_RESET, ""),
         (WRITE_LOAD, ""),
         (DECLARE, DECLARE + "  logic        fanout_write_q;\n"),
-        (END, "\n  always_ff @(posedge clk or negedge rst_n) begin\n"
+        (END, "\n  always_ff @(posedge {clock} or negedge rst_n) begin\n"
               "    if (!rst_n) begin\n"
               "      fanout_write_q <= 1'b0;\n"
               "    end else begin\n"
@@ -33,7 +34,7 @@ MUTANTS = {
     "fanout_req_reset": ("spike_router_fix 29 of seed 14", [
         (REQUEST_RESET, ""),
         (REQUEST_LOAD, ""),
-        (END, "\n  always_ff @(posedge clk) begin\n"
+        (END, "\n  always_ff @(posedge {clock}) begin\n"
               "    fanout_req <= fanout_access;\n"
               "  end\n" + END),
     ]),
@@ -49,6 +50,14 @@ MUTANTS = {
         (REQUEST_LOAD, "      fanout_req <= fanout_access || table_wait;\n"),
     ]),
 }
+
+
+def clock_of(text, line):
+    # the clock of the always_ff block that holds the line
+    head = re.findall(r"always_ff @\(posedge (\w+)[^)]*\) begin", text[:text.index(line)])
+    if text.count(line) != 1 or not head:
+        sys.exit(f"port_copies: expected one '{line.strip()}' in an always_ff block of register_port.sv")
+    return head[-1]
 
 
 def edit(text, old, new):
@@ -72,8 +81,10 @@ def main():
 
     what, edits = MUTANTS[args.mutant]
     text = edit((rtl / "register_port.sv").read_text(), "module register_port (", "module register_port_mutant (")
+    # a register moved out of its block keeps the block's clock, gated or not
+    clocks = {"clock": clock_of(text, WRITE_LOAD if "write" in args.mutant else REQUEST_LOAD)}
     for old, new in edits:
-        text = edit(text, old, new)
+        text = edit(text, old, new.replace("{clock}", clocks["clock"]))
     (out / "register_port_mutant.sv").write_text(text)
     print(f"{args.mutant}: {what}")
 

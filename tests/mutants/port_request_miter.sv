@@ -49,7 +49,7 @@ module port_request_miter (
   PORT u_``NAME ( \
     .reg_clk(reg_clk), .reg_rst_n(reg_rst_n), .reg_req(reg_req), .reg_write(reg_write), \
     .reg_addr(reg_addr), .reg_wdata(reg_wdata), .reg_ack(NAME``_reg_ack), .reg_rdata(NAME``_reg_rdata), \
-    .clk(clk), .rst_n(rst_n), \
+    .clk(clk), .rst_n(rst_n), .scan_en(1'b0), \
     .source_req(NAME``_source_req), .source_write(NAME``_source_write), .source_index(NAME``_source_index), \
     .source_wdata(NAME``_source_wdata), .source_done(source_done), .source_rdata(source_rdata), \
     .fanout_req(NAME``_fanout_req), .fanout_write(NAME``_fanout_write), .fanout_index(NAME``_fanout_index), \

@@ -15,10 +15,11 @@ EDITS = {
                          "tick_barrier.sv",
                          "tick_count <= tick_count + 32'd1;",
                          "tick_count <= {tick_count[31:24], tick_count[23:0] + 24'd1};"),
-    "fanout_index_every_cycle": ("fanout_write and fanout_index loaded in every cycle, request or not",
+    # the gate's enable, whatever follows it
+    "fanout_index_every_cycle": ("fanout_write and fanout_index loaded at every edge of the port's branch, request or not",
                                  "register_port.sv",
-                                 "    end else if (fanout_access) begin\n      fanout_write <= access_write;",
-                                 "    end else begin\n      fanout_write <= access_write;"),
+                                 "assign fanout_load = fanout_access",
+                                 "assign fanout_load = 1'b1"),
     "ingress_marker_free": ("a marker sent alone takes no uplink credit",
                             "spike_ingress.sv",
                             "credits <= credits - CREDIT_BITS'(send) + CREDIT_BITS'(credit_pin);",
@@ -55,13 +56,14 @@ EDITS = {
                          "quadrant_barrier.sv",
                          "      tick_parity <= 1'b0;\n      slot_index <= '0;\n",
                          "      tick_parity <= 1'b0;\n"),
+    # the register keeps its clock, gated or not
     "toggle_without_reset": ("quadrant seed 9 and spike_router_fix seed 11, toggle never reset",
                              "slot_store.sv",
-                             "    always_ff @(posedge clk or negedge rst_n) begin\n"
-                             "      if (!rst_n) begin\n"
-                             "        toggle[s] <= 1'b0;\n"
-                             "      end else if (entry_slot[s] && write_enable[0]) begin\n",
-                             "    always_ff @(posedge clk) begin\n"
+                             re.compile(r"    always_ff @\(posedge (\w+) or negedge rst_n\) begin\n"
+                                        r"      if \(!rst_n\) begin\n"
+                                        r"        toggle\[s\] <= 1'b0;\n"
+                                        r"      end else if \(entry_slot\[s\] && write_enable\[0\]\) begin\n"),
+                             "    always_ff @(posedge \\1) begin\n"
                              "      if (entry_slot[s] && write_enable[0]) begin\n"),
     "prefer_b_low": ("quadrant seed 16 and spike_router_fix seed 18, the prefer_b register's output stuck at 0",
                      "slot_store.sv",
@@ -117,9 +119,14 @@ def main():
         text = re.sub(r"(\w+:\s*)?assert property \(.*?\);\n", "", text, flags=re.S)
         if args.edit and EDITS[args.edit][1] == f"{module}.sv":
             _, _, old, new = EDITS[args.edit]
-            if text.count(old) != 1:
+            if isinstance(old, re.Pattern):
+                text, found = old.subn(new, text)
+                if found != 1:
+                    sys.exit(f"rtl_copies: expected one match of '{old.pattern}' in {module}.sv, found {found}")
+            elif text.count(old) != 1:
                 sys.exit(f"rtl_copies: expected one '{old}' in {module}.sv, found {text.count(old)}")
-            text = text.replace(old, new)
+            else:
+                text = text.replace(old, new)
             print(f"{args.edit}: {EDITS[args.edit][0]}")
         (out / f"{module}.sv").write_text(text)
     if args.edit and EDITS[args.edit][1] not in [f"{module}.sv" for module in args.modules]:

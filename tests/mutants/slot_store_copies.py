@@ -14,13 +14,13 @@ GATES = {
     "fifo_6": ("quadrant 5 of --seed 14", "fifo", 6, None),
 }
 
-TAIL = """      clock_gate u_tail_gate (
-        .clk(clk),
-        .enable(write_enable[b] && entry_slot[s] && empty[b][s]),
-        .scan_en(scan_en),
-        .gated_clk(tail_clk)
-      );
-"""
+# a gate instance, whatever its clock and enable
+def gate_pattern(name, gated_clk):
+    return re.compile(r"( *)clock_gate " + name + r" \(\n\s*\.clk\((?P<clock>\w+)\),\n\s*\.enable\((?P<enable>[^\n]*)\),\n"
+                      r"\s*\.scan_en\(scan_en\),\n\s*\.gated_clk\(" + re.escape(gated_clk) + r"\)\n\s*\);\n")
+
+
+TAIL = gate_pattern("u_tail_gate", "tail_clk")
 
 TAIL_REGISTER = """      always_ff @(posedge tail_clk) begin
         tail_q <= write_word[b];
@@ -33,15 +33,15 @@ TAIL_PROOF = """      if (b == {bank} && s == {slot}) begin : g_proof
         logic [8:0] design_q;
 
         clock_gate_inverted u_tail_gate (
-          .clk(clk),
-          .enable({enable}),
+          .clk({clock}),
+          .enable({mutant_enable}),
           .scan_en(scan_en),
           .gated_clk(tail_clk)
         );
 
         clock_gate u_design_gate (
-          .clk(clk),
-          .enable(write_enable[b] && entry_slot[s] && empty[b][s]),
+          .clk({clock}),
+          .enable({enable}),
           .scan_en(scan_en),
           .gated_clk(design_clk)
         );
@@ -79,8 +79,8 @@ TAIL_PROOF = """      if (b == {bank} && s == {slot}) begin : g_proof
         end
       end else begin : g_plain
         clock_gate u_tail_gate (
-          .clk(clk),
-          .enable(write_enable[b] && entry_slot[s] && empty[b][s]),
+          .clk({clock}),
+          .enable({enable}),
           .scan_en(scan_en),
           .gated_clk(tail_clk)
         );
@@ -91,14 +91,9 @@ TAIL_PROOF = """      if (b == {bank} && s == {slot}) begin : g_proof
       end
 """
 
-FIFO = """    clock_gate u_gate (
-      .clk(clk),
-      .enable(fifo_push && fifo_write_pointer == i),
-      .scan_en(scan_en),
-      .gated_clk(fifo_gated_clk[i])
-    );
+FIFO = gate_pattern("u_gate", "fifo_gated_clk[i]")
 
-    always_ff @(posedge fifo_gated_clk[i]) begin
+FIFO_REGISTER = """    always_ff @(posedge fifo_gated_clk[i]) begin
       item_q <= fifo_write_item;
     end
 """
@@ -108,15 +103,15 @@ FIFO_PROOF = """    if (i == {entry}) begin : g_proof
       logic [ITEM_BITS-1:0] design_q;
 
       clock_gate_inverted u_gate (
-        .clk(clk),
-        .enable({enable}),
+        .clk({clock}),
+        .enable({mutant_enable}),
         .scan_en(scan_en),
         .gated_clk(fifo_gated_clk[i])
       );
 
       clock_gate u_design_gate (
-        .clk(clk),
-        .enable(fifo_push && fifo_write_pointer == i),
+        .clk({clock}),
+        .enable({enable}),
         .scan_en(scan_en),
         .gated_clk(design_clk)
       );
@@ -151,7 +146,18 @@ FIFO_PROOF = """    if (i == {entry}) begin : g_proof
         end
       end
     end else begin : g_plain
-""" + FIFO.replace("\n    ", "\n      ").replace("    clock_gate", "      clock_gate", 1) + "    end\n"
+      clock_gate u_gate (
+        .clk({clock}),
+        .enable({enable}),
+        .scan_en(scan_en),
+        .gated_clk(fifo_gated_clk[i])
+      );
+
+      always_ff @(posedge fifo_gated_clk[i]) begin
+        item_q <= fifo_write_item;
+      end
+    end
+"""
 
 ITEM_BITS = "  localparam int ITEM_BITS = SLOT_BITS + 20;\n"
 
@@ -170,6 +176,11 @@ RESET_SEEN = """
 
 
 def edit(text, old, new, where):
+    if isinstance(old, re.Pattern):
+        found = len(old.findall(text))
+        if found != 1:
+            sys.exit(f"slot_store_copies: expected one match of '{old.pattern[:60]}' in {where}, found {found}")
+        return old.sub(lambda match: new, text)
     if text.count(old) != 1:
         sys.exit(f"slot_store_copies: expected one '{old.strip()[:60]}' in {where}, found {text.count(old)}")
     return text.replace(old, new)
@@ -203,12 +214,19 @@ def main():
     what, kind, place, slot = GATES[args.gate]
     text = drop_assertions((rtl / "slot_store.sv").read_text())
     if kind == "tail":
-        enable = "1'b1" if args.open else "write_enable[b] && entry_slot[s] && empty[b][s]"
+        gate = TAIL.search(text)
         text = edit(text, TAIL_REGISTER, "", "slot_store.sv")
-        text = edit(text, TAIL, TAIL_PROOF.format(bank=place, slot=slot, enable=enable), "slot_store.sv")
+        proof = TAIL_PROOF
     else:
-        enable = "1'b1" if args.open else "fifo_push && fifo_write_pointer == i"
-        text = edit(text, FIFO, FIFO_PROOF.format(entry=place, enable=enable), "slot_store.sv")
+        gate = FIFO.search(text)
+        text = edit(text, FIFO_REGISTER, "", "slot_store.sv")
+        proof = FIFO_PROOF
+    if not gate:
+        sys.exit(f"slot_store_copies: no {kind} gate in slot_store.sv")
+    enable = gate.group("enable")
+    proof = proof.format(bank=place, slot=slot, entry=place, clock=gate.group("clock"), enable=enable,
+                         mutant_enable="1'b1" if args.open else enable)
+    text = edit(text, TAIL if kind == "tail" else FIFO, proof, "slot_store.sv")
     text = edit(text, ITEM_BITS, ITEM_BITS + RESET_SEEN, "slot_store.sv")
     (out / "slot_store.sv").write_text(text)
     print(f"{args.gate}{' held open' if args.open else ''}: {what}")

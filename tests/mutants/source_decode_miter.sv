@@ -170,6 +170,7 @@ module source_decode_miter (
     if (first) begin
       assume (!rst_n);
       assume (u_design.capture_0 == u_mutant.capture_0 && u_design.capture_1 == u_mutant.capture_1);
+      assume (u_design.capture_0_load == u_mutant.capture_0_load && u_design.capture_1_load == u_mutant.capture_1_load);
       assume (u_design.read_data_0 == u_mutant.read_data_0 && u_design.read_data_1 == u_mutant.read_data_1);
       assume (u_design.table_rdata == u_mutant.table_rdata);
       assume (u_design.range_pointer == u_mutant.range_pointer && u_design.range_count == u_mutant.range_count);
@@ -206,6 +207,11 @@ module source_decode_miter (
   always_comb begin
     if (!first) begin
       assert (u_mutant.capture_0 == u_design.capture_0 && u_mutant.capture_1 == u_design.capture_1);
+      assert (u_mutant.capture_0_load == u_design.capture_0_load && u_mutant.capture_1_load == u_design.capture_1_load);
+      // a stage's flags are reloaded as it empties, so none is left set
+      assert (!u_design.read_issued || u_design.read_valid);
+      assert (!u_design.decode_issued || u_design.decode_valid);
+      assert (!u_design.range_rows || u_design.range_valid);
       assert (u_mutant.read_data_0 == u_design.read_data_0 && u_mutant.read_data_1 == u_design.read_data_1);
       assert (u_mutant.table_rdata == u_design.table_rdata);
       assert ({u_mutant.table_active, u_mutant.table_capture, u_mutant.table_return, u_mutant.credits}

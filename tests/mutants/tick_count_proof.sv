@@ -29,6 +29,15 @@ module tick_count_proof (
     last_count <= tick_count;
   end
 
+  // the advance register is behind a gate that may stay closed, so a start
+  // with unequal bits would be kept; every reset leaves it equal, and the
+  // proof starts from any such state
+  always_comb begin
+    if (!started) begin
+      assume (tick_advance == 4'b0000 || tick_advance == 4'b1111);
+    end
+  end
+
   always_comb begin
     if (!rst_n) begin
       assert (tick_count == 32'd0);
