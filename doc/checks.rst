@@ -987,6 +987,27 @@ mutant-proofs-bad`` sees fail on a broken copy. Each bad case edits the gate
 or register of the proved mutant so that an output changes. A proof not
 decided within 600 s fails, and so does a proof that ends undecided.
 
+The proofs run on the clock-gated RTL. A mutant of a gated register is taken
+as the sign-off would apply it to the gated text: an edit of a register's
+load condition becomes an edit of its gate's enable, and a register that loses
+its reset or its output keeps its own gated clock. The copy scripts find each
+edited line, gate or port list in the RTL by its text, take a gate's clock
+and enable from the RTL, and fail when an edit does not apply. Register
+arrays are read as separate flops, because a write port of an inferred array
+would keep its gated clock. Every harness ties ``scan_en`` low.
+
+Most harnesses take one step as one cycle. ``clk`` is held low, so that each
+gate's latch passes the enable of its cycle, every gated register is
+rewritten onto ``clk`` with its gates' enables (leaf before branch), and the
+script fails if a register keeps another clock, or if a latch other than a
+gate's or a register array is left. The proofs that need both clock edges
+(the inverted gates, the register port and the marker parity) keep the kit
+cell's latch with a free clock. The formal flow turns each gate's latch and
+AND into a flop that samples the enable at the rising edge, so their lemmas
+compare gated clocks rather than the latch. Registers without a reset
+(the lookups' read flags among them) start alike in both copies of a miter,
+and lemmas keep them alike.
+
 The pool bank miter compares a pool bank with each mutant against the design,
 on the same inputs and the same SRAM read data, under the walk start that the
 quadrant gives. That start is proved in the quadrant under the top's tick
@@ -994,7 +1015,8 @@ barrier. The miter also takes the mutants of the prefetch take, both pop
 guards and the walk_last reset. Two lemmas were added: a prefetch exists only
 once the fresh words are used up, and a word waits for the free list only
 while the recycle FIFO is full. The deep bad cases start with 511 fresh words
-taken.
+taken. The miter also compares the bank's ``idle`` output, which opens the
+slot store's branch gate.
 
 The top's fan-out lookup and entry distributor are compared with a copy whose
 table macro reads during writes, using the kit model's write-through. The
@@ -1003,8 +1025,12 @@ set at one edge, no request within three cycles of the last).
 ``mutant-proof-table_port`` proves this on the register port alone for both
 table ports, with both clocks free and each reset changing only after a
 rising edge of its own clock, as the table proofs model the reset. Copies that
-load the fan-out index in every cycle and that hold the request while the port
-waits for ``table_done`` fail. TICK_COUNT is proved from any state to hold or
+load the fan-out index at every edge of the port's branch and that hold the
+request while the port waits for ``table_done`` fail. The lookup miters keep
+as lemmas that a stage's issued or good flag is set only with its valid flag,
+because a stage's gate now holds them when it empties. TICK_COUNT is proved
+from any state whose four ``tick_advance`` bits are equal (every reset leaves
+them so, and the advance register's gate may keep unequal bits) to hold or
 step by one with tick_advance, and a copy with the carry into bit 24 cut
 fails.
 
@@ -1021,7 +1047,13 @@ from a register on the rising edge, as in the quadrant. The register behind
 the mutated gate is kept twice, once behind the gate with the inverted clock,
 which the logic reads, and once behind the design's gate. The proof shows
 that the two hold the same value in every step in which the logic reads the
-register. A tail register is read only by walk_last at a walk read of its
+register. On the gated RTL the mutated gate's clock is the store branch's
+``store_clk``, inverted at the cell. Its register then loads at the branch
+clock's falling edge, which needs the branch to have been open at the rising
+edge before. Two lemmas give this: the branch closes only on a quiet store
+(no downlink word, FIFO item, entry, push or credit in flight, and both
+banks idle), and while ``clk`` is high the branch clock is high or the store
+is quiet. A tail register is read only by walk_last at a walk read of its
 slot, and a downlink FIFO item only with a FIFO pop, so the slot store's
 outputs are those of the design. That a tail register and a FIFO item have no
 other reader is a fact of the RTL's structure, read from it and not checked
@@ -1058,11 +1090,19 @@ falling edge leaves the two different, in an empty slot or outside the FIFO.
 The bad cases hold the inverted gate open, so that its register loads at every
 falling edge, and must fail within 30 steps.
 
-The ingress arbiter's FIFO entry gates are proved in the same way, on the
+The ingress arbiter's FIFO entry gates were proved in the same way, on the
 fixed top's arbiter alone with both clock edges. An entry's register is read
 only by the head word at a pop of its link. The proof holds if each quadrant
 sends only against a credit, which ``mutant-proof-credits`` proves on the
-spike ingress.
+spike ingress. On the gated RTL this proof fails, and the failure is a real
+difference. The entry gate hangs on the arbiter's branch clock, whose gate
+opens on the link's pin register (``link_valid``) in the same cycle as the
+entry gate's enable. After a quiet spell the branch clock has no rising edge
+in that cycle, so the inverted gate sees no falling edge and its register
+misses the word. Its copy then differs at the next pop: from reset, link 1
+sends one word, and the head word read at its pop differs at step 6 of a
+bounded search (cycle 3 after reset). The mutant changes an output of the
+gated arbiter and is left to the testbench.
 
 The sender's side of both links is proved on the entry distributor and the
 spike ingress, each with every input free. The proof keeps the count that the
@@ -1100,7 +1140,13 @@ proofs:
   a cycle, so the mutant's copy takes any value at an edge in reset. The
   lemma is that the copies' ``pop_read_1`` and ``pop_read_2`` differ only while
   the free list is empty, no word waits for it, fresh words are left and the
-  recycle FIFO holds at most one word, where no pop can be made.
+  recycle FIFO holds at most one word, where no pop can be made. On the gated
+  RTL the proof fails at the bank's ``idle`` output, which includes both
+  flags. A ``pop_read_1`` set in reset makes the mutant's bank report busy in
+  that step (step 1 of the proof) and, through ``pop_read_2``, in the cycle
+  after, where the design's bank is idle. The difference only keeps the slot
+  store's branch clock running for up to two more cycles after a reset. That
+  this changes no output of the slot store is not proved.
 
 ``'!pop_read_1'`` stuck at 0 in ``pop`` (``spike_router_fix`` 93 of seed 19)
 makes the same change as ``spike_router_fix`` 101 of seed 12 and is answered by
@@ -1109,20 +1155,27 @@ makes the same change as ``spike_router_fix`` 101 of seed 12 and is answered by
 Register port table mutants
 ...........................
 
-Two mutants of the register port's fan-out table port are proved on the fixed
+Two mutants of the register port's fan-out table port were proved on the fixed
 top's register port. The design and the mutant are given the same inputs,
 both clocks are free, and each reset can change at any step, so it can also
 pulse between two clock edges as the test-mode reset can. No register of the
 port reads ``fanout_write`` or ``fanout_req``, so every other output is the same
 as in the design. This was read from the RTL and is not checked by the tool.
 
-- ``fanout_write`` inverted (``spike_router_fix`` 8 of seed 23). The inverted
-  output also drives the register's hold path, so the register toggles in
-  every cycle in which it is not loaded. The proof shows that the mutant's
-  ``fanout_write`` matches the design in the cycle after ``fanout_req``. That is
-  the only cycle in which the fan-out lookup uses ``table_write``, because
-  ``sram_write``, ``table_capture`` and ``table_done`` are all gated by
-  ``table_active``.
+- ``fanout_write`` inverted (``spike_router_fix`` 8 of seed 23). In release
+  1.2 the inverted output also drove the register's hold path, so the register
+  toggled in every cycle in which it was not loaded, and the proof showed that
+  the mutant's ``fanout_write`` matches the design in the cycle after
+  ``fanout_req``. That is the only cycle in which the fan-out lookup uses
+  ``table_write``, because ``sram_write``, ``table_capture`` and
+  ``table_done`` are all gated by ``table_active``. On the gated RTL the
+  register has no hold path (its gate holds it), so the inverted output stays
+  inverted, and the proof fails on a real difference: from both resets, a
+  fan-out read executes, and in the cycle after ``fanout_req`` the mutant's
+  ``fanout_write`` is high where the design's is low (step 21 of a bounded
+  search, 10 ``clk`` cycles). The lookup would write the table instead of
+  reading it, so the mutant changes an output of the gated design and is
+  left to the testbench. Its copy is now the same as the bad case's.
 - ``fanout_req`` without its reset (``spike_router_fix`` 29 of seed 14). The
   sign-off's mutant holds the register's reset off. A reset held over an edge
   clears the register because ``execute`` is reset, but a pulse between two
@@ -1137,7 +1190,10 @@ as in the design. This was read from the RTL and is not checked by the tool.
   been reset with the lookup, so ``row_valid`` is low. A read changes no table
   word, and the lookup overwrites the macro output and the capture register
   at the next read it issues. These last points were read from the RTL and
-  are not proved.
+  are not proved. On the gated RTL the mutant's register keeps the request
+  gate's clock. A bounded search found no difference within 23 steps, but
+  property-directed reachability did not decide the proof within 600 s, nor
+  within 2,400 s in a trial run, so the target fails as undecided.
 
 The bad cases invert ``fanout_write`` at the output only, with a plain hold,
 and hold ``fanout_req`` high while the port waits for ``table_done``. Both
@@ -1154,9 +1210,9 @@ fan-out lookup drops it with ``check_good`` low, so its entries are not
 valid and the distributor sends neither. Each pair is proved from the core
 reset on with the table macros returning the same words to both copies: the
 source lookup with the row sequencer at every output of both, and the fan-out
-lookup with the distributor at the outputs of the table proofs. The fan-out
-pair is decided by property-directed reachability, because k-induction did
-not end within 600 s.
+lookup with the distributor at the outputs of the table proofs. Both pairs
+are decided by property-directed reachability, because k-induction did not
+end within 600 s.
 
 The distributor's ``tick_parity`` reaches its outputs only as the parity bit
 (bit 23) of a downlink word without an entry (bit 24 low). The distributor
@@ -1219,7 +1275,7 @@ barrier (see Unit properties below).
      - proved by k-induction
    * - ``mutant-proof-pop_read_1_reset``
      - ``quadrant`` 100 of seed 21, ``spike_router_fix`` 28 of seed 23
-     - proved by k-induction
+     - fails: the bank's ``idle`` differs after a reset
    * - ``mutant-proof-pop_after_pop``
      - ``spike_router_fix`` 93 of seed 19 (and 101 of seed 12)
      - proved by k-induction
@@ -1231,20 +1287,19 @@ barrier (see Unit properties below).
      - proved by k-induction
    * - ``mutant-proof-port_write``
      - ``spike_router_fix`` 8 of seed 23
-     - proved by property-directed reachability, at the register port
+     - fails: a real difference at ``fanout_write`` on the gated RTL
    * - ``mutant-proof-port_request``
      - ``spike_router_fix`` 29 of seed 14
-     - proved by property-directed reachability, at the register port, the
-       lookup's part read from the RTL
+     - fails: undecided by property-directed reachability within 600 s
    * - ``mutant-proof-source_decode``
      - ``spike_router_fix`` 13 of seed 10
-     - proved by k-induction
+     - proved by property-directed reachability
    * - ``mutant-proof-fanout_decode``
      - ``spike_router_fix`` 17 of seed 23
      - proved by property-directed reachability
    * - ``mutant-proof-gate_ingress_link_1_0``
      - ``spike_router_fix`` 8 of seed 17
-     - proved by k-induction
+     - fails: a real difference at the head word on the gated RTL
    * - ``mutant-proof-distributor_marker_hit_parity``, ``mutant-proof-marker_parity``
      - ``spike_router_fix`` 97 of seed 19
      - proved by k-induction

@@ -38,7 +38,7 @@ $(addprefix unit-property-bad-,$(INGRESS_EDITS)): unit-property-bad-%:
 	$(call expect_failure,$(UNIT_BUILD)/bad_$*,$(call prove,$(UNIT_BUILD)/bad_$*,spike_ingress_bad.sby,rtl_copies.py,--edit $* $(INGRESS_MODULES)),spike_ingress_property.$(INGRESS_LABEL_$*) at)
 
 unit-property-bad-row_flush_stuck:
-	$(call expect_failure,$(UNIT_BUILD)/bad_row_flush_stuck,$(call prove,$(UNIT_BUILD)/bad_row_flush_stuck,row_sequencer.sby,rtl_copies.py,--edit row_flush_stuck row_sequencer),row_sequencer_property.item_not_empty at)
+	$(call expect_failure,$(UNIT_BUILD)/bad_row_flush_stuck,$(call prove,$(UNIT_BUILD)/bad_row_flush_stuck,row_sequencer_bad.sby,rtl_copies.py,--edit row_flush_stuck row_sequencer),row_sequencer_property.item_not_empty at)
 
 unit-property-bad-slot_index_reset:
 	$(call expect_failure,$(UNIT_BUILD)/bad_slot_index_reset,$(call prove,$(UNIT_BUILD)/bad_slot_index_reset,quadrant_barrier.sby,rtl_copies.py,--edit slot_index_reset $(BARRIER_MODULES)),quadrant_barrier_property.slot_reset at)
