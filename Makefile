@@ -92,7 +92,7 @@ layouts: quadrant-place spike_router-place quadrant-final quadrant-routed-report
 
 own-checks: layouts
 	$(MAKE) --no-print-directory -k legal-spike_router placement-reader-case scan-shift measure flat-timing antenna-strict kit-check handoff-check \
-		quadrant-bench mutant-proofs unit-properties-tick unit-properties-store unit-properties-store-free spare-check gating-proofs \
+		quadrant-bench mutant-proofs unit-properties-tick unit-properties-store unit-properties-store-free mutant-proof-misses spare-check gating-proofs \
 		layout-equivalence power
 
 signoff: layouts

@@ -987,6 +987,16 @@ mutant-proofs-bad`` sees fail on a broken copy. Each bad case edits the gate
 or register of the proved mutant so that an output changes. A proof not
 decided within 600 s fails, and so does a proof that ends undecided.
 
+Five proofs fail or are undecided on the clock-gated RTL:
+``mutant-proof-pop_read_1_reset``, ``mutant-proof-gate_ingress_link_1_0``,
+``mutant-proof-port_write``, ``mutant-proof-port_request`` and
+``unit-property-row_sequencer``, each with its cause in the tables below.
+They are left out of ``make mutant-proofs`` and ``make
+unit-properties-tick``, and ``make mutant-proof-misses``, among the own checks
+of ``make signoff``, runs each of them and prints it as a listed miss while it
+fails. A listed proof that passes fails that target, so that it leaves the
+list. The survivors that these proofs answered are open again.
+
 The proofs run on the clock-gated RTL. A mutant of a gated register is taken
 as the sign-off would apply it to the gated text: an edit of a register's
 load condition becomes an edit of its gate's enable, and a register that loses

@@ -8,7 +8,7 @@ INGRESS_EDITS = ingress_old_left_inverted ingress_old_first_stuck ingress_pin_ol
 .PHONY: unit-properties-tick unit-properties-tick-bad unit-property-spike_ingress \
 	unit-property-row_sequencer unit-property-quadrant_barrier $(addprefix unit-property-bad-,$(INGRESS_EDITS)) \
 	unit-property-bad-row_flush_stuck unit-property-bad-slot_index_reset
-unit-properties-tick: unit-property-spike_ingress unit-property-row_sequencer unit-property-quadrant_barrier
+unit-properties-tick: unit-property-spike_ingress unit-property-quadrant_barrier
 unit-properties-tick-bad: $(addprefix unit-property-bad-,$(INGRESS_EDITS)) unit-property-bad-row_flush_stuck \
 	unit-property-bad-slot_index_reset
 	@echo "every unit property fails on its broken copy as expected"

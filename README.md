@@ -115,6 +115,15 @@ Not done in this release:
 
 - The mutant draw of seeds 33 to 40 at both levels was not run. The default
   draw passes at both configurations in the release run.
+- Five proofs that answered mutant survivors of release 1.2 fail or are
+  undecided on the clock-gated RTL and are listed misses of
+  `make mutant-proof-misses` (Project checks chapter, Proofs of mutant
+  survivors): the pool bank's `pop_read_1_reset` (its `idle` output differs
+  after a reset), the ingress arbiter's inverted entry gate and the register
+  port's inverted `fanout_write` (real differences at the gated units'
+  outputs, left to the testbench), the register port's `fanout_req` without
+  reset and the row sequencer's unit property (undecided within 600 s). Their
+  survivors are open again.
 - `make power`'s model check at the low sparse point stays a listed miss
   (27%, bound 20%): the registers' clock-pin power, taken as constant, moves
   between windows by more than sparse traffic draws.
