@@ -1377,16 +1377,33 @@ quadrant barrier. No advance comes while a marker is owed, because the next
 advance waits for that marker at the stores, and the top returns a credit
 only for an item that it holds. The row sequencer is taken to see at most four
 markers in flight, one for each quadrant. The quadrant barrier has every input
-free. These three prove by k-induction in under 20 s each.
+free. The ingress and the barrier prove by k-induction in under 5 s each.
 
-The slot store proofs take the store with both pool banks, run property-directed
-reachability from a core reset with every input free, and take about 2 s
-each. The macros return any word, and every register behind a clock gate
-(list heads and tails, downlink FIFO items, recycle words) is cut to a free
-value, so the rules hold for any list and any downlink item. No edited register
-is behind a gate. The walk proof takes the tick advance only after a cycle in
-which both banks are idle and no walk begins, which ``mutant-proof-contract``
-proves in the quadrant.
+The row sequencer's proof is undecided on the gated RTL and its target fails.
+Its lemmas tie the harness's count of markers and rows held to the markers
+and rows in the FIFO, the current range and the output register. In trial
+runs the other lemmas were inductive with the row count assumed, but no
+solver decided the step that keeps the row count (a sum of the FIFO places'
+counts, the current range's rows left and the output row): k-induction at
+depths one to four ran out of 600 s, and property-directed reachability out
+of 25 minutes. Release 1.2's proof read the FIFO as a memory. The bounded
+base case passes.
+
+The slot store proofs take the store with both pool banks and the kit cell's
+latch at every gate, with both clock edges, run property-directed
+reachability from a core reset with every input free, and take under 10 s
+each. The macros return any word, and the registers without a reset (list
+heads and tails, downlink FIFO items, recycle words) start free. The walk
+proof takes the tick advance only after a cycle in which both banks are idle
+and no walk begins, which ``mutant-proof-contract`` proves in the quadrant.
+
+Three copies are searched otherwise than their proof. The merge's copies
+keep searching after a first failure, because ``old_left`` inverted breaks
+the old-parity rule in the same cycle as its own. The row sequencer's flush
+copy first fails at cycle 4, past the proof's base case, so it is searched
+by bounded model checking to 16 cycles. The copy with ``prefer_b`` inverted
+is searched to 60 steps (about 21 are needed), because property-directed
+reachability did not reach the failure within 600 s.
 
 .. list-table::
    :header-rows: 1
@@ -1445,6 +1462,69 @@ between two events for one core is therefore not needed to protect the FIFO,
 and these survivors change how fast a core is served, not which events it
 gets. A room flag that misses the push of its own cycle is covered by that
 gap and passes as well.
+
+Results on the gated RTL
+........................
+
+Wall times are from one run of every target on four threads beside other
+work. Every bad case of the three sets fails as expected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - Target
+     - Result
+     - Wall time
+   * - ``mutant-proof-NAME`` for the pool bank mutants ``park_load``,
+       ``resume``, ``head_read_return``, ``head_read_resume``,
+       ``take_prefetch_fresh``, ``pop_after_pop``, ``pop_with_push``,
+       ``walk_last_reset``, ``return_word_load``, ``read_during_write`` and
+       ``free_head_empty``
+     - proved by k-induction
+     - 3 to 5 s each
+   * - ``mutant-proof-contract``
+     - proved by property-directed reachability
+     - 8 s
+   * - ``mutant-proof-pop_read_1_reset``
+     - fails: ``idle`` differs after a reset
+     - 1 s
+   * - ``mutant-proof-table_0_read``, ``mutant-proof-table_1_read``
+     - proved by k-induction
+     - 13 s, 9 s
+   * - ``mutant-proof-source_decode``, ``mutant-proof-fanout_decode``
+     - proved by property-directed reachability
+     - 39 s, 189 s
+   * - ``mutant-proof-tick_count``, ``mutant-proof-table_port``,
+       ``mutant-proof-credits``, both ``mutant-proof-distributor_`` targets
+     - proved by k-induction (the table port by property-directed
+       reachability)
+     - 1 s or less each
+   * - ``mutant-proof-gate_tail_1_31``, ``mutant-proof-gate_tail_0_8``,
+       ``mutant-proof-gate_fifo_6``
+     - proved by k-induction
+     - 2 to 3 s each
+   * - ``mutant-proof-gate_ingress_link_1_0``
+     - fails: a real difference at the head word
+     - 1 s
+   * - ``mutant-proof-marker_parity``
+     - proved by k-induction
+     - 85 s
+   * - ``mutant-proof-port_write``
+     - fails: a real difference at ``fanout_write``
+     - 7 s
+   * - ``mutant-proof-port_request``
+     - fails: undecided
+     - 600 s
+   * - ``unit-property-spike_ingress``, ``unit-property-quadrant_barrier``
+     - proved by k-induction
+     - 4 s, 1 s
+   * - ``unit-property-row_sequencer``
+     - fails: undecided
+     - 600 s
+   * - the five ``unit-property-store_`` targets and both store-free copies
+     - proved by property-directed reachability
+     - 3 to 9 s each
 
 Power analysis
 --------------

@@ -1,9 +1,8 @@
-// The slot store with its two banks and free inputs, from a core reset on.
-// The macros return any word, and every register behind a clock gate (list
-// heads and tails, downlink FIFO items, recycle words) is cut to a free
-// value, so each rule holds for any list and any downlink item. The toggle
-// bits and the walk and egress control run on clk and are kept. Each sby file
-// proves one rule, chosen by a define.
+// The slot store with its two banks and free inputs, from a core reset on,
+// with both clock edges and the kit cell's latch at every gate. The macros
+// return any word, and the registers without a reset (list heads and tails,
+// downlink FIFO items, recycle words) start free. Each sby file proves one
+// rule, chosen by a define.
 module slot_store_property
   import router_pkg::*;
 (
