@@ -1011,8 +1011,8 @@ gate's latch passes the enable of its cycle, every gated register is
 rewritten onto ``clk`` with its gates' enables (leaf before branch), and the
 script fails if a register keeps another clock, or if a latch other than a
 gate's or a register array is left. The proofs that need both clock edges
-(the inverted gates, the register port and the marker parity) keep the kit
-cell's latch with a free clock. The formal flow turns each gate's latch and
+(the inverted gates, the register port, the marker parity and the slot store
+properties) keep the kit cell's latch with a free clock. The formal flow turns each gate's latch and
 AND into a flop that samples the enable at the rising edge, so their lemmas
 compare gated clocks rather than the latch. Registers without a reset
 (the lookups' read flags among them) start alike in both copies of a miter,
