@@ -35,8 +35,9 @@ def read_def(path):
             if words[0] == "END" and len(words) > 1 and words[1] == section:
                 section = None
                 continue
+            # the layout names instances without the DEF's escapes
             if section == "COMPONENTS" and words[0] == "-":
-                masters[words[1]] = words[2]
+                masters[words[1].replace("\\", "")] = words[2]
             elif section == "NETS":
                 if words[0] == "-":
                     net = words[1]
@@ -49,7 +50,7 @@ def read_def(path):
                     if instance == "PIN":
                         ports.add(net)
                     else:
-                        pins[(instance, pin)] = net
+                        pins[(instance.replace("\\", ""), pin)] = net
                 if len(head) > 1:
                     connecting = False
     if not masters or not pins:
