@@ -650,3 +650,12 @@ The rows from R13-12 on were found while the release was built.
        0.05 ns at the top (6.71%).
      - record ``hold-2``; ``make quadrant-route-hold-bad``; ``slack`` item;
        ``make measure``
+   * - R13-19
+     - The gated top's link registers take a quadrant's uplink directly on
+       their D pins, where a hold multiplexer stood before, and the antenna
+       locator read their bracketed names with the DEF's escapes, so the bad
+       case's locate step failed on 26 of 84 violations in the release run.
+     - minor
+     - The locator reads instance names without the DEF's escapes; on the
+       release run's own report it places all 84 violations on edge nets.
+     - ``make antenna-strict-bad``; record ``signoff-8``

@@ -10,31 +10,41 @@ distributor, a register port and a DMA pass-through. Both levels are laid out
 on the updated kit (the kit update banned some cells and raised the wire
 capacitance), with spare-cell groups and decap in their base.
 
-![Top level of release 1.1](runs/spike_router_release_1_1.png)
+![Top level of release 1.3](runs/spike_router_release_1_3.png)
 
-The routed top of release 1.1 (run `signoff-4`): the four quadrants, north
+The routed top of release 1.3 (run `signoff-8`): the four quadrants, north
 pair mirrored, the spine with the row of table SRAMs along its north edge and
-all of its logic, spares and decap in the band below. Release 1.3 keeps this
-outline, these pins and macro places.
+all of its logic, spares and decap in the band below, in release 1.1's
+outline with its pins and macro places.
 
 ## Status
 
-**Release 1.3** recovers the idle
+**Release 1.3** (commit `b039962`, run `signoff-8`) recovers the idle
 power by clock gating, on a base laid out on the updated kit from synthesis
 on, with the function and the locked testbench of release 1.2.2's fixed top.
 The quadrant is signed off (SIGNOFF PASS). The top passes every item but
 placement, which stays open on a fault of the sign-off command's legality
-reader (tool row below), so its verdict is SIGNOFF OPEN. The release is the
-commit at which `make signoff` runs from a clean checkout with an empty build
-folder; its record in `runs/` names that commit. Releases 1.0 to 1.2.2 and their ECO are rebuilt from their
+reader (tool row below), so its verdict is SIGNOFF OPEN. `make signoff
+SIGNOFF_ARGS=--record` ran from a clean checkout of `b039962` with an empty
+build folder (record `signoff-8`). Every own check passed, the listed misses
+below aside, and every bad case failed as expected but two, so the run ended
+with a failure (exit status 2). The antenna bad case's last step, which must place every
+violation of the top without its edge diodes on a net across a quadrant's
+edge, failed to match 26 of the 84 violations, all on registers with
+bracketed names; the fault is in that step's reading of escaped names from
+the DEF, not in the layout, and mended after the release (`2f2c31e`) the step
+places all 84 on edge nets when run on the release run's own report. The slot
+store's bad copy `prefer_b_low` was not decided within its 600 s wall (its
+property fails on it in 179 s and under in other runs); a time-out is no
+pass, so it counts as a miss of this run. Releases 1.0 to 1.2.2 and their ECO are rebuilt from their
 commits (`7d6f727` for 1.0, `07b850a` for 1.1, `01f0e74` for 1.2, `008e5e3`
 for 1.2.1, `b76669a` for 1.2.2), as the Kit-update ECO chapter of `doc/` says.
 
 ### Targets of release 1.3
 
-Every figure of the release column is from the sign-off runs of the working
-copy on the layouts of commit `dac6e30` (`runs/signoff.csv`) and their
-`make power` (record `power-3`), at the typical corner unless a corner is
+Every figure of the release column is from run `signoff-8` at commit
+`b039962` (`runs/signoff.csv`) and its `make power` (record `power-3`, on the
+same layouts as rebuilt there), at the typical corner unless a corner is
 named. Release 1.2's figures are
 those of records `power-1` and `signoff-7`.
 
@@ -113,8 +123,10 @@ error. The router's legality check stands in (`make legal-spike_router`).
 
 Not done in this release:
 
-- The mutant draw of seeds 33 to 40 at both levels was not run. The default
-  draw passes at both configurations in the release run.
+- Seeds 33 to 40 were drawn once at both levels (record `mutants-10`): every
+  draw passes both bars (pooled 94.2% and 96.2% at the quadrant, 93.8% and
+  93.1% at the top), and their 46 survivors are open, 17 of them in the new
+  enable logic, which no proof or unit property yet answers.
 - Five proofs that answered mutant survivors of release 1.2 fail or are
   undecided on the clock-gated RTL and are listed misses of
   `make mutant-proof-misses` (Project checks chapter, Proofs of mutant
@@ -124,6 +136,12 @@ Not done in this release:
   outputs, left to the testbench), the register port's `fanout_req` without
   reset and the row sequencer's unit property (undecided within 600 s). Their
   survivors are open again.
+- In run `signoff-8` two bad cases missed, and the run failed on them: the antenna
+  bad case's locate step, on a name-reading fault mended after the release
+  commit (design review R13-19), and the slot store's `prefer_b_low` copy,
+  undecided within 600 s by property-directed reachability, whose search
+  time varies from run to run. The whole `make signoff` has not run again
+  since.
 - `make power`'s model check at the low sparse point stays a listed miss
   (27%, bound 20%): the registers' clock-pin power, taken as constant, moves
   between windows by more than sparse traffic draws.
