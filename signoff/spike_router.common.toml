@@ -62,6 +62,11 @@ reason = "register request level into clk"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_register_port.reg_ack"]
+reason = "register acknowledge level into clk, read before an access starts"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_register_port.access_busy", "u_register_port.access_done"]
 reason = "busy and done levels back into reg_clk, stepping as a Gray code"
 

@@ -42,6 +42,7 @@ module register_port (
 
   logic        request;
   logic        request_sync;
+  logic        ack_sync;
   logic        access_busy;
   logic        access_done;
   logic        busy_sync;
@@ -119,6 +120,21 @@ module register_port (
     .q(request_sync)
   );
 
+  // The clk side starts only while it sees reg_ack low, so that a request that
+  // the host still holds after a core reset is not carried out again once it
+  // has been acknowledged. reg_ack falls three reg_clk edges after request, so
+  // a low reg_ack is never seen together with the request before it. In a
+  // register-port reset both fall at once, but the clk side is then still busy
+  // with that request.
+  sync_2ff #(
+    .WIDTH(1)
+  ) u_ack_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(reg_ack),
+    .q(ack_sync)
+  );
+
   // Busy and done step as a Gray code (00, 01, 11, 10) for a clean sample. The
   // synchronizer is kept out of reg_rst_n, so that it shows the real clk state,
   // not a false idle, from the edge that the reset ends.
@@ -140,21 +156,22 @@ module register_port (
   logic [15:0] access_addr;
   logic [31:0] access_wdata;
 
-  logic [2:0]  restart_delay;
+  logic [3:0]  restart_delay;
 
-  // After a core reset the port waits 7 cycles before it takes the request
-  // again. With the reset and the access this is more than two reg_clk periods,
-  // so read data that reg_clk may still be sampling from the access before the
-  // reset is not replaced under it.
+  // After a core reset the port waits 12 cycles before it takes the request
+  // again. A done level from before the reset can still raise reg_ack up to two
+  // reg_clk periods after the reset takes effect, and the wait covers that and
+  // the acknowledge's crossing, so such an access is seen as acknowledged and
+  // read data that reg_clk may still be sampling is not replaced under it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      restart_delay <= 3'd7;
-    end else if (restart_delay != 3'd0) begin
-      restart_delay <= restart_delay - 3'd1;
+      restart_delay <= 4'd12;
+    end else if (restart_delay != 4'd0) begin
+      restart_delay <= restart_delay - 4'd1;
     end
   end
 
-  assign start = request_sync & ~access_busy & ~access_done & (restart_delay == 3'd0);
+  assign start = request_sync & ~ack_sync & ~access_busy & ~access_done & (restart_delay == 4'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
