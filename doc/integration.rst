@@ -396,8 +396,10 @@ source word and two per fan-out row.
 
 The cores must pulse ``core_done`` only after their last spike of the tick has
 been accepted, and must take events when offered, or the tick cannot advance.
-A core that stalls its event port holds back only the tick barrier. Entries that
-find the pool full are dropped and counted in ``POOL_OVERFLOW``.
+A core that stalls its event port holds back the tick barrier and, once the
+walk has reached its sixth waiting event, the events of the other cores of its
+quadrant. No event is lost and spikes are still accepted. Entries that find the
+pool full are dropped and counted in ``POOL_OVERFLOW``.
 
 Power
 -----

@@ -173,7 +173,8 @@ than 12 spikes accepted before that spike is. While the lookups fall behind, a
 core that offers a spike with four already waiting has one accepted each time
 one of its spikes leaves, and between two spikes accepted from such a core,
 every other core of the quadrant that waits in the same way throughout has
-exactly one accepted. The order between cores is otherwise free.
+exactly one accepted, once no spike of the ended tick waits. The order between
+cores is otherwise free.
 
 Core event port
 ---------------
@@ -245,22 +246,25 @@ The register port is a four-phase handshake on ``reg_clk``:
 4. The router lowers ``reg_ack``. The next request may then be raised.
 
 The router lowers ``reg_ack`` only once the ``clk`` side has seen ``reg_req``
-fall and is ready for the next request, never before the fourth rising edge of
+fall and is ready for the next request, never before the third rising edge of
 ``reg_clk`` after the edge that first samples ``reg_req`` low. A request raised
 as soon as ``reg_ack`` is low is therefore taken at the first edge that samples
 it.
 
 ``reg_rdata`` changes only at the ``reg_clk`` edge that raises ``reg_ack`` and
-holds its value at every other edge, through every reset.
+holds its value at every other edge, through every reset, except that a read
+whose ``reg_ack`` would rise at the edge at which ``reg_rst_n`` takes effect
+loads its data at that edge.
 
-An access takes between 4 and 8 ``reg_clk`` cycles from ``reg_req`` to
-``reg_ack`` when ``clk`` runs at its nominal frequency. ``clk`` may also run
-slower, even slower than ``reg_clk``, and an access then takes longer under the
-same handshake. A read of an unmapped address returns 0, and a write to it has
-no effect. Both are acknowledged. Every address that the register map does not
-name is unmapped, among them 0x0400 to 0x07FF, 0x100B and 0x1013 to 0xFFFF. A
-write there leaves every table word and register unchanged, including the
-staged low word of a fan-out row write and ``INJECT``.
+When ``clk`` runs at its nominal frequency, ``reg_ack`` rises at the third to
+seventh rising edge of ``reg_clk`` after the edge that first samples
+``reg_req`` high. ``clk`` may also run slower, even slower than ``reg_clk``, and
+an access then takes longer under the same handshake. A read of an unmapped
+address returns 0, and a write to it has no effect. Both are acknowledged.
+Every address that the register map does not name is unmapped, among them
+0x0400 to 0x07FF, 0x100B and 0x1013 to 0xFFFF. A write there leaves every table
+word and register unchanged, including the staged low word of a fan-out row
+write and ``INJECT``.
 
 Register map
 ~~~~~~~~~~~~
@@ -349,7 +353,7 @@ Addresses are word addresses. Reserved bits read 0.
      - ``PERF_SNAPSHOT``
      - W
      - Any write copies ``ENTRY_COUNT`` and ``CYCLE_COUNT`` into the two
-       snapshot registers in the same cycle
+       snapshot registers in the same cycle. A read returns 0.
    * - 0x1011
      - ``PERF_ENTRIES``
      - R
@@ -363,7 +367,7 @@ The counters from 0x1004 to 0x100F are 16 bits wide and stop at 0xFFFF. A write
 of any value clears the counter at its address and no other, and a write to any
 other register clears none. A read changes no register. The snapshot registers
 change only at a write to ``PERF_SNAPSHOT``. Every counter and snapshot register
-is cleared by the core reset.
+is cleared by the core reset. A write to a read-only register has no effect.
 
 Source word (26 data bits): row pointer in bits 9 to 0, row count in bits 19 to
 10, spare in bits 25 to 20. The source index of a spike is
@@ -483,10 +487,14 @@ alike, so that each reset acts as its port falls and ends as it rises.
   register, even where the word it read has an error.
   The tables keep their contents, because no table write is in progress once the
   reset takes effect. A register access in progress is carried out, or
-  carried out again, once the reset ends, and is then acknowledged. The staged
-  low word of a fan-out row write and ``reg_rdata`` keep their values, and
-  ``INJECT`` is cleared. ``core_spike_ready`` rises at the first edge after the
-  reset ends, so the first spike can be accepted at the second edge.
+  carried out again, once the reset ends, and is then acknowledged. An access
+  that the ``clk`` side finished before the reset may instead be acknowledged
+  with that result, so a read can return the value from before the reset. An
+  access whose ``reg_ack`` has risen is complete and is not carried out again.
+  The staged low word of a fan-out row write and ``reg_rdata`` keep their
+  values, and ``INJECT`` is cleared. ``core_spike_ready`` rises at the first
+  edge after the reset ends, so the first spike can be accepted at the second
+  edge.
 ``reg_rst_n`` alone
   The register port's request and acknowledge logic is reset; the address and
   data registers are not, so an access that has already crossed into the
@@ -502,10 +510,14 @@ alike, so that each reset acts as its port falls and ends as it rises.
 Throughput
 ----------
 
-The top issues up to two entries per cycle. The sustained rate is two entries per
-cycle when every fan-out row holds two valid entries for two different
-quadrants, the delays are in range, no pool fills and the cores take every
-event when offered. A row with one valid entry takes one cycle, whichever of
+The top issues up to two entries per cycle. When every fan-out row holds two
+valid entries for two different quadrants, the delays are in range, no pool
+fills and the cores take every event when offered, the sustained rate is
+exactly two entries per cycle if successive rows target complementary pairs of
+quadrants, so that each downlink carries an entry every second cycle. With
+target quadrants drawn at random it is slightly lower, because an entry can
+wait a cycle for a pool bank that the walk holds (see
+Concurrent requests). A row with one valid entry takes one cycle, whichever of
 its two entries is valid, so rows of one valid entry sustain one entry per
 cycle under the same conditions. The rate is measured with ``PERF_SNAPSHOT``:
 the number of entries over the number of cycles between two snapshots. With

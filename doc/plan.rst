@@ -49,8 +49,8 @@ fan-out lookup passes such a row on as a row of delay 1.
      - up to two entries per cycle into four downlinks, one per downlink
    * - ``slot_store``
      - quadrant
-     - one entry written and one event drained per cycle, absent same-bank
-       collisions
+     - one entry written per cycle, absent same-bank collisions, and up to
+       one event drained per cycle, with a gap between two events for one core
    * - ``event_egress``
      - quadrant
      - per-core FIFOs to the four event ports
@@ -130,7 +130,10 @@ each of the two pool banks. An entry of delay *d* joins slot (*T* + *d*) mod
 ``SLOT_COUNT``. At most two ticks are in flight, so the tick parity that each
 spike carries identifies *T*. Entries are inserted at the head of a list in one
 write. The bank alternates per slot, so the two lists of a slot stay within one
-word of each other in length and the walk keeps its rate of one event per cycle.
+word of each other in length. The walk reads up to one event per cycle, but no
+core is given events in two successive cycles, so each two successive events
+of a walk for one core cost a cycle. A slot whose events are all for one core
+drains at half an event per cycle.
 The free words of each bank are threaded through the bank itself. The details,
 with the access priorities of a bank, are in :doc:`microarchitecture`.
 
@@ -274,12 +277,12 @@ inner edge, R0, pins facing the outer edge, with the link pins and the store's
 shared control between them. Macros are never rotated by 90 degrees, and every
 macro keeps a 10 um halo.
 
-The quadrants route signals on Metal1 to Metal5 and draw their grid on Metal5 and
-TopMetal1, whose straps are their supply pins. The top routes signals to Metal5
-and draws Metal5 over its SRAMs and logic, TopMetal1 and TopMetal2, whose straps
-are the block's supply pins, fed by the chip at their west and east ends. The
-static IR-drop limit of 3% per rail is split 1.5% to each level, because the
-drops add.
+The quadrants route signals on Metal1 to Metal5 and draw their grid on Metal5
+and TopMetal1, whose straps are their supply pins. The top routes signals to
+Metal5 and draws Metal1 rails, TopMetal1 and TopMetal2 over its core and Metal5
+only over its SRAMs. The TopMetal2 straps are the block's supply pins, fed by
+the chip at their west and east ends. The static IR-drop limit of 3% per rail is
+split 1.5% to each level, because the drops add.
 
 The top's ``clk`` tree starts at the west port and feeds the four quadrant
 ``clk`` pins at the middle of their inner edges, the top's flops and the SRAM

@@ -153,8 +153,10 @@ Known weaknesses, each in its record:
 - At the top, the port strips' cells have only the strip groups' nine spare
   kinds within 150 um (`layout-3`).
 - The judged draw's 37 survivors (seeds 25 to 32, `mutants-7`) are open.
-- The slot store's gap between two events for one core halves a
-  single-core walk and is not needed (design review R122-2); the RTL keeps it.
+- The slot store's gap between two events for one core is not needed
+  (design review R122-2) and the RTL keeps it: each two successive events of a
+  walk for one core cost a cycle, so a single-core walk runs at half rate and
+  walks over two or four cores lose part of theirs.
 - Proofs that rest on facts read from the RTL (Project checks chapter),
   among them the lookups' read captures at reset release and the fan-out
   lookup's use of the row sequencer's payload only with an accepted row.
