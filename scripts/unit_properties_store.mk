@@ -16,7 +16,7 @@ $(addprefix unit-property-store_,$(STORE_PROPERTIES)): unit-property-store_%:
 STORE_BAD_CASES = toggle_without_reset prefer_b_low prefer_b_inverted start_allowed_high push_valid_low \
 	push_core_match_low push_core_match_low_a push_core_match_low_b room_one_over
 STORE_BAD_toggle_without_reset = toggle slot_store_property.*toggle_points_next
-STORE_BAD_prefer_b_low = turns slot_store_property.*turns_taken
+STORE_BAD_prefer_b_low = turns_bad slot_store_property.*turns_taken
 STORE_BAD_prefer_b_inverted = turns_bad slot_store_property.*turns_taken
 STORE_BAD_start_allowed_high = walk_reads slot_store_property.*walk_starts_a
 STORE_BAD_push_valid_low = push_gap slot_store_property.*core_skips_cycle
