@@ -86,8 +86,9 @@ set_output_delay {*}$reg_edge -max 16.0 $reg_outputs
 set_output_delay {*}$reg_edge -min 0.0 $reg_outputs
 
 # register port crossings
-# The request and the done level pass through two-flop synchronizers, and the
-# address, data and read data are held while the other side samples them.
+# The request, the acknowledge and the done level pass through two-flop
+# synchronizers, and the address, data and read data are held while the other
+# side samples them.
 # Each path gets one clk period with clock latency ignored, and no hold check.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

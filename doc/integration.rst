@@ -258,8 +258,9 @@ outputs with a 20 fF load. In the shift mode every port keeps its functional
 budget.
 
 The register port's crossings are bounded by one ``clk`` period of maximum
-delay, with clock latency ignored and hold cut. The request and done levels
-pass two-flop synchronizers, while the address and data stay stable.
+delay, with clock latency ignored and hold cut. The request, acknowledge and
+done levels pass two-flop synchronizers, while the address and data stay
+stable.
 
 Clock insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -449,7 +449,7 @@ to use ties the branch open in metal alone, for example by moving the enable
 flop's data input to the tie-high cell beside it
 (``spare_clock_enable_high_tie``).
 
-The registers that stay on the free clocks, 58 at the top, are listed with
+The registers that stay on the free clocks, 60 at the top, are listed with
 their reasons in :doc:`plan` (section Clock-gating structure). Which gates are
 open while their domain's reset is asserted is given for both levels in the
 section Quadrant clock gates.
@@ -472,6 +472,16 @@ The register port keeps ``reg_req`` through ``sync_2ff`` into ``clk``; the
 held stable in registers while the other side samples them. A register-port
 reset clears the request and acknowledge flops only, and no new request is
 taken until the synchronized done level is low again.
+
+``reg_ack`` also passes a ``sync_2ff`` into ``clk``, and the ``clk`` side
+starts an access only while that copy is low. After a core reset the request
+is still high if the host has not yet lowered it, and the low acknowledge tells
+an access still to be carried out from one already acknowledged. ``reg_ack``
+falls three ``reg_clk`` edges after ``request``, so the two synchronizers never
+show a low acknowledge with the request before it. After a core reset the
+``clk`` side also waits 12 cycles before it starts. A done level from before
+the reset can still raise ``reg_ack`` up to two ``reg_clk`` periods after the
+reset takes effect, and the wait lets the acknowledge cross first.
 
 Clock gates are instantiated on register groups with a shared enable, such as
 each slot's heads and tails and the FIFO storage.

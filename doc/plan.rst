@@ -907,7 +907,7 @@ shares gives each in the order named.
    * - top
      - ``u_register_port``
      - ``u_restart_gate``
-     - 3, restart delay
+     - 4, restart delay
      - the delay not yet at 0
      - ``scan_en``
      - yes
@@ -1346,6 +1346,12 @@ input budget).
      - Synchronizer of the request level from ``reg_clk``, which samples at
        every edge.
    * - top
+     - ``u_register_port.u_ack_sync``
+     - 2
+     - ``clk``
+     - Synchronizer of ``reg_ack`` from ``reg_clk``, which samples at every
+       edge.
+   * - top
      - ``u_register_port.u_state_sync``
      - 4
      - ``reg_clk``
@@ -1393,7 +1399,7 @@ input budget).
        that timing sees a switching enable and keeps the spare flops' scan
        paths timed.
 
-The synthesized netlists keep 58 registers of the top and one of the quadrant
+The synthesized netlists keep 60 registers of the top and one of the quadrant
 on the free clocks. Placement adds the spare branch's enable flop at each
 level.
 
