@@ -51,7 +51,7 @@ include scripts/layout_equivalence.mk
 include scripts/unit_properties_tick.mk
 include scripts/power.mk
 include scripts/spares.mk scripts/bench_parts.mk
-include scripts/dma_bench.mk
+include scripts/dma_bench.mk scripts/register_port_bench.mk
 include scripts/gating_proofs.mk
 
 # protocol models, run outside CI

@@ -387,6 +387,18 @@ target passes only when the check fails as expected.
        bench must fail on each, and its first miss must lie in the case named
        in ``scripts/dma_bench.mk``. The same harness must pass on an unedited
        copy. An edit that does not apply exactly once fails the target.
+   * - ``unit-port-bad``
+     - The register port's unit bench sweeps a core reset over the ``clk``
+       cycles around an acknowledge, with the host still holding ``reg_req``,
+       at ``clk`` periods of 8.696, 80 and 100 ns. It checks that an access
+       acknowledged before the reset took effect is not carried out again
+       (``INJECT``, ``PERF_SNAPSHOT``, a counter clear, a source write), that
+       the next access returns its own result, and that no table request
+       starts while ``reg_ack`` is high. Two copies of the port must fail it:
+       one that starts an access without reading the synchronized
+       ``reg_ack``, and one that waits 7 cycles rather than 12 after a core
+       reset, so that an acknowledge raised by a done level from before the
+       reset crosses too late. The same harness must pass on an unedited copy.
    * - ``quadrant-route-hold-bad``
      - The route stage of the quadrant on a copy of its global route whose
        constraints end in ``tests/cases/route_hold/hold_uncertainty.sdc`` (a

@@ -83,7 +83,7 @@ xcheck-bad: $(addprefix $(CHECKS_ROOT)/,$(XCHECK_RTL)) $(XCHECK_BENCH) $(CHECK_C
 .PHONY: checks-bad
 checks-bad: floorplan-check-bad xcheck-bad legal-bad scan-shift-bad measure-bad flat-timing-bad kit-check-bad placement-reader-case-bad \
 	antenna-strict-bad handoff-check-bad handoff-readback-bad handoff-ports-bad quadrant-bench-bad mutant-proofs-bad \
-	unit-properties-tick-bad unit-properties-store-bad spare-check-bad layout-equivalence-bad bench-parts-bad unit-dma-bad \
+	unit-properties-tick-bad unit-properties-store-bad spare-check-bad layout-equivalence-bad bench-parts-bad unit-dma-bad unit-port-bad \
 	power-bad quadrant-route-hold-bad gating-proofs-bad
 
 # Placement legality of a routed level's DEF, read by the router. This stands

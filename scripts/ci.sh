@@ -31,6 +31,7 @@ step function-quadrant signoff run signoff/quadrant.toml --only lock,design,benc
 step function-spike_router signoff run signoff/spike_router.toml --only lock,design,bench,coverage,mutants --out build/ci/function-spike_router -j 8
 step unit-benches make unit
 step unit-dma-bad make unit-dma-bad
+step unit-port-bad make unit-port-bad
 step xcheck-rtl make xcheck-rtl
 step xcheck-bad make xcheck-bad
 step place-quadrant make quadrant-place

@@ -18,14 +18,23 @@ module register_port_tb;
   logic core_rst_n;
   logic reg_sync_rst_n;
 
+  // a test may change the clk half period, and sets it back to nominal after
+  localparam real CLK_HALF_NOMINAL = 4.348;
+
+  real clk_half = CLK_HALF_NOMINAL;
+
   initial begin
     forever begin
-      #4.348 clk = ~clk;
+      #clk_half clk = ~clk;
     end
   end
 
   // reg_clk wanders by up to 0.3 ns a half period to sweep its phase against clk
   initial begin
+    int seed;
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
     #3.1;
     forever begin
       #(20.0 + (real'($urandom_range(600)) - 300.0) / 1000.0) reg_clk = ~reg_clk;
@@ -118,7 +127,7 @@ module register_port_tb;
 
   function automatic void fail(string message);
     errors++;
-    $display("ERROR at %0t ns: %s", $time, message);
+    $display("ERROR at %0d ns: %s", $time, message);
   endfunction
 
   // table code from the Interface chapter
@@ -315,14 +324,42 @@ module register_port_tb;
     monitor_req = reg_req;
   end
 
+  // An acknowledged access is complete and the next one starts only after
+  // reg_ack falls, so no table request may start while reg_ack is high.
+  logic table_request_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if ((source_req || fanout_req) && !table_request_seen && reg_ack === 1'b1) begin
+      fail("table request while reg_ack is high");
+    end
+    table_request_seen <= source_req || fanout_req;
+  end
+
+  // times that the reset sweeps judge by
+  realtime ack_rise_time = 0.0;
+  realtime core_reset_time = 0.0;
+
+  always @(posedge reg_ack) begin
+    ack_rise_time = $realtime;
+  end
+
+  always @(negedge core_rst_n) begin
+    core_reset_time = $realtime;
+  end
+
   // host
   int latency_min = 1000;
   int latency_max = 0;
   bit check_latency = 1'b1;
 
   task automatic access(input logic write, input logic [15:0] addr, input logic [31:0] wdata, output logic [31:0] rdata);
-    int cycles;
     @(negedge reg_clk);
+    access_now(write, addr, wdata, rdata);
+  endtask
+
+  // request raised at the current falling reg_clk edge
+  task automatic access_now(input logic write, input logic [15:0] addr, input logic [31:0] wdata, output logic [31:0] rdata);
+    int cycles;
     reg_write = write;
     reg_addr = addr;
     reg_wdata = wdata;
@@ -430,6 +467,258 @@ module register_port_tb;
     check_latency = saved;
   endtask
 
+  // core reset around the acknowledge of a held request
+  typedef enum int {
+    INJECT_WRITE,
+    SNAPSHOT_WRITE,
+    COUNTER_CLEAR,
+    ID_THEN_CONFIG,
+    ID_THEN_INJECT,
+    SOURCE_WRITE
+  } sweep_kind_t;
+
+  localparam logic [31:0] INJECT_BOTH = 32'h0000_515C;
+  localparam logic [31:0] INJECT_FLIPS = 32'h1002_0000;
+  localparam logic [15:0] RANGE_DROPS = 16'h1007;
+
+  int sweep_trials = 0;
+  int sweep_failures [6];
+  int offset_trials [int];
+
+  // The reset pin falls at the falling clk edge lead + 1 after the first
+  // request rises, so the reset can take effect before or after the
+  // acknowledge. The host keeps the
+  // request for hold reg_clk cycles after it sees reg_ack, and at least until
+  // the reset has taken effect, then makes the second access as soon as
+  // reg_ack is low.
+  task automatic reset_near_ack(input sweep_kind_t kind, input int lead, input int length, input int hold);
+    logic        first_write;
+    logic [15:0] first_addr;
+    logic [31:0] first_wdata;
+    logic [31:0] first_rdata;
+    logic [31:0] second_rdata;
+    logic [31:0] snapshot_cycles;
+    logic [31:0] snapshot_entries;
+    logic [31:0] cycles_at_stop;
+    logic [31:0] stored;
+    logic [31:0] source_word;
+    logic [9:0]  index;
+    realtime     raise_time;
+    realtime     seen_time;
+    realtime     rise_time;
+    bit          complete;
+    int          offset;
+    int          cycles;
+    int          errors_before;
+    string       trial;
+
+    errors_before = errors;
+    first_write = 1'b1;
+    first_wdata = $urandom;
+    case (kind)
+      INJECT_WRITE: begin
+        first_addr = INJECT;
+        first_wdata = INJECT_BOTH;
+      end
+      SNAPSHOT_WRITE: begin
+        first_addr = PERF_SNAPSHOT;
+      end
+      COUNTER_CLEAR: begin
+        first_addr = RANGE_DROPS;
+        @(negedge clk);
+        range_drop = 1'b1;
+      end
+      SOURCE_WRITE: begin
+        index = 10'($urandom);
+        first_addr = {6'd0, index};
+      end
+      default: begin
+        first_write = 1'b0;
+        first_addr = 16'h1000;
+      end
+    endcase
+
+    // first access, with the core reset timed from its request
+    @(negedge reg_clk);
+    reg_write = first_write;
+    reg_addr = first_addr;
+    reg_wdata = first_wdata;
+    reg_req = 1'b1;
+    raise_time = $realtime;
+    fork
+      begin
+        repeat (lead) @(negedge clk);
+        core_reset(length);
+      end
+    join_none
+    cycles = 0;
+    do begin
+      @(negedge reg_clk);
+      cycles++;
+      if (cycles > 400) begin
+        fail($sformatf("no reg_ack for address %h under a core reset", first_addr));
+        break;
+      end
+    end while (!reg_ack);
+    seen_time = $realtime;
+    rise_time = ack_rise_time;
+    first_rdata = reg_rdata;
+
+    repeat (hold) @(negedge reg_clk);
+    while (core_reset_time < raise_time) begin
+      @(negedge reg_clk);
+    end
+    reg_req = 1'b0;
+    reg_write = 1'($urandom_range(1));
+    reg_addr = 16'($urandom);
+    reg_wdata = $urandom;
+    cycles = 0;
+    while (reg_ack) begin
+      @(negedge reg_clk);
+      cycles++;
+      if (cycles > 400) begin
+        fail("reg_ack stuck high after a core reset");
+        break;
+      end
+    end
+
+    // An access whose reg_ack rose before the reset took effect is complete.
+    // Any other may be carried out again or keep its result from before.
+    complete = rise_time < core_reset_time;
+    offset = int'($floor((core_reset_time - seen_time) / (2.0 * clk_half)));
+    trial = $sformatf("clk %0.3f ns, reset pin falling at clk edge %0d after the request, in effect at %0d clk cycles from the acknowledge for %0d cycles, request held %0d reg_clk cycles", 2.0 * clk_half, lead + 1, offset, length, hold);
+
+    // second access at once, then the state left behind
+    case (kind)
+      INJECT_WRITE: begin
+        access_now(1'b0, INJECT, 32'd0, second_rdata);
+        if (complete && second_rdata !== 32'd0) begin
+          fail($sformatf("INJECT read %h after the core reset, expected 0 (%s)", second_rdata, trial));
+        end else if (second_rdata !== 32'd0 && second_rdata !== INJECT_BOTH) begin
+          fail($sformatf("INJECT read %h after the core reset, expected 0 or %h (%s)", second_rdata, INJECT_BOTH, trial));
+        end
+        index = 10'($urandom);
+        source_word = $urandom;
+        write_register({6'd0, index}, source_word);
+        stored = source_codeword(source_word) ^ (!complete && second_rdata === INJECT_BOTH ? INJECT_FLIPS : 32'd0);
+        if (source_table[index] !== stored) begin
+          fail($sformatf("source %0d stored %h after the core reset, expected %h (%s)", index, source_table[index], stored, trial));
+        end
+      end
+      SNAPSHOT_WRITE: begin
+        access_now(1'b0, PERF_CYCLES, 32'd0, snapshot_cycles);
+        access(1'b0, PERF_ENTRIES, 32'd0, snapshot_entries);
+        if (complete && (snapshot_cycles !== 32'd0 || snapshot_entries !== 32'd0)) begin
+          fail($sformatf("PERF_CYCLES %0d and PERF_ENTRIES %0d after the core reset, expected 0 (%s)", snapshot_cycles, snapshot_entries, trial));
+        end else if (snapshot_cycles === 32'd0 && snapshot_entries !== 32'd0) begin
+          fail($sformatf("PERF_ENTRIES %0d with PERF_CYCLES 0 after the core reset (%s)", snapshot_entries, trial));
+        end else if (snapshot_cycles !== 32'd0 && (snapshot_cycles > bench_cycle || snapshot_entries !== 32'd3 * snapshot_cycles + 32'd5)) begin
+          fail($sformatf("PERF_CYCLES %0d and PERF_ENTRIES %0d not from one cycle since the core reset (%s)", snapshot_cycles, snapshot_entries, trial));
+        end
+      end
+      COUNTER_CLEAR: begin
+        access_now(1'b0, RANGE_DROPS, 32'd0, second_rdata);
+        @(negedge clk);
+        range_drop = 1'b0;
+        cycles_at_stop = bench_cycle;
+        repeat (4) @(negedge clk);
+        access(1'b0, RANGE_DROPS, 32'd0, second_rdata);
+        if (second_rdata > cycles_at_stop || (complete && second_rdata + 32'd2 < cycles_at_stop)) begin
+          fail($sformatf("RANGE_DROPS %0d after pulses in each of %0d cycles since the core reset (%s)", second_rdata, cycles_at_stop, trial));
+        end
+      end
+      ID_THEN_CONFIG: begin
+        access_now(1'b0, 16'h1001, 32'd0, second_rdata);
+        if (first_rdata !== ID_VALUE) begin
+          fail($sformatf("ID read %h under the core reset (%s)", first_rdata, trial));
+        end
+        if (second_rdata !== 32'(router_pkg::SLOT_COUNT)) begin
+          fail($sformatf("CONFIG read %h after a held ID read, expected %h (%s)", second_rdata, 32'(router_pkg::SLOT_COUNT), trial));
+        end
+      end
+      SOURCE_WRITE: begin
+        access_now(1'b0, first_addr, 32'd0, second_rdata);
+        if (second_rdata !== source_codeword(first_wdata)) begin
+          fail($sformatf("source %0d read %h after a write under the core reset, expected %h (%s)", index, second_rdata, source_codeword(first_wdata), trial));
+        end
+      end
+      default: begin
+        access_now(1'b1, INJECT, INJECT_BOTH, second_rdata);
+        access(1'b0, INJECT, 32'd0, second_rdata);
+        if (first_rdata !== ID_VALUE) begin
+          fail($sformatf("ID read %h under the core reset (%s)", first_rdata, trial));
+        end
+        if (second_rdata !== INJECT_BOTH) begin
+          fail($sformatf("INJECT read %h just after its write was acknowledged, expected %h (%s)", second_rdata, INJECT_BOTH, trial));
+        end
+        write_register(INJECT, 32'd0);
+      end
+    endcase
+    wait fork;
+
+    sweep_trials++;
+    if (offset_trials.exists(offset)) begin
+      offset_trials[offset]++;
+    end else begin
+      offset_trials[offset] = 1;
+    end
+
+    // let a stray access end before the next trial
+    if (errors != errors_before) begin
+      sweep_failures[kind]++;
+      repeat (100) @(negedge reg_clk);
+    end
+  endtask
+
+  // every kind, reset length and hold at one clk period
+  task automatic sweep_reset_near_ack(input real half, input int lead_first, input int lead_last, input int read_hold_first, input int read_hold_last, input int offset_first, input int offset_last);
+    int    earliest;
+    string spread;
+
+    repeat (10) @(negedge clk);
+    clk_half = half;
+    repeat (10) @(negedge clk);
+    sweep_trials = 0;
+    sweep_failures = '{default: 0};
+    offset_trials.delete();
+
+    for (int lead = lead_first; lead <= lead_last; lead++) begin
+      for (int length = 2; length <= 4; length++) begin
+        for (int hold = 1; hold <= 6; hold++) begin
+          reset_near_ack(INJECT_WRITE, lead, length, hold);
+          reset_near_ack(SNAPSHOT_WRITE, lead, length, hold);
+          reset_near_ack(COUNTER_CLEAR, lead, length, hold);
+          reset_near_ack(SOURCE_WRITE, lead, length, hold);
+        end
+        for (int hold = read_hold_first; hold <= read_hold_last; hold++) begin
+          reset_near_ack(ID_THEN_CONFIG, lead, length, hold);
+          reset_near_ack(ID_THEN_INJECT, lead, length, hold);
+        end
+      end
+    end
+
+    spread = "";
+    foreach (offset_trials[offset]) begin
+      spread = {spread, $sformatf(" %0d:%0d", offset, offset_trials[offset])};
+    end
+    $display("reset sweep at clk %0.3f ns: %0d trials, failing: INJECT write %0d, PERF_SNAPSHOT write %0d, counter clear %0d, ID then CONFIG %0d, ID then INJECT %0d, source write %0d", 2.0 * half, sweep_trials, sweep_failures[INJECT_WRITE], sweep_failures[SNAPSHOT_WRITE], sweep_failures[COUNTER_CLEAR], sweep_failures[ID_THEN_CONFIG], sweep_failures[ID_THEN_INJECT], sweep_failures[SOURCE_WRITE]);
+    $display("trials by clk cycles from the acknowledge to the reset:%s", spread);
+    for (int offset = offset_first; offset <= offset_last; offset++) begin
+      if (!offset_trials.exists(offset)) begin
+        fail($sformatf("reset sweep at clk %0.3f ns never took effect %0d clk cycles from the acknowledge", 2.0 * half, offset));
+      end
+    end
+    if (!offset_trials.first(earliest) || earliest >= offset_first) begin
+      fail($sformatf("reset sweep at clk %0.3f ns never took effect before %0d clk cycles from the acknowledge", 2.0 * half, offset_first));
+    end
+
+    repeat (10) @(negedge clk);
+    clk_half = CLK_HALF_NOMINAL;
+    repeat (10) @(negedge clk);
+    write_register(INJECT, 32'd0);
+    write_register(RANGE_DROPS, 32'd0);
+  endtask
+
   // tests
   logic [31:0] value;
   logic [31:0] low;
@@ -444,6 +733,10 @@ module register_port_tb;
   logic        reset_done;
 
   initial begin
+    int seed;
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
     #100;
     rst_pin_n = 1'b1;
     reg_rst_pin_n = 1'b1;
@@ -829,6 +1122,14 @@ module register_port_tb;
       reg_req = 1'b0;
       wait (!reg_ack);
     end
+
+    // core reset around the acknowledge of a held request, at the nominal clk
+    // and at two and two and a half times the reg_clk period
+    check_latency = 1'b0;
+    sweep_reset_near_ack(CLK_HALF_NOMINAL, 4, 26, 1, 6, -12, 8);
+    sweep_reset_near_ack(40.0, 1, 8, 16, 24, -1, 4);
+    sweep_reset_near_ack(50.0, 1, 8, 22, 30, -1, 4);
+    check_latency = 1'b1;
 
     repeat (10) @(negedge reg_clk);
     $display("latency %0d to %0d reg_clk cycles", latency_min, latency_max);

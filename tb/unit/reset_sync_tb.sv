@@ -26,7 +26,7 @@ module reset_sync_tb;
   task automatic expect_out(input logic value, input string what);
     if (rst_out_n !== value) begin
       errors++;
-      $display("ERROR at %0t ns: rst_out_n %b, expected %b (%s)", $time, rst_out_n, value, what);
+      $display("ERROR at %0d ns: rst_out_n %b, expected %b (%s)", $time, rst_out_n, value, what);
     end
   endtask
 
