@@ -5,7 +5,7 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and again, by reading, once the specification was
 drafted. Each finding below was shown with a failing case. The specification
 carries every fix. The last column names the test, model or run that covers the
-finding as the project stands with release 1.3's layouts on the updated kit.
+finding as the project stands with release 1.4's layouts on the updated kit.
 
 First review
 ------------
@@ -659,3 +659,72 @@ The rows from R13-12 on were found while the release was built.
      - The locator reads instance names without the DEF's escapes; on the
        release run's own report it places all 84 violations on edge nets.
      - ``make antenna-strict-bad``; record ``signoff-8``
+
+Review of release 1.4
+---------------------
+
+Release 1.4 repairs the register port's behaviour around a core reset and
+corrects statements of the documents that were false of the design. The top
+is laid out again from synthesis on; the quadrant's RTL and layout do not
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R14-1
+     - A core reset while the host still held ``reg_req`` after its
+       acknowledge let the ``clk`` side take the request again, so an
+       acknowledged ``INJECT`` write was carried out again (the next source
+       word stored with two bits inverted), a ``PERF_SNAPSHOT`` write
+       repeated and a counter clear repeated after the reset.
+     - serious
+     - ``reg_ack`` crosses into ``clk`` through a two-flop synchronizer, and
+       an access starts only while that copy is low.
+     - register port unit bench, reset sweep at 8.696 ns; ``make
+       unit-port-bad`` (``start_without_ack``)
+   * - R14-2
+     - With ``clk`` at 70 ns or slower, the host side saw an idle ``clk``
+       side after a core reset, lowered ``reg_ack`` and took the next
+       request while the ``clk`` side still held the old one, which it then
+       carried out and acknowledged as the new request's (a ``CONFIG`` read
+       returned the ``ID``, a write was acknowledged before it was done).
+     - serious
+     - The same synchronizer: the old request is never started while its
+       acknowledge is high, and ``reg_ack`` falls three ``reg_clk`` edges
+       after the request, so the ``clk`` side sees the fall first.
+     - register port unit bench, reset sweeps at 80 and 100 ns
+   * - R14-3
+     - A done level from before a core reset can raise ``reg_ack`` up to two
+       ``reg_clk`` periods after the reset takes effect, and the 7-cycle
+       restart let the ``clk`` side start the access again before that
+       acknowledge had crossed, so a table write began while ``reg_ack`` was
+       high.
+     - moderate
+     - The restart waits 12 cycles, which covers two ``reg_clk`` periods
+       and the crossing at the nominal clocks with a reset of one cycle.
+     - the unit bench's table-request monitor; ``make unit-port-bad``
+       (``restart_short``)
+   * - R14-4
+     - Eleven statements of the Interface, Integration and Plan chapters were
+       false of the design or left a rule unstated: the edges of ``reg_ack``,
+       ``reg_rdata`` at a register-port reset, the result of an access
+       finished before a core reset, the ingress turn rule across a tick
+       advance, the throughput with random targets, ``PERF_SNAPSHOT`` reads,
+       writes to read-only registers, a stalled event port, the slot store's
+       drain rate and the top's Metal5 grid.
+     - minor
+     - Each statement now describes the design as built.
+     - the chapters named
+   * - R14-5
+     - The slot store's ``prefer_b_low`` bad copy was undecided within its
+       600 s wall by property-directed reachability in release 1.3's run.
+     - minor
+     - It is searched by bounded model checking to 60 steps, as the
+       ``prefer_b`` inverted copy is, which fails it at step 21.
+     - ``make unit-properties-store-bad``
