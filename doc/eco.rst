@@ -6,9 +6,10 @@ kit directly, and the kit update described in the first section is the only
 part of this chapter that the build still runs (``make kit-update``). The ECO
 of the signed-off layouts and the metal-only fix of the top belong to releases
 1.0 to 1.2.2. Those releases and their ECO are rebuilt from their commits,
-``07b850a`` for release 1.1 and ``b76669a`` for release 1.2.2, and the scripts,
-make targets and sign-off configurations named in the later sections are those
-of the commits.
+``07b850a`` for release 1.1 and ``b76669a`` for release 1.2.2, and the make
+targets and sign-off configurations named in the later sections are those of
+the commits. The ECO's scripts and patches stay in ``eco/`` as they were at
+commit ``b76669a``, where they run. Neither the build nor CI reads them.
 
 The kit update
 --------------

@@ -186,6 +186,7 @@ Known weaknesses, each in its record:
 | `constraints/` | SDC of both levels, for the functional and shift modes |
 | `flow/` | floorplan, pins, power grid, scan, spares, decap, placement, clock tree, routing and view scripts of both levels |
 | `kit/` | the kit-update script and its generated lists of banned cells and replacements |
+| `eco/` | the kit-update ECO rounds and the top's metal-only fix of releases 1.0 to 1.2.2, as at commit `b76669a`, where they run; neither the build nor CI reads them |
 | `scripts/` | the project's own checks, the power analysis, the hand-off views and the CI sequence |
 | `signoff/` | the sign-off configurations of both levels and the locked limits |
 | `runs/` | the run table, run records, layout pictures and report excerpts |
