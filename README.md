@@ -10,67 +10,74 @@ distributor, a register port and a DMA pass-through. Both levels are laid out
 on the updated kit (the kit update banned some cells and raised the wire
 capacitance), with spare-cell groups and decap in their base.
 
-![Top level of release 1.3](runs/spike_router_release_1_3.png)
+![Top level of release 1.4](runs/spike_router_release_1_4.png)
 
-The routed top of release 1.3 (run `signoff-8`): the four quadrants, north
+The routed top of release 1.4 (run `signoff-9`): the four quadrants, north
 pair mirrored, the spine with the row of table SRAMs along its north edge and
 all of its logic, spares and decap in the band below, in release 1.1's
 outline with its pins and macro places.
 
 ## Status
 
-**Release 1.3** (commit `b039962`, run `signoff-8`) recovers the idle
-power by clock gating, on a base laid out on the updated kit from synthesis
-on, with the function and the locked testbench of release 1.2.2's fixed top.
-The quadrant is signed off (SIGNOFF PASS). The top passes every item but
-placement, which stays open on a fault of the sign-off command's legality
-reader (tool row below), so its verdict is SIGNOFF OPEN. `make signoff
-SIGNOFF_ARGS=--record` ran from a clean checkout of `b039962` with an empty
-build folder (record `signoff-8`). Every own check passed, the listed misses
-below aside, and every bad case failed as expected but two, so the run ended
-with a failure (exit status 2). The antenna bad case's last step, which must place every
-violation of the top without its edge diodes on a net across a quadrant's
-edge, failed to match 26 of the 84 violations, all on registers with
-bracketed names; the fault is in that step's reading of escaped names from
-the DEF, not in the layout, and mended after the release (`2f2c31e`) the step
-places all 84 on edge nets when run on the release run's own report. The slot
-store's bad copy `prefer_b_low` was not decided within its 600 s wall (its
-property fails on it in 179 s and under in other runs); a time-out is no
-pass, so it counts as a miss of this run. Releases 1.0 to 1.2.2 and their ECO are rebuilt from their
-commits (`7d6f727` for 1.0, `07b850a` for 1.1, `01f0e74` for 1.2, `008e5e3`
-for 1.2.1, `b76669a` for 1.2.2), as the Kit-update ECO chapter of `doc/` says.
+**Release 1.4** (commit `a1614e8`, run `signoff-9`) repairs the register
+port's behaviour around a core reset: an access acknowledged before the reset
+is no longer carried out again, and at a slow `clk` the next access is no
+longer answered with the old one's result (design review R14-1 to R14-3,
+record `register-port-1`). It also corrects statements of the Interface,
+Integration and Plan chapters that were false of the design (R14-4). The top
+is laid out again from synthesis on; the quadrant's RTL and layout are those
+of release 1.3. The quadrant is signed off (SIGNOFF PASS). The top passes
+every item but placement, which stays open on a fault of the sign-off
+command's legality reader (tool row below), so its verdict is SIGNOFF OPEN.
+`make signoff SIGNOFF_ARGS=--record` ran from a clean checkout of `a1614e8`
+with an empty build folder (record `signoff-9`). Every own check passed,
+the listed misses below aside, every bad case failed as expected, and the
+run ended with exit status 0. Releases 1.0 to 1.3 are rebuilt from their commits (`7d6f727` for 1.0,
+`07b850a` for 1.1, `01f0e74` for 1.2, `008e5e3` for 1.2.1, `b76669a` for
+1.2.2, `b039962` for 1.3); the ECO of releases 1.0 to 1.2.2 runs at
+`b76669a`, and its scripts and patches stay in `eco/`, as the Kit-update ECO
+chapter of `doc/` says.
 
-### Targets of release 1.3
+### Targets of release 1.4
 
-Every figure of the release column is from run `signoff-8` at commit
-`b039962` (`runs/signoff.csv`) and its `make power` (record `power-3`, on the
-same layouts as rebuilt there), at the typical corner unless a corner is
-named. Release 1.2's figures are
-those of records `power-1` and `signoff-7`.
+Every figure of the release 1.4 column is from run `signoff-9` at commit
+`a1614e8` (`runs/signoff.csv`, and the `make power` and `make measure` of
+the same run), at the typical corner unless a corner is named. Release 1.3's
+figures are those of records `signoff-8` and `power-3`, on release 1.3's
+layouts, whose quadrant equals release 1.4's.
 
-| Figure | Target | Release 1.2 | Release 1.3 |
+| Figure | Target | Release 1.3 | Release 1.4 |
 | --- | --- | --- | --- |
-| Idle power, whole block, 1 ms tick | at most 12 mW | 41.79 mW | 2.12 mW |
-| Sparse points, 32 and 320 entries per tick per quadrant | at most 12 mW each | 41.47, 41.36 mW | 2.14, 2.43 mW |
-| DMA bus alone | at most 21 mW | 47.27 mW | 10.53 mW |
-| Full-rate window | no higher than release 1.2 | 85.87 mW | 58.10 mW |
-| Sign-off `power_mw` on the workload, top with its quadrants; quadrant | no higher | 64.04; 9.38 mW | 26.85; 3.10 mW |
-| Register clock pins behind a clock gate, top; quadrant | at least 95% | 22%; 77% | 98.1%; 99.9% |
-| Cell area, fill and decap left out, quadrant; top | no larger | 268,983; 343,221 um2 | 263,886; 329,624 um2 |
-| Banned cells of the kit update, both levels | 0 | 0 after the ECO | 0 from synthesis on |
-| Setup slack, slow corner, quadrant; top | at least 0 | +1.324; +0.541 ns | +0.733; +0.830 ns |
-| Hold slack, fast corner, quadrant; top | at least 0 | +0.093; +0.080 ns | +0.089; +0.051 ns |
-| Hold buffers, share of cell area, quadrant; top | under 8% | | 1.58%; 6.71% |
-| Spare area, share of release 1.2's cell area, quadrant; top | at most 3% | | 2.46%; 2.98% (8,069 and 10,297 um2 budgets) |
-| Floorplan utilization, quadrant; top | 53% and 52%, +/- 1 point, or the frozen outline | 53.07%; 52.05% | 54.27% (frozen outline); 51.61% |
-| Outline, macro places and every pin as in release 1.2's hand-off views | equal | | equal (1,181 top and 243 quadrant pins) |
+| Idle power, whole block, 1 ms tick | at most 12 mW | 2.12 mW | 2.43 mW |
+| Sparse points, 32 and 320 entries per tick per quadrant | at most 12 mW each | 2.14, 2.43 mW | 2.46, 2.75 mW |
+| DMA bus alone | at most 21 mW | 10.53 mW | 10.64 mW |
+| Full-rate window | no higher than release 1.2's 85.87 mW | 58.10 mW | 58.41 mW |
+| Sign-off `power_mw` on the workload, top with its quadrants; quadrant | no higher than release 1.2's 64.04; 9.38 mW | 26.85; 3.10 mW | 27.06; 3.10 mW |
+| Register clock pins behind a clock gate, top; quadrant | at least 95% | 98.1%; 99.9% | 98.0%; 99.9% |
+| Cell area, fill and decap left out, quadrant; top | no larger than release 1.2's 268,983; 343,221 um2 | 263,886; 329,624 um2 | 263,886; 335,450 um2 |
+| Banned cells of the kit update, both levels | 0 | 0 | 0 |
+| Setup slack, slow corner, quadrant; top | at least 0 | +0.733; +0.830 ns | +0.733; +0.724 ns |
+| Hold slack, fast corner, quadrant; top | at least 0 | +0.089; +0.051 ns | +0.089; +0.059 ns |
+| Hold buffers, share of cell area, quadrant; top | under 8% | 1.58%; 6.71% | 1.58%; 7.22% |
+| Spare area, share of cell area, quadrant; top | at most 3% | 2.46%; 2.98% | 2.46%; 2.92% |
+| Floorplan utilization, quadrant; top | 53% and 52%, +/- 1 point, or the frozen outline | 54.27% (frozen outline); 51.61% | 54.27% (frozen outline); 51.62% |
+| Outline, macro places and every pin as in release 1.2's hand-off views | equal | equal (1,181 top and 243 quadrant pins) | equal (1,181 top and 243 quadrant pins) |
 | Events per cycle on the workload | 2.0 | 2.0 | 2.0 |
 
 Every other item of the sign-off passes at both levels on the updated kit's
 Liberty and extraction rules at every corner, with OCV and uncertainty:
-port budgets, the tick barrier's 6 cycles, static IR drop within each level's
-share, DRC, LVS, antennas, the netlist simulations from random starts, the
-default mutant draw, coverage and the RTL and equivalence proofs.
+port budgets, the tick barrier's 6 cycles, clock-domain crossings with the
+new acknowledge synchronizer, static IR drop within each level's share, DRC,
+LVS, antennas, the netlist simulations from random starts, the default
+mutant draw, coverage and the RTL and equivalence proofs.
+
+The top's cell area grows by 5,826 um2 (1.8%) over release 1.3 and its hold
+buffers from 6.71% to 7.22% of the cell area, while synthesis gives 8 cells
+fewer (7,876), so the growth comes from the new layout run's repairs. Its
+setup slack falls from +0.830 to +0.724 ns on the new placement. The idle
+power rises by 0.31 mW, 0.29 mW of it in the top's clock tree, which the new
+run built with 75 more clock buffers and 57 more clock inverters (record
+`signoff-9`).
 
 The quadrant's floorplan utilization lies outside the band: the updated
 kit's drive-2 flops and the AOI22 functions rebuilt from other cells add
@@ -80,7 +87,35 @@ as the kit update's acceptance keeps it, and the floorplan check and
 `make measure` hold the frozen outline and report both figures (54.27% on the
 updated kit, 738,043 um2 of core as frozen).
 
+### What release 1.4 did
+
+- The register port's `clk` side starts an access only while a synchronized
+  copy of `reg_ack` reads low, so a request that the host still holds after
+  a core reset is not carried out again once acknowledged, and after a core
+  reset it waits 12 cycles rather than 7, so that an acknowledge raised by a
+  done level from before the reset has crossed before it starts
+  (Microarchitecture chapter, section Resets and clocks). The gating proofs'
+  reference port takes the same change, and the acknowledge crossing is
+  listed for sign-off.
+- The register port's unit bench sweeps a core reset over the `clk` cycles
+  around an acknowledge at `clk` periods of 8.696, 80 and 100 ns, and fails
+  on any table request that starts while `reg_ack` is high; on release 1.3's
+  port it gives 928 errors, and `make unit-port-bad` runs it on a copy
+  without the acknowledge gating and on one with the 7-cycle restart (in CI
+  and in `make signoff`).
+- The Interface chapter gives the edges of `reg_ack` as built, the result of
+  an access finished before a core reset, `reg_rdata` at a register-port
+  reset, the ingress turn rule across a tick advance, the throughput with
+  random target quadrants, `PERF_SNAPSHOT` reads and writes to read-only
+  registers; the Integration notes what a stalled event port holds back; the
+  Plan chapter the slot store's drain rate and the top's Metal5 grid.
+- The slot store's `prefer_b_low` bad copy is searched by bounded model
+  checking (R14-5), which settles it in seconds.
+
 ### What release 1.3 did
+
+Release 1.3 (commit `b039962`, run `signoff-8`) recovered the idle power by
+clock gating, on a base laid out on the updated kit from synthesis on.
 
 - The base: release 1.1's fix is in `rtl/` (`ID` reads 0x5352_0002), the
   testbench is the locked one of the fixed top, and the sign-off
@@ -88,7 +123,8 @@ updated kit, 738,043 um2 of core as frozen).
   at every corner. Synthesis excludes the banned cells, and every flow stage
   reads the updated kit through a run-time copy of the flow's platform
   (`make kit-update`). The ECO rounds, the metal-only fix, their
-  configurations and checks left `make signoff`, CI and main.
+  configurations and checks left `make signoff` and CI; their scripts and
+  patches stay in `eco/` as at `b76669a`.
 - The direct base, laid out before any RTL change (records `gating-1` and
   `power-2`), recovered 2.95 mW of idle power (41.79 to 38.84 mW), of it
   0.91 mW by the spare flops' gated branch and about 2.05 mW by the new
@@ -118,12 +154,13 @@ updated kit, 738,043 um2 of core as frozen).
 The only open row of `tb/pending` is the top's placement item, a tool row:
 the sign-off reader's legality check misreads the top's placement regions
 above the band without rows (`placement-reader-1`); it was tried again with
-sign-off version 1.6d on the gated layouts and stops with the same range
+sign-off version 1.6d on release 1.4's layouts and stops with the same range
 error. The router's legality check stands in (`make legal-spike_router`).
 
 Not done in this release:
 
-- Seeds 33 to 40 were drawn once at both levels (record `mutants-10`): every
+- Seeds 33 to 40 were drawn once at both levels on release 1.3's RTL (record
+  `mutants-10`), and not again on release 1.4's register port: every
   draw passes both bars (pooled 94.2% and 96.2% at the quadrant, 93.8% and
   93.1% at the top), and their 46 survivors are open, 17 of them in the new
   enable logic, which no proof or unit property yet answers.
@@ -136,12 +173,11 @@ Not done in this release:
   outputs, left to the testbench), the register port's `fanout_req` without
   reset and the row sequencer's unit property (undecided within 600 s). Their
   survivors are open again.
-- In run `signoff-8` two bad cases missed, and the run failed on them: the antenna
-  bad case's locate step, on a name-reading fault mended after the release
-  commit (design review R13-19), and the slot store's `prefer_b_low` copy,
-  undecided within 600 s by property-directed reachability, whose search
-  time varies from run to run. The whole `make signoff` has not run again
-  since.
+- The top's idle power rose by 0.31 mW over release 1.3, 0.29 mW of it in
+  its clock tree, which the new layout run built with 75 more clock buffers
+  and 57 more clock inverters for three more registers (record `signoff-9`).
+  The tree builder's choices were not analysed further; every power target
+  still holds with a wide margin.
 - `make power`'s model check at the low sparse point stays a listed miss
   (27%, bound 20%): the registers' clock-pin power, taken as constant, moves
   between windows by more than sparse traffic draws.
@@ -163,16 +199,22 @@ Known weaknesses, each in its record:
 - The ingress turn bound of 12 spikes in the testbench is an estimate.
 - Verilator and the simulator evaluate two random draws in one expression in
   opposite orders (design review R12-9).
-- The top's `rtl` item rests 65 of 10,859 compare points on random cycles;
+- The top's `rtl` item rests 77 of 10,868 compare points on random cycles;
   `make layout-equivalence` proves both routed netlists.
 - The gating proofs start both copies from equal power-on values and hold
   `scan_en` low; the netlist simulations from random starts and the
   scan-shift check cover those cases. The DMA unit bench cannot see a gate
   that never closes (a power matter, which `make power` shows).
-- The top's hold slack at the fast corner is +0.051 ns, repaired to 0.05 ns
-  on the routed wires to keep the hold buffers under their share.
-- The DMA pass-through draws 0.32 mW at idle against the 0.2 mW line of the
-  idle budget (record `power-3`), inside the block's target.
+- The top's hold slack at the fast corner is +0.059 ns, repaired to 0.05 ns
+  on the routed wires to keep the hold buffers under their share (7.22%,
+  limit 8%).
+- The DMA pass-through draws 0.38 mW at idle against the 0.2 mW line of the
+  idle budget (run `signoff-9`), inside the block's target.
+- The register port's restart after a core reset is counted in `clk`
+  cycles, so at the nominal `clk` it covers a `reg_clk` period of up to
+  about 47 ns (the specified 25 MHz is 40 ns); the unit bench's reset sweep
+  counts its coverage by offset only, and its 7-cycle bad copy fails in 9 to
+  14 of 414 trials (`register-port-1`).
 
 ## Layout of the repository
 
@@ -202,7 +244,7 @@ The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: bench, coverage, mutants, unit benches, the DMA bench's bad copies, four-state reset checks, both levels placed and routed to GDS with their floorplan, legality, scan-shift, measurement, spare and flat-timing checks, the kit check, the equivalence of the routed netlists, each check's bad case, early sign-off of both levels |
+| `make ci` | the test command: bench, coverage, mutants, unit benches, the DMA and register-port benches' bad copies, four-state reset checks, both levels placed and routed to GDS with their floorplan, legality, scan-shift, measurement, spare and flat-timing checks, the kit check, the equivalence of the routed netlists, each check's bad case, early sign-off of both levels |
 | `make kit-update` | the updated kit and the flow's run-time platform in `build/kit/` |
 | `make synth` | synthesis of both levels on the updated kit |
 | `make quadrant-place`, `make spike_router-place` | floorplan, placement and spares |
@@ -214,10 +256,10 @@ The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in
 | `make layout-equivalence` | both routed netlists against the RTL (`-bad` for its bad cases) |
 | `make gating-proofs` | each gated unit against release 1.2.2's RTL (`make gating-proofs-bad` for the late and early gates) |
 | `make mutant-proofs`, `make unit-properties-tick`, `make unit-properties-store` | the proofs and unit properties that answer mutant survivors (`-bad` for their bad copies) |
-| `make power` | the power at each operating point against release 1.3's targets, clock-gating coverage and each gate's open share (in `make signoff`, outside CI) |
+| `make power` | the power at each operating point against the power targets, clock-gating coverage and each gate's open share (in `make signoff`, outside CI) |
 | `make power-bad` | the power analysis's bad cases |
 | `make power-record` | record `power-3` from the last `make power` |
-| `make unit`, `make unit-dma-bad` | the unit testbenches, and the DMA bench on bad copies of the gated pass-through |
+| `make unit`, `make unit-dma-bad`, `make unit-port-bad` | the unit testbenches, and the DMA and register-port benches on bad copies of their units |
 | `make model` | both Murphi models (outside CI) |
 
 `python3 scripts/clock_compare.py --measure build/measure --reference
