@@ -267,12 +267,12 @@ Clock insertion delay and skew
 
 The clock gates of release 1.3 lengthen the top's trees. The table gives the
 mean arrival from each clock port and the spread between the earliest and the
-latest arrival, from ``make measure`` on the layouts of commit ``dac6e30`` in
-the working copy, against release 1.2.2's (run signoff-7's build). The
+latest arrival, from ``make measure`` on release 1.4's layouts (run
+signoff-9's build), against release 1.2.2's (run signoff-7's build). The
 quadrant's figures are from its own port, and the top's quadrant clock pins
 are the four partitions' ``clk`` pins.
 
-.. list-table:: Clock insertion delay and skew (ns; release 1.2.2 / working copy at commit dac6e30)
+.. list-table:: Clock insertion delay and skew (ns; release 1.2.2 / release 1.4)
    :header-rows: 1
 
    * - Level
@@ -309,65 +309,65 @@ are the four partitions' ``clk`` pins.
      - slow
      - ``clk``
      - registers
-     - 3.330 / 3.605
-     - 0.343 / 0.375
+     - 3.330 / 3.580
+     - 0.343 / 0.360
    * - top
      - slow
      - ``clk``
      - SRAM clock pins
-     - 2.913 / 3.401
-     - 0.847 / 0.835
+     - 2.913 / 3.329
+     - 0.847 / 0.903
    * - top
      - slow
      - ``clk``
      - quadrant clock pins
-     - 1.162 / 1.490
-     - 0.087 / 0.043
+     - 1.162 / 1.429
+     - 0.087 / 0.136
    * - top
      - slow
      - ``dma_clk``
      - registers
-     - 1.553 / 2.142
-     - 0.044 / 0.071
+     - 1.553 / 2.053
+     - 0.044 / 0.078
    * - top
      - slow
      - ``reg_clk``
      - registers
-     - 0.565 / 0.836
-     - 0.026 / 0.053
+     - 0.565 / 0.810
+     - 0.026 / 0.022
    * - top
      - fast
      - ``clk``
      - registers
-     - 1.333 / 1.496
-     - 0.082 / 0.127
+     - 1.333 / 1.509
+     - 0.082 / 0.134
    * - top
      - fast
      - ``clk``
      - SRAM clock pins
-     - 1.149 / 1.370
-     - 0.299 / 0.292
+     - 1.149 / 1.383
+     - 0.299 / 0.359
    * - top
      - fast
      - ``clk``
      - quadrant clock pins
-     - 0.496 / 0.660
-     - 0.061 / 0.067
+     - 0.496 / 0.633
+     - 0.061 / 0.090
    * - top
      - fast
      - ``dma_clk``
      - registers
-     - 0.662 / 0.899
-     - 0.023 / 0.060
+     - 0.662 / 0.911
+     - 0.023 / 0.035
    * - top
      - fast
      - ``reg_clk``
      - registers
-     - 0.229 / 0.348
-     - 0.009 / 0.023
+     - 0.229 / 0.345
+     - 0.009 / 0.011
 
-The top's ``clk`` reaches its registers 0.28 ns later at the slow corner than
-in release 1.2.2 and its quadrants 0.33 ns later. Each delay of the port
+The top's ``clk`` reaches its registers 0.25 ns later at the slow corner than
+in release 1.2.2 and its quadrants 0.27 ns later. Each delay of the port
 budgets counts from the mean arrival, so the chip's tree must deliver the
 later arrival. The whole block's ``clk`` arrival at a quadrant register is the
 partition pin's arrival plus the quadrant's own.
@@ -434,12 +434,12 @@ supply pins.
 The static IR-drop limit of 3% of the supply per rail is split 1.5% to each
 level, quadrant and top, because the drops add (the Specification chapter,
 Floorplan section). Both levels' sign-off limits hold this 1.5%. The drops below come from the
-sign-off's ``ir`` item of each level, run with ``--record`` in the working copy
-at commit dac6e30 on the layouts of that commit. The quadrant is fed over its
+sign-off's ``ir`` item of each level in run signoff-9, release 1.4's whole
+sign-off. The quadrant is fed over its
 33 TopMetal1 pin shapes of each net, and the top at the 56 feed points of each
 net above.
 
-.. list-table:: Static IR drop, share of the supply (sign-off ``ir``, working copy at commit dac6e30)
+.. list-table:: Static IR drop, share of the supply (sign-off ``ir``, run signoff-9)
    :header-rows: 1
 
    * - Level
@@ -451,21 +451,21 @@ net above.
      - 0.0069% (0.083 mV)
      - 1.5%
    * - top
-     - 0.0833% (0.999 mV)
-     - 0.0722% (0.866 mV)
+     - 0.0929% (1.11 mV)
+     - 0.0721% (0.865 mV)
      - 1.5%
 
 Power by operating point
 ------------------------
 
 The block's power at the operating points of the Plan chapter, measured on
-the netlists of the layouts of commit ``dac6e30`` with their parasitics (Power
-chapter), is given below for the whole block at the typical corner (record
-power-3). The clocks run at their periods at every point, and a tick lasts
+the netlists of release 1.4's layouts with their parasitics by the ``make
+power`` of run signoff-9 (method in the Power chapter), is given below for
+the whole block at the typical corner. The clocks run at their periods at every point, and a tick lasts
 1 ms except at full rate. The last column is release 1.2's block figure
 (record power-1).
 
-.. list-table:: Power by operating point, typical corner (power-3)
+.. list-table:: Power by operating point, typical corner (signoff-9)
    :header-rows: 1
 
    * - Point
@@ -475,28 +475,28 @@ power-3). The clocks run at their periods at every point, and a tick lasts
      - Release 1.2
    * - Idle (no spike, ticks advancing, DMA bus and register port quiet)
      - 12 mW
-     - 2.12 mW
+     - 2.43 mW
      - 0.56 mW
      - 41.8 mW
    * - Sparse, 32 entries per tick per quadrant
      - 12 mW
-     - 2.14 mW
+     - 2.46 mW
      - 0.58 mW
      - 41.5 mW
    * - Sparse, 320 entries per tick per quadrant
      - 12 mW
-     - 2.43 mW
+     - 2.75 mW
      - 0.81 mW
      - 41.4 mW
    * - DMA bus alone, random data in every ``dma_clk`` cycle
      - 21 mW
-     - 10.53 mW
+     - 10.64 mW
      - 0.56 mW
      - 47.3 mW
    * - Full rate (two entries per cycle, the sign-off's workload)
      - 85.87 mW
-     - 58.10 mW
-     - 33.48 mW
+     - 58.41 mW
+     - 33.49 mW
      - 85.9 mW
 
 The chip's supply and thermal budgets should take the full-rate figure, and
@@ -629,11 +629,9 @@ fails on any name that is not found.
 ``build/handoff/manifest.txt`` lists every view with its stage, level, kind,
 corner or mode, path, size and SHA-256, the file or database it came from,
 and the commit of the checkout (``+modified`` where ``flow/``, ``kit/``,
-``constraints/`` or ``rtl/`` differ from it), 19 views in all. In the working
-copy at commit dac6e30 the manifest lists 19 views written at commit
-``328516f``, and ``make handoff-check`` passes on all 19. The top's views there
-are older than the top's layout of commit ``dac6e30``, whose GDS has another
-hash, so the release run writes them again. Release 1.1 (run signoff-4)
+``constraints/`` or ``rtl/`` differ from it), 19 views in all. In run
+signoff-9 the manifest lists 19 views written at commit ``a1614e8``, and
+``make handoff-check`` passes on all 19. Release 1.1 (run signoff-4)
 listed 57 views, 19 for each of its three stages. ``make handoff-check``
 reads the manifest back and fails on a missing file, a size or hash that
 differs, or a view of the expected set that is not listed.
@@ -641,7 +639,7 @@ differs, or a view of the expected set that is not listed.
 The run also compares the outline and every pin of both delivered abstracts
 with those of release 1.2's (Project checks chapter, section Hand-off pins),
 so the port and strap figures above hold for the views of
-release 1.3.
+release 1.4.
 
 After the kit-update ECO
 ------------------------

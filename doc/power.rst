@@ -12,7 +12,13 @@ minutes on four threads and runs in ``make signoff`` after the layouts, with
 its bad cases.
 
 The figures of release 1.3 are those of record power-3, ``make power`` on
-those layouts. A table cell that holds three figures gives release 1.2
+those layouts. Release 1.4 lays the top out again with the register port's
+repair, and its ``make power`` (run signoff-9) gives 2.43 mW at idle, 2.46 and
+2.75 mW at the sparse points, 10.64 mW for the DMA bus alone and 58.41 mW at
+full rate. The idle figure is 0.31 mW above release 1.3's, 0.29 mW of it in
+the top's clock tree, which the new layout run built with 75 more clock
+buffers and 57 more clock inverters. The tables below stay those of release
+1.3. A table cell that holds three figures gives release 1.2
 (record power-1, on release 1.1's layouts), the direct base (record power-2,
 release 1.2's RTL laid out on the updated kit without the ECO) and release
 1.3, in that order. The direct base separates what the kit and the flow
