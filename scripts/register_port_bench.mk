@@ -19,8 +19,8 @@ port_bench_list = rm -rf $(1)/tb $(1)/unit && mkdir -p $(1)/tb/unit \
 # $(call port_bench,run folder): must end on BENCH PASS
 port_bench = $(MAKE) --no-print-directory -C $(1) -f $(CURDIR)/tools/tools.mk BUILD=$(1) unit-register_port_tb
 
-.PHONY: unit-port-bad unit-port-bad-control $(addprefix unit-port-bad-,$(PORT_BAD_CASES))
-unit-port-bad: unit-port-bad-control $(addprefix unit-port-bad-,$(PORT_BAD_CASES))
+.PHONY: unit-port-bad unit-port-bad-control unit-port-bad-short_reset $(addprefix unit-port-bad-,$(PORT_BAD_CASES))
+unit-port-bad: unit-port-bad-control unit-port-bad-short_reset $(addprefix unit-port-bad-,$(PORT_BAD_CASES))
 	@echo "the register port's unit bench fails on every bad copy as expected"
 
 # the same harness on an unedited copy, which must pass
@@ -39,3 +39,23 @@ $(addprefix unit-port-bad-,$(PORT_BAD_CASES)): unit-port-bad-%:
 	grep -q "^BENCH FAIL" $(PORT_BAD_BUILD)/$*/unit/register_port_tb.log
 	! grep -q "^BENCH PASS" $(PORT_BAD_BUILD)/$*/unit/register_port_tb.log
 	grep -m 1 -F "$(PORT_BAD_ERROR_$*)" $(PORT_BAD_BUILD)/$*/unit/register_port_tb.log
+
+# A bad input rather than a bad copy: the bench's register-port reset sweep at
+# a clk of 20 ns with a reset of one reg_clk cycle, shorter than the four clk
+# periods that the Interface chapter (Resets) asks for, so a request raised at
+# once after the reset must be acknowledged with the cut write's result.
+PORT_SHORT_RESET_EDIT = s/sweep_cut_then_request(10.0, 3);/sweep_cut_then_request(10.0, 1);/
+PORT_SHORT_RESET_ERROR = source write after a register-port reset not carried out
+
+unit-port-bad-short_reset:
+	mkdir -p $(PORT_BAD_BUILD)/short_reset
+	sed -e "$(PORT_SHORT_RESET_EDIT)" tb/unit/register_port_tb.sv > $(PORT_BAD_BUILD)/short_reset/register_port_tb.sv
+	! cmp -s tb/unit/register_port_tb.sv $(PORT_BAD_BUILD)/short_reset/register_port_tb.sv
+	rm -rf $(PORT_BAD_BUILD)/short_reset/tb $(PORT_BAD_BUILD)/short_reset/unit && mkdir -p $(PORT_BAD_BUILD)/short_reset/tb/unit
+	sed -e 's|^tb/unit/register_port_tb.sv$$|$(PORT_BAD_BUILD)/short_reset/register_port_tb.sv|' -e 's|^rtl/|$(CURDIR)/rtl/|' -e 's|^tb/|$(CURDIR)/tb/|' \
+		tb/unit/register_port_tb.f > $(PORT_BAD_BUILD)/short_reset/tb/unit/register_port_tb.f
+	grep -qx "$(PORT_BAD_BUILD)/short_reset/register_port_tb.sv" $(PORT_BAD_BUILD)/short_reset/tb/unit/register_port_tb.f
+	! $(call port_bench,$(PORT_BAD_BUILD)/short_reset) > $(PORT_BAD_BUILD)/short_reset/make.log 2>&1
+	grep -q "^BENCH FAIL" $(PORT_BAD_BUILD)/short_reset/unit/register_port_tb.log
+	! grep -q "^BENCH PASS" $(PORT_BAD_BUILD)/short_reset/unit/register_port_tb.log
+	grep -m 1 -F "$(PORT_SHORT_RESET_ERROR)" $(PORT_BAD_BUILD)/short_reset/unit/register_port_tb.log

@@ -719,6 +719,117 @@ module register_port_tb;
     write_register(RANGE_DROPS, 32'd0);
   endtask
 
+  // Register-port reset that cuts a source write, and a new source write raised
+  // at the first edge after the reset ends. The new write must be carried out
+  // and acknowledged, never acknowledged with the result of the cut write, and
+  // the cut write is carried out whole or not at all. The rule holds while the
+  // reset is in effect for more than four clk periods (Interface, Resets).
+  int cut_trials = 0;
+  int cut_before_ack = 0;
+  int cut_failures = 0;
+
+  task automatic cut_then_request(input int lead, input int length);
+    logic [9:0]  cut_index;
+    logic [9:0]  new_index;
+    logic [31:0] cut_word;
+    logic [31:0] new_word;
+    logic [31:0] cut_before;
+    logic [31:0] value;
+    int          writes_start;
+    int          errors_before;
+    int          cycles;
+    bit          acknowledged;
+
+    errors_before = errors;
+    cut_index = 10'($urandom);
+    new_index = cut_index ^ 10'h155;
+    cut_word = $urandom;
+    new_word = $urandom;
+    cut_before = source_table[cut_index];
+    writes_start = source_writes;
+    @(negedge reg_clk);
+    reg_write = 1'b1;
+    reg_addr = {6'd0, cut_index};
+    reg_wdata = cut_word;
+    reg_req = 1'b1;
+    repeat (lead) @(negedge reg_clk);
+    reg_rst_pin_n = 1'b0;
+    acknowledged = 1'b0;
+    fork
+      begin
+        repeat (length) @(negedge reg_clk);
+        reg_rst_pin_n = 1'b1;
+      end
+      begin
+        wait (!reg_sync_rst_n);
+        // the reset takes effect at a rising edge, and reg_ack is sampled
+        // just before it
+        acknowledged = monitor_ack;
+      end
+    join
+    reg_req = 1'b0;
+    wait (reg_sync_rst_n);
+    @(negedge reg_clk);
+    reg_write = 1'b1;
+    reg_addr = {6'd0, new_index};
+    reg_wdata = new_word;
+    reg_req = 1'b1;
+    cycles = 0;
+    while (!reg_ack && cycles <= 200) begin
+      @(negedge reg_clk);
+      cycles++;
+    end
+    if (!reg_ack) begin
+      fail($sformatf("no reg_ack for the source write raised after a register-port reset (reset pin falling %0d reg_clk cycles after the request, for %0d cycles, clk %0.3f ns)", lead, length, 2.0 * clk_half));
+    end
+    reg_req = 1'b0;
+    reg_write = 1'($urandom_range(1));
+    reg_addr = 16'($urandom);
+    reg_wdata = $urandom;
+    while (reg_ack) begin
+      @(negedge reg_clk);
+    end
+    repeat (4) @(negedge reg_clk);
+    if (source_table[new_index] !== source_codeword(new_word)) begin
+      fail($sformatf("source write after a register-port reset not carried out: word %0d holds %h, expected %h (reset pin falling %0d reg_clk cycles after the request, for %0d cycles, clk %0.3f ns)", new_index, source_table[new_index], source_codeword(new_word), lead, length, 2.0 * clk_half));
+    end
+    if (source_table[cut_index] !== cut_before && source_table[cut_index] !== source_codeword(cut_word)) begin
+      fail($sformatf("source write cut by a register-port reset left word %0d as %h", cut_index, source_table[cut_index]));
+    end
+    if (source_writes - writes_start > 2) begin
+      fail($sformatf("%0d source writes for two requests around a register-port reset", source_writes - writes_start));
+    end
+    expect_read({6'd0, new_index}, source_codeword(new_word), "source word written after a register-port reset");
+    cut_trials++;
+    if (!acknowledged) begin
+      cut_before_ack++;
+    end
+    if (errors != errors_before) begin
+      cut_failures++;
+    end
+  endtask
+
+  task automatic sweep_cut_then_request(input real half, input int length);
+    repeat (10) @(negedge clk);
+    clk_half = half;
+    repeat (10) @(negedge clk);
+    cut_trials = 0;
+    cut_before_ack = 0;
+    cut_failures = 0;
+    for (int lead = 0; lead <= 5; lead++) begin
+      for (int n = 0; n < 8; n++) begin
+        cut_then_request(lead, length);
+      end
+    end
+    $display("register-port reset of %0d reg_clk cycles at clk %0.3f ns: %0d trials, %0d cut before reg_ack, %0d failing", length, 2.0 * half, cut_trials, cut_before_ack, cut_failures);
+    if (cut_before_ack == 0) begin
+      fail($sformatf("register-port reset sweep at clk %0.3f ns never cut an access before its reg_ack", 2.0 * half));
+    end
+    repeat (10) @(negedge clk);
+    clk_half = CLK_HALF_NOMINAL;
+    repeat (10) @(negedge clk);
+  endtask
+
   // tests
   logic [31:0] value;
   logic [31:0] low;
@@ -1123,12 +1234,20 @@ module register_port_tb;
       wait (!reg_ack);
     end
 
-    // core reset around the acknowledge of a held request, at the nominal clk
-    // and at two and two and a half times the reg_clk period
+    // core reset around the acknowledge of a held request: at the nominal clk;
+    // at the longest reg_clk period that the Interface chapter allows, taken
+    // here as a faster clk against the same reg_clk; and at a
+    // clk period of two and two and a half times the reg_clk period
     check_latency = 1'b0;
     sweep_reset_near_ack(CLK_HALF_NOMINAL, 4, 26, 1, 6, -12, 8);
+    sweep_reset_near_ack(40.0 / 11.0, 4, 30, 1, 6, -12, 8);
     sweep_reset_near_ack(40.0, 1, 8, 16, 24, -1, 4);
     sweep_reset_near_ack(50.0, 1, 8, 22, 30, -1, 4);
+
+    // register-port reset that cuts an access, and a request at once after it:
+    // one reg_clk cycle at the nominal clk, three at a clk of 20 ns
+    sweep_cut_then_request(CLK_HALF_NOMINAL, 1);
+    sweep_cut_then_request(10.0, 3);
     check_latency = 1'b1;
 
     repeat (10) @(negedge reg_clk);
