@@ -390,7 +390,9 @@ target passes only when the check fails as expected.
    * - ``unit-port-bad``
      - The register port's unit bench sweeps a core reset over the ``clk``
        cycles around an acknowledge, with the host still holding ``reg_req``,
-       at ``clk`` periods of 8.696, 80 and 100 ns. It checks that an access
+       at ``clk`` periods of 8.696, 7.273 (which makes 40 ns the longest
+       ``reg_clk`` period that the Interface chapter allows), 80 and 100 ns.
+       It checks that an access
        acknowledged before the reset took effect is not carried out again
        (``INJECT``, ``PERF_SNAPSHOT``, a counter clear, a source write), that
        the next access returns its own result, and that no table request
@@ -398,7 +400,15 @@ target passes only when the check fails as expected.
        one that starts an access without reading the synchronized
        ``reg_ack``, and one that waits 7 cycles rather than 12 after a core
        reset, so that an acknowledge raised by a done level from before the
-       reset crosses too late. The same harness must pass on an unedited copy.
+       reset crosses too late. The bench also cuts a source write by a
+       register-port reset and raises a new source write as soon as the reset
+       ends, 48 times each with a reset of one ``reg_clk`` cycle at 8.696 ns
+       and of three at 20 ns, and checks that the new write is carried out,
+       acknowledged and read back, and that the cut write is carried out
+       whole or not at all. A copy of the bench whose second sweep has a
+       reset of one cycle at 20 ns, shorter than the four ``clk`` periods
+       that the Interface chapter asks for, must fail it. The same harness
+       must pass on an unedited copy.
    * - ``quadrant-route-hold-bad``
      - The route stage of the quadrant on a copy of its global route whose
        constraints end in ``tests/cases/route_hold/hold_uncertainty.sdc`` (a

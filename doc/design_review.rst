@@ -728,3 +728,55 @@ change.
      - It is searched by bounded model checking to 60 steps, as the
        ``prefer_b`` inverted copy is, which fails it at step 21.
      - ``make unit-properties-store-bad``
+
+Review of release 1.4.1
+-----------------------
+
+Release 1.4.1 changes neither RTL nor layout. It corrects the Interface
+chapter's statements on ``reg_rdata`` at a register-port reset and on the clock
+periods for which the register port keeps its rules around a reset, and adds
+unit bench sweeps at those limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R141-1
+     - The Interface chapter said that only a read cut by a register-port
+       reset at the edge of its acknowledge loads ``reg_rdata``; a write cut
+       in the same way loads it too, with 0.
+     - minor
+     - The sentence names any access. No data reaches the host, which is in
+       reset at that edge.
+     - the Interface chapter
+   * - R141-2
+     - The Interface chapter gave no longest ``reg_clk`` period. Beyond
+       about six ``clk`` periods the 12-cycle restart after a core reset no
+       longer covers a late acknowledge, and the access is carried out again.
+     - minor
+     - The Interface chapter gives the longest period as a number of ``clk``
+       periods, the bound that the restart's reasoning shows with a reset of
+       one cycle, with room for the crossing's delays.
+     - register port unit bench, reset sweep at that period
+   * - R141-3
+     - A register-port reset of one ``reg_clk`` cycle early in an access,
+       with a new request raised as soon as it ended, let the host side take
+       the new request before the ``clk`` side's busy level had crossed; the
+       cut access was carried out and acknowledged the new request, which
+       was not carried out. In simulation this happened with ``clk`` at
+       13.5 ns and slower against 40 ns; with a metastable first stage it
+       can happen once the reset is no longer than four ``clk`` periods. At
+       the nominal clocks the reset lasts at least 40 ns against 34.8 ns.
+     - moderate
+     - The Interface chapter states that the reset must be in effect for
+       longer than four ``clk`` periods, so that a slower ``clk`` asks for a
+       longer reset. The design is unchanged; a handshake that needs no such
+       length is an open item.
+     - register port unit bench, register-port reset sweeps at 8.696 ns
+       (one cycle) and 20 ns (three cycles); ``make unit-port-bad``
+       (``short_reset``)

@@ -379,7 +379,10 @@ Resets
 (``reg_clk``) are asserted low and independent, and each may be driven
 asynchronously. The block synchronizes both edges of each reset to its own
 clock, so a reset must be held for at least two cycles of its clock while that
-clock runs. Each reset port is constrained by one period of its clock as
+clock runs. ``reg_rst_n`` must also be in effect for longer than four ``clk``
+periods, which holding it low for that time and one ``reg_clk`` period more
+ensures, and the ``reg_clk`` period has a longest value against ``clk`` (both
+in the Interface chapter, sections Resets and Register port). Each reset port is constrained by one period of its clock as
 maximum delay, with clock latency ignored and no hold check. Until the
 synchronized reset arrives, two edges after power-up at the earliest, the
 block's registers hold their power-up values and its outputs are undefined, so

@@ -252,14 +252,20 @@ as soon as ``reg_ack`` is low is therefore taken at the first edge that samples
 it.
 
 ``reg_rdata`` changes only at the ``reg_clk`` edge that raises ``reg_ack`` and
-holds its value at every other edge, through every reset, except that a read
-whose ``reg_ack`` would rise at the edge at which ``reg_rst_n`` takes effect
-loads its data at that edge.
+holds its value at every other edge, through every reset, except that an
+access whose ``reg_ack`` would rise at the edge at which ``reg_rst_n`` takes
+effect loads ``reg_rdata`` at that edge, as its ``reg_ack`` would have (0 for a
+write).
 
 When ``clk`` runs at its nominal frequency, ``reg_ack`` rises at the third to
 seventh rising edge of ``reg_clk`` after the edge that first samples
 ``reg_req`` high. ``clk`` may also run slower, even slower than ``reg_clk``, and
-an access then takes longer under the same handshake. A read of an unmapped
+an access then takes longer under the same handshake; a register-port reset
+must then last longer (see Resets). ``reg_clk`` may also run slower, while its
+period is at most 5.5 ``clk`` periods, 47.8 ns at the nominal ``clk``. With a
+longer period, an access whose ``reg_ack`` rises just after a core reset can be
+carried out again, and its read data can change as ``reg_rdata`` samples it. A
+read of an unmapped
 address returns 0, and a write to it has no effect. Both are acknowledged.
 Every address that the register map does not name is unmapped, among them
 0x0400 to 0x07FF, 0x100B and 0x1013 to 0xFFFF. A write there leaves every table
@@ -501,7 +507,11 @@ alike, so that each reset acts as its port falls and ends as it rises.
   ``clk`` domain completes with the values that the host gave. A table write
   cut short by the reset is carried out whole or not at all. After the reset
   ends, ``reg_ack`` stays low and no new request is taken until the ``clk``
-  side has finished the earlier access. Lookups are not disturbed.
+  side has finished the earlier access. This holds when the reset is in effect
+  for longer than four ``clk`` periods; at the nominal clocks one ``reg_clk``
+  period, the shortest, is enough. After a shorter reset, a request raised at
+  once can be acknowledged with the result of the access that the reset cut,
+  and is then not carried out. Lookups are not disturbed.
 ``dma_rst_n`` alone
   Both DMA register stages are cleared, so ``dma_eastbound_out`` and
   ``dma_westbound_out`` are 0 from that edge until data arrives two cycles

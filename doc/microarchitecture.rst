@@ -471,7 +471,12 @@ The register port keeps ``reg_req`` through ``sync_2ff`` into ``clk``; the
 ``sync_2ff`` to ``reg_clk`` as ``reg_ack``. Address, write data and read data are
 held stable in registers while the other side samples them. A register-port
 reset clears the request and acknowledge flops only, and no new request is
-taken until the synchronized done level is low again.
+taken until the synchronized busy and done levels are low again. The request
+can take up to four ``clk`` periods to start an access (an edge to reach the
+synchronizer, one more for a metastable first stage, one to pass it and one to
+start), so after a reset shorter than that the busy level may not yet have
+crossed, and a new request is taken and acknowledged with the result of the
+cut access (Interface chapter, "Resets").
 
 ``reg_ack`` also passes a ``sync_2ff`` into ``clk``, and the ``clk`` side
 starts an access only while that copy is low. After a core reset the request
@@ -481,7 +486,9 @@ falls three ``reg_clk`` edges after ``request``, so the two synchronizers never
 show a low acknowledge with the request before it. After a core reset the
 ``clk`` side also waits 12 cycles before it starts. A done level from before
 the reset can still raise ``reg_ack`` up to two ``reg_clk`` periods after the
-reset takes effect, and the wait lets the acknowledge cross first.
+reset takes effect, and the wait lets the acknowledge cross first, which
+bounds the ``reg_clk`` period against the ``clk`` period (Interface chapter,
+"Register port").
 
 Clock gates are instantiated on register groups with a shared enable, such as
 each slot's heads and tails and the FIFO storage.

@@ -211,10 +211,17 @@ Known weaknesses, each in its record:
 - The DMA pass-through draws 0.38 mW at idle against the 0.2 mW line of the
   idle budget (run `signoff-9`), inside the block's target.
 - The register port's restart after a core reset is counted in `clk`
-  cycles, so at the nominal `clk` it covers a `reg_clk` period of up to
-  about 47 ns (the specified 25 MHz is 40 ns); the unit bench's reset sweep
-  counts its coverage by offset only, and its 7-cycle bad copy fails in 9 to
-  14 of 414 trials (`register-port-1`).
+  cycles, so the `reg_clk` period may be at most the number of `clk` periods
+  that the Interface chapter gives in its section Register port (the
+  specified 25 MHz is inside it); the unit bench's reset sweep counts its
+  coverage by offset only, and its 7-cycle bad copy fails in 9 to 14 of 414
+  trials (`register-port-1`).
+- A register-port reset must be in effect for longer than four `clk`
+  periods (Interface chapter, section Resets): after a shorter one, a
+  request raised at once can be acknowledged with the result of the access
+  that the reset cut and not be carried out. One `reg_clk` cycle is enough
+  at the nominal clocks; a slower `clk` asks for a longer reset. A handshake
+  that needs no such length is not designed (`register-port-2`).
 
 ## Layout of the repository
 
