@@ -264,9 +264,10 @@ an access then takes longer under the same handshake; a register-port reset
 must then last longer (see Resets). ``reg_clk`` may also run slower, while its
 period is at most 5.5 ``clk`` periods, 47.8 ns at the nominal ``clk``. With a
 longer period, an access whose ``reg_ack`` rises just after a core reset can be
-carried out again, and its read data can change as ``reg_rdata`` samples it. A
-read of an unmapped
-address returns 0, and a write to it has no effect. Both are acknowledged.
+carried out again, and its read data can change as ``reg_rdata`` samples it.
+
+A read of an unmapped address returns 0, and a write to it has no effect. Both
+are acknowledged.
 Every address that the register map does not name is unmapped, among them
 0x0400 to 0x07FF, 0x100B and 0x1013 to 0xFFFF. A write there leaves every table
 word and register unchanged, including the staged low word of a fan-out row
