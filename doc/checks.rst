@@ -1419,14 +1419,16 @@ heads and tails, downlink FIFO items, recycle words) start free. The walk
 proof takes the tick advance only after a cycle in which both banks are idle
 and no walk begins, which ``mutant-proof-contract`` proves in the quadrant.
 
-Four copies are searched otherwise than their proof. The merge's copies
+Eight copies are searched otherwise than their proof. The merge's copies
 keep searching after a first failure, because ``old_left`` inverted breaks
 the old-parity rule in the same cycle as its own. The row sequencer's flush
 copy first fails at cycle 4, past the proof's base case, so it is searched
 by bounded model checking to 16 cycles. The copies with ``prefer_b`` inverted
-and held low are searched to 60 steps (about 21 are needed), because
-property-directed reachability did not reach the failure within 600 s, or
-reached it in some runs only.
+and held low are searched to 60 steps (about 21 are needed), and the four
+copies of the egress push gap (``push_valid`` held low, the core match held
+low in both banks, in bank A and in bank B) to 40 steps (19 to 23 are
+needed), because property-directed reachability did not reach the failure
+within 600 s, or reached it in some runs only.
 
 .. list-table::
    :header-rows: 1

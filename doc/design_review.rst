@@ -735,7 +735,8 @@ Review of release 1.4.1
 Release 1.4.1 changes neither RTL nor layout. It corrects the Interface
 chapter's statements on ``reg_rdata`` at a register-port reset and on the clock
 periods for which the register port keeps its rules around a reset, and adds
-unit bench sweeps at those limits.
+unit bench sweeps at those limits. The slot store's egress push-gap bad copies
+are searched by bounded model checking.
 
 .. list-table::
    :header-rows: 1
@@ -780,3 +781,13 @@ unit bench sweeps at those limits.
      - register port unit bench, register-port reset sweeps at 8.696 ns
        (one cycle) and 20 ns (three cycles); ``make unit-port-bad``
        (``short_reset``)
+   * - R141-4
+     - The slot store's ``push_core_match_low_a`` bad copy was undecided
+       within its 600 s wall by property-directed reachability in a run of
+       ``make signoff`` at ``f85f330``; in release 1.4's run it failed in
+       348 s.
+     - minor
+     - The four bad copies of the egress push gap are searched by bounded
+       model checking to 40 steps, which fails each in seconds, as the
+       ``prefer_b`` copies are.
+     - ``make unit-properties-store-bad``

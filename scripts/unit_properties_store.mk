@@ -19,10 +19,10 @@ STORE_BAD_toggle_without_reset = toggle slot_store_property.*toggle_points_next
 STORE_BAD_prefer_b_low = turns_bad slot_store_property.*turns_taken
 STORE_BAD_prefer_b_inverted = turns_bad slot_store_property.*turns_taken
 STORE_BAD_start_allowed_high = walk_reads slot_store_property.*walk_starts_a
-STORE_BAD_push_valid_low = push_gap slot_store_property.*core_skips_cycle
-STORE_BAD_push_core_match_low = push_gap slot_store_property.*core_skips_cycle
-STORE_BAD_push_core_match_low_a = push_gap slot_store_property.*core_skips_cycle
-STORE_BAD_push_core_match_low_b = push_gap slot_store_property.*core_skips_cycle
+STORE_BAD_push_valid_low = push_gap_bad slot_store_property.*core_skips_cycle
+STORE_BAD_push_core_match_low = push_gap_bad slot_store_property.*core_skips_cycle
+STORE_BAD_push_core_match_low_a = push_gap_bad slot_store_property.*core_skips_cycle
+STORE_BAD_push_core_match_low_b = push_gap_bad slot_store_property.*core_skips_cycle
 # pdr does not reach the overflow, 19 steps deep, within the wall time, so the
 # egress case runs a bounded check of the same assertion
 STORE_BAD_room_one_over = egress_room_bad store_egress_property.*push_finds_room
