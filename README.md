@@ -12,37 +12,48 @@ capacitance), with spare-cell groups and decap in their base.
 
 ![Top level of release 1.4](runs/spike_router_release_1_4.png)
 
-The routed top of release 1.4 (run `signoff-9`): the four quadrants, north
+The routed top of releases 1.4 and 1.4.1 (run `signoff-9`): the four quadrants, north
 pair mirrored, the spine with the row of table SRAMs along its north edge and
 all of its logic, spares and decap in the band below, in release 1.1's
 outline with its pins and macro places.
 
 ## Status
 
-**Release 1.4** (commit `a1614e8`, run `signoff-9`) repairs the register
-port's behaviour around a core reset: an access acknowledged before the reset
-is no longer carried out again, and at a slow `clk` the next access is no
-longer answered with the old one's result (design review R14-1 to R14-3,
-record `register-port-1`). It also corrects statements of the Interface,
-Integration and Plan chapters that were false of the design (R14-4). The top
-is laid out again from synthesis on; the quadrant's RTL and layout are those
-of release 1.3. The quadrant is signed off (SIGNOFF PASS). The top passes
-every item but placement, which stays open on a fault of the sign-off
-command's legality reader (tool row below), so its verdict is SIGNOFF OPEN.
-`make signoff SIGNOFF_ARGS=--record` ran from a clean checkout of `a1614e8`
-with an empty build folder (record `signoff-9`). Every own check passed,
-the listed misses below aside, every bad case failed as expected, and the
-run ended with exit status 0. Releases 1.0 to 1.3 are rebuilt from their commits (`7d6f727` for 1.0,
-`07b850a` for 1.1, `01f0e74` for 1.2, `008e5e3` for 1.2.1, `b76669a` for
-1.2.2, `b039962` for 1.3); the ECO of releases 1.0 to 1.2.2 runs at
-`b76669a`, and its scripts and patches stay in `eco/`, as the Kit-update ECO
-chapter of `doc/` says.
+**Release 1.4.1** (commit `a23fd93`, run `signoff-11`) changes neither RTL
+nor layout. It corrects the Interface chapter on `reg_rdata` at a
+register-port reset and states the register port's clock limits around a
+reset: the longest `reg_clk` period against `clk` (section Register port)
+and how long a register-port reset must be in effect (section Resets),
+with unit bench sweeps at those limits and a bad input that must fail them
+(design review R141-1 to R141-3, record `register-port-2`). The slot store's
+egress push-gap bad copies are searched by bounded model checking (R141-4),
+after one of them was undecided within its wall time in run `signoff-10`
+of `f85f330`. The quadrant is signed off (SIGNOFF PASS). The top passes every item but placement, which
+stays open on a fault of the sign-off command's legality reader (tool row
+below), so its verdict is SIGNOFF OPEN. `make signoff SIGNOFF_ARGS=--record`
+ran from a clean checkout of `a23fd93` with an empty build folder (record
+`signoff-11`) and wrote the same `runs/signoff.csv` as release 1.4's run.
+Every own check passed, the listed misses below aside, every bad case
+failed as expected, and the run ended with exit status 0. CI (35 steps)
+passed at `a23fd93` in a clean clone with an empty HOME.
 
-### Targets of release 1.4
+Release 1.4 (commit `a1614e8`, run `signoff-9`) repaired the register
+port's behaviour around a core reset (design review R14-1 to R14-3, record
+`register-port-1`) and corrected statements of the Interface, Integration
+and Plan chapters (R14-4); its top was laid out again from synthesis on.
+Releases 1.0 to 1.4 are rebuilt from their commits (`7d6f727` for 1.0,
+`07b850a` for 1.1, `01f0e74` for 1.2, `008e5e3` for 1.2.1, `b76669a` for
+1.2.2, `b039962` for 1.3, `a1614e8` for 1.4); the ECO of releases 1.0 to
+1.2.2 runs at `b76669a`, and its scripts and patches stay in `eco/`, as the
+Kit-update ECO chapter of `doc/` says.
+
+### Targets of releases 1.4 and 1.4.1
 
 Every figure of the release 1.4 column is from run `signoff-9` at commit
 `a1614e8` (`runs/signoff.csv`, and the `make power` and `make measure` of
-the same run), at the typical corner unless a corner is named. Release 1.3's
+the same run), at the typical corner unless a corner is named. Release
+1.4.1's run `signoff-11` at commit `a23fd93` gave the same figures
+(record `signoff-11`). Release 1.3's
 figures are those of records `signoff-8` and `power-3`, on release 1.3's
 layouts, whose quadrant equals release 1.4's.
 
@@ -86,6 +97,26 @@ back less than one (Plan chapter, section Power targets). The outline stays
 as the kit update's acceptance keeps it, and the floorplan check and
 `make measure` hold the frozen outline and report both figures (54.27% on the
 updated kit, 738,043 um2 of core as frozen).
+
+### What release 1.4.1 did
+
+- The Interface chapter says that any access cut by a register-port reset
+  at the edge of its acknowledge loads `reg_rdata` (0 for a write), not a
+  read alone (R141-1).
+- It gives the longest `reg_clk` period as a number of `clk` periods, the
+  bound that the 12-cycle restart after a core reset covers (R141-2); the
+  unit bench's core-reset sweep also runs at that period.
+- It states that a register-port reset must be in effect for longer than
+  four `clk` periods: after a shorter one, a request raised at once can be
+  acknowledged with the result of the access that the reset cut and not be
+  carried out (R141-3). One `reg_clk` cycle is enough at the nominal
+  clocks. The unit bench cuts a source write by such a reset and raises a
+  new one at once, and `make unit-port-bad` runs it with a reset too short
+  for a 20 ns `clk`, which must fail.
+- The slot store's four egress push-gap bad copies are searched by bounded
+  model checking to 40 steps, which fails each in seconds (R141-4).
+- Seeds 41 to 48 were drawn at the top on release 1.4's RTL (record
+  `mutants-11`).
 
 ### What release 1.4 did
 
@@ -160,10 +191,13 @@ error. The router's legality check stands in (`make legal-spike_router`).
 Not done in this release:
 
 - Seeds 33 to 40 were drawn once at both levels on release 1.3's RTL (record
-  `mutants-10`), and not again on release 1.4's register port: every
-  draw passes both bars (pooled 94.2% and 96.2% at the quadrant, 93.8% and
-  93.1% at the top), and their 46 survivors are open, 17 of them in the new
-  enable logic, which no proof or unit property yet answers.
+  `mutants-10`): every draw passes both bars (pooled 94.2% and 96.2% at the
+  quadrant, 93.8% and 93.1% at the top), and their 46 survivors are open,
+  17 of them in the new enable logic, which no proof or unit property yet
+  answers. Seeds 41 to 48 were drawn at the top on release 1.4's RTL
+  (record `mutants-11`): every draw passes both bars (pooled 95.4% and
+  92.5%), and their 23 survivors are open, four of them in the register
+  port.
 - Five proofs that answered mutant survivors of release 1.2 fail or are
   undecided on the clock-gated RTL and are listed misses of
   `make mutant-proof-misses` (Project checks chapter, Proofs of mutant
